@@ -309,18 +309,26 @@ module acm_mw_ingress #(
 
   // Core end: positions for the room check
   // Late segments free several pairs at once, so the published freed count
-  // walks up to the real one a step per cycle.
+  // walks up to the real one a step per cycle. Its lower bits are kept in
+  // binary beside the Gray register and both load from the same next value,
+  // so the step is a compare and an increment with no Gray decode. The top
+  // bit of a Gray code is the binary top bit, so it is kept only once.
+  logic [8:0] freed_low;
   logic [9:0] freed_published;
+  logic [9:0] freed_next;
 
-  assign freed_published = binary_of(freed_gray);
+  assign freed_published = {freed_gray[9], freed_low};
+  assign freed_next = freed_published + 10'd1;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      freed_low <= 9'd0;
       freed_gray <= 10'd0;
       pop_gray <= 9'd0;
     end else begin
       if (freed_published != freed_count) begin
-        freed_gray <= gray_of(freed_published + 10'd1);
+        freed_low <= freed_next[8:0];
+        freed_gray <= gray_of(freed_next);
       end
       pop_gray <= 9'(gray_of({1'b0, pop_count}));
     end
