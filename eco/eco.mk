@@ -14,7 +14,7 @@ revb: eco
 # Sign-off's extraction of revision A's routed database, which the ECO times against
 revb-start-parasitics:
 	signoff run signoff/cliffrose_acm.toml -D variant=$(ECO_VARIANT) --only parasitics --out build/signoff/revb-start
-	test -s $(REVB_PARASITICS)/slow_1p08V_125C.spef && test -s $(REVB_PARASITICS)/fast_1p32V_m40C.spef
+	test -s $(REVB_PARASITICS)/slow_1p08V_125C.spef && test -s $(REVB_PARASITICS)/typ_1p20V_25C.spef && test -s $(REVB_PARASITICS)/fast_1p32V_m40C.spef
 
 revb-eco:
 	$(REVB_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revb.tcl RUN_LOG_NAME_STEM=6_0_revb_eco \

@@ -8,7 +8,7 @@ foreach name {ACM_START_ODB ACM_START_PARASITICS} {
 set eco_dir [file dirname [file normalize [info script]]]
 set root [file dirname $eco_dir]
 
-# Start database, Liberty of both corners and sign-off's parasitics
+# Start database, Liberty of every corner and sign-off's parasitics
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ACM_START_ODB)
@@ -20,7 +20,7 @@ if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-set spef_files {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef}
+set spef_files {slow slow_1p08V_125C.spef typ typ_1p20V_25C.spef fast fast_1p32V_m40C.spef}
 foreach {corner file} $spef_files {
     read_spef -corner $corner [file join $::env(ACM_START_PARASITICS) $file]
 }

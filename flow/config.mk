@@ -10,11 +10,15 @@ ACM_ROOT := $(abspath $(ACM_FLOW)/..)
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 SRAM_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+SRAM_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 SRAM_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 
 # Corners and macros
-export CORNERS = slow fast
+# The typical corner is loaded because the SRAM input pins' slew limit binds
+# there (0.476 ns, against 0.595 at the slow corner).
+export CORNERS = slow typ fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_TYP_LIBS)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS)
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ADDITIONAL_LIBS = $(SRAM_SLOW_LIBS)
@@ -29,6 +33,10 @@ export VERILOG_FILES ?= $(sort $(wildcard $(ACM_ROOT)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(ACM_ROOT)/constraints/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 8333
+# ORFS calls this the area script, but it maps with 'map -D' at the clock
+# period and then buffers and sizes for delay. The other script, tried at the
+# same commit, gave 21,164 cells against 25,381 and -0.36 ns against +0.09 ns
+# after placement, with a quality-tracker path of 6.4 ns in logic alone.
 export ABC_AREA = 1
 
 # Parasitics
@@ -84,6 +92,7 @@ export ACM_SDC_FILE = $(SDC_FILE)
 
 # Routing and finishing
 export SKIP_ANTENNA_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(ACM_FLOW)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ACM_FLOW)/post_grt.tcl
 # Decap cells break Metal1 spacing (M1.b) in the kit's deck, so rows are
 # filled with plain fill cells alone.

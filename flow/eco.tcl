@@ -3,7 +3,7 @@
 # Run through the flow's wrapper (make eco): the corners' Liberty, the fitted
 # parasitics and the repair margins come from the flow's settings. Inputs are
 # the routed database (ACM_ECO_ODB) and sign-off's SPEF of it for each corner
-# (ACM_ECO_SPEF_SLOW, ACM_ECO_SPEF_FAST). The result is this variant's
+# (ACM_ECO_SPEF_SLOW, ACM_ECO_SPEF_TYP, ACM_ECO_SPEF_FAST). The result is this variant's
 # 6_1_fill.odb, from which the flow's finish steps report and stream the GDS.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -15,7 +15,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 proc read_extraction {} {
-    foreach corner {slow fast} {
+    foreach corner {slow typ fast} {
         set spef $::env(ACM_ECO_SPEF_[string toupper $corner])
         if {![file exists $spef]} {
             utl::error FLW 980 "No SPEF for the $corner corner: $spef"
@@ -26,7 +26,7 @@ proc read_extraction {} {
 read_extraction
 
 proc slack_summary {label} {
-    foreach corner {slow fast} {
+    foreach corner {slow typ fast} {
         set setup [get_property [lindex [find_timing_paths -path_delay max -corner $corner -sort_by_slack] 0] slack]
         set hold [get_property [lindex [find_timing_paths -path_delay min -corner $corner -sort_by_slack] 0] slack]
         puts [format "ECO %s, %s corner: worst setup %.3f ns, worst hold %.3f ns" $label $corner $setup $hold]

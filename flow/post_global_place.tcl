@@ -2,3 +2,4 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/release_syncs.tcl
 source $flow_dir/scan_stitch.tcl
+source $flow_dir/sram_drivers.tcl
