@@ -133,11 +133,13 @@ ECO_RESULTS_DIR = $(FLOW_WORK)/results/ihp-sg13g2/cliffrose_acm
 eco-round:
 	signoff run signoff/cliffrose_acm.toml -D variant=$(ECO_FROM) --only parasitics --out build/signoff/parasitics-$(ECO_FROM)
 	test -s build/signoff/parasitics-$(ECO_FROM)/parasitics/slow_1p08V_125C.spef
+	test -s build/signoff/parasitics-$(ECO_FROM)/parasitics/typ_1p20V_25C.spef
 	test -s build/signoff/parasitics-$(ECO_FROM)/parasitics/fast_1p32V_m40C.spef
 	for stage in results logs reports objects; do mkdir -p $(FLOW_WORK)/$$stage/ihp-sg13g2/cliffrose_acm/$(ECO_TO); done
 	$(ORFS) run FLOW_VARIANT=$(ECO_TO) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		ACM_ECO_ODB=$(ECO_RESULTS_DIR)/$(ECO_FROM)/6_final.odb \
 		ACM_ECO_SPEF_SLOW=$(CURDIR)/build/signoff/parasitics-$(ECO_FROM)/parasitics/slow_1p08V_125C.spef \
+		ACM_ECO_SPEF_TYP=$(CURDIR)/build/signoff/parasitics-$(ECO_FROM)/parasitics/typ_1p20V_25C.spef \
 		ACM_ECO_SPEF_FAST=$(CURDIR)/build/signoff/parasitics-$(ECO_FROM)/parasitics/fast_1p32V_m40C.spef
 	test -s $(ECO_RESULTS_DIR)/$(ECO_TO)/6_1_fill.odb
 	cp $(ECO_RESULTS_DIR)/$(ECO_TO)/6_1_fill.sdc $(ECO_RESULTS_DIR)/$(ECO_TO)/5_route.sdc
@@ -149,3 +151,13 @@ eco-round:
 eco:
 	$(MAKE) --no-print-directory -f flow/flow.mk eco-round ECO_FROM=base ECO_TO=eco1
 	$(MAKE) --no-print-directory -f flow/flow.mk eco-round ECO_FROM=eco1 ECO_TO=$(ECO_VARIANT)
+
+# Setup slack of one stage at the slow corner, for the correlation table
+# Arguments: CORR_NAME, CORR_ODB, CORR_PARASITICS (placement, clock_tree,
+# global_route or a SPEF), CORR_ENDPOINTS (list file, written when absent)
+CORR_DIR = $(FLOW_WORK)/correlation
+correlation-stage:
+	mkdir -p $(CORR_DIR)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/correlation.tcl RUN_LOG_NAME_STEM=correlation_$(CORR_NAME) \
+		ACM_CORR_ODB=$(CORR_ODB) ACM_CORR_PARASITICS=$(CORR_PARASITICS) \
+		ACM_CORR_ENDPOINTS=$(CORR_ENDPOINTS) ACM_CORR_OUT=$(CORR_DIR)/$(CORR_NAME).txt
