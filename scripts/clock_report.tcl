@@ -13,13 +13,17 @@ set libraries_variable "[string toupper $corner]_LIB_FILES"
 if {![info exists ::env($libraries_variable)]} {
     utl::error FLW 961 "No Liberty files for corner $corner ($libraries_variable)."
 }
+define_corners $corner
 foreach library $::env($libraries_variable) {
-    read_liberty $library
+    read_liberty -corner $corner $library
 }
 read_db $::env(ACM_CLOCK_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(ACM_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+# The flow's own wire figures, as its stages use them. The platform's table
+# has six times their wire resistance, which made a long clock trunk read
+# several tenths of a nanosecond slower than the flow's estimate.
+source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 if {[info exists ::env(ACM_CLOCK_SPEF)] && $::env(ACM_CLOCK_SPEF) ne ""} {
     if {![file exists $::env(ACM_CLOCK_SPEF)]} {
@@ -83,7 +87,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
     }
 }
 
-puts "Clock report at the $corner corner, parasitics $parasitics"
+puts "Clock report at the $::env(ACM_CLOCK_CORNER) corner, parasitics $parasitics"
 set block [ord::get_db_block]
 foreach clock {clk_core clk_mw} {
     set registers {}
@@ -114,6 +118,8 @@ foreach clock {clk_core clk_mw} {
     if {![llength $macros]} {
         fail "no SRAM clock pin found on $clock"
     }
+    set slews [lmap pin [all_registers -clock $clock -clock_pins] {get_property $pin slew_max}]
+    puts [format "%s: clock pin slew at most %.1f ps" $clock [expr {1000 * [tcl::mathfunc::max {*}$slews]}]]
     set register_mean [mean $registers]
     set earliest [tcl::mathfunc::min {*}$registers]
     set latest [tcl::mathfunc::max {*}$registers]
