@@ -1,12 +1,12 @@
-# Project checks of the final database that the sign-off command does not make
+# Project checks that the sign-off command does not make
 
 FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
 FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 FLOW_CHECK = $(MAKE) --no-print-directory -f flow/flow.mk
 
-PROJECT_CHECKS = final-scan-shift final-xstate final-floorplan final-clocks
-.PHONY: project-checks $(PROJECT_CHECKS)
+PROJECT_CHECKS = final-scan-shift final-xstate final-floorplan final-clocks counter-wrap
+.PHONY: project-checks $(PROJECT_CHECKS) counter-wrap-case
 
 # make -k project-checks runs every check past a failing one
 project-checks: $(PROJECT_CHECKS)
@@ -31,3 +31,16 @@ final-floorplan:
 # at both corners, with the final parasitics
 final-clocks:
 	$(FLOW_CHECK) clock-report CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF)
+
+# eb0 DROPPED carried past 2^24, a run of about three minutes kept out of the
+# bench and of CI
+counter-wrap:
+	scripts/counter_wrap.sh
+
+# The wrap run must fail with bit 24 of that counter stuck at 0
+counter-wrap-case:
+	if COUNTER_WRAP_BUILD=build/counter_wrap/case scripts/counter_wrap.sh tests/cases/dropped_bit24.sed; then \
+		echo "counter-wrap-case: the run passed with bit 24 of eb0 DROPPED stuck at 0"; exit 1; fi
+	grep -q "^ERROR .*: eb0 DROPPED past 2^24 reads" build/counter_wrap/case/run.log || \
+		{ echo "counter-wrap-case: the run failed without a wrong eb0 DROPPED"; exit 1; }
+	@echo "counter-wrap rejected bit 24 of eb0 DROPPED stuck at 0"

@@ -113,7 +113,8 @@ and route incrementally (`make eco`, variants `eco1` and `closure`), the
 project's own checks of the closure database (`make project-checks`: scan
 shift through every chain, the four-state run, the floorplan and scan check,
 starting and final utilization, insertion delay, skew, SRAM lead and clock
-fanout of each clock, port-register distances), and then `signoff run` on
+fanout of each clock, port-register distances, eb0's DROPPED counter carried
+past 2^24), and then `signoff run` on
 the closure variant. Then it builds revision B on the closure database (`make revb` alone does
 the same after revision A), runs its checks, and runs `signoff run
 signoff/cliffrose_acm_revb.toml`. Revision A's part of it from a clean
@@ -129,7 +130,9 @@ build/views, checked against each revision's pin order by
 `scripts/check_views.py`; `make views-cases` shows the check fail on broken
 views), `make revb` (revision B, see below), `make model` (the Murphi models
 of the release rule, outside CI, about five minutes), `make model-faults`,
-`make coverage`, `make picture`.
+`make coverage`, `make picture`, `make counter-wrap` (the bench's drops run
+alone in Verilator, about three minutes; `make counter-wrap-case` shows it
+fail with bit 24 of eb0's DROPPED counter stuck at 0).
 
 The block has one level, so flat timing across a hierarchy does not apply.
 
