@@ -161,3 +161,24 @@ correlation-stage:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/correlation.tcl RUN_LOG_NAME_STEM=correlation_$(CORR_NAME) \
 		ACM_CORR_ODB=$(CORR_ODB) ACM_CORR_PARASITICS=$(CORR_PARASITICS) \
 		ACM_CORR_ENDPOINTS=$(CORR_ENDPOINTS) ACM_CORR_OUT=$(CORR_DIR)/$(CORR_NAME).txt
+
+# The table for one routed variant: its 20 worst endpoints in sign-off's
+# extraction (make eco-round or signoff run --only parasitics gives the SPEF),
+# and their slack at each stage of the base run.
+CORR_VARIANT ?= base
+CORR_SPEF ?= build/signoff/parasitics-$(CORR_VARIANT)/parasitics/slow_1p08V_125C.spef
+correlation:
+	rm -f $(CORR_DIR)/*.txt $(CORR_DIR)/*.endpoints
+	$(MAKE) --no-print-directory -f flow/flow.mk correlation-stage CORR_NAME=signoff \
+		CORR_ODB=$(ECO_RESULTS_DIR)/$(CORR_VARIANT)/6_final.odb CORR_PARASITICS=$(CURDIR)/$(CORR_SPEF)
+	$(MAKE) --no-print-directory -f flow/flow.mk correlation-stage CORR_NAME=place \
+		CORR_ODB=$(FLOW_RESULTS)/3_place.odb CORR_PARASITICS=placement CORR_ENDPOINTS=$(CORR_DIR)/signoff.txt.endpoints
+	$(MAKE) --no-print-directory -f flow/flow.mk correlation-stage CORR_NAME=cts \
+		CORR_ODB=$(FLOW_RESULTS)/4_cts.odb CORR_PARASITICS=clock_tree CORR_ENDPOINTS=$(CORR_DIR)/signoff.txt.endpoints
+	$(MAKE) --no-print-directory -f flow/flow.mk correlation-stage CORR_NAME=grt \
+		CORR_ODB=$(FLOW_RESULTS)/5_1_grt.odb CORR_PARASITICS=global_route CORR_ENDPOINTS=$(CORR_DIR)/signoff.txt.endpoints
+	$(MAKE) --no-print-directory -f flow/flow.mk correlation-stage CORR_NAME=final \
+		CORR_ODB=$(ECO_RESULTS_DIR)/$(CORR_VARIANT)/6_final.odb CORR_PARASITICS=$(ECO_RESULTS_DIR)/$(CORR_VARIANT)/6_final.spef \
+		CORR_ENDPOINTS=$(CORR_DIR)/signoff.txt.endpoints
+	python3 scripts/correlation.py $(CORR_DIR) > $(CORR_DIR)/table.rst
+	cat $(CORR_DIR)/table.rst

@@ -9,10 +9,9 @@
 set sram_reach 100.0
 set sram_driver_cell sg13g2_buf_4
 set block [ord::get_db_block]
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 proc pin_centre {iterm} {
-    global dbu
+    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]]
 }
