@@ -43,6 +43,8 @@ foreach inst [$block getInsts] {
     }
 }
 
+# insert_buffer needs the parasitics of the placement as it stands.
+estimate_parasitics -placement
 set drivers {}
 dict for {key iterms} $groups {
     set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
@@ -54,6 +56,8 @@ dict for {key iterms} $groups {
         }
     }
 }
+
+estimate_parasitics -placement
 
 # global_connect passes over dont_touch cells, so supplies come first.
 global_connect
