@@ -4,8 +4,8 @@
 # at the typical and 0.38 at the fast one, and their nets are among the longest
 # of the block. Each net that reaches a macro's inputs from a driver more than
 # sram_reach away gets a buffer of its own at that macro's pins, so the pin's
-# slew no longer depends on the route. The buffers are dont_touch, because
-# later repair on short estimates removed such buffers again.
+# slew no longer depends on the route. They are not dont_touch, because hold
+# repair must be able to put delay in front of them (RSZ-3009 otherwise).
 set sram_reach 100.0
 set sram_driver_cell sg13g2_buf_4
 set block [ord::get_db_block]
@@ -58,10 +58,4 @@ dict for {key iterms} $groups {
 }
 
 estimate_parasitics -placement
-
-# global_connect passes over dont_touch cells, so supplies come first.
-global_connect
-foreach driver $drivers {
-    $driver setDoNotTouch 1
-}
 puts "SRAM drivers: [llength $drivers] buffers at macro input pins more than $sram_reach um from their drivers"
