@@ -465,3 +465,12 @@ exactly 3:2 and lies on the routing track grid (0.48 um across, 0.42 um up),
 give the die, and the core keeps a margin of three 3.78 um rows on the site
 grid inside it. A later RTL change needs a reason from a report, a
 review or a failing test, and the run record that makes it names the reason.
+
+One such change was made. Sign-off's setup report of run closure-rerun
+failed on the core end of the mw1 freed count, which decoded its own Gray
+register every cycle through a serial chain of nine XNOR gates. From commit
+81fe173 the lower nine bits of the published count are also kept in binary,
+loaded from the same next value as the Gray register, so the step is a
+compare and an increment. The Gray register still steps by one, and nothing
+changes at the ports. The RTL is frozen again at 81fe173, with the same
+outline, and revision B's equivalence refers to it (run record closure-3).

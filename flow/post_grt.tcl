@@ -15,6 +15,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 # Diodes count as loads, so antenna repair can take a net over the fanout
 # limit of 8 (17 on one placement buffer of an earlier run). Such nets are
 # repaired again before detailed routing.
+estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_helper
 detailed_placement
