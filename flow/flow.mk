@@ -119,11 +119,11 @@ check-floorplan-cases:
 	$(call expect_failure,case_sync_chain_end,RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl ACM_CHECK_ODB=$(FLOW_WORK)/cases/sync_chain_end.odb,chain 6 ends on .* the first stage of)
 	@echo "check_floorplan rejected every broken case"
 
-# Closure rounds on the routed database against sign-off's extraction. Round
-# one starts from the base variant with sign-off's parasitics of it and gives
-# the variant eco1; round two does the same from eco1 and gives the variant
-# 'closure', which is signed off. Each round ends with the flow's own report
-# and GDS of its variant.
+# Closure round on the routed database against sign-off's extraction. It
+# starts from the base variant with sign-off's parasitics of it and gives the
+# variant 'closure', which is signed off. With slew, load and setup repaired
+# at global routing against the measured gap, one round is left for the last
+# misses. It ends with the flow's own report and GDS of its variant.
 ECO_VARIANT = closure
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cliffrose_acm/$(ECO_VARIANT)
 ECO_RESULTS_DIR = $(FLOW_WORK)/results/ihp-sg13g2/cliffrose_acm
@@ -149,8 +149,7 @@ eco-round:
 	$(ORFS) FLOW_VARIANT=$(ECO_TO) do-gds
 
 eco:
-	$(MAKE) --no-print-directory -f flow/flow.mk eco-round ECO_FROM=base ECO_TO=eco1
-	$(MAKE) --no-print-directory -f flow/flow.mk eco-round ECO_FROM=eco1 ECO_TO=$(ECO_VARIANT)
+	$(MAKE) --no-print-directory -f flow/flow.mk eco-round ECO_FROM=base ECO_TO=$(ECO_VARIANT)
 
 # Setup slack of one stage at the slow corner, for the correlation table
 # Arguments: CORR_NAME, CORR_ODB, CORR_PARASITICS (placement, clock_tree,
