@@ -16,8 +16,8 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 # limit of 8 (17 on one placement buffer of an earlier run). Such nets are
 # repaired again before detailed routing.
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design_helper
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
