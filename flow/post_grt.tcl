@@ -12,13 +12,3 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
-# Diodes count as loads, so antenna repair can take a net over the fanout
-# limit of 8 (17 on one placement buffer of an earlier run). Such nets are
-# repaired again before detailed routing.
-estimate_parasitics -global_routing
-repair_design_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-check_placement -verbose
-report_check_types -max_slew -max_capacitance -max_fanout -violators
