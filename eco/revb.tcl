@@ -184,6 +184,10 @@ foreach name $egress_pins {
     set net [[$block findBTerm $name] getNet]
     if {[[$block findBTerm $name] getIoType] eq "INPUT"} {
         foreach iterm [$net getITerms] {
+            # An antenna diode on the input net stays where it is.
+            if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
             if {![repeater [$iterm getInst]]} {
                 utl::error FLW 1105 "$name reaches [[$iterm getInst] getName] without a port buffer."
             }
