@@ -233,9 +233,8 @@ arrive last. It was not kept, and the tree stays the stock one.
 Run closure-3
 -------------
 
-The flow of commit 45fe673 and its fixes after it (the SRAM-driver hook
-and the post-route hook; the last flow commit is named in the runs table),
-run stage by stage on this machine from synthesis, at 8 threads. Figures
+The flow of commit 59c87fc, run stage by stage on this machine from
+synthesis at 8 threads, then one closure round (``make eco``). Figures
 are setup at the slow corner with the functional constraints.
 
 .. list-table::

@@ -179,3 +179,53 @@ mm2 without fill. A dash means the stage was not reached.
      - no verdict (decks 0 and 4 not ended after 40 minutes)
      - -
      - `revb <revb.rst>`_
+   * - crossing-place
+     - 38fdda8
+     - placement, ideal clocks
+     - +0.09 (closure base's placement -0.45)
+     - 0 (-5.69)
+     - not judged before the tree
+     - -
+     - -
+     - -
+     - `closure-3 <closure-3.rst>`_
+   * - abc-speed
+     - not committed (38fdda8 with ABC_AREA = 0, 4 threads)
+     - placement, ideal clocks
+     - -0.36
+     - -3.76
+     - not judged before the tree
+     - -
+     - -
+     - -
+     - `closure-3 <closure-3.rst>`_
+   * - trunk
+     - not committed (a scratch branch on the closure base)
+     - clock tree and its repair
+     - -1.755 (stock tree -0.714)
+     - -8.24
+     - +0.050
+     - -
+     - -
+     - -
+     - `closure-3 <closure-3.rst>`_
+   * - closure-3-base
+     - 59c87fc
+     - GDS, before the closure round
+     - +0.104 (sign-off's extraction), +0.118 at global route
+     - 0
+     - +0.017
+     - 0
+     - 0 (router)
+     - -
+     - `closure-3 <closure-3.rst>`_
+   * - closure-3
+     - 59c87fc
+     - one closure round, whole sign-off
+     - +0.104
+     - 0
+     - +0.041
+     - 0
+     - 0 (every deck)
+     - 0.70
+     - `closure-3 <closure-3.rst>`_

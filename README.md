@@ -11,49 +11,45 @@ It is one flat block in IHP SG13G2 with twelve two-port SRAMs.
 
 ![routed layout](doc/layout_6_final.png)
 
-Routed layout of revision A (run closure, drawn by `scripts/layout_boxes.tcl`
+Routed layout of revision A (run closure-3, drawn by `scripts/layout_boxes.tcl`
 and `scripts/layout_picture.py` from the closure variant's final database):
 SRAM macros grey, standard cells blue, wire density orange. Bands from north
 to south: eb0 and eb1 macros around the E-band channel, the spine with
 heads, merger and control, mw0 and mw1 macros around the microwave channel;
 the egress and configuration registers sit in the east column.
 
-**Status: neither revision is signed off.** The RTL is frozen at commit 9fc4c0a.
-For revision A, the closure run (two ECO rounds on sign-off's extraction)
-passes every sign-off check except setup slack (-0.614 ns on 10
-endpoints), electrical (10 slew and 12 load misses at the slow corner, two
-SRAM address pins over their slew limit at the typical and fast corners) and the run
-record, which is written only at SIGNOFF PASS. Every DRC deck, the extra
-rules included, passes. The figures were first made in run closure (flow of
-763a945) and made again, the same to the picosecond, in run closure-rerun
-(commit 6323045) on a rebuilt machine. The misses stand in `signoff/pending`
-with their causes and the four attempts made on them (runs/closure.rst,
-runs/closure-2.rst).
+**Status.** The RTL is frozen at commit 81fe173 (the mw1 freed count kept in
+binary beside its Gray register, plan section RTL freeze). Revision A, run
+closure-3 (flow of 59c87fc, one closure round), passes every sign-off check
+at the limits: setup +0.104 ns and hold +0.041 ns, no slew, load or fanout
+miss, every DRC deck clean. The record run that writes runs/signoff.csv is
+described below. **Revision B is not signed off**: its ECO on the new
+revision A stopped on an antenna diode at an egress input, was fixed
+(d412bbc) and was not rerun to sign-off before this landing.
 
 ## Targets and results, revision A
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup, slow corner with OCV, both modes | WNS >= 0 | -0.614 ns, 10 of 11,641 endpoints (sign-off) | closure-rerun, 6323045 |
-| hold, every corner and mode | >= 0 | +0.050 ns (fast corner) | closure-rerun, 6323045 |
-| slew, load and fanout | Liberty's and the SDC's limits, fanout 8 | 10 slew and 12 load misses at the slow corner, the same two loads over at the typical corner and one at the fast one, 2 SRAM address pins over at the typical and fast corners (0.502 ns against 0.476, 0.399 against 0.38); fanout met | closure-rerun, 6323045 |
-| clock-pin slew, typical corner | <= 150 ps | 86.7 ps worst | closure-rerun, 6323045 |
-| port registers against the mean clock arrival | 2% of the period or 300 ps (500 with macros) | 298 ps worst, passes | closure-rerun, 6323045 |
-| DRC, main and extra rules | no item | no item; every deck finished, the longest (extra rules 0) in 666 s, the check in 1,421 s (720 s and 1,601 s beside another run in closure-rerun) | closure, 763a945; closure-rerun, 6323045 |
-| LVS, antenna, routing | pass | pass | closure-rerun, 6323045 |
-| static IR drop | 3% per rail | 0.16% (1.92 mV on VSS), fed at the TopMetal1 straps | closure-rerun, 6323045 |
-| final utilization | reported | 58.4% | closure-rerun, 6323045 |
-| merger loop in one cycle | slack >= 0 | met after the tree once its registers left the clock gates | loop-fix, 9fc4c0a |
+| setup, slow corner with OCV, both modes | WNS >= 0 | +0.104 ns (sign-off), TNS 0 | closure-3, 59c87fc |
+| hold, every corner and mode | >= 0 | +0.041 ns | closure-3, 59c87fc |
+| slew, load and fanout | Liberty's and the SDC's limits, fanout 8 | no miss at any corner | closure-3, 59c87fc |
+| clock-pin slew | <= 150 ps at the typical corner | 134.1 ps worst at the slow corner (project clock report) | closure-3, 59c87fc |
+| port registers against the mean clock arrival | 2% of the period or 300 ps (500 with macros) | passes (clk_core -0.261 to +0.161 ns) | closure-3, 59c87fc |
+| DRC, main and extra rules | no item | no item in any deck; the check took 1,256 s beside other runs | closure-3, 59c87fc |
+| LVS, antenna, routing, static IR drop | pass, 3% per rail | pass | closure-3, 59c87fc |
+| final utilization | reported | 58.81% (51.88% at the start) | closure-3, 59c87fc |
+| merger loop in one cycle | slack >= 0 | met, inside the setup figure above | closure-3, 59c87fc |
 | sustained throughput at the capped load | >= 99.9% | 100% | bench `workload`, closure |
 | E-band latency without contention | <= 8 cycles | 6 cycles | bench `latency`, closure |
-| outline | 3:2, 3,995,000 to 4,000,000 um2 | 2449.44 x 1632.96 um (3,999,837 um2), 51.82% starting utilization | RTL freeze, 9fc4c0a |
-| clock insertion and skew, slow corner | reported | clk_core 2.320 ns mean, 0.632 ns skew; clk_mw 1.470 ns, 0.301 ns | closure-rerun, 6323045 |
-| SRAM clock lead, slow corner | 0.5 to 0.8 ns | clk_core 0.460 to 0.691 ns (one pin under), clk_mw 0.679 to 0.688 ns | closure-rerun, 6323045 |
-| cells | about 31,000 (estimate) | 25,147 after synthesis at `HEAD_DEPTH` 12 | closure |
+| outline | 3:2, 3,995,000 to 4,000,000 um2 | 2449.44 x 1632.96 um (3,999,837 um2), 51.88% starting utilization | closure-3, 59c87fc |
+| clock insertion and skew, slow corner | reported | clk_core 2.388 ns mean, 0.469 ns skew; clk_mw 1.357 ns, 0.464 ns (stock tree; the trunk tried in closure-3 was not kept) | closure-3, 59c87fc |
+| SRAM clock lead, slow corner | 0.5 to 0.8 ns | clk_core 0.565 to 0.713 ns, clk_mw 0.598 to 0.715 ns | closure-3, 59c87fc |
+| cells | about 31,000 (estimate) | 25,369 after synthesis at `HEAD_DEPTH` 12 | closure-3, 59c87fc |
 | signal layers | Metal1 to Metal5 | Metal1 to Metal5, nothing on TopMetal2 | closure |
-| power, sustained workload, typical corner | reported | 46.4 mW (clock 18.2 mW) | closure-rerun, 6323045 |
+| power, sustained workload, typical corner | reported | 46.4 mW | closure-3, 59c87fc |
 | coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | sign-off `coverage`, fcfe0df |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20 | sign-off `mutants`, fcfe0df |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20; survivor 26 (bit 24 of a counter) is killed by `make counter-wrap`, which is outside the bench | sign-off `mutants`, closure-3 |
 
 ## Targets and results, revision B
 
