@@ -417,3 +417,30 @@ largest gap left. Their data comes from the SRAM capture registers over
 long nets into the east column, which is the detour case above; its cause
 was not traced further in this run, since sign-off reads them with 0.17 ns
 or more in hand.
+
+Closure round and sign-off
+--------------------------
+
+The round (``make eco``, one round from the base) read sign-off's
+extraction of the base at +0.104 ns of setup and +0.017 ns of hold at the
+fast corner, buffered the two fanout misses (3 buffers), added 54 hold
+buffers to reach the flow's 0.05 ns hold margin, and changed 57 cells and
+113 nets in all. ``signoff run signoff/cliffrose_acm.toml -j 8`` on the
+result::
+
+   FAIL  electrical   19 of 20 items passed, 114 s
+           fail pending/*: nothing fails under the pending row cliffrose_acm:electrical: remove the row
+   FAIL  slack        39 of 40 items passed, 114 s
+           fail pending/setup/*: nothing fails under the pending row cliffrose_acm:slack:setup/*: remove the row
+   PASS  drc          3 of 3 items passed, 1256 s
+   SIGNOFF FAIL cliffrose_acm (not signed off): 27 passed; failed: slack, electrical; open: record
+
+with the figures setup_slack_ns=0.10385, hold_slack_ns=0.041294,
+power_mw=46.42, cell_area_um2=7.0201e+05 and synth_cells=25369. The only
+failures were the pending rows of the old misses, which were then removed.
+``make project-checks`` on the same database passed every check (scan
+shift, four-state run, floorplan and scan chains, clock report, the drops
+run in 178 s). Clock report, slow corner, extracted: clk_core 2.126 / 2.388
+/ 2.595 ns, skew 0.469 ns, SRAM lead 0.565 to 0.713 ns; clk_mw 1.194 /
+1.357 / 1.658 ns, skew 0.464 ns, lead 0.598 to 0.715 ns; clock-pin slew
+134.1 ps at most; every clock net within a fanout of 8.
