@@ -1,0 +1,18 @@
+name,figure,value
+cliffrose_acm,bench_eb_latency_cycles,6
+cliffrose_acm,bench_fade_mw_rate_pct,100.28
+cliffrose_acm,bench_throughput_pct,100
+cliffrose_acm,cell_area_um2,702011
+cliffrose_acm,core_area_um2,3.89801e+06
+cliffrose_acm,die_area_um2,3.99984e+06
+cliffrose_acm,die_aspect_ratio,1.5
+cliffrose_acm,excepted_endpoints,6466
+cliffrose_acm,exceptions,16
+cliffrose_acm,hold_slack_ns,0.041294
+cliffrose_acm,max_delays_ns,48.333
+cliffrose_acm,period_ns,8.333
+cliffrose_acm,power_mw,46.4197
+cliffrose_acm,setup_slack_ns,0.103848
+cliffrose_acm,synth_cells,25369
+cliffrose_acm,timed_endpoints,29076
+cliffrose_acm,wire_length_um,2.67061e+06
