@@ -444,3 +444,15 @@ run in 178 s). Clock report, slow corner, extracted: clk_core 2.126 / 2.388
 / 2.595 ns, skew 0.469 ns, SRAM lead 0.565 to 0.713 ns; clk_mw 1.194 /
 1.357 / 1.658 ns, skew 0.464 ns, lead 0.598 to 0.715 ns; clock-pin slew
 134.1 ps at most; every clock net within a fanout of 8.
+
+With those rows removed, ``signoff run signoff/cliffrose_acm.toml -j 8
+--record`` on the same database::
+
+   PASS  drc          3 of 3 items passed, 1335 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cliffrose_acm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Not done in this run: a partial blockage or a lower density for the channel
+ends (once the crossings were held correctly, the microwave channel's west
+end was no longer the pocket it was), the clock trunk (above), and
+``make signoff`` as one command from a clean checkout.

@@ -18,14 +18,17 @@ to south: eb0 and eb1 macros around the E-band channel, the spine with
 heads, merger and control, mw0 and mw1 macros around the microwave channel;
 the egress and configuration registers sit in the east column.
 
-**Status.** The RTL is frozen at commit 81fe173 (the mw1 freed count kept in
-binary beside its Gray register, plan section RTL freeze). Revision A, run
-closure-3 (flow of 59c87fc, one closure round), passes every sign-off check
-at the limits: setup +0.104 ns and hold +0.041 ns, no slew, load or fanout
-miss, every DRC deck clean. The record run that writes runs/signoff.csv is
-described below. **Revision B is not signed off**: its ECO on the new
-revision A stopped on an antenna diode at an egress input, was fixed
-(d412bbc) and was not rerun to sign-off before this landing.
+**Status.** Revision A is signed off: `signoff run signoff/cliffrose_acm.toml
+--record` gave `SIGNOFF PASS cliffrose_acm: 29 passed` on run closure-3 (flow
+of 59c87fc, one closure round) and wrote runs/signoff.csv (fdc3802). Setup
++0.104 ns, hold +0.041 ns, no slew, load or fanout miss, every DRC deck
+clean. The RTL is frozen at commit 81fe173 (the mw1 freed count kept in
+binary beside its Gray register, plan section RTL freeze). **Revision B is
+not signed off at this commit**: its ECO on the closure-3 database passes
+the project's revision B checks (0.41% disturbance), and its sign-off run
+had not ended when this was written (see signoff/pending). `make signoff`
+as one command from a clean checkout was not run at this commit; the
+figures come from the same targets run one after another.
 
 ## Targets and results, revision A
 
