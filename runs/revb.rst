@@ -89,3 +89,30 @@ The egress outputs miss their 4.2 ns budget by up to 0.249 ns
 ``make views-revA views-revB`` rebuilt both revisions' views from these
 databases, and ``scripts/check_views.py`` passed on each. Not done: a second
 ECO run on the result.
+
+Run revb-closure3
+-----------------
+
+The ECO of commit d412bbc on the closure-3 database of revision A. A first
+attempt stopped at once::
+
+   [ERROR FLW-1105] m_axis_tready reaches ANTENNA_47 without a port buffer.
+
+because the new revision A has an antenna diode on that input net. The ECO
+now leaves such a diode where it is. The ECO then read +0.104 ns of setup,
+changed 8 + 11 + 136 cells (0.41%), and ``make revb-checks`` passed (68 of 68
+egress registers on their clock leaves and scan neighbours, every chain
+shifts). Sign-off (``--out build/signoff/revb-closure3``, since a stopped
+earlier run still held the default folder)::
+
+   OPEN  slack        38 of 39 items passed, 155 s
+           fail setup/func/slow_1p08V_125C: -0.41659 ns (at least 0), m_axis_tready to
+           u_egress.m_axis_tuser[1]$_DFFE_PN0P_/D; 1 of 11678 endpoints miss
+
+Every other check up to LVS passed, electrical included. The diode left in
+place is the cause: ``ANTENNA_47`` stands at (2071.7, 1031.9) um, near the
+old east-edge pin, while the pin and its port buffer are at (2353.7,
+1632.0) um. The ECO's splice of its own estimate into the extraction read
+the net short. The fix (move the diode with the port buffer, or take it out
+and repair antennas on the new route) was not run. DRC had not ended when
+the work landed.

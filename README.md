@@ -56,28 +56,28 @@ figures come from the same targets run one after another.
 
 ## Targets and results, revision B
 
-Revision B is an ECO on revision A's closure database (run revb, commit
-fd7c271, and again with the same figures in run revb-rerun, commit 6323045):
-the egress pins on the north edge, microwave budgets of 5.5 ns and egress
-budgets of 4.2 ns, the clock tree frozen. **It is not signed off.**
+Revision B is an ECO on revision A's closure database (run revb-closure3,
+commit d412bbc, on the closure-3 database): the egress pins on the north
+edge, microwave budgets of 5.5 ns and egress budgets of 4.2 ns, the clock
+tree frozen. **It is not signed off**: one egress input path misses setup,
+and its DRC had no verdict when this landed.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| disturbance (added, resized and moved cells over the start's) | at most 4% | 0.53% (41 added, 17 resized, 136 moved, 0 removed) | revb, fd7c271; revb-rerun, 6323045 |
-| frozen clock tree, logic, ports, outline, pins, pin order | unchanged except the egress pins | pass | revb, fd7c271; revb-rerun, 6323045 |
-| moved egress registers on their clock leaves and scan positions | all | 68 of 68 | revb, fd7c271; revb-rerun, 6323045 |
-| equivalence with the frozen RTL's netlist | pass | pass | revb, fd7c271; revb-rerun, 6323045 |
-| setup, slow corner | WNS >= 0 | -0.739 ns, 7 endpoints (merger, three egress outputs, mw1 pop count) | revb, fd7c271; revb-rerun, 6323045 |
-| hold | >= 0 | met | revb, fd7c271; revb-rerun, 6323045 |
-| DRC, LVS, antenna, routing, IR drop | as revision A | LVS, antenna, routing and IR drop pass; DRC has no verdict: two extra-rule decks had not ended after 40 minutes and the run was stopped (the ECO filled rows edge to edge; its fill is now the flow's, not yet run) | revb-rerun, 6323045 |
-| electrical | Liberty's and the SDC's limits | 10 slew and 6 load misses at the slow corner and the 2 SRAM address pins at the typical and fast corners, inherited from revision A | revb, fd7c271; revb-rerun, 6323045 |
-| clock-pin slew and port registers | as revision A | pass | revb, fd7c271; revb-rerun, 6323045 |
+| disturbance (added, resized and moved cells over the start's) | at most 4% | 0.41% (8 added, 11 resized, 136 moved, 0 removed) | revb-closure3, d412bbc |
+| frozen clock tree, logic, ports, outline, pins, pin order | unchanged except the egress pins | pass | revb-closure3, d412bbc |
+| moved egress registers on their clock leaves and scan positions | all | 68 of 68; scan shift passes | revb-closure3, d412bbc |
+| equivalence with the frozen RTL's netlist | pass | pass | revb-closure3, d412bbc |
+| setup, slow corner | WNS >= 0 | -0.417 ns on 1 endpoint (`m_axis_tready` to `m_axis_tuser[1]`): the input's antenna diode was left at the old pin, 880 um away | revb-closure3, d412bbc |
+| hold, slew, load and fanout | as revision A | pass | revb-closure3, d412bbc |
+| LVS, antenna, routing, IR drop | as revision A | pass | revb-closure3, d412bbc |
+| DRC | no item | no verdict: the run had not ended when this landed | revb-closure3, d412bbc |
 
-Release 1.0 was not made, because neither revision gives SIGNOFF PASS and
-`signoff run --release` admits no open item. The hand-off views of both
-revisions build from the best routed databases (`make views`, checked by
-`scripts/check_views.py`; rebuilt from the databases of closure-rerun and
-revb-rerun), and the integration notes describe both.
+Release 1.0 was not made, because revision B does not give SIGNOFF PASS and
+`signoff run --release` admits no open item. The hand-off views (`make
+views`, checked by `scripts/check_views.py`) and the integration notes were
+last built from the databases of runs closure-rerun and revb-rerun, and were
+not rebuilt from closure-3 and revb-closure3.
 
 The planned size of about 31,000 cells was an estimate. With every unit of
 the plan at full size, synthesis gives 22,087 cells at `HEAD_DEPTH` 8, and
