@@ -40,7 +40,7 @@ figures come from the same targets run one after another.
 | clock-pin slew | <= 150 ps at the typical corner | 134.1 ps worst at the slow corner (project clock report) | closure-3, 59c87fc |
 | port registers against the mean clock arrival | 2% of the period or 300 ps (500 with macros) | passes (clk_core -0.261 to +0.161 ns) | closure-3, 59c87fc |
 | DRC, main and extra rules | no item | no item in any deck; the check took 1,256 s beside other runs | closure-3, 59c87fc |
-| LVS, antenna, routing, static IR drop | pass, 3% per rail | pass | closure-3, 59c87fc |
+| LVS, antenna, routing, static IR drop | pass, 3% per rail | pass; IR drop 0.14% (1.66 mV worst on VDD) | closure-3, 59c87fc |
 | final utilization | reported | 58.81% (51.88% at the start) | closure-3, 59c87fc |
 | merger loop in one cycle | slack >= 0 | met, inside the setup figure above | closure-3, 59c87fc |
 | sustained throughput at the capped load | >= 99.9% | 100% | bench `workload`, closure |
