@@ -66,3 +66,29 @@ revb-cases:
 	grep -q "^FAIL: 1 of 8 chains do not shift" $(FLOW_LOGS)/case_revb_broken_chain.log \
 		|| { echo "scan_shift failed without finding the broken chain"; exit 1; }
 	@echo "the revision B checks rejected every broken case"
+
+# Setup slack of every egress and microwave port path at revision B's budgets,
+# before the ECO (revision A's database and sign-off's extraction of it) and
+# after (revision B's, with the extraction of its sign-off run), at the slow
+# corner, with the worst path inside the block
+PORT_SLACK_DIR = $(FLOW_WORK)/port_slack
+PORT_SLACK_AFTER_SPEF ?= build/signoff/cliffrose_acm_revb/parasitics/slow_1p08V_125C.spef
+PORT_SLACK = $(ORFS) run NUM_CORES=4 RUN_SCRIPT=$(CURDIR)/scripts/port_slack.tcl
+.PHONY: port-slack
+port-slack:
+	mkdir -p $(PORT_SLACK_DIR)
+	$(PORT_SLACK) RUN_LOG_NAME_STEM=port_slack_before ACM_PORT_ODB=$(REVB_START) \
+		ACM_PORT_SPEF=$(abspath $(REVB_PARASITICS))/slow_1p08V_125C.spef ACM_PORT_OUT=$(abspath $(PORT_SLACK_DIR))/before.tsv
+	$(PORT_SLACK) RUN_LOG_NAME_STEM=port_slack_after ACM_PORT_ODB=$(REVB_RESULTS)/6_final.odb \
+		ACM_PORT_SPEF=$(abspath $(PORT_SLACK_AFTER_SPEF)) ACM_PORT_OUT=$(abspath $(PORT_SLACK_DIR))/after.tsv
+	python3 scripts/port_slack.py $(PORT_SLACK_DIR)/before.tsv $(PORT_SLACK_DIR)/after.tsv
+
+# The table must fail where one file lacks a port's line
+.PHONY: port-slack-case
+port-slack-case:
+	sed -f tests/cases/port_slack_missing_port.sed $(PORT_SLACK_DIR)/before.tsv > $(PORT_SLACK_DIR)/case_missing_port.tsv
+	if python3 scripts/port_slack.py $(PORT_SLACK_DIR)/before.tsv $(PORT_SLACK_DIR)/case_missing_port.tsv \
+		> $(PORT_SLACK_DIR)/case_missing_port.log 2>&1; then echo "port_slack.py passed a file without m_axis_tlast"; exit 1; fi
+	grep -q "^FAIL: ports in one file only: m_axis_tlast" $(PORT_SLACK_DIR)/case_missing_port.log \
+		|| { echo "port_slack.py failed without naming m_axis_tlast"; exit 1; }
+	@echo "port_slack.py rejected the file without m_axis_tlast"

@@ -95,9 +95,6 @@ foreach net [$block getNets] {
     }
 }
 
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-
 # Egress pins
 # The revision B pin order file places the egress over the east half of the
 # east column, by the same rules as the flow's pin script, which knows only
@@ -145,23 +142,6 @@ if {[lsort $egress_pins] ne $egress_ports} {
     utl::error FLW 1103 "$pin_order: the north east_column_east section does not list exactly the m_axis_* pins."
 }
 
-set count [llength $egress_pins]
-set first [expr {$stretch_start + 5.0}]
-set pitch [expr {($stretch_end - $stretch_start - 10.0) / ($count - 1)}]
-if {$pitch < 2 * 0.48} {
-    utl::error FLW 1104 "The north edge's east_column_east stretch is too short for $count pins."
-}
-set pin_x [dict create]
-for {set index 0} {$index < $count} {incr index} {
-    set name [lindex $egress_pins $index]
-    set along [expr {round(($first + $index * $pitch) / 0.48) * 0.48}]
-    set layer [lindex {Metal2 Metal4} [expr {$index % 2}]]
-    set width [expr {2 * [[[ord::get_db_tech] findLayer $layer] getWidth] / $dbu}]
-    place_pin -pin_name $name -layer $layer -location [list $along $die_y1] \
-        -pin_size [list $width 1.0] -force_to_die_boundary
-    dict set pin_x $name $along
-}
-puts [format "Pins: %d on the north edge, east_column_east stretch, every %.2f um" $count $pitch]
 
 # Egress registers and their buffers
 # Each output is traced back through its port buffer and hold delay cells to
@@ -207,6 +187,95 @@ foreach name $egress_pins {
     }
     dict set egress_cells [$inst getName] [list $name register]
 }
+
+# Antenna diodes on the moved nets
+# A diode stays where the start's route needed it, so on a net whose pin or
+# cells move it would hold the new route to the old place: in run
+# revb-closure3 the diode of m_axis_tready stood 880 um from the pin's new
+# place. Every diode on the net of an egress pin, or on a signal net of a cell
+# that moves below, is taken off; the antenna rounds after routing put a diode
+# where the new route needs one. Clock nets keep theirs, since the tree is not
+# changed.
+set moved_nets [dict create]
+foreach name $egress_pins {
+    dict set moved_nets [[[$block findBTerm $name] getNet] getName] 1
+}
+dict for {name target} $egress_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}
+            && ![dict exists $clock_nets [$net getName]]} {
+            dict set moved_nets [$net getName] 1
+        }
+    }
+}
+set diodes {}
+foreach net_name [dict keys $moved_nets] {
+    foreach iterm [[$block findNet $net_name] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_antenna* [[$inst getMaster] getName]] && [$inst getName] ni $diodes} {
+            lappend diodes [$inst getName]
+        }
+    }
+}
+foreach name $diodes {
+    odb::dbInst_destroy [$block findInst $name]
+}
+puts "Diodes: [llength $diodes] taken off [dict size $moved_nets] moved nets: [lsort $diodes]"
+# repair_antennas names a new diode ANTENNA_ and the count of diodes in the
+# block, so with a diode taken off its first new name is one still in use,
+# and it stopped with signal 11 (run revb-diode, first two tries). The
+# highest-numbered diodes therefore take the freed names, which keeps the
+# names 1 to the count in use.
+set numbered [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> index]} {
+        dict set numbered $index $inst
+    }
+}
+set renamed {}
+foreach name [lsort -dictionary $diodes] {
+    if {![regexp {^ANTENNA_(\d+)$} $name -> freed]} {
+        continue
+    }
+    set highest [lindex [lsort -integer [dict keys $numbered]] end]
+    if {$highest eq "" || $highest < $freed} {
+        continue
+    }
+    set inst [dict get $numbered $highest]
+    dict unset numbered $highest
+    if {![$inst rename $name]} {
+        utl::error FLW 1110 "Diode [$inst getName] cannot take the name $name."
+    }
+    dict set numbered $freed $inst
+    lappend renamed "ANTENNA_$highest to $name"
+}
+puts "Diodes renamed: [expr {[llength $renamed] ? [join $renamed {, }] : {none}}]"
+
+# Incremental global routing starts after the diodes are gone: with a diode
+# taken off inside the incremental session, repair_antennas stopped after
+# routing with signal 11 in dbInst::getBBox (run revb-diode, first try).
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Egress pins placed on the north edge
+set count [llength $egress_pins]
+set first [expr {$stretch_start + 5.0}]
+set pitch [expr {($stretch_end - $stretch_start - 10.0) / ($count - 1)}]
+if {$pitch < 2 * 0.48} {
+    utl::error FLW 1104 "The north edge's east_column_east stretch is too short for $count pins."
+}
+set pin_x [dict create]
+for {set index 0} {$index < $count} {incr index} {
+    set name [lindex $egress_pins $index]
+    set along [expr {round(($first + $index * $pitch) / 0.48) * 0.48}]
+    set layer [lindex {Metal2 Metal4} [expr {$index % 2}]]
+    set width [expr {2 * [[[ord::get_db_tech] findLayer $layer] getWidth] / $dbu}]
+    place_pin -pin_name $name -layer $layer -location [list $along $die_y1] \
+        -pin_size [list $width 1.0] -force_to_die_boundary
+    dict set pin_x $name $along
+}
+puts [format "Pins: %d on the north edge, east_column_east stretch, every %.2f um" $count $pitch]
 
 # Targets below the pins
 # Port buffers go in the top row under their pin, delay cells two rows lower
@@ -280,11 +349,12 @@ proc spef_units {path} {
     return [list $capacitance $resistance]
 }
 
-proc merge_spef {extracted estimated kept merged} {
+proc merge_spef {extracted estimated kept merged scale} {
     lassign [spef_units $extracted] capacitance resistance
     lassign [spef_units $estimated] estimated_capacitance estimated_resistance
-    set factors [dict create CAP [expr {$estimated_capacitance / $capacitance}] \
-        RES [expr {$estimated_resistance / $resistance}]]
+    lassign $scale capacitance_scale resistance_scale
+    set factors [dict create CAP [expr {$capacitance_scale * $estimated_capacitance / $capacitance}] \
+        RES [expr {$resistance_scale * $estimated_resistance / $resistance}]]
     set out [open $merged w]
 
     set in [open $extracted]
@@ -329,7 +399,22 @@ proc merge_spef {extracted estimated kept merged} {
     close $out
 }
 
-proc read_parasitics {} {
+# Margin on the estimated nets
+# Sign-off's extraction of run revb-closure3, against the estimates that its
+# ECO had spliced in, on the 205 changed nets of 40 fF or more: capacitance
+# 1.02 times the estimate at the median and 1.25 at the 90th percentile,
+# resistance 1.51 and 1.96 (slow and typical corners alike). The estimate of
+# the net from _39017_ to u_egress.m_axis_tuser[1] read 122 fF for 162 fF,
+# which on its o21ai_1 driver made 0.42 ns of the 0.6 ns between the ECO's
+# +0.18 ns and sign-off's -0.417 ns. Setup repair therefore reads each
+# estimated net at the 90th percentile, capacitance times 1.25 and
+# resistance times 2; hold repair reads the plain estimate, since a longer net
+# only helps hold. Nets that keep sign-off's extraction are not scaled, so a
+# path that the ECO does not touch keeps revision A's figure.
+set setup_scale {1.25 2.0}
+set hold_scale {1.0 1.0}
+
+proc read_parasitics {{scale {1.25 2.0}}} {
     set block [ord::get_db_block]
     set kept [dict create]
     foreach net [$block getNets] {
@@ -356,29 +441,31 @@ proc read_parasitics {} {
     estimate_parasitics -placement -spef_file [file join $scratch estimate.spef]
     foreach {corner file} $::spef_files {
         merge_spef [file join $::env(ACM_START_PARASITICS) $file] [file join $scratch estimate_$corner.spef] \
-            $kept [file join $scratch $file]
+            $kept [file join $scratch $file] $scale
         read_spef -corner $corner [file join $scratch $file]
     }
-    puts "Parasitics: [dict size $kept] nets extracted, the rest estimated"
+    puts "Parasitics: [dict size $kept] nets extracted, the rest estimated, capacitance and resistance times $scale"
 }
 
-read_parasitics
+read_parasitics $setup_scale
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Repair against the revision B budgets
-# Setup is repaired to 0.1 ns, since the estimate of a moved net can read up
-# to 0.1 ns better than sign-off's extraction of its route.
+# Setup is repaired to 0.1 ns on top of the scaled estimates, the margin that
+# the flow's own ECO rounds keep.
 for {set round 1} {$round <= 3} {incr round} {
     repair_design
     repair_timing -setup -setup_margin 0.1 -repair_tns 100
-    read_parasitics
+    read_parasitics $setup_scale
     report_worst_slack -max -digits 3
 }
+read_parasitics $hold_scale
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
-read_parasitics
-report_worst_slack -max -digits 3
+read_parasitics $hold_scale
 report_worst_slack -min -digits 3
+read_parasitics $setup_scale
+report_worst_slack -max -digits 3
 
 # Legalization of new and resized cells
 lock_unchanged $egress_cells

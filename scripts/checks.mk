@@ -44,3 +44,21 @@ counter-wrap-case:
 	grep -q "^ERROR .*: eb0 DROPPED past 2^24 reads" build/counter_wrap/case/run.log || \
 		{ echo "counter-wrap-case: the run failed without a wrong eb0 DROPPED"; exit 1; }
 	@echo "counter-wrap rejected bit 24 of eb0 DROPPED stuck at 0"
+
+# Time and marker count of each DRC deck of a sign-off run (the verdict is
+# sign-off's), and its broken case: a deck log that never closed
+DRC_DECKS_RUN ?= build/signoff/cliffrose_acm_revb/drc
+DRC_DECKS_CASE = $(FLOW_WORK)/cases/drc_decks
+.PHONY: drc-decks drc-decks-case
+drc-decks:
+	python3 scripts/drc_decks.py $(DRC_DECKS_RUN)
+
+drc-decks-case:
+	rm -rf $(DRC_DECKS_CASE) && mkdir -p $(DRC_DECKS_CASE)
+	cp $(DRC_DECKS_RUN)/extra1.lyrdb $(DRC_DECKS_CASE)/
+	sed -f tests/cases/drc_deck_unfinished.sed $(DRC_DECKS_RUN)/extra1.log > $(DRC_DECKS_CASE)/extra1.log
+	if python3 scripts/drc_decks.py $(DRC_DECKS_CASE) > $(DRC_DECKS_CASE)/table.log 2>&1; then \
+		echo "drc_decks.py passed a deck that did not end"; exit 1; fi
+	grep -q "^FAIL: extra1: the log has no 'completed in' line" $(DRC_DECKS_CASE)/table.log \
+		|| { echo "drc_decks.py failed without naming extra1"; exit 1; }
+	@echo "drc_decks.py rejected the deck that did not end"
