@@ -29,14 +29,20 @@ early: $(PLACED_DB)
 # Both revisions from a clean checkout: revision A's flow to GDS and its
 # closure rounds, revision B's ECO on that database, the project's own checks
 # of what the command does not measure, and the command on each revision.
-# Every check runs even when an earlier one fails, and any failure fails make.
+# Revision A's sign-off runs beside revision B's ECO, which reads only its own
+# extraction of revision A (build/signoff/revb-start); its output follows at
+# the end. Every check runs even when an earlier one fails, and any failure
+# fails make.
+SIGNOFF_A_LOG = build/signoff-cliffrose_acm.log
 signoff: finish eco
 	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(SIGNOFF_A_LOG) 2>&1 & revision_a=$$!; \
 	$(MAKE) --no-print-directory -k project-checks FINAL_ODB=$(ECO_RESULTS)/6_final.odb \
 		FINAL_SPEF=$(ECO_RESULTS)/6_final.spef FINAL_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory revb-start-parasitics revb-eco revb-finish revb-checks || status=1; \
 	signoff run signoff/cliffrose_acm_revb.toml -j $(SIGNOFF_JOBS) || status=1; \
+	wait $$revision_a || status=1; \
+	cat $(SIGNOFF_A_LOG); \
 	exit $$status
 
 clean:
