@@ -48,8 +48,14 @@ Port timing
 -----------
 
 Budgets are the outside delay that the chip top may use, counted from the
-mean clock arrival at the block's port registers. Every input is captured in
-a flop next to its pin and every output leaves from a flop next to its pin.
+mean clock arrival at the block's port registers. Every output leaves from a
+flop through its port buffer. Every input but one goes through its port
+buffer straight to a flop; ``m_axis_tready`` also feeds the egress's ready
+logic, and its worst path ends at ``u_egress.m_axis_tuser[1]``. The port
+registers lie a median of 55 to 279 um from their pins, depending on the
+interface, and up to 2,165 um (an E-band command register) in both
+revisions; the egress median is 157 um in revision A and 55 um in revision B
+(``make clock-report`` on the closure-3 and revb-diode databases).
 
 .. list-table::
    :header-rows: 1
@@ -79,8 +85,10 @@ Clock latency
 -------------
 
 The timing models give the clock latency from each clock pin to the block's
-registers, so the chip top's tree can allow for it. Revision A's models
-(run closure, written one corner a session from sign-off's extraction):
+registers, so the chip top's tree can allow for it. They are written one
+corner a session from sign-off's extraction (``make views``), for revision A
+from run closure-3's database and for revision B from run revb-diode's.
+Revision A:
 
 .. list-table::
    :header-rows: 1
@@ -90,27 +98,56 @@ registers, so the chip top's tree can allow for it. Revision A's models
      - ``clk_mw`` latency (ns)
      - clock-to-output at 20 fF (ns)
    * - slow, 1.08 V, 125 C
-     - 1.317 to 2.477
-     - 0.486 to 1.350
-     - 2.660 to 4.100 (``clk_core``), 1.886 to 2.571 (``clk_mw``)
+     - 1.358 to 2.350
+     - 0.314 to 1.365
+     - 2.624 to 3.888 (``clk_core``), 1.683 to 2.694 (``clk_mw``)
    * - typical, 1.20 V, 25 C
-     - 0.886 to 1.668
-     - 0.332 to 0.913
-     - 1.735 to 2.584, 1.238 to 1.700
+     - 0.892 to 1.575
+     - 0.244 to 0.920
+     - 1.705 to 2.499, 1.107 to 1.705
    * - fast, 1.32 V, -40 C
-     - 0.641 to 1.191
-     - 0.242 to 0.655
-     - 1.212 to 1.736, 0.855 to 1.202
+     - 0.630 to 1.112
+     - 0.196 to 0.658
+     - 1.193 to 1.700, 0.776 to 1.141
 
-Inside the block the SRAMs are clocked ahead of their registers: at the slow
-corner ``clk_core``'s SRAM pins lead the register mean by 0.460 to 0.691 ns
-and ``clk_mw``'s by 0.679 to 0.688 ns (run closure, ``make clock-report``).
-Port registers sit within 298 ps of the mean arrival at every corner. The
+Revision B differs by at most 1 ps in latency and 4 ps in clock-to-output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core`` latency (ns)
+     - ``clk_mw`` latency (ns)
+     - clock-to-output at 20 fF (ns)
+   * - slow, 1.08 V, 125 C
+     - 1.358 to 2.349
+     - 0.314 to 1.365
+     - 2.624 to 3.892 (``clk_core``), 1.683 to 2.694 (``clk_mw``)
+   * - typical, 1.20 V, 25 C
+     - 0.892 to 1.574
+     - 0.244 to 0.919
+     - 1.705 to 2.503, 1.107 to 1.705
+   * - fast, 1.32 V, -40 C
+     - 0.629 to 1.111
+     - 0.196 to 0.658
+     - 1.195 to 1.703, 0.776 to 1.141
+
+Inside the block the SRAMs are clocked ahead of their registers. At the slow
+corner, with the flow's extraction (``make clock-report``), ``clk_core``
+reaches its 5,106 registers at 2.126 to 2.595 ns (mean 2.388, skew 0.469 ns)
+and its 18 SRAM clock pins 0.565 to 0.713 ns ahead of the register mean;
+``clk_mw`` reaches its 398 registers at 1.194 to 1.658 ns (mean 1.357, skew
+0.464 ns) and its 6 SRAM clock pins 0.598 to 0.715 ns ahead (run closure-3).
+Revision B reads 2.131 to 2.599 ns (mean 2.389) and a lead of 0.563 to
+0.711 ns on ``clk_core``, and the same figures on ``clk_mw`` (run
+revb-diode). Port registers sit within 0.264 ns of the mean arrival at the
+slow corner and within 0.151 ns at the typical one (sign-off's port skew,
+run revb-record; the clock report gives -0.261 to +0.161 ns for revision A's
+``clk_core``). The clock-pin slew is 134 ps at most at the slow corner. The
 models hold ``scan_en`` and ``test_mode`` at 0, and shift-mode timing is in
 the shift SDC only. The fast models use the SRAMs' -55 C view, the only fast
-one the kit has.
-``rst_core_n`` and ``rst_mw_n`` are asynchronous inputs. ``clk_core`` and
-``clk_mw`` are asynchronous to each other.
+one the kit has. ``rst_core_n`` and ``rst_mw_n`` are asynchronous inputs.
+``clk_core`` and ``clk_mw`` are asynchronous to each other.
 
 Deskew
 ------
@@ -153,8 +190,10 @@ TopMetal2 grid at the crossings. The specification's static drop of 3% per
 rail is the block's own budget from those crossings, and the chip top adds its
 own share. Sign-off assumes a feed at every other strap of each net every
 151.2 um along it, which a TopMetal2 grid of about 150 um pitch gives, and
-measured 0.16% (1.92 mV) of static drop on the sustained workload, with
-46.4 mW at the typical corner (run closure).
+measured on the sustained workload at the typical corner 0.14% (1.66 mV) of
+static drop on ``VDD`` and 0.13% on ``VSS`` with 46.42 mW in revision A (run
+closure-3), and 0.154% (1.85 mV) and 0.155% (1.86 mV) with 46.75 mW in
+revision B (run revb-record).
 
 Test
 ----
@@ -164,24 +203,27 @@ chain 7 on ``clk_mw``, between ``scan_in[n]`` and ``scan_out[n]``. ``scan_en``
 selects shift, and clock gates pass the clock while it is high. ``test_mode``
 makes every internal reset follow its pin. Shift runs at 25 MHz on both
 clocks. In functional operation ``scan_en`` and ``test_mode`` must be held low.
-Chains 0 to 5 hold 721 flops, chain 6 722 and chain 7 356, 5,404 in all (run
-closure, floorplan check). No chain ends on the first stage of a
-synchronizer.
+Chains 0 and 3 hold 723 flops, chains 1, 2, 4, 5 and 6 724 and chain 7 356,
+5,422 in all (run closure-3, floorplan check). Revision B keeps every chain:
+each egress register stays between its scan neighbours, and every chain
+shifts in a simulation of its routed netlist (``make revb-checks``, run
+revb-diode). No chain ends on the first stage of a synchronizer.
 
-Revision A status
------------------
+Status
+------
 
-Revision A is not signed off. Its closure run misses setup by 0.614 ns on
-10 endpoints inside the block and has 10 slew and 12 load misses on
-internal nets and two SRAM address pins up to 26 ps over their slew limit at the
-typical and fast corners (runs closure and closure-rerun, the same figures). The
-failing endpoints are internal registers, and no port budget fails.
+Both revisions are signed off: revision A by run closure-3 (``SIGNOFF PASS
+cliffrose_acm: 29 passed``) and revision B by run revb-record (``SIGNOFF PASS
+cliffrose_acm_revb: 30 passed``), each with every DRC deck, LVS, antenna,
+electrical and timing check at every corner. Setup is +0.104 ns at the slow
+corner in both (the same path inside the block), hold +0.041 ns in revision A
+and +0.046 ns in revision B at the fast corner, and no port budget is missed.
 
 Revision B
 ----------
 
 Revision B is the chip top's floorplan change, built as an ECO on revision
-A's routed database (run revb). What changed:
+A's routed database (run revb-diode). What changed:
 
 * The 69 ``m_axis_`` pins moved from the east edge to the east half of the
   north edge, beside the configuration port, in the order of
@@ -190,15 +232,17 @@ A's routed database (run revb). What changed:
   4.2 ns. Every other budget, clock and limit is revision A's.
 * The 68 egress registers and their port buffers moved under the new pins,
   each on its original clock leaf and between its original scan
-  neighbours. Repair added 41 cells and resized 17; 136 moved, 0.53% of the
-  cells in all.
+  neighbours. The antenna diode of ``m_axis_tready`` was taken off and the
+  new routes got their own. Sign-off counts 8 cells added, 16 resized and
+  142 moved, 0.44% of the cells. At the slow corner the egress keeps +0.213 ns
+  on ``m_axis_tready`` and +2.3 ns or more on its outputs; the microwave
+  ports keep +2.746 ns or more.
 
 What did not change: the RTL (the layout is proved equivalent to revision
 A's synthesized netlist), the clock tree (no clock buffer or gate added,
 removed, resized or moved), the outline, the scan chains and the supply
-pins. The timing models of revision B give the same clock latency as
-revision A's to within 10 ps at every corner, and clock-to-output up to
-4.096 ns at the slow corner. Revision B is not signed off either: it misses
-setup by 0.739 ns on 7 endpoints, three of them egress outputs at the 4.2 ns
-budget (``m_axis_tdata[47]`` by 0.249 ns), and inherits revision A's
-electrical misses.
+pins. The ECO's hold repair, whose margin of 0.05 ns lies above revision A's
+hold figure, put five delay cells on revision A paths (two microwave data
+inputs, ``scan_in[7]`` and two internal nets); the two microwave inputs keep
++2.85 ns of setup, and the worst path inside the block kept revision A's
+figure.

@@ -229,3 +229,33 @@ mm2 without fill. A dash means the stage was not reached.
      - 0 (every deck)
      - 0.70
      - `closure-3 <closure-3.rst>`_
+   * - revb-closure3
+     - d412bbc
+     - revision B ECO on closure-3, whole sign-off
+     - -0.417 (``m_axis_tready`` to ``u_egress.m_axis_tuser[1]``, 1 endpoint)
+     - -0.417
+     - +0.045
+     - 0
+     - 0 (every deck, 3,319 s of deck time)
+     - 0.70
+     - `revb <revb.rst>`_
+   * - revb-diode
+     - bf47f83
+     - revision B ECO with diodes off the moved nets and scaled estimates, whole sign-off
+     - +0.104 (port paths +0.213 or more)
+     - 0
+     - +0.046
+     - 0
+     - 0 (every deck)
+     - 0.70
+     - `revb <revb.rst>`_
+   * - revb-record
+     - 4c5f009
+     - sign-off of revb-diode's database with --record: SIGNOFF PASS
+     - +0.104
+     - 0
+     - +0.046
+     - 0
+     - 0 (every deck)
+     - 0.70
+     - `revb <revb.rst>`_

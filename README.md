@@ -18,17 +18,14 @@ to south: eb0 and eb1 macros around the E-band channel, the spine with
 heads, merger and control, mw0 and mw1 macros around the microwave channel;
 the egress and configuration registers sit in the east column.
 
-**Status.** Revision A is signed off: `signoff run signoff/cliffrose_acm.toml
---record` gave `SIGNOFF PASS cliffrose_acm: 29 passed` on run closure-3 (flow
-of 59c87fc, one closure round) and wrote runs/signoff.csv (fdc3802). Setup
-+0.104 ns, hold +0.041 ns, no slew, load or fanout miss, every DRC deck
-clean. The RTL is frozen at commit 81fe173 (the mw1 freed count kept in
-binary beside its Gray register, plan section RTL freeze). **Revision B is
-not signed off at this commit**: its ECO on the closure-3 database passes
-the project's revision B checks (0.41% disturbance), and its sign-off run
-had not ended when this was written (see signoff/pending). `make signoff`
-as one command from a clean checkout was not run at this commit; the
-figures come from the same targets run one after another.
+**Status.** Both revisions are signed off. Revision A: `signoff run
+signoff/cliffrose_acm.toml --record` gave `SIGNOFF PASS cliffrose_acm: 29
+passed` on run closure-3 (flow of 59c87fc, one closure round; runs/signoff.csv
+at fdc3802). Revision B, the ECO on that database: `signoff run
+signoff/cliffrose_acm_revb.toml --record` gave `SIGNOFF PASS
+cliffrose_acm_revb: 30 passed` on run revb-diode (ECO of bf47f83; recorded
+at 4c5f009). The RTL is frozen at commit 81fe173 (the mw1 freed count kept in
+binary beside its Gray register, plan section RTL freeze). Release 1.0 is not made at this commit: the clean-checkout run of `make signoff` that it needs had not ended when this was written.
 
 ## Targets and results, revision A
 
@@ -56,28 +53,33 @@ figures come from the same targets run one after another.
 
 ## Targets and results, revision B
 
-Revision B is an ECO on revision A's closure database (run revb-closure3,
-commit d412bbc, on the closure-3 database): the egress pins on the north
-edge, microwave budgets of 5.5 ns and egress budgets of 4.2 ns, the clock
-tree frozen. **It is not signed off**: one egress input path misses setup,
-and its DRC had no verdict when this landed.
+Revision B is an ECO on revision A's closure-3 database (run revb-diode, ECO
+of commit bf47f83, sign-off runs revb-diode and revb-record): the egress pins
+on the north edge, microwave budgets of 5.5 ns and egress budgets of 4.2 ns,
+the clock tree frozen. Figures from run revb-record (the `--record` run on
+the revb-diode database) unless marked.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| disturbance (added, resized and moved cells over the start's) | at most 4% | 0.41% (8 added, 11 resized, 136 moved, 0 removed) | revb-closure3, d412bbc |
-| frozen clock tree, logic, ports, outline, pins, pin order | unchanged except the egress pins | pass | revb-closure3, d412bbc |
-| moved egress registers on their clock leaves and scan positions | all | 68 of 68; scan shift passes | revb-closure3, d412bbc |
-| equivalence with the frozen RTL's netlist | pass | pass | revb-closure3, d412bbc |
-| setup, slow corner | WNS >= 0 | -0.417 ns on 1 endpoint (`m_axis_tready` to `m_axis_tuser[1]`): the input's antenna diode was left at the old pin, 880 um away | revb-closure3, d412bbc |
-| hold, slew, load and fanout | as revision A | pass | revb-closure3, d412bbc |
-| LVS, antenna, routing, IR drop | as revision A | pass | revb-closure3, d412bbc |
-| DRC | no item | no verdict: the run had not ended when this landed | revb-closure3, d412bbc |
+| disturbance (added, resized and moved cells over the start's) | at most 4% | 0.44% (8 added, 16 resized, 142 moved, 0 removed) | revb-record, 4c5f009 |
+| frozen clock tree, logic, ports, outline, pins, pin order | unchanged except the egress pins | pass, 69 allowed pin changes | revb-record, 4c5f009 |
+| moved egress registers on their clock leaves and scan positions | all | 68 of 68; scan shift passes through every chain (`make revb-checks`) | revb-diode, bf47f83 |
+| equivalence with the frozen RTL and its netlist | pass | pass | revb-record, 4c5f009 |
+| setup, slow corner with OCV, both modes | WNS >= 0 | +0.104 ns, TNS 0 (revision A's path inside the block, unchanged) | revb-record, 4c5f009 |
+| egress and microwave port paths at the 4.2 and 5.5 ns budgets | slack >= 0 | egress +0.213 ns (`m_axis_tready`, -0.417 ns in run revb-closure3), outputs +2.315 ns or more; microwave +2.746 ns or more (`make port-slack`) | revb-diode, bf47f83 |
+| hold, every corner and mode | >= 0 | +0.046 ns at the fast corner | revb-record, 4c5f009 |
+| slew, load and fanout | as revision A | no miss at any corner | revb-record, 4c5f009 |
+| clock-pin slew, port registers against the mean arrival | as revision A | 80.3 ps at typical; clk_core 0.264 ns, clk_mw 0.168 ns | revb-record, 4c5f009 |
+| DRC, main and extra rules | no item | no item in any deck; the check took 1,889 s | revb-record, 4c5f009 |
+| LVS, antenna, routing, static IR drop | as revision A | pass; IR drop 0.155% (1.86 mV) | revb-record, 4c5f009 |
+| power, sustained workload, typical corner | reported | 46.75 mW | revb-record, 4c5f009 |
+| sustained throughput, E-band latency | >= 99.9%, <= 8 cycles | 100%, 6 cycles | bench `workload` and `latency`, revb-record |
 
-Release 1.0 was not made, because revision B does not give SIGNOFF PASS and
-`signoff run --release` admits no open item. The hand-off views (`make
-views`, checked by `scripts/check_views.py`) and the integration notes were
-last built from the databases of runs closure-rerun and revb-rerun, and were
-not rebuilt from closure-3 and revb-closure3.
+The hand-off views of both revisions were rebuilt from the closure-3 and
+revb-diode databases (`make views`; `scripts/check_views.py` passed on each
+and `make views-cases` rejected every broken view), and *Integration notes*
+give their figures. `make revb-cases` on the revb-diode database rejected
+every broken case.
 
 The planned size of about 31,000 cells was an estimate. With every unit of
 the plan at full size, synthesis gives 22,087 cells at `HEAD_DEPTH` 8, and
@@ -106,28 +108,28 @@ halos, pin sides, routing layers, and the scan chains: count, clock of each
 chain, lengths, no chain ending on a synchronizer's first stage) with the
 broken cases under `tests/cases` that each check must reject.
 
-`make signoff` rebuilds revision A from a clean checkout: the flow to GDS
-(variant `base`), two closure rounds that repair on sign-off's extraction
-and route incrementally (`make eco`, variants `eco1` and `closure`), the
-project's own checks of the closure database (`make project-checks`: scan
-shift through every chain, the four-state run, the floorplan and scan check,
-starting and final utilization, insertion delay, skew, SRAM lead and clock
-fanout of each clock, port-register distances, eb0's DROPPED counter carried
-past 2^24), and then `signoff run` on
-the closure variant. Then it builds revision B on the closure database (`make revb` alone does
-the same after revision A), runs its checks, and runs `signoff run
-signoff/cliffrose_acm_revb.toml`. Revision A's part of it from a clean
-checkout (commit 763a945, with an empty HOME) took about two hours and gave
-the same figures as the working build. At 6323045 the same flow was run
-stage by stage on an empty build folder (run closure-rerun): 75 minutes to
-the base GDS, about 25 minutes a closure round, and the same figures again;
-`make signoff` as one command from a clean checkout was not run at that
-commit.
+`make signoff` rebuilds both revisions from a clean checkout: revision A's
+flow to GDS (variant `base`), its closure round, which repairs on sign-off's
+extraction and routes incrementally (`make eco`, variant `closure`), and
+`signoff run` on the closure variant, which runs in the background while
+make goes on with the project's own checks of the closure database (`make
+project-checks`: scan shift through every chain, the four-state run, the
+floorplan and scan check, starting and final utilization, insertion delay,
+skew, SRAM lead and clock fanout of each clock, port-register distances,
+eb0's DROPPED counter carried past 2^24) and with revision B: sign-off's
+extraction of the closure database, the ECO (`eco/revb.tcl`), its GDS, its
+checks (`make revb-checks`) and `signoff run
+signoff/cliffrose_acm_revb.toml`. `make revb` alone does revision B after
+revision A. A clean-checkout run of `make signoff` at commit 4c5f009 was started in this session and had not ended when this was written.
 
 Other targets: `make views` (the hand-off views of both revisions into
 build/views, checked against each revision's pin order by
 `scripts/check_views.py`; `make views-cases` shows the check fail on broken
-views), `make revb` (revision B, see below), `make model` (the Murphi models
+views), `make revb` (revision B), `make revb-cases` (each revision B check fails on
+its broken copy of the result), `make port-slack` (the slack of every egress
+and microwave port path before and after the ECO, with the worst path inside
+the block; `make port-slack-case`), `make drc-decks` (each DRC deck's time
+and markers from a sign-off run's folder; `make drc-decks-case`), `make model` (the Murphi models
 of the release rule, outside CI, about five minutes), `make model-faults`,
 `make coverage`, `make picture`, `make counter-wrap` (the bench's drops run
 alone in Verilator, about three minutes; `make counter-wrap-case` shows it
@@ -146,22 +148,21 @@ and a record of each run that decided something.
 
 ## Open items
 
-Every failing sign-off item stands in `signoff/pending` with its figure,
-cause and the attempts made on it: revision A's setup slack (-0.614 ns on
-10 endpoints, a chain of single-size XNOR gates in the mw1 freed count,
-packed in a full pocket at the west edge where no buffer fits beside them,
-and the mw1 pop count), its electrical misses (10 slew and 12 load misses on
-long internal nets, two SRAM address pins at the typical and fast corners), and the
-run record, which is written only at SIGNOFF PASS. Rounds that buffered
-beside drivers and SRAM pins cleared the electrical misses but read setup
-worse at sign-off, so they were not kept (runs/closure-2.rst). The placement
-change that the freed count needs (room at the west edge, or its gates held
-beside its registers between the global placements) was not made. Mutant survivors: the SRAM write clock inverted (no port-visible
-effect found: the design never reads a slot at the edge after it writes it)
-and bit 24 of a statistics counter (reached only after 2^24 drops, beyond
-the bench's time). The clock tree of revision A is the stock builder's
-H-tree from the pin with local buffers for far registers; a trunk to the
-spine was not built, and one SRAM pin leads its registers by 0.460 ns
-against the plan's 0.5 ns after routing. The flow's own estimates read
-long nets across the SRAM bands short of sign-off's extraction, which is
-why the closure rounds read sign-off's SPEF.
+Nothing stands in `signoff/pending`. Weaknesses and what was not done:
+
+- Mutant survivors in sign-off's list: 15, the SRAM write clock inverted (no
+  port-visible effect found: the design never reads a slot at the edge after
+  it writes it), and 26, bit 24 of a statistics counter, which `make
+  counter-wrap` kills outside the bench's twelve runs.
+- Revision B's hold repair works to a 0.05 ns margin, above revision A's
+  +0.041 ns, so it put five delay cells on revision A paths (two microwave
+  data inputs, `scan_in[7]` and two internal nets); the two microwave inputs
+  lost 0.67 ns of setup and keep +2.85 ns. The worst path inside the block
+  kept its figure. A margin at or under revision A's would have left them
+  alone; that ECO was not run (runs/revb.rst).
+- The clock tree is the stock builder's. A trunk to the spine lowered the mean
+  insertion delay but doubled the skew and was not kept (runs/closure-3.rst).
+- The flow's own estimates read long nets across the SRAM bands short of
+  sign-off's extraction, which is why the closure round and the revision B
+  ECO read sign-off's SPEF; the 0.4 to 0.6 ns gap on revision A's egress
+  registers was not traced further.
