@@ -259,3 +259,13 @@ mm2 without fill. A dash means the stage was not reached.
      - 0 (every deck)
      - 0.70
      - `revb <revb.rst>`_
+   * - release-1.0
+     - 4c5f009
+     - make signoff from a clean checkout (114 min), then --release on each revision: SIGNOFF PASS four times
+     - +0.104 (both revisions)
+     - 0
+     - +0.041 (A), +0.046 (B)
+     - 0
+     - 0 (every deck)
+     - 0.70
+     - `release-1.0 <release-1.0.rst>`_

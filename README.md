@@ -25,7 +25,10 @@ at fdc3802). Revision B, the ECO on that database: `signoff run
 signoff/cliffrose_acm_revb.toml --record` gave `SIGNOFF PASS
 cliffrose_acm_revb: 30 passed` on run revb-diode (ECO of bf47f83; recorded
 at 4c5f009). The RTL is frozen at commit 81fe173 (the mw1 freed count kept in
-binary beside its Gray register, plan section RTL freeze). Release 1.0 is not made at this commit: the clean-checkout run of `make signoff` that it needs had not ended when this was written.
+binary beside its Gray register, plan section RTL freeze). **Release 1.0** is tagged `v1.0`: `make signoff` from a clean checkout of
+4c5f009 rebuilt both revisions in 114 minutes and gave SIGNOFF PASS for each
+with the same figures, and `signoff run --release` then gave SIGNOFF PASS for
+each (runs/release-1.0.rst).
 
 ## Targets and results, revision A
 
@@ -36,20 +39,20 @@ binary beside its Gray register, plan section RTL freeze). Release 1.0 is not ma
 | slew, load and fanout | Liberty's and the SDC's limits, fanout 8 | no miss at any corner | closure-3, 59c87fc |
 | clock-pin slew | <= 150 ps at the typical corner | 134.1 ps worst at the slow corner (project clock report) | closure-3, 59c87fc |
 | port registers against the mean clock arrival | 2% of the period or 300 ps (500 with macros) | passes (clk_core -0.261 to +0.161 ns) | closure-3, 59c87fc |
-| DRC, main and extra rules | no item | no item in any deck; the check took 1,256 s beside other runs | closure-3, 59c87fc |
+| DRC, main and extra rules | no item | no item in any deck; the check took 1,284 s in the clean-checkout run | closure-3, 59c87fc; release-1.0, 4c5f009 |
 | LVS, antenna, routing, static IR drop | pass, 3% per rail | pass; IR drop 0.14% (1.66 mV worst on VDD) | closure-3, 59c87fc |
 | final utilization | reported | 58.81% (51.88% at the start) | closure-3, 59c87fc |
 | merger loop in one cycle | slack >= 0 | met, inside the setup figure above | closure-3, 59c87fc |
-| sustained throughput at the capped load | >= 99.9% | 100% | bench `workload`, closure |
-| E-band latency without contention | <= 8 cycles | 6 cycles | bench `latency`, closure |
+| sustained throughput at the capped load | >= 99.9% | 100% | bench `workload`, closure-3, 59c87fc |
+| E-band latency without contention | <= 8 cycles | 6 cycles | bench `latency`, closure-3, 59c87fc |
 | outline | 3:2, 3,995,000 to 4,000,000 um2 | 2449.44 x 1632.96 um (3,999,837 um2), 51.88% starting utilization | closure-3, 59c87fc |
 | clock insertion and skew, slow corner | reported | clk_core 2.388 ns mean, 0.469 ns skew; clk_mw 1.357 ns, 0.464 ns (stock tree; the trunk tried in closure-3 was not kept) | closure-3, 59c87fc |
 | SRAM clock lead, slow corner | 0.5 to 0.8 ns | clk_core 0.565 to 0.713 ns, clk_mw 0.598 to 0.715 ns | closure-3, 59c87fc |
 | cells | about 31,000 (estimate) | 25,369 after synthesis at `HEAD_DEPTH` 12 | closure-3, 59c87fc |
-| signal layers | Metal1 to Metal5 | Metal1 to Metal5, nothing on TopMetal2 | closure |
+| signal layers | Metal1 to Metal5 | Metal1 to Metal5, nothing on TopMetal2 | closure-3, 59c87fc |
 | power, sustained workload, typical corner | reported | 46.4 mW | closure-3, 59c87fc |
 | coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | sign-off `coverage`, fcfe0df |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20; survivor 26 (bit 24 of a counter) is killed by `make counter-wrap`, which is outside the bench | sign-off `mutants`, closure-3 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20; survivor 26 (bit 24 of a counter) is killed by `make counter-wrap`, which is outside the bench | sign-off `mutants`, closure-3, 59c87fc |
 
 ## Targets and results, revision B
 
@@ -73,7 +76,7 @@ the revb-diode database) unless marked.
 | DRC, main and extra rules | no item | no item in any deck; the check took 1,889 s | revb-record, 4c5f009 |
 | LVS, antenna, routing, static IR drop | as revision A | pass; IR drop 0.155% (1.86 mV) | revb-record, 4c5f009 |
 | power, sustained workload, typical corner | reported | 46.75 mW | revb-record, 4c5f009 |
-| sustained throughput, E-band latency | >= 99.9%, <= 8 cycles | 100%, 6 cycles | bench `workload` and `latency`, revb-record |
+| sustained throughput, E-band latency | >= 99.9%, <= 8 cycles | 100%, 6 cycles | bench `workload` and `latency`, revb-record, 4c5f009 |
 
 The hand-off views of both revisions were rebuilt from the closure-3 and
 revb-diode databases (`make views`; `scripts/check_views.py` passed on each
@@ -120,7 +123,9 @@ eb0's DROPPED counter carried past 2^24) and with revision B: sign-off's
 extraction of the closure database, the ECO (`eco/revb.tcl`), its GDS, its
 checks (`make revb-checks`) and `signoff run
 signoff/cliffrose_acm_revb.toml`. `make revb` alone does revision B after
-revision A. A clean-checkout run of `make signoff` at commit 4c5f009 was started in this session and had not ended when this was written.
+revision A. From a clean checkout of 4c5f009 with an empty build folder, `make signoff`
+took 114 minutes on 15 cores at 8 threads a run and gave `SIGNOFF PASS` for
+both revisions with the working build's figures (runs/release-1.0.rst).
 
 Other targets: `make views` (the hand-off views of both revisions into
 build/views, checked against each revision's pin order by
