@@ -417,6 +417,7 @@ set hold_scale {1.0 1.0}
 proc read_parasitics {{scale {1.25 2.0}}} {
     set block [ord::get_db_block]
     set kept [dict create]
+    set ::kept_nets {}
     foreach net [$block getNets] {
         set name [$net getName]
         if {[$net getSigType] in {POWER GROUND} || ![dict exists $::start_nets $name]
@@ -433,6 +434,7 @@ proc read_parasitics {{scale {1.25 2.0}}} {
         }
         if {!$moved} {
             dict set kept [string map {\\ {}} $name] 1
+            lappend ::kept_nets $net
         }
     }
 
@@ -460,8 +462,28 @@ for {set round 1} {$round <= 3} {incr round} {
     read_parasitics $setup_scale
     report_worst_slack -max -digits 3
 }
+# Hold is repaired only on nets that the ECO changed. In run revb-diode, hold
+# repair at its 0.05 ns margin, above revision A's own +0.041 ns, put five
+# delay cells on revision A paths that the ECO had not touched (mw0_data[15]
+# and [20], which lost 0.67 ns of setup, scan_in[7], reg_rdata[25] and
+# u_eb1_head.g_ring[5].entry[1]). Every net that keeps sign-off's extraction
+# is therefore set dont_touch for hold repair, which buffers no such net, and
+# freed again after it; the margin stays 0.05 ns on the changed nets.
 read_parasitics $hold_scale
+set held 0
+set held_nets {}
+foreach net $::kept_nets {
+    if {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+        incr held
+    }
+}
+puts "Hold repair: $held nets that keep sign-off's extraction set dont_touch"
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 read_parasitics $hold_scale
 report_worst_slack -min -digits 3
 read_parasitics $setup_scale
