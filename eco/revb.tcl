@@ -567,7 +567,15 @@ detailed_route {*}$route_args
 dict for {name net} $clock_nets {
     $net setDoNotTouch 0
 }
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+# Up to five rounds, the flow's own count after detailed routing
+# (MAX_REPAIR_ANTENNAS_ITER_DRT); with three, the run of db5c9df stopped with
+# one violation left (17, 2, 1 and 1 violations, the last on the egress clock
+# leaf clknet_4_6__leaf_u_egress.output_clk, Metal2 ratio 282 against 200).
+# Each round's report names its nets, and a run that ends with violations
+# keeps its database for reading.
+set antenna_rounds 5
+for {set round 1} {$round <= $antenna_rounds
+    && [check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_$round.log]} {incr round} {
     foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
@@ -577,7 +585,9 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     detailed_route {*}$route_args
 }
 if {[check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log]} {
-    utl::error FLW 1109 "Antenna violations remain after three rounds of repair."
+    write_db $::env(OBJECTS_DIR)/6_0_revb_antenna_fail.odb
+    utl::error FLW 1109 "Antenna violations remain after $antenna_rounds rounds of repair\
+        ($::env(REPORTS_DIR)/drt_antennas.log; database $::env(OBJECTS_DIR)/6_0_revb_antenna_fail.odb)."
 }
 if {![design_is_routed]} {
     utl::error FLW 1108 "The design has unrouted nets."
