@@ -337,8 +337,211 @@ margin, above revision A's own +0.041 ns, so it put five
 between the two (``mw0_data[15]`` read +0.049 ns of hold before the ECO,
 ``mw0_data[20]`` +0.051 ns at sign-off's extraction; the others are
 ``scan_in[7]`` and the nets ``reg_rdata[25]`` and
-``u_eb1_head.g_ring[5].entry[1]``). This is listed as a weakness of the ECO: a hold margin at or under
-revision A's figure would have left those paths alone. It was not rerun. The
+``u_eb1_head.g_ring[5].entry[1]``). This was a weakness of the ECO, mended in run revb-keep below. The
 other microwave ports move by 24 ps at most, from rerouted neighbours. ``make port-slack-case`` and ``make
 drc-decks-case`` show each report failing on its broken input.
 
+
+Runs revb-keep-1 and revb-keep
+------------------------------
+
+Cause: revb-diode's hold repair read every path at a 0.05 ns margin, and
+the five revision A paths whose hold at the fast corner lay between revision
+A's own +0.041 ns and 0.05 ns got a delay cell each, though the ECO had not
+touched them. Lowering the margin would have left the changed egress nets
+with less; so the margin stays and the repair is kept off the paths instead.
+
+Fix (commit db5c9df): for hold repair only, every net that keeps sign-off's
+extraction (the nets whose pins and cells the ECO did not change) is set
+dont_touch, and freed again after it. OpenROAD's hold repair buffers no
+dont_touch net, so it can reach only the nets that the ECO changed. Setup
+repair is unchanged: its 0.1 ns margin lies under revision A's +0.104 ns, so
+it reaches only the egress paths.
+
+Run revb-keep-1 (``make signoff`` in a clean checkout of db5c9df, build/
+linked to an empty folder): revision A rebuilt with the figures of
+closure-3 and ``SIGNOFF PASS cliffrose_acm: 29 passed``. The ECO read::
+
+   Hold repair: 35971 nets that keep sign-off's extraction set dont_touch
+   [INFO RSZ-0046] Found 5 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% |   0.041 |   0.000 | u_eb1_head.g_ring[1].entry[1]$_DFF_P_/SCD
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   Changes: 3 cells added, 16 resized, 137 moved and 1 removed, of 37746
+
+The five endpoints under the margin are revision A's own, on nets held
+dont_touch, and were left as revision A signed them off (RSZ-0064 says so).
+The run then stopped in the ECO's antenna rounds with one violation left
+(17, 2, 1 and 1 violations after three rounds of repair), on the egress
+clock leaf ``clknet_4_6__leaf_u_egress.output_clk``: Metal2 cumulative
+ratio 282 against 200 at the clock pins of ``u_egress.m_axis_tdata[44]`` and
+``[51]``. The diode put there in round 3 joined the net above Metal2, so
+the Metal2 piece stayed unprotected. make stopped with exit status 2.
+
+Fix (commit 2249d25): up to five rounds, the flow's own count after detailed
+routing (``MAX_REPAIR_ANTENNAS_ITER_DRT``), each round's report kept
+(``drt_antennas_N.log``), and a run that still ends with violations writes
+its database for reading before it stops.
+
+Run revb-keep (commit 2249d25's ECO on revb-keep-1's revision A database,
+``make revb-eco revb-finish revb-checks``, then ``signoff run
+signoff/cliffrose_acm_revb.toml -j 8 --record --out
+build/signoff/revb-record2``; commit f883f0f records its figures). The ECO's
+antenna rounds read 17, 2, 1, 1 and then 0 violations; rounds 2 to 4 each
+named ``clknet_4_6__leaf_u_egress.output_clk``, which took a diode in each of
+them. Sign-off printed::
+
+   PASS  frozen       7 of 7 items passed, 119 s
+   PASS  drc          3 of 3 items passed, 1179 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS cliffrose_acm_revb: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+(lock is not applicable in a clone with no lock beside it, and record
+because the run wrote the figures.)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revb-record
+     - revb-keep
+   * - setup, slow / typical / fast (ns)
+     - +0.104 / +1.596 / +1.981
+     - +0.104 / +1.596 / +1.981, revision A's
+       ``u_mw0_ingress.queue_write_enable`` to the mw0 SRAM's ``A_MEN``
+   * - hold, slow / typical / fast (ns)
+     - +0.111 / +0.098 / +0.046
+     - +0.111 / +0.090 / +0.041 (revision A: +0.041294, revb-keep +0.041356)
+   * - disturbance (sign-off)
+     - 0.44% (8 added, 16 resized, 142 moved, 0 removed)
+     - 0.43% (3 added, 16 resized, 142 moved, 0 removed; 675 nets rerouted)
+   * - disturbance (``make revb-checks``)
+     - 0.43%
+     - 0.41% (3 added, 16 resized, 136 moved of 37,600 cells)
+   * - cell area (um2)
+     - 702,380
+     - 702,293
+   * - power, typical, workload (mW)
+     - 46.75
+     - 46.75
+   * - IR drop
+     - 0.154% VDD, 0.155% VSS
+     - 0.154% VDD (1.85 mV), 0.155% VSS (1.86 mV)
+   * - clocks
+     - port skew 0.264 / 0.168 ns, clock-pin slew 80.3 ps at typical
+     - port skew 0.265 / 0.168 ns, clock-pin slew 73.0 ps at typical
+   * - electrical
+     - no miss
+     - no miss at any corner
+
+Port paths at revision B's budgets, at the slow corner, from ``make
+port-slack PORT_SLACK_AFTER_SPEF=build/signoff/revb-record2/parasitics/slow_1p08V_125C.spef``
+(before: revision A's database of revb-keep-1 with sign-off's extraction;
+after: revb-keep's database and extraction); worst bit of each port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - bits
+     - before (ns)
+     - after (ns)
+     - worst bit after
+   * - m_axis_tready (in)
+     - 1
+     - +0.500
+     - +0.213
+     - to ``u_egress.m_axis_tuser[1]``
+   * - m_axis_tdata (out)
+     - 64
+     - +2.777
+     - +2.509
+     - ``m_axis_tdata[41]``
+   * - m_axis_tlast, tuser, tvalid (out)
+     - 4
+     - +3.070 to +3.322
+     - +2.316 to +2.828
+     - ``m_axis_tvalid`` +2.316
+   * - mw0_* and mw1_* inputs
+     - 110
+     - +2.748 to +3.406
+     - +2.746 to +3.406
+     - ``mw0_data[4]`` +2.746 (2 ps less); every other port unchanged
+   * - mw_rpt_* inputs
+     - 17
+     - +3.138 to +3.164
+     - unchanged
+     - ``mw_rpt_valid`` +3.138
+   * - mw_cmd_* outputs
+     - 9
+     - +3.129 to +3.425
+     - unchanged
+     - ``mw_cmd_epoch[2]`` +3.129
+   * - worst path inside the block
+     - -
+     - +0.104
+     - +0.104
+     - ``u_mw0_ingress.queue_write_enable`` to the mw0 SRAM's ``A_MEN``, unchanged
+
+``mw0_data[15]`` and ``[20]`` keep their revision A figures. The one
+microwave change, 2 ps on ``mw0_data[4]``, is not the ECO's repair, which
+added no cell there; the router reroutes nets beside those it routes again,
+and that net was not traced. ``make port-slack-case`` rejected its broken
+input again.
+
+DRC decks, from ``make drc-decks`` on revb-keep's sign-off and on
+revb-keep-1's sign-off of revision A (decks run side by side, so times
+overlap; revb-keep's ran beside the views' extraction and the checks below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - deck
+     - revision A, revb-keep-1 (s)
+     - revision B, revb-keep (s)
+     - markers
+   * - back
+     - 199
+     - 160
+     - 0
+   * - extra0
+     - 599
+     - 522
+     - 0
+   * - extra1
+     - 265
+     - 221
+     - 0
+   * - extra2
+     - 398
+     - 328
+     - 0
+   * - extra3
+     - 376
+     - 376
+     - 0
+   * - extra4
+     - 436
+     - 370
+     - 0
+   * - extra5
+     - 255
+     - 223
+     - 0
+   * - front
+     - 195
+     - 179
+     - 0
+   * - wells
+     - 141
+     - 128
+     - 0
+   * - drc check in all
+     - 1,239
+     - 1,179
+     - 0
+
+``make drc-decks-case`` rejected the unfinished deck again. ``make
+revb-cases`` on revb-keep's database rejected every broken case (clock leaf,
+scan order, egress pin on the east edge, configuration pin moved,
+disturbance 5.39%, a chain one flop short), and ``make revb-checks`` passed
+(68 of 68 egress registers, every chain shifts).
