@@ -55,7 +55,7 @@ logic, and its worst path ends at ``u_egress.m_axis_tuser[1]``. The port
 registers lie a median of 55 to 279 um from their pins, depending on the
 interface, and up to 2,165 um (an E-band command register) in both
 revisions; the egress median is 157 um in revision A and 55 um in revision B
-(``make clock-report`` on the closure-3 and revb-diode databases).
+(``make clock-report`` on the closure-3 and revb-keep databases).
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +87,8 @@ Clock latency
 The timing models give the clock latency from each clock pin to the block's
 registers, so the chip top's tree can allow for it. They are written one
 corner a session from sign-off's extraction (``make views``), for revision A
-from run closure-3's database and for revision B from run revb-diode's.
+from run closure-3's database (as rebuilt in run revb-keep-1, with the same
+figures) and for revision B from run revb-keep's.
 Revision A:
 
 .. list-table::
@@ -110,7 +111,7 @@ Revision A:
      - 0.196 to 0.658
      - 1.193 to 1.700, 0.776 to 1.141
 
-Revision B differs by at most 1 ps in latency and 4 ps in clock-to-output:
+Revision B differs by at most 1 ps in latency and 2 ps in clock-to-output:
 
 .. list-table::
    :header-rows: 1
@@ -122,15 +123,15 @@ Revision B differs by at most 1 ps in latency and 4 ps in clock-to-output:
    * - slow, 1.08 V, 125 C
      - 1.358 to 2.349
      - 0.314 to 1.365
-     - 2.624 to 3.892 (``clk_core``), 1.683 to 2.694 (``clk_mw``)
+     - 2.625 to 3.889 (``clk_core``), 1.683 to 2.694 (``clk_mw``)
    * - typical, 1.20 V, 25 C
      - 0.892 to 1.574
      - 0.244 to 0.919
-     - 1.705 to 2.503, 1.107 to 1.705
+     - 1.706 to 2.500, 1.107 to 1.705
    * - fast, 1.32 V, -40 C
      - 0.629 to 1.111
      - 0.196 to 0.658
-     - 1.195 to 1.703, 0.776 to 1.141
+     - 1.195 to 1.701, 0.776 to 1.141
 
 Inside the block the SRAMs are clocked ahead of their registers. At the slow
 corner, with the flow's extraction (``make clock-report``), ``clk_core``
@@ -140,9 +141,9 @@ and its 18 SRAM clock pins 0.565 to 0.713 ns ahead of the register mean;
 0.464 ns) and its 6 SRAM clock pins 0.598 to 0.715 ns ahead (run closure-3).
 Revision B reads 2.131 to 2.599 ns (mean 2.389) and a lead of 0.563 to
 0.711 ns on ``clk_core``, and the same figures on ``clk_mw`` (run
-revb-diode). Port registers sit within 0.264 ns of the mean arrival at the
+revb-keep). Port registers sit within 0.265 ns of the mean arrival at the
 slow corner and within 0.151 ns at the typical one (sign-off's port skew,
-run revb-record; the clock report gives -0.261 to +0.161 ns for revision A's
+run revb-keep; the clock report gives -0.261 to +0.161 ns for revision A's
 ``clk_core``). The clock-pin slew is 134 ps at most at the slow corner. The
 models hold ``scan_en`` and ``test_mode`` at 0, and shift-mode timing is in
 the shift SDC only. The fast models use the SRAMs' -55 C view, the only fast
@@ -193,7 +194,7 @@ own share. Sign-off assumes a feed at every other strap of each net every
 measured on the sustained workload at the typical corner 0.14% (1.66 mV) of
 static drop on ``VDD`` and 0.13% on ``VSS`` with 46.42 mW in revision A (run
 closure-3), and 0.154% (1.85 mV) and 0.155% (1.86 mV) with 46.75 mW in
-revision B (run revb-record).
+revision B (run revb-keep).
 
 Test
 ----
@@ -207,23 +208,23 @@ Chains 0 and 3 hold 723 flops, chains 1, 2, 4, 5 and 6 724 and chain 7 356,
 5,422 in all (run closure-3, floorplan check). Revision B keeps every chain:
 each egress register stays between its scan neighbours, and every chain
 shifts in a simulation of its routed netlist (``make revb-checks``, run
-revb-diode). No chain ends on the first stage of a synchronizer.
+revb-keep). No chain ends on the first stage of a synchronizer.
 
 Status
 ------
 
 Both revisions are signed off: revision A by run closure-3 (``SIGNOFF PASS
-cliffrose_acm: 29 passed``) and revision B by run revb-record (``SIGNOFF PASS
-cliffrose_acm_revb: 30 passed``), each with every DRC deck, LVS, antenna,
-electrical and timing check at every corner. Setup is +0.104 ns at the slow
-corner in both (the same path inside the block), hold +0.041 ns in revision A
-and +0.046 ns in revision B at the fast corner, and no port budget is missed.
+cliffrose_acm: 29 passed``) and revision B by run revb-keep (``SIGNOFF PASS
+cliffrose_acm_revb: 29 passed``, with ``--record``), each with every DRC deck,
+LVS, antenna, electrical and timing check at every corner. Setup is +0.104 ns
+at the slow corner in both (the same path inside the block), hold +0.041 ns
+in both at the fast corner, and no port budget is missed.
 
 Revision B
 ----------
 
 Revision B is the chip top's floorplan change, built as an ECO on revision
-A's routed database (run revb-diode). What changed:
+A's routed database (run revb-keep). What changed:
 
 * The 69 ``m_axis_`` pins moved from the east edge to the east half of the
   north edge, beside the configuration port, in the order of
@@ -233,16 +234,15 @@ A's routed database (run revb-diode). What changed:
 * The 68 egress registers and their port buffers moved under the new pins,
   each on its original clock leaf and between its original scan
   neighbours. The antenna diode of ``m_axis_tready`` was taken off and the
-  new routes got their own. Sign-off counts 8 cells added, 16 resized and
-  142 moved, 0.44% of the cells. At the slow corner the egress keeps +0.213 ns
+  new routes got their own. Sign-off counts 3 cells added, 16 resized and
+  142 moved, 0.43% of the cells. At the slow corner the egress keeps +0.213 ns
   on ``m_axis_tready`` and +2.3 ns or more on its outputs; the microwave
   ports keep +2.746 ns or more.
 
 What did not change: the RTL (the layout is proved equivalent to revision
 A's synthesized netlist), the clock tree (no clock buffer or gate added,
 removed, resized or moved), the outline, the scan chains and the supply
-pins. The ECO's hold repair, whose margin of 0.05 ns lies above revision A's
-hold figure, put five delay cells on revision A paths (two microwave data
-inputs, ``scan_in[7]`` and two internal nets); the two microwave inputs keep
-+2.85 ns of setup, and the worst path inside the block kept revision A's
-figure.
+pins, and every path that the ECO did not change: its hold repair could
+reach only the changed nets, and every microwave port keeps revision A's
+slack but ``mw0_data[4]``, 2 ps less, from the router's rerouting beside the
+changed nets. The worst path inside the block keeps revision A's figure.

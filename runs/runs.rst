@@ -259,9 +259,9 @@ mm2 without fill. A dash means the stage was not reached.
      - 0 (every deck)
      - 0.70
      - `revb <revb.rst>`_
-   * - release-1.0
+   * - clean-4c5f009
      - 4c5f009
-     - make signoff from a clean checkout (114 min), then --release on each revision: SIGNOFF PASS four times
+     - make signoff from a clean checkout (114 min), then --release on each revision: SIGNOFF PASS four times; superseded by release-1.0, since that revision B put hold delay cells on revision A paths
      - +0.104 (both revisions)
      - 0
      - +0.041 (A), +0.046 (B)
@@ -269,3 +269,23 @@ mm2 without fill. A dash means the stage was not reached.
      - 0 (every deck)
      - 0.70
      - `release-1.0 <release-1.0.rst>`_
+   * - revb-keep-1
+     - db5c9df
+     - make signoff from a clean checkout: revision A SIGNOFF PASS as closure-3; revision B's ECO with hold repair kept off unchanged nets stopped with one antenna violation after three rounds
+     - +0.104 (A)
+     - 0
+     - +0.041 (A)
+     - 0
+     - 0 (A, every deck)
+     - 0.70
+     - `revb <revb.rst>`_
+   * - revb-keep
+     - 2249d25
+     - revision B ECO with five antenna rounds on revb-keep-1's revision A, sign-off with --record (f883f0f): SIGNOFF PASS
+     - +0.104 (port paths +0.213 or more)
+     - 0
+     - +0.041
+     - 0
+     - 0 (every deck, 1,179 s)
+     - 0.70
+     - `revb <revb.rst>`_

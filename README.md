@@ -56,33 +56,34 @@ each (runs/release-1.0.rst).
 
 ## Targets and results, revision B
 
-Revision B is an ECO on revision A's closure-3 database (run revb-diode, ECO
-of commit bf47f83, sign-off runs revb-diode and revb-record): the egress pins
+Revision B is an ECO on revision A's closure-3 database (run revb-keep, ECO
+of commit 2249d25, sign-off with `--record` recorded at f883f0f): the egress pins
 on the north edge, microwave budgets of 5.5 ns and egress budgets of 4.2 ns,
-the clock tree frozen. Figures from run revb-record (the `--record` run on
-the revb-diode database) unless marked.
+the clock tree frozen. Figures from run revb-keep unless marked.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| disturbance (added, resized and moved cells over the start's) | at most 4% | 0.44% (8 added, 16 resized, 142 moved, 0 removed) | revb-record, 4c5f009 |
-| frozen clock tree, logic, ports, outline, pins, pin order | unchanged except the egress pins | pass, 69 allowed pin changes | revb-record, 4c5f009 |
-| moved egress registers on their clock leaves and scan positions | all | 68 of 68; scan shift passes through every chain (`make revb-checks`) | revb-diode, bf47f83 |
-| equivalence with the frozen RTL and its netlist | pass | pass | revb-record, 4c5f009 |
-| setup, slow corner with OCV, both modes | WNS >= 0 | +0.104 ns, TNS 0 (revision A's path inside the block, unchanged) | revb-record, 4c5f009 |
-| egress and microwave port paths at the 4.2 and 5.5 ns budgets | slack >= 0 | egress +0.213 ns (`m_axis_tready`, -0.417 ns in run revb-closure3), outputs +2.315 ns or more; microwave +2.746 ns or more (`make port-slack`) | revb-diode, bf47f83 |
-| hold, every corner and mode | >= 0 | +0.046 ns at the fast corner | revb-record, 4c5f009 |
-| slew, load and fanout | as revision A | no miss at any corner | revb-record, 4c5f009 |
-| clock-pin slew, port registers against the mean arrival | as revision A | 80.3 ps at typical; clk_core 0.264 ns, clk_mw 0.168 ns | revb-record, 4c5f009 |
-| DRC, main and extra rules | no item | no item in any deck; the check took 1,889 s | revb-record, 4c5f009 |
-| LVS, antenna, routing, static IR drop | as revision A | pass; IR drop 0.155% (1.86 mV) | revb-record, 4c5f009 |
-| power, sustained workload, typical corner | reported | 46.75 mW | revb-record, 4c5f009 |
-| sustained throughput, E-band latency | >= 99.9%, <= 8 cycles | 100%, 6 cycles | bench `workload` and `latency`, revb-record, 4c5f009 |
+| disturbance (added, resized and moved cells over the start's) | at most 4% | 0.43% (3 added, 16 resized, 142 moved, 0 removed) | revb-keep, 2249d25 |
+| frozen clock tree, logic, ports, outline, pins, pin order | unchanged except the egress pins | pass, 69 allowed pin changes | revb-keep, 2249d25 |
+| moved egress registers on their clock leaves and scan positions | all | 68 of 68; scan shift passes through every chain (`make revb-checks`) | revb-keep, 2249d25 |
+| equivalence with the frozen RTL and its netlist | pass | pass | revb-keep, 2249d25 |
+| setup, slow corner with OCV, both modes | WNS >= 0 | +0.104 ns, TNS 0 (revision A's path inside the block, unchanged) | revb-keep, 2249d25 |
+| egress and microwave port paths at the 4.2 and 5.5 ns budgets | slack >= 0 | egress +0.213 ns (`m_axis_tready`, -0.417 ns in run revb-closure3), outputs +2.316 ns or more; microwave +2.746 ns or more, each port at revision A's figure but `mw0_data[4]` (2 ps less) (`make port-slack`) | revb-keep, 2249d25 |
+| hold, every corner and mode | >= 0 | +0.041 ns at the fast corner, revision A's figure; the ECO's hold repair left every unchanged net alone | revb-keep, 2249d25 |
+| slew, load and fanout | as revision A | no miss at any corner | revb-keep, 2249d25 |
+| clock-pin slew, port registers against the mean arrival | as revision A | 73.0 ps at typical; clk_core 0.265 ns, clk_mw 0.168 ns | revb-keep, 2249d25 |
+| DRC, main and extra rules | no item | no item in any deck; the check took 1,179 s | revb-keep, 2249d25 |
+| LVS, antenna, routing, static IR drop | as revision A | pass; IR drop 0.155% (1.86 mV) | revb-keep, 2249d25 |
+| power, sustained workload, typical corner | reported | 46.75 mW | revb-keep, 2249d25 |
+| sustained throughput, E-band latency | >= 99.9%, <= 8 cycles | 100%, 6 cycles | bench `workload` and `latency`, revb-keep, 2249d25 |
 
-The hand-off views of both revisions were rebuilt from the closure-3 and
-revb-diode databases (`make views`; `scripts/check_views.py` passed on each
-and `make views-cases` rejected every broken view), and *Integration notes*
-give their figures. `make revb-cases` on the revb-diode database rejected
-every broken case.
+The hand-off views of both revisions were rebuilt from revision A's closure
+database of run revb-keep-1 (flow of closure-3, same figures) and from
+revb-keep's database (`make views`, one openroad session a corner for the
+timing models; `scripts/check_views.py` passed on each and `make
+views-cases` rejected every broken view), and *Integration notes* give
+their figures. `make revb-cases` on revb-keep's database rejected every
+broken case.
 
 The planned size of about 31,000 cells was an estimate. With every unit of
 the plan at full size, synthesis gives 22,087 cells at `HEAD_DEPTH` 8, and
@@ -159,12 +160,10 @@ Nothing stands in `signoff/pending`. Weaknesses and what was not done:
   port-visible effect found: the design never reads a slot at the edge after
   it writes it), and 26, bit 24 of a statistics counter, which `make
   counter-wrap` kills outside the bench's twelve runs.
-- Revision B's hold repair works to a 0.05 ns margin, above revision A's
-  +0.041 ns, so it put five delay cells on revision A paths (two microwave
-  data inputs, `scan_in[7]` and two internal nets); the two microwave inputs
-  lost 0.67 ns of setup and keep +2.85 ns. The worst path inside the block
-  kept its figure. A margin at or under revision A's would have left them
-  alone; that ECO was not run (runs/revb.rst).
+- Revision B changes one microwave port path by 2 ps (`mw0_data[4]`,
+  +2.748 to +2.746 ns) though the ECO added no cell on it; the router
+  reroutes nets beside those it routes again, and that net was not traced
+  (runs/revb.rst).
 - The clock tree is the stock builder's. A trunk to the spine lowered the mean
   insertion delay but doubled the skew and was not kept (runs/closure-3.rst).
 - The flow's own estimates read long nets across the SRAM bands short of
