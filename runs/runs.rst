@@ -289,3 +289,13 @@ mm2 without fill. A dash means the stage was not reached.
      - 0 (every deck, 1,179 s)
      - 0.70
      - `revb <revb.rst>`_
+   * - release-1.0
+     - f883f0f
+     - make signoff from a clean checkout (110 min), then --release on each revision: SIGNOFF PASS four times
+     - +0.104 (both revisions)
+     - 0
+     - +0.041 (both)
+     - 0
+     - 0 (every deck; 1,420 s and 1,249 s)
+     - 0.70
+     - `release-1.0 <release-1.0.rst>`_

@@ -23,12 +23,13 @@ signoff/cliffrose_acm.toml --record` gave `SIGNOFF PASS cliffrose_acm: 29
 passed` on run closure-3 (flow of 59c87fc, one closure round; runs/signoff.csv
 at fdc3802). Revision B, the ECO on that database: `signoff run
 signoff/cliffrose_acm_revb.toml --record` gave `SIGNOFF PASS
-cliffrose_acm_revb: 30 passed` on run revb-diode (ECO of bf47f83; recorded
-at 4c5f009). The RTL is frozen at commit 81fe173 (the mw1 freed count kept in
-binary beside its Gray register, plan section RTL freeze). **Release 1.0** is tagged `v1.0`: `make signoff` from a clean checkout of
-4c5f009 rebuilt both revisions in 114 minutes and gave SIGNOFF PASS for each
-with the same figures, and `signoff run --release` then gave SIGNOFF PASS for
-each (runs/release-1.0.rst).
+cliffrose_acm_revb: 29 passed` on run revb-keep (ECO of 2249d25; recorded at
+f883f0f). The RTL is frozen at commit 81fe173 (the mw1 freed count kept in
+binary beside its Gray register, plan section RTL freeze). **Release 1.0** is
+tagged `v1.0`: `make signoff` from a clean checkout of f883f0f rebuilt both
+revisions in 110 minutes and gave SIGNOFF PASS for each with the same
+figures, and `signoff run --release` then gave SIGNOFF PASS for each
+(runs/release-1.0.rst).
 
 ## Targets and results, revision A
 
@@ -39,7 +40,7 @@ each (runs/release-1.0.rst).
 | slew, load and fanout | Liberty's and the SDC's limits, fanout 8 | no miss at any corner | closure-3, 59c87fc |
 | clock-pin slew | <= 150 ps at the typical corner | 134.1 ps worst at the slow corner (project clock report) | closure-3, 59c87fc |
 | port registers against the mean clock arrival | 2% of the period or 300 ps (500 with macros) | passes (clk_core -0.261 to +0.161 ns) | closure-3, 59c87fc |
-| DRC, main and extra rules | no item | no item in any deck; the check took 1,284 s in the clean-checkout run | closure-3, 59c87fc; release-1.0, 4c5f009 |
+| DRC, main and extra rules | no item | no item in any deck; the check took 1,420 s in the release run | closure-3, 59c87fc; release-1.0, f883f0f |
 | LVS, antenna, routing, static IR drop | pass, 3% per rail | pass; IR drop 0.14% (1.66 mV worst on VDD) | closure-3, 59c87fc |
 | final utilization | reported | 58.81% (51.88% at the start) | closure-3, 59c87fc |
 | merger loop in one cycle | slack >= 0 | met, inside the setup figure above | closure-3, 59c87fc |
@@ -124,9 +125,9 @@ eb0's DROPPED counter carried past 2^24) and with revision B: sign-off's
 extraction of the closure database, the ECO (`eco/revb.tcl`), its GDS, its
 checks (`make revb-checks`) and `signoff run
 signoff/cliffrose_acm_revb.toml`. `make revb` alone does revision B after
-revision A. From a clean checkout of 4c5f009 with an empty build folder, `make signoff`
-took 114 minutes on 15 cores at 8 threads a run and gave `SIGNOFF PASS` for
-both revisions with the working build's figures (runs/release-1.0.rst).
+revision A. From a clean checkout of f883f0f with an empty build folder, `make signoff`
+took 110 minutes on 15 cores at 8 threads a run and gave `SIGNOFF PASS` for
+both revisions with the working builds' figures (runs/release-1.0.rst).
 
 Other targets: `make views` (the hand-off views of both revisions into
 build/views, checked against each revision's pin order by
