@@ -97,3 +97,9 @@ figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"
 min = 1.4985
 max = 1.5015
+
+# Release 1.1, power recovery: revision A's goal, at most 85% of release 1.0's
+# 46.42 mW, on the sustained workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 39.4
