@@ -221,3 +221,5 @@ dict for {group flops} $groups {
         $group [llength $sources] $distance [dict size $feeders]]
 }
 puts "Crossing sources: $held_sources registers held beside their own logic"
+
+source [file join [file dirname [info script]] port_registers.tcl]

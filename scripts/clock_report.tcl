@@ -81,7 +81,9 @@ foreach port [concat [all_inputs] [all_outputs]] {
     }
     foreach path $paths {
         set pin [get_property $path $side]
-        if {[sta::object_type $pin] eq "Pin"} {
+        # A clock gate's enable ends a port path too, but the gate is no
+        # register.
+        if {[sta::object_type $pin] eq "Pin" && [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm GCLK] eq "NULL"} {
             dict lappend port_registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] [get_full_name $port]
         }
     }
