@@ -83,9 +83,11 @@ export SLEW_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # Clock tree
-# Liberty's fanout limit of 8 binds clock nets too.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 200
+# flow/clock_tree.tcl builds both trees before the flow's tree step. Given
+# the two clock ports' nets alone, which now drive one buffer each, the
+# flow's builder finds them buffered already and adds nothing.
+export PRE_CTS_TCL = $(ACM_FLOW)/clock_tree.tcl
+export CTS_ARGS = -clk_nets {clk_core clk_mw}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ACM_FLOW)/post_cts.tcl
 export ACM_SDC_FILE = $(SDC_FILE)

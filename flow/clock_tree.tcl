@@ -1,0 +1,356 @@
+# Clock trees of clk_core and clk_mw, built before the flow's tree step
+
+# Each clock gets a tree of fixed depth built from the sinks' places. Leaf
+# buffers drive at most eight registers. Clock gates are cloned, one copy for
+# each group of up to four nearby leaves, and ungated leaves get a buf_1 stage
+# in the same place, so every register sits the same number of stages below
+# the root. The levels above are clustered eight at a time up to one root,
+# which a trunk joins to a buffer at the clock pin. Each SRAM clock pin gets
+# a buffer of its own, hung three levels above the leaves, which is where its
+# lead comes from. The flow's tree builder then finds every clock net already
+# buffered and leaves it alone.
+set fanout 8
+set gate_leaves 2
+set leaf_span 120.0
+set gate_span 150.0
+set sram_level 4
+set leaf_slew 0.150
+set sram_slew 0.080
+set inner_slew 0.120
+set trunk_step 2000.0
+set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# ORFS sources this file inside a procedure, so what the procedures below
+# share is global.
+set ::block [ord::get_db_block]
+set block $::block
+set ::dbu [expr {double([$block getDbUnitsPerMicron])}]
+set dbu $::dbu
+
+proc centre {iterm} {
+    set box [$iterm getBBox]
+    set dbu $::dbu
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Macros with their halo, where no buffer can stand
+set ::keepouts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::keepouts [list [expr {[$box xMin] / $dbu - 12}] [expr {[$box yMin] / $dbu - 12}] \
+            [expr {[$box xMax] / $dbu + 12}] [expr {[$box yMax] / $dbu + 12}]]
+    }
+}
+set core [$block getCoreArea]
+set ::core_box [list [expr {[$core xMin] / $dbu + 5}] [expr {[$core yMin] / $dbu + 5}] \
+    [expr {[$core xMax] / $dbu - 5}] [expr {[$core yMax] / $dbu - 5}]]
+
+# A spot outside every macro, nearest the wanted one
+proc free_spot {x y} {
+    lassign $::core_box x0 y0 x1 y1
+    set x [expr {min(max($x, $x0), $x1)}]
+    set y [expr {min(max($y, $y0), $y1)}]
+    foreach box $::keepouts {
+        lassign $box bx0 by0 bx1 by1
+        if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+            set best {}
+            foreach candidate [list [list $bx0 $y] [list $bx1 $y] [list $x $by0] [list $x $by1]] {
+                lassign $candidate cx cy
+                if {$cx < $x0 || $cx > $x1 || $cy < $y0 || $cy > $y1} {
+                    continue
+                }
+                set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $cx $cy]
+                }
+            }
+            lassign $best -> x y
+        }
+    }
+    return [list $x $y]
+}
+
+# Groups of at most 'size' points and at most 'span' um across (half the
+# perimeter), by halving along the longer side. A point is a list whose
+# second and third elements are x and y.
+proc cluster {points size {span 1e9}} {
+    set count [llength $points]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set groups [expr {int(ceil($count / double($size)))}]
+    if {$groups <= 1} {
+        if {$count == 1 || $width + $height <= $span} {
+            return [list $points]
+        }
+        set groups 2
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $points]
+    set first_groups [expr {$groups / 2}]
+    set split [expr {int(round($count * double($first_groups) / $groups))}]
+    set split [expr {min($split, $first_groups * $size)}]
+    set split [expr {max($split, $count - ($groups - $first_groups) * $size, 1)}]
+    return [concat [cluster [lrange $sorted 0 [expr {$split - 1}]] $size $span] \
+        [cluster [lrange $sorted $split end] $size $span]]
+}
+
+proc mean_place {points} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 1]}]
+        set sum_y [expr {$sum_y + [lindex $point 2]}]
+    }
+    return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+proc place_inst {inst x y} {
+    lassign [free_spot $x $y] x y
+    $inst setLocation [expr {int($x * $::dbu)}] [expr {int($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+# A new clock buffer at (x, y) driving the given input terms. Returns a point
+# for the next level up: the buffer's input term and its place.
+proc add_driver {name master x y loads} {
+    set block $::block
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    place_inst $inst $x $y
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    foreach load $loads {
+        $load disconnect
+        $load connect $net
+    }
+    [$inst findITerm X] connect $net
+    lappend ::tree_buffers $inst
+    return [list [$inst findITerm A] {*}[centre [$inst findITerm A]]]
+}
+
+# Egress registers
+# Revision B moves the egress registers from the east edge to the north
+# edge's east end, up to about 650 um, and they must keep their leaves, which
+# it may not resize. Their leaves therefore start at buf_8, which drives such
+# a net (about 100 fF more) within the clock pins' slew limit.
+set ::egress_registers [dict create]
+foreach port [get_ports m_axis_*] {
+    if {[get_property $port direction] eq "input"} {
+        set paths [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+        set side endpoint
+    } else {
+        set paths [find_timing_paths -to $port -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+        set side startpoint
+    }
+    foreach path $paths {
+        set pin [get_property $path $side]
+        if {[sta::object_type $pin] eq "Pin"} {
+            dict set ::egress_registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+        }
+    }
+}
+set ::egress_leaf sg13g2_buf_8
+
+proc leaf_master {group} {
+    foreach point $group {
+        if {[dict exists $::egress_registers [[[lindex $point 0] getInst] getName]]} {
+            return $::egress_leaf
+        }
+    }
+    return sg13g2_buf_1
+}
+
+set ::tree_buffers {}
+set clone_count 0
+set sram_buffers 0
+set summary {}
+
+foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set port [lindex [get_property $clock sources] 0]
+    set bterm [$block findBTerm [get_full_name $port]]
+    set root_net [$bterm getNet]
+
+    # Sinks of the port's net, by kind
+    set registers {}
+    set gates {}
+    set srams [dict create]
+    foreach iterm [$root_net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            dict lappend srams [$inst getName] $iterm
+        } elseif {[$inst findITerm GCLK] ne "NULL"} {
+            lappend gates $inst
+        } elseif {[$master isSequential]} {
+            lappend registers [list $iterm {*}[centre $iterm]]
+        } else {
+            utl::error FLW 980 "$clock_name drives [$inst getName] ([$master getName]), which is neither register, clock gate nor SRAM."
+        }
+    }
+
+    # Level 1 and 2 under the clock gates: leaves of up to eight registers,
+    # and one copy of the gate for every group of up to four leaves
+    set level2 {}
+    set gated 0
+    foreach gate $gates {
+        set gate_net [[$gate findITerm GCLK] getNet]
+        set gate_registers {}
+        foreach iterm [$gate_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                if {![[[$iterm getInst] getMaster] isSequential] || [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+                    utl::error FLW 981 "Clock gate [$gate getName] drives [[$iterm getInst] getName], which is not a register."
+                }
+                lappend gate_registers [list $iterm {*}[centre $iterm]]
+            }
+        }
+        incr gated [llength $gate_registers]
+        set leaves {}
+        foreach group [cluster $gate_registers $fanout $leaf_span] {
+            set name clock_leaf_[llength $::tree_buffers]
+            lappend leaves [add_driver $name [leaf_master $group] {*}[mean_place $group] [lmap point $group {lindex $point 0}]]
+        }
+        set copy 0
+        foreach group [cluster $leaves $gate_leaves $gate_span] {
+            lassign [mean_place $group] x y
+            if {$copy == 0} {
+                set instance $gate
+                set output [[$gate findITerm GCLK] getNet]
+                foreach iterm [$output getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        $iterm disconnect
+                    }
+                }
+            } else {
+                set instance [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copy"]
+                foreach pin {GATE SCE} {
+                    [$instance findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+                [$instance findITerm CLK] connect $root_net
+                set output [odb::dbNet_create $block "[$gate getName]_copy${copy}_clock"]
+                [$instance findITerm GCLK] connect $output
+                incr clone_count
+            }
+            $output setSigType CLOCK
+            place_inst $instance $x $y
+            foreach point $group {
+                [lindex $point 0] connect $output
+            }
+            lappend level2 [list [$instance findITerm CLK] {*}[centre [$instance findITerm CLK]]]
+            incr copy
+        }
+    }
+
+    # Levels 1 and 2 of the free registers: the buf_1 stage stands for the
+    # clock gate that the gated leaves have above them
+    set leaves {}
+    foreach group [cluster $registers $fanout $leaf_span] {
+        set name clock_leaf_[llength $::tree_buffers]
+        lappend leaves [add_driver $name [leaf_master $group] {*}[mean_place $group] [lmap point $group {lindex $point 0}]]
+    }
+    foreach group [cluster $leaves $gate_leaves $gate_span] {
+        set name clock_stage_[llength $::tree_buffers]
+        lappend level2 [add_driver $name sg13g2_buf_1 {*}[mean_place $group] [lmap point $group {lindex $point 0}]]
+    }
+
+    # SRAM clock pins, one buffer at each macro's pins
+    set sram_points {}
+    dict for {macro iterms} $srams {
+        lassign [mean_place [lmap iterm $iterms {list $iterm {*}[centre $iterm]}]] x y
+        set box [[$block findInst $macro] getBBox]
+        set y [expr {abs($y - [$box yMin] / $dbu) < abs($y - [$box yMax] / $dbu) ? [$box yMin] / $dbu - 14 : [$box yMax] / $dbu + 14}]
+        set name clock_sram_[llength $::tree_buffers]
+        lappend sram_points [add_driver $name sg13g2_buf_16 $x $y $iterms]
+        incr sram_buffers
+    }
+
+    # Levels above, eight at a time, up to the root
+    set level 2
+    set sinks $level2
+    while {1} {
+        if {$level == $sram_level} {
+            set sinks [concat $sinks $sram_points]
+        }
+        incr level
+        set parents {}
+        foreach group [cluster $sinks $fanout] {
+            set name clock_${clock_name}_level${level}_[llength $::tree_buffers]
+            lappend parents [add_driver $name sg13g2_buf_4 {*}[mean_place $group] [lmap point $group {lindex $point 0}]]
+        }
+        set sinks $parents
+        if {[llength $sinks] == 1 && $level > $sram_level} {
+            break
+        }
+    }
+    set root [lindex $sinks 0]
+
+    # Trunk from the clock pin to the root: a buffer at the pin, and repeaters
+    # along the way where the root is far
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    lassign [lrange $root 1 2] root_x root_y
+    set length [expr {abs($root_x - $pin_x) + abs($root_y - $pin_y)}]
+    set repeaters [expr {int($length / $trunk_step)}]
+    set load [lindex $root 0]
+    for {set step $repeaters} {$step >= 1} {incr step -1} {
+        set fraction [expr {double($step) / ($repeaters + 1)}]
+        set x [expr {$pin_x + ($root_x - $pin_x) * $fraction}]
+        set y [expr {$pin_y + ($root_y - $pin_y) * $fraction}]
+        set name clock_${clock_name}_trunk_[llength $::tree_buffers]
+        set load [lindex [add_driver $name sg13g2_buf_16 $x $y [list $load]] 0]
+    }
+    set name clock_${clock_name}_pin
+    add_driver $name sg13g2_buf_16 $pin_x $pin_y [list $load]
+    set pin_buffer [lindex $::tree_buffers end]
+    [$pin_buffer findITerm A] connect $root_net
+    lappend summary [format "%s: %d registers (%d behind %d clock gates), %d SRAMs, %d levels, trunk of %.0f um with %d repeaters" \
+        $clock_name [expr {[llength $registers] + $gated}] $gated [llength $gates] [dict size $srams] $level $length $repeaters]
+}
+
+# Buffer sizes
+# Every buffer starts small and steps up one size at a time until the timer,
+# on the flow's placement parasitics, gives an output slew within the aim at
+# every corner: leaves and SRAM buffers for the clock pins' limit, the rest
+# to keep the stages even. Changing a size changes its driver's load, so the
+# steps repeat until nothing changes.
+set_propagated_clock [all_clocks]
+for {set pass 1} {$pass <= 6} {incr pass} {
+    estimate_parasitics -placement
+    set resized 0
+    foreach inst $::tree_buffers {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        set aim $inner_slew
+        if {[string match clock_leaf_* $name]} {
+            set aim $leaf_slew
+        } elseif {[string match clock_sram_* $name]} {
+            set aim $sram_slew
+        }
+        if {[string match clock_stage_* $name]} {
+            continue
+        }
+        set slew [get_property [get_pins $name/X] slew_max]
+        set index [lsearch $buffer_sizes $master]
+        if {$slew > $aim && $index < [llength $buffer_sizes] - 1} {
+            $inst swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes [expr {$index + 1}]]]
+            incr resized
+        }
+    }
+    puts "Clock tree: sizing pass $pass, $resized buffers up one size"
+    if {!$resized} {
+        break
+    }
+}
+
+set sizes [dict create]
+foreach inst $::tree_buffers {
+    dict incr sizes [[$inst getMaster] getName]
+}
+foreach line $summary {
+    puts "Clock tree: $line"
+}
+puts "Clock tree: [dict size $::egress_registers] egress registers on leaves of $::egress_leaf or more"
+puts "Clock tree: [llength $::tree_buffers] buffers ([join [lmap {size count} $sizes {format "%s %d" $size $count}] {, }]), $clone_count clock gate copies, $sram_buffers SRAM buffers"
