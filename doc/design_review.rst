@@ -278,3 +278,88 @@ failing case, and were put through the same table.
        again, and a newer report sampled before then replaces it. The
        reference model follows the same rule.
      - ``tracker`` (reports at edges 0, 5 and 11)
+
+Review of the clock trees
+-------------------------
+
+For release 1.1 the clock section of the plan was rewritten for trees of our
+own, and one reviewer with no part in it got the requirements and the revised
+plan and worked cases through it before the tree went into the flow. The
+reviewer's cases that held include the fanout at every level (the root of
+``clk_core`` drives 4, of ``clk_mw`` 7), the level counts, the insertion sums
+and the leaf slew at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The macro's data inputs need 1.01 ns of hold at the slow corner. With
+       a lead of 0.6 to 0.7 ns and the fastest clock-to-output of 0.31 ns the
+       hold fails by 0.04 to 0.14 ns, and by up to 0.4 ns with OCV and a
+       launching register on an early branch. At the fast corner the lead
+       is 0.30 to 0.35 ns, not 0.4.
+     - serious
+     - The plan no longer claims that the lead covers the hold. It covers
+       most of it, and the flow's hold repair puts delay in front of the
+       macro inputs for the rest, where the setup has about 0.9 ns to
+       spare. The fast-corner scaling is corrected to about half.
+     - sign-off ``timing`` (hold, every mode at the fast and slow corners)
+       and the clock report's SRAM lead
+   * - K2
+     - The 120 ps slew aim above the leaves cannot be met by a gate copy
+       (slgcp_1 comes in one size) on two leaves within 150 um (160 to
+       180 ps), nor by buf_16 at the root and level 5 (over 135 ps).
+     - minor
+     - The plan says which cells are not sized and what slew they reach.
+       The aim binds only the buffers that can grow. The limit that
+       sign-off holds is the clock pins' 150 ps at the typical corner.
+     - sign-off ``timing`` (clock-pin slew); the tree step's log of sizes
+   * - K3
+     - The gate copy and the buf_1 above free leaves match in output slew
+       but not in delay: the gate is about 40 ps slower at the slow corner
+       and 17 ps at the fast one, so free registers run early.
+     - minor
+     - Stated in the plan and counted in the expected skew. A gate with its
+       enable tied high would match, but adds always-on gates for 40 ps.
+     - the clock report's skew at the slow corner
+   * - K4
+     - The read-path table used 0.10 ns for the capture register's setup.
+       The scan flop needs 0.35 to 0.37 ns, so 1.37 ns is left for the
+       wire, not 1.7.
+     - minor
+     - Table corrected, with the OCV of the unshared clock paths.
+     - sign-off ``timing`` (setup at the slow corner)
+   * - K5
+     - The lead takes 0.6 to 0.7 ns of setup from every path into a macro.
+       A refill read enable driven in the cycle of the pop would put that
+       loss inside the merger loop.
+     - minor
+     - The plan counts the loss. The paths into the macros are timed by
+       sign-off like any other; in release 1.0 the worst of them (the
+       microwave queue write enable into ``A_MEN``) set the block's setup
+       figure, and the merger loop's worst path ends at a front register.
+     - sign-off ``timing``; the three named paths in the run record
+   * - K6
+     - A direct path between registers whose clocks split at the root fails
+       hold at the slow corner as well as the fast one (-0.08 and -0.09 ns
+       with the expected skew). A scan hop between leaves has no logic, so
+       shift hold is worse than functional hold.
+     - minor
+     - The plan says so. The flow repairs hold at all three corners with
+       ``scan_en`` free, so shift paths are repaired too.
+     - sign-off ``timing`` (hold in ``func`` and ``shift``)
+   * - K7
+     - Revision B moves the egress registers about 400 to 650 um and keeps
+       their leaves, which it may not resize. A buf_2 leaf then reaches
+       176 ps of clock-pin slew at the typical corner.
+     - serious
+     - The tree script finds the egress registers by their ports and starts
+       their leaves at buf_8, which holds such a net at about 80 ps.
+     - revision B's sign-off (clock-pin slew, port registers against the
+       mean)

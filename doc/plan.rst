@@ -172,11 +172,17 @@ Metal2 and their supply stripes in Metal4, so they stay in R0 or MX.
 The kit's slow-corner Liberty (1.08 V, 125 C) gives a read access of 6.56 ns
 for the 512x32 and 5.25 ns for the 256x32, and hold times up to 1.03 ns on
 the data inputs and 0.85 ns on the address. At the fast corner the hold is
-0.40 ns. A flop's clock-to-output at the slow corner is about 0.35 ns, so a
+0.40 ns. A flop's clock-to-output at the slow corner is about 0.31 ns, so a
 register next to the macro with the same clock arrival misses the input hold
 by about 0.7 ns. We clock the macros 0.5 to 0.8 ns ahead of the registers
-around them. The hold margin then grows by the same amount, and the read path
-keeps its slack.
+around them. That gives the read path its time back and covers most of the
+input hold. It does not cover all of it: with 5% OCV and the tree's skew a
+data input needs about 0.95 ns of lead at the slow corner and 0.38 ns at the
+fast one, so the flow's hold repair puts delay cells in front of the macro
+inputs for the rest. Those paths have about 0.9 ns of setup to spare. The
+lead is a loss to every path that ends at a macro input, and the worst of
+them set the block's setup figure (the microwave queue write enable into
+``A_MEN``).
 
 .. list-table::
    :header-rows: 1
@@ -187,15 +193,17 @@ keeps its slack.
      - 6.89
    * - macro clock lead
      - -0.60
-   * - capture register setup
-     - 0.10
+   * - capture register setup (scan flop)
+     - 0.37
    * - setup uncertainty
      - 0.25
+   * - OCV on the clock paths the two ends do not share
+     - 0.05
    * - total against the 8.333 ns period
-     - 6.64
+     - 6.96
 
 We capture read data in a flop at the SRAM pins with no logic in between, so
-the 1.7 ns left over is kept for the wire to the capture register. The BIST
+the 1.37 ns left over is kept for the wire to the capture register. The BIST
 inputs are tied off, the bit masks are all ones, and ``A_DLY`` and ``B_DLY``
 are tied high as the datasheet asks.
 
@@ -237,6 +245,181 @@ Every crossing is bounded in the constraints by a maximum delay of one period
 of the faster clock, without clock latency, and its hold check is cut. This
 keeps the synchronizer input's skew below one capture period, which is what
 a Gray pointer needs.
+
+Clock trees
+-----------
+
+Both trees are built by our own script (``flow/clock_tree.tcl``) before the
+flow's tree step, from the placed sinks. Every register is the same number of
+stages below its clock pin, and every net of the tree drives at most eight
+pins, Liberty's fanout limit. The counts below are those of the release 1.0
+netlist, read by the script from the placed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - behind clock gates
+     - clock gates
+     - SRAM clock pins
+   * - ``clk_core``
+     - 5,106
+     - 3,825
+     - 119
+     - 18 on 12 macros
+   * - ``clk_mw``
+     - 398
+     - 42
+     - 2
+     - 6 on 6 macros
+
+Three quarters of the core registers sit behind clock gates, and a gate's
+registers can spread over more than a millimetre (the 64 read-data capture
+registers of an E-band buffer lie at the pins of two SRAMs 700 um apart).
+A gate with a subtree of its own over such a distance arrives last. We
+therefore build the tree from the bottom, so that a gated register and a free
+one see the same stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - driver
+     - loads
+     - size
+   * - 1, leaf
+     - buffer
+     - up to 8 registers within 120 um (half the perimeter of their box)
+     - buf_1 to buf_4
+   * - 2
+     - a copy of the registers' clock gate, or a buf_1 above free leaves
+     - up to 2 leaves within 150 um
+     - slgcp_1, buf_1
+   * - 3 and up
+     - buffer
+     - up to 8 drivers of the level below, grouped by place
+     - buf_4 to buf_16
+   * - root
+     - buffer at the centre of its loads
+     - up to 8
+     - buf_16
+   * - pin
+     - buf_16 at the clock pin, driving the trunk to the root
+     - the root
+     - buf_16
+
+Each group is made by halving the sinks along the longer side of their box,
+with counts kept as even as the fanout allows, and its driver stands at the
+group's centre, moved out of any macro and its halo. A gate is cloned once for
+each pair of its leaves. Every copy takes the original's enable and test
+enable (``scan_en``) and sits between its two leaves, so a gate's registers
+are clocked from wherever they stand. The buf_1 above a pair of free leaves
+has the same output stage and load as a gate copy, and it exists only to keep
+the free registers at the gated registers' depth. The two give the same
+output slew, but the gate's rising delay is about 40 ps longer at the slow
+corner and 17 ps at the fast one, so free registers run that much early
+against gated ones. The skew figures below include it.
+
+Every buffer starts at its level's smallest size, and the script raises it
+one size at a time until the timer, on the flow's placement parasitics, gives
+an output slew within 150 ps at the slow corner for a leaf and 120 ps above
+it. Where buf_16 is reached the slew stays as it is (about 0.2 to 0.26 ns at
+the root and level 5, whose nets span quadrants of the core). Gate copies and
+the buf_1 stages are not sized. Their load is held by the two-leaf and 150 um
+rule, and they reach about 0.2 ns of slew at the slow corner. The leaves of
+the egress registers start at buf_8 instead, because revision B moves those
+registers up to about 650 um to the north edge and may not touch their
+leaves. A buf_8 drives such a net (about 100 fF more wire) at about 80 ps of
+slew at the typical corner. A leaf of eight registers carries about 24 fF of clock pins and 15 fF of
+wire, which buf_2 drives in 212 ps with a slew of 141 ps at the slow corner.
+At the typical corner that slew is about 95 ps, against the limit of 150 ps.
+The clock pin's own net runs only from the port to the pin buffer beside it,
+a few microns, so the outside driver sees one buf_16 input (17 fF) and no
+wire. In release 1.0 the stock tree left about 270 fF on that net.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+Each SRAM macro gets a buf_16 at its clock pins, driven from a net of the
+fifth level. The registers are four stages further down (levels 4 to 1), the
+macro one, so the macro leads its registers by about three stages less the
+wire to the macro. No delay cells are used. With the stage delays below this
+gives 0.6 to 0.7 ns at the slow corner, inside the 0.5 to 0.8 ns that the
+read path and the macro's input hold need (see *Memories and their timing*).
+At the fast corner every stage takes about half its slow delay, and so
+does the lead (about 0.3 to 0.35 ns). Together with the launching register's
+clock-to-output of 0.14 ns it covers the macro's 0.37 ns data hold there only
+narrowly, and the hold repair above closes what a launching register on an
+early branch takes away.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+With 5,106 registers at up to eight a leaf and two leaves a driver at level
+2, ``clk_core`` has about 1,450 leaves, 800 drivers at level 2, 100 at level
+3, 13 at level 4, and 4 at level 5 once the 12 SRAM buffers join there,
+so the root is a sixth level. ``clk_mw`` has 78 leaves, 44 drivers at
+level 2, 6 at level 3, one at level 4 and a root over it and the six SRAM
+buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, slow corner (ns)
+     - ``clk_core``
+     - ``clk_mw``
+   * - pin buffer and trunk (about 1.4 and 1.1 mm)
+     - 0.18
+     - 0.17
+   * - root
+     - 0.23
+     - 0.22
+   * - level 5
+     - 0.29
+     -
+   * - level 4
+     - 0.27
+     - 0.22
+   * - level 3
+     - 0.20
+     - 0.21
+   * - level 2 (gate copy or buf_1)
+     - 0.22
+     - 0.18
+   * - leaf
+     - 0.20
+     - 0.20
+   * - wire between stages
+     - 0.1
+     - 0.1
+   * - insertion delay
+     - 1.7
+     - 1.3
+
+The stage delays are those of the first build on the release 1.0 placement
+(flow estimates). The aims are a mean insertion delay of at most 1.6 ns for
+``clk_core`` and 1.0 ns for ``clk_mw``. Both trees come out deeper than that,
+because the fanout limit of eight and the gate level set the number of
+stages. The skew comes mostly from the spread of loads at levels 1 and 2,
+where each stage varies by about 0.1 ns either way. We expect about 0.45 ns
+on ``clk_core`` and 0.35 ns on ``clk_mw``, against aims of 0.30 and 0.25 ns.
+
+The trees have about 1,900 buffers (about 1,450 of them buf_1 and buf_2 at
+the leaves, and some 50 buf_16 at the upper levels, the pins and the SRAMs)
+and about 520 gate copies. The stock tree had 1,840 buffers, all buf_16, and
+117 load cells. The flow's power estimate at the typical corner, with its
+default activities, gives 13 mW for the clock network against 30 mW for the
+stock tree. Sign-off's 18.2 mW for the stock tree on the sustained workload,
+scaled by the same ratio, gives about 8 mW, so the block should come to about
+36 mW against the goal of 39.4 mW.
+
+In scan shift every gate passes the clock (``scan_en`` is high), so all the
+leaves run, through the same stages as in functional mode. Shift at 40 ns
+has ample setup. Its hold is worse than in functional mode, because a scan
+hop from one leaf to another has no logic in it. The flow keeps ``scan_en``
+free in its constraints and repairs hold at every corner (slow, typical and
+fast), so the shift paths get delay cells where the skew needs them.
 
 Resets
 ------
