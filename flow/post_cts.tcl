@@ -49,9 +49,13 @@ if {$outside} {
 }
 
 # Clock network out of repair's reach
-# Every cell of the tree, clock gates included, is set dont_touch here, so
-# that later repair can neither remove nor resize them. The nets stay free,
-# because antenna repair must be able to put diodes on them.
+# Every buffer of the tree is set dont_touch here, so that later repair can
+# neither remove nor resize it. Clock gates stay free: their copies raise the
+# fanout of each enable net, and the flow's repair must be able to buffer
+# that net, which it refuses to do past a dont_touch load pin (RSZ-3006).
+# There is one size of clock gate and the resizer leaves registers alone.
+# The nets stay free too, because antenna repair must be able to put diodes
+# on them.
 proc clock_network {} {
     set cells {}
     set nets {}
@@ -98,10 +102,15 @@ if {[llength $over_fanout]} {
 # global_connect passes over dont_touch cells, so the tree is tied to the
 # supplies first.
 global_connect
+set free_gates 0
 dict for {name inst} $clock_cells {
+    if {[$inst findITerm GCLK] ne "NULL"} {
+        incr free_gates
+        continue
+    }
     $inst setDoNotTouch 1
 }
-puts "Clock tree: [dict size $clock_cells] cells set dont_touch, none of [dict size $clock_nets] nets over a fanout of 8"
+puts "Clock tree: [expr {[dict size $clock_cells] - $free_gates}] cells set dont_touch, $free_gates clock gates left free, none of [dict size $clock_nets] nets over a fanout of 8"
 
 # Constraints against the tree
 # The flow's repair is skipped (SKIP_CTS_REPAIR_TIMING), because port budgets
@@ -111,7 +120,10 @@ set ::clock_tree_built 1
 read_sdc $::env(ACM_SDC_FILE)
 estimate_parasitics -placement
 
-# Setup and hold repair at both corners
+# Slew, load and fanout, then setup and hold at every corner. The enable nets
+# of the cloned clock gates are the new fanout here.
+repair_design_helper
+estimate_parasitics -placement
 repair_timing_helper
 
 # repair_timing can string dozens of rebuffer cells in a row on a side path and
