@@ -491,6 +491,16 @@ Every data input is captured in a flop next to its pin, and every output
 leaves from a flop next to its pin, so each port path is a wire and one
 buffer.
 
+Placement keeps them there. After a first global placement the flow finds
+every register on a port path, as the timer sees it (clock gates aside), and
+holds it at its pin for the flow's own global placement, which places the
+rest around it (``flow/port_registers.tcl``). The registers of one edge are
+laid out in the order of their pins, in as many layers inward from the edge
+as the pins' density needs. A register that serves several pins (the credit
+return at ``m_axis_tready``, say) goes to the mean of its pins. Every port
+register then stands within 150 um of its pin, and the clock tree's leaves
+follow them.
+
 Floorplan
 ---------
 

@@ -32,6 +32,23 @@ final-floorplan:
 final-clocks:
 	$(FLOW_CHECK) clock-report CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF)
 
+# The clock report must fail on a leaf with nine registers, and must pass
+# over an antenna diode on a full leaf
+CLOCK_CASE = $(FLOW_WORK)/cases/clock_fanout
+.PHONY: clock-report-case
+clock-report-case:
+	mkdir -p $(FLOW_WORK)/cases
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/clock_fanout.tcl RUN_LOG_NAME_STEM=case_clock_fanout_move \
+		ACM_CASE_IN=$(FINAL_ODB) ACM_CASE_OUT=$(CLOCK_CASE).odb
+	if $(FLOW_CHECK) clock-report CLOCK_ODB=$(CLOCK_CASE).odb > $(CLOCK_CASE).log 2>&1; then \
+		echo "clock-report-case: the report passed a leaf with nine registers"; exit 1; fi
+	grep -q "^FAIL: clock net .* drives 9 pins, more than 8" $(CLOCK_CASE).log || \
+		{ echo "clock-report-case: the report failed without finding the crowded leaf"; exit 1; }
+	test $$(grep -c "^FAIL: clock net" $(CLOCK_CASE).log) -eq 1 || \
+		{ echo "clock-report-case: the report counted the antenna diode"; exit 1; }
+	grep "^FAIL" $(CLOCK_CASE).log
+	@echo "clock report rejected the leaf with nine registers and passed over the diode"
+
 # eb0 DROPPED carried past 2^24, a run of about three minutes kept out of the
 # bench and of CI
 counter-wrap:

@@ -149,7 +149,9 @@ foreach clock {clk_core clk_mw} {
 
     # Clock net fanout
     # The nets are walked from the port through buffers, inverters and clock
-    # gates. Every load pin counts, and Liberty's limit of 8 holds here too.
+    # gates. Every load pin counts, and Liberty's limit of 8 holds here too,
+    # but for the antenna diodes that antenna repair hangs on long nets, which
+    # sign-off leaves out of the fanout as well.
     set nets [list [[$block findBTerm $clock] getNet]]
     set clock_nets 0
     set widest {0 ""}
@@ -161,9 +163,12 @@ foreach clock {clk_core clk_mw} {
             if {![$iterm isInputSignal]} {
                 continue
             }
-            incr loads
             set inst [$iterm getInst]
             set master [$inst getMaster]
+            if {[$master getType] eq "CORE_ANTENNACELL"} {
+                continue
+            }
+            incr loads
             if {[$inst findITerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
                 lappend nets [[$inst findITerm GCLK] getNet]
             } elseif {![$master isSequential] && ![$master isBlock] && [input_count $inst] == 1} {
