@@ -181,3 +181,17 @@ correlation:
 		CORR_ENDPOINTS=$(CORR_DIR)/signoff.txt.endpoints
 	python3 scripts/correlation.py $(CORR_DIR) > $(CORR_DIR)/table.rst
 	cat $(CORR_DIR)/table.rst
+
+# Worst setup and hold of each clock and release 1.0's three worst paths, on
+# a routed variant with sign-off's extraction, one corner a session
+PATHS_VARIANT ?= closure
+PATHS_PARASITICS ?= build/signoff/parasitics-$(PATHS_VARIANT)/parasitics
+.PHONY: named-paths
+named-paths:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/named_paths.tcl RUN_LOG_NAME_STEM=named_paths_$(PATHS_VARIANT)_slow \
+		ACM_PATHS_ODB=$(ECO_RESULTS_DIR)/$(PATHS_VARIANT)/6_final.odb ACM_PATHS_CORNER=slow \
+		ACM_PATHS_SPEF=$(CURDIR)/$(PATHS_PARASITICS)/slow_1p08V_125C.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/named_paths.tcl RUN_LOG_NAME_STEM=named_paths_$(PATHS_VARIANT)_fast \
+		ACM_PATHS_ODB=$(ECO_RESULTS_DIR)/$(PATHS_VARIANT)/6_final.odb ACM_PATHS_CORNER=fast \
+		ACM_PATHS_SPEF=$(CURDIR)/$(PATHS_PARASITICS)/fast_1p32V_m40C.spef
+	grep -h "^Named\|^clk_\|^path" $(FLOW_WORK)/logs/ihp-sg13g2/cliffrose_acm/base/named_paths_$(PATHS_VARIANT)_*.log
