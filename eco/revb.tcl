@@ -449,6 +449,14 @@ proc read_parasitics {{scale {1.25 2.0}}} {
     puts "Parasitics: [dict size $kept] nets extracted, the rest estimated, capacitance and resistance times $scale"
 }
 
+# The moved nets are routed again before repair, which builds its buffer
+# trees from the global routes: with the old routes, which reached only some
+# of a moved net's pins, it stopped with RSZ-0074 (net21017 of a fanout
+# buffer of the egress, run work-2f70ff5, where the egress registers moved
+# up to 650 um from their revision A pins).
+global_route -end_incremental
+global_route -start_incremental
+
 read_parasitics $setup_scale
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
