@@ -299,3 +299,33 @@ mm2 without fill. A dash means the stage was not reached.
      - 0 (every deck; 1,420 s and 1,249 s)
      - 0.70
      - `release-1.0 <release-1.0.rst>`_
+   * - tree-2 to tree-span800
+     - not committed
+     - clock tree only, on release 1.0's placement and on the new one (builds of ``flow/clock_tree.tcl`` while it was written)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `clock-tree <clock-tree.rst>`_
+   * - rc1
+     - 165cae4
+     - make signoff from a clean checkout, stopped at global routing (RSZ-3006 on a gate's enable net)
+     - +0.053 after the tree
+     - 0
+     - +0.045 after the tree
+     - 0
+     - -
+     - -
+     - `clock-tree <clock-tree.rst>`_
+   * - work-2f70ff5
+     - 2f70ff5
+     - make signoff with ``--record`` in the working build: revision A to sign-off (only the pending power row failed, its goal met at 38.05 mW); revision B's ECO stopped in repair (RSZ-0074)
+     - +0.229 (sign-off)
+     - 0
+     - +0.050
+     - 0
+     - 0 (every deck, 1,078 s)
+     - 0.65
+     - `clock-tree <clock-tree.rst>`_
