@@ -51,11 +51,12 @@ Budgets are the outside delay that the chip top may use, counted from the
 mean clock arrival at the block's port registers. Every output leaves from a
 flop through its port buffer. Every input but one goes through its port
 buffer straight to a flop; ``m_axis_tready`` also feeds the egress's ready
-logic, and its worst path ends at ``u_egress.m_axis_tuser[1]``. The port
-registers lie a median of 55 to 279 um from their pins, depending on the
-interface, and up to 2,165 um (an E-band command register) in both
-revisions; the egress median is 157 um in revision A and 55 um in revision B
-(``make clock-report`` on the closure-3 and revb-keep databases).
+logic, and its worst path ends at ``u_egress.m_axis_tuser[1]``. Every port
+register stands within 150 um of its pin in revision A: medians of 48, 55, 27
+and 84 um and at most 94, 99, 133 and 147 um for the E-band, microwave,
+egress and configuration registers (``make clock-report`` on the closure
+database of run work-2f70ff5). Revision B moves the egress registers under
+their new pins on the north edge (run work-01fcb65): up to 650 um from their revision A pins, and the egress median becomes 62 um. The credit registers that ``m_axis_tready`` feeds stay where revision A put them, 665 um from the new pin, and the port keeps +0.160 ns of setup at revision B's budget.
 
 .. list-table::
    :header-rows: 1
@@ -86,9 +87,8 @@ Clock latency
 
 The timing models give the clock latency from each clock pin to the block's
 registers, so the chip top's tree can allow for it. They are written one
-corner a session from sign-off's extraction (``make views``), for revision A
-from run closure-3's database (as rebuilt in run revb-keep-1, with the same
-figures) and for revision B from run revb-keep's.
+corner a session from sign-off's extraction (``make views``) of the
+databases of runs work-2f70ff5 (revision A) and work-01fcb65 (revision B).
 Revision A:
 
 .. list-table::
@@ -99,52 +99,33 @@ Revision A:
      - ``clk_mw`` latency (ns)
      - clock-to-output at 20 fF (ns)
    * - slow, 1.08 V, 125 C
-     - 1.358 to 2.350
-     - 0.314 to 1.365
-     - 2.624 to 3.888 (``clk_core``), 1.683 to 2.694 (``clk_mw``)
+     - 0.993 to 2.042
+     - 0.754 to 1.623
+     - 2.245 to 3.637 (``clk_core``), 2.059 to 2.615 (``clk_mw``)
    * - typical, 1.20 V, 25 C
-     - 0.892 to 1.575
-     - 0.244 to 0.920
-     - 1.705 to 2.499, 1.107 to 1.705
+     - 0.659 to 1.337
+     - 0.511 to 1.059
+     - 1.460 to 2.308, 1.330 to 1.661
    * - fast, 1.32 V, -40 C
-     - 0.630 to 1.112
-     - 0.196 to 0.658
-     - 1.193 to 1.700, 0.776 to 1.141
+     - 0.472 to 0.943
+     - 0.370 to 0.731
+     - 1.011 to 1.555, 0.911 to 1.112
 
-Revision B differs by at most 1 ps in latency and 2 ps in clock-to-output:
+Release 1.0's stock tree gave 1.358 to 2.350 ns on ``clk_core`` and 0.314 to
+1.365 ns on ``clk_mw`` at the slow corner, and clock-to-output up to
+3.888 ns.
 
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - ``clk_core`` latency (ns)
-     - ``clk_mw`` latency (ns)
-     - clock-to-output at 20 fF (ns)
-   * - slow, 1.08 V, 125 C
-     - 1.358 to 2.349
-     - 0.314 to 1.365
-     - 2.625 to 3.889 (``clk_core``), 1.683 to 2.694 (``clk_mw``)
-   * - typical, 1.20 V, 25 C
-     - 0.892 to 1.574
-     - 0.244 to 0.919
-     - 1.706 to 2.500, 1.107 to 1.705
-   * - fast, 1.32 V, -40 C
-     - 0.629 to 1.111
-     - 0.196 to 0.658
-     - 1.195 to 1.701, 0.776 to 1.141
+Revision B has the same clock latency, and its shortest ``clk_core`` clock-to-output is 19 ps longer at the slow corner (2.264 against 2.245 ns); the longest is the same.
 
 Inside the block the SRAMs are clocked ahead of their registers. At the slow
 corner, with the flow's extraction (``make clock-report``), ``clk_core``
-reaches its 5,106 registers at 2.126 to 2.595 ns (mean 2.388, skew 0.469 ns)
-and its 18 SRAM clock pins 0.565 to 0.713 ns ahead of the register mean;
-``clk_mw`` reaches its 398 registers at 1.194 to 1.658 ns (mean 1.357, skew
-0.464 ns) and its 6 SRAM clock pins 0.598 to 0.715 ns ahead (run closure-3).
-Revision B reads 2.131 to 2.599 ns (mean 2.389) and a lead of 0.563 to
-0.711 ns on ``clk_core``, and the same figures on ``clk_mw`` (run
-revb-keep). Port registers sit within 0.265 ns of the mean arrival at the
-slow corner and within 0.151 ns at the typical one (sign-off's port skew,
-run revb-keep; the clock report gives -0.261 to +0.161 ns for revision A's
-``clk_core``). The clock-pin slew is 134 ps at most at the slow corner. The
+reaches its 5,106 registers at 1.429 to 2.026 ns (mean 1.733, skew 0.597 ns)
+and its 18 SRAM clock pins 0.605 to 0.676 ns ahead of the register mean;
+``clk_mw`` reaches its 398 registers at 1.347 to 1.619 ns (mean 1.520, skew
+0.272 ns) and its 6 SRAM clock pins 0.605 to 0.701 ns ahead (run
+work-2f70ff5). Revision B reads the same figures within 2 ps (run work-01fcb65). Port registers sit within 0.239 ns of the mean
+arrival (sign-off's port skew, revision A). The clock-pin slew is 124.9 ps at
+most at the typical corner. The
 models hold ``scan_en`` and ``test_mode`` at 0, and shift-mode timing is in
 the shift SDC only. The fast models use the SRAMs' -55 C view, the only fast
 one the kit has. ``rst_core_n`` and ``rst_mw_n`` are asynchronous inputs.
@@ -191,10 +172,13 @@ TopMetal2 grid at the crossings. The specification's static drop of 3% per
 rail is the block's own budget from those crossings, and the chip top adds its
 own share. Sign-off assumes a feed at every other strap of each net every
 151.2 um along it, which a TopMetal2 grid of about 150 um pitch gives, and
-measured on the sustained workload at the typical corner 0.14% (1.66 mV) of
-static drop on ``VDD`` and 0.13% on ``VSS`` with 46.42 mW in revision A (run
-closure-3), and 0.154% (1.85 mV) and 0.155% (1.86 mV) with 46.75 mW in
-revision B (run revb-keep).
+measured on the sustained workload at the typical corner 0.187% (2.24 mV) of
+static drop with 38.05 mW in revision A (run work-2f70ff5), and 0.200% (2.40 mV) with 38.35 mW in revision B (run work-01fcb65).
+
+The clock network takes 9.09 mW of revision A's 38.05 mW, the registers
+13.13 mW, the SRAMs 10.51 mW and the rest of the logic 5.31 mW (sign-off's
+power, run work-2f70ff5). Release 1.0 took 46.42 mW, 18.20 mW of it in the
+clock network.
 
 Test
 ----
@@ -213,18 +197,18 @@ revb-keep). No chain ends on the first stage of a synchronizer.
 Status
 ------
 
-Both revisions are signed off: revision A by run closure-3 (``SIGNOFF PASS
-cliffrose_acm: 29 passed``) and revision B by run revb-keep (``SIGNOFF PASS
-cliffrose_acm_revb: 29 passed``, with ``--record``), each with every DRC deck,
-LVS, antenna, electrical and timing check at every corner. Setup is +0.104 ns
-at the slow corner in both (the same path inside the block), hold +0.041 ns
-in both at the fast corner, and no port budget is missed.
+Both revisions pass sign-off: revision A in run work-2f70ff5 and revision B
+in run work-01fcb65, each with every DRC deck, LVS, antenna, electrical and
+timing check at every corner. Setup is +0.229 ns at the slow corner in
+revision A (``u_cfg_regs.reg_rdata[12]``) and +0.160 ns in revision B (the
+``m_axis_tready`` port path at its 4.2 ns budget), hold +0.050 ns at the fast
+corner in both, and no port budget is missed.
 
 Revision B
 ----------
 
 Revision B is the chip top's floorplan change, built as an ECO on revision
-A's routed database (run revb-keep). What changed:
+A's routed database (run work-01fcb65). What changed:
 
 * The 69 ``m_axis_`` pins moved from the east edge to the east half of the
   north edge, beside the configuration port, in the order of
@@ -234,15 +218,15 @@ A's routed database (run revb-keep). What changed:
 * The 68 egress registers and their port buffers moved under the new pins,
   each on its original clock leaf and between its original scan
   neighbours. The antenna diode of ``m_axis_tready`` was taken off and the
-  new routes got their own. Sign-off counts 3 cells added, 16 resized and
-  142 moved, 0.43% of the cells. At the slow corner the egress keeps +0.213 ns
-  on ``m_axis_tready`` and +2.3 ns or more on its outputs; the microwave
-  ports keep +2.746 ns or more.
+  new routes got their own. Sign-off counts 1 cell added, 14 resized and
+  144 moved, 0.42% of the cells. At the slow corner the egress keeps +0.160 ns
+  on ``m_axis_tready`` and +2.468 ns or more on its outputs; the microwave
+  ports keep +2.475 ns or more.
 
 What did not change: the RTL (the layout is proved equivalent to revision
 A's synthesized netlist), the clock tree (no clock buffer or gate added,
 removed, resized or moved), the outline, the scan chains and the supply
 pins, and every path that the ECO did not change: its hold repair could
 reach only the changed nets, and every microwave port keeps revision A's
-slack but ``mw0_data[4]``, 2 ps less, from the router's rerouting beside the
-changed nets. The worst path inside the block keeps revision A's figure.
+slack (``make port-slack``). The worst path inside the block gains 10 ps,
+from +0.229 to +0.239 ns.

@@ -11,80 +11,80 @@ It is one flat block in IHP SG13G2 with twelve two-port SRAMs.
 
 ![routed layout](doc/layout_6_final.png)
 
-Routed layout of revision A (run closure-3, drawn by `scripts/layout_boxes.tcl`
-and `scripts/layout_picture.py` from the closure variant's final database):
-SRAM macros grey, standard cells blue, wire density orange. Bands from north
-to south: eb0 and eb1 macros around the E-band channel, the spine with
-heads, merger and control, mw0 and mw1 macros around the microwave channel;
-the egress and configuration registers sit in the east column.
+Routed layout of revision A (run work-2f70ff5, drawn by
+`scripts/layout_boxes.tcl` and `scripts/layout_picture.py` from the closure
+variant's final database): SRAM macros grey, standard cells blue, wire
+density orange. Bands from north to south: eb0 and eb1 macros around the
+E-band channel, the spine with heads, merger and control, mw0 and mw1 macros
+around the microwave channel. The port registers stand at their pins: the
+E-band ones on the west edge, the egress and configuration registers in the
+east column, the microwave ones in the south-east corner.
 
-**Status.** Both revisions are signed off. Revision A: `signoff run
-signoff/cliffrose_acm.toml --record` gave `SIGNOFF PASS cliffrose_acm: 29
-passed` on run closure-3 (flow of 59c87fc, one closure round; runs/signoff.csv
-at fdc3802). Revision B, the ECO on that database: `signoff run
-signoff/cliffrose_acm_revb.toml --record` gave `SIGNOFF PASS
-cliffrose_acm_revb: 29 passed` on run revb-keep (ECO of 2249d25; recorded at
-f883f0f). The RTL is frozen at commit 81fe173 (the mw1 freed count kept in
-binary beside its Gray register, plan section RTL freeze). **Release 1.0** is
-tagged `v1.0`: `make signoff` from a clean checkout of f883f0f rebuilt both
-revisions in 110 minutes and gave SIGNOFF PASS for each with the same
-figures, and `signoff run --release` then gave SIGNOFF PASS for each
-(runs/release-1.0.rst).
+**Status.** Both revisions are signed off. Revision A passed sign-off in run work-2f70ff5 and revision B in run work-01fcb65, the working builds of release 1.1, each with every check passing and the power goal met (38.05 and 38.35 mW against 39.4), and runs/signoff.csv holds their figures. The RTL is frozen at commit 81fe173 (plan section RTL freeze); release 1.1 changes no RTL. Release 1.0 is commit 8ded208 (runs/release-1.0.rst).
+
+## Releases
+
+| release | commit | release run on | what changed |
+|---|---|---|---|
+| 1.0 | 8ded208 | f883f0f | both revisions signed off, hand-off views |
+| 1.1 | made from the release run | the commit that records work-2f70ff5 and work-01fcb65 | clock trees of our own, port registers at their pins, power 46.42 to 38.05 mW |
+
+Each release is rebuilt from its commit with `make signoff`.
 
 ## Targets and results, revision A
 
+Figures from run work-2f70ff5 (the flow of 2f70ff5 from a clean build,
+sign-off with `--record`), the same as the release run's unless marked.
+
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup, slow corner with OCV, both modes | WNS >= 0 | +0.104 ns (sign-off), TNS 0 | closure-3, 59c87fc |
-| hold, every corner and mode | >= 0 | +0.041 ns | closure-3, 59c87fc |
-| slew, load and fanout | Liberty's and the SDC's limits, fanout 8 | no miss at any corner | closure-3, 59c87fc |
-| clock-pin slew | <= 150 ps at the typical corner | 134.1 ps worst at the slow corner (project clock report) | closure-3, 59c87fc |
-| port registers against the mean clock arrival | 2% of the period or 300 ps (500 with macros) | passes (clk_core -0.261 to +0.161 ns) | closure-3, 59c87fc |
-| DRC, main and extra rules | no item | no item in any deck; the check took 1,420 s in the release run | closure-3, 59c87fc; release-1.0, f883f0f |
-| LVS, antenna, routing, static IR drop | pass, 3% per rail | pass; IR drop 0.14% (1.66 mV worst on VDD) | closure-3, 59c87fc |
-| final utilization | reported | 58.81% (51.88% at the start) | closure-3, 59c87fc |
-| merger loop in one cycle | slack >= 0 | met, inside the setup figure above | closure-3, 59c87fc |
-| sustained throughput at the capped load | >= 99.9% | 100% | bench `workload`, closure-3, 59c87fc |
-| E-band latency without contention | <= 8 cycles | 6 cycles | bench `latency`, closure-3, 59c87fc |
-| outline | 3:2, 3,995,000 to 4,000,000 um2 | 2449.44 x 1632.96 um (3,999,837 um2), 51.88% starting utilization | closure-3, 59c87fc |
-| clock insertion and skew, slow corner | reported | clk_core 2.388 ns mean, 0.469 ns skew; clk_mw 1.357 ns, 0.464 ns (stock tree; the trunk tried in closure-3 was not kept) | closure-3, 59c87fc |
-| SRAM clock lead, slow corner | 0.5 to 0.8 ns | clk_core 0.565 to 0.713 ns, clk_mw 0.598 to 0.715 ns | closure-3, 59c87fc |
-| cells | about 31,000 (estimate) | 25,369 after synthesis at `HEAD_DEPTH` 12 | closure-3, 59c87fc |
-| signal layers | Metal1 to Metal5 | Metal1 to Metal5, nothing on TopMetal2 | closure-3, 59c87fc |
-| power, sustained workload, typical corner | reported | 46.4 mW | closure-3, 59c87fc |
-| coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | sign-off `coverage`, fcfe0df |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20; survivor 26 (bit 24 of a counter) is killed by `make counter-wrap`, which is outside the bench | sign-off `mutants`, closure-3, 59c87fc |
+| power, sustained workload, typical corner | at most 39.4 mW (goal of release 1.1) | 38.05 mW, of which the clock network 9.09 mW (46.42 and 18.20 mW in release 1.0) | work-2f70ff5 |
+| setup, slow corner with OCV, both modes | WNS >= 0 | +0.229 ns (sign-off), TNS 0 | work-2f70ff5 |
+| hold, every corner and mode | >= 0 | +0.050 ns | work-2f70ff5 |
+| slew, load and fanout | Liberty's and the SDC's limits, fanout 8 | no miss at any corner | work-2f70ff5 |
+| clock-pin slew | <= 150 ps at the typical corner | 124.9 ps (sign-off; 54.8 ps with release 1.0's buf_16 leaves) | work-2f70ff5 |
+| port registers against the mean clock arrival | 2% of the period or 300 ps (500 with macros) | passes, 0.239 ns worst (sign-off's port skew) | work-2f70ff5 |
+| port registers at their pins | within 150 um | 434 of 434; medians 48, 55, 27 and 84 um and farthest 94, 99, 133 and 147 um for E-band, microwave, egress and configuration (release 1.0: 228, 279, 157, 275 um and up to 2,165 um) | work-2f70ff5 |
+| DRC, main and extra rules | no item | no item in any deck | work-2f70ff5 |
+| LVS, antenna, routing, static IR drop | pass, 3% per rail | pass; IR drop 0.187% (2.24 mV) | work-2f70ff5 |
+| final utilization | reported | 57.45% (51.88% at the start) | work-2f70ff5 |
+| merger loop in one cycle | slack >= 0 | met, inside the setup figure above | work-2f70ff5 |
+| sustained throughput at the capped load | >= 99.9% | 100% | bench `workload`, work-2f70ff5 |
+| E-band latency without contention | <= 8 cycles | 6 cycles | bench `latency`, work-2f70ff5 |
+| outline | 3:2, 3,995,000 to 4,000,000 um2 | 2449.44 x 1632.96 um (3,999,837 um2), 51.88% starting utilization | work-2f70ff5 |
+| clock insertion and skew, slow corner (project clock report) | aims: clk_core 1.6 ns and 0.30 ns, clk_mw 1.0 ns and 0.25 ns | clk_core 1.733 ns mean, 0.597 ns skew; clk_mw 1.520 ns, 0.272 ns (release 1.0: 2.388 and 0.469; 1.357 and 0.464). Aims missed, see open items | work-2f70ff5 |
+| SRAM clock lead, slow corner | 0.5 to 0.8 ns | clk_core 0.605 to 0.676 ns, clk_mw 0.605 to 0.701 ns | work-2f70ff5 |
+| clock buffers | no buf_16 where a smaller one holds the slew | 1,825 buffers (857 buf_1, 736 buf_2, 82 buf_4, 98 buf_8, 52 buf_16) and 498 gate copies; no load or delay cell in the tree (release 1.0: 1,840 buf_16) | work-2f70ff5 |
+| cells | about 31,000 (estimate) | 25,369 after synthesis at `HEAD_DEPTH` 12 | work-2f70ff5 |
+| signal layers | Metal1 to Metal5 | Metal1 to Metal5, nothing on TopMetal2 | work-2f70ff5 |
+| coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | sign-off `coverage`, work-2f70ff5 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20; survivor 26 (bit 24 of a counter) is killed by `make counter-wrap`, which is outside the bench | sign-off `mutants`, work-2f70ff5 |
 
 ## Targets and results, revision B
 
-Revision B is an ECO on revision A's closure-3 database (run revb-keep, ECO
-of commit 2249d25, sign-off with `--record` recorded at f883f0f): the egress pins
-on the north edge, microwave budgets of 5.5 ns and egress budgets of 4.2 ns,
-the clock tree frozen. Figures from run revb-keep unless marked.
+Revision B is an ECO on revision A's closure database: the egress pins on
+the north edge, microwave budgets of 5.5 ns and egress budgets of 4.2 ns,
+the clock tree frozen. Figures from run work-01fcb65 (the ECO of 01fcb65 on
+run work-2f70ff5's revision A, sign-off with `--record`), the same as the
+release run's unless marked.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| disturbance (added, resized and moved cells over the start's) | at most 4% | 0.43% (3 added, 16 resized, 142 moved, 0 removed) | revb-keep, 2249d25 |
-| frozen clock tree, logic, ports, outline, pins, pin order | unchanged except the egress pins | pass, 69 allowed pin changes | revb-keep, 2249d25 |
-| moved egress registers on their clock leaves and scan positions | all | 68 of 68; scan shift passes through every chain (`make revb-checks`) | revb-keep, 2249d25 |
-| equivalence with the frozen RTL and its netlist | pass | pass | revb-keep, 2249d25 |
-| setup, slow corner with OCV, both modes | WNS >= 0 | +0.104 ns, TNS 0 (revision A's path inside the block, unchanged) | revb-keep, 2249d25 |
-| egress and microwave port paths at the 4.2 and 5.5 ns budgets | slack >= 0 | egress +0.213 ns (`m_axis_tready`, -0.417 ns in run revb-closure3), outputs +2.316 ns or more; microwave +2.746 ns or more, each port at revision A's figure but `mw0_data[4]` (2 ps less) (`make port-slack`) | revb-keep, 2249d25 |
-| hold, every corner and mode | >= 0 | +0.041 ns at the fast corner, revision A's figure; the ECO's hold repair left every unchanged net alone | revb-keep, 2249d25 |
-| slew, load and fanout | as revision A | no miss at any corner | revb-keep, 2249d25 |
-| clock-pin slew, port registers against the mean arrival | as revision A | 73.0 ps at typical; clk_core 0.265 ns, clk_mw 0.168 ns | revb-keep, 2249d25 |
-| DRC, main and extra rules | no item | no item in any deck; the check took 1,179 s | revb-keep, 2249d25 |
-| LVS, antenna, routing, static IR drop | as revision A | pass; IR drop 0.155% (1.86 mV) | revb-keep, 2249d25 |
-| power, sustained workload, typical corner | reported | 46.75 mW | revb-keep, 2249d25 |
-| sustained throughput, E-band latency | >= 99.9%, <= 8 cycles | 100%, 6 cycles | bench `workload` and `latency`, revb-keep, 2249d25 |
+| power, sustained workload, typical corner | at most 39.4 mW (goal of release 1.1) | 38.35 mW, of which the clock network 9.21 mW (46.75 mW in release 1.0) | work-01fcb65 |
+| disturbance (added, resized and moved cells over the start's) | at most 4% | 0.42% (1 added, 14 resized, 144 moved, 0 removed; sign-off's count) | work-01fcb65 |
+| frozen clock tree, logic, ports, outline, pins, pin order | unchanged except the egress pins | pass | work-01fcb65 |
+| moved egress registers on their clock leaves and scan positions | all | 68 of 68; scan shift passes through every chain (`make revb-checks`) | work-01fcb65 |
+| equivalence with the frozen RTL and its netlist | pass | pass | work-01fcb65 |
+| setup, slow corner with OCV, both modes | WNS >= 0 | +0.160 ns (sign-off, the `m_axis_tready` port path), TNS 0; +0.239 ns inside the block | work-01fcb65 |
+| egress and microwave port paths at the 4.2 and 5.5 ns budgets | slack >= 0 | egress +0.160 ns (`m_axis_tready`, -0.358 ns on revision A's layout), outputs +2.468 ns or more; microwave +2.475 ns or more, every port at revision A's figure (`make port-slack`) | work-01fcb65 |
+| hold, every corner and mode | >= 0 | +0.050 ns at the fast corner; the ECO's hold repair left every unchanged net alone | work-01fcb65 |
+| slew, load and fanout | as revision A | no miss at any corner | work-01fcb65 |
+| clock-pin slew, port registers against the mean arrival | as revision A | 124.9 ps at typical; port registers within 0.237 ns of the mean | work-01fcb65 |
+| DRC, main and extra rules | no item | no item in any deck; the check took 1,064 s | work-01fcb65 |
+| LVS, antenna, routing, static IR drop | as revision A | pass; IR drop 0.200% (2.40 mV) | work-01fcb65 |
+| sustained throughput, E-band latency | >= 99.9%, <= 8 cycles | 100%, 6 cycles | bench `workload` and `latency`, work-01fcb65 |
 
-The hand-off views of both revisions were rebuilt from revision A's closure
-database of run revb-keep-1 (flow of closure-3, same figures) and from
-revb-keep's database (`make views`, one openroad session a corner for the
-timing models; `scripts/check_views.py` passed on each and `make
-views-cases` rejected every broken view), and *Integration notes* give
-their figures. `make revb-cases` on revb-keep's database rejected every
-broken case.
+The hand-off views of both revisions were built from the working runs' databases (`make views`, one openroad session a corner for the timing models), and `scripts/check_views.py` passed on each; *Integration notes* give their figures.
 
 The planned size of about 31,000 cells was an estimate. With every unit of
 the plan at full size, synthesis gives 22,087 cells at `HEAD_DEPTH` 8, and
@@ -114,7 +114,9 @@ chain, lengths, no chain ending on a synchronizer's first stage) with the
 broken cases under `tests/cases` that each check must reject.
 
 `make signoff` rebuilds both revisions from a clean checkout: revision A's
-flow to GDS (variant `base`), its closure round, which repairs on sign-off's
+flow to GDS (variant `base`, with the port registers held at their pins in
+placement by `flow/port_registers.tcl` and both clock trees built by
+`flow/clock_tree.tcl`), its closure round, which repairs on sign-off's
 extraction and routes incrementally (`make eco`, variant `closure`), and
 `signoff run` on the closure variant, which runs in the background while
 make goes on with the project's own checks of the closure database (`make
@@ -125,9 +127,7 @@ eb0's DROPPED counter carried past 2^24) and with revision B: sign-off's
 extraction of the closure database, the ECO (`eco/revb.tcl`), its GDS, its
 checks (`make revb-checks`) and `signoff run
 signoff/cliffrose_acm_revb.toml`. `make revb` alone does revision B after
-revision A. From a clean checkout of f883f0f with an empty build folder, `make signoff`
-took 110 minutes on 15 cores at 8 threads a run and gave `SIGNOFF PASS` for
-both revisions with the working builds' figures (runs/release-1.0.rst).
+revision A. From a clean checkout of f883f0f with an empty build folder, `make signoff` took 110 minutes on 15 cores at 8 threads a run (runs/release-1.0.rst).
 
 Other targets: `make views` (the hand-off views of both revisions into
 build/views, checked against each revision's pin order by
@@ -138,7 +138,10 @@ and microwave port path before and after the ECO, with the worst path inside
 the block; `make port-slack-case`), `make drc-decks` (each DRC deck's time
 and markers from a sign-off run's folder; `make drc-decks-case`), `make model` (the Murphi models
 of the release rule, outside CI, about five minutes), `make model-faults`,
-`make coverage`, `make picture`, `make counter-wrap` (the bench's drops run
+`make coverage`, `make picture`, `make clock-report-case` (the clock
+report fails on a leaf with nine registers and passes over an antenna diode),
+`make named-paths` (the worst path of each group and release 1.0's three
+worst paths on a routed variant with sign-off's extraction), `make counter-wrap` (the bench's drops run
 alone in Verilator, about three minutes; `make counter-wrap-case` shows it
 fail with bit 24 of eb0's DROPPED counter stuck at 0).
 
@@ -157,17 +160,25 @@ and a record of each run that decided something.
 
 Nothing stands in `signoff/pending`. Weaknesses and what was not done:
 
+- The clock aims of release 1.1 are missed: `clk_core` has a mean
+  insertion delay of 1.733 ns and a skew of 0.597 ns against 1.6 and 0.30,
+  and `clk_mw` 1.520 and 0.272 ns against 1.0 and 0.25 (the project's clock
+  report at the slow corner, run work-2f70ff5). The fanout limit of 8 and the
+  gate level set six levels on `clk_core` and five on `clk_mw`, each of
+  0.17 to 0.30 ns at the sizes that the slew rule gives, and the skew comes
+  from the spread of loads on the leaves and gate copies and from two long
+  level-4 and level-5 nets. A span limit on the upper levels took the skew to
+  0.41 to 0.44 ns but added a seventh level (runs/clock-tree.rst).
+- The clock-pin slew at the typical corner rose from 54.8 to 124.9 ps, inside
+  the limit of 150 ps, because the leaves are now the smallest buffers that
+  hold it.
+- In revision B the egress registers move up to 650 um from their revision A
+  pins, and the credit registers that `m_axis_tready` feeds stay behind
+  (665 um from the new pin). The egress keeps +0.160 ns on `m_axis_tready`.
 - Mutant survivors in sign-off's list: 15, the SRAM write clock inverted (no
   port-visible effect found: the design never reads a slot at the edge after
   it writes it), and 26, bit 24 of a statistics counter, which `make
   counter-wrap` kills outside the bench's twelve runs.
-- Revision B changes one microwave port path by 2 ps (`mw0_data[4]`,
-  +2.748 to +2.746 ns) though the ECO added no cell on it; the router
-  reroutes nets beside those it routes again, and that net was not traced
-  (runs/revb.rst).
-- The clock tree is the stock builder's. A trunk to the spine lowered the mean
-  insertion delay but doubled the skew and was not kept (runs/closure-3.rst).
 - The flow's own estimates read long nets across the SRAM bands short of
   sign-off's extraction, which is why the closure round and the revision B
-  ECO read sign-off's SPEF; the 0.4 to 0.6 ns gap on revision A's egress
-  registers was not traced further.
+  ECO read sign-off's SPEF; the gap was not traced further.
