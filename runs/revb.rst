@@ -545,3 +545,69 @@ revb-cases`` on revb-keep's database rejected every broken case (clock leaf,
 scan order, egress pin on the east edge, configuration pin moved,
 disturbance 5.39%, a chain one flop short), and ``make revb-checks`` passed
 (68 of 68 egress registers, every chain shifts).
+
+Release 1.1: revision B on the new clock tree
+---------------------------------------------
+
+Release 1.1 holds the egress registers at their revision A pins on the east
+edge, so revision B moves them up to about 650 um to the north edge, where
+release 1.0's placement had left them in the corner. In run work-2f70ff5 the
+ECO moved them, read the worst setup at -2.307 ns on the scaled estimates,
+and stopped in its first repair::
+
+   [WARNING RSZ-0075] makeBufferedNet failed for driver _20563_/Y
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'fanout21017/X' and net 'net21017' at grid (2401200, 1047600): found route to 1 pins, expected 2
+
+The repairer builds its buffer trees from the global routes, and a moved
+net's route still ran to the old places. From 01fcb65 the ECO ends and
+restarts its incremental global route after the move, so the moved nets are
+routed again before any repair. Run work-01fcb65 (``make revb-eco
+revb-finish revb-checks`` on run work-2f70ff5's revision A, then ``signoff
+run signoff/cliffrose_acm_revb.toml --record``)::
+
+   worst slack max -2.307
+   worst slack max -0.012
+   worst slack max 0.114
+   Changes: 1 cells added, 14 resized, 136 moved and 0 removed, of 37988
+   Egress registers: 68 of 68 moved, each checked for its clock leaf and scan neighbours
+   Disturbance: 1 added, 14 resized, 136 moved of 37815 cells, 0.40% (0 removed)
+   SIGNOFF FAIL cliffrose_acm_revb (not signed off): 29 passed; failed: goals; not applicable: rebuilt, levels, faults, record
+           fail pending/power_mw: nothing fails under the pending row cliffrose_acm_revb:goals:power_mw: remove the row
+
+The ECO's detailed route ended with no violation and its antenna check with
+none, so no antenna round was needed. The only failure was the pending row of
+the power goal, which the run met (38.35 mW), and the row came out. Sign-off
+counts 144 cells moved (0.42%), the project's check 136: sign-off also
+counts cells that legalization shifted.
+
+Port slack at the slow corner with revision B's budgets (``make port-slack``:
+before is revision A's database with sign-off's extraction of it, after is
+revision B's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - before (ns)
+     - after (ns)
+   * - ``m_axis_tready``
+     - -0.358
+     - +0.160
+   * - ``m_axis_tdata`` (worst of 64)
+     - +3.185
+     - +2.468
+   * - ``m_axis_tlast``, ``tuser``, ``tvalid``
+     - +3.387 to +3.433
+     - +2.478 to +2.617
+   * - microwave ports (worst, ``mw1_seq[4]``)
+     - +2.475
+     - +2.475, every port unchanged
+   * - worst path inside the block
+     - +0.229
+     - +0.239
+
+The credit registers that ``m_axis_tready`` feeds are not egress port
+registers in the ECO's sense and stay at revision A's place, 665 um from the
+new pin (project clock report on revision B's database); the path keeps
++0.160 ns. Power is 38.35 mW, of which the clock network 9.21 mW.
+``make revb-cases`` was not run on this database.

@@ -329,3 +329,13 @@ mm2 without fill. A dash means the stage was not reached.
      - 0 (every deck, 1,078 s)
      - 0.65
      - `clock-tree <clock-tree.rst>`_
+   * - work-01fcb65
+     - 01fcb65
+     - revision B's ECO, GDS, checks and sign-off with ``--record`` on work-2f70ff5's revision A: only the pending power row failed, its goal met at 38.35 mW
+     - +0.160 (the ``m_axis_tready`` port path; +0.239 inside)
+     - 0
+     - +0.050
+     - 0
+     - 0 (every deck, 1,064 s)
+     - 0.65
+     - `revb <revb.rst>`_
