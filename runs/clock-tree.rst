@@ -310,6 +310,34 @@ corner and hold at the fast one, functional constraints):
      - +0.380
      - +0.734
 
+Port registers against their pins (the project's clock report; register and
+pin centres, Manhattan distance). Release 1.0 is run release-1.0's closure
+database, release 1.1 run work-2f70ff5's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - registers
+     - release 1.0 median / farthest (um)
+     - release 1.1 median / farthest (um)
+   * - E-band
+     - 146
+     - 228 / 2,165
+     - 48 / 94
+   * - microwave
+     - 136
+     - 279 / 1,866
+     - 55 / 99
+   * - egress
+     - 75
+     - 157 / 1,048
+     - 27 / 133
+   * - configuration
+     - 77
+     - 275 / 562
+     - 84 / 147
+
 The SRAM enable path kept its margin, so the RTL was not changed. The egress
 path gained because the captured stream and the egress registers now stand
 together at the egress pins.
