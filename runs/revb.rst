@@ -610,4 +610,10 @@ The credit registers that ``m_axis_tready`` feeds are not egress port
 registers in the ECO's sense and stay at revision A's place, 665 um from the
 new pin (project clock report on revision B's database); the path keeps
 +0.160 ns. Power is 38.35 mW, of which the clock network 9.21 mW.
-``make revb-cases`` was not run on this database.
+``make revb-cases`` on this database first stopped in its own case script:
+the tree of release 1.1 puts ``m_axis_tdata[0]`` and ``[1]`` on one leaf, and
+the case took bit 1's leaf as the other one. From the commit after 0d637b4 the
+case takes the next data bit with a leaf of its own, and every revision B
+check then rejected its broken copy. ``make port-slack-case``, ``make
+views-cases`` and ``make clock-report-case`` (on revision A's closure
+database) each rejected their broken inputs too.

@@ -1,5 +1,6 @@
-# Hangs the register of m_axis_tdata[0] on the clock leaf of m_axis_tdata[1]
-# in a copy of revision B's database. scripts/check_revb.tcl must reject it.
+# Hangs the register of m_axis_tdata[0] on the clock leaf of the next data
+# bit that has a leaf of its own, in a copy of revision B's database.
+# scripts/check_revb.tcl must reject it.
 
 read_db $::env(ACM_CASE_IN)
 set block [ord::get_db_block]
@@ -25,10 +26,16 @@ proc port_register {name} {
 }
 
 set moved [port_register {m_axis_tdata[0]}]
-set other [port_register {m_axis_tdata[1]}]
-set leaf [[$other findITerm CLK] getNet]
-if {$leaf eq [[$moved findITerm CLK] getNet]} {
-    utl::error FLW 1113 "Both registers are on [$leaf getName] already."
+set leaf NULL
+for {set bit 1} {$bit < 64} {incr bit} {
+    set other [port_register "m_axis_tdata\[$bit\]"]
+    if {[[$other findITerm CLK] getNet] ne [[$moved findITerm CLK] getNet]} {
+        set leaf [[$other findITerm CLK] getNet]
+        break
+    }
+}
+if {$leaf eq "NULL"} {
+    utl::error FLW 1113 "Every data register is on [[[$moved findITerm CLK] getNet] getName] already."
 }
 # The ECO leaves the clock nets dont_touch.
 [[$moved findITerm CLK] getNet] setDoNotTouch 0
