@@ -88,7 +88,8 @@ Clock latency
 The timing models give the clock latency from each clock pin to the block's
 registers, so the chip top's tree can allow for it. They are written one
 corner a session from sign-off's extraction (``make views``) of the
-databases of runs work-2f70ff5 (revision A) and work-01fcb65 (revision B).
+release 1.1 run's databases (run release-1.1; the working runs work-2f70ff5
+and work-01fcb65 gave the same figures).
 Revision A:
 
 .. list-table::

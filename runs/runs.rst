@@ -339,3 +339,13 @@ mm2 without fill. A dash means the stage was not reached.
      - 0 (every deck, 1,064 s)
      - 0.65
      - `revb <revb.rst>`_
+   * - release-1.1
+     - 81050ed
+     - make signoff from a clean checkout (72 min), then views and --release on each revision: SIGNOFF PASS four times
+     - +0.229 (A), +0.160 (B)
+     - 0
+     - +0.050 (both)
+     - 0
+     - 0 (every deck; 980 s and 992 s)
+     - 0.65
+     - `release-1.1 <release-1.1.rst>`_

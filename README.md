@@ -20,21 +20,29 @@ around the microwave channel. The port registers stand at their pins: the
 E-band ones on the west edge, the egress and configuration registers in the
 east column, the microwave ones in the south-east corner.
 
-**Status.** Both revisions are signed off. Revision A passed sign-off in run work-2f70ff5 and revision B in run work-01fcb65, the working builds of release 1.1, each with every check passing and the power goal met (38.05 and 38.35 mW against 39.4), and runs/signoff.csv holds their figures. The RTL is frozen at commit 81fe173 (plan section RTL freeze); release 1.1 changes no RTL. Release 1.0 is commit 8ded208 (runs/release-1.0.rst).
+**Status.** Both revisions are signed off. **Release 1.1**: `make signoff`
+from a clean checkout of 81050ed, beside the lock, rebuilt both revisions in
+72 minutes and gave `SIGNOFF PASS cliffrose_acm: 30 passed` and `SIGNOFF PASS
+cliffrose_acm_revb: 31 passed` (lock and record included), with the working
+runs' figures (work-2f70ff5 and work-01fcb65); `make views` and `signoff run
+--release` on that build then passed for each (runs/release-1.1.rst). The
+power goal of release 1.1 is met: 38.05 mW in revision A and 38.35 mW in
+revision B against 39.4. The RTL is frozen at commit 81fe173 (plan section
+RTL freeze); release 1.1 changes no RTL.
 
 ## Releases
 
 | release | commit | release run on | what changed |
 |---|---|---|---|
 | 1.0 | 8ded208 | f883f0f | both revisions signed off, hand-off views |
-| 1.1 | made from the release run | the commit that records work-2f70ff5 and work-01fcb65 | clock trees of our own, port registers at their pins, power 46.42 to 38.05 mW |
+| 1.1 | this record's commit, the first after 81050ed that adds runs/release-1.1.rst | 81050ed | clock trees of our own, port registers at their pins, power 46.42 to 38.05 mW |
 
 Each release is rebuilt from its commit with `make signoff`.
 
 ## Targets and results, revision A
 
 Figures from run work-2f70ff5 (the flow of 2f70ff5 from a clean build,
-sign-off with `--record`), the same as the release run's unless marked.
+sign-off with `--record`); the release run on 81050ed gave the same.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -45,7 +53,7 @@ sign-off with `--record`), the same as the release run's unless marked.
 | clock-pin slew | <= 150 ps at the typical corner | 124.9 ps (sign-off; 54.8 ps with release 1.0's buf_16 leaves) | work-2f70ff5 |
 | port registers against the mean clock arrival | 2% of the period or 300 ps (500 with macros) | passes, 0.239 ns worst (sign-off's port skew) | work-2f70ff5 |
 | port registers at their pins | within 150 um | 434 of 434; medians 48, 55, 27 and 84 um and farthest 94, 99, 133 and 147 um for E-band, microwave, egress and configuration (release 1.0: 228, 279, 157, 275 um and up to 2,165 um) | work-2f70ff5 |
-| DRC, main and extra rules | no item | no item in any deck | work-2f70ff5 |
+| DRC, main and extra rules | no item | no item in any deck; the check took 1,078 s (980 s in the release run) | work-2f70ff5, release-1.1 |
 | LVS, antenna, routing, static IR drop | pass, 3% per rail | pass; IR drop 0.187% (2.24 mV) | work-2f70ff5 |
 | final utilization | reported | 57.45% (51.88% at the start) | work-2f70ff5 |
 | merger loop in one cycle | slack >= 0 | met, inside the setup figure above | work-2f70ff5 |
@@ -65,8 +73,8 @@ sign-off with `--record`), the same as the release run's unless marked.
 Revision B is an ECO on revision A's closure database: the egress pins on
 the north edge, microwave budgets of 5.5 ns and egress budgets of 4.2 ns,
 the clock tree frozen. Figures from run work-01fcb65 (the ECO of 01fcb65 on
-run work-2f70ff5's revision A, sign-off with `--record`), the same as the
-release run's unless marked.
+run work-2f70ff5's revision A, sign-off with `--record`); the release run
+gave the same.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -84,7 +92,7 @@ release run's unless marked.
 | LVS, antenna, routing, static IR drop | as revision A | pass; IR drop 0.200% (2.40 mV) | work-01fcb65 |
 | sustained throughput, E-band latency | >= 99.9%, <= 8 cycles | 100%, 6 cycles | bench `workload` and `latency`, work-01fcb65 |
 
-The hand-off views of both revisions were built from the working runs' databases (`make views`, one openroad session a corner for the timing models), and `scripts/check_views.py` passed on each; *Integration notes* give their figures.
+The hand-off views of both revisions were built by `make views` on the release run's build (one openroad session a corner for the timing models); `scripts/check_views.py` passed on each and `make views-cases` rejected every broken view. *Integration notes* give their figures. `make revb-cases`, `make port-slack-case` and `make clock-report-case` rejected their broken inputs on the working runs' databases.
 
 The planned size of about 31,000 cells was an estimate. With every unit of
 the plan at full size, synthesis gives 22,087 cells at `HEAD_DEPTH` 8, and
@@ -127,7 +135,7 @@ eb0's DROPPED counter carried past 2^24) and with revision B: sign-off's
 extraction of the closure database, the ECO (`eco/revb.tcl`), its GDS, its
 checks (`make revb-checks`) and `signoff run
 signoff/cliffrose_acm_revb.toml`. `make revb` alone does revision B after
-revision A. From a clean checkout of f883f0f with an empty build folder, `make signoff` took 110 minutes on 15 cores at 8 threads a run (runs/release-1.0.rst).
+revision A. From a clean checkout of 81050ed with an empty build folder, `make signoff` took 72 minutes on 15 cores at 8 threads a run and gave `SIGNOFF PASS` for both revisions (runs/release-1.1.rst).
 
 Other targets: `make views` (the hand-off views of both revisions into
 build/views, checked against each revision's pin order by
