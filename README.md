@@ -35,7 +35,7 @@ RTL freeze); release 1.1 changes no RTL.
 | release | commit | release run on | what changed |
 |---|---|---|---|
 | 1.0 | 8ded208 | f883f0f | both revisions signed off, hand-off views |
-| 1.1 | this record's commit, the first after 81050ed that adds runs/release-1.1.rst | 81050ed | clock trees of our own, port registers at their pins, power 46.42 to 38.05 mW |
+| 1.1 | 75bc142 | 81050ed | clock trees of our own, port registers at their pins, power 46.42 to 38.05 mW |
 
 Each release is rebuilt from its commit with `make signoff`.
 
