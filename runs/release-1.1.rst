@@ -117,3 +117,23 @@ afterwards).
 
 Release 1.1 is the commit that adds this record to 81050ed's history, and
 README's releases table names it.
+
+Checks on main after the release
+--------------------------------
+
+On main at 3117800 (README naming release 1.1), 2026-12-24:
+
+- ``signoff lock`` in the working checkout, with the lock beside it
+  (``pass files: 0 of 3 locked files are missing or changed``, ``pass
+  pending: 0 pending rows are not on the locked list``, ``LOCK PASS``), run
+  twice that day, before and after the run below.
+- ``.ci/run`` on a fresh clone of main with an empty HOME ended with exit 0
+  (11:09 to 11:43 UTC).
+- The view rules of 'signoff help closing' at signoff 1.6d were read against
+  ``scripts/views.mk``: each corner's timing view is written by an openroad
+  session of its own with only that corner's Liberty loaded, and the model's
+  SDC carries no ``set_driving_cell``. Nothing was changed.
+- signoff/pending is empty, so there was no 'tool:' row to try again.
+
+No design, flow or check file changed after the release commit, so the
+release's verdicts and figures above stand for main.
