@@ -1,10 +1,16 @@
 # cliffrose-acm: bench, flow, sign-off and hand-off views
 
 SIGNOFF_CONFIG = signoff/cliffrose_acm.toml
+SIGNOFF_CONFIG_133 = signoff/cliffrose_acm_133.toml
 SIGNOFF_JOBS = 8
+
+# Speed grade of clk_core for our own scripts that read constraints/func.sdc
+# (the flow and sign-off set their own)
+CORE_PERIOD ?= 7.5
+export CORE_PERIOD
 PLACED_DB = build/flow/results/ihp-sg13g2/cliffrose_acm/base/3_place.odb
 
-.PHONY: ci bench mutants coverage early model signoff clean picture paths
+.PHONY: ci bench bench-133 mutants coverage early early-133 model signoff clean picture paths
 
 include flow/flow.mk
 include scripts/checks.mk
@@ -13,11 +19,15 @@ include scripts/checks.mk
 -include scripts/views.mk
 
 # What CI runs on every landing
-ci: bench xstate xstate-case place early check-floorplan check-floorplan-cases check-placed-cases
+ci: bench bench-133 xstate xstate-case place early early-133 check-floorplan check-floorplan-cases check-placed-cases
 
 # Lock, design description and testbench, with coverage and mutants
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+# The bench at the 133.3 MHz grade's period
+bench-133:
+	signoff run $(SIGNOFF_CONFIG_133) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench-133
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only coverage --out build/signoff/coverage
@@ -25,6 +35,9 @@ coverage:
 # Constraints and taps on the placed database, every mode and corner
 early: $(PLACED_DB)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DB) --out build/signoff/early
+
+early-133: $(PLACED_DB)
+	signoff run $(SIGNOFF_CONFIG_133) -j $(SIGNOFF_JOBS) --early $(PLACED_DB) --out build/signoff/early-133
 
 # Both revisions from a clean checkout: revision A's flow to GDS and its
 # closure rounds, revision B's ECO on that database, the project's own checks

@@ -2,8 +2,23 @@
 
 source /opt/signoff/sdc.tcl
 
+# Speed grade
+# One file serves both grades of clk_core, 8.333 ns (120 MHz) and 7.5 ns
+# (133.3 MHz). The period comes from CORE_PERIOD, which each sign-off mode and
+# the flow set. The bounds on crossings, resets and scan controls use the
+# faster grade's period in both grades: a Gray pointer launched on clk_core
+# steps every core cycle, so its bits must land within 7.5 ns.
+if {[info exists ::CORE_PERIOD]} {
+    set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    error "CORE_PERIOD is not set: 8.333 or 7.5"
+}
+set fast_core_period 7.5
+
 # Clocks
-create_clock -name clk_core -period 8.333 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_mw -period 10.0 [get_ports clk_mw]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
 set_clock_uncertainty -setup 0.30 [get_clocks clk_mw]
@@ -64,11 +79,12 @@ set_output_delay {*}[at_mean_arrival clk_mw] -min 0.0 [get_ports mw_cmd_*]
 # Chains 0 to 6 run on clk_core and chain 7 on clk_mw. The outside gets 40% of
 # the clock's period, as in shift mode. These ports carry nothing in this mode,
 # so the figure only keeps their paths short.
+set core_scan_budget [expr {0.4 * $core_period}]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}[at_mean_arrival clk_core] -max 3.333 $core_scan_in
+set_input_delay {*}[at_mean_arrival clk_core] -max $core_scan_budget $core_scan_in
 set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 $core_scan_in
-set_output_delay {*}[at_mean_arrival clk_core] -max 3.333 $core_scan_out
+set_output_delay {*}[at_mean_arrival clk_core] -max $core_scan_budget $core_scan_out
 set_output_delay {*}[at_mean_arrival clk_core] -min 0.0 $core_scan_out
 set_input_delay {*}[at_mean_arrival clk_mw] -max 4.0 [get_ports {scan_in[7]}]
 set_input_delay {*}[at_mean_arrival clk_mw] -min 0.0 [get_ports {scan_in[7]}]
@@ -80,8 +96,8 @@ set_output_delay {*}[at_mean_arrival clk_mw] -min 0.0 [get_ports {scan_out[7]}]
 # synchronizers (all flops in test_mode). Each counts from its own clock.
 set_input_delay {*}[at_mean_arrival clk_core] 0.0 [get_ports rst_core_n]
 set_input_delay {*}[at_mean_arrival clk_mw] 0.0 [get_ports rst_mw_n]
-# Bounded by the shorter period, so that an assertion lands within one cycle of either clock.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_core_n rst_mw_n}]
+# Bounded by the shortest period, so that an assertion lands within one cycle of either clock.
+set_max_delay $fast_core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_mw_n}]
 # Assertion is asynchronous, so we time no hold or removal from the pins.
 set_false_path -hold -from [get_ports {rst_core_n rst_mw_n}]
 
@@ -93,7 +109,7 @@ if {[info exists ::scan_controls_free]} {
     set scan_controls [get_ports {scan_en test_mode}]
     set_input_delay {*}[at_mean_arrival clk_core] 0.0 $scan_controls
     # One core period from the pins to any register, as for the resets.
-    set_max_delay 8.333 -ignore_clock_latency -from $scan_controls
+    set_max_delay $fast_core_period -ignore_clock_latency -from $scan_controls
     # The controls are static while the clocks run, in either mode.
     set_false_path -hold -from $scan_controls
 }
@@ -101,11 +117,11 @@ if {[info exists ::scan_controls_free]} {
 # Clock crossings
 # clk_core and clk_mw are asynchronous. Every crossing is a Gray-coded pointer
 # or held data behind a toggle, on two-flop synchronizers. We bound each path by
-# the shorter period (8.333 ns), so that the bits of a pointer are sampled within
+# the shortest period (7.5 ns), so that the bits of a pointer are sampled within
 # one cycle of each other and held data settles before its toggle is seen.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_mw]
+set_max_delay $fast_core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_mw]
 # Same bound, microwave to core.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_mw] -to [get_clocks clk_core]
+set_max_delay $fast_core_period -ignore_clock_latency -from [get_clocks clk_mw] -to [get_clocks clk_core]
 # Unrelated clocks have no hold relation across a synchronizer.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_mw]
 # Same, microwave to core.

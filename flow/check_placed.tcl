@@ -18,10 +18,42 @@ proc fail {message} {
 # The committed SDC is read as written, since the flow's own copy has lost any
 # name that matched nothing. Any warning while reading it counts.
 set sdc $::env(ACM_CHECK_SDC)
+
 tee -variable sdc_log [list read_sdc $sdc]
 foreach line [split $sdc_log "\n"] {
     if {[regexp {\[(WARNING|ERROR) STA-\d+\]} $line]} {
         fail "$sdc: $line"
+    }
+}
+
+# Crossing, reset and scan-control bounds
+# A Gray pointer launched on clk_core steps every core cycle, so no bound may
+# be longer than the core period of the grade that the file is read for. The
+# bounds are read back from the timer's own copy of the constraints.
+set written_sdc [file join $::env(RESULTS_DIR) check_placed_bounds_[pid].sdc]
+write_sdc -no_timestamp $written_sdc
+set bounds {}
+set stream [open $written_sdc]
+set written [string map [list "\\\n" " "] [read $stream]]
+close $stream
+file delete $written_sdc
+foreach line [split $written "\n"] {
+    if {[string match "set_max_delay*" $line]} {
+        if {![regexp {(\S+)\s*$} $line -> delay] || ![string is double -strict $delay]} {
+            fail "unread bound in the timer's constraints: $line"
+        } else {
+            lappend bounds $delay
+        }
+    }
+}
+set core_period [format %.3f [get_property [get_clocks clk_core] period]]
+puts "Bounds: [llength $bounds] set_max_delay, clk_core period $core_period ns"
+if {[llength $bounds] == 0} {
+    fail "$sdc sets no set_max_delay bound"
+}
+foreach delay $bounds {
+    if {$delay > $core_period + 1e-6} {
+        fail "$sdc: set_max_delay [format %.3f $delay] ns is longer than the clk_core period of $core_period ns"
     }
 }
 

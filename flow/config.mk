@@ -32,7 +32,7 @@ export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).
 export VERILOG_FILES ?= $(sort $(wildcard $(ACM_ROOT)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(ACM_ROOT)/constraints/flow.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 8333
+export ABC_CLOCK_PERIOD_IN_PS = 7500
 # ORFS calls this the area script, but it maps with 'map -D' at the clock
 # period and then buffers and sizes for delay. The other script, tried at the
 # same commit, gave 21,164 cells against 25,381 and -0.36 ns against +0.09 ns

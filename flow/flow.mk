@@ -51,10 +51,15 @@ clock-report:
 
 # Each mode's constraints are read on the placed database in a session of
 # their own, since an SDC cannot be unread.
+# The functional file is read once for each speed grade (CORE_PERIOD).
 check-placed:
-	for sdc in constraints/flow.sdc constraints/func.sdc constraints/shift.sdc; do \
+	for sdc in constraints/flow.sdc constraints/shift.sdc; do \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_$$(basename $$sdc .sdc) \
 			ACM_CHECK_SDC=$$sdc || exit 1; \
+	done
+	for period in 8.333 7.5; do \
+		CORE_PERIOD=$$period $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl \
+			RUN_LOG_NAME_STEM=check_placed_func_$$period ACM_CHECK_SDC=constraints/func.sdc || exit 1; \
 	done
 
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/cliffrose_acm/base
@@ -67,10 +72,12 @@ define expect_failure
 endef
 
 # The post-placement checks must reject each broken case: a name that matches
-# nothing, an unconstrained output and two overlapping SRAMs.
+# nothing, an unconstrained output, a crossing bound of the 120 MHz period in
+# the 133.3 MHz grade and two overlapping SRAMs.
 check-placed-cases:
 	$(call expect_failure,case_unmatched_name,RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl ACM_CHECK_SDC=tests/cases/unmatched_name.sdc,cfg_in_valdi)
 	$(call expect_failure,case_unconstrained_output,RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl ACM_CHECK_SDC=tests/cases/unconstrained_output.sdc,unconstrained endpoints)
+	$(call expect_failure,case_long_crossing_bound,RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl ACM_CHECK_SDC=tests/cases/long_crossing_bound.sdc,set_max_delay 8.333 ns is longer than the clk_core period of 7.500 ns)
 	mkdir -p $(FLOW_WORK)/cases
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/overlap_macros.tcl RUN_LOG_NAME_STEM=case_overlap_macros_move \
 		ACM_CASE_IN=$(FLOW_RESULTS)/3_place.odb ACM_CASE_OUT=$(FLOW_WORK)/cases/overlap_macros.odb

@@ -12,9 +12,11 @@ synth = "build/flow/results/ihp-sg13g2/cliffrose_acm/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/cliffrose_acm/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/cliffrose_acm/$variant/6_final.gds"
 
+# The 120 MHz grade
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "8.333" }
 
 [[mode]]
 name = "shift"
