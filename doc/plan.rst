@@ -107,6 +107,107 @@ when none of the stream's descriptors is outside them, that is the SRAM queue
 is empty and no refill read or capture is in flight. Otherwise it goes to the
 SRAM queue behind the others, which keeps order.
 
+The loop at 7.5 ns
+~~~~~~~~~~~~~~~~~~
+
+Up to release 1.1 every comparison of the loop was made in the cycle that
+used it. At the 133.3 MHz grade that misses. The worst loop path on release
+1.1's layout, timed by sign-off at 7.5 ns (slow corner, extracted), runs from
+``u_mw0_head.front_descriptor[4]`` to ``u_eb0_head.next_seq_next[3]`` and
+misses by 0.51 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - measured (ns)
+     - budget at 7.5 ns (ns)
+   * - launch clock later than capture, after pessimism removal
+     - 0.18
+     - 0.20
+   * - front register, clock to output
+     - 0.50
+     - 0.50
+   * - front fanout to the comparators
+     - 0.92
+     - 0.30 (order bits from flops)
+   * - distance from the expected number and pairwise order (16-bit subtract, sign, zero)
+     - 2.78
+     - 0 (made a cycle ahead)
+   * - equal, late and lowest decisions, one-hot select
+     - 0.74
+     - 0.80
+   * - pop to the heads, across the spine
+     - 1.06
+     - 1.10
+   * - front and next register enables in the head, with their buffers
+     - 1.24
+     - 1.30
+   * - setup and uncertainty
+     - 0.59
+     - 0.60
+   * - total
+     - 8.01
+     - 4.80
+
+More than a third of the cycle goes into 16-bit comparisons of values that
+were known a cycle earlier. We therefore make them a cycle ahead and keep
+their results in flops beside the front registers:
+
+- ``before[a][b]`` for each ordered pair of streams: (front b minus front a)
+  modulo 2^16 lies in 1 to 32767. Both directions are kept, since at a
+  difference of exactly 32768 neither holds.
+- ``at_expected[s]``: front s equals the expected number.
+- ``behind[s]``: front s minus the expected number, modulo 2^16, has its top
+  bit set (the front is late).
+
+Each bit describes the fronts and the expected number as they stand in the
+current cycle, and is read only where the fronts it names are valid. The
+front of a stream can change in exactly two ways, so each head offers two
+candidates for its next front, both formed without the pop:
+
+- ``keep``: the front if it is valid, else the descriptor that arrives this
+  cycle (capture or bypass), which loads into an empty front.
+- ``successor``: the next register if it is valid, else the arriving
+  descriptor. This is the front after a pop.
+
+The expected number changes only on a release, to ``seq + 1`` of the released
+front, which the head already holds (``front_seq_next``). In every cycle the
+merger compares all the combinations that the cycle's outcome can give and
+lets the outcome pick, as the last step before the flops:
+
+- ``before[a][b]``: keep a against keep b (no pop of a or b), successor a
+  against keep b (a popped), keep a against successor b (b popped). At most
+  one stream pops in a cycle.
+- ``at_expected[s]`` and ``behind[s]``: keep s against the expected number (no
+  release, s not popped), successor s against the expected number (s popped
+  as late), successor s against ``seq + 1`` of s (s released), and keep s
+  against ``seq + 1`` of each other stream r (r released).
+
+That is 18 pairwise subtractions and 24 comparisons against an expected
+number, in place of 6 and 4, for about 1,500 more cells. They sit beside the
+loop, not in it: their inputs are flops at the start of the cycle, and the
+pop and release select arrives about 2.7 ns into the cycle while the
+subtractions take about 4.2 ns, so the select is ready first.
+
+The lowest front is then a scan over flops: streams in index order, a later
+one winning only when ``before`` says it is strictly lower, exactly as
+before. The scan, the late and equal choices (lowest index first) and the
+rule selection give the release select directly as a one-hot vector. Its
+encoded index is only formed for the beat tag, after the choice. The pop of
+each head, each read-pointer load and the expected number's multiplexer are
+decoded from that one-hot vector. The lost count of a skip still takes the
+released front's distance from the expected number, formed from flops in
+parallel with the choice, so counters see the same events in the same
+cycles.
+
+Nothing changes at the ports: every flop added holds a function of the
+state that the old logic computed combinationally, and the release, pop,
+read pointer and expected number are the same in every cycle. An
+asynchronous reset of a microwave head clears its front valid bit, which
+masks every bit that names that front, and the bits are formed again from
+the head's candidates in the cycle after the reset ends.
+
 E-band latency
 --------------
 
