@@ -152,7 +152,7 @@ misses by 0.51 ns:
 
 More than a third of the cycle goes into 16-bit comparisons of values that
 were known a cycle earlier. We therefore make them a cycle ahead and keep
-their results in flops beside the front registers:
+their results in flops of the merger:
 
 - ``before[a][b]`` for each ordered pair of streams: (front b minus front a)
   modulo 2^16 lies in 1 to 32767. Both directions are kept, since at a
@@ -163,20 +163,34 @@ their results in flops beside the front registers:
 
 Each bit describes the fronts and the expected number as they stand in the
 current cycle, and is read only where the fronts it names are valid. The
-front of a stream can change in exactly two ways, so each head offers two
-candidates for its next front, both formed without the pop:
+front of a stream changes in exactly two ways, by a pop or by a load into an
+empty front, so each head offers two candidates for its next front, both
+formed from its own flops and the arriving descriptor, without the pop:
 
 - ``keep``: the front if it is valid, else the descriptor that arrives this
-  cycle (capture or bypass), which loads into an empty front.
+  cycle (capture or bypass), which loads into an empty front. An empty front
+  always has an empty next register behind it.
 - ``successor``: the next register if it is valid, else the arriving
   descriptor. This is the front after a pop.
 
-The expected number changes only on a release, to ``seq + 1`` of the released
-front, which the head already holds (``front_seq_next``). In every cycle the
-merger compares all the combinations that the cycle's outcome can give and
-lets the outcome pick, as the last step before the flops:
+The expected number is 0 after reset and is written only by a release, to
+``seq + 1`` of the released front, which the head already holds
+(``front_seq_next``). Nothing else loads it: a resynchronization after a run
+of late fronts only clears the synced flag.
 
-- ``before[a][b]``: keep a against keep b (no pop of a or b), successor a
+The cycle's outcome is two one-hot vectors, formed after the credit check:
+``release`` (a front equal to the expected number, else the lowest when the
+rule allows it) and ``late_pop`` (a front behind the expected number, popped
+without release, which wins over a release as before). The credit check reads
+only the merger's credit counter, a flop that the egress returns through a
+register, so ``m_axis_tready`` never reaches the loop. Each head's pop is the
+OR of its two bits. The read-pointer loads, the expected number's
+multiplexer, the beat tag and the lost count are decoded from ``release``
+alone. In every cycle the merger compares all the combinations that the
+outcome can give and lets the outcome pick, as the last step before the
+flops:
+
+- ``before[a][b]``: keep a against keep b (neither popped), successor a
   against keep b (a popped), keep a against successor b (b popped). At most
   one stream pops in a cycle.
 - ``at_expected[s]`` and ``behind[s]``: keep s against the expected number (no
@@ -184,29 +198,43 @@ lets the outcome pick, as the last step before the flops:
   as late), successor s against ``seq + 1`` of s (s released), and keep s
   against ``seq + 1`` of each other stream r (r released).
 
+With no credit, or with no rule firing, both vectors are zero and every bit
+takes the keep against keep or keep against expected case.
+
 That is 18 pairwise subtractions and 24 comparisons against an expected
-number, in place of 6 and 4, for about 1,500 more cells. They sit beside the
-loop, not in it: their inputs are flops at the start of the cycle, and the
-pop and release select arrives about 2.7 ns into the cycle while the
-subtractions take about 4.2 ns, so the select is ready first.
+number, beside the 4 distances that the lost count keeps, in place of 6 and
+4: about 1,750 more cells. The comparators and their flops are placed in the
+merger, next to the choice. They sit beside the loop, not in it: their inputs
+are flops at the start of the cycle (the front, next and capture registers,
+and the E-band ingress's segment register behind the bypass), and the
+outcome reaches them about 2.9 ns into the cycle. The longest side path runs
+from the bypass through an arriving descriptor: 0.18 (skew) + 0.50 + about
+1.0 in the ingress and head multiplexers + 0.92 + 2.78 + 0.30 (outcome
+multiplexer) + 0.59 = 6.3 ns, inside 7.5 ns.
 
 The lowest front is then a scan over flops: streams in index order, a later
 one winning only when ``before`` says it is strictly lower, exactly as
 before. The scan, the late and equal choices (lowest index first) and the
-rule selection give the release select directly as a one-hot vector. Its
-encoded index is only formed for the beat tag, after the choice. The pop of
-each head, each read-pointer load and the expected number's multiplexer are
-decoded from that one-hot vector. The lost count of a skip still takes the
-released front's distance from the expected number, formed from flops in
-parallel with the choice, so counters see the same events in the same
-cycles.
+rule selection give the two vectors directly in one-hot form. An encoded
+index is formed only for the beat tag, after the choice. The lost count of a
+skip still takes the released front's distance from the expected number,
+formed from flops in parallel with the choice and selected by ``release``
+into its event flop, and the counter adds it one cycle later, as before, so
+counters see the same events in the same cycles.
+
+The heads, the merger and the egress share the core reset, and a microwave
+reset alone does not clear a head (see *Resets*), so no asynchronous clear
+reaches these bits in mid-cycle. After the core reset every front is empty,
+which masks every bit, and the bits are formed from the heads' candidates
+from the first cycle on.
 
 Nothing changes at the ports: every flop added holds a function of the
 state that the old logic computed combinationally, and the release, pop,
-read pointer and expected number are the same in every cycle. An
-asynchronous reset of a microwave head clears its front valid bit, which
-masks every bit that names that front, and the bits are formed again from
-the head's candidates in the cycle after the reset ends.
+read pointer and expected number are the same in every cycle. The bypass
+also feeds the head's ``seq + 1`` adder, which sign-off times at -0.50 ns
+at 7.5 ns (``u_eb1_ingress.segment_seq[4]`` to
+``u_eb1_head.next_seq_next[15]``), so the ingress forms ``seq + 1`` of the
+bypassed descriptor from its own segment register beside the descriptor.
 
 E-band latency
 --------------
