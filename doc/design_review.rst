@@ -363,3 +363,194 @@ and the leaf slew at the typical corner.
        their leaves at buf_8, which holds such a net at about 80 ps.
      - revision B's sign-off (clock-pin slew, port registers against the
        mean)
+
+Review of the 133.3 MHz grade
+-----------------------------
+
+For release 1.2 the plan gained a faster grade of ``clk_core`` (7.5 ns) on
+the same layout. One reviewer with no part in it read the requirements, the
+plan's section on the grade and the locked limits, with the interface
+specification and the README for the design as built, and hunted faults
+against the budgets, at limits and at mode changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+   * - G1
+     - ``m_axis_tready`` at its 3.3 ns budget keeps +0.542 ns at 8.333 ns on
+       release 1.1's layout, so about -0.29 ns at 7.5 ns. It passes two
+       gates into the enables of the egress output registers, which "a
+       register at the pin" does not cover.
+     - serious
+     - Named among the paths that miss. The ready reaches the egress
+       registers through at most one gate, whose other inputs come from
+       registers, fixed in RTL with the setup report as reason.
+     - ``make port-slack-grades`` at 3.3 ns and 7.5 ns; sign-off of
+       ``cliffrose_acm_133``
+   * - G2
+     - The crossing, reset and scan-control bounds were written as 8.333.
+       At 7.5 ns a Gray pointer launched on ``clk_core`` steps every 7.5 ns,
+       and a bit skew of 7.9 ns meets 8.333 but lets the ``clk_mw`` side
+       read a count one step ahead and overwrite an unread pair. Sign-off
+       does not judge the code.
+     - serious
+     - Every such bound is 7.5 ns in both grades, and the functional scan
+       port budgets follow the grade's period.
+     - sign-off of both grades (crossings, constraints); ``check_placed``
+       in CI holds every bound to the grade's period and rejects
+       ``tests/cases/long_crossing_bound.sdc``
+   * - G3
+     - A 7.5 ns configuration that reads ``design.json`` runs the bench and
+       the power workload at 8.333 ns. Sign-off's power check wants the
+       workload at the SDC's period within 1%, so the grade fails even with
+       no power goal, and its bench figures are those of 120 MHz.
+     - serious
+     - The grade has its own design file with ``clk_core`` at 7.5 ns. Its
+       power (about 42 mW) is reported without a goal, and its IR drop is
+       judged at that power.
+     - sign-off of ``cliffrose_acm_133`` (bench and power at 7.5 ns); CI
+       runs its bench
+   * - G4
+     - The E-band port paths use about 1.73 ns inside the block, so at
+       7.5 ns they keep about 0.1 ns before the port registers' offset.
+     - minor
+     - Stated as thin, and the port slack of every E-band path measured
+       first. On release 1.1's layout they keep +0.36 ns or more at 7.5 ns.
+     - ``make port-slack-grades`` in the diagnosis (run record speed-grade)
+   * - G5
+     - Macro input paths that carry hold delay cells have about 0.9 ns of
+       setup at 8.333 ns and 0.07 ns at 7.5 ns, and the 512x32 read path is
+       6.96 ns with a 0.60 ns lead. A tree change that moves the lead fails
+       one side.
+     - minor
+     - Balancing holds the lead at 0.6 to 0.7 ns, and both paths are
+       checked after every tree change.
+     - the clock report's lead at the tree stage; sign-off timing at 7.5 ns
+   * - G6
+     - Power at 120 MHz has 1.35 mW of room under 39.4 mW, about 7.8 pF
+       switched at 1.2 V. A buf_1 and its net on half of the leaves takes
+       about 1.25 mW.
+     - minor
+     - Power at 120 MHz is measured in every closure run.
+     - sign-off power of ``cliffrose_acm`` in each run record
+   * - G7
+     - Timeouts count core cycles: 64 cycles are 533 ns at 120 MHz and
+       480 ns at 133.3 MHz, so a link skew between the two loses a segment
+       only in the fast grade.
+     - minor
+     - *Integration notes* give every timeout in ns for each grade.
+     - *Integration notes*
+   * - G8
+     - The plan's list of where the 0.833 ns comes from named no path, and
+       the skew balancing promised no gain on any named path.
+     - minor
+     - The plan lists the paths that miss, by unit, with their figures and
+       fixes.
+     - the diagnosis tables of the run record speed-grade
+
+Review of the merger loop at 7.5 ns
+-----------------------------------
+
+The restructured loop (plan section *The loop at 7.5 ns*) was read before
+it was built by one reviewer with no part in it, who had only the
+requirements and that section. The reviewer worked back-to-back one-beat
+segments from alternating streams, a late front, a mode switch with a stream
+leaving and one joining, a stalled egress, sequence wrap, fronts 32768 apart,
+equal numbers and a head reset through it, and checked the stored bits
+against same-cycle comparisons over 20,000 random sequences in a scratch
+model of the section. No fault was found in the scheme of stored bits. The
+findings concern what the section left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+   * - M1
+     - A head reset on its own, asserted asynchronously in mid-cycle, drops
+       a front valid bit after the choice has started, so some flops take
+       the old outcome and some the new (the expected number half updated).
+     - serious as read
+     - No change to the design. The heads, the merger and the egress share
+       the core reset, and a microwave reset alone never clears a head. The
+       section now says so.
+     - ``resets`` (each reset alone in mid-traffic)
+   * - M2
+     - The lost count of a skip adds a 16-bit distance into a counter after
+       the release choice, about 8.1 ns in all.
+     - minor
+     - The distance goes into the event flop ``lost_add`` as before, and
+       the counter adds it in the next cycle. The section says so.
+     - sign-off setup at 7.5 ns; ``switch`` and ``fade`` (loss counts)
+   * - M3
+     - The section did not say that the outcome which picks the stored bits
+       is the one after the credit check. Picked before it, a release that
+       does not happen moves the bits, 12 leaves ahead of 11 and 11 is then
+       dropped as late.
+     - serious as read
+     - The bits, pops and expected number are picked by the vectors after
+       the credit check, which reads only the credit counter flop.
+     - ``stalls``; merger assertions that each bit equals the same-cycle
+       comparison; the pipeline model's fault with the bits picked before
+       the credit check
+   * - M4
+     - One one-hot vector for release and late pop either loads the expected
+       number on a late pop (a lost count of 4 for 1) or never pops a late
+       front (the merger stops).
+     - serious as read
+     - Two vectors, ``release`` and ``late_pop``. A pop is their OR, and the
+       expected number, read pointers, beat tag and lost count follow
+       ``release`` alone.
+     - ``late``; merger assertions; the pipeline model's fault with a late
+       pop loading the expected number
+   * - M5
+     - The section did not say what else may write the expected number. A
+       load from the first arriving segment would leave the stored bits
+       formed against 0 and drop that segment as late.
+     - minor
+     - Reset to 0 and written only by a release, as in release 1.1.
+     - merger assertions; ``late``
+   * - M6
+     - What a head reset clears was not given: a surviving next register or
+       refill in flight would break order behind an empty front.
+     - minor
+     - Heads are cleared only by the core reset, which clears every entry,
+       read in flight and pointer. An empty front always has an empty next
+       register behind it, as the section now states.
+     - ``resets``; ``refill``
+   * - M7
+     - "Beside the front registers" left the bit flops in the heads, which
+       keeps 0.92 ns of wire in the loop.
+     - minor
+     - Comparators and bit flops are placed in the merger.
+     - sign-off setup at 7.5 ns
+   * - M8
+     - The side path starts at flops only if the arriving descriptor comes
+       from clk_core flops.
+     - minor
+     - It does: the capture register at the descriptor SRAM and the E-band
+       ingress's segment register behind the bypass. The longest side path,
+       from the bypass, is budgeted at 6.3 ns.
+     - sign-off setup at 7.5 ns
+   * - M9
+     - The side path was given as 4.2 ns, leaving out skew and the two
+       multiplexers.
+     - minor
+     - Recomputed in the section with both multiplexers and the bypass.
+     - sign-off setup at 7.5 ns
+   * - M10
+     - The section counted 32 more subtractors for about 1,500 cells; the
+       lost count's four distances stay, so about 1,750.
+     - minor
+     - Corrected in the section.
+     - synthesis cell count in the run record speed-grade
