@@ -83,6 +83,22 @@ port-slack:
 		ACM_PORT_SPEF=$(abspath $(PORT_SLACK_AFTER_SPEF)) ACM_PORT_OUT=$(abspath $(PORT_SLACK_DIR))/after.tsv
 	python3 scripts/port_slack.py $(PORT_SLACK_DIR)/before.tsv $(PORT_SLACK_DIR)/after.tsv
 
+# Every port path of revision A's closure database at the budgets of the two
+# grades (3.3 to 5.4 ns outside, clk_core at 8.333 and 7.5 ns)
+GRADE_SLACK_ODB ?= $(ECO_RESULTS)/6_final.odb
+GRADE_SLACK_SPEF ?= build/signoff/parasitics-$(ECO_VARIANT)/parasitics/slow_1p08V_125C.spef
+GRADE_SLACK_DIR = build/port-slack-grades
+.PHONY: port-slack-grades
+port-slack-grades:
+	mkdir -p $(GRADE_SLACK_DIR)
+	for period in 8.333 7.5; do \
+		CORE_PERIOD=$$period $(PORT_SLACK) RUN_LOG_NAME_STEM=port_slack_grade_$$period ACM_PORT_ODB=$(abspath $(GRADE_SLACK_ODB)) \
+			ACM_PORT_SPEF=$(abspath $(GRADE_SLACK_SPEF)) ACM_PORT_SDC=constraints/func.sdc \
+			ACM_PORT_NAMES="eb0_* eb1_* eb_rpt_* eb_cmd_* m_axis_* cfg_* mw0_* mw1_* mw_rpt_* mw_cmd_*" \
+			ACM_PORT_OUT=$(abspath $(GRADE_SLACK_DIR))/grade_$$period.tsv || exit 1; \
+	done
+	python3 scripts/port_slack.py --labels 8.333ns,7.5ns $(GRADE_SLACK_DIR)/grade_8.333.tsv $(GRADE_SLACK_DIR)/grade_7.5.tsv
+
 # The table must fail where one file lacks a port's line
 .PHONY: port-slack-case
 port-slack-case:

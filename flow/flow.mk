@@ -202,3 +202,20 @@ named-paths:
 		ACM_PATHS_ODB=$(ECO_RESULTS_DIR)/$(PATHS_VARIANT)/6_final.odb ACM_PATHS_CORNER=fast \
 		ACM_PATHS_SPEF=$(CURDIR)/$(PATHS_PARASITICS)/fast_1p32V_m40C.spef
 	grep -h "^Named\|^clk_\|^path" $(FLOW_WORK)/logs/ihp-sg13g2/cliffrose_acm/base/named_paths_$(PATHS_VARIANT)_*.log
+
+# Failing clk_core endpoints by unit and the 20 worst distinct paths, with
+# logic depth and the clock arrivals of their registers, on a routed variant
+# with sign-off's extraction and facts of the slow corner at one grade
+WORST_VARIANT ?= closure
+WORST_PERIOD ?= 7.5
+WORST_SIGNOFF ?= build/signoff/cliffrose_acm_133
+WORST_SPEF ?= $(WORST_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+WORST_FACTS ?= $(WORST_SIGNOFF)/timing/func/slow_1p08V_125C/sta.tsv
+.PHONY: worst-paths
+worst-paths:
+	CORE_PERIOD=$(WORST_PERIOD) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl \
+		RUN_LOG_NAME_STEM=worst_paths_$(WORST_VARIANT)_$(WORST_PERIOD) \
+		ACM_WORST_ODB=$(ECO_RESULTS_DIR)/$(WORST_VARIANT)/6_final.odb ACM_WORST_SPEF=$(abspath $(WORST_SPEF)) \
+		ACM_WORST_COUNT=20 > /dev/null
+	sed -n '/^Failing clk_core/,/^rank/p' $(FLOW_LOGS)/worst_paths_$(WORST_VARIANT)_$(WORST_PERIOD).log | grep -v '^rank'
+	python3 scripts/grade_diagnosis.py $(FLOW_LOGS)/worst_paths_$(WORST_VARIANT)_$(WORST_PERIOD).log $(WORST_FACTS)

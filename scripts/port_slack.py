@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Table of port slack before and after revision B's ECO.
+"""Table of port slack before and after revision B's ECO, or at two grades.
 
 Reads the two files that scripts/port_slack.tcl writes (one line per port
 bit, then the worst path inside the block) and prints, for each port bus,
@@ -42,10 +42,15 @@ def bus(name):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: port_slack.py BEFORE AFTER")
-    before, inside_before = read(sys.argv[1])
-    after, inside_after = read(sys.argv[2])
+    arguments = sys.argv[1:]
+    labels = ("before", "after")
+    if len(arguments) == 4 and arguments[0] == "--labels":
+        labels = tuple(arguments[1].split(",", 1)) if "," in arguments[1] else labels
+        arguments = arguments[2:]
+    if len(arguments) != 2 or len(labels) != 2:
+        sys.exit("usage: port_slack.py [--labels FIRST,SECOND] BEFORE AFTER")
+    before, inside_before = read(arguments[0])
+    after, inside_after = read(arguments[1])
     if set(before) != set(after):
         only = sorted(set(before) ^ set(after))
         sys.exit(f"FAIL: ports in one file only: {' '.join(only)}")
@@ -59,16 +64,17 @@ def main():
         direction, worst_after, far = after[worst_after_name]
         rows.append((group, direction, len(names), worst_before, worst_after,
                      worst_after - worst_before, worst_after_name, far))
-    header = ("port", "dir", "bits", "before", "after", "change", "worst bit after", "far end after")
+    first, second = labels
+    header = ("port", "dir", "bits", first, second, "change", "worst bit " + second, "far end " + second)
     print("\t".join(header))
     for row in rows:
         print("%s\t%s\t%d\t%+.3f\t%+.3f\t%+.3f\t%s\t%s" % row)
     print("inside\t-\t-\t%+.3f\t%+.3f\t%+.3f\t-\t%s" % (
         inside_before[0], inside_after[0], inside_after[0] - inside_before[0], inside_after[1]))
-    print("inside before: %s" % inside_before[1])
+    print("inside %s: %s" % (first, inside_before[1]))
     worst = min(value for _, value, _ in after.values())
-    print("worst port path after: %+.3f ns; worst inside: %+.3f ns before, %+.3f ns after"
-          % (worst, inside_before[0], inside_after[0]))
+    print("worst port path %s: %+.3f ns; worst inside: %+.3f ns %s, %+.3f ns %s"
+          % (second, worst, inside_before[0], first, inside_after[0], second))
 
 
 if __name__ == "__main__":

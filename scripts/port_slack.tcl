@@ -3,7 +3,8 @@
 #
 # One session reads a routed database, sign-off's slow-corner extraction of it
 # and revision B's functional constraints (eco/func.sdc: 4.2 ns for the
-# egress, 5.5 ns for the microwave streams, reports and commands). It writes
+# egress, 5.5 ns for the microwave streams, reports and commands), or the
+# constraints and ports that ACM_PORT_SDC and ACM_PORT_NAMES give. It writes
 # one line for each port bit (its direction, worst setup slack and the far end
 # of that path), then the worst path whose start and end are both inside the
 # block. Run it on revision A's database for the figures before the ECO and on
@@ -20,8 +21,13 @@ foreach library $::env(SLOW_LIB_FILES) {
 read_db $::env(ACM_PORT_ODB)
 read_spef $::env(ACM_PORT_SPEF)
 set ::clock_tree_built 1
-read_sdc eco/func.sdc
+set sdc eco/func.sdc
+if {[info exists ::env(ACM_PORT_SDC)] && $::env(ACM_PORT_SDC) ne ""} {
+    set sdc $::env(ACM_PORT_SDC)
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
+puts "Port slack with $sdc, clk_core period [get_property [get_clocks clk_core] period] ns"
 
 proc far_end {path side} {
     return [get_full_name [get_property $path $side]]
@@ -30,7 +36,11 @@ proc far_end {path side} {
 set out [open $::env(ACM_PORT_OUT) w]
 puts $out "# port\tdirection\tslack_ns\tfar_end"
 set count 0
-set names [lmap object [get_ports {m_axis_* mw0_* mw1_* mw_rpt_* mw_cmd_*}] {get_full_name $object}]
+set patterns {m_axis_* mw0_* mw1_* mw_rpt_* mw_cmd_*}
+if {[info exists ::env(ACM_PORT_NAMES)] && $::env(ACM_PORT_NAMES) ne ""} {
+    set patterns $::env(ACM_PORT_NAMES)
+}
+set names [lmap object [get_ports $patterns] {get_full_name $object}]
 foreach port [lsort -dictionary $names] {
     set direction [get_property [get_ports $port] direction]
     if {$direction eq "input"} {
