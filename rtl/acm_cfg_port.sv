@@ -1,9 +1,10 @@
 // Configuration packet port. Request words pass the pin registers into a
-// four-word queue, and a parser takes them off one at a time. The last word
-// of a packet decides it: a register access, or a malformed answer once the
-// packet is consumed. The answer is built in the next cycle from reg_status
-// and goes into a credit-counted queue whose head is the cfg_out register, so
-// the parser only decides a packet while the queue has room for two words.
+// four-word queue whose head is a front register, and a parser takes them off
+// one at a time. The last word of a packet decides it: a register access, or
+// a malformed answer once the packet is consumed. The answer is built in the
+// next cycle from reg_status and goes into a credit-counted queue whose head
+// is the cfg_out register, so the parser only decides a packet while the
+// queue has room for two words.
 module acm_cfg_port (
   input  logic        clk_core,
   input  logic        core_rst_n,
@@ -47,14 +48,21 @@ module acm_cfg_port (
   logic              pin_ready;
   logic [32:0]       pin_word;
   logic              in_push;
-  logic [1:0]        in_write;
-  logic [1:0]        in_read;
   logic [2:0]        in_count;
   logic [2:0]        in_count_next;
-  logic [32:0]       in_entry [4];
+  logic              back_push;
+  logic [1:0]        back_write;
+  logic [1:0]        back_read;
+  logic [32:0]       back_entry [3];
+  logic              front_refill;
+  logic              front_from_pins;
+  logic              front_load;
+  logic [32:0]       front_next;
+  logic              front_clk;
 
   parse_state_t      state;
   logic [32:0]       head;
+  logic [7:0]        access_addr;
   logic              head_valid;
   logic [1:0]        head_op;
   logic              head_last;
@@ -112,25 +120,58 @@ module acm_cfg_port (
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      in_write <= '0;
-      in_read <= '0;
       in_count <= '0;
       cfg_in_ready <= 1'b0;
     end else begin
-      in_write <= in_write + 2'(in_push);
-      in_read <= in_read + 2'(pop);
       in_count <= in_count_next;
       cfg_in_ready <= (in_count_next <= 3'd2);
     end
   end
 
-  for (genvar entry = 0; entry < 4; entry++) begin : g_in_entry
+  // Front register and the three words behind it. The parser and reg_addr
+  // read only registers, never a multiplexer on a queue index.
+  assign front_refill = pop && (in_count >= 3'd2);
+  assign front_from_pins = in_push && ((in_count == 3'd0) || (pop && (in_count == 3'd1)));
+  assign front_load = front_refill || front_from_pins;
+  assign front_next = front_refill ? back_entry[back_read] : pin_word;
+  assign back_push = in_push && !front_from_pins;
+
+  acm_clock_gate u_front_gate (
+    .clk         (clk_core),
+    .enable      (front_load || in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (front_clk)
+  );
+
+  always_ff @(posedge front_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      head <= '0;
+    end else begin
+      head <= front_next;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      back_write <= '0;
+      back_read <= '0;
+    end else begin
+      if (back_push) begin
+        back_write <= (back_write == 2'd2) ? 2'd0 : back_write + 2'd1;
+      end
+      if (front_refill) begin
+        back_read <= (back_read == 2'd2) ? 2'd0 : back_read + 2'd1;
+      end
+    end
+  end
+
+  for (genvar entry = 0; entry < 3; entry++) begin : g_back_entry
     logic        entry_clk;
     logic [32:0] word;
 
     acm_clock_gate u_gate (
       .clk         (clk_core),
-      .enable      ((in_push && (in_write == 2'(entry))) || in_reset),
+      .enable      ((back_push && (back_write == 2'(entry))) || in_reset),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -143,13 +184,12 @@ module acm_cfg_port (
       end
     end
 
-    assign in_entry[entry] = word;
+    assign back_entry[entry] = word;
   end
 
   // Parser. Every packet ends at its last word, which decides it, and one
   // cycle is left between decisions so that a read's data word and the
   // error count of one answer settle before the next access.
-  assign head = in_entry[in_read];
   assign head_valid = in_count != 3'd0;
   assign head_op = head[31:30];
   assign head_last = head[32];
@@ -159,7 +199,7 @@ module acm_cfg_port (
 
   assign reg_valid = decide && ((state == PARSE_WRITE_DATA) || ((state == PARSE_HEADER) && (head_op == OP_READ)));
   assign reg_write = state == PARSE_WRITE_DATA;
-  assign reg_addr = (state == PARSE_HEADER) ? head[7:0] : header_addr;
+  assign reg_addr = access_addr;
   assign reg_wdata = head[31:0];
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -183,6 +223,17 @@ module acm_cfg_port (
       end else if (pop) begin
         state <= PARSE_DISCARD;
       end
+    end
+  end
+
+  // Access address, loaded from the next front word whenever the parser
+  // will be at a header. It keeps the header's address through a write's data
+  // word, so reg_addr needs no select on the parser state.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      access_addr <= '0;
+    end else if (front_load && (decide || ((state == PARSE_HEADER) && !pop))) begin
+      access_addr <= front_next[7:0];
     end
   end
 
