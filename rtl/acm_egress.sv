@@ -81,13 +81,21 @@ module acm_egress #(
   logic [RING_INDEX_WIDTH-1:0] ring_read;
   logic [RING_INDEX_WIDTH-1:0] ring_write;
   logic [RING_COUNT_WIDTH-1:0] ring_count;
+  logic [RING_COUNT_WIDTH-1:0] count_if_taken;
+  logic [RING_COUNT_WIDTH-1:0] count_if_held;
   logic                        ring_filled;
+  logic                        beat_ready;
+  logic                        ready_if_taken;
+  logic                        ready_if_held;
   logic                        advance;
   logic                        take;
 
+  // m_axis_tready passes one gate, into advance or take, and those only
+  // select between values formed from registers. beat_ready is a registered
+  // copy of ring_filled || captured_valid for that reason.
   assign ring_filled = ring_count != '0;
   assign advance = !m_axis_tvalid || m_axis_tready;
-  assign take = advance && (ring_filled || captured_valid);
+  assign take = advance && beat_ready;
 
   for (genvar k = 0; k < RING_DEPTH; k++) begin : g_ring
     logic        entry_clk;
@@ -107,11 +115,18 @@ module acm_egress #(
     assign ring[k] = entry;
   end
 
+  // Next count and availability, for a beat taken and for one held
+  assign count_if_taken = captured_valid ? ring_count : ring_count - 1'b1;
+  assign count_if_held = captured_valid ? ring_count + 1'b1 : ring_count;
+  assign ready_if_taken = (count_if_taken != '0) || sampled_valid;
+  assign ready_if_held = beat_ready || sampled_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_read <= '0;
       ring_write <= '0;
       ring_count <= '0;
+      beat_ready <= 1'b0;
     end else begin
       if (take) begin
         ring_read <= ring_read == RING_INDEX_WIDTH'(RING_DEPTH - 1) ? '0 : ring_read + 1'b1;
@@ -119,7 +134,8 @@ module acm_egress #(
       if (captured_valid) begin
         ring_write <= ring_write == RING_INDEX_WIDTH'(RING_DEPTH - 1) ? '0 : ring_write + 1'b1;
       end
-      ring_count <= ring_count + RING_COUNT_WIDTH'(captured_valid) - RING_COUNT_WIDTH'(take);
+      ring_count <= take ? count_if_taken : count_if_held;
+      beat_ready <= take ? ready_if_taken : ready_if_held;
     end
   end
 
@@ -151,7 +167,7 @@ module acm_egress #(
       credit_return <= 1'b0;
     end else begin
       if (advance) begin
-        m_axis_tvalid <= ring_filled || captured_valid;
+        m_axis_tvalid <= beat_ready;
       end
       if (take) begin
         m_axis_tlast <= output_next[64];
