@@ -37,17 +37,20 @@ module acm_quality_tracker (
   // f + (x - f) / 2^k, the step rounded away from zero
   // A truncated step stops short of the input, up to 2^k - 1 away, and a
   // slope that settles below zero would keep the tracker stepping down.
+  // A rising step is the shifted difference plus one when any bit was shifted
+  // out, so the carry goes into the final sum and no adder sits in front of
+  // the shift.
   function automatic logic [7:0] filter_step(input logic [7:0] value, input logic [7:0] sample,
                                              input logic [3:0] shift);
-    logic signed [16:0] difference;
-    logic signed [16:0] step;
-    difference = $signed({9'd0, sample}) - $signed({9'd0, value});
-    if (difference[16]) begin
-      step = difference >>> shift;
-    end else begin
-      step = (difference + ((17'sd1 <<< shift) - 17'sd1)) >>> shift;
-    end
-    return 8'($signed({9'd0, value}) + step);
+    logic signed [8:0] difference;
+    logic signed [8:0] step;
+    logic [8:0]        lost;
+    logic              round_up;
+    difference = $signed({1'b0, sample}) - $signed({1'b0, value});
+    step = difference >>> shift;
+    lost = difference & ~(9'h1FF << shift);
+    round_up = !difference[8] && (lost != 9'd0);
+    return value + 8'(step) + 8'(round_up);
   endfunction
 
   // Same filter on the signed slope, nine bits wide
