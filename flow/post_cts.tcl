@@ -129,31 +129,8 @@ repair_timing_helper
 # repair_timing can string dozens of rebuffer cells in a row on a side path and
 # then fail on it (-1.24 ns on a merger path here). Such chains are taken out,
 # and setup is repaired again without new buffering, then hold.
-set chained {}
-foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} {
-        continue
-    }
-    set loads {}
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {[$iterm getInst] ne $inst} {
-            lappend loads [[$iterm getInst] getName]
-        }
-    }
-    if {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]} {
-        lappend chained [$inst getName] [lindex $loads 0]
-    }
-}
-set chained [lsort -unique $chained]
-puts "Timing repair: [llength $chained] buffers in rebuffer chains"
-# remove_buffers with an empty or unmatched argument strips every buffer, the
-# tree included, so the names are matched first.
-if {[llength $chained]} {
-    set chained_cells [get_cells $chained]
-    if {[llength $chained_cells] != [llength $chained]} {
-        utl::error FLW 970 "Only [llength $chained_cells] of [llength $chained] chained buffers found by name."
-    }
-    remove_buffers {*}$chained_cells
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+if {[remove_rebuffer_chains]} {
     estimate_parasitics -placement
     repair_timing_helper -setup -sequence unbuffer,sizeup,swap,clone,split
     repair_timing_helper -hold

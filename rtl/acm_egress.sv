@@ -87,15 +87,18 @@ module acm_egress #(
   logic                        beat_ready;
   logic                        ready_if_taken;
   logic                        ready_if_held;
-  logic                        advance;
+  logic                        idle_take;
   logic                        take;
+  logic                        valid_if_held;
 
-  // m_axis_tready passes one gate, into advance or take, and those only
-  // select between values formed from registers. beat_ready is a registered
-  // copy of ring_filled || captured_valid for that reason.
+  // m_axis_tready passes one AND-OR gate into take, whose other terms come
+  // from registers, and take only selects between values formed without it.
+  // beat_ready is a registered copy of ring_filled || captured_valid for
+  // that reason.
   assign ring_filled = ring_count != '0;
-  assign advance = !m_axis_tvalid || m_axis_tready;
-  assign take = advance && beat_ready;
+  assign idle_take = !m_axis_tvalid && beat_ready;
+  assign take = (m_axis_tready && beat_ready) || idle_take;
+  assign valid_if_held = m_axis_tvalid || beat_ready;
 
   for (genvar k = 0; k < RING_DEPTH; k++) begin : g_ring
     logic        entry_clk;
@@ -166,9 +169,7 @@ module acm_egress #(
       m_axis_tuser <= 2'd0;
       credit_return <= 1'b0;
     end else begin
-      if (advance) begin
-        m_axis_tvalid <= beat_ready;
-      end
+      m_axis_tvalid <= m_axis_tready ? beat_ready : valid_if_held;
       if (take) begin
         m_axis_tlast <= output_next[64];
         m_axis_tuser <= output_next[66:65];
