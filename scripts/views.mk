@@ -15,6 +15,12 @@ VIEWS_SIGNOFF_OUT_revA ?= build/signoff/views-revA
 VIEWS_PINS_revA ?= flow/cliffrose_acm.pins
 VIEWS_CONSTRAINTS_revA ?= constraints
 
+# Revision A's functional constraints read the core period from CORE_PERIOD.
+# Its view of each grade sets it first: cliffrose_acm_func.sdc is the
+# 120 MHz grade and cliffrose_acm_func_133.sdc the 133.3 MHz grade.
+VIEWS_PERIOD_revA = 8.333
+VIEWS_GRADE_SDC_revA = _func_133.sdc
+
 # Revision B
 VIEWS_RESULTS_revB ?= build/flow/results/ihp-sg13g2/cliffrose_acm/revb
 VIEWS_SIGNOFF_revB ?= signoff/cliffrose_acm_revb.toml
@@ -47,7 +53,7 @@ views_$(1)_work = $(VIEWS_WORK)/$(1)
 views_$(1)_parasitics = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SIGNOFF_OUT_$(1))/parasitics/$(corner).spef)
 views_$(1)_files = $(addprefix $(VIEWS_DIR)/$(1)/$(VIEWS_DESIGN),.gds .lef .v .pins \
 	$(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef) \
-	$(foreach mode,$(VIEWS_MODES),_$(mode).sdc))
+	$(foreach mode,$(VIEWS_MODES),_$(mode).sdc) $(VIEWS_GRADE_SDC_$(1)))
 
 .PHONY: views-$(1) views-files-$(1)
 views-$(1):
@@ -75,7 +81,11 @@ $$(views_$(1)_dir)/$(VIEWS_DESIGN).pins: $(VIEWS_PINS_$(1))
 
 $$(views_$(1)_dir)/$(VIEWS_DESIGN)_%.sdc: $(VIEWS_CONSTRAINTS_$(1))/%.sdc
 	mkdir -p $$(@D)
-	cp $$< $$@
+	$(if $(VIEWS_PERIOD_$(1)),if [ $$* = func ]; then { echo "set CORE_PERIOD $(VIEWS_PERIOD_$(1))"; cat $$<; } > $$@; else cp $$< $$@; fi,cp $$< $$@)
+
+$$(views_$(1)_dir)/$(VIEWS_DESIGN)_func_133.sdc: $(VIEWS_CONSTRAINTS_$(1))/func.sdc
+	mkdir -p $$(@D)
+	{ echo "set CORE_PERIOD 7.5"; cat $$<; } > $$@
 
 $$(views_$(1)_dir)/$(VIEWS_DESIGN)_%.spef: $(VIEWS_SIGNOFF_OUT_$(1))/parasitics/%.spef
 	mkdir -p $$(@D)
@@ -93,7 +103,8 @@ $$(views_$(1)_dir)/$(VIEWS_DESIGN).lef $$(views_$(1)_dir)/$(VIEWS_DESIGN).v &: $
 # every arc.
 $$(views_$(1)_work)/func_model.sdc: $(VIEWS_CONSTRAINTS_$(1))/func.sdc
 	mkdir -p $$(@D)
-	sed '/^[[:space:]]*set_driving_cell\b/d' $$< > $$@
+	$(if $(VIEWS_PERIOD_$(1)),echo "set CORE_PERIOD $(VIEWS_PERIOD_$(1))" > $$@,: > $$@)
+	sed '/^[[:space:]]*set_driving_cell\b/d' $$< >> $$@
 	if grep -q set_driving_cell $$@; then echo "$$@: set_driving_cell is left"; exit 1; fi
 
 # One openroad session a corner, with only that corner's Liberty loaded
