@@ -34,6 +34,7 @@ module acm_eb_ingress #(
   // Bypass into the head
   output logic        bypass_valid,
   output logic [31:0] bypass_descriptor,
+  output logic [15:0] bypass_seq_next,
   input  logic        bypass_ready,
 
   // Read side positions
@@ -98,6 +99,7 @@ module acm_eb_ingress #(
   logic       open;
   logic [2:0] word_index;
   logic [15:0] segment_seq;
+  logic [15:0] segment_seq_next;
   logic [1:0]  segment_len;
   logic [2:0]  segment_epoch;
   logic        segment_word;
@@ -129,6 +131,7 @@ module acm_eb_ingress #(
 
   always_ff @(posedge header_clk) begin
     segment_seq <= pin_seq;
+    segment_seq_next <= pin_seq + 16'd1;
     segment_len <= pin_len;
     segment_epoch <= pin_epoch;
   end
@@ -150,6 +153,12 @@ module acm_eb_ingress #(
   assign queue_write_enable = last_word && !bypass_ready;
   assign queue_write_address = queue_write_count[7:0];
   assign queue_write_data = descriptor;
+
+  // seq + 1 of the bypassed descriptor
+  // Held in a register beside the segment's number, because the head's adder
+  // behind its capture and bypass multiplexer missed 7.5 ns, and an adder here
+  // would still sit on the wire to the head.
+  assign bypass_seq_next = segment_seq_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

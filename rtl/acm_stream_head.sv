@@ -26,6 +26,7 @@ module acm_stream_head #(
   // Bypass from the E-band ingress
   input  logic        bypass_valid,
   input  logic [31:0] bypass_descriptor,
+  input  logic [15:0] bypass_seq_next,
   output logic        bypass_ready,
 
   // Front to the merger
@@ -135,13 +136,15 @@ module acm_stream_head #(
   // A capture and a bypass never meet, because the bypass waits for an empty pipe.
   logic        incoming_valid;
   logic [29:0] incoming_descriptor;
+  logic [15:0] capture_seq_next;
   logic [15:0] incoming_seq_next;
   logic [1:0]  unused_bypass_bits;
 
   assign unused_bypass_bits = bypass_descriptor[31:30];
   assign incoming_valid = capture_valid || bypass_valid;
   assign incoming_descriptor = capture_valid ? capture_descriptor : bypass_descriptor[29:0];
-  assign incoming_seq_next = incoming_descriptor[15:0] + 16'd1;
+  assign capture_seq_next = capture_descriptor[15:0] + 16'd1;
+  assign incoming_seq_next = capture_valid ? capture_seq_next : bypass_seq_next;
 
   // Ring behind the next register
   logic [29:0]                 ring [RING_DEPTH];

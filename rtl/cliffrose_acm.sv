@@ -138,6 +138,7 @@ module cliffrose_acm #(
   logic [3:0][8:0]  pop_count;
   logic [1:0]       bypass_valid;
   logic [1:0][31:0] bypass_descriptor;
+  logic [1:0][15:0] bypass_seq_next;
   logic [1:0]       bypass_ready;
   logic [1:0]       eband_accepted;
   logic [1:0]       eband_dropped;
@@ -182,6 +183,7 @@ module cliffrose_acm #(
     .queue_write_count        (queue_write_count[0]),
     .bypass_valid             (bypass_valid[0]),
     .bypass_descriptor        (bypass_descriptor[0]),
+    .bypass_seq_next          (bypass_seq_next[0]),
     .bypass_ready             (bypass_ready[0]),
     .freed_count              (freed_count[0]),
     .pop_count                (pop_count[0]),
@@ -212,6 +214,7 @@ module cliffrose_acm #(
     .queue_write_count        (queue_write_count[1]),
     .bypass_valid             (bypass_valid[1]),
     .bypass_descriptor        (bypass_descriptor[1]),
+    .bypass_seq_next          (bypass_seq_next[1]),
     .bypass_ready             (bypass_ready[1]),
     .freed_count              (freed_count[1]),
     .pop_count                (pop_count[1]),
@@ -359,6 +362,7 @@ module cliffrose_acm #(
     .write_count       (queue_write_count[0]),
     .bypass_valid      (bypass_valid[0]),
     .bypass_descriptor (bypass_descriptor[0]),
+    .bypass_seq_next   (bypass_seq_next[0]),
     .bypass_ready      (bypass_ready[0]),
     .pop               (pop[0]),
     .front_valid       (front_valid[0]),
@@ -383,6 +387,7 @@ module cliffrose_acm #(
     .write_count       (queue_write_count[1]),
     .bypass_valid      (bypass_valid[1]),
     .bypass_descriptor (bypass_descriptor[1]),
+    .bypass_seq_next   (bypass_seq_next[1]),
     .bypass_ready      (bypass_ready[1]),
     .pop               (pop[1]),
     .front_valid       (front_valid[1]),
@@ -410,6 +415,7 @@ module cliffrose_acm #(
     .write_count       (queue_write_count[2]),
     .bypass_valid      (1'b0),
     .bypass_descriptor (32'd0),
+    .bypass_seq_next   (16'd0),
     .bypass_ready      (unused_microwave_bypass_ready[0]),
     .pop               (pop[2]),
     .front_valid       (front_valid[2]),
@@ -434,6 +440,7 @@ module cliffrose_acm #(
     .write_count       (queue_write_count[3]),
     .bypass_valid      (1'b0),
     .bypass_descriptor (32'd0),
+    .bypass_seq_next   (16'd0),
     .bypass_ready      (unused_microwave_bypass_ready[1]),
     .pop               (pop[3]),
     .front_valid       (front_valid[3]),
