@@ -1,9 +1,10 @@
 // Release order over the four stream heads. In every free cycle the merger
-// compares the front descriptors with the expected number, then pops a late
-// front or releases the equal or lowest one, and loads that stream's buffer
-// read pointer. The choice, the pop and the pointer load close in one cycle,
-// so back-to-back one-beat segments leave at one beat per cycle. A longer
-// segment holds the merger for one more cycle per beat.
+// pops a late front or releases the equal or lowest one, and loads that
+// stream's buffer read pointer, all in one cycle, so back-to-back one-beat
+// segments leave at one beat per cycle. The order of the fronts and their
+// place against the expected number come from flops: we compare each head's
+// keep and successor candidates a cycle ahead, for every outcome the cycle
+// can have, and the outcome picks what the flops take.
 module acm_merger #(
   parameter int EGRESS_DEPTH = 8
 ) (
@@ -18,6 +19,8 @@ module acm_merger #(
   input  logic [3:0][1:0]  front_len,
   input  logic [3:0][2:0]  front_epoch,
   input  logic [3:0][8:0]  front_address,
+  input  logic [3:0][15:0] keep_seq,
+  input  logic [3:0][15:0] successor_seq,
   output logic [3:0]       pop,
 
   // Buffer reads
@@ -62,6 +65,19 @@ module acm_merger #(
     return width;
   endfunction
 
+  // Set when second - first, modulo 2^16, lies in 1 to 32767
+  function automatic logic precedes(input logic [15:0] first, input logic [15:0] second);
+    logic [15:0] difference;
+    difference = second - first;
+    return !difference[15] && difference[14:0] != 15'd0;
+  endfunction
+
+  function automatic logic is_behind(input logic [15:0] seq, input logic [15:0] target);
+    logic [15:0] difference;
+    difference = seq - target;
+    return difference[15];
+  endfunction
+
   localparam int CREDIT_WIDTH = width_of(EGRESS_DEPTH);
 
   logic [15:0]             expected_seq;
@@ -79,52 +95,35 @@ module acm_merger #(
   logic [3:0]              new_mask;
   logic [3:0]              seen;
 
-  // Distance of each front from the expected number
-  logic [3:0][15:0] distance;
-  logic [3:0]       late;
-  logic [3:0]       equal;
-
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      distance[s] = front_seq[s] - expected_seq;
-      late[s] = front_valid[s] & distance[s][15];
-      equal[s] = front_valid[s] & (front_seq[s] == expected_seq);
-    end
-  end
-
-  // Order between fronts
-  // lower[a][b] is set when (b - a) mod 2^16 lies in 1 to 32767. Without a late
-  // front this is the same order as the distance, so one comparison serves the
-  // synced and the unsynced choice and keeps the expected number out of it.
+  // Comparison flops
+  // lower[s][t], kept for t < s only since the scan reads no other, is set
+  // when front s precedes front t. at_expected and behind place each front
+  // against the expected number. A bit is read only where its fronts are valid.
   logic [3:0][3:0] lower;
-  logic [15:0]     difference;
+  logic [3:0]      at_expected;
+  logic [3:0]      behind;
+  logic [3:0]      late;
+  logic [3:0]      equal;
 
-  always_comb begin
-    lower = '0;
-    difference = '0;
-    for (int a = 0; a < 4; a++) begin
-      for (int b = a + 1; b < 4; b++) begin
-        difference = front_seq[b] - front_seq[a];
-        lower[a][b] = !difference[15] && difference[14:0] != 15'd0;
-        lower[b][a] = difference[15] && difference[14:0] != 15'd0;
-      end
-    end
-  end
+  assign late = front_valid & behind;
+  assign equal = front_valid & at_expected;
 
   // Lowest front
   // Streams are scanned in index order and a later one wins only when it is
   // strictly lower. Equal numbers therefore go to the lower index, and fronts
   // spread over more than half the number circle get a fixed answer.
-  logic [1:0] lowest_index;
-  logic       lowest_found;
+  logic [3:0] lowest;
+  logic       below_lowest;
 
   always_comb begin
-    lowest_index = 2'd0;
-    lowest_found = 1'b0;
+    lowest = 4'd0;
     for (int s = 0; s < 4; s++) begin
-      if (front_valid[s] && (!lowest_found || lower[s][lowest_index])) begin
-        lowest_index = 2'(s);
-        lowest_found = 1'b1;
+      below_lowest = 1'b0;
+      for (int t = 0; t < s; t++) begin
+        below_lowest = below_lowest | (lowest[t] & lower[s][t]);
+      end
+      if (front_valid[s] && (lowest == 4'd0 || below_lowest)) begin
+        lowest = 4'd1 << s;
       end
     end
   end
@@ -159,17 +158,20 @@ module acm_merger #(
   assign release_now = take_equal || take_lowest;
   assign skip = take_lowest && !all_present;
 
-  // One-hot choice
+  // Outcome
+  // Two one-hot vectors, both zero without credit. The encoded index is only
+  // for the beat tag.
   logic [3:0] late_first;
   logic [3:0] equal_first;
-  logic [3:0] lowest_one_hot;
+  logic [3:0] late_pop;
   logic [3:0] release_select;
   logic [1:0] release_index;
 
   assign late_first = late & (~late + 4'd1);
   assign equal_first = equal & (~equal + 4'd1);
-  assign lowest_one_hot = 4'd1 << lowest_index;
-  assign release_select = take_equal ? equal_first : lowest_one_hot;
+  assign late_pop = take_late ? late_first : 4'd0;
+  assign release_select = take_equal ? equal_first : (take_lowest ? lowest : 4'd0);
+  assign pop = late_pop | release_select;
 
   always_comb begin
     release_index = 2'd0;
@@ -177,15 +179,6 @@ module acm_merger #(
       if (release_select[s]) begin
         release_index = 2'(s);
       end
-    end
-  end
-
-  always_comb begin
-    pop = 4'd0;
-    if (take_late) begin
-      pop = late_first;
-    end else if (release_now) begin
-      pop = release_select;
     end
   end
 
@@ -250,7 +243,7 @@ module acm_merger #(
     logic       step;
     logic [8:0] pointer;
 
-    assign load = release_now && release_select[s];
+    assign load = release_select[s];
     assign step = continue_beat && beat_stream_current == 2'(s);
 
     // Loop registers stay on the free clock with a plain enable. A clock
@@ -272,7 +265,7 @@ module acm_merger #(
         skip_pairs[s] <= 3'd0;
       end else begin
         read_enable[s] <= load || step;
-        skip_pairs[s] <= (take_late && late_first[s]) ? {1'b0, front_len[s]} + 3'd1 : 3'd0;
+        skip_pairs[s] <= late_pop[s] ? {1'b0, front_len[s]} + 3'd1 : 3'd0;
       end
     end
   end
@@ -393,6 +386,22 @@ module acm_merger #(
     end
   end
 
+  // Lost count
+  // Distance of the released front from the expected number. It is zero for
+  // an equal front, and a release without sync counts nothing.
+  logic [3:0][15:0] distance;
+  logic [15:0]      released_distance;
+
+  always_comb begin
+    released_distance = '0;
+    for (int s = 0; s < 4; s++) begin
+      distance[s] = front_seq[s] - expected_seq;
+      if (release_select[s]) begin
+        released_distance = released_distance | distance[s];
+      end
+    end
+  end
+
   // Events
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -402,12 +411,81 @@ module acm_merger #(
       skip_pulse <= 1'b0;
       resync_pulse <= 1'b0;
     end else begin
-      late_pulse <= take_late ? late_first : 4'd0;
-      released_pulse <= release_now ? release_select : 4'd0;
-      lost_add <= (take_lowest && synced) ? distance[release_index] : 16'd0;
+      late_pulse <= late_pop;
+      released_pulse <= release_select;
+      lost_add <= synced ? released_distance : 16'd0;
       skip_pulse <= skip;
       resync_pulse <= resync;
     end
+  end
+
+  // Next order bits
+  // Every case the outcome can give is compared, and the outcome picks one as
+  // the last step before the flops. At most one stream pops in a cycle.
+  for (genvar s = 1; s < 4; s++) begin : g_order
+    for (genvar t = 0; t < s; t++) begin : g_pair
+      logic kept;
+      logic first_popped;
+      logic second_popped;
+
+      assign kept = precedes(keep_seq[s], keep_seq[t]);
+      assign first_popped = precedes(successor_seq[s], keep_seq[t]);
+      assign second_popped = precedes(keep_seq[s], successor_seq[t]);
+
+      always_ff @(posedge clk) begin
+        lower[s][t] <= pop[s] ? first_popped : (pop[t] ? second_popped : kept);
+      end
+
+      assert property (@(posedge clk)
+                       front_valid[s] && front_valid[t]
+                       |-> lower[s][t] == precedes(front_seq[s], front_seq[t]))
+        else $error("order bit of streams %0d and %0d does not match their fronts", s, t);
+    end
+  end
+
+  // Next bits against the expected number
+  // A release writes seq + 1 of the released front into the expected number,
+  // and a late pop leaves it as it is.
+  for (genvar s = 0; s < 4; s++) begin : g_expected
+    logic [15:0] candidate;
+    logic [3:0]  at_released;
+    logic [3:0]  behind_released;
+    logic        late_at;
+    logic        late_behind;
+    logic        kept_at;
+    logic        kept_behind;
+
+    always_comb begin
+      for (int r = 0; r < 4; r++) begin
+        candidate = r == s ? successor_seq[s] : keep_seq[s];
+        at_released[r] = candidate == front_seq_next[r];
+        behind_released[r] = is_behind(candidate, front_seq_next[r]);
+      end
+    end
+
+    assign late_at = successor_seq[s] == expected_seq;
+    assign late_behind = is_behind(successor_seq[s], expected_seq);
+    assign kept_at = keep_seq[s] == expected_seq;
+    assign kept_behind = is_behind(keep_seq[s], expected_seq);
+
+    always_ff @(posedge clk) begin
+      if (release_now) begin
+        at_expected[s] <= (at_released & release_select) != 4'd0;
+        behind[s] <= (behind_released & release_select) != 4'd0;
+      end else if (late_pop[s]) begin
+        at_expected[s] <= late_at;
+        behind[s] <= late_behind;
+      end else begin
+        at_expected[s] <= kept_at;
+        behind[s] <= kept_behind;
+      end
+    end
+
+    assert property (@(posedge clk)
+                     front_valid[s]
+                     |-> at_expected[s] == (front_seq[s] == expected_seq)
+                         && behind[s] == is_behind(front_seq[s], expected_seq))
+      else $error("expected-number bits of stream %0d do not match its front", s);
   end
 
   assign merger_active = active;

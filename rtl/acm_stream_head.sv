@@ -37,7 +37,11 @@ module acm_stream_head #(
   output logic [1:0]  front_len,
   output logic [2:0]  front_epoch,
   output logic [8:0]  front_address,
-  output logic [8:0]  pop_count
+  output logic [8:0]  pop_count,
+
+  // Candidates for the next front
+  output logic [15:0] keep_seq,
+  output logic [15:0] successor_seq
 );
 
   function automatic int width_of(input int largest);
@@ -272,5 +276,12 @@ module acm_stream_head #(
   assign front_len = front_descriptor[17:16];
   assign front_epoch = front_descriptor[20:18];
   assign front_address = front_descriptor[29:21];
+
+  // Candidates for the next front
+  // Formed without the pop, so the merger can compare them while it decides.
+  // An empty front has an empty next register behind it, and loads whatever
+  // arrives.
+  assign keep_seq = front_valid ? front_descriptor[15:0] : incoming_descriptor[15:0];
+  assign successor_seq = next_valid ? next_descriptor[15:0] : incoming_descriptor[15:0];
 
 endmodule

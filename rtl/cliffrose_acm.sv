@@ -153,6 +153,8 @@ module cliffrose_acm #(
   logic [3:0][1:0]  front_len;
   logic [3:0][2:0]  front_epoch;
   logic [3:0][8:0]  front_address;
+  logic [3:0][15:0] keep_seq;
+  logic [3:0][15:0] successor_seq;
   logic [3:0]       pop;
 
   logic [3:0]       read_enable;
@@ -371,7 +373,9 @@ module cliffrose_acm #(
     .front_len         (front_len[0]),
     .front_epoch       (front_epoch[0]),
     .front_address     (front_address[0]),
-    .pop_count         (pop_count[0])
+    .pop_count         (pop_count[0]),
+    .keep_seq          (keep_seq[0]),
+    .successor_seq     (successor_seq[0])
   );
 
   acm_stream_head #(
@@ -396,7 +400,9 @@ module cliffrose_acm #(
     .front_len         (front_len[1]),
     .front_epoch       (front_epoch[1]),
     .front_address     (front_address[1]),
-    .pop_count         (pop_count[1])
+    .pop_count         (pop_count[1]),
+    .keep_seq          (keep_seq[1]),
+    .successor_seq     (successor_seq[1])
   );
 
   // Microwave heads have no bypass, so their ready output goes unused
@@ -424,7 +430,9 @@ module cliffrose_acm #(
     .front_len         (front_len[2]),
     .front_epoch       (front_epoch[2]),
     .front_address     (front_address[2]),
-    .pop_count         (pop_count[2])
+    .pop_count         (pop_count[2]),
+    .keep_seq          (keep_seq[2]),
+    .successor_seq     (successor_seq[2])
   );
 
   acm_stream_head #(
@@ -449,7 +457,9 @@ module cliffrose_acm #(
     .front_len         (front_len[3]),
     .front_epoch       (front_epoch[3]),
     .front_address     (front_address[3]),
-    .pop_count         (pop_count[3])
+    .pop_count         (pop_count[3]),
+    .keep_seq          (keep_seq[3]),
+    .successor_seq     (successor_seq[3])
   );
 
   // Merger and egress
@@ -487,6 +497,8 @@ module cliffrose_acm #(
     .front_len      (front_len),
     .front_epoch    (front_epoch),
     .front_address  (front_address),
+    .keep_seq       (keep_seq),
+    .successor_seq  (successor_seq),
     .pop            (pop),
     .read_enable    (read_enable),
     .read_pointer   (read_pointer),
