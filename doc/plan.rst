@@ -154,9 +154,11 @@ More than a third of the cycle goes into 16-bit comparisons of values that
 were known a cycle earlier. We therefore make them a cycle ahead and keep
 their results in flops of the merger:
 
-- ``before[a][b]`` for each ordered pair of streams: (front b minus front a)
-  modulo 2^16 lies in 1 to 32767. Both directions are kept, since at a
-  difference of exactly 32768 neither holds.
+- ``lower[s][t]`` for each pair of streams with t < s: (front t minus
+  front s) modulo 2^16 lies in 1 to 32767. The scan below only asks whether
+  a later stream lies below the lowest so far, which has a lower index, so
+  the other direction has no reader and is not kept (``before`` is a
+  reserved word in SystemVerilog).
 - ``at_expected[s]``: front s equals the expected number.
 - ``behind[s]``: front s minus the expected number, modulo 2^16, has its top
   bit set (the front is late).
@@ -190,8 +192,8 @@ alone. In every cycle the merger compares all the combinations that the
 outcome can give and lets the outcome pick, as the last step before the
 flops:
 
-- ``before[a][b]``: keep a against keep b (neither popped), successor a
-  against keep b (a popped), keep a against successor b (b popped). At most
+- ``lower[s][t]``: keep s against keep t (neither popped), successor s
+  against keep t (s popped), keep s against successor t (t popped). At most
   one stream pops in a cycle.
 - ``at_expected[s]`` and ``behind[s]``: keep s against the expected number (no
   release, s not popped), successor s against the expected number (s popped
@@ -203,7 +205,8 @@ takes the keep against keep or keep against expected case.
 
 That is 18 pairwise subtractions and 24 comparisons against an expected
 number, beside the 4 distances that the lost count keeps, in place of 6 and
-4: about 1,750 more cells. The comparators and their flops are placed in the
+4: 2,729 more cells after synthesis (28,110 against 25,381 with the flow's
+settings). The comparators and their flops are placed in the
 merger, next to the choice. They sit beside the loop, not in it: their inputs
 are flops at the start of the cycle (the front, next and capture registers,
 and the E-band ingress's segment register behind the bypass), and the
@@ -213,7 +216,7 @@ from the bypass through an arriving descriptor: 0.18 (skew) + 0.50 + about
 multiplexer) + 0.59 = 6.3 ns, inside 7.5 ns.
 
 The lowest front is then a scan over flops: streams in index order, a later
-one winning only when ``before`` says it is strictly lower, exactly as
+one winning only when ``lower`` says it is strictly lower, exactly as
 before. The scan, the late and equal choices (lowest index first) and the
 rule selection give the two vectors directly in one-hot form. An encoded
 index is formed only for the beat tag, after the choice. The lost count of a
@@ -233,8 +236,12 @@ state that the old logic computed combinationally, and the release, pop,
 read pointer and expected number are the same in every cycle. The bypass
 also feeds the head's ``seq + 1`` adder, which sign-off times at -0.50 ns
 at 7.5 ns (``u_eb1_ingress.segment_seq[4]`` to
-``u_eb1_head.next_seq_next[15]``), so the ingress forms ``seq + 1`` of the
-bypassed descriptor from its own segment register beside the descriptor.
+``u_eb1_head.next_seq_next[15]``), so the ingress holds ``seq + 1`` of the
+bypassed descriptor in a register beside its segment register, loaded with
+it from the pin register. An adder behind the segment register would have
+left the path as it was (3.65 ns of logic on the synthesized netlist at the
+slow corner, the wire to the head still following it); the register takes
+it to 0.73 ns.
 
 E-band latency
 --------------
