@@ -38,6 +38,8 @@ model-faults:
 	  $(MODEL_PIPELINE) $(MODEL_RATE) HEAD_DEPTH=4 LAT=3 SEGMENTS=16 FAULT_ROOM_BY_TOTAL=true
 	$(MODEL_CHECK) fault_no_credit_check 'credits|egress queue overrun' \
 	  $(MODEL_PIPELINE) $(MODEL_RATE) HEAD_DEPTH=4 LAT=3 SEGMENTS=16 FAULT_NO_CREDIT_CHECK=true
+	$(MODEL_CHECK) fault_outcome_before_credit 'comparison bits' \
+	  $(MODEL_PIPELINE) $(MODEL_ORDER) HEAD_DEPTH=4 LAT=3 FAULT_OUTCOME_BEFORE_CREDIT=true
 	$(MODEL_CHECK) fault_refill_d4_lat4 'back to back|refill keeps' \
 	  $(MODEL_PIPELINE) $(MODEL_RATE) HEAD_DEPTH=4 LAT=4 SEGMENTS=16
 	$(MODEL_CHECK) fault_registered_issue 'back to back|refill keeps' \

@@ -3,6 +3,11 @@
 -- register, the refill reads and the descriptor bypass, then the merger
 -- choice, the egress pipeline and its credit counter.
 --
+-- The merger reads the order of the fronts and their place against the
+-- expected number from state bits, formed a cycle ahead from each head's
+-- keep and successor candidates and picked by the cycle's outcome, as the
+-- RTL does. With no late fronts there is no late-pop case.
+--
 -- Left out, because the message-level model covers them: sequence wrap,
 -- late and repeated segments, the active set and mode switches. The merger
 -- starts synced at number 0, and its timeout fires only when the number it
@@ -35,6 +40,7 @@ const
   FAULT_BYPASS_IGNORES_REFILL: false;
   FAULT_ROOM_BY_TOTAL: false;
   FAULT_NO_CREDIT_CHECK: false;
+  FAULT_OUTCOME_BEFORE_CREDIT: false;
 
   RUN: HEAD_DEPTH + SRAM_DEPTH;
 
@@ -84,6 +90,11 @@ type
 var
   head: array [stream_t] of head_t;
   next_seq: count_t;
+
+  -- comparison bits, defined where their fronts are; lower[s][t] for t < s
+  lower: array [stream_t] of array [stream_t] of boolean;
+  at_expected: array [stream_t] of boolean;
+  behind: array [stream_t] of boolean;
 
   -- merger
   expect: count_t;
@@ -154,7 +165,7 @@ var best: 0..STREAMS;
 begin
   best := STREAMS;
   for s: stream_t do
-    if has_front(s) & head[s].entry[0].seq = expect then
+    if has_front(s) & at_expected[s] then
       return s;
     end;
   end;
@@ -164,7 +175,7 @@ begin
       if has_front(s) then
         if best = STREAMS then
           best := s;
-        elsif head[s].entry[0].seq < head[best].entry[0].seq then
+        elsif lower[s][best] then
           best := s;
         end;
       end;
@@ -214,6 +225,30 @@ begin
   assert head[s].held < HEAD_DEPTH "flop entries overrun";
   head[s].entry[head[s].held] := d;
   head[s].held := head[s].held + 1;
+end;
+
+
+-- Comparison bits, undefined where a candidate is empty
+
+procedure set_order(s: stream_t; t: stream_t; s_valid: boolean; s_seq: seq_t;
+                    t_valid: boolean; t_seq: seq_t);
+begin
+  if s_valid & t_valid then
+    lower[s][t] := s_seq < t_seq;
+  else
+    undefine lower[s][t];
+  end;
+end;
+
+procedure set_place(s: stream_t; valid: boolean; seq: seq_t; target: count_t);
+begin
+  if valid then
+    at_expected[s] := seq = target;
+    behind[s] := seq < target;
+  else
+    undefine at_expected[s];
+    undefine behind[s];
+  end;
 end;
 
 
@@ -274,6 +309,9 @@ begin
     last_popped[s] := 0;
   end;
   next_seq := 0;
+  undefine lower;
+  undefine at_expected;
+  undefine behind;
 
   expect := 0;
   current.valid := false;
@@ -315,6 +353,16 @@ rule "core cycle"
 var pop: array [stream_t] of boolean;
     beat: beat_t;
     chosen: 0..STREAMS;
+    proposal: 0..STREAMS;
+    picked: 0..STREAMS;
+    expect_kept: count_t;
+    seq_next: array [stream_t] of count_t;
+    keep_valid: array [stream_t] of boolean;
+    keep_seq: array [stream_t] of seq_t;
+    successor_valid: array [stream_t] of boolean;
+    successor_seq: array [stream_t] of seq_t;
+    arriving_valid: boolean;
+    arriving_seq: seq_t;
     leaving: boolean;
     issue: boolean;
     bypass: boolean;
@@ -327,13 +375,27 @@ var pop: array [stream_t] of boolean;
     sample_addr: addr_t;
 begin
   -- merger: next beat of the current segment, or a new choice
+  expect_kept := expect;
+  for s: stream_t do
+    if has_front(s) then
+      seq_next[s] := head[s].entry[0].seq + 1;
+    else
+      undefine seq_next[s];
+    end;
+  end;
+  if current.valid then
+    proposal := STREAMS;
+  else
+    proposal := choose();
+  end;
+  chosen := STREAMS;
   for s: stream_t do pop[s] := false; end;
   beat.valid := false;
   if credit > 0 | FAULT_NO_CREDIT_CHECK then
     if current.valid then
       beat := current;
     else
-      chosen := choose();
+      chosen := proposal;
       if chosen < STREAMS then
         release_front(chosen);
         pop[chosen] := true;
@@ -409,6 +471,34 @@ begin
             | head[s].queued + (head[s].read[1].valid ? 1 : 0) < SRAM_DEPTH;
     end;
 
+    -- Next-front candidates, from the entries and the arriving descriptor
+    -- and without the pop. The pop changes whether the bypass opens only
+    -- in a full head, where neither candidate reads it.
+    arriving_valid := head[s].read[LAT].valid | (arrival != 0 & bypass);
+    if head[s].read[LAT].valid then
+      arriving_seq := head[s].read[LAT].data.seq;
+    elsif arriving_valid then
+      arriving_seq := next_seq;
+    else
+      undefine arriving_seq;
+    end;
+    keep_valid[s] := head[s].held > 0 | arriving_valid;
+    if head[s].held > 0 then
+      keep_seq[s] := head[s].entry[0].seq;
+    elsif arriving_valid then
+      keep_seq[s] := arriving_seq;
+    else
+      undefine keep_seq[s];
+    end;
+    successor_valid[s] := head[s].held > 1 | arriving_valid;
+    if head[s].held > 1 then
+      successor_seq[s] := head[s].entry[1].seq;
+    elsif arriving_valid then
+      successor_seq[s] := arriving_seq;
+    else
+      undefine successor_seq[s];
+    end;
+
     -- flop entries: pop, then the read that completes
     if pop[s] then
       head_pop(s);
@@ -469,6 +559,33 @@ begin
       end;
     end;
   end;
+
+  -- comparison bits for the next cycle, picked by this cycle's outcome
+  if FAULT_OUTCOME_BEFORE_CREDIT then
+    picked := proposal;
+  else
+    picked := chosen;
+  end;
+  for s: stream_t do
+    for t: stream_t do
+      if t < s then
+        if picked = s then
+          set_order(s, t, successor_valid[s], successor_seq[s], keep_valid[t], keep_seq[t]);
+        elsif picked = t then
+          set_order(s, t, keep_valid[s], keep_seq[s], successor_valid[t], successor_seq[t]);
+        else
+          set_order(s, t, keep_valid[s], keep_seq[s], keep_valid[t], keep_seq[t]);
+        end;
+      end;
+    end;
+    if picked = s then
+      set_place(s, successor_valid[s], successor_seq[s], seq_next[s]);
+    elsif picked < STREAMS then
+      set_place(s, keep_valid[s], keep_seq[s], seq_next[picked]);
+    else
+      set_place(s, keep_valid[s], keep_seq[s], expect_kept);
+    end;
+  end;
 end;
 end;
 
@@ -489,6 +606,19 @@ invariant "every descriptor is stored, released or dropped"
                 & head[s].read[i].data.seq = g
               end)
          end
+  end;
+
+invariant "comparison bits match the fronts"
+  forall s: stream_t do
+    has_front(s)
+      -> !isundefined(at_expected[s]) & !isundefined(behind[s])
+         & at_expected[s] = (head[s].entry[0].seq = expect)
+         & behind[s] = (head[s].entry[0].seq < expect)
+         & forall t: stream_t do
+             t < s & has_front(t)
+               -> !isundefined(lower[s][t])
+                  & lower[s][t] = (head[s].entry[0].seq < head[t].entry[0].seq)
+           end
   end;
 
 invariant "refill keeps the front filled"
