@@ -26,6 +26,7 @@ module acm_stream_head #(
   // Bypass from the E-band ingress
   input  logic        bypass_valid,
   input  logic [31:0] bypass_descriptor,
+  input  logic [15:0] bypass_seq_next,
   output logic        bypass_ready,
 
   // Front to the merger
@@ -36,7 +37,11 @@ module acm_stream_head #(
   output logic [1:0]  front_len,
   output logic [2:0]  front_epoch,
   output logic [8:0]  front_address,
-  output logic [8:0]  pop_count
+  output logic [8:0]  pop_count,
+
+  // Candidates for the next front
+  output logic [15:0] keep_seq,
+  output logic [15:0] successor_seq
 );
 
   function automatic int width_of(input int largest);
@@ -135,13 +140,15 @@ module acm_stream_head #(
   // A capture and a bypass never meet, because the bypass waits for an empty pipe.
   logic        incoming_valid;
   logic [29:0] incoming_descriptor;
+  logic [15:0] capture_seq_next;
   logic [15:0] incoming_seq_next;
   logic [1:0]  unused_bypass_bits;
 
   assign unused_bypass_bits = bypass_descriptor[31:30];
   assign incoming_valid = capture_valid || bypass_valid;
   assign incoming_descriptor = capture_valid ? capture_descriptor : bypass_descriptor[29:0];
-  assign incoming_seq_next = incoming_descriptor[15:0] + 16'd1;
+  assign capture_seq_next = capture_descriptor[15:0] + 16'd1;
+  assign incoming_seq_next = capture_valid ? capture_seq_next : bypass_seq_next;
 
   // Ring behind the next register
   logic [29:0]                 ring [RING_DEPTH];
@@ -269,5 +276,12 @@ module acm_stream_head #(
   assign front_len = front_descriptor[17:16];
   assign front_epoch = front_descriptor[20:18];
   assign front_address = front_descriptor[29:21];
+
+  // Candidates for the next front
+  // Formed without the pop, so the merger can compare them while it decides.
+  // An empty front has an empty next register behind it, and loads whatever
+  // arrives.
+  assign keep_seq = front_valid ? front_descriptor[15:0] : incoming_descriptor[15:0];
+  assign successor_seq = next_valid ? next_descriptor[15:0] : incoming_descriptor[15:0];
 
 endmodule

@@ -138,6 +138,7 @@ module cliffrose_acm #(
   logic [3:0][8:0]  pop_count;
   logic [1:0]       bypass_valid;
   logic [1:0][31:0] bypass_descriptor;
+  logic [1:0][15:0] bypass_seq_next;
   logic [1:0]       bypass_ready;
   logic [1:0]       eband_accepted;
   logic [1:0]       eband_dropped;
@@ -152,6 +153,8 @@ module cliffrose_acm #(
   logic [3:0][1:0]  front_len;
   logic [3:0][2:0]  front_epoch;
   logic [3:0][8:0]  front_address;
+  logic [3:0][15:0] keep_seq;
+  logic [3:0][15:0] successor_seq;
   logic [3:0]       pop;
 
   logic [3:0]       read_enable;
@@ -182,6 +185,7 @@ module cliffrose_acm #(
     .queue_write_count        (queue_write_count[0]),
     .bypass_valid             (bypass_valid[0]),
     .bypass_descriptor        (bypass_descriptor[0]),
+    .bypass_seq_next          (bypass_seq_next[0]),
     .bypass_ready             (bypass_ready[0]),
     .freed_count              (freed_count[0]),
     .pop_count                (pop_count[0]),
@@ -212,6 +216,7 @@ module cliffrose_acm #(
     .queue_write_count        (queue_write_count[1]),
     .bypass_valid             (bypass_valid[1]),
     .bypass_descriptor        (bypass_descriptor[1]),
+    .bypass_seq_next          (bypass_seq_next[1]),
     .bypass_ready             (bypass_ready[1]),
     .freed_count              (freed_count[1]),
     .pop_count                (pop_count[1]),
@@ -359,6 +364,7 @@ module cliffrose_acm #(
     .write_count       (queue_write_count[0]),
     .bypass_valid      (bypass_valid[0]),
     .bypass_descriptor (bypass_descriptor[0]),
+    .bypass_seq_next   (bypass_seq_next[0]),
     .bypass_ready      (bypass_ready[0]),
     .pop               (pop[0]),
     .front_valid       (front_valid[0]),
@@ -367,7 +373,9 @@ module cliffrose_acm #(
     .front_len         (front_len[0]),
     .front_epoch       (front_epoch[0]),
     .front_address     (front_address[0]),
-    .pop_count         (pop_count[0])
+    .pop_count         (pop_count[0]),
+    .keep_seq          (keep_seq[0]),
+    .successor_seq     (successor_seq[0])
   );
 
   acm_stream_head #(
@@ -383,6 +391,7 @@ module cliffrose_acm #(
     .write_count       (queue_write_count[1]),
     .bypass_valid      (bypass_valid[1]),
     .bypass_descriptor (bypass_descriptor[1]),
+    .bypass_seq_next   (bypass_seq_next[1]),
     .bypass_ready      (bypass_ready[1]),
     .pop               (pop[1]),
     .front_valid       (front_valid[1]),
@@ -391,7 +400,9 @@ module cliffrose_acm #(
     .front_len         (front_len[1]),
     .front_epoch       (front_epoch[1]),
     .front_address     (front_address[1]),
-    .pop_count         (pop_count[1])
+    .pop_count         (pop_count[1]),
+    .keep_seq          (keep_seq[1]),
+    .successor_seq     (successor_seq[1])
   );
 
   // Microwave heads have no bypass, so their ready output goes unused
@@ -410,6 +421,7 @@ module cliffrose_acm #(
     .write_count       (queue_write_count[2]),
     .bypass_valid      (1'b0),
     .bypass_descriptor (32'd0),
+    .bypass_seq_next   (16'd0),
     .bypass_ready      (unused_microwave_bypass_ready[0]),
     .pop               (pop[2]),
     .front_valid       (front_valid[2]),
@@ -418,7 +430,9 @@ module cliffrose_acm #(
     .front_len         (front_len[2]),
     .front_epoch       (front_epoch[2]),
     .front_address     (front_address[2]),
-    .pop_count         (pop_count[2])
+    .pop_count         (pop_count[2]),
+    .keep_seq          (keep_seq[2]),
+    .successor_seq     (successor_seq[2])
   );
 
   acm_stream_head #(
@@ -434,6 +448,7 @@ module cliffrose_acm #(
     .write_count       (queue_write_count[3]),
     .bypass_valid      (1'b0),
     .bypass_descriptor (32'd0),
+    .bypass_seq_next   (16'd0),
     .bypass_ready      (unused_microwave_bypass_ready[1]),
     .pop               (pop[3]),
     .front_valid       (front_valid[3]),
@@ -442,7 +457,9 @@ module cliffrose_acm #(
     .front_len         (front_len[3]),
     .front_epoch       (front_epoch[3]),
     .front_address     (front_address[3]),
-    .pop_count         (pop_count[3])
+    .pop_count         (pop_count[3]),
+    .keep_seq          (keep_seq[3]),
+    .successor_seq     (successor_seq[3])
   );
 
   // Merger and egress
@@ -480,6 +497,8 @@ module cliffrose_acm #(
     .front_len      (front_len),
     .front_epoch    (front_epoch),
     .front_address  (front_address),
+    .keep_seq       (keep_seq),
+    .successor_seq  (successor_seq),
     .pop            (pop),
     .read_enable    (read_enable),
     .read_pointer   (read_pointer),
