@@ -10,10 +10,3 @@ set ::env(SLEW_MARGIN) 40
 set ::env(CAP_MARGIN) 40
 set ::env(SETUP_SLACK_MARGIN) 0.2
 
-# The flow's setup repair here strung 27 rebuffer cells in a row on a
-# statistics counter's carry (-1.20 ns at 7.5 ns, run work-937e056), and
-# remove_buffers on a globally routed database crashes in the router
-# (grt::GlobalRouter::removeNet, run work-e90ce8f). Setup is therefore
-# repaired here by sizing, pin swaps, cloning and splitting, without new
-# buffers on the path. Slew and load repair still buffers long nets.
-set ::env(SETUP_MOVE_SEQUENCE) unbuffer,sizeup,swap,clone,split
