@@ -317,24 +317,30 @@ foreach clock [all_clocks] {
 # to keep the stages even. Changing a size changes its driver's load, so the
 # steps repeat until nothing changes.
 set_propagated_clock [all_clocks]
-for {set pass 1} {$pass <= 6} {incr pass} {
+
+proc slew_aim {name} {
+    if {[string match clock_leaf_* $name]} {
+        return $::leaf_slew
+    } elseif {[string match clock_sram_* $name]} {
+        return $::sram_slew
+    }
+    return $::inner_slew
+}
+
+set ::leaf_slew $leaf_slew
+set ::sram_slew $sram_slew
+set ::inner_slew $inner_slew
+set sizing_passes 10
+for {set pass 1} {$pass <= $sizing_passes} {incr pass} {
     estimate_parasitics -placement
     set resized 0
     foreach inst $::tree_buffers {
         set name [$inst getName]
-        set master [[$inst getMaster] getName]
-        set aim $inner_slew
-        if {[string match clock_leaf_* $name]} {
-            set aim $leaf_slew
-        } elseif {[string match clock_sram_* $name]} {
-            set aim $sram_slew
-        }
-        if {[string match clock_stage_* $name]} {
+        set index [lsearch $buffer_sizes [[$inst getMaster] getName]]
+        if {[string match clock_stage_* $name] || $index == [llength $buffer_sizes] - 1} {
             continue
         }
-        set slew [get_property [get_pins $name/X] slew_max]
-        set index [lsearch $buffer_sizes $master]
-        if {$slew > $aim && $index < [llength $buffer_sizes] - 1} {
+        if {[get_property [get_pins $name/X] slew_max] > [slew_aim $name]} {
             $inst swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes [expr {$index + 1}]]]
             incr resized
         }
@@ -342,6 +348,24 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     puts "Clock tree: sizing pass $pass, $resized buffers up one size"
     if {!$resized} {
         break
+    }
+}
+
+# The loop ends on the cap only if the last pass still resized something.
+# The tree is then timed once more, and any buffer still over its aim below
+# buf_16 stops the step.
+if {$pass > $sizing_passes} {
+    estimate_parasitics -placement
+    set short {}
+    foreach inst $::tree_buffers {
+        set name [$inst getName]
+        if {![string match clock_stage_* $name] && [[$inst getMaster] getName] ne [lindex $buffer_sizes end]
+            && [get_property [get_pins $name/X] slew_max] > [slew_aim $name]} {
+            lappend short $name
+        }
+    }
+    if {[llength $short]} {
+        utl::error FLW 984 "Clock tree sizing stopped after $sizing_passes passes with [llength $short] buffers over their slew aim: [join [lrange $short 0 9] {, }]"
     }
 }
 
