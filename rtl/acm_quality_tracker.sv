@@ -53,19 +53,19 @@ module acm_quality_tracker (
     return value + 8'(step) + 8'(round_up);
   endfunction
 
-  // Same filter on the signed slope, nine bits wide
+  // Same filter on the signed slope, nine bits wide, with the same carry
   function automatic logic signed [8:0] slope_step(input logic signed [8:0] value,
                                                    input logic signed [8:0] sample,
                                                    input logic [3:0] shift);
     logic signed [17:0] difference;
     logic signed [17:0] step;
+    logic [17:0]        lost;
+    logic               round_up;
     difference = 18'(sample) - 18'(value);
-    if (difference[17]) begin
-      step = difference >>> shift;
-    end else begin
-      step = (difference + ((18'sd1 <<< shift) - 18'sd1)) >>> shift;
-    end
-    return 9'(18'(value) + step);
+    step = difference >>> shift;
+    lost = difference & ~(18'h3FFFF << shift);
+    round_up = !difference[17] && (lost != 18'd0);
+    return 9'(18'(value) + step + 18'(round_up));
   endfunction
 
   logic              in_reset;
