@@ -803,3 +803,17 @@ loaded from the same next value as the Gray register, so the step is a
 compare and an increment. The Gray register still steps by one, and nothing
 changes at the ports. The RTL is frozen again at 81fe173, with the same
 outline, and revision B's equivalence refers to it (run record closure-3).
+
+For the 133.3 MHz grade (release 1.2) four units changed, each with sign-off's
+setup line at 7.5 ns on release 1.1's layout as its reason (run record
+speed-grade): the merger loop and its heads (``u_mw0_head.front_descriptor[4]``
+to ``u_eb0_head.next_seq_next[3]``, -0.514 ns), the configuration port's
+input queue (``u_cfg_port.in_read[0]`` to ``u_cfg_regs.reg_rdata[12]``,
+-0.604 ns), the egress's ready logic (``m_axis_tready`` to
+``u_egress.ring_count[2]``, -0.291 ns) and the quality tracker's filters
+(``pin_snr1[2]`` to ``filtered_eb1[7]``, -0.266 ns, and the slope, -0.56 ns
+at global routing). Every change is cycle-identical at the ports, and the
+locked testbench passes at both periods. The RTL is frozen again at cd33b3f,
+with the same outline. Synthesis now gives 27,757 cells, and the netlist
+entering the floorplan starts the outline at 52.39% (run work-e90ce8f).
+Revision B's equivalence refers to this freeze.
