@@ -211,11 +211,22 @@ WORST_PERIOD ?= 7.5
 WORST_SIGNOFF ?= build/signoff/cliffrose_acm_133
 WORST_SPEF ?= $(WORST_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 WORST_FACTS ?= $(WORST_SIGNOFF)/timing/func/slow_1p08V_125C/sta.tsv
-.PHONY: worst-paths
+WORST_SDC ?=
+.PHONY: worst-paths revb-worst-paths
 worst-paths:
-	CORE_PERIOD=$(WORST_PERIOD) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl \
+	CORE_PERIOD=$(WORST_PERIOD) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl ACM_WORST_SDC=$(WORST_SDC) \
 		RUN_LOG_NAME_STEM=worst_paths_$(WORST_VARIANT)_$(WORST_PERIOD) \
 		ACM_WORST_ODB=$(ECO_RESULTS_DIR)/$(WORST_VARIANT)/6_final.odb ACM_WORST_SPEF=$(abspath $(WORST_SPEF)) \
 		ACM_WORST_COUNT=20 > /dev/null
 	sed -n '/^Failing clk_core/,/^rank/p' $(FLOW_LOGS)/worst_paths_$(WORST_VARIANT)_$(WORST_PERIOD).log | grep -v '^rank'
 	python3 scripts/grade_diagnosis.py $(FLOW_LOGS)/worst_paths_$(WORST_VARIANT)_$(WORST_PERIOD).log $(WORST_FACTS)
+
+# Revision B at 7.5 ns, as a figure only: its own constraints with the core
+# clock's period alone changed
+REVB_7P5_SDC = $(FLOW_WORK)/revb_func_7.5.sdc
+revb-worst-paths:
+	mkdir -p $(FLOW_WORK)
+	sed 's/^create_clock -name clk_core -period 8.333 /create_clock -name clk_core -period 7.5 /' eco/func.sdc > $(REVB_7P5_SDC)
+	grep -q '^create_clock -name clk_core -period 7.5 ' $(REVB_7P5_SDC)
+	$(MAKE) --no-print-directory -f flow/flow.mk worst-paths WORST_VARIANT=revb WORST_SDC=$(REVB_7P5_SDC) \
+		WORST_SIGNOFF=build/signoff/cliffrose_acm_revb

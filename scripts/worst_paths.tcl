@@ -12,9 +12,13 @@ foreach library $::env(SLOW_LIB_FILES) {
 read_db $::env(ACM_WORST_ODB)
 read_spef $::env(ACM_WORST_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+set sdc constraints/func.sdc
+if {[info exists ::env(ACM_WORST_SDC)] && $::env(ACM_WORST_SDC) ne ""} {
+    set sdc $::env(ACM_WORST_SDC)
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
-puts "Worst paths at clk_core [get_property [get_clocks clk_core] period] ns, slow corner, [file tail $::env(ACM_WORST_SPEF)]"
+puts "Worst paths at clk_core [get_property [get_clocks clk_core] period] ns, slow corner, [file tail $::env(ACM_WORST_SPEF)], $sdc"
 
 # A register bit's bus: the instance name without bit index and synthesis suffix
 proc bus {name} {
