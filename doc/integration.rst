@@ -7,6 +7,66 @@ registers and behaviour are in the interface specification (*Interface of
 cliffrose-acm*), and sizes and timing are derived in the plan
 (*cliffrose-acm plan*).
 
+Speed grades
+------------
+
+Revision A is one layout signed off at two grades of ``clk_core``. The chip
+picks one. ``clk_mw`` stays at 100 MHz and scan shift at 25 MHz in both, and
+the port budgets below are the same figures in ns in both grades, because
+the paths outside the block are mostly wire across the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk_core`` period
+     - constraints (hand-off view)
+     - sign-off configuration
+   * - 120 MHz
+     - 8.333 ns
+     - ``cliffrose_acm_func.sdc``, ``cliffrose_acm_shift.sdc``
+     - ``signoff/cliffrose_acm.toml``
+   * - 133.3 MHz
+     - 7.5 ns
+     - ``cliffrose_acm_func_133.sdc``, ``cliffrose_acm_shift.sdc``
+     - ``signoff/cliffrose_acm_133.toml``
+
+Both functional views are ``constraints/func.sdc`` with ``CORE_PERIOD`` set
+on their first line. Every crossing, reset and scan-control bound in it is
+7.5 ns in both grades. Revision B is delivered at 120 MHz only.
+
+The timeouts and the tracker's dwell count core cycles, so their length in
+time follows the grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - cycles (reset value)
+     - at 120 MHz
+     - at 133.3 MHz
+   * - ``SKIP_TIMEOUT``
+     - 64
+     - 533 ns
+     - 480 ns
+   * - ``SWITCH_TIMEOUT``
+     - 1,024
+     - 8.53 us
+     - 7.68 us
+   * - ``TRACKER.dwell``
+     - 1,024
+     - 8.53 us
+     - 7.68 us
+   * - any of them at its largest
+     - 65,535
+     - 546 us
+     - 492 us
+
+A link skew between the two figures of a row is covered in the 120 MHz grade
+and not in the 133.3 MHz grade, so a chip that runs the faster grade should
+program the timeouts for it. The deskew limits below are in pairs and
+descriptors and do not depend on the core clock.
+
 Outline and pins
 ----------------
 
