@@ -64,8 +64,10 @@ time follows the grade:
 
 A link skew between the two figures of a row is covered in the 120 MHz grade
 and not in the 133.3 MHz grade, so a chip that runs the faster grade should
-program the timeouts for it. The deskew limits below are in pairs and
-descriptors and do not depend on the core clock.
+program the timeouts for it. The deskew limits below hold in pairs and
+descriptors in both grades. Their times are those of an E-band stream at one
+word per cycle of the 120 MHz grade, and at that rate in the faster grade
+they are a tenth shorter.
 
 Outline and pins
 ----------------
