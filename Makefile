@@ -49,16 +49,18 @@ early-133: $(PLACED_DB)
 # fails make.
 # The 133.3 MHz grade is signed off on the same closure database, beside the
 # 120 MHz grade.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
+SIGNOFF_FLAGS ?=
 SIGNOFF_A_LOG = build/signoff-cliffrose_acm.log
 SIGNOFF_133_LOG = build/signoff-cliffrose_acm_133.log
 signoff: finish eco
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(SIGNOFF_A_LOG) 2>&1 & revision_a=$$!; \
-	signoff run $(SIGNOFF_CONFIG_133) -j $(SIGNOFF_JOBS) > $(SIGNOFF_133_LOG) 2>&1 & grade_133=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_A_LOG) 2>&1 & revision_a=$$!; \
+	signoff run $(SIGNOFF_CONFIG_133) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_133_LOG) 2>&1 & grade_133=$$!; \
 	$(MAKE) --no-print-directory -k project-checks FINAL_ODB=$(ECO_RESULTS)/6_final.odb \
 		FINAL_SPEF=$(ECO_RESULTS)/6_final.spef FINAL_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory revb-start-parasitics revb-eco revb-finish revb-checks || status=1; \
-	signoff run signoff/cliffrose_acm_revb.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/cliffrose_acm_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$revision_a || status=1; \
 	wait $$grade_133 || status=1; \
 	cat $(SIGNOFF_A_LOG) $(SIGNOFF_133_LOG); \
