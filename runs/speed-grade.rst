@@ -252,3 +252,52 @@ Each change has the report line above as its reason.
 - Clock: the tree gets a balancing step (skew 0.597 ns against 0.30).
 - Repair: rebuffer chains are removed after the flow's repair at global
   routing as they were after the tree.
+
+Runs
+----
+
+Each run is ``make signoff`` in a fresh clone of the commit it is named
+after, with build/ linked to an empty folder, 8 threads a stage.
+
+**work-d47656b** (the flow at 7.5 ns, RTL of release 1.1). The flow alone
+repaired most of the diagnosis: -0.208 ns after the tree, -1.20 ns at global
+routing, where repair had strung 27 ``rebuffer`` cells on a statistics
+counter's carry (``u_cfg_regs.g_global[2].count[0]`` to ``count[1]``), and
+-0.39 ns after routing. An earlier commit message calls this run
+work-937e056, the constraints commit it carried. Sign-off of the closure
+database::
+
+    FAIL  slack (cliffrose_acm_133)  setup/func/slow_1p08V_125C: -0.29183 ns, u_merger.expected_seq[1]$_DFFE_PN0P_/Q to u_eb0_head.front_seq_next[14]$_DFFE_PP_/D; 155 of 12192 endpoints miss, by 15.71 ns in all
+    FAIL  slack (both grades)        hold/func/fast_1p32V_m40C: -0.055634 ns, scan_in[6] to u_core_reset.released$_DFF_PN0_/SCD
+
+The 120 MHz grade kept +0.001 ns of setup, on the ``clk_mw`` path from the
+core's pop count through its Gray decode and the room check into the mw0
+buffer's ``A_MEN`` (+0.430 ns in release 1.1), and drew 38.15 mW. The loop
+path that remained is the one the restructure removes.
+
+**work-e90ce8f** (the new RTL of the merger, heads, configuration port,
+egress and SNR filters). After the tree the worst path was -0.290 ns, into
+the eb0 head's ring entry gates from the E-band ingress's ``pin_valid``; the
+loop itself met. The first global route gave -0.26 ns and TNS -0.96 ns, and
+the chain removal added after global routing then crashed the router::
+
+    Timing repair: 52 buffers in rebuffer chains
+    Signal 11 received
+     2# grt::GlobalRouter::removeNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+     5# rsz::UnbufferMove::removeBuffer(sta::Instance*) in /usr/local/bin/openroad.bin
+
+A retry of the removal inside ``global_route -start_incremental`` on run
+work-d47656b's global route ran out of memory, so the removal after global
+routing was dropped. The run was resumed at global routing (commit 1be4d85)
+with the flow's setup repair there limited to sizing, swaps, cloning and
+splitting. That read -1.25 ns at global routing and left the Gray decode of
+the microwave freed count driven by ``xnor2_1`` cells into 133 fF (1.42 ns a
+stage), so sign-off gave -1.560 ns on ``u_mw0_buffer.u_even.u_macro/A_MEN``
+at both grades and two slew misses on the eb1 queue SRAM's read enables.
+Everything else met at 7.5 ns: 10 endpoints missed in all, and the worst
+``clk_core`` endpoint was ``u_cfg_regs.reg_rdata[10]`` at -0.047 ns. The
+buffering at global routing was restored (commit 9d0b7b1 onward). Power at
+120 MHz with the new RTL was 38.63 mW, against 38.15 mW for release 1.1's RTL
+in run work-d47656b, and 42.41 mW at 133.3 MHz. The slope filter read
+-0.56 ns at global routing (``u_quality_tracker.q[0]`` to ``slope[8]``,
+about 40 cells), so it got the SNR filters' rounding (commit cd33b3f).
