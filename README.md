@@ -20,15 +20,15 @@ around the microwave channel. The port registers stand at their pins: the
 E-band ones on the west edge, the egress and configuration registers in the
 east column, the microwave ones in the south-east corner.
 
-**Status.** Both revisions are signed off. **Release 1.1**: `make signoff`
-from a clean checkout of 81050ed, beside the lock, rebuilt both revisions in
-72 minutes and gave `SIGNOFF PASS cliffrose_acm: 30 passed` and `SIGNOFF PASS
-cliffrose_acm_revb: 31 passed` (lock and record included), with the working
-runs' figures (work-2f70ff5 and work-01fcb65); `make views` and `signoff run
---release` on that build then passed for each (runs/release-1.1.rst). The
-power goal of release 1.1 is met: 38.05 mW in revision A and 38.35 mW in
-revision B against 39.4. The RTL is frozen at commit 81fe173 (plan section
-RTL freeze); release 1.1 changes no RTL.
+**Status.** Release 1.2 adds a 133.3 MHz grade of `clk_core` (7.5 ns) on
+the same layout as the 120 MHz grade. **The 133.3 MHz grade is not signed
+off**: one endpoint misses setup by 0.079 ns (`u_egress.captured_stream[0]`
+to `u_egress.m_axis_tdata[60]`), and it stands in `signoff/pending` (see open
+items). The 120 MHz grade of revision A and revision B are signed off on the
+new layout. Figures below are from run work-cd33b3f (`make signoff` in a
+fresh clone, then `signoff run --record`), and the release run of commit
+cb86923 repeats them (runs/release-1.2.rst). The RTL is frozen at commit
+cd33b3f (plan section RTL freeze).
 
 ## Releases
 
@@ -36,68 +36,79 @@ RTL freeze); release 1.1 changes no RTL.
 |---|---|---|---|
 | 1.0 | 8ded208 | f883f0f | both revisions signed off, hand-off views |
 | 1.1 | 75bc142 | 81050ed | clock trees of our own, port registers at their pins, power 46.42 to 38.05 mW |
+| 1.2 | (see runs/release-1.2.rst) | cb86923 | 133.3 MHz grade (one endpoint open at -0.079 ns), merger loop restructured inside its cycle, configuration, egress and filter paths at 7.5 ns |
 
 Each release is rebuilt from its commit with `make signoff`.
 
-## Targets and results, revision A
+## Targets and results, revision A at 120 MHz
 
-Figures from run work-2f70ff5 (the flow of 2f70ff5 from a clean build,
-sign-off with `--record`); the release run on 81050ed gave the same.
+Figures from run work-cd33b3f (the flow of cd33b3f from a clean build,
+sign-off with `--record`). Release 1.1's figures are in brackets.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| power, sustained workload, typical corner | at most 39.4 mW (goal of release 1.1) | 38.05 mW, of which the clock network 9.09 mW (46.42 and 18.20 mW in release 1.0) | work-2f70ff5 |
-| setup, slow corner with OCV, both modes | WNS >= 0 | +0.229 ns (sign-off), TNS 0 | work-2f70ff5 |
-| hold, every corner and mode | >= 0 | +0.050 ns | work-2f70ff5 |
-| slew, load and fanout | Liberty's and the SDC's limits, fanout 8 | no miss at any corner | work-2f70ff5 |
-| clock-pin slew | <= 150 ps at the typical corner | 124.9 ps (sign-off; 54.8 ps with release 1.0's buf_16 leaves) | work-2f70ff5 |
-| port registers against the mean clock arrival | 2% of the period or 300 ps (500 with macros) | passes, 0.239 ns worst (sign-off's port skew) | work-2f70ff5 |
-| port registers at their pins | within 150 um | 434 of 434; medians 48, 55, 27 and 84 um and farthest 94, 99, 133 and 147 um for E-band, microwave, egress and configuration (release 1.0: 228, 279, 157, 275 um and up to 2,165 um) | work-2f70ff5 |
-| DRC, main and extra rules | no item | no item in any deck; the check took 1,078 s (980 s in the release run) | work-2f70ff5, release-1.1 |
-| LVS, antenna, routing, static IR drop | pass, 3% per rail | pass; IR drop 0.187% (2.24 mV) | work-2f70ff5 |
-| final utilization | reported | 57.45% (51.88% at the start) | work-2f70ff5 |
-| merger loop in one cycle | slack >= 0 | met, inside the setup figure above | work-2f70ff5 |
-| sustained throughput at the capped load | >= 99.9% | 100% | bench `workload`, work-2f70ff5 |
-| E-band latency without contention | <= 8 cycles | 6 cycles | bench `latency`, work-2f70ff5 |
-| outline | 3:2, 3,995,000 to 4,000,000 um2 | 2449.44 x 1632.96 um (3,999,837 um2), 51.88% starting utilization | work-2f70ff5 |
-| clock insertion and skew, slow corner (project clock report) | aims: clk_core 1.6 ns and 0.30 ns, clk_mw 1.0 ns and 0.25 ns | clk_core 1.733 ns mean, 0.597 ns skew; clk_mw 1.520 ns, 0.272 ns (release 1.0: 2.388 and 0.469; 1.357 and 0.464). Aims missed, see open items | work-2f70ff5 |
-| SRAM clock lead, slow corner | 0.5 to 0.8 ns | clk_core 0.605 to 0.676 ns, clk_mw 0.605 to 0.701 ns | work-2f70ff5 |
-| clock buffers | no buf_16 where a smaller one holds the slew | 1,825 buffers (857 buf_1, 736 buf_2, 82 buf_4, 98 buf_8, 52 buf_16) and 498 gate copies; no load or delay cell in the tree (release 1.0: 1,840 buf_16) | work-2f70ff5 |
-| cells | about 31,000 (estimate) | 25,369 after synthesis at `HEAD_DEPTH` 12 | work-2f70ff5 |
-| signal layers | Metal1 to Metal5 | Metal1 to Metal5, nothing on TopMetal2 | work-2f70ff5 |
-| coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | sign-off `coverage`, work-2f70ff5 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20; survivor 26 (bit 24 of a counter) is killed by `make counter-wrap`, which is outside the bench | sign-off `mutants`, work-2f70ff5 |
+| power, sustained workload, typical corner | at most 39.4 mW | 38.68 mW, of which the clock network 8.95 mW (38.05 and 9.09 mW) | work-cd33b3f |
+| setup, slow corner with OCV, both modes | WNS >= 0 | +0.754 ns, TNS 0 (+0.229 ns) | work-cd33b3f |
+| hold, every corner and mode | >= 0 | +0.041 ns (+0.050 ns) | work-cd33b3f |
+| slew, load and fanout | Liberty's and the SDC's limits, fanout 8 | no miss at any corner | work-cd33b3f |
+| clock-pin slew | <= 150 ps at the typical corner | 115.9 ps (124.9 ps) | work-cd33b3f |
+| port registers against the mean clock arrival | 2% of the period or 300 ps (500 with macros) | passes, 0.285 ns worst (0.239 ns) | work-cd33b3f |
+| port registers at their pins | within 150 um | every one; medians 47, 54, 28 and 83 um and farthest 114, 99, 136 and 143 um for E-band, microwave, egress and configuration | work-cd33b3f |
+| DRC, LVS, antenna, routing | no item | pass, no DRC item in any deck | work-cd33b3f |
+| static IR drop | 3% per rail | 0.182% (2.18 mV) | work-cd33b3f |
+| final utilization | reported | 58.10% (52.36% at the start; 57.45% and 51.88%) | work-cd33b3f |
+| merger loop in one cycle | slack >= 0 | met, inside the setup figure above | work-cd33b3f |
+| sustained throughput at the capped load | >= 99.9% | 100% | bench `workload` |
+| E-band latency without contention | <= 8 cycles | 6 cycles | bench `latency` |
+| outline | 3:2, 3,995,000 to 4,000,000 um2 | 2449.44 x 1632.96 um (3,999,837 um2), unchanged | work-cd33b3f |
+| clock insertion and skew, slow corner (project clock report) | aims: `clk_core` 1.6 ns and 0.30 ns, `clk_mw` 1.0 ns and 0.25 ns | `clk_core` 1.882 ns mean, 0.671 ns skew; `clk_mw` 1.424 ns, 0.263 ns (1.733, 0.597; 1.520, 0.272). Aims missed, see open items | work-cd33b3f |
+| SRAM clock lead, slow corner | 0.6 to 0.7 ns | `clk_core` 0.600 to 0.733 ns, `clk_mw` 0.566 to 0.677 ns | work-cd33b3f |
+| cells | about 31,000 (estimate) | 27,608 after synthesis at `HEAD_DEPTH` 12 (25,369); 40,380 placed with scan, tree and repair | work-cd33b3f |
+| signal layers | Metal1 to Metal5 | Metal1 to Metal5, nothing on TopMetal2 | work-cd33b3f |
+| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off `coverage` |
+| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 20 of 20; survivors listed in open items | sign-off `mutants` |
+
+## Targets and results, revision A at 133.3 MHz
+
+The same closing database, signed off by `signoff/cliffrose_acm_133.toml`
+with `clk_core` at 7.5 ns in its design file and its functional mode. Figures
+from run work-cd33b3f.
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| setup, slow corner with OCV, both modes | WNS >= 0 | **-0.079 ns, 1 of 12,258 endpoints** (`u_egress.captured_stream[0]` to `u_egress.m_axis_tdata[60]`), pending; release 1.1's layout read -0.604 ns on 555 endpoints | work-cd33b3f |
+| hold, every corner and mode | >= 0 | +0.041 ns | work-cd33b3f |
+| every other check (slew, clocks, ports, DRC, LVS, IR drop, bench, gate-level simulation) | as at 120 MHz | pass; IR drop 0.182% | work-cd33b3f |
+| power at 7.5 ns, sustained workload | reported, no goal | 42.46 mW, of which the clock network 9.85 mW | work-cd33b3f |
+| sustained throughput, E-band latency | >= 99.9%, <= 8 cycles | 100%, 6 cycles (bench at 7.5 ns) | bench `workload`, `latency` |
+| port paths at their budgets (worst of each interface) | slack >= 0 | see runs/speed-grade.rst (`make port-slack-grades`) | work-cd33b3f |
 
 ## Targets and results, revision B
 
 Revision B is an ECO on revision A's closure database: the egress pins on
 the north edge, microwave budgets of 5.5 ns and egress budgets of 4.2 ns,
-the clock tree frozen. Figures from run work-01fcb65 (the ECO of 01fcb65 on
-run work-2f70ff5's revision A, sign-off with `--record`); the release run
-gave the same.
+the clock tree frozen, at 120 MHz. Figures from run work-cd33b3f (the ECO on
+that run's revision A).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| power, sustained workload, typical corner | at most 39.4 mW (goal of release 1.1) | 38.35 mW, of which the clock network 9.21 mW (46.75 mW in release 1.0) | work-01fcb65 |
-| disturbance (added, resized and moved cells over the start's) | at most 4% | 0.42% (1 added, 14 resized, 144 moved, 0 removed; sign-off's count) | work-01fcb65 |
-| frozen clock tree, logic, ports, outline, pins, pin order | unchanged except the egress pins | pass | work-01fcb65 |
-| moved egress registers on their clock leaves and scan positions | all | 68 of 68; scan shift passes through every chain (`make revb-checks`) | work-01fcb65 |
-| equivalence with the frozen RTL and its netlist | pass | pass | work-01fcb65 |
-| setup, slow corner with OCV, both modes | WNS >= 0 | +0.160 ns (sign-off, the `m_axis_tready` port path), TNS 0; +0.239 ns inside the block | work-01fcb65 |
-| egress and microwave port paths at the 4.2 and 5.5 ns budgets | slack >= 0 | egress +0.160 ns (`m_axis_tready`, -0.358 ns on revision A's layout), outputs +2.468 ns or more; microwave +2.475 ns or more, every port at revision A's figure (`make port-slack`) | work-01fcb65 |
-| hold, every corner and mode | >= 0 | +0.050 ns at the fast corner; the ECO's hold repair left every unchanged net alone | work-01fcb65 |
-| slew, load and fanout | as revision A | no miss at any corner | work-01fcb65 |
-| clock-pin slew, port registers against the mean arrival | as revision A | 124.9 ps at typical; port registers within 0.237 ns of the mean | work-01fcb65 |
-| DRC, main and extra rules | no item | no item in any deck; the check took 1,064 s | work-01fcb65 |
-| LVS, antenna, routing, static IR drop | as revision A | pass; IR drop 0.200% (2.40 mV) | work-01fcb65 |
-| sustained throughput, E-band latency | >= 99.9%, <= 8 cycles | 100%, 6 cycles | bench `workload` and `latency`, work-01fcb65 |
+| power, sustained workload, typical corner | at most 39.4 mW | 39.01 mW, of which the clock network 9.06 mW (38.35 mW) | work-cd33b3f |
+| disturbance (added, resized and moved cells over the start's) | at most 4% | 0.354% (3 added, 2 resized, 138 moved, 0 removed; sign-off's count) | work-cd33b3f |
+| frozen clock tree, logic, ports, outline, pins, pin order | unchanged except the egress pins | pass | work-cd33b3f |
+| moved egress registers on their clock leaves and scan positions | all | 68 of 68 (`make revb-checks`) | work-cd33b3f |
+| equivalence with the frozen RTL and its netlist | pass | pass (freeze cd33b3f) | work-cd33b3f |
+| setup, slow corner with OCV, both modes | WNS >= 0 | +0.232 ns, TNS 0 | work-cd33b3f |
+| hold, every corner and mode | >= 0 | +0.041 ns | work-cd33b3f |
+| DRC, LVS, antenna, routing, static IR drop | as revision A | pass; IR drop 0.182% | work-cd33b3f |
+| sustained throughput, E-band latency | >= 99.9%, <= 8 cycles | 100%, 6 cycles | bench |
 
-The hand-off views of both revisions were built by `make views` on the release run's build (one openroad session a corner for the timing models); `scripts/check_views.py` passed on each and `make views-cases` rejected every broken view. *Integration notes* give their figures. `make revb-cases`, `make port-slack-case` and `make clock-report-case` rejected their broken inputs on the working runs' databases.
+The hand-off views of both revisions are built by `make views` (one openroad
+session a corner for the timing models), with revision A's functional
+constraints for each grade. *Integration notes* give their figures.
 
 The planned size of about 31,000 cells was an estimate. With every unit of
-the plan at full size, synthesis gives 22,087 cells at `HEAD_DEPTH` 8, and
-25,159 at 12, the largest value allowed and the one we build. Nothing was
-added to reach the estimate.
+the plan at full size, synthesis gives 27,608 cells at `HEAD_DEPTH` 12, the
+largest value allowed. Nothing was added to reach the estimate.
 
 ## Using the repository
 
@@ -110,23 +121,27 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/cliffrose_acm.toml --only lock,design,bench,coverage,mutants`,
-the project's four-state simulation in Icarus (`make xstate`, no control
+It runs `signoff run signoff/cliffrose_acm.toml --only lock,design,bench,coverage,mutants`
+and the bench of the 133.3 MHz grade (`signoff/cliffrose_acm_133.toml --only
+lock,design,bench`), the project's four-state simulation in Icarus (`make xstate`, no control
 output unknown after reset, with a case that skips the reset and must fail),
 the flow through placement with its post-placement checks (unconstrained
 endpoints, constraints that match nothing, macro legality, supply
-connections), `signoff run --early` on the placed database, and the
+connections, and every `set_max_delay` bound no longer than the grade's core
+period, read for each grade, with `tests/cases/long_crossing_bound.sdc`
+rejected), `signoff run --early` of each grade on the placed database, and the
 floorplan check (outline, starting utilization, macro bands and orientation,
 halos, pin sides, routing layers, and the scan chains: count, clock of each
 chain, lengths, no chain ending on a synchronizer's first stage) with the
 broken cases under `tests/cases` that each check must reject.
 
-`make signoff` rebuilds both revisions from a clean checkout: revision A's
+`make signoff` rebuilds both revisions from a clean checkout and signs off
+revision A at both grades: revision A's
 flow to GDS (variant `base`, with the port registers held at their pins in
 placement by `flow/port_registers.tcl` and both clock trees built by
 `flow/clock_tree.tcl`), its closure round, which repairs on sign-off's
 extraction and routes incrementally (`make eco`, variant `closure`), and
-`signoff run` on the closure variant, which runs in the background while
+`signoff run` of both grades on the closure variant, which run in the background while
 make goes on with the project's own checks of the closure database (`make
 project-checks`: scan shift through every chain, the four-state run, the
 floorplan and scan check, starting and final utilization, insertion delay,
@@ -135,7 +150,7 @@ eb0's DROPPED counter carried past 2^24) and with revision B: sign-off's
 extraction of the closure database, the ECO (`eco/revb.tcl`), its GDS, its
 checks (`make revb-checks`) and `signoff run
 signoff/cliffrose_acm_revb.toml`. `make revb` alone does revision B after
-revision A. From a clean checkout of 81050ed with an empty build folder, `make signoff` took 72 minutes on 15 cores at 8 threads a run and gave `SIGNOFF PASS` for both revisions (runs/release-1.1.rst).
+revision A. `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv from a working run. The flow closes at 7.5 ns (`constraints/flow.sdc` sets `CORE_PERIOD`); our own scripts that read `constraints/func.sdc` take `CORE_PERIOD` from make (7.5 unless given).
 
 Other targets: `make views` (the hand-off views of both revisions into
 build/views, checked against each revision's pin order by
@@ -149,7 +164,11 @@ of the release rule, outside CI, about five minutes), `make model-faults`,
 `make coverage`, `make picture`, `make clock-report-case` (the clock
 report fails on a leaf with nine registers and passes over an antenna diode),
 `make named-paths` (the worst path of each group and release 1.0's three
-worst paths on a routed variant with sign-off's extraction), `make counter-wrap` (the bench's drops run
+worst paths on a routed variant with sign-off's extraction), `make
+worst-paths` (failing `clk_core` endpoints by unit and the 20 worst distinct
+paths with depth and clock arrivals, at either grade), `make
+revb-worst-paths` (revision B at 7.5 ns, as a figure), `make
+port-slack-grades` (every port path at 8.333 and 7.5 ns), `make counter-wrap` (the bench's drops run
 alone in Verilator, about three minutes; `make counter-wrap-case` shows it
 fail with bit 24 of eb0's DROPPED counter stuck at 0).
 
@@ -166,27 +185,44 @@ and a record of each run that decided something.
 
 ## Open items
 
-Nothing stands in `signoff/pending`. Weaknesses and what was not done:
+`signoff/pending` holds one row: the 133.3 MHz grade's setup. Weaknesses and
+what was not done:
 
-- The clock aims of release 1.1 are missed: `clk_core` has a mean
-  insertion delay of 1.733 ns and a skew of 0.597 ns against 1.6 and 0.30,
-  and `clk_mw` 1.520 and 0.272 ns against 1.0 and 0.25 (the project's clock
-  report at the slow corner, run work-2f70ff5). The fanout limit of 8 and the
-  gate level set six levels on `clk_core` and five on `clk_mw`, each of
-  0.17 to 0.30 ns at the sizes that the slew rule gives, and the skew comes
-  from the spread of loads on the leaves and gate copies and from two long
-  level-4 and level-5 nets. A span limit on the upper levels took the skew to
-  0.41 to 0.44 ns but added a seventh level (runs/clock-tree.rst).
-- The clock-pin slew at the typical corner rose from 54.8 to 124.9 ps, inside
-  the limit of 150 ps, because the leaves are now the smallest buffers that
-  hold it.
+- **The 133.3 MHz grade misses setup on one endpoint by 0.079 ns** (run
+  work-cd33b3f): `u_egress.captured_stream[0]` to `u_egress.m_axis_tdata[60]`,
+  through a `nand2_1` and an `a22oi_1` that drive 121 and 79 fF from the
+  capture registers at the SRAM pins across the spine into the egress. The
+  platform holds every resize to the cell's footprint, so repair could only
+  buffer. The closure round reads this path at +0.066 ns in its own session
+  (three corners loaded, sign-off's SPEF), where sign-off and a one-corner
+  session read -0.079 ns, so it never repairs it; a second round from the
+  closure database read the same +0.066 ns. Three attempts at the grade were
+  made: the flow alone at 7.5 ns (run work-d47656b, -0.292 ns on 155
+  endpoints), branch balancing of the clock trees (dropped, run record
+  clock-balance), and the RTL restructures of release 1.2 (run
+  work-cd33b3f, one endpoint). The cause of the closure round's reading was
+  not traced.
+- The clock aims are missed: `clk_core` has a mean insertion delay of
+  1.882 ns and a skew of 0.671 ns against 1.6 and 0.30, and `clk_mw` 1.424
+  and 0.263 ns against 1.0 and 0.25 (project clock report, slow corner, run
+  work-cd33b3f). A balancing step met neither aim after legalization and read
+  worse at global routing (runs/clock-balance.rst). The `clk_mw` SRAM lead
+  reaches down to 0.566 ns against the aim of 0.6.
+- The Gray decode of the microwave freed count into the mw0 buffer's write
+  enable is a long `clk_mw` path (+0.001 ns at 10 ns in run work-d47656b,
+  -1.56 ns where global routing could not buffer, +0.430 ns in release 1.1).
+  It met in run work-cd33b3f, and its margin follows placement.
+- The clock tree's sizing stop (FLW 984 when ten passes leave a buffer short)
+  was not seen to fire on a broken input.
 - In revision B the egress registers move up to 650 um from their revision A
-  pins, and the credit registers that `m_axis_tready` feeds stay behind
-  (665 um from the new pin). The egress keeps +0.160 ns on `m_axis_tready`.
-- Mutant survivors in sign-off's list: 15, the SRAM write clock inverted (no
-  port-visible effect found: the design never reads a slot at the edge after
-  it writes it), and 26, bit 24 of a statistics counter, which `make
-  counter-wrap` kills outside the bench's twelve runs.
+  pins, and the credit registers that `m_axis_tready` feeds stay behind.
+- Mutant survivors in sign-off's list: 15 (the SRAM write clock inverted, no
+  port-visible effect), 27 (bit 24 of a statistics counter, killed by `make
+  counter-wrap` outside the bench) and 30 (`skip_pairs` of a late pop with
+  `front_len + 1` bit 0 stuck at 1; the locked bench has no late pop of an
+  odd length). No late pop with a queued successor occurs in the bench, so
+  that case of the merger's stored order bits is covered only by their
+  assertions in the other cases and by construction.
 - The flow's own estimates read long nets across the SRAM bands short of
-  sign-off's extraction, which is why the closure round and the revision B
-  ECO read sign-off's SPEF; the gap was not traced further.
+  sign-off's extraction, which is why the closure round reads sign-off's
+  SPEF; the gap was not traced further.
