@@ -301,3 +301,94 @@ buffering at global routing was restored (commit 9d0b7b1 onward). Power at
 in run work-d47656b, and 42.41 mW at 133.3 MHz. The slope filter read
 -0.56 ns at global routing (``u_quality_tracker.q[0]`` to ``slope[8]``,
 about 40 cells), so it got the SNR filters' rounding (commit cd33b3f).
+
+**work-cd33b3f** (the RTL frozen at cd33b3f, with the slope filter, and the
+flow's buffering at global routing). Global routing read -0.25 ns and TNS
+-0.49 ns, the closure round +0.066 ns in its own reading, and sign-off::
+
+    PASS  slack (cliffrose_acm)       39 of 39 items passed
+    FAIL  slack (cliffrose_acm_133)   setup/func/slow_1p08V_125C: -0.078527 ns, u_egress.captured_stream[0]$_DFF_PN0_/Q to u_egress.m_axis_tdata[60]$_DFF_P_/D; 1 of 12258 endpoints miss, by 0.07853 ns in all
+    SIGNOFF PASS cliffrose_acm_revb: 30 passed
+
+The last path leaves the capture register's select (``captured_stream``,
+232 fF), goes through three buffers, and then a ``nand2_1`` and an
+``a22oi_1`` drive 121 and 79 fF from the capture registers at the SRAM pins
+across the spine (1.15 and 1.39 ns). The platform holds every resize to the
+cell's footprint, so repair could only buffer. A timing session of our own
+with one corner loaded reads the path at -0.079 ns with either constraint
+file, the same as sign-off, but the closure round, with three corners loaded
+and the same extraction, reads the design's worst at +0.066 ns and leaves
+the path alone. A second closure round from the closure database, with
+resizes allowed to change footprint, read the same +0.066 ns in its first
+pass and was stopped; it is not in the flow (the patch was kept out of the
+repository). The cause of the closure round's reading was not traced.
+
+The loop at 7.5 ns on this database (sign-off, slow corner): the worst path
+into a head's registers is +0.575 ns (``u_eb0_head.front_valid`` to
+``u_mw0_head.next_descriptor[25]``), into a read pointer +0.341 ns
+(``u_eb0_head.front_valid`` to ``u_merger.g_read[0].pointer[8]``), and the
+stored bits' side path +0.118 ns (``u_eb0_head.front_valid`` to
+``u_merger.at_expected[2]``). The configuration read data keeps +0.153 ns,
+``m_axis_tready`` +0.674 ns at its 3.3 ns budget, and the worst E-band port
++0.193 ns (``eb1_data[3]``).
+
+Revision B at 7.5 ns (``make revb-worst-paths``, its own constraints with
+only the core period changed, a figure and not a target): -0.601 ns on 14
+egress endpoints, the same capture select into ``m_axis_tdata[60]`` and
+``m_axis_tready`` at 4.2 ns into ``m_axis_tuser[0]`` (-0.400 ns), because its
+egress registers sit at the north edge.
+
+Before and after
+----------------
+
+Release 1.1 is its clean rebuild of 81050ed (and diag-75bc142 for 7.5 ns);
+release 1.2 is run work-cd33b3f. Sign-off's figures, slow corner for setup,
+fast for hold, unless marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - ``clk_core`` WNS, TNS at 7.5 ns
+     - -0.604, -87.23 ns (555 endpoints)
+     - -0.079, -0.079 ns (1 endpoint)
+   * - ``clk_core`` WNS at 8.333 ns
+     - +0.229 ns
+     - +0.754 ns
+   * - ``clk_mw`` worst setup
+     - +0.430 ns
+     - met (worst path of the design is on ``clk_core``)
+   * - hold, every corner and mode
+     - +0.050 ns
+     - +0.041 ns
+   * - ``clk_core`` insertion mean, skew (project clock report)
+     - 1.733, 0.597 ns
+     - 1.882, 0.671 ns
+   * - ``clk_mw`` insertion mean, skew
+     - 1.520, 0.272 ns
+     - 1.424, 0.263 ns
+   * - clock-pin slew, typical corner
+     - 124.9 ps
+     - 115.9 ps
+   * - power at 120 MHz (clock network)
+     - 38.05 mW (9.09)
+     - 38.68 mW (8.95)
+   * - power at 133.3 MHz
+     - about 42 mW (estimate)
+     - 42.46 mW
+   * - cells after synthesis, placed cells
+     - 25,369, 37,976
+     - 27,608, 40,380
+   * - standard-cell area
+     - 0.649 mm2
+     - 0.675 mm2
+   * - utilization at start, final
+     - 51.88%, 57.45%
+     - 52.36%, 58.10%
+
+Tried and dropped: the removal of rebuffer chains after global routing
+(router crash), setup repair without buffering at global routing (-1.25 ns
+and a ``clk_mw`` path at -1.56 ns), the branch balancing of the clock trees
+(run record clock-balance), and a second closure round (above).
