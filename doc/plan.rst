@@ -814,6 +814,6 @@ input queue (``u_cfg_port.in_read[0]`` to ``u_cfg_regs.reg_rdata[12]``,
 (``pin_snr1[2]`` to ``filtered_eb1[7]``, -0.266 ns, and the slope, -0.56 ns
 at global routing). Every change is cycle-identical at the ports, and the
 locked testbench passes at both periods. The RTL is frozen again at cd33b3f,
-with the same outline. Synthesis now gives 27,757 cells, and the netlist
-entering the floorplan starts the outline at 52.39% (run work-e90ce8f).
+with the same outline. Synthesis now gives 27,608 cells, and the netlist
+entering the floorplan starts the outline at 52.36% (run work-cd33b3f).
 Revision B's equivalence refers to this freeze.

@@ -349,3 +349,53 @@ mm2 without fill. A dash means the stage was not reached.
      - 0 (every deck; 980 s and 992 s)
      - 0.65
      - `release-1.1 <release-1.1.rst>`_
+   * - diag-75bc142
+     - 937e056
+     - sign-off's timing of release 1.1's closure database at 7.5 ns (``--only`` timing groups, own ``--out``)
+     - -0.604 (7.5 ns)
+     - -87.23
+     - +0.050
+     - -
+     - -
+     - 0.65
+     - `speed-grade <speed-grade.rst>`_
+   * - before-2, balance-2
+     - 937e056
+     - tree stage and global routing of one placement, with and without branch balancing
+     - -0.281, -0.304 (flow, after the tree)
+     - -1.17, -33.08
+     - not judged
+     - -
+     - -
+     - -
+     - `clock-balance <clock-balance.rst>`_
+   * - work-d47656b
+     - d47656b
+     - make signoff, the flow at 7.5 ns with release 1.1's RTL: every check but slack
+     - -0.292 (7.5 ns), +0.001 (8.333 ns)
+     - -15.71 (7.5 ns)
+     - -0.056 (``scan_in[6]``)
+     - 0
+     - 0
+     - 0.66
+     - `speed-grade <speed-grade.rst>`_
+   * - work-e90ce8f
+     - e90ce8f, 1be4d85
+     - make signoff with the new RTL; crash of the chain removal after global routing, resumed without buffering there
+     - -1.560 (``clk_mw``, both grades)
+     - -7.54
+     - +0.050
+     - 0
+     - 0
+     - 0.67
+     - `speed-grade <speed-grade.rst>`_
+   * - work-cd33b3f
+     - cd33b3f
+     - make signoff, then --record on each configuration: 120 MHz and revision B SIGNOFF PASS, 133.3 MHz one endpoint short
+     - +0.754 (8.333 ns), -0.079 (7.5 ns), +0.232 (B)
+     - -0.079 (7.5 ns)
+     - +0.041
+     - 0
+     - 0 (every deck)
+     - 0.67
+     - `speed-grade <speed-grade.rst>`_
