@@ -235,13 +235,14 @@ TopMetal2 grid at the crossings. The specification's static drop of 3% per
 rail is the block's own budget from those crossings, and the chip top adds its
 own share. Sign-off assumes a feed at every other strap of each net every
 151.2 um along it, which a TopMetal2 grid of about 150 um pitch gives, and
-measured on the sustained workload at the typical corner 0.187% (2.24 mV) of
-static drop with 38.05 mW in revision A (run work-2f70ff5), and 0.200% (2.40 mV) with 38.35 mW in revision B (run work-01fcb65).
+measured on the sustained workload at the typical corner 0.182% (2.18 mV) of
+static drop with 38.68 mW in revision A at 120 MHz, 0.182% with 42.46 mW at
+133.3 MHz, and 0.182% with 39.01 mW in revision B (run work-cd33b3f).
 
-The clock network takes 9.09 mW of revision A's 38.05 mW, the registers
-13.13 mW, the SRAMs 10.51 mW and the rest of the logic 5.31 mW (sign-off's
-power, run work-2f70ff5). Release 1.0 took 46.42 mW, 18.20 mW of it in the
-clock network.
+The clock network takes 8.95 mW of revision A's 38.68 mW at 120 MHz, the
+registers 13.20 mW, the SRAMs 10.50 mW and the rest of the logic 6.03 mW
+(sign-off's power, run work-cd33b3f). Release 1.1 took 38.05 mW and release
+1.0 46.42 mW.
 
 Test
 ----
@@ -260,12 +261,15 @@ revb-keep). No chain ends on the first stage of a synchronizer.
 Status
 ------
 
-Both revisions pass sign-off: revision A in run work-2f70ff5 and revision B
-in run work-01fcb65, each with every DRC deck, LVS, antenna, electrical and
-timing check at every corner. Setup is +0.229 ns at the slow corner in
-revision A (``u_cfg_regs.reg_rdata[12]``) and +0.160 ns in revision B (the
-``m_axis_tready`` port path at its 4.2 ns budget), hold +0.050 ns at the fast
-corner in both, and no port budget is missed.
+Revision A at 120 MHz and revision B pass sign-off in run work-cd33b3f, each
+with every DRC deck, LVS, antenna, electrical and timing check at every
+corner. Setup is +0.754 ns at the slow corner in revision A at 120 MHz and
++0.232 ns in revision B, hold +0.041 ns at the fast corner in both, and no
+port budget is missed. The 133.3 MHz grade is not signed off: one path
+(``u_egress.captured_stream[0]`` to ``u_egress.m_axis_tdata[60]``) misses
+setup by 0.079 ns at 7.5 ns, and every other check of that grade passes.
+A chip that runs the faster grade does so without a signed-off setup margin
+on that path.
 
 Revision B
 ----------
