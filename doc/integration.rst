@@ -113,12 +113,13 @@ Budgets are the outside delay that the chip top may use, counted from the
 mean clock arrival at the block's port registers. Every output leaves from a
 flop through its port buffer. Every input but one goes through its port
 buffer straight to a flop; ``m_axis_tready`` also feeds the egress's ready
-logic, and its worst path ends at ``u_egress.m_axis_tuser[1]``. Every port
-register stands within 150 um of its pin in revision A: medians of 48, 55, 27
-and 84 um and at most 94, 99, 133 and 147 um for the E-band, microwave,
-egress and configuration registers (``make clock-report`` on the closure
-database of run work-2f70ff5). Revision B moves the egress registers under
-their new pins on the north edge (run work-01fcb65): up to 650 um from their revision A pins, and the egress median becomes 62 um. The credit registers that ``m_axis_tready`` feeds stay where revision A put them, 665 um from the new pin, and the port keeps +0.160 ns of setup at revision B's budget.
+logic through one gate, and its worst path ends at ``u_egress.ring_read[0]``
+with +0.674 ns at 7.5 ns (+1.507 ns at 8.333 ns). Every port register stands
+within 150 um of its pin in revision A: medians of 47, 54, 28 and 83 um and
+at most 114, 99, 136 and 143 um for the E-band, microwave, egress and
+configuration registers (``make clock-report`` on the closure database of run
+work-cd33b3f). Revision B moves the egress registers under
+their new pins on the north edge (figures of release 1.1, run work-01fcb65): up to 650 um from their revision A pins, and the egress median becomes 62 um. The credit registers that ``m_axis_tready`` feeds stay where revision A put them, 665 um from the new pin, and the port keeps +0.160 ns of setup at revision B's budget.
 
 .. list-table::
    :header-rows: 1
