@@ -113,7 +113,7 @@ Budgets are the outside delay that the chip top may use, counted from the
 mean clock arrival at the block's port registers. Every output leaves from a
 flop through its port buffer. Every input but one goes through its port
 buffer straight to a flop; ``m_axis_tready`` also feeds the egress's ready
-logic through one gate, and its worst path ends at ``u_egress.ring_read[0]``
+logic (one AND-OR gate in the RTL, as synthesis maps it was not checked), and its worst path ends at ``u_egress.ring_read[0]``
 with +0.674 ns at 7.5 ns (+1.507 ns at 8.333 ns). Every port register stands
 within 150 um of its pin in revision A: medians of 47, 54, 28 and 83 um and
 at most 114, 99, 136 and 143 um for the E-band, microwave, egress and
