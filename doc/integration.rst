@@ -151,8 +151,8 @@ Clock latency
 The timing models give the clock latency from each clock pin to the block's
 registers, so the chip top's tree can allow for it. They are written one
 corner a session from sign-off's extraction (``make views``) of the
-release 1.1 run's databases (run release-1.1; the working runs work-2f70ff5
-and work-01fcb65 gave the same figures).
+release 1.2 run's closure database (run release-1.2), and are the same for
+both grades.
 Revision A:
 
 .. list-table::
@@ -163,33 +163,38 @@ Revision A:
      - ``clk_mw`` latency (ns)
      - clock-to-output at 20 fF (ns)
    * - slow, 1.08 V, 125 C
-     - 0.993 to 2.042
-     - 0.754 to 1.623
-     - 2.245 to 3.637 (``clk_core``), 2.059 to 2.615 (``clk_mw``)
+     - 1.080 to 2.266
+     - 0.676 to 1.504
+     - 2.432 to 3.945 (``clk_core``), 1.900 to 2.536 (``clk_mw``)
    * - typical, 1.20 V, 25 C
-     - 0.659 to 1.337
-     - 0.511 to 1.059
-     - 1.460 to 2.308, 1.330 to 1.661
+     - 0.712 to 1.519
+     - 0.454 to 0.970
+     - 1.583 to 2.473, 1.223 to 1.600
    * - fast, 1.32 V, -40 C
-     - 0.472 to 0.943
-     - 0.370 to 0.731
-     - 1.011 to 1.555, 0.911 to 1.112
+     - 0.499 to 1.079
+     - 0.326 to 0.659
+     - 1.088 to 1.649, 0.833 to 1.058
+
+Release 1.1's views gave 0.993 to 2.042 ns on ``clk_core`` and clock-to-output
+of 2.245 to 3.637 ns at the slow corner. At 7.5 ns the slowest output leaves
+3.945 ns after the clock edge at the pin, which the 3.3 to 5.4 ns budgets
+count from the mean register arrival.
 
 Release 1.0's stock tree gave 1.358 to 2.350 ns on ``clk_core`` and 0.314 to
 1.365 ns on ``clk_mw`` at the slow corner, and clock-to-output up to
 3.888 ns.
 
-Revision B has the same clock latency, and its shortest ``clk_core`` clock-to-output is 19 ps longer at the slow corner (2.264 against 2.245 ns); the longest is the same.
+Revision B's views are written from the same run (release 1.2); its figures are in the release record.
 
 Inside the block the SRAMs are clocked ahead of their registers. At the slow
 corner, with the flow's extraction (``make clock-report``), ``clk_core``
-reaches its 5,106 registers at 1.429 to 2.026 ns (mean 1.733, skew 0.597 ns)
-and its 18 SRAM clock pins 0.605 to 0.676 ns ahead of the register mean;
-``clk_mw`` reaches its 398 registers at 1.347 to 1.619 ns (mean 1.520, skew
-0.272 ns) and its 6 SRAM clock pins 0.605 to 0.701 ns ahead (run
-work-2f70ff5). Revision B reads the same figures within 2 ps (run work-01fcb65). Port registers sit within 0.239 ns of the mean
-arrival (sign-off's port skew, revision A). The clock-pin slew is 124.9 ps at
-most at the typical corner. The
+reaches its 5,162 registers at 1.561 to 2.232 ns (mean 1.882, skew 0.671 ns)
+and its 18 SRAM clock pins 0.600 to 0.733 ns ahead of the register mean;
+``clk_mw`` reaches its 398 registers at 1.251 to 1.515 ns (mean 1.424, skew
+0.263 ns) and its 6 SRAM clock pins 0.566 to 0.677 ns ahead (run
+work-cd33b3f). Port registers sit within 0.285 ns of the mean arrival
+(sign-off's port skew, revision A). The clock-pin slew is 115.9 ps at most at
+the typical corner. The
 models hold ``scan_en`` and ``test_mode`` at 0, and shift-mode timing is in
 the shift SDC only. The fast models use the SRAMs' -55 C view, the only fast
 one the kit has. ``rst_core_n`` and ``rst_mw_n`` are asynchronous inputs.
