@@ -399,3 +399,13 @@ mm2 without fill. A dash means the stage was not reached.
      - 0 (every deck)
      - 0.67
      - `speed-grade <speed-grade.rst>`_
+   * - release-1.2
+     - cb86923
+     - make signoff from a clean checkout, views and --release on each configuration: 120 MHz and revision B SIGNOFF PASS, 133.3 MHz open on one endpoint
+     - +0.754 (A, 8.333 ns), -0.079 (A, 7.5 ns), +0.232 (B)
+     - -0.079 (7.5 ns)
+     - +0.041
+     - 0
+     - 0 (every deck in revision A; revision B's release-mode decks)
+     - 0.67
+     - `release-1.2 <release-1.2.rst>`_

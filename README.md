@@ -27,7 +27,10 @@ to `u_egress.m_axis_tdata[60]`), and it stands in `signoff/pending` (see open
 items). The 120 MHz grade of revision A and revision B are signed off on the
 new layout. Figures below are from run work-cd33b3f (`make signoff` in a
 fresh clone, then `signoff run --record`), and the release run of commit
-cb86923 repeats them (runs/release-1.2.rst). The RTL is frozen at commit
+cb86923 repeated them to the last digit: `SIGNOFF PASS cliffrose_acm`,
+`SIGNOFF OPEN cliffrose_acm_133` (the pending row) and, with `--release`,
+PASS for revision A at 120 MHz and revision B and FAIL for the 133.3 MHz
+grade on that one endpoint (runs/release-1.2.rst). The RTL is frozen at commit
 cd33b3f (plan section RTL freeze).
 
 ## Releases
