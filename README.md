@@ -39,7 +39,7 @@ cd33b3f (plan section RTL freeze).
 |---|---|---|---|
 | 1.0 | 8ded208 | f883f0f | both revisions signed off, hand-off views |
 | 1.1 | 75bc142 | 81050ed | clock trees of our own, port registers at their pins, power 46.42 to 38.05 mW |
-| 1.2 | (see runs/release-1.2.rst) | cb86923 | 133.3 MHz grade (one endpoint open at -0.079 ns), merger loop restructured inside its cycle, configuration, egress and filter paths at 7.5 ns |
+| 1.2 | 6f43906 | cb86923 | 133.3 MHz grade (one endpoint open at -0.079 ns), merger loop restructured inside its cycle, configuration, egress and filter paths at 7.5 ns |
 
 Each release is rebuilt from its commit with `make signoff`.
 
