@@ -47,12 +47,27 @@ foreach inst [$block getInsts] {
 # Only new and resized cells may move. The clock network keeps the dont_touch
 # set after the tree.
 global_route -start_incremental
+
+# The platform holds every resize to the cell's own footprint, so a nand2_1
+# that drives a long wire can only be buffered. Unchanged cells are locked
+# around legalization here, so in the second round resized cells may grow:
+# at 7.5 ns the last miss of run work-cd33b3f (-0.079 ns) ran through a
+# nand2_1 and an a22oi_1 driving 121 and 79 fF across the spine into the
+# egress.
+if {[info exists ::env(ACM_ECO_ANY_FOOTPRINT)] && $::env(ACM_ECO_ANY_FOOTPRINT)} {
+    set ::env(MATCH_CELL_FOOTPRINT) 0
+}
+
 # The repairer estimates every net it changes by wire-load models, which read
 # a routed net as almost free: one round reported +0.068 ns for a path that
 # sign-off then read at -0.843 ns. So the extraction is read again after each
 # round, which puts the routed figures back on the nets whose cells were only
 # resized, and repair runs again, three rounds in all.
-for {set round 1} {$round <= 3} {incr round} {
+set rounds 3
+if {[info exists ::env(ACM_ECO_ROUNDS)] && $::env(ACM_ECO_ROUNDS) ne ""} {
+    set rounds $::env(ACM_ECO_ROUNDS)
+}
+for {set round 1} {$round <= $rounds} {incr round} {
     repair_design_helper
     repair_timing_helper -setup
     read_extraction

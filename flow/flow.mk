@@ -129,14 +129,17 @@ check-floorplan-cases:
 # Closure round on the routed database against sign-off's extraction. It
 # starts from the base variant with sign-off's parasitics of it and gives the
 # variant 'closure', which is signed off. With slew, load and setup repaired
-# at global routing against the measured gap, one round is left for the last
-# misses. It ends with the flow's own report and GDS of its variant.
+# at global routing against the measured gap, two rounds are left for the
+# last misses. Each ends with the flow's own report and GDS of its variant.
 ECO_VARIANT = closure
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cliffrose_acm/$(ECO_VARIANT)
 ECO_RESULTS_DIR = $(FLOW_WORK)/results/ihp-sg13g2/cliffrose_acm
 .PHONY: eco eco-round
 
-# Arguments of eco-round: ECO_FROM (variant read), ECO_TO (variant written)
+# Arguments of eco-round: ECO_FROM (variant read), ECO_TO (variant written),
+# ECO_ANY_FOOTPRINT (1: resizes may change a cell's footprint)
+ECO_ANY_FOOTPRINT ?= 0
+ECO_ROUNDS ?= 3
 eco-round:
 	signoff run signoff/cliffrose_acm.toml -D variant=$(ECO_FROM) --only parasitics --out build/signoff/parasitics-$(ECO_FROM)
 	test -s build/signoff/parasitics-$(ECO_FROM)/parasitics/slow_1p08V_125C.spef
@@ -144,6 +147,7 @@ eco-round:
 	test -s build/signoff/parasitics-$(ECO_FROM)/parasitics/fast_1p32V_m40C.spef
 	for stage in results logs reports objects; do mkdir -p $(FLOW_WORK)/$$stage/ihp-sg13g2/cliffrose_acm/$(ECO_TO); done
 	$(ORFS) run FLOW_VARIANT=$(ECO_TO) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		ACM_ECO_ANY_FOOTPRINT=$(ECO_ANY_FOOTPRINT) ACM_ECO_ROUNDS=$(ECO_ROUNDS) \
 		ACM_ECO_ODB=$(ECO_RESULTS_DIR)/$(ECO_FROM)/6_final.odb \
 		ACM_ECO_SPEF_SLOW=$(CURDIR)/build/signoff/parasitics-$(ECO_FROM)/parasitics/slow_1p08V_125C.spef \
 		ACM_ECO_SPEF_TYP=$(CURDIR)/build/signoff/parasitics-$(ECO_FROM)/parasitics/typ_1p20V_25C.spef \
@@ -155,8 +159,13 @@ eco-round:
 	$(ORFS) FLOW_VARIANT=$(ECO_TO) do-6_report
 	$(ORFS) FLOW_VARIANT=$(ECO_TO) do-gds
 
+# A second round starts from sign-off's extraction of the first round's
+# routed database, so it sees what the first round's routing changed (run
+# work-cd33b3f: +0.066 ns in the round's own reading, -0.079 ns in
+# sign-off's, on one egress path at 7.5 ns).
 eco:
-	$(MAKE) --no-print-directory -f flow/flow.mk eco-round ECO_FROM=base ECO_TO=$(ECO_VARIANT)
+	$(MAKE) --no-print-directory -f flow/flow.mk eco-round ECO_FROM=base ECO_TO=$(ECO_VARIANT)1
+	$(MAKE) --no-print-directory -f flow/flow.mk eco-round ECO_FROM=$(ECO_VARIANT)1 ECO_TO=$(ECO_VARIANT) ECO_ANY_FOOTPRINT=1 ECO_ROUNDS=1
 
 # Setup slack of one stage at the slow corner, for the correlation table
 # Arguments: CORR_NAME, CORR_ODB, CORR_PARASITICS (placement, clock_tree,

@@ -203,8 +203,14 @@ what was not done:
   made: the flow alone at 7.5 ns (run work-d47656b, -0.292 ns on 155
   endpoints), branch balancing of the clock trees (dropped, run record
   clock-balance), and the RTL restructures of release 1.2 (run
-  work-cd33b3f, one endpoint). The cause of the closure round's reading was
-  not traced.
+  work-cd33b3f, one endpoint). After release 1.2, main carries a second
+  closure round (`make eco`: round 1 into variant `closure1`, round 2 from
+  sign-off's extraction of it with resizes free to change footprint and one
+  pass). Run on the working database of run work-cd33b3f it resized the
+  `a22oi_1`, and sign-off's timing of the result read +0.118 ns setup and
+  +0.050 ns hold at 7.5 ns with every electrical and clock check passing. No
+  full `make signoff` has run with it, so runs/signoff.csv and the pending
+  row are still those of release 1.2; the next run must renew both.
 - The clock aims are missed: `clk_core` has a mean insertion delay of
   1.882 ns and a skew of 0.671 ns against 1.6 and 0.30, and `clk_mw` 1.424
   and 0.263 ns against 1.0 and 0.25 (project clock report, slow corner, run
