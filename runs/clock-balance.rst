@@ -176,8 +176,8 @@ delay cells and 8,000 um2 of clock cells with a power cost that was not
 measured, where the 120 MHz grade has 1.35 mW of room. The diagnosis of
 release 1.1's layout at 7.5 ns (run record speed-grade) also shows that
 skew costs the failing register paths only 0.04 to 0.28 ns, so the misses
-were taken at their cause in the RTL instead. The script is kept on the
-branch ``tree-balance`` (commit e6ed54c). Only the sizing loop's cap went
+were taken at their cause in the RTL instead. The balancing code
+was not kept in the repository; its method and figures are above. Only the sizing loop's cap went
 into ``flow/clock_tree.tcl``: up to ten passes, and the step stops with
 FLW 984 when the cap is reached with a buffer below buf_16 still over its
 aim.
