@@ -4,6 +4,7 @@
     "rtl/acm_sync.sv",
     "rtl/acm_reset_sync.sv",
     "rtl/acm_clock_gate.sv",
+    "rtl/acm_version_bit.sv",
     "rtl/acm_sram_2p_512x32.sv",
     "rtl/acm_sram_2p_256x32.sv",
     "rtl/acm_handshake.sv",

@@ -49,7 +49,8 @@ module acm_cfg_regs (
   input  logic         switch_pulse
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h41434D01;
+  localparam logic [23:0] BLOCK_NAME = 24'h41434D;
+  localparam logic [7:0] BLOCK_VERSION = 8'h01;
 
   localparam logic [1:0] STATUS_DONE = 2'd0;
   localparam logic [1:0] STATUS_NO_REGISTER = 2'd1;
@@ -92,6 +93,7 @@ module acm_cfg_regs (
   logic [31:0] global_count [5];
   logic [15:0] global_step [5];
   logic        rdata_clk;
+  logic [7:0]  version;
 
   assign write_access = reg_valid && reg_write;
   assign read_access = reg_valid && !reg_write;
@@ -258,6 +260,15 @@ module acm_cfg_regs (
     assign global_count[index] = count;
   end
 
+  // Version byte from tie-cell pairs
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : gen_version
+    acm_version_bit #(
+      .VALUE (BLOCK_VERSION[bit_index])
+    ) u_bit (
+      .value (version[bit_index])
+    );
+  end
+
   // Read and status decode
   assign status_word = {19'd0, merger_synced, merger_active, mw_in_reset, switch_busy, active_epoch, active_row};
 
@@ -281,7 +292,7 @@ module acm_cfg_regs (
       end
     end else begin
       case (reg_addr)
-        ADDR_ID: read_value = BLOCK_ID;
+        ADDR_ID: read_value = {BLOCK_NAME, version};
         ADDR_CONTROL: begin
           read_only = 1'b0;
           read_value = {31'd0, ctrl_auto};
