@@ -1,5 +1,7 @@
 # Frozen outline and the starting utilization of the netlist in it
 
+source [file join [file dirname [info script]] version_cells.tcl]
+
 # The flow runs both right after this hook. We run them first so that the
 # area counted is that of the netlist the floorplan is made for, without the
 # buffers ABC leaves behind.

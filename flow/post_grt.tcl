@@ -2,6 +2,7 @@
 
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3
+source [file join [file dirname [info script]] room_paths.tcl]
 
 
 # The flow's own repair is skipped (SKIP_ANTENNA_REPAIR), because it takes no
