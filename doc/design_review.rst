@@ -554,3 +554,121 @@ findings concern what the section left open.
      - minor
      - Corrected in the section.
      - synthesis cell count in the run record speed-grade
+
+Findings on spare cells and revision A1
+---------------------------------------
+
+For release 1.3 the plan gained its section on spare cells and version
+cells, the base for changes made in metal alone. One reviewer with no part
+in the plan read the requirements and the whole plan, with the README, the
+interface specification, the RTL and the flow as built, and hunted faults in
+that section and in revision A1. No run record of the release 1.3 base or of
+revision A1 exists yet, so the last column names the checks and runs that
+are to show each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - One gate group in every 150 um tile with logic gives about 140 to 150
+       groups, about 3,500 cells and 290 spare flip-flops. An idle
+       ``sdfrbp_1`` on an ungated leaf takes about 3 to 4 uW at 120 MHz, so
+       the flip-flops alone take 0.85 to 1.1 mW, against 0.72 mW of room
+       under 39.4 mW (run work-cd33b3f).
+     - serious
+     - Gate groups in 300 um tiles (about 35 to 45). Spare flip-flops only
+       in the regions of the control units and the two microwave
+       ingresses, 24 in all, planned at about 0.08 mW.
+     - the spare report by type and region; sign-off power of
+       ``cliffrose_acm`` and revision A1 at 120 MHz
+   * - T2
+     - STATUS[13] reaches ``u_cfg_regs.reg_rdata[13]`` through one spare
+       gate. The read data keeps +0.153 ns at 7.5 ns (run work-cd33b3f),
+       and the only non-inverting OR in a group, a mux2_1, costs about
+       0.23 ns at the slow corner, so revision A1 misses its 133.3 MHz
+       sign-off by about 0.1 ns.
+     - serious
+     - The bit's place among the free STATUS bits is chosen from the
+       read-data slack at 7.5 ns, with the term formed from registers.
+       Where no bit has room, a spare flip-flop holds the term for the
+       read, and the RTL patch describes that register.
+     - read-data slack of each free STATUS bit at 7.5 ns before the
+       change; sign-off of revision A1 at both grades
+   * - T3
+     - The plan's fix for the microwave room check named only the pop
+       count, but the -1.56 ns path of run work-e90ce8f came from the
+       freed count's decode (10 bits), and both counts feed the accept.
+       Registering the compare itself misses a segment that commits in the
+       same cycle and the new segment's length. With 506 pairs unread,
+       segment A of 4 pairs is accepted (510), and segment B of 4 pairs,
+       starting in the next cycle, is accepted by a compare made a cycle
+       early and overwrites two unread pairs. A registered decode makes the
+       room look smaller for one cycle, so a segment that would just have
+       fitted is dropped, and the ports show it.
+     - serious
+     - The paths are read at global routing and at sign-off in every run.
+       If one fails, both decoded counts are registered after their
+       synchronizers, and the compare stays combinational on the segment
+       in progress and the new length. That change is made only with the
+       interface specification's drop rule restated and the locked
+       testbench passing.
+     - slack of the mw0 and mw1 ``A_MEN`` paths in every run record; the
+       locked testbench; a testbench case with a nearly full microwave
+       buffer if the RTL changes
+   * - T4
+     - Spare flip-flops on ``clk_mw`` that take the core's synchronized
+       reset keep their state through a microwave reset, unlike the
+       ingress logic around them that ``rst_mw_n`` resets.
+     - minor
+     - Each spare flip-flop takes the reset of its unit that its own
+       domain's reset pin asserts: the core's synchronized reset on
+       ``clk_core``, and in a microwave ingress the segment assembly's
+       reset, which either reset asserts, so a microwave reset alone clears
+       a used spare as it clears the assembly.
+     - the floorplan and scan check of the spares' resets; the testbench
+       of revision A1 with the core reset alone
+   * - T5
+     - dont_touch on the spare flip-flops stops the tree builder and the
+       scan stitch from connecting them, and ``global_connect`` skips
+       dont_touch cells, which leaves spares unpowered.
+     - minor
+     - Repair leaves the spare gates and their ties alone. The spare
+       flip-flops are not dont_touch, so the tree and the stitch take
+       them. Supplies are connected before dont_touch is set, so every
+       spare is on the supply nets.
+     - sign-off's grid and LVS checks; the floorplan and scan check of the
+       spares
+   * - T6
+     - The flow's dead-logic removal deletes the unloaded tie of each
+       version pair, and tie repair replaces the loaded one with a tie
+       beside its load, so revision A1 finds no pair to switch.
+     - minor
+     - The flow keeps both cells of every pair through both steps (they
+       are dont_touch from the start of the floorplan step).
+     - the floorplan check, which counts eight complete version pairs
+       beside the configuration registers
+   * - T7
+     - If the sticky fast-fade bit followed the counters' rule (an event
+       in a ``CLEAR`` cycle is lost), a fast-fade request that meets a
+       ``CLEAR`` write would be lost, and the next request could not come
+       for ``TRACKER.dwell`` cycles, or ever in row 7.
+     - minor
+     - A set wins over a clear in the same cycle, and the interface
+       specification says so for revision A1.
+     - a testbench case of revision A1 with a set and a clear in one cycle
+   * - T8
+     - Incremental detailed routing can move wires beside the changed
+       nets, clock wires included, and no cell can be added in metal to
+       repair a hold or a lead that moves.
+     - minor
+     - Setup and hold of both grades and the SRAM clock lead are read
+       again after the change, and the rerouted nets are listed. The claim
+       on layers rests on sign-off's frozen check.
+     - sign-off of revision A1 at both grades; the clock report on
+       revision A1

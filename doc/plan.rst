@@ -817,3 +817,281 @@ locked testbench passes at both periods. The RTL is frozen again at cd33b3f,
 with the same outline. Synthesis now gives 27,608 cells, and the netlist
 entering the floorplan starts the outline at 52.36% (run work-cd33b3f).
 Revision B's equivalence refers to this freeze.
+
+Spare cells and version cells
+-----------------------------
+
+Once the base layers of a revision are taped out, a change can only be made
+in wires and vias. Its logic must then come from cells that are already on
+the die, so from release 1.3 the base carries unused gates and flip-flops
+spread over the logic, and the version byte of ``ID`` is made of tie cells
+that can be swapped in metal. Revision A1 is the first change made this way
+(see *Interface of cliffrose-acm*, section *Revision A1*).
+
+The spares are added after global placement by ``flow/spare_cells.tcl``,
+ahead of the scan stitch and the clock tree, and detailed placement
+legalizes them with every other cell. Nothing in the base uses a spare. The
+population is fixed before any change is designed, and a change takes what
+is there.
+
+Gate groups
+~~~~~~~~~~~
+
+A gate group holds 20 gates and the tie cells for their inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs tied
+   * - ``sg13g2_nand2_1``
+     - 4
+     - high
+   * - ``sg13g2_nor2_1``
+     - 4
+     - low
+   * - ``sg13g2_inv_1``
+     - 4
+     - low
+   * - ``sg13g2_mux2_1``
+     - 2
+     - low
+   * - ``sg13g2_a21oi_1``
+     - 2
+     - high
+   * - ``sg13g2_o21ai_1``
+     - 2
+     - low
+   * - ``sg13g2_xor2_1``
+     - 1
+     - low
+   * - ``sg13g2_buf_4``
+     - 1
+     - low
+
+Every input is tied and every output is left open. Each group has tie cells
+of its own, so a change finds a constant close by. Liberty's fanout limit of
+eight binds tie nets as it binds any other net, so one tiehi and one tielo
+per group would not do. The 14 inputs tied high (the
+nand2 and a21oi inputs) take two tiehi cells with 8 and 6 pins, and the 27
+inputs tied low take four tielo cells with 8, 8, 8 and 3 pins. A group is
+therefore 26 cells, about 60 um of row or 225 um2.
+
+We place one group in every 300 by 300 um tile of the die that holds at
+least 150 logic cells after global placement. The group is anchored on the
+logic cell nearest the tile's centroid of logic and laid out in two rows
+from there, so it sits among the cells that a change in that tile would
+touch. Rows are cut a halo (10 um) away from every macro, so legalization
+cannot put a spare in a halo. The die is 9 by 6 tiles, many of them mostly
+macro, and we expect about 35 to 45 tiles to qualify. The count of the first
+run goes in its run record. At 40 groups that is about 1,000 cells and
+9,000 um2, about 2% of the netlist's standard-cell area.
+
+The gates, their ties and the tie nets are dont_touch, so repair, resizing
+and buffer removal leave them alone. The supplies are connected by
+``global_connect`` before dont_touch is set, because ``global_connect``
+skips dont_touch cells.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+A change that needs state needs a flip-flop that is already clocked and on a
+scan chain. The base has 24 ``sg13g2_sdfrbp_1`` for this, in pairs, each
+pair with a tielo on both D inputs. They sit in the control units, where a
+change is most likely, and one pair sits in each microwave ingress on
+``clk_mw``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - pairs
+     - flip-flops
+   * - ``u_cfg_regs``
+     - ``clk_core``
+     - 2
+     - 4
+   * - ``u_quality_tracker``
+     - ``clk_core``
+     - 2
+     - 4
+   * - ``u_mode_controller``
+     - ``clk_core``
+     - 2
+     - 4
+   * - ``u_merger``
+     - ``clk_core``
+     - 2
+     - 4
+   * - ``u_egress``
+     - ``clk_core``
+     - 2
+     - 4
+   * - ``u_mw0_ingress``
+     - ``clk_mw``
+     - 1
+     - 2
+   * - ``u_mw1_ingress``
+     - ``clk_mw``
+     - 1
+     - 2
+
+In a control unit the flip-flops on the ungated clock are split into two
+halves along the unit's longer side, and a pair is placed at each half's
+centroid. An ingress gets one pair at the centroid of its ungated
+``clk_mw`` flip-flops. Each pair takes the clock net and the scan enable of
+the unit flop nearest its spot. Its reset is the unit's own reset net that
+the reset pin of its clock's domain asserts, found by tracing each candidate
+net back through buffers and gates to that domain's reset synchronizer. In
+the control units that is the core's synchronized reset (``core_rst_n``).
+In a microwave ingress most ``clk_mw`` flip-flops are crossing ends and
+write positions on the core reset's copy in ``clk_mw`` (``mw_xrst_n``), but
+the spares take the segment assembly's reset, which either reset asserts
+(``mw_rst_n & mw_xrst_n``). A reset of one domain alone then acts on a used
+spare as it acts on the logic it would join.
+
+The spare flip-flops are not dont_touch. The clock tree takes them as
+ordinary sinks, so each ends up on a leaf of free registers near it. That
+matters because the tree is frozen in a metal-only change, and a spare that
+is not already a sink can never be clocked. The scan stitch puts them in the
+chains of their clock like any other flip-flop, so full scan still holds
+after a change has used them.
+
+The cost is clock power. An idle ``sdfrbp_1`` on an ungated leaf takes about
+3 to 4 uW at 120 MHz (its clock pin and its share of the leaf), so the 24
+spares are planned at about 0.08 mW. Release 1.2 drew 38.68 mW against the
+goal of 39.4 mW (run work-cd33b3f), which leaves 0.72 mW. The gate groups
+add only leakage, because their inputs never switch. In area the 24
+flip-flops and their 12 ties take about 1,700 um2.
+
+The step writes ``3_spare_cells.rpt`` with every gate group and the unit
+that has most cells in its tile, every spare flip-flop with its unit and
+clock, and the count of each cell type. Spares are found by name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - instance name
+   * - gate of group NN
+     - ``spare_gNN_<cell>_<i>`` (``spare_g07_nand2_1_3``)
+   * - tie of group NN
+     - ``spare_gNN_tiehi_<i>``, ``spare_gNN_tielo_<i>``
+   * - flip-flop of pair p of a unit
+     - ``spare_<unit>_<p>_ff0``, ``spare_<unit>_<p>_ff1``
+       (``spare_cfg_regs_1_ff0``)
+   * - tie of that pair
+     - ``spare_<unit>_<p>_tielo``
+
+Version cells
+~~~~~~~~~~~~~
+
+``ID`` reads 0x41434D01 in revision A. Its low byte comes from eight bit
+cells in the configuration registers (``acm_version_bit`` in the RTL,
+instances ``u_cfg_regs.gen_version[i].u_bit``). Each is a tiehi
+(``u_high``) and a tielo (``u_low``) side by side, and the bit's net is on
+one of them. Synthesis and equivalence see a constant. A new revision moves
+a bit's net to the other cell in metal. For example, going from 0x01 to 0x02
+moves bit 0 from its tiehi to its tielo and bit 1 from its tielo to its
+tiehi, two nets in all.
+
+The floorplan step's dead-logic removal would delete the unloaded cell of
+each pair, and its tie repair would replace the loaded one with a new tie
+beside its load. ``flow/version_cells.tcl`` runs first in the floorplan hook
+and marks all 16 cells dont_touch before either step. It stops the flow if
+it does not find exactly eight complete pairs. After global placement the
+pairs are placed in two rows of four, about 20 um west of the centroid of
+the read data registers (``u_cfg_regs.reg_rdata``), each tiehi with its
+tielo beside it.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only change starts from revision A's closing database (the
+``closure`` variant). Revision A1 is made in these steps:
+
+1. Find the spares and the nets by query, on names and connections.
+2. Reconnect pins. A spare's inputs leave their tie nets for the logic nets
+   they need, and its output is connected to its new loads.
+3. Remove the wires of every net that was touched, tie nets included.
+4. Route those nets again by incremental global routing and detailed
+   routing.
+5. Write the result as a flow variant of its own (``a1``) and stream its
+   GDS.
+
+No cell is added, removed, resized or moved. The detailed router can still
+move wires beside the changed nets, clock wires included, so setup and hold
+of both grades and the SRAM clock lead are read again after the change, and
+the rerouted nets are listed. A hold or a lead that moves cannot be repaired
+with a new cell. The only delay a change can add is a spare gate in the
+path.
+
+Frozen items
+~~~~~~~~~~~~
+
+Sign-off holds the change to metal with a ``[frozen]`` table, the same in
+both of revision A1's configurations (120 MHz and 133.3 MHz). It compares
+the final layout of variant ``a1`` with the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - value in revision A1
+     - what must hold
+   * - ``start``
+     - revision A's closing database (``closure`` variant, ``6_final.odb``)
+     - the layout that the final one is compared with
+   * - ``base_layers`` (in ``keep``)
+     -
+     - the same cells in the same places, fill included (a metal-only
+       change)
+   * - ``pins`` (in ``keep``)
+     -
+     - pin shapes unchanged
+   * - ``pin_order`` (in ``keep``)
+     -
+     - each pin on the same edge, in the same order
+   * - ``outline`` (in ``keep``)
+     -
+     - die and core unchanged
+   * - ``clock_tree`` (in ``keep``)
+     -
+     - the tree's cells, their places and their sinks unchanged
+   * - ``layers``
+     - Metal1 to Metal5, Via1 to Via4
+     - the only layers whose wires, vias and fill may differ
+   * - ``reason``
+     - the fast_fade status bit and version 0x02 in metal alone
+     - printed with the check
+
+``logic`` and ``netlist`` are not kept, because a change reconnects cells.
+Sign-off reports ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved``, which are zero for a metal-only change, and
+``nets_rerouted``. Equivalence compares the final netlist with the patched
+RTL's own synthesis (variant ``a1_synth``).
+
+Microwave room check
+~~~~~~~~~~~~~~~~~~~~
+
+The room check's ``clk_mw`` paths run from the synchronized freed and pop
+counts through their Gray decodes and the room compare into the write enable
+(``A_MEN``) of each microwave buffer. Their margin follows placement. It was
++0.430 ns in release 1.1, +0.001 ns in run work-d47656b and -1.56 ns in run
+work-e90ce8f, where global routing could not buffer the freed count's
+decode, and the paths met in run work-cd33b3f. The spares change the
+placement around them, so the flow prints the slack of each stream's freed
+and pop paths after global routing (lines starting ``Room check``), ``make
+room-paths`` reads them on a routed variant with sign-off's slow-corner
+extraction, and every run record gives both figures for mw0 and mw1.
+
+The room check stays as it is unless a run shows one of these paths
+failing. The fix would then register both decoded counts after their
+synchronizers and keep the compare combinational on the segment in progress
+and the new length. A registered count lags by one cycle, so a segment that
+would just have fitted can be dropped, and that shows at the ports. The
+change is therefore made only with the interface specification's drop rule
+restated and the locked testbench passing (see *Design review*, section
+*Findings on spare cells and revision A1*, T3).
