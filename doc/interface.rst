@@ -583,3 +583,52 @@ port takes its first word at the third rising edge of its clock after its
 reset pin rises, or later. A word offered earlier is ignored, and the rest of
 its segment is discarded as words without ``start``. ``cfg_in_ready`` is low
 during a core reset.
+
+Revision A1
+-----------
+
+Revision A1 is revision A with a new version number and one new status bit.
+Everything on this page holds for revision A1 except the two registers below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x41434D02
+     - block identifier and version (version 0x02)
+   * - 0x07
+     - ``STATUS``
+     - RO
+     -
+     - [12:0] as in revision A, [13] ``fast_fade``
+
+``fast_fade`` is set when the tracker requests a step down while ``m`` is
+below ``TRACKER.slope_limit``, whether or not ``q`` or the filtered condition
+also called for the step. A step down that ``q`` or the condition asks for
+alone does not set it, and neither does a write to ``SWITCH``. The bit is set
+at the same edge as the step request, so a read taken in the cycle of the
+request still shows the old value. Once set, it stays set across switches
+until it is cleared.
+
+A write to ``CLEAR`` with bit 0 set clears ``fast_fade`` along with the
+counters.
+
+Set and clear in the same cycle
+   The set wins and the bit stays 1. The step-down request is a one-cycle
+   pulse that cannot return for at least ``TRACKER.dwell`` cycles, so a clear
+   that won would lose the fast fade for good.
+
+``rst_core_n`` resets ``fast_fade`` to 0. ``rst_mw_n`` alone leaves it as it
+is.
+
+Nothing else changes at the ports: revision A1 has the same ports as
+revision A, with the same timing and behaviour. The other registers, their
+fields and reset values, the other bits of ``STATUS``, and its bits 31:14,
+which read as 0, are those of revision A.
