@@ -43,9 +43,10 @@ finish:
 # Insertion delay, skew and SRAM lead of each clock, one corner a session
 CLOCK_ODB ?= $(FLOW_RESULTS)/4_cts.odb
 CLOCK_SPEF ?=
+CLOCK_TAG ?=
 clock-report:
 	for corner in slow fast; do \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(CLOCK_TAG)$$corner \
 			ACM_CLOCK_ODB=$(CLOCK_ODB) ACM_CLOCK_CORNER=$$corner ACM_CLOCK_SPEF=$(CLOCK_SPEF) || exit 1; \
 	done
 
@@ -109,8 +110,10 @@ check-floorplan:
 
 # The floorplan check must reject each broken case: a layout whose egress pins
 # sit on the west edge, settings that route signals up to TopMetal2, two scan
-# chains that swap their last flops across the clocks, and a chain whose
-# scan_out reads a synchronizer's first stage.
+# chains that swap their last flops across the clocks, a chain whose
+# scan_out reads a synchronizer's first stage, a spare gate input cut from
+# its tie, a spare flip-flop behind a clock gate, a microwave spare on the
+# crossing ends' reset, and a version pair without its tiehi.
 check-floorplan-cases:
 	mkdir -p $(FLOW_WORK)/cases
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/repin.tcl RUN_LOG_NAME_STEM=case_egress_west_repin \
@@ -124,6 +127,18 @@ check-floorplan-cases:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/sync_chain_end.tcl RUN_LOG_NAME_STEM=case_sync_chain_end_move \
 		ACM_CASE_IN=$(FLOW_RESULTS)/3_place.odb ACM_CASE_OUT=$(FLOW_WORK)/cases/sync_chain_end.odb
 	$(call expect_failure,case_sync_chain_end,RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl ACM_CHECK_ODB=$(FLOW_WORK)/cases/sync_chain_end.odb,chain 6 ends on .* the first stage of)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/spare_broken.tcl RUN_LOG_NAME_STEM=case_spare_tie_cut \
+		ACM_SPARE_FAULT=tie ACM_CASE_IN=$(FLOW_RESULTS)/3_place.odb ACM_CASE_OUT=$(FLOW_WORK)/cases/spare_tie.odb
+	$(call expect_failure,case_spare_tie,RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl ACM_CHECK_ODB=$(FLOW_WORK)/cases/spare_tie.odb,spare_g00_nand2_1_0/A is not driven by a tie of spare_g00)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/spare_broken.tcl RUN_LOG_NAME_STEM=case_spare_clock_move \
+		ACM_SPARE_FAULT=clock ACM_CASE_IN=$(FLOW_RESULTS)/3_place.odb ACM_CASE_OUT=$(FLOW_WORK)/cases/spare_clock.odb
+	$(call expect_failure,case_spare_clock,RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl ACM_CHECK_ODB=$(FLOW_WORK)/cases/spare_clock.odb,spare flip-flop spare_cfg_regs_0_ff0 is clocked through clock gate u_cfg_regs)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/spare_broken.tcl RUN_LOG_NAME_STEM=case_spare_reset_move \
+		ACM_SPARE_FAULT=reset ACM_CASE_IN=$(FLOW_RESULTS)/3_place.odb ACM_CASE_OUT=$(FLOW_WORK)/cases/spare_reset.odb
+	$(call expect_failure,case_spare_reset,RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl ACM_CHECK_ODB=$(FLOW_WORK)/cases/spare_reset.odb,spare flip-flop spare_mw0_ingress_0_ff0 is not reset by its own domain)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/spare_broken.tcl RUN_LOG_NAME_STEM=case_spare_version_remove \
+		ACM_SPARE_FAULT=version ACM_CASE_IN=$(FLOW_RESULTS)/3_place.odb ACM_CASE_OUT=$(FLOW_WORK)/cases/spare_version.odb
+	$(call expect_failure,case_spare_version,RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl ACM_CHECK_ODB=$(FLOW_WORK)/cases/spare_version.odb,version pair 0 lacks its sg13g2_tiehi u_high)
 	@echo "check_floorplan rejected every broken case"
 
 # Closure round on the routed database against sign-off's extraction. It
@@ -239,3 +254,23 @@ revb-worst-paths:
 	grep -q '^create_clock -name clk_core -period 7.5 ' $(REVB_7P5_SDC)
 	$(MAKE) --no-print-directory -f flow/flow.mk worst-paths WORST_VARIANT=revb WORST_SDC=$(REVB_7P5_SDC) \
 		WORST_SIGNOFF=build/signoff/cliffrose_acm_revb
+
+# Microwave room paths (freed and pop counts into A_MEN) on a routed variant
+# with sign-off's slow-corner extraction
+ROOM_VARIANT ?= closure
+ROOM_SPEF ?= build/signoff/cliffrose_acm/parasitics/slow_1p08V_125C.spef
+.PHONY: room-paths
+room-paths:
+	test -s $(ROOM_SPEF)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/room_report.tcl RUN_LOG_NAME_STEM=room_paths_$(ROOM_VARIANT) \
+		ACM_ROOM_ODB=$(ECO_RESULTS_DIR)/$(ROOM_VARIANT)/6_final.odb ACM_ROOM_SPEF=$(abspath $(ROOM_SPEF))
+	grep "^Room check" $(FLOW_LOGS)/room_paths_$(ROOM_VARIANT).log
+
+# Spare cells of a database: types, regions, area and the flip-flops' clock power
+SPARE_ODB ?= $(ECO_RESULTS)/6_final.odb
+SPARE_SPEF ?=
+.PHONY: spare-report
+spare-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/spare_report.tcl RUN_LOG_NAME_STEM=spare_report_$(basename $(notdir $(SPARE_ODB))) \
+		ACM_SPARE_ODB=$(abspath $(SPARE_ODB)) ACM_SPARE_SPEF=$(SPARE_SPEF) ACM_SDC_FILE=$(CURDIR)/constraints/func.sdc
+	sed -n '/^Spare cells by type/,$$p' $(FLOW_LOGS)/spare_report_$(basename $(notdir $(SPARE_ODB))).log | grep -v "^Elapsed"

@@ -146,7 +146,7 @@ for {set row 0} {$row < $rows} {incr row} {
             for {set first 0} {$first < [llength $tied_pins($value)]} {incr first $tie_fanout} {
                 set index [expr {$first / $tie_fanout}]
                 set tie [odb::dbInst_create $block [$db findMaster $tie_master] "${prefix}_tie${side}_$index"]
-                set net [new_net "${prefix}_tie${side}_$index"]
+                set net [new_net "${prefix}_${side}_$index"]
                 [$tie findITerm $tie_pin] connect $net
                 foreach iterm [lrange $tied_pins($value) $first [expr {$first + $tie_fanout - 1}]] {
                     $iterm connect $net
@@ -292,7 +292,7 @@ foreach {unit clock group_count} $flop_units {
 
         set prefix [format "spare_%s_%d" [string range $unit 2 end] $part_index]
         set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] "${prefix}_tielo"]
-        set low [new_net "${prefix}_tielo"]
+        set low [new_net "${prefix}_low"]
         [$tie findITerm L_LO] connect $low
         place_at $tie $x [expr {$y + 3.78}]
         lappend spare_gates $tie
@@ -357,16 +357,35 @@ if {!$count} {
 }
 set version_x [expr {$sum_x / $count - 20.0}]
 set version_y [expr {$sum_y / $count + 3.78}]
+
+# Detailed placement pulled pairs apart by up to 32 um when they were left
+# movable, so each cell goes on a legal site of its row and is held there.
+proc legal_spot {inst x y} {
+    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {$y * $dbu < [$box yMin] || $y * $dbu >= [$box yMax] || $x * $dbu < [$box xMin] || $x * $dbu >= [$box xMax]} {
+            continue
+        }
+        set site_width [[$row getSite] getWidth]
+        set column [expr {round(($x * $dbu - [$box xMin]) / $site_width)}]
+        $inst setOrient [$row getOrient]
+        $inst setLocation [expr {[$box xMin] + $column * $site_width}] [$box yMin]
+        $inst setPlacementStatus FIRM
+        return [expr {([$box xMin] + $column * $site_width) / $dbu}]
+    }
+    utl::error FLW 967 "No row under ($x, $y) for [$inst getName]."
+}
+
 for {set bit 0} {$bit < 8} {incr bit} {
     set high [$block findInst "u_cfg_regs.gen_version\\\[$bit\\\].u_bit.u_high"]
     set low [$block findInst "u_cfg_regs.gen_version\\\[$bit\\\].u_bit.u_low"]
     if {$high eq "NULL" || $low eq "NULL"} {
         utl::error FLW 965 "Version pair $bit is not complete."
     }
-    set x [expr {$version_x + ($bit % 4) * 6.0}]
     set y [expr {$version_y + ($bit / 4) * 3.78}]
-    place_at $high $x $y
-    place_at $low [expr {$x + [[$high getMaster] getWidth] / $dbu}] $y
+    set x [legal_spot $high [expr {$version_x + ($bit % 4) * 6.0}] $y]
+    legal_spot $low [expr {$x + [[$high getMaster] getWidth] / $dbu}] $y
 }
 
 # Summary

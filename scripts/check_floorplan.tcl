@@ -480,6 +480,386 @@ foreach net {VDD VSS} {
     }
 }
 
+# Spare cells
+# Metal-only revisions draw on the gate groups, the spare flip-flops and the
+# version pairs. Spares keep their inputs tied and their outputs open, stay out
+# of the halos and keep their supplies, from placement to the final layout.
+proc loads_of {iterm} {
+    if {$iterm eq "" || [set net [$iterm getNet]] eq "NULL"} {
+        return 0
+    }
+    return [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+}
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# What drives a net, past one-input cells and clock gates: a port or a pin,
+# with the clock gates on the way
+set ::clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
+proc trace_back {net} {
+    set gates {}
+    for {set step 0} {$step < 100 && $net ne "NULL"} {incr step} {
+        foreach bterm [$net getBTerms] {
+            return [list port "port [$bterm getName]" "" $gates]
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] in $::clock_gate_masters} {
+            lappend gates [$inst getName]
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[passes_through $inst]} {
+            set net [[lindex [signal_inputs $inst] 0] getNet]
+        } else {
+            return [list pin [$inst getName]/[[$driver getMTerm] getName] $inst $gates]
+        }
+    }
+    return [list none "no driver" "" $gates]
+}
+
+# Gate groups
+set group_content {
+    sg13g2_nand2_1 4
+    sg13g2_nor2_1 4
+    sg13g2_inv_1 4
+    sg13g2_mux2_1 2
+    sg13g2_a21oi_1 2
+    sg13g2_o21ai_1 2
+    sg13g2_xor2_1 1
+    sg13g2_buf_4 1
+}
+set groups [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_g([0-9]+)_(.+)_[0-9]+$} [$inst getName] -> group cell]} {
+        dict lappend groups $group [list $inst $cell]
+    }
+}
+if {[dict size $groups] < 35 || [dict size $groups] > 45} {
+    fail "[dict size $groups] spare gate groups, expected 35 to 45"
+}
+
+set spares {}
+set gate_count 0
+set tie_count 0
+set most_loads 0
+dict for {group members} $groups {
+    set prefix spare_g$group
+    set counts [dict create]
+    set ties {}
+    foreach member $members {
+        lassign $member inst cell
+        set master [[$inst getMaster] getName]
+        lappend spares $inst
+        if {$master ne "sg13g2_$cell"} {
+            fail "[$inst getName] is a $master"
+        }
+        if {$cell in {tiehi tielo}} {
+            lappend ties $inst
+        } else {
+            dict incr counts $master
+        }
+    }
+    dict for {master number} $group_content {
+        set found [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+        if {$found != $number} {
+            fail "gate group $prefix holds $found $master, expected $number"
+        }
+    }
+    foreach master [dict keys $counts] {
+        if {![dict exists $group_content $master]} {
+            fail "gate group $prefix holds [dict get $counts $master] $master, which is no part of a group"
+        }
+    }
+
+    foreach member $members {
+        lassign $member inst cell
+        if {$cell in {tiehi tielo}} {
+            set loads [loads_of [output_of $inst]]
+            set most_loads [expr {max($most_loads, $loads)}]
+            if {$loads > 8} {
+                fail "tie [$inst getName] has $loads loads, expected at most 8"
+            }
+            incr tie_count
+            continue
+        }
+        incr gate_count
+        foreach iterm [$inst getITerms] {
+            set pin [$inst getName]/[[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+                set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+                if {$driver eq "" || [$driver getInst] ni $ties} {
+                    fail "$pin is not driven by a tie of $prefix"
+                }
+            } elseif {[$iterm isOutputSignal] && [loads_of $iterm]} {
+                fail "output $pin has [loads_of $iterm] loads, expected none"
+            }
+        }
+    }
+}
+puts "Spares: [dict size $groups] gate groups, $gate_count gates, $tie_count ties with at most $most_loads loads each"
+
+# Spare flip-flops
+# Each joins an ungated leaf of its unit's clock, the unit's reset and a scan
+# chain. Repair may size a spare up, so both drive strengths pass.
+set flop_units {
+    cfg_regs clk_core 2
+    quality_tracker clk_core 2
+    mode_controller clk_core 2
+    merger clk_core 2
+    egress clk_core 2
+    mw0_ingress clk_mw 1
+    mw1_ingress clk_mw 1
+}
+set spare_flops [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(.+)_[0-9]+_ff[0-9]+$} [$inst getName] -> unit]} {
+        dict lappend spare_flops $unit $inst
+        lappend spares $inst
+    } elseif {[regexp {^spare_(.+)_[0-9]+_tielo$} [$inst getName]]} {
+        lappend spares $inst
+    }
+}
+set flop_count [llength [concat {*}[dict values $spare_flops]]]
+if {$flop_count != 24} {
+    fail "$flop_count spare flip-flops, expected 24"
+}
+set unit_names [lmap {name clock parts} $flop_units {set name}]
+foreach unit [dict keys $spare_flops] {
+    if {$unit ni $unit_names} {
+        fail "spare flip-flops [join [lmap inst [dict get $spare_flops $unit] {$inst getName}] {, }] belong to no unit with spares"
+    }
+}
+
+# Registers behind a reset net. Resets pass the test-mode logic on their way
+# from the synchronizers, so the cone is followed through any gate.
+proc reset_registers {net} {
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set name [$net getName]
+    if {[info exists ::reset_cone($name)]} {
+        return $::reset_cone($name)
+    }
+    set ::reset_cone($name) {}
+    set registers {}
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential]} {
+            set registers [list [$inst getName]]
+        } else {
+            foreach iterm [signal_inputs $inst] {
+                lappend registers {*}[reset_registers [$iterm getNet]]
+            }
+        }
+    }
+    set ::reset_cone($name) [lsort -unique $registers]
+    return $::reset_cone($name)
+}
+
+set unit_resets {}
+foreach {unit clock parts} $flop_units {
+    set flops [expr {[dict exists $spare_flops $unit] ? [dict get $spare_flops $unit] : {}}]
+    if {[llength $flops] != 2 * $parts} {
+        fail "[llength $flops] spare flip-flops in u_$unit, expected [expr {2 * $parts}]"
+    }
+    for {set part 0} {$part < $parts} {incr part} {
+        foreach index {0 1} {
+            if {[$block findInst spare_${unit}_${part}_ff$index] eq "NULL"} {
+                fail "no spare flip-flop spare_${unit}_${part}_ff$index"
+            }
+        }
+    }
+
+    # Reset register behind most of the unit's own flip-flops on the clock
+    # On clk_mw the spares take the ingress's assembly reset, which the
+    # microwave reset asserts as well as the register behind the other
+    # flip-flops. We therefore look for that register in the spare's reset
+    # cone, not for the same net.
+    set sources [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match "u_$unit.*" [$inst getName]] || [$inst findITerm RESET_B] eq "NULL" || [$inst findITerm CLK] eq "NULL"
+            || [lindex [trace_back [[$inst findITerm CLK] getNet]] 1] ne "port $clock"} {
+            continue
+        }
+        foreach register [reset_registers [[$inst findITerm RESET_B] getNet]] {
+            dict incr sources $register
+        }
+    }
+    if {![dict size $sources]} {
+        fail "no $clock flip-flop of u_$unit has a reset register, so its spares have none to share"
+        set unit_reset ""
+    } else {
+        set unit_reset [lindex [lsort -stride 2 -index 1 -integer -decreasing $sources] 0]
+        lappend unit_resets "u_$unit $unit_reset"
+    }
+
+    foreach inst $flops {
+        set name [$inst getName]
+        if {[[$inst getMaster] getName] ni {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}} {
+            fail "spare flip-flop $name is a [[$inst getMaster] getName], expected sg13g2_sdfrbp_1"
+            continue
+        }
+
+        set driver [expr {[[$inst findITerm D] getNet] eq "NULL" ? "" : [driver_of [[$inst findITerm D] getNet]]}]
+        if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+            fail "D of spare flip-flop $name is not driven by a tie"
+        }
+
+        lassign [trace_back [[$inst findITerm CLK] getNet]] kind source - gates
+        if {[llength $gates]} {
+            fail "spare flip-flop $name is clocked through clock gate [join $gates {, }]"
+        }
+        if {$source ne "port $clock"} {
+            fail "spare flip-flop $name is clocked from $source, expected port $clock"
+        }
+
+        lassign [trace_back [[$inst findITerm SCD] getNet]] kind source scan_source
+        if {![string match {port scan_in\[*} $source]
+            && !($kind eq "pin" && [string match */Q $source] && [$scan_source findITerm SCD] ne "NULL")} {
+            fail "SCD of spare flip-flop $name comes from $source, expected a scan flop's Q or a scan_in pin"
+        }
+        set q_net [[$inst findITerm Q] getNet]
+        if {$q_net eq "NULL" || ![llength [lsearch -all -inline -not -exact [scan_loads $q_net] [list flop $inst]]]} {
+            fail "Q of spare flip-flop $name reaches no scan flop and no scan_out pin"
+        }
+        lassign [trace_back [[$inst findITerm SCE] getNet]] kind source
+        if {$source ne "port scan_en"} {
+            fail "SCE of spare flip-flop $name comes from $source, expected port scan_en"
+        }
+
+        set registers [reset_registers [[$inst findITerm RESET_B] getNet]]
+        if {$unit_reset ni $registers} {
+            fail "spare flip-flop $name is reset from [expr {[llength $registers] ? [join $registers {, }] : "no register"}], not from $unit_reset like most $clock flip-flops of u_$unit"
+        }
+
+        # A reset of the spare's own domain alone must also reach it
+        set own [dict get {clk_core u_core_reset.released clk_mw u_mw_reset.released} $clock]
+        if {![llength [lsearch -all -glob $registers "${own}*"]]} {
+            fail "spare flip-flop $name is not reset by its own domain's reset synchronizer $own"
+        }
+    }
+}
+puts "Spares: $flop_count flip-flops on ungated leaves of their clocks, their units' resets and the scan chains"
+puts "Spares: reset registers [join $unit_resets {, }]"
+
+# Halos
+foreach inst $spares {
+    lassign [microns [$inst getBBox]] x0 y0 x1 y1
+    foreach macro $macros {
+        lassign [microns [$macro getBBox]] macro_x0 macro_y0 macro_x1 macro_y1
+        if {$x0 < $macro_x1 + $halo - 0.01 && $macro_x0 - $halo + 0.01 < $x1
+            && $y0 < $macro_y1 + $halo - 0.01 && $macro_y0 - $halo + 0.01 < $y1} {
+            fail "spare cell [$inst getName] lies in the halo of [$macro getName]"
+        }
+    }
+}
+
+# Version pairs
+set version_pairs [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^u_cfg_regs\.gen_version\\?\[([0-9]+)\\?\]\.u_bit\.u_(high|low)$} [$inst getName] -> bit side]} {
+        dict set version_pairs $bit $side $inst
+    }
+}
+set complete 0
+set version_cells {}
+foreach bit [lsort -integer [dict keys $version_pairs]] {
+    if {$bit > 7} {
+        fail "version pair $bit is beyond the version byte"
+    }
+}
+for {set bit 0} {$bit < 8} {incr bit} {
+    foreach {side master} {high sg13g2_tiehi low sg13g2_tielo} {
+        if {![dict exists $version_pairs $bit $side]} {
+            fail "version pair $bit lacks its $master u_$side"
+        } elseif {[[[dict get $version_pairs $bit $side] getMaster] getName] ne $master} {
+            fail "version cell u_$side of bit $bit is a [[[dict get $version_pairs $bit $side] getMaster] getName], expected $master"
+        } else {
+            lappend version_cells [dict get $version_pairs $bit $side]
+        }
+    }
+    if {[dict exists $version_pairs $bit high] && [dict exists $version_pairs $bit low]} {
+        incr complete
+    }
+}
+if {$complete != 8} {
+    fail "$complete complete version pairs, expected 8"
+}
+
+set sum_x 0.0
+set sum_y 0.0
+set registers 0
+foreach inst [$block getInsts] {
+    if {[string match "u_cfg_regs.reg_rdata*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+        lassign [microns [$inst getBBox]] x0 y0 x1 y1
+        set sum_x [expr {$sum_x + ($x0 + $x1) / 2}]
+        set sum_y [expr {$sum_y + ($y0 + $y1) / 2}]
+        incr registers
+    }
+}
+if {!$registers} {
+    fail "no read data register u_cfg_regs.reg_rdata* found, so the version pairs have nothing to sit beside"
+}
+set version 0
+set widest_pair 0.0
+set farthest_pair 0.0
+for {set bit 0} {$bit < 8} {incr bit} {
+    if {![dict exists $version_pairs $bit high] || ![dict exists $version_pairs $bit low]} {
+        continue
+    }
+    set high [dict get $version_pairs $bit high]
+    set low [dict get $version_pairs $bit low]
+    lassign [microns [$high getBBox]] high_x0 high_y0 high_x1 high_y1
+    lassign [microns [$low getBBox]] low_x0 low_y0 low_x1 low_y1
+    set gap [expr {hypot(max(0.0, $low_x0 - $high_x1, $high_x0 - $low_x1), max(0.0, $low_y0 - $high_y1, $high_y0 - $low_y1))}]
+    set widest_pair [expr {max($widest_pair, $gap)}]
+    if {$gap > 10.0} {
+        fail [format "version pair %d has its cells %.1f um apart, expected at most 10" $bit $gap]
+    }
+    if {$registers} {
+        set x [expr {($high_x0 + $high_x1 + $low_x0 + $low_x1) / 4}]
+        set y [expr {($high_y0 + $high_y1 + $low_y0 + $low_y1) / 4}]
+        set distance [expr {hypot($x - $sum_x / $registers, $y - $sum_y / $registers)}]
+        set farthest_pair [expr {max($farthest_pair, $distance)}]
+        if {$distance > 150.0} {
+            fail [format "version pair %d lies %.1f um from the read data registers, expected at most 150" $bit $distance]
+        }
+    }
+
+    # The loaded cell of each pair gives the bit
+    set high_loads [loads_of [output_of $high]]
+    set low_loads [loads_of [output_of $low]]
+    if {($high_loads > 0) == ($low_loads > 0)} {
+        fail "version pair $bit has loads on [expr {$high_loads ? "both cells" : "neither cell"}], expected one"
+    } elseif {$high_loads} {
+        set version [expr {$version | (1 << $bit)}]
+    }
+}
+puts [format "Version: %d pairs, cells at most %.1f um apart, pairs at most %.1f um from the %d read data registers" \
+    $complete $widest_pair $farthest_pair $registers]
+puts [format "Version: this layout reads version byte 0x%02X" $version]
+
+# Supplies of spares and version cells
+foreach inst [concat $spares $version_cells] {
+    foreach supply {VDD VSS} {
+        set iterm [$inst findITerm $supply]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            fail "[$inst getName] has no $supply connection"
+        }
+    }
+}
+
 if {[llength $failures]} {
     utl::error FLW 941 "[llength $failures] floorplan checks failed on $::env(ACM_CHECK_ODB)."
 }

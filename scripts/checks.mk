@@ -5,7 +5,7 @@ FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 FLOW_CHECK = $(MAKE) --no-print-directory -f flow/flow.mk
 
-PROJECT_CHECKS = final-scan-shift final-xstate final-floorplan final-clocks counter-wrap
+PROJECT_CHECKS = final-scan-shift final-xstate final-floorplan final-clocks final-spares counter-wrap
 .PHONY: project-checks $(PROJECT_CHECKS) counter-wrap-case
 
 # make -k project-checks runs every check past a failing one
@@ -26,6 +26,10 @@ final-xstate:
 # printed.
 final-floorplan:
 	$(FLOW_CHECK) check-floorplan FLOORPLAN_ODB=$(FINAL_ODB)
+
+# Spare cells by type and region, their area and the flip-flops' clock power
+final-spares:
+	$(FLOW_CHECK) spare-report SPARE_ODB=$(FINAL_ODB) SPARE_SPEF=$(FINAL_SPEF)
 
 # Clock insertion delay, skew, SRAM lead, clock net fanout and port registers
 # at both corners, with the final parasitics

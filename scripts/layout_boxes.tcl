@@ -15,6 +15,10 @@ foreach inst [$block getInsts] {
     set kind cell
     if {[$master isBlock]} {
         set kind macro
+    } elseif {[string match spare_g* [$inst getName]]} {
+        set kind spare_gate
+    } elseif {[string match spare_* [$inst getName]]} {
+        set kind spare_flop
     }
     set box [$inst getBBox]
     puts $out [format "%s %.2f %.2f %.2f %.2f" $kind [expr {[$box xMin] / $unit}] [expr {[$box yMin] / $unit}] [expr {[$box xMax] / $unit}] [expr {[$box yMax] / $unit}]]

@@ -1,5 +1,6 @@
 # Layout picture for the README: macros grey, standard-cell density in blue,
-# routed wire density (where there are wires) in orange
+# routed wire density (where there are wires) in orange, spare gates marked in
+# red and spare flip-flops in magenta
 # Usage: python3 layout_picture.py BOXES.txt OUT.png [WIDTH]
 import struct
 import sys
@@ -16,6 +17,7 @@ height = int(round((die[3] - die[1]) * scale))
 cell_area = [[0.0] * width for _ in range(height)]
 wire_length = [[0.0] * width for _ in range(height)]
 macro = [[False] * width for _ in range(height)]
+marks = []
 
 
 def cover(grid, x0, y0, x1, y1, value=None):
@@ -36,8 +38,11 @@ for kind, *values in records:
     x0, y0, x1, y1 = (float(v) for v in values[:4])
     if kind == "macro":
         cover(macro, x0, y0, x1, y1, True)
-    elif kind == "cell":
+    elif kind in ("cell", "spare_gate", "spare_flop"):
         cover(cell_area, x0, y0, x1, y1)
+        if kind != "cell":
+            colour = (220, 0, 0) if kind == "spare_gate" else (200, 0, 200)
+            marks.append((int(((x0 + x1) / 2 - die[0]) * scale), int((die[3] - (y0 + y1) / 2) * scale), colour))
     elif kind == "wire":
         # A net's half-perimeter spread over the box of its cells
         area = max(1.0, (x1 - x0) * (y1 - y0))
@@ -65,7 +70,13 @@ for py in range(height):
         if px in (0, width - 1) or py in (0, height - 1):
             pixel = (0, 0, 0)
         row += bytes(pixel)
-    rows.append(bytes(row))
+    rows.append(row)
+
+for mark_x, mark_y, colour in marks:
+    for py in range(max(1, mark_y - 1), min(height - 1, mark_y + 2)):
+        for px in range(max(1, mark_x - 1), min(width - 1, mark_x + 2)):
+            rows[py][1 + 3 * px:4 + 3 * px] = bytes(colour)
+rows = [bytes(row) for row in rows]
 
 
 def chunk(tag, data):
