@@ -16,6 +16,7 @@ include flow/flow.mk
 include scripts/checks.mk
 -include model/model.mk
 -include eco/eco.mk
+-include eco/a1.mk
 -include scripts/views.mk
 
 # What CI runs on every landing
@@ -39,31 +40,38 @@ early: $(PLACED_DB)
 early-133: $(PLACED_DB)
 	signoff run $(SIGNOFF_CONFIG_133) -j $(SIGNOFF_JOBS) --early $(PLACED_DB) --out build/signoff/early-133
 
-# Both revisions from a clean checkout: revision A's flow to GDS and its
-# closure rounds, revision B's ECO on that database, the project's own checks
-# of what the command does not measure, and the command on each revision and
-# on revision A's faster grade.
-# Revision A's sign-off runs beside revision B's ECO, which reads only its own
-# extraction of revision A (build/signoff/revb-start); its output follows at
-# the end. Every check runs even when an earlier one fails, and any failure
-# fails make.
-# The 133.3 MHz grade is signed off on the same closure database, beside the
-# 120 MHz grade.
+# Every revision from a clean checkout: revision A's flow to GDS and its
+# closure rounds, revision B's ECO and revision A1's metal-only change on that
+# database, the project's own checks of what the command does not measure,
+# and the command on each revision at each grade.
+# Revision A's sign-off at both grades runs beside revision B's ECO, which
+# reads only its own extraction of revision A (build/signoff/revb-start).
+# Revision B's sign-off runs beside revision A1's change, and revision A1's
+# two grades beside each other. Every check runs even when an earlier one
+# fails, and any failure fails make. Logs of the background runs are printed
+# at the end.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_FLAGS ?=
 SIGNOFF_A_LOG = build/signoff-cliffrose_acm.log
 SIGNOFF_133_LOG = build/signoff-cliffrose_acm_133.log
+SIGNOFF_B_LOG = build/signoff-cliffrose_acm_revb.log
+SIGNOFF_A1_LOG = build/signoff-cliffrose_acm_a1.log
+SIGNOFF_A1_133_LOG = build/signoff-cliffrose_acm_a1_133.log
 signoff: finish eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_A_LOG) 2>&1 & revision_a=$$!; \
 	signoff run $(SIGNOFF_CONFIG_133) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_133_LOG) 2>&1 & grade_133=$$!; \
 	$(MAKE) --no-print-directory -k project-checks FINAL_ODB=$(ECO_RESULTS)/6_final.odb \
 		FINAL_SPEF=$(ECO_RESULTS)/6_final.spef FINAL_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
-	$(MAKE) --no-print-directory revb-start-parasitics revb-eco revb-finish revb-checks || status=1; \
-	signoff run signoff/cliffrose_acm_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	wait $$revision_a || status=1; \
-	wait $$grade_133 || status=1; \
-	cat $(SIGNOFF_A_LOG) $(SIGNOFF_133_LOG); \
+	$(MAKE) --no-print-directory revb-start-parasitics room-paths revb-eco revb-finish revb-checks \
+		ROOM_SPEF=$(REVB_PARASITICS)/slow_1p08V_125C.spef || status=1; \
+	signoff run signoff/cliffrose_acm_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_B_LOG) 2>&1 & revision_b=$$!; \
+	$(MAKE) --no-print-directory a1 a1-checks || status=1; \
+	signoff run signoff/cliffrose_acm_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_A1_LOG) 2>&1 & revision_a1=$$!; \
+	signoff run signoff/cliffrose_acm_a1_133.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_A1_133_LOG) 2>&1 & grade_a1_133=$$!; \
+	for job in $$revision_a $$grade_133 $$revision_b $$revision_a1 $$grade_a1_133; do wait $$job || status=1; done; \
+	$(MAKE) --no-print-directory a1-paths || status=1; \
+	cat $(SIGNOFF_A_LOG) $(SIGNOFF_133_LOG) $(SIGNOFF_B_LOG) $(SIGNOFF_A1_LOG) $(SIGNOFF_A1_133_LOG); \
 	exit $$status
 
 clean:
@@ -71,9 +79,10 @@ clean:
 
 # Layout pictures for the README, from the placed and the final database
 PICTURE_STAGE ?= 3_place
+PICTURE_VARIANT ?= base
 picture:
 	mkdir -p build/pictures
-	ACM_PICTURE_ODB=build/flow/results/ihp-sg13g2/cliffrose_acm/base/$(PICTURE_STAGE).odb \
+	ACM_PICTURE_ODB=build/flow/results/ihp-sg13g2/cliffrose_acm/$(PICTURE_VARIANT)/$(PICTURE_STAGE).odb \
 	ACM_PICTURE_BOXES=build/pictures/$(PICTURE_STAGE).txt openroad -exit -no_init scripts/layout_boxes.tcl
 	python3 scripts/layout_picture.py build/pictures/$(PICTURE_STAGE).txt doc/layout_$(PICTURE_STAGE).png
 

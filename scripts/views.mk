@@ -28,6 +28,16 @@ VIEWS_SIGNOFF_OUT_revB ?= build/signoff/views-revB
 VIEWS_PINS_revB ?= eco/cliffrose_acm_revb.pins
 VIEWS_CONSTRAINTS_revB ?= eco
 
+# Revision A1, revision A's layout changed in metal, with revision A's pins
+# and constraints of each grade
+VIEWS_RESULTS_revA1 ?= build/flow/results/ihp-sg13g2/cliffrose_acm/a1
+VIEWS_SIGNOFF_revA1 ?= signoff/cliffrose_acm_a1.toml
+VIEWS_SIGNOFF_OUT_revA1 ?= build/signoff/views-revA1
+VIEWS_PINS_revA1 ?= flow/cliffrose_acm.pins
+VIEWS_CONSTRAINTS_revA1 ?= constraints
+VIEWS_PERIOD_revA1 = 8.333
+VIEWS_GRADE_SDC_revA1 = _func_133.sdc
+
 # Liberty of each corner
 # The SRAMs' fast view is characterised at -55 C, the cells' at -40 C.
 VIEWS_CELL_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
@@ -42,7 +52,7 @@ views_inputs = $(VIEWS_RESULTS_$(1))/6_final.odb $(VIEWS_RESULTS_$(1))/6_final.g
 
 .PHONY: views views-cases
 
-views: views-revA views-revB
+views: views-revA views-revB views-revA1
 
 # Views of one revision
 # Inputs are looked for first, so that a revision still being written stops
@@ -119,7 +129,7 @@ $$(views_$(1)_dir)/$(VIEWS_DESIGN)_%.lib: $(VIEWS_RESULTS_$(1))/6_final.odb $(VI
 	mv $$(views_$(1)_work)/$(VIEWS_DESIGN)_$$*.lib $$@
 endef
 
-$(foreach revision,revA revB,$(eval $(call views_revision,$(revision))))
+$(foreach revision,revA revB revA1,$(eval $(call views_revision,$(revision))))
 
 # Broken cases
 # check_views must reject each of them against revision A's views: a pin order

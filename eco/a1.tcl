@@ -1,0 +1,473 @@
+# Revision A1 of cliffrose_acm: the fast_fade status bit and version 0x02, in metal alone
+
+foreach name {ACM_START_ODB ACM_START_PARASITICS ACM_A1_NETS ACM_A1_STATUS_BIT ACM_A1_VERSION} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        utl::error FLW 1201 "$name is not set. Run the change through eco/a1.mk."
+    }
+}
+set eco_dir [file dirname [file normalize [info script]]]
+set root [file dirname $eco_dir]
+package require json
+
+# Start database and constraints of the faster grade
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ACM_START_ODB)
+source $::env(LAYER_PARASITICS_FILE)
+set ::clock_tree_built 1
+set ::scan_controls_free 1
+set ::env(CORE_PERIOD) 7.5
+read_sdc [file join $root constraints func.sdc]
+unset ::scan_controls_free
+foreach {corner file} {slow slow_1p08V_125C.spef typ typ_1p20V_25C.spef fast fast_1p32V_m40C.spef} {
+    read_spef -corner $corner [file join $::env(ACM_START_PARASITICS) $file]
+}
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# Read data slack of every free STATUS bit at 7.5 ns, on sign-off's
+# extraction of the start. The chosen bit takes two more gates on its read
+# data path.
+set read_data_pins [dict create]
+foreach cell [get_cells u_cfg_regs.reg_rdata*] {
+    if {[regexp {reg_rdata\\?\[([0-9]+)\\?\]} [get_full_name $cell] -> bit]} {
+        dict set read_data_pins $bit [get_pins -of_objects $cell -filter "direction == input && name == D"]
+    }
+}
+puts "Free STATUS bits, read data setup slack at 7.5 ns, slow corner:"
+for {set bit 13} {$bit < 32} {incr bit} {
+    if {![dict exists $read_data_pins $bit]} {
+        utl::error FLW 1205 "Read data register $bit of u_cfg_regs not found."
+    }
+    set path [lindex [find_timing_paths -to [dict get $read_data_pins $bit] -path_delay max -corner slow] 0]
+    set marker [expr {$bit == $::env(ACM_A1_STATUS_BIT) ? "  fast_fade" : ""}]
+    puts [format "  bit %2d  %7.3f ns%s" $bit [get_property $path slack] $marker]
+}
+
+# Start state: every cell's master and place, every signal net's pins and wires
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {
+        list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]
+    return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+
+proc wire_shape {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    return [list [$wire length] [$wire count]]
+}
+
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set start_nets [dict create]
+set start_wires [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    dict set start_nets [$net getName] [net_pins $net]
+    dict set start_wires [$net getName] [wire_shape $net]
+}
+
+global_route -start_incremental
+
+# Nets found by function
+# scripts/find_nets.py matched each term of the change against the start's
+# netlist by simulation. A term may be found only inverted.
+set found [dict create]
+set file [open $::env(ACM_A1_NETS)]
+set report [json::json2dict [read $file]]
+close $file
+foreach target [dict get $report targets] {
+    foreach match [dict get $target matches] {
+        dict lappend found [dict get $target name] [list [dict get $match net] [dict get $match polarity]]
+    }
+}
+
+proc odb_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    return $net
+}
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Spare gates with every output open, by master
+set ::free_spares [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_g[0-9]+_} [$inst getName]] || [string match *tie* [$inst getName]]} {
+        continue
+    }
+    set open 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+            set open 0
+        }
+    }
+    if {$open} {
+        dict lappend ::free_spares [[$inst getMaster] getName] $inst
+    }
+}
+set ::touched [dict create]
+set ::used {}
+set ::new_nets {}
+
+# Spares, their tie nets and the version cells are dont_touch in the base,
+# which also forbids reconnecting them, so each is released before its edit.
+proc release {inst} {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 0
+        }
+    }
+}
+
+proc touch {net} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set ::touched [$net getName] $net
+    }
+}
+
+# The free spare of a master nearest a point, with its inputs taken off their ties
+proc take {master x y} {
+    set best {}
+    set distance Inf
+    foreach inst [dict get $::free_spares sg13g2_$master] {
+        lassign [inst_center $inst] spare_x spare_y
+        set here [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$here < $distance} {
+            set distance $here
+            set best $inst
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 1202 "No free spare $master is left."
+    }
+    set spares [dict get $::free_spares sg13g2_$master]
+    dict set ::free_spares sg13g2_$master [lsearch -all -inline -not -exact $spares $best]
+    release $best
+    foreach iterm [$best getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            touch [$iterm getNet]
+            $iterm disconnect
+        }
+    }
+    lappend ::used [list [$best getName] $master [format "%.0f um from the wanted spot" $distance]]
+    return $best
+}
+
+proc connect {inst pin net} {
+    release $inst
+    $net setDoNotTouch 0
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+        touch [$iterm getNet]
+        $iterm disconnect
+    }
+    $iterm connect $net
+    touch $net
+}
+
+# A spare's output on a new net
+proc output {inst pin name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType SIGNAL
+    [$inst findITerm $pin] connect $net
+    touch $net
+    lappend ::new_nets $name
+    return $net
+}
+
+# A found term in the wanted polarity, through a spare inverter where only
+# its complement exists
+proc term {name polarity x y} {
+    if {![dict exists $::found $name]} {
+        utl::error FLW 1203 "Term $name was not found in the start's netlist."
+    }
+    set inverted {}
+    foreach match [dict get $::found $name] {
+        lassign $match net_name sense
+        set net [odb_net $net_name]
+        if {$net eq "NULL"} {
+            utl::error FLW 1204 "Net $net_name of term $name is not in the database."
+        }
+        if {$sense eq $polarity} {
+            return $net
+        }
+        lappend inverted $net
+    }
+    set inverter [take inv_1 $x $y]
+    connect $inverter A [lindex $inverted 0]
+    return [output $inverter Y a1_${name}_[expr {$polarity eq "+" ? "true" : "false"}]]
+}
+set ::dbu $dbu
+set ::found $found
+
+# Version byte
+# Each bit's net moves to the tie cell of the new value. The other cell's
+# output is left open, as the unloaded cell of each pair was.
+set version [expr {$::env(ACM_A1_VERSION)}]
+for {set bit 0} {$bit < 8} {incr bit} {
+    set high [$block findInst "u_cfg_regs.gen_version\\\[$bit\\\].u_bit.u_high"]
+    set low [$block findInst "u_cfg_regs.gen_version\\\[$bit\\\].u_bit.u_low"]
+    if {$high eq "NULL" || $low eq "NULL"} {
+        utl::error FLW 1206 "Version pair $bit is not complete."
+    }
+    set high_net [[$high findITerm L_HI] getNet]
+    set low_net [[$low findITerm L_LO] getNet]
+    set high_loads [expr {$high_net eq "NULL" ? 0 : [llength [$high_net getITerms]] - 1}]
+    set low_loads [expr {$low_net eq "NULL" ? 0 : [llength [$low_net getITerms]] - 1}]
+    if {($high_loads > 0) == ($low_loads > 0)} {
+        utl::error FLW 1207 "Version pair $bit has $high_loads loads on its tiehi and $low_loads on its tielo."
+    }
+    set value [expr {($version >> $bit) & 1}]
+    if {$value == ($high_loads > 0)} {
+        continue
+    }
+    release $high
+    release $low
+    if {$value} {
+        set from [$low findITerm L_LO]
+        set to [$high findITerm L_HI]
+    } else {
+        set from [$high findITerm L_HI]
+        set to [$low findITerm L_LO]
+    }
+    set bit_net [$from getNet]
+    $from disconnect
+    if {[$to getNet] ne "NULL"} {
+        set open_net [$to getNet]
+        $to disconnect
+        if {![llength [$open_net getITerms]] && ![llength [$open_net getBTerms]]} {
+            odb::dbNet_destroy $open_net
+        }
+    }
+    $to connect $bit_net
+    touch $bit_net
+    puts "Version: bit $bit moved to [[$to getInst] getName]"
+}
+
+# fast_fade register
+# A spare flip-flop of the tracker's region, nearest the step-down logic,
+# since the set term is the latest of its inputs. Its reset is the core's and
+# its clock an ungated leaf, as the register in the patched RTL.
+if {![dict exists $found step_down_request]} {
+    utl::error FLW 1210 "Term step_down_request was not found in the start's netlist."
+}
+set request_driver [driver_of [odb_net [lindex [dict get $found step_down_request] 0 0]]]
+lassign [inst_center $request_driver] near_x near_y
+set flop {}
+set distance Inf
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_quality_tracker_[0-9]+_ff[0-9]+$} [$inst getName]]} {
+        continue
+    }
+    set d_net [[$inst findITerm D] getNet]
+    if {$d_net eq "NULL" || [driver_of $d_net] eq "NULL" || [[[driver_of $d_net] getMaster] getName] ne "sg13g2_tielo"} {
+        continue
+    }
+    lassign [inst_center $inst] x y
+    set here [expr {abs($x - $near_x) + abs($y - $near_y)}]
+    if {$here < $distance} {
+        set distance $here
+        set flop $inst
+    }
+}
+if {$flop eq ""} {
+    utl::error FLW 1208 "No free spare flip-flop in the tracker's region."
+}
+lassign [inst_center $flop] flop_x flop_y
+set request_net [term step_down_request + $flop_x $flop_y]
+lappend ::used [list [$flop getName] sdfrbp_1 "fast_fade"]
+
+# Slope below the limit
+# Synthesis merged the comparison into the step-down logic, so it is built
+# again from what is left of it. below(h, l) compares slope[h:l] with the
+# limit's bits (signed where bit 8 is in), and is taken as found, or from a
+# found upper part joined to a lower one, or one bit at a time:
+# below(h, l) = slope[h] != limit[h] ? limit[h] : below(h - 1, l), with the
+# sign bit the other way round.
+proc found_term {name} {
+    return [dict exists $::found $name]
+}
+
+proc below {high low x y} {
+    if {[found_term below_${high}_$low]} {
+        return [term below_${high}_$low + $x $y]
+    }
+    for {set split $high} {$split > $low} {incr split -1} {
+        if {![found_term below_${high}_$split]} {
+            continue
+        }
+        if {[found_term equal_${high}_$split]} {
+            set equal [term equal_${high}_$split + $x $y]
+        } elseif {[found_term above_${high}_$split]} {
+            set equal [term above_${high}_$split - $x $y]
+        } else {
+            continue
+        }
+        # Not above stands for equal, since below is ORed in beside it.
+        set lower [below [expr {$split - 1}] $low $x $y]
+        set join [take a21oi_1 $x $y]
+        connect $join B1 [term below_${high}_$split + $x $y]
+        connect $join A1 $equal
+        connect $join A2 $lower
+        set inverter [take inv_1 $x $y]
+        connect $inverter A [output $join Y a1_not_below_${high}_$low]
+        return [output $inverter Y a1_below_${high}_$low]
+    }
+    if {$high == $low} {
+        set lower {}
+    } else {
+        set lower [below [expr {$high - 1}] $low $x $y]
+    }
+    set slope [term slope_bit_$high + $x $y]
+    set limit [term limit_bit_$high + $x $y]
+    set differ [take xor2_1 $x $y]
+    connect $differ A $slope
+    connect $differ B $limit
+    set differ_net [output $differ X a1_differ_$high]
+    if {$lower eq ""} {
+        # One bit: below where the bits differ and the limit's is 1 (the
+        # slope's for the sign bit)
+        set gate [take nand2_1 $x $y]
+        connect $gate A $differ_net
+        connect $gate B [expr {$high == 8 ? $slope : $limit}]
+        set inverter [take inv_1 $x $y]
+        connect $inverter A [output $gate Y a1_not_below_${high}_$low]
+        return [output $inverter Y a1_below_${high}_$low]
+    }
+    set select [take mux2_1 $x $y]
+    connect $select S $differ_net
+    connect $select A0 $lower
+    connect $select A1 [expr {$high == 8 ? $slope : $limit}]
+    return [output $select X a1_below_${high}_$low]
+}
+
+if {[found_term slope_below]} {
+    set slope_net [term slope_below + $flop_x $flop_y]
+} else {
+    set slope_net [below 8 0 $flop_x $flop_y]
+}
+
+# Next state: set | (fast_fade & !clear), with a set winning over a clear
+set set_gate [take nand2_1 $flop_x $flop_y]
+connect $set_gate A $request_net
+connect $set_gate B $slope_net
+set set_false [output $set_gate Y a1_fast_fade_set_n]
+set next_gate [take o21ai_1 $flop_x $flop_y]
+connect $next_gate B1 $set_false
+connect $next_gate A2 [term clear + $flop_x $flop_y]
+set state_false [output $flop Q_N a1_fast_fade_n]
+connect $next_gate A1 $state_false
+set next_net [output $next_gate Y a1_fast_fade_next]
+connect $flop D $next_net
+set state_net [[$flop findITerm Q] getNet]
+
+# STATUS read: read_value | (STATUS decode & fast_fade) into reg_rdata
+set bit $::env(ACM_A1_STATUS_BIT)
+set data_flop [sta::sta_to_db_inst [get_cells -of_objects [dict get $read_data_pins $bit]]]
+set data_old [[$data_flop findITerm D] getNet]
+lassign [inst_center $data_flop] data_x data_y
+set decode [term status_decode + $data_x $data_y]
+set term_gate [take nand2_1 $data_x $data_y]
+connect $term_gate A $state_net
+connect $term_gate B $decode
+set term_false [output $term_gate Y a1_status_fast_fade_n]
+set data_inverter [take inv_1 $data_x $data_y]
+connect $data_inverter A $data_old
+set data_false [output $data_inverter Y a1_read_value_n]
+set data_gate [take nand2_1 $data_x $data_y]
+connect $data_gate A $data_false
+connect $data_gate B $term_false
+set data_new [output $data_gate Y a1_read_value]
+connect $data_flop D $data_new
+
+# Nothing but wires
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} {
+        utl::error FLW 1211 "Cell $name was added."
+    }
+    if {[list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne [dict get $start_cells $name]} {
+        utl::error FLW 1212 "Cell $name was resized or moved."
+    }
+}
+if {[llength [$block getInsts]] != [dict size $start_cells]} {
+    utl::error FLW 1213 "[expr {[dict size $start_cells] - [llength [$block getInsts]]}] cells were removed."
+}
+
+# Spares used and nets touched
+puts "Spares used:"
+foreach entry $::used {
+    puts "  [join $entry {  }]"
+}
+puts "Nets touched: [dict size $::touched], new: [join $::new_nets { }]"
+foreach name [lsort [dict keys $::touched]] {
+    set before [expr {[dict exists $start_nets $name] ? [llength [dict get $start_nets $name]] : 0}]
+    set net [dict get $::touched $name]
+    puts "  $name: $before pins before, [llength [net_pins $net]] after"
+}
+
+# Incremental routing of the touched nets
+dict for {name net} $::touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_a1.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+    utl::error FLW 1215 "The design has unrouted nets."
+}
+
+# Antennas cannot be repaired with diodes here, since no cell may be added.
+if {[check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log]} {
+    write_db $::env(OBJECTS_DIR)/6_0_a1_antenna_fail.odb
+    utl::error FLW 1216 "Antenna violations after the change ($::env(REPORTS_DIR)/drt_antennas.log)."
+}
+
+# Wire of the touched nets, and nets the router moved beyond them
+puts "Wire of the touched nets after the change:"
+report_wire_length -net [dict keys $::touched] -detailed_route
+set rerouted {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $::touched $name]} {
+        continue
+    }
+    if {[dict exists $start_wires $name] && [wire_shape $net] ne [dict get $start_wires $name]} {
+        lappend rerouted $name
+    }
+}
+puts "Rerouted beyond the touched nets: [llength $rerouted]"
+foreach name $rerouted {
+    puts "  $name"
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
