@@ -607,7 +607,7 @@ Everything on this page holds for revision A1 except the two registers below.
      - ``STATUS``
      - RO
      -
-     - [12:0] as in revision A, [13] ``fast_fade``
+     - [12:0] as in revision A, [24] ``fast_fade``
 
 ``fast_fade`` is set when the tracker requests a step down while ``m`` is
 below ``TRACKER.slope_limit``, whether or not ``q`` or the filtered condition
@@ -630,5 +630,7 @@ is.
 
 Nothing else changes at the ports: revision A1 has the same ports as
 revision A, with the same timing and behaviour. The other registers, their
-fields and reset values, the other bits of ``STATUS``, and its bits 31:14,
-which read as 0, are those of revision A.
+fields and reset values, and the other bits of ``STATUS`` (bits 31:25 and
+23:13 read as 0) are those of revision A. Bit 24 was taken among the free
+bits for the setup slack of its read data at 7.5 ns (*cliffrose-acm plan*,
+section *Spare cells and version cells*).

@@ -14,7 +14,7 @@
 +  localparam logic [7:0] BLOCK_VERSION = 8'h02;
 +
 +  // STATUS bit of fast_fade, one of the free bits 13 to 31
-+  localparam int STATUS_FAST_FADE_BIT = 13;
++  localparam int STATUS_FAST_FADE_BIT = 24;
  
    localparam logic [1:0] STATUS_DONE = 2'd0;
    localparam logic [1:0] STATUS_NO_REGISTER = 2'd1;

@@ -7,7 +7,7 @@
 -  localparam logic [31:0] ID_VALUE = 32'h41434D01;
 +  localparam logic [31:0] ID_VALUE = 32'h41434D02;
 +
-+  localparam int STATUS_FAST_FADE = 13;
++  localparam int STATUS_FAST_FADE = 24;
 +
 +  // Most core cycles from a report or write to the decision it feeds, and
 +  // from a decision to its command
