@@ -205,20 +205,40 @@ proc term {name polarity x y} {
     if {![dict exists $::found $name]} {
         utl::error FLW 1203 "Term $name was not found in the start's netlist."
     }
-    set inverted {}
+    # Of several copies of a term (a buffered net has many), the one whose
+    # driver is nearest and that has room for a load, so that the new load
+    # adds no long wire to a net whose other loads are timed close
+    set best(+) {}
+    set best(-) {}
+    set distance(+) Inf
+    set distance(-) Inf
     foreach match [dict get $::found $name] {
         lassign $match net_name sense
         set net [odb_net $net_name]
         if {$net eq "NULL"} {
             utl::error FLW 1204 "Net $net_name of term $name is not in the database."
         }
-        if {$sense eq $polarity} {
-            return $net
+        set driver [driver_of $net]
+        # Liberty's fanout limit of 8 leaves no room on a full net
+        if {$driver eq "NULL" || [llength [$net getITerms]] > 8} {
+            continue
         }
-        lappend inverted $net
+        lassign [inst_center $driver] driver_x driver_y
+        set here [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$here < $distance($sense)} {
+            set distance($sense) $here
+            set best($sense) $net
+        }
+    }
+    if {$best($polarity) ne ""} {
+        return $best($polarity)
+    }
+    set other [expr {$polarity eq "+" ? "-" : "+"}]
+    if {$best($other) eq ""} {
+        utl::error FLW 1217 "Term $name has no net with a driver and room for one more load."
     }
     set inverter [take inv_1 $x $y]
-    connect $inverter A [lindex $inverted 0]
+    connect $inverter A $best($other)
     return [output $inverter Y a1_${name}_[expr {$polarity eq "+" ? "true" : "false"}]]
 }
 set ::dbu $dbu

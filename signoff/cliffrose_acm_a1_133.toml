@@ -13,11 +13,13 @@ odb = "build/flow/results/ihp-sg13g2/cliffrose_acm/a1/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/cliffrose_acm/a1/6_final.gds"
 
 # Only wires and vias on the signal layers change. The start is revision A's
-# closing database, the one signed off at both grades.
+# closing database, the one signed off at both grades. Sign-off holds the
+# layers listed here unchanged, so they are the power grid's layers above the
+# signal metals, and Metal1 to Metal5 with Via1 to Via4 are left free.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/cliffrose_acm/closure/6_final.odb"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "revision A1 adds the fast_fade status bit and version 0x02 in metal alone, on spare cells and version cells of the base"
 
 # The 133.3 MHz grade
