@@ -1061,8 +1061,9 @@ the final layout of variant ``a1`` with the start.
      -
      - the tree's cells, their places and their sinks unchanged
    * - ``layers``
-     - Metal1 to Metal5, Via1 to Via4
-     - the only layers whose wires, vias and fill may differ
+     - TopVia1, TopMetal1, TopVia2, TopMetal2
+     - wires, vias and fill on these layers unchanged, so that only Metal1
+       to Metal5 and Via1 to Via4 can differ
    * - ``reason``
      - the fast_fade status bit and version 0x02 in metal alone
      - printed with the check

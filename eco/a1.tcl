@@ -205,29 +205,52 @@ proc term {name polarity x y} {
     if {![dict exists $::found $name]} {
         utl::error FLW 1203 "Term $name was not found in the start's netlist."
     }
-    # Of several copies of a term (a buffered net has many), the one whose
-    # driver is nearest and that has room for a load, so that the new load
-    # adds no long wire to a net whose other loads are timed close
-    set best(+) {}
-    set best(-) {}
-    set distance(+) Inf
-    set distance(-) Inf
+    # Of several copies of a term (a buffered net has many), a leaf copy
+    # that keeps most setup slack once a wire to the spot is counted (at
+    # 2 ps a micron, about what a long Metal3 wire costs a weak driver here),
+    # with room for a load under the fanout limit of 8. A copy that feeds
+    # other copies is taken only when no leaf is left, since its new load
+    # slows every copy below it.
+    set drivers {}
     foreach match [dict get $::found $name] {
-        lassign $match net_name sense
-        set net [odb_net $net_name]
+        set net [odb_net [lindex $match 0]]
         if {$net eq "NULL"} {
-            utl::error FLW 1204 "Net $net_name of term $name is not in the database."
+            utl::error FLW 1204 "Net [lindex $match 0] of term $name is not in the database."
         }
-        set driver [driver_of $net]
-        # Liberty's fanout limit of 8 leaves no room on a full net
-        if {$driver eq "NULL" || [llength [$net getITerms]] > 8} {
-            continue
+        if {[driver_of $net] ne "NULL"} {
+            lappend drivers [[driver_of $net] getName]
         }
-        lassign [inst_center $driver] driver_x driver_y
-        set here [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$here < $distance($sense)} {
-            set distance($sense) $here
-            set best($sense) $net
+    }
+    foreach pass {leaf any} {
+        set best(+) {}
+        set best(-) {}
+        set score(+) -Inf
+        set score(-) -Inf
+        foreach match [dict get $::found $name] {
+            lassign $match net_name sense
+            set net [odb_net $net_name]
+            set driver [driver_of $net]
+            if {$driver eq "NULL" || [llength [$net getITerms]] > 8} {
+                continue
+            }
+            if {$pass eq "leaf" && [llength [lmap iterm [$net getITerms] {
+                expr {[[$iterm getInst] getName] in $drivers && [$iterm isInputSignal] ? 1 : [continue]}
+            }]]} {
+                continue
+            }
+            lassign [inst_center $driver] driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            set sta_net [get_nets -quiet [$net getName]]
+            set path [expr {[llength $sta_net] ? [lindex [find_timing_paths -through $sta_net -path_delay max -corner slow] 0] : ""}]
+            set slack [expr {$path eq "" ? 10.0 : [get_property $path slack]}]
+            set here [expr {$slack - 0.002 * $distance}]
+            if {$here > $score($sense)} {
+                set score($sense) $here
+                set best($sense) $net
+            }
+        }
+        if {$best(+) ne "" || $best(-) ne ""} {
+            break
         }
     }
     if {$best($polarity) ne ""} {
