@@ -68,8 +68,42 @@ puts "Spare cells by type:"
 dict for {type count} $by_type {
     puts [format "  %-18s %4d" $type $count]
 }
+# A gate group's region is the unit with most named registers within 150 um
+# of it, since synthesis leaves only registers with their unit's name.
+set registers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && [regexp {^(u_[a-z0-9_]+)\.} [$inst getName] -> unit]} {
+        set box [$inst getBBox]
+        lappend registers [list $unit [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+}
+set group_region [dict create]
+foreach group [lsort -unique [lmap region [dict keys $by_region] {
+    expr {[string match "gate group *" $region] ? [lindex $region 2] : [continue]}
+}]] {
+    set anchor [$block findInst "spare_${group}_nand2_1_0"]
+    if {$anchor eq "NULL"} {
+        continue
+    }
+    set box [$anchor getBBox]
+    set x [expr {[$box xMin] / $dbu}]
+    set y [expr {[$box yMin] / $dbu}]
+    set near [dict create]
+    foreach register $registers {
+        lassign $register unit register_x register_y
+        if {abs($register_x - $x) + abs($register_y - $y) < 150.0} {
+            dict incr near $unit
+        }
+    }
+    set region [expr {[dict size $near] ? [lindex [lsort -stride 2 -index 1 -integer -decreasing $near] 0] : "none"}]
+    dict incr group_region $region
+}
 set groups [llength [lsearch -all [dict keys $by_region] "gate group *"]]
-puts "Spare cells by region: $groups gate groups"
+puts "Spare cells by region: $groups gate groups, by the unit with most registers near each"
+dict for {region count} $group_region {
+    puts [format "  %-18s %4d groups" $region $count]
+}
+puts "Spare flip-flops and their ties by unit:"
 dict for {region count} $by_region {
     if {![string match "gate group *" $region]} {
         puts [format "  %-18s %4d" $region $count]
