@@ -303,3 +303,22 @@ pins, and every path that the ECO did not change: its hold repair could
 reach only the changed nets, and every microwave port keeps revision A's
 slack (``make port-slack``). The worst path inside the block gains 10 ps,
 from +0.229 to +0.239 ns.
+
+Revision A1
+-----------
+
+Revision A1 is a change request made in metal alone on revision A's layout
+of release 1.3: every cell, its master and place, fill included, is
+revision A's, and only Metal1 to Metal5 and their vias differ. A chip whose
+base layers were taped out with revision A can take revision A1 by new
+metal masks. At the ports it differs from revision A in two registers only
+(*Interface of cliffrose-acm*, section *Revision A1*): ``ID`` reads
+0x41434D02, and ``STATUS[24]`` is the sticky ``fast_fade`` bit. Pins, pin
+order, clock tree, scan chains, budgets and constraints are revision A's,
+at both grades, and its hand-off views are built by ``make views`` into
+``build/views/revA1``.
+
+The change used 16 of the base's 700 spare gates, in three of its 35 gate
+groups, and one of its 24 spare flip-flops. The rest stay free for later
+changes (*cliffrose-acm plan*, section *Spare cells
+and version cells*).

@@ -818,6 +818,15 @@ with the same outline. Synthesis now gives 27,608 cells, and the netlist
 entering the floorplan starts the outline at 52.36% (run work-cd33b3f).
 Revision B's equivalence refers to this freeze.
 
+For release 1.3 the low byte of ``ID`` comes from eight version bit cells
+(``acm_version_bit``), so that a later revision can change it in metal
+(section *Spare cells and version cells*). ``ID`` still reads 0x41434D01,
+and nothing else changes at the ports. This is the base's one RTL change:
+the RTL is frozen again at 674aa6e, the locked testbench, coverage (100% of
+lines, 99.5% of branches) and mutants (27 of 30, 20 of 20) pass on it, and
+the outline stays. The netlist entering the floorplan starts the outline at
+52.40%, and revision B's equivalence refers to this freeze.
+
 Spare cells and version cells
 -----------------------------
 
