@@ -29,13 +29,19 @@ if {![llength $nets]} {
 }
 puts [format "New paths of revision A1, clk_core at %.3f ns in this session:" $period]
 foreach net $nets {
+    # Each search frees the path ends of the one before, so every figure is
+    # read at once.
     set setup [lindex [find_timing_paths -through $net -path_delay max -corner slow] 0]
-    set hold [lindex [find_timing_paths -through $net -path_delay min -corner fast] 0]
-    if {$setup eq "" || $hold eq ""} {
+    if {$setup eq ""} {
         utl::error FLW 1222 "No timed path through [get_full_name $net]."
     }
     set slack [get_property $setup slack]
+    set endpoint [get_full_name [get_property $setup endpoint]]
+    set hold [lindex [find_timing_paths -through $net -path_delay min -corner fast] 0]
+    if {$hold eq ""} {
+        utl::error FLW 1222 "No timed path through [get_full_name $net]."
+    }
+    set hold_slack [get_property $hold slack]
     puts [format "  %-24s to %-40s setup %6.3f ns at 7.5 ns, %6.3f ns at 8.333 ns, hold %6.3f ns" \
-        [get_full_name $net] [get_full_name [get_property $setup endpoint]] \
-        [expr {$slack - ($period - 7.5)}] [expr {$slack + (8.333 - $period)}] [get_property $hold slack]]
+        [get_full_name $net] $endpoint [expr {$slack - ($period - 7.5)}] [expr {$slack + (8.333 - $period)}] $hold_slack]
 }
