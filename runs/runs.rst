@@ -409,3 +409,33 @@ mm2 without fill. A dash means the stage was not reached.
      - 0 (every deck in revision A; revision B's release-mode decks)
      - 0.67
      - `release-1.2 <release-1.2.rst>`_
+   * - base-d3f96f8
+     - d3f96f8
+     - make signoff from a clean checkout, before the spares: 120 MHz and revision B SIGNOFF PASS, 133.3 MHz met setup and failed only on its stale pending row and record
+     - +0.859 (A, 8.333 ns), +0.118 (A, 7.5 ns), +0.362 (B)
+     - 0
+     - +0.035
+     - 0
+     - 0 (every deck)
+     - 0.67
+     - `spares-a1 <spares-a1.rst>`_
+   * - work-spares
+     - 7be4472 to fc7b1f5
+     - the spare base to its closing database in a working build, with sign-off of the 133.3 MHz grade and of revision A1 at 7.5 ns; the first pass stopped on unpowered version cells, split version pairs and tie nets named as their cells
+     - +0.016 (A, 7.5 ns), +0.016 (A1, 7.5 ns)
+     - 0
+     - +0.051
+     - 0
+     - 0 (every deck)
+     - 0.68
+     - `spares-a1 <spares-a1.rst>`_
+   * - release-1.3
+     - fc7b1f5
+     - make signoff --record from a clean checkout: every configuration SIGNOFF PASS (A at both grades, B, A1 at both grades), --release PASS for A at both grades and B; make exited 2 on the crash of a1-paths
+     - +0.693 (A, 8.333 ns), +0.016 (A, 7.5 ns), +0.318 (B), +0.693 and +0.016 (A1)
+     - 0
+     - +0.051
+     - 0
+     - 0 (every deck)
+     - 0.68
+     - `spares-a1 <spares-a1.rst>`_

@@ -2,52 +2,86 @@ name,figure,value
 cliffrose_acm,bench_eb_latency_cycles,6
 cliffrose_acm,bench_fade_mw_rate_pct,100.28
 cliffrose_acm,bench_throughput_pct,100
-cliffrose_acm,cell_area_um2,674634
+cliffrose_acm,cell_area_um2,681886
 cliffrose_acm,core_area_um2,3.89801e+06
 cliffrose_acm,die_area_um2,3.99984e+06
 cliffrose_acm,die_aspect_ratio,1.5
-cliffrose_acm,excepted_endpoints,6766
+cliffrose_acm,excepted_endpoints,6854
 cliffrose_acm,exceptions,16
-cliffrose_acm,hold_slack_ns,0.041468
+cliffrose_acm,hold_slack_ns,0.051521
 cliffrose_acm,max_delays_ns,47.5
 cliffrose_acm,period_ns,8.333
-cliffrose_acm,power_mw,38.6762
-cliffrose_acm,setup_slack_ns,0.754473
-cliffrose_acm,synth_cells,27608
-cliffrose_acm,timed_endpoints,30254
-cliffrose_acm,wire_length_um,3.00277e+06
+cliffrose_acm,power_mw,38.8158
+cliffrose_acm,setup_slack_ns,0.692872
+cliffrose_acm,synth_cells,27693
+cliffrose_acm,timed_endpoints,30374
+cliffrose_acm,wire_length_um,2.95443e+06
 cliffrose_acm_133,bench_eb_latency_cycles,6
 cliffrose_acm_133,bench_fade_mw_rate_pct,100.12
 cliffrose_acm_133,bench_throughput_pct,100
-cliffrose_acm_133,cell_area_um2,674634
+cliffrose_acm_133,cell_area_um2,681886
 cliffrose_acm_133,core_area_um2,3.89801e+06
 cliffrose_acm_133,die_area_um2,3.99984e+06
 cliffrose_acm_133,die_aspect_ratio,1.5
-cliffrose_acm_133,excepted_endpoints,6766
+cliffrose_acm_133,excepted_endpoints,6854
 cliffrose_acm_133,exceptions,16
-cliffrose_acm_133,hold_slack_ns,0.041468
+cliffrose_acm_133,hold_slack_ns,0.051521
 cliffrose_acm_133,max_delays_ns,47.5
 cliffrose_acm_133,period_ns,7.5
-cliffrose_acm_133,power_mw,42.4631
-cliffrose_acm_133,setup_slack_ns,-0.078527
-cliffrose_acm_133,synth_cells,27608
-cliffrose_acm_133,timed_endpoints,30254
-cliffrose_acm_133,wire_length_um,3.00277e+06
+cliffrose_acm_133,power_mw,42.6017
+cliffrose_acm_133,setup_slack_ns,0.01554
+cliffrose_acm_133,synth_cells,27693
+cliffrose_acm_133,timed_endpoints,30374
+cliffrose_acm_133,wire_length_um,2.95443e+06
+cliffrose_acm_a1,bench_eb_latency_cycles,6
+cliffrose_acm_a1,bench_fade_mw_rate_pct,100.28
+cliffrose_acm_a1,bench_throughput_pct,100
+cliffrose_acm_a1,cell_area_um2,681886
+cliffrose_acm_a1,core_area_um2,3.89801e+06
+cliffrose_acm_a1,die_area_um2,3.99984e+06
+cliffrose_acm_a1,die_aspect_ratio,1.5
+cliffrose_acm_a1,excepted_endpoints,6854
+cliffrose_acm_a1,exceptions,16
+cliffrose_acm_a1,hold_slack_ns,0.051218
+cliffrose_acm_a1,max_delays_ns,47.5
+cliffrose_acm_a1,period_ns,8.333
+cliffrose_acm_a1,power_mw,38.8163
+cliffrose_acm_a1,setup_slack_ns,0.692872
+cliffrose_acm_a1,synth_cells,27748
+cliffrose_acm_a1,timed_endpoints,30376
+cliffrose_acm_a1,wire_length_um,2.95792e+06
+cliffrose_acm_a1_133,bench_eb_latency_cycles,6
+cliffrose_acm_a1_133,bench_fade_mw_rate_pct,100.12
+cliffrose_acm_a1_133,bench_throughput_pct,100
+cliffrose_acm_a1_133,cell_area_um2,681886
+cliffrose_acm_a1_133,core_area_um2,3.89801e+06
+cliffrose_acm_a1_133,die_area_um2,3.99984e+06
+cliffrose_acm_a1_133,die_aspect_ratio,1.5
+cliffrose_acm_a1_133,excepted_endpoints,6854
+cliffrose_acm_a1_133,exceptions,16
+cliffrose_acm_a1_133,hold_slack_ns,0.051218
+cliffrose_acm_a1_133,max_delays_ns,47.5
+cliffrose_acm_a1_133,period_ns,7.5
+cliffrose_acm_a1_133,power_mw,42.6023
+cliffrose_acm_a1_133,setup_slack_ns,0.015546
+cliffrose_acm_a1_133,synth_cells,27748
+cliffrose_acm_a1_133,timed_endpoints,30376
+cliffrose_acm_a1_133,wire_length_um,2.95792e+06
 cliffrose_acm_revb,bench_eb_latency_cycles,6
 cliffrose_acm_revb,bench_fade_mw_rate_pct,100.28
 cliffrose_acm_revb,bench_throughput_pct,100
-cliffrose_acm_revb,cell_area_um2,674685
+cliffrose_acm_revb,cell_area_um2,682026
 cliffrose_acm_revb,core_area_um2,3.89801e+06
 cliffrose_acm_revb,die_area_um2,3.99984e+06
 cliffrose_acm_revb,die_aspect_ratio,1.5
-cliffrose_acm_revb,eco_disturbance_pct,0.354101
-cliffrose_acm_revb,excepted_endpoints,6766
+cliffrose_acm_revb,eco_disturbance_pct,0.36687
+cliffrose_acm_revb,excepted_endpoints,6854
 cliffrose_acm_revb,exceptions,16
-cliffrose_acm_revb,hold_slack_ns,0.041468
+cliffrose_acm_revb,hold_slack_ns,0.051533
 cliffrose_acm_revb,max_delays_ns,48.333
 cliffrose_acm_revb,period_ns,8.333
-cliffrose_acm_revb,power_mw,39.013
-cliffrose_acm_revb,setup_slack_ns,0.231803
-cliffrose_acm_revb,synth_cells,27608
-cliffrose_acm_revb,timed_endpoints,30254
-cliffrose_acm_revb,wire_length_um,3.06637e+06
+cliffrose_acm_revb,power_mw,39.0923
+cliffrose_acm_revb,setup_slack_ns,0.318204
+cliffrose_acm_revb,synth_cells,27693
+cliffrose_acm_revb,timed_endpoints,30374
+cliffrose_acm_revb,wire_length_um,3.00954e+06

@@ -100,3 +100,159 @@ closing netlist: ``slope[8:7]`` below and above the limit's upper part and
 ``slope[4:0]`` below its lower part. The script joins them with two bit
 stages (an ``xor2_1`` and a ``mux2_1`` each, for bits 6 and 5) and an
 ``a21oi_1``, and no spare group had to give more than it holds.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran as one command in a clean clone
+of fc7b1f5 with build/ linked to an empty folder, 8 threads a run, started
+at 02:02 UTC (run release-1.3). Its figures equal those of the working run
+work-spares wherever both measured them. The repository's CI (``.ci/run``
+in another clean clone, empty HOME) passed beside it in 1,007 s.
+
+The spare step placed 35 gate groups (700 gates, 210 ties, no tie over 8
+loads) and 24 spare flip-flops, 946 cells in all, 2.31% of the placed cells
+and 1.41% of their area (9,620 um2). Repair sized one spare flip-flop up to
+``sdfrbp_2``. The flip-flops' clock takes about 0.093 mW at 120 MHz (the
+report's vectorless estimate at the typical corner, with every other input
+held), against the plan's 0.08 mW. Utilization was 52.40% at the start and
+58.29% at the end. Every spare passed the floorplan and scan check, on
+placement and on the closing database.
+
+The microwave room paths (freed and pop counts into ``A_MEN``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - global routing
+     - sign-off's extraction of the closing layout
+   * - mw0 freed count
+     - +0.864
+     - +1.197
+   * - mw0 pop count
+     - +0.691
+     - +1.334
+   * - mw1 freed count
+     - +0.176
+     - +0.693
+   * - mw1 pop count
+     - +0.470
+     - +1.149
+
+They pass, so the room check stays as it is (design review T3).
+
+Read-data setup slack of each free STATUS bit at 7.5 ns, slow corner, on
+sign-off's extraction of the closing layout, as eco/a1.tcl prints it:
+
+====  =========  ====  =========  ====  =========  ====  =========
+bit   slack, ns  bit   slack, ns  bit   slack, ns  bit   slack, ns
+====  =========  ====  =========  ====  =========  ====  =========
+13    0.587      18    0.770      23    0.582      28    1.087
+14    0.821      19    1.159      24    1.345      29    0.807
+15    0.991      20    0.723      25    1.160      30    0.936
+16    0.839      21    0.989      26    0.663      31    1.031
+17    1.512      22    0.806      27    1.101
+====  =========  ====  =========  ====  =========  ====  =========
+
+Bit 24 had been chosen on the first routed spare base, where it led with
+1.250 ns (bit 17 1.248 ns). Here it keeps 1.345 ns, against about 0.3 ns for
+the inverter and ``nand2_1`` the change adds on its read data, so it was not
+moved.
+
+The change took 16 spare gates from groups 16, 22 and 24 and the spare
+flip-flop ``spare_quality_tracker_1_ff1`` for ``fast_fade``, and moved version
+bits 0 and 1 to their other tie cells. It touched 39 nets, 16 of them new
+(1,032 um of wire), and the router moved six more: ``reg_rdata[27]``,
+``u_cfg_port.header_op[1]``, ``u_cfg_regs.u_rdata_gate.enable``, two buffer
+nets and the clock net ``clock_stage_1512_net``. Sign-off counts 45 nets
+rerouted and no cell added, removed, resized or moved.
+
+Verdicts of the release run, as printed::
+
+   SIGNOFF PASS cliffrose_acm: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS cliffrose_acm_133: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS cliffrose_acm_revb: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS cliffrose_acm_a1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS cliffrose_acm_a1_133: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+``project-checks: every check passed`` and ``Revision B checks passed``
+(68 of 68 egress registers). ``signoff run --release`` on the same build,
+each with its own ``--out``, after the record was written:
+``SIGNOFF PASS cliffrose_acm`` (29 passed), ``SIGNOFF PASS
+cliffrose_acm_133`` (29 passed) and ``SIGNOFF PASS cliffrose_acm_revb`` (30
+passed). The ``--release`` runs of revision A1 were not started before this
+record was written. ``make views`` on the same build passed check_views for
+revisions A, B and A1.
+
+Make exited with status 2. Its last step, ``make a1-paths``, crashed
+(signal 11 in ``sta::Properties::getProperty``) because the script read a
+path end after a second search had freed it. The script now reads each
+figure at once, and run again on the release build's revision A1 with that
+run's extraction it gave the new paths below (slow corner, setup at 7.5 ns;
+8.333 ns adds 0.833 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - new net
+     - endpoint
+     - setup at 7.5 ns
+     - hold
+   * - ``a1_step_down_request_true``, ``a1_fast_fade_set_n``, ``a1_fast_fade_next``
+     - ``spare_quality_tracker_1_ff1/D``
+     - +0.220
+     - +0.327 or more
+   * - slope compare (``a1_below_*``, ``a1_differ_*``)
+     - ``spare_quality_tracker_1_ff1/D``
+     - +3.532 or more
+     - +0.549 or more
+   * - ``a1_status_decode_true``, ``a1_status_fast_fade_n``
+     - ``u_cfg_regs.reg_rdata[24]``
+     - +1.419
+     - +0.265 or more
+   * - ``a1_read_value_n``, ``a1_read_value``
+     - ``u_cfg_regs.reg_rdata[24]``
+     - +1.172
+     - +0.265 or more
+
+The release figures against release 1.2 (runs/signoff.csv):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - setup, A at 8.333 ns
+     - +0.754
+     - +0.693
+   * - setup, A at 7.5 ns
+     - -0.079
+     - +0.016
+   * - setup, B
+     - +0.232
+     - +0.318
+   * - hold, A and B
+     - +0.041
+     - +0.052
+   * - power at 120 MHz, A (clock network)
+     - 38.68 (8.95)
+     - 38.82 (9.16)
+   * - power, B
+     - 39.01
+     - 39.09
+   * - power, A1 at 120 MHz
+     - -
+     - 38.82
+   * - static IR drop
+     - 0.182%
+     - 0.222%
+
+Sign-off's frozen figures for revision A1 read 0 cells added, resized or
+moved and 45 nets rerouted, and ``cells_removed`` reads 2 while the
+``base_layers`` item (the same cells in the same places, fill included)
+passes. What those two cells are was not traced.
+
+Not done: the ``--release`` runs of revision A1, and a second clean
+``make signoff`` at the commit with the fixed ``a1-paths``.

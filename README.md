@@ -11,27 +11,21 @@ It is one flat block in IHP SG13G2 with twelve two-port SRAMs.
 
 ![routed layout](doc/layout_6_final.png)
 
-Routed layout of revision A (run work-2f70ff5, drawn by
+Routed layout of revision A of release 1.3 (run release-1.3, drawn by
 `scripts/layout_boxes.tcl` and `scripts/layout_picture.py` from the closure
 variant's final database): SRAM macros grey, standard cells blue, wire
-density orange. Bands from north to south: eb0 and eb1 macros around the
-E-band channel, the spine with heads, merger and control, mw0 and mw1 macros
-around the microwave channel. The port registers stand at their pins: the
-E-band ones on the west edge, the egress and configuration registers in the
-east column, the microwave ones in the south-east corner.
+density orange, spare gate groups red and spare flip-flops magenta. Bands
+from north to south: eb0 and eb1 macros around the E-band channel, the
+spine with heads, merger and control, mw0 and mw1 macros around the
+microwave channel. The port registers stand at their pins: the E-band ones
+on the west edge, the egress and configuration registers in the east
+column, the microwave ones in the south-east corner.
 
-**Status.** Release 1.2 adds a 133.3 MHz grade of `clk_core` (7.5 ns) on
-the same layout as the 120 MHz grade. **The 133.3 MHz grade is not signed
-off**: one endpoint misses setup by 0.079 ns (`u_egress.captured_stream[0]`
-to `u_egress.m_axis_tdata[60]`), and it stands in `signoff/pending` (see open
-items). The 120 MHz grade of revision A and revision B are signed off on the
-new layout. Figures below are from run work-cd33b3f (`make signoff` in a
-fresh clone, then `signoff run --record`), and the release run of commit
-cb86923 repeated them to the last digit: `SIGNOFF PASS cliffrose_acm`,
-`SIGNOFF OPEN cliffrose_acm_133` (the pending row) and, with `--release`,
-PASS for revision A at 120 MHz and revision B and FAIL for the 133.3 MHz
-grade on that one endpoint (runs/release-1.2.rst). The RTL is frozen at commit
-cd33b3f (plan section RTL freeze).
+**Status.** Release 1.3 gives the base layers spare cells (35 gate groups
+and 24 spare flip-flops) and a version byte made of tie-cell pairs, and
+makes revision A1, a change request in metal alone on that base. Every configuration is signed off: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of fc7b1f5 (run release-1.3) gave SIGNOFF PASS for revision A at 120 MHz and at 133.3 MHz, revision B, and revision A1 at both grades, and `signoff run --release` of revision A at both grades and of revision B passed on that build. The 133.3 MHz grade, open on one endpoint in release 1.2, closes with +0.016 ns. Make itself exited with status 2 after every sign-off had passed, because its last step, `make a1-paths`, crashed; that step is fixed and its figures were read again on the run's database (runs/spares-a1.rst). `signoff/pending` holds one row, a 'tool:' item on how sign-off accepts spare cells (see open items).
+The RTL of revision A is frozen at commit 674aa6e (plan section RTL
+freeze); revision A1's RTL is that RTL with `eco/a1/rtl.patch`.
 
 ## Releases
 
@@ -40,74 +34,110 @@ cd33b3f (plan section RTL freeze).
 | 1.0 | 8ded208 | f883f0f | both revisions signed off, hand-off views |
 | 1.1 | 75bc142 | 81050ed | clock trees of our own, port registers at their pins, power 46.42 to 38.05 mW |
 | 1.2 | 6f43906 | cb86923 | 133.3 MHz grade (one endpoint open at -0.079 ns), merger loop restructured inside its cycle, configuration, egress and filter paths at 7.5 ns |
+| 1.3 | @REL@ | fc7b1f5 | spare cells and version pairs in the base, the 133.3 MHz grade closed, revision A1 in metal alone |
 
 Each release is rebuilt from its commit with `make signoff`.
 
 ## Targets and results, revision A at 120 MHz
 
-Figures from run work-cd33b3f (the flow of cd33b3f from a clean build,
-sign-off with `--record`). Release 1.1's figures are in brackets.
+Figures from run release-1.3 (`make signoff SIGNOFF_FLAGS=--record` in a
+clean clone of fc7b1f5). Release 1.2's figures are in brackets.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| power, sustained workload, typical corner | at most 39.4 mW | 38.68 mW, of which the clock network 8.95 mW (38.05 and 9.09 mW) | work-cd33b3f |
-| setup, slow corner with OCV, both modes | WNS >= 0 | +0.754 ns, TNS 0 (+0.229 ns) | work-cd33b3f |
-| hold, every corner and mode | >= 0 | +0.041 ns (+0.050 ns) | work-cd33b3f |
-| slew, load and fanout | Liberty's and the SDC's limits, fanout 8 | no miss at any corner | work-cd33b3f |
-| clock-pin slew | <= 150 ps at the typical corner | 115.9 ps (124.9 ps) | work-cd33b3f |
-| port registers against the mean clock arrival | 2% of the period or 300 ps (500 with macros) | passes, 0.285 ns worst (0.239 ns) | work-cd33b3f |
-| port registers at their pins | within 150 um | every one; medians 47, 54, 28 and 83 um and farthest 114, 99, 136 and 143 um for E-band, microwave, egress and configuration | work-cd33b3f |
-| DRC, LVS, antenna, routing | no item | pass, no DRC item in any deck | work-cd33b3f |
-| static IR drop | 3% per rail | 0.182% (2.18 mV) | work-cd33b3f |
-| final utilization | reported | 58.10% (52.36% at the start; 57.45% and 51.88%) | work-cd33b3f |
-| merger loop in one cycle | slack >= 0 | met, inside the setup figure above | work-cd33b3f |
+| power, sustained workload, typical corner | at most 39.4 mW | 38.82 mW, of which the clock network 9.16 mW and the spare flip-flops' clock about 0.09 mW (38.68 and 8.95 mW) | release-1.3 |
+| setup, slow corner with OCV, both modes | WNS >= 0 | +0.693 ns, TNS 0 (+0.754 ns) | release-1.3 |
+| hold, every corner and mode | >= 0 | +0.052 ns (+0.041 ns) | release-1.3 |
+| slew, load and fanout | Liberty's and the SDC's limits, fanout 8 | no miss at any corner | release-1.3 |
+| clock-pin slew | <= 150 ps at the typical corner | 116.8 ps (115.9 ps) | release-1.3 |
+| port registers against the mean clock arrival | 2% of the period or 300 ps (500 with macros) | passes, 0.246 ns worst (0.285 ns) | release-1.3 |
+| port registers at their pins | within 150 um | **missed by 3 um on one register**: medians 45, 55, 28 and 84 um and farthest 112, 99, 150 and 153 um for E-band, microwave, egress and configuration (`u_cfg_port.cfg_out_data[0]` at `cfg_out_ready`) | release-1.3 |
+| DRC, LVS, antenna, routing | no item | pass, no DRC item in any deck | release-1.3 |
+| static IR drop | 3% per rail | 0.222% (2.66 mV) | release-1.3 |
+| final utilization | reported | 58.29% (52.40% at the start; 58.10% and 52.36%) | release-1.3 |
+| merger loop in one cycle | slack >= 0 | met, inside the setup figure above | release-1.3 |
 | sustained throughput at the capped load | >= 99.9% | 100% | bench `workload` |
 | E-band latency without contention | <= 8 cycles | 6 cycles | bench `latency` |
-| outline | 3:2, 3,995,000 to 4,000,000 um2 | 2449.44 x 1632.96 um (3,999,837 um2), unchanged | work-cd33b3f |
-| clock insertion and skew, slow corner (project clock report) | aims: `clk_core` 1.6 ns and 0.30 ns, `clk_mw` 1.0 ns and 0.25 ns | `clk_core` 1.882 ns mean, 0.671 ns skew; `clk_mw` 1.424 ns, 0.263 ns (1.733, 0.597; 1.520, 0.272). Aims missed, see open items | work-cd33b3f |
-| SRAM clock lead, slow corner | 0.6 to 0.7 ns | `clk_core` 0.600 to 0.733 ns, `clk_mw` 0.566 to 0.677 ns | work-cd33b3f |
-| cells | about 31,000 (estimate) | 27,608 after synthesis at `HEAD_DEPTH` 12 (25,369); 40,380 placed with scan, tree and repair | work-cd33b3f |
-| signal layers | Metal1 to Metal5 | Metal1 to Metal5, nothing on TopMetal2 | work-cd33b3f |
+| outline | 3:2, 3,995,000 to 4,000,000 um2 | 2449.44 x 1632.96 um (3,999,837 um2), unchanged | release-1.3 |
+| clock insertion and skew, slow corner (project clock report) | aims: `clk_core` 1.6 ns and 0.30 ns, `clk_mw` 1.0 ns and 0.25 ns | `clk_core` 1.843 ns mean, 0.551 ns skew; `clk_mw` 1.445 ns, 0.326 ns (1.882, 0.671; 1.424, 0.263). Aims missed, see open items | release-1.3 |
+| SRAM clock lead, slow corner | 0.6 to 0.7 ns | `clk_core` 0.599 to 0.750 ns, `clk_mw` 0.608 to 0.698 ns | release-1.3 |
+| cells | about 31,000 (estimate) | 27,693 after synthesis at `HEAD_DEPTH` 12 (27,608); 41,039 placed with scan, tree, repair and 946 spares | release-1.3 |
+| signal layers | Metal1 to Metal5 | Metal1 to Metal5, nothing on TopMetal2 | release-1.3 |
 | coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off `coverage` |
 | mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 20 of 20; survivors listed in open items | sign-off `mutants` |
+
+## Spare cells
+
+The base carries 35 gate groups, one in every 300 by 300 um tile with at
+least 150 logic cells, each of four `nand2_1`, four `nor2_1`, four `inv_1`,
+two `mux2_1`, two `a21oi_1`, two `o21ai_1`, one `xor2_1` and one `buf_4` with
+two tiehi and four tielo of its own, and 24 spare flip-flops in pairs (two
+pairs in each of the configuration registers, tracker, mode controller,
+merger and egress, one in each microwave ingress). Together 946 cells,
+2.31% of the placed cells and 1.41% of their area (9,620 um2); the
+flip-flops' clock takes about 0.093 mW at 120 MHz (`make spare-report`,
+run release-1.3). The plan's section on spare cells gives the rules, and
+`make check-floorplan` holds every spare to them.
 
 ## Targets and results, revision A at 133.3 MHz
 
 The same closing database, signed off by `signoff/cliffrose_acm_133.toml`
 with `clk_core` at 7.5 ns in its design file and its functional mode. Figures
-from run work-cd33b3f.
+from run release-1.3.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup, slow corner with OCV, both modes | WNS >= 0 | **-0.079 ns, 1 of 12,258 endpoints** (`u_egress.captured_stream[0]` to `u_egress.m_axis_tdata[60]`), pending; release 1.1's layout read -0.604 ns on 555 endpoints | work-cd33b3f |
-| hold, every corner and mode | >= 0 | +0.041 ns | work-cd33b3f |
-| every other check (slew, clocks, ports, DRC, LVS, IR drop, bench, gate-level simulation) | as at 120 MHz | pass; IR drop 0.182% | work-cd33b3f |
-| power at 7.5 ns, sustained workload | reported, no goal | 42.46 mW, of which the clock network 9.85 mW | work-cd33b3f |
+| setup, slow corner with OCV, both modes | WNS >= 0 | +0.016 ns, TNS 0 (-0.079 ns on one endpoint in release 1.2) | release-1.3 |
+| hold, every corner and mode | >= 0 | +0.052 ns | release-1.3 |
+| every other check (slew, clocks, ports, DRC, LVS, IR drop, bench, gate-level simulation) | as at 120 MHz | pass | release-1.3 |
+| power at 7.5 ns, sustained workload | reported, no goal | 42.60 mW | release-1.3 |
 | sustained throughput, E-band latency | >= 99.9%, <= 8 cycles | 100%, 6 cycles (bench at 7.5 ns) | bench `workload`, `latency` |
-| port paths at their budgets (worst of each interface) | slack >= 0 | see runs/speed-grade.rst (`make port-slack-grades`) | work-cd33b3f |
+| microwave room paths (freed and pop counts into `A_MEN`), `clk_mw` | slack >= 0 | +0.176 ns at global routing, +0.693 ns on sign-off's extraction (mw1 freed count both times) | release-1.3 |
 
 ## Targets and results, revision B
 
 Revision B is an ECO on revision A's closure database: the egress pins on
 the north edge, microwave budgets of 5.5 ns and egress budgets of 4.2 ns,
-the clock tree frozen, at 120 MHz. Figures from run work-cd33b3f (the ECO on
+the clock tree frozen, at 120 MHz. Figures from run release-1.3 (the ECO on
 that run's revision A).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| power, sustained workload, typical corner | at most 39.4 mW | 39.01 mW, of which the clock network 9.06 mW (38.35 mW) | work-cd33b3f |
-| disturbance (added, resized and moved cells over the start's) | at most 4% | 0.354% (3 added, 2 resized, 138 moved, 0 removed; sign-off's count) | work-cd33b3f |
-| frozen clock tree, logic, ports, outline, pins, pin order | unchanged except the egress pins | pass | work-cd33b3f |
-| moved egress registers on their clock leaves and scan positions | all | 68 of 68 (`make revb-checks`) | work-cd33b3f |
-| equivalence with the frozen RTL and its netlist | pass | pass (freeze cd33b3f) | work-cd33b3f |
-| setup, slow corner with OCV, both modes | WNS >= 0 | +0.232 ns, TNS 0 | work-cd33b3f |
-| hold, every corner and mode | >= 0 | +0.041 ns | work-cd33b3f |
-| DRC, LVS, antenna, routing, static IR drop | as revision A | pass; IR drop 0.182% | work-cd33b3f |
+| power, sustained workload, typical corner | at most 39.4 mW | 39.09 mW, of which the clock network 9.26 mW (39.01 mW) | release-1.3 |
+| disturbance (added, resized and moved cells over the start's) | at most 4% | 0.367% (2 added, 9 resized, 140 moved, 1 removed; sign-off's count) | release-1.3 |
+| frozen clock tree, logic, ports, outline, pins, pin order | unchanged except the egress pins | pass | release-1.3 |
+| moved egress registers on their clock leaves and scan positions | all | 68 of 68 (`make revb-checks`) | release-1.3 |
+| equivalence with the frozen RTL and its netlist | pass | pass (freeze 674aa6e) | release-1.3 |
+| setup, slow corner with OCV, both modes | WNS >= 0 | +0.318 ns, TNS 0 (+0.232 ns) | release-1.3 |
+| hold, every corner and mode | >= 0 | +0.052 ns | release-1.3 |
+| DRC, LVS, antenna, routing, static IR drop | as revision A | pass; IR drop 0.222% | release-1.3 |
 | sustained throughput, E-band latency | >= 99.9%, <= 8 cycles | 100%, 6 cycles | bench |
 
-The hand-off views of both revisions are built by `make views` (one openroad
-session a corner for the timing models), with revision A's functional
-constraints for each grade. *Integration notes* give their figures.
+## Targets and results, revision A1
+
+Revision A1 is one change request made in metal alone on revision A's
+closing database: `STATUS[24]` becomes the sticky `fast_fade` bit and `ID`
+reads 0x41434D02 (*Interface of cliffrose-acm*, section *Revision A1*). It
+is signed off at both grades by `signoff/cliffrose_acm_a1.toml` and
+`signoff/cliffrose_acm_a1_133.toml`, which include revision A's locked
+limits. Figures from run release-1.3.
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| base layers | every cell, master and place, fill included, unchanged | pass (sign-off's frozen check: 0 cells added, removed, resized or moved); 45 nets rerouted | release-1.3 |
+| layers above Metal5, pins, pin order, outline, clock tree | unchanged | pass | release-1.3 |
+| equivalence with the patched RTL's synthesis | pass | pass | release-1.3 |
+| setup, slow corner with OCV, both modes | WNS >= 0 | +0.693 ns at 120 MHz, +0.016 ns at 133.3 MHz, TNS 0; the new paths keep +0.220 ns or more at 7.5 ns (`make a1-paths`) | release-1.3 |
+| hold, every corner and mode | >= 0 | +0.051 ns | release-1.3 |
+| power at 120 MHz, sustained workload | at most 39.4 mW | 38.82 mW, of which the clock network 9.16 mW; 42.60 mW at 133.3 MHz | release-1.3 |
+| every other check of revision A (DRC, LVS, IR drop, slew, clocks, ports, bench and gate-level simulation of the patched bench) | as revision A | pass; IR drop 0.222% | release-1.3 |
+| coverage and mutants of the patched RTL | as revision A | 100% of lines, 99.5% of branches; 27 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
+| spares used | reported | 16 spare gates in three groups and one spare flip-flop; the tie pairs of version bits 0 and 1 | release-1.3 |
+
+The hand-off views of all three revisions are built by `make views` (one
+openroad session a corner for the timing models), with revision A's
+functional constraints for each grade. *Integration notes* give their
+figures.
 
 The planned size of about 31,000 cells was an estimate. With every unit of
 the plan at full size, synthesis gives 27,608 cells at `HEAD_DEPTH` 12, the
@@ -135,27 +165,39 @@ period, read for each grade, with `tests/cases/long_crossing_bound.sdc`
 rejected), `signoff run --early` of each grade on the placed database, and the
 floorplan check (outline, starting utilization, macro bands and orientation,
 halos, pin sides, routing layers, and the scan chains: count, clock of each
-chain, lengths, no chain ending on a synchronizer's first stage) with the
+chain, lengths, no chain ending on a synchronizer's first stage, and the
+spare cells and version pairs) with the
 broken cases under `tests/cases` that each check must reject.
 
-`make signoff` rebuilds both revisions from a clean checkout and signs off
-revision A at both grades: revision A's
-flow to GDS (variant `base`, with the port registers held at their pins in
-placement by `flow/port_registers.tcl` and both clock trees built by
-`flow/clock_tree.tcl`), its closure round, which repairs on sign-off's
-extraction and routes incrementally (`make eco`, variant `closure`), and
-`signoff run` of both grades on the closure variant, which run in the background while
-make goes on with the project's own checks of the closure database (`make
-project-checks`: scan shift through every chain, the four-state run, the
-floorplan and scan check, starting and final utilization, insertion delay,
-skew, SRAM lead and clock fanout of each clock, port-register distances,
-eb0's DROPPED counter carried past 2^24) and with revision B: sign-off's
-extraction of the closure database, the ECO (`eco/revb.tcl`), its GDS, its
-checks (`make revb-checks`) and `signoff run
-signoff/cliffrose_acm_revb.toml`. `make revb` alone does revision B after
-revision A. `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv from a working run. The flow closes at 7.5 ns (`constraints/flow.sdc` sets `CORE_PERIOD`); our own scripts that read `constraints/func.sdc` take `CORE_PERIOD` from make (7.5 unless given).
+`make signoff` rebuilds every revision from a clean checkout and signs off
+each: revision A's flow to GDS (variant `base`, with the port registers held
+at their pins in placement by `flow/port_registers.tcl`, the spare cells and
+version pairs placed by `flow/spare_cells.tcl` after global placement, and
+both clock trees built by `flow/clock_tree.tcl`), its two closure rounds,
+which repair on sign-off's extraction and route incrementally (`make eco`,
+variant `closure`), and `signoff run` of both grades on the closure variant,
+which run in the background while make goes on with the project's own
+checks of the closure database (`make project-checks`: scan shift through
+every chain, the four-state run, the floorplan and scan check with the
+spares, starting and final utilization, insertion delay, skew, SRAM lead
+and clock fanout of each clock, port-register distances, the spare report,
+eb0's DROPPED counter carried past 2^24), then sign-off's extraction of the
+closure database and the microwave room paths on it (`make room-paths`),
+revision B (the ECO `eco/revb.tcl`, its GDS, `make revb-checks` and its
+sign-off) and revision A1 (`make a1`: the patched RTL's synthesis, the
+change's terms found by function in the closing netlist by
+`scripts/find_nets.py`, the metal-only change `eco/a1.tcl` and its GDS;
+`make a1-checks`: scan shift and the clock report on its layout; sign-off of
+both grades; `make a1-paths`: its new paths at both grades). `make
+signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv from a working run.
+The flow closes at 7.5 ns (`constraints/flow.sdc` sets `CORE_PERIOD`); our
+own scripts that read `constraints/func.sdc` take `CORE_PERIOD` from make
+(7.5 unless given).
 
-Other targets: `make views` (the hand-off views of both revisions into
+Other targets: `make a1-bench` (revision A1's patched bench, coverage and
+mutants, and its bench at 7.5 ns), `make find-nets-cases` (the net finder
+rejects a register that does not exist and reports a term no net carries),
+`make views` (the hand-off views of all three revisions into
 build/views, checked against each revision's pin order by
 `scripts/check_views.py`; `make views-cases` shows the check fail on broken
 views), `make revb` (revision B), `make revb-cases` (each revision B check fails on
@@ -188,39 +230,32 @@ and a record of each run that decided something.
 
 ## Open items
 
-`signoff/pending` holds one row: the 133.3 MHz grade's setup. Weaknesses and
-what was not done:
+`signoff/pending` holds one row, `spare-entries`, with a reason starting
+'tool:': sign-off's structure and equivalence checks pass the spare cells
+with no entry at all, and an `[[allow]]` entry that names them fails as
+matching no finding, so the spares cannot be accepted only through entries
+that name them. The floorplan and scan check stands in (every spare input
+tied, every output open, every spare flip-flop on an ungated leaf, in a
+chain and on its domain's reset, eight complete version pairs). Weaknesses
+and what was not done:
 
-- **The 133.3 MHz grade misses setup on one endpoint by 0.079 ns** (run
-  work-cd33b3f): `u_egress.captured_stream[0]` to `u_egress.m_axis_tdata[60]`,
-  through a `nand2_1` and an `a22oi_1` that drive 121 and 79 fF from the
-  capture registers at the SRAM pins across the spine into the egress. The
-  platform holds every resize to the cell's footprint, so repair could only
-  buffer. The closure round reads this path at +0.066 ns in its own session
-  (three corners loaded, sign-off's SPEF), where sign-off and a one-corner
-  session read -0.079 ns, so it never repairs it; a second round from the
-  closure database read the same +0.066 ns. Three attempts at the grade were
-  made: the flow alone at 7.5 ns (run work-d47656b, -0.292 ns on 155
-  endpoints), branch balancing of the clock trees (dropped, run record
-  clock-balance), and the RTL restructures of release 1.2 (run
-  work-cd33b3f, one endpoint). After release 1.2, main carries a second
-  closure round (`make eco`: round 1 into variant `closure1`, round 2 from
-  sign-off's extraction of it with resizes free to change footprint and one
-  pass). Run on the working database of run work-cd33b3f it resized the
-  `a22oi_1`, and sign-off's timing of the result read +0.118 ns setup and
-  +0.050 ns hold at 7.5 ns with every electrical and clock check passing. No
-  full `make signoff` has run with it, so runs/signoff.csv and the pending
-  row are still those of release 1.2; the next run must renew both.
+- One configuration port register, `u_cfg_port.cfg_out_data[0]`, stands
+  153 um from `cfg_out_ready`, 3 um beyond the 150 um the project holds port
+  registers to (project clock report, run release-1.3). Its path meets the
+  port budget at both grades.
 - The clock aims are missed: `clk_core` has a mean insertion delay of
-  1.882 ns and a skew of 0.671 ns against 1.6 and 0.30, and `clk_mw` 1.424
-  and 0.263 ns against 1.0 and 0.25 (project clock report, slow corner, run
-  work-cd33b3f). A balancing step met neither aim after legalization and read
-  worse at global routing (runs/clock-balance.rst). The `clk_mw` SRAM lead
-  reaches down to 0.566 ns against the aim of 0.6.
-- The Gray decode of the microwave freed count into the mw0 buffer's write
-  enable is a long `clk_mw` path (+0.001 ns at 10 ns in run work-d47656b,
-  -1.56 ns where global routing could not buffer, +0.430 ns in release 1.1).
-  It met in run work-cd33b3f, and its margin follows placement.
+  1.843 ns and a skew of 0.551 ns against 1.6 and 0.30, and `clk_mw` 1.445
+  and 0.326 ns against 1.0 and 0.25 (project clock report, slow corner, run
+  release-1.3). A balancing step met neither aim after legalization and read
+  worse at global routing (runs/clock-balance.rst). The `clk_core` SRAM lead
+  reaches 0.750 ns against the aim of 0.7 (eb0's descriptor SRAM).
+- The 133.3 MHz grade closes with +0.016 ns of setup, so there is almost no
+  margin left at that grade.
+- STATUS bit 24 was chosen for `fast_fade` from the read-data slack on the
+  first routed spare base, where it led (1.250 ns against 1.248 ns for bit
+  17). On the closing database of release 1.3 bit 17 leads with 1.512 ns and
+  bit 24 keeps 1.345 ns, far more than its two added gates take, so the bit
+  was not moved (table in runs/spares-a1.rst).
 - The clock tree's sizing stop (FLW 984 when ten passes leave a buffer short)
   was not seen to fire on a broken input.
 - In revision B the egress registers move up to 650 um from their revision A
@@ -231,7 +266,12 @@ what was not done:
   `front_len + 1` bit 0 stuck at 1; the locked bench has no late pop of an
   odd length). No late pop with a queued successor occurs in the bench, so
   that case of the merger's stored order bits is covered only by their
-  assertions in the other cases and by construction.
+  assertions in the other cases and by construction. Revision A1's patched
+  bench leaves the same three.
+- A report that moves `q` below `snr_down` and `m` below the limit at once
+  leaves `fast_fade` open in revision A1's reference model, since the step
+  can be taken on `q` a cycle before `m` follows. The bench checks the
+  case with `m` below the limit before the step only.
 - The flow's own estimates read long nets across the SRAM bands short of
   sign-off's extraction, which is why the closure round reads sign-off's
   SPEF; the gap was not traced further.
