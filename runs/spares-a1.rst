@@ -181,8 +181,9 @@ Verdicts of the release run, as printed::
 each with its own ``--out``, after the record was written:
 ``SIGNOFF PASS cliffrose_acm`` (29 passed), ``SIGNOFF PASS
 cliffrose_acm_133`` (29 passed) and ``SIGNOFF PASS cliffrose_acm_revb`` (30
-passed). The ``--release`` runs of revision A1 were not started before this
-record was written. ``make views`` on the same build passed check_views for
+passed). The ``--release`` runs of revision A1, started once its record was
+written, gave ``SIGNOFF PASS cliffrose_acm_a1`` and ``SIGNOFF PASS
+cliffrose_acm_a1_133`` (30 passed each). ``make views`` on the same build passed check_views for
 revisions A, B and A1.
 
 Make exited with status 2. Its last step, ``make a1-paths``, crashed
@@ -254,5 +255,5 @@ moved and 45 nets rerouted, and ``cells_removed`` reads 2 while the
 ``base_layers`` item (the same cells in the same places, fill included)
 passes. What those two cells are was not traced.
 
-Not done: the ``--release`` runs of revision A1, and a second clean
-``make signoff`` at the commit with the fixed ``a1-paths``.
+Not done: a second clean ``make signoff`` at the commit with the fixed
+``a1-paths``.

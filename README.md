@@ -23,7 +23,7 @@ column, the microwave ones in the south-east corner.
 
 **Status.** Release 1.3 gives the base layers spare cells (35 gate groups
 and 24 spare flip-flops) and a version byte made of tie-cell pairs, and
-makes revision A1, a change request in metal alone on that base. Every configuration is signed off: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of fc7b1f5 (run release-1.3) gave SIGNOFF PASS for revision A at 120 MHz and at 133.3 MHz, revision B, and revision A1 at both grades, and `signoff run --release` of revision A at both grades and of revision B passed on that build. The 133.3 MHz grade, open on one endpoint in release 1.2, closes with +0.016 ns. Make itself exited with status 2 after every sign-off had passed, because its last step, `make a1-paths`, crashed; that step is fixed and its figures were read again on the run's database (runs/spares-a1.rst). `signoff/pending` holds one row, a 'tool:' item on how sign-off accepts spare cells (see open items).
+makes revision A1, a change request in metal alone on that base. Every configuration is signed off: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of fc7b1f5 (run release-1.3) gave SIGNOFF PASS for revision A at 120 MHz and at 133.3 MHz, revision B, and revision A1 at both grades, and `signoff run --release` of every configuration passed on that build. The 133.3 MHz grade, open on one endpoint in release 1.2, closes with +0.016 ns. Make itself exited with status 2 after every sign-off had passed, because its last step, `make a1-paths`, crashed; that step is fixed and its figures were read again on the run's database (runs/spares-a1.rst). `signoff/pending` holds one row, a 'tool:' item on how sign-off accepts spare cells (see open items).
 The RTL of revision A is frozen at commit 674aa6e (plan section RTL
 freeze); revision A1's RTL is that RTL with `eco/a1/rtl.patch`.
 
