@@ -46,6 +46,8 @@ export LAYER_PARASITICS_FILE = $(ACM_FLOW)/setRC.tcl
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(ACM_FLOW)/floorplan.tcl
+# The die is ACM_DIE_STEPS steps of 10.08 x 6.72 um, frozen at RTL freeze.
+export ACM_DIE_STEPS = 243
 export ACM_UTILIZATION = 52
 export MAKE_TRACKS = $(ACM_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(ACM_FLOW)/fastroute.tcl
@@ -56,7 +58,12 @@ export ACM_PIN_ORDER = $(ACM_FLOW)/cliffrose_acm.pins
 export MACRO_PLACEMENT_TCL = $(ACM_FLOW)/macros.tcl
 export ACM_MACRO_HALO = 10
 export ACM_STREET = 60
+export ACM_STREET_N2 = $(ACM_STREET)
+export ACM_STREET_S2 = $(ACM_STREET)
+export ACM_CHANNEL = 150
 export ACM_EAST_COLUMN = 180
+export ACM_NORTH_PINS = east_column_west
+export ACM_SOUTH_PINS = east_column
 export PDN_TCL = $(ACM_FLOW)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(ACM_FLOW)/scan_replace.tcl
 export REMOVE_ABC_BUFFERS = 1
@@ -71,6 +78,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ACM_FLOW)/place_syncs.tcl
 export POST_GLOBAL_PLACE_TCL = $(ACM_FLOW)/post_global_place.tcl
+# Spare gate groups the floorplan check expects, one in every 300 um tile
+# with logic
+export ACM_SPARE_GROUPS = 35 45
 export POST_DETAIL_PLACE_TCL = $(ACM_FLOW)/post_place.tcl
 
 # Timing repair

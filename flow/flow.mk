@@ -5,11 +5,16 @@ $(error FLOW_HOME is not set; it must point at the OpenROAD-flow-scripts flow fo
 endif
 
 FLOW_WORK ?= $(CURDIR)/build/flow
-FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cliffrose_acm/base
+
+# Settings and flow variant: revision A's by default, the compact derivative's
+# with ACM_CONFIG=flow/compact.mk ACM_VARIANT=compact
+ACM_CONFIG ?= flow/config.mk
+ACM_VARIANT ?= base
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cliffrose_acm/$(ACM_VARIANT)
 
 # Yosys's ABC hangs without a terminal type or under a long TMPDIR.
 ORFS = TMPDIR=/tmp TERM=$${TERM:-dumb} $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
+	DESIGN_CONFIG=$(CURDIR)/$(ACM_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ACM_VARIANT)
 
 .PHONY: synth floorplan place check-placed check-placed-cases check-floorplan check-floorplan-cases
 .PHONY: cts grt route finish clock-report scan-shift scan-shift-cases
@@ -63,7 +68,7 @@ check-placed:
 			RUN_LOG_NAME_STEM=check_placed_func_$$period ACM_CHECK_SDC=constraints/func.sdc || exit 1; \
 	done
 
-FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/cliffrose_acm/base
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/cliffrose_acm/$(ACM_VARIANT)
 
 # Runs a check that must fail, and then looks for the expected finding in its log.
 # Arguments: log name, make arguments of the run, text expected after "FAIL:".
@@ -87,7 +92,7 @@ check-placed-cases:
 
 # Scan shift simulation of the final netlist against the stitch step's chain report
 SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
-SCAN_CHAINS = $(FLOW_WORK)/reports/ihp-sg13g2/cliffrose_acm/base/3_scan_chains.rpt
+SCAN_CHAINS = $(FLOW_WORK)/reports/ihp-sg13g2/cliffrose_acm/$(ACM_VARIANT)/3_scan_chains.rpt
 scan-shift:
 	scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(FLOW_WORK)/scan_shift
 
@@ -146,7 +151,7 @@ check-floorplan-cases:
 # variant 'closure', which is signed off. With slew, load and setup repaired
 # at global routing against the measured gap, two rounds are left for the
 # last misses. Each ends with the flow's own report and GDS of its variant.
-ECO_VARIANT = closure
+ECO_VARIANT ?= closure
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cliffrose_acm/$(ECO_VARIANT)
 ECO_RESULTS_DIR = $(FLOW_WORK)/results/ihp-sg13g2/cliffrose_acm
 .PHONY: eco eco-round
@@ -155,8 +160,9 @@ ECO_RESULTS_DIR = $(FLOW_WORK)/results/ihp-sg13g2/cliffrose_acm
 # ECO_ANY_FOOTPRINT (1: resizes may change a cell's footprint)
 ECO_ANY_FOOTPRINT ?= 0
 ECO_ROUNDS ?= 3
+ECO_SIGNOFF ?= signoff/cliffrose_acm.toml
 eco-round:
-	signoff run signoff/cliffrose_acm.toml -D variant=$(ECO_FROM) --only parasitics --out build/signoff/parasitics-$(ECO_FROM)
+	signoff run $(ECO_SIGNOFF) -D variant=$(ECO_FROM) --only parasitics --out build/signoff/parasitics-$(ECO_FROM)
 	test -s build/signoff/parasitics-$(ECO_FROM)/parasitics/slow_1p08V_125C.spef
 	test -s build/signoff/parasitics-$(ECO_FROM)/parasitics/typ_1p20V_25C.spef
 	test -s build/signoff/parasitics-$(ECO_FROM)/parasitics/fast_1p32V_m40C.spef
@@ -179,7 +185,7 @@ eco-round:
 # work-cd33b3f: +0.066 ns in the round's own reading, -0.079 ns in
 # sign-off's, on one egress path at 7.5 ns).
 eco:
-	$(MAKE) --no-print-directory -f flow/flow.mk eco-round ECO_FROM=base ECO_TO=$(ECO_VARIANT)1
+	$(MAKE) --no-print-directory -f flow/flow.mk eco-round ECO_FROM=$(ACM_VARIANT) ECO_TO=$(ECO_VARIANT)1
 	$(MAKE) --no-print-directory -f flow/flow.mk eco-round ECO_FROM=$(ECO_VARIANT)1 ECO_TO=$(ECO_VARIANT) ECO_ANY_FOOTPRINT=1 ECO_ROUNDS=1
 
 # Setup slack of one stage at the slow corner, for the correlation table

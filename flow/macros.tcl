@@ -31,8 +31,8 @@ if {[llength [dict keys $macros]] != 4} {
 # SRAM east by under one track so that its Metal2 pins sit on tracks.
 set rows {
     eb0 N1 R0 top    halo
-    eb1 N2 MX top    street
-    mw0 S2 R0 bottom street
+    eb1 N2 MX top    street_N2
+    mw0 S2 R0 bottom street_S2
     mw1 S1 MX bottom halo
 }
 foreach {stream band orientation edge spacing} $rows {
@@ -61,6 +61,12 @@ if {[lindex $spine 1] - [lindex $spine 0] < 100.0} {
     utl::error FLW 914 "The spine is under 100 um tall. The core is too short for the plan."
 }
 
+# The 110 E-band stream pins need 101.6 um of the west edge at two tracks
+# each, so the E-band channel must keep 27 rows.
+if {[dict get $plan channel] < 27 * [dict get $plan row_height] - 1e-6} {
+    utl::error FLW 915 [format "Channels of %.2f um are under 27 rows. The E-band pins would not fit." [dict get $plan channel]]
+}
+
 # Keep-outs
 # Rows are cut a halo away from every macro. Row pieces shorter than 80 um go
 # too, because a TopMetal1 strap of each supply crosses a row only every 75.6 um.
@@ -70,6 +76,10 @@ cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 80
 # Report
 foreach band {N1 eband_channel N2 spine S2 microwave_channel S1} {
     puts [format "Band %-17s %8.2f to %8.2f um" $band {*}[dict get $plan $band]]
+}
+foreach {stream band orientation edge spacing} $rows {
+    puts [format "Row %s: %.2f um of macros, gaps of %.2f um, ends at %.2f um, strip east of it %.2f um" $band \
+        [dict get $plan row_width] [dict get $plan $spacing] [dict get $plan row_end $band] [dict get $plan strip $band]]
 }
 foreach {stream band orientation edge spacing} $rows {
     foreach slot {even odd queue} {

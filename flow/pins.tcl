@@ -9,17 +9,7 @@ set plan [floorplan_bands $block]
 set die [$block getDieArea]
 set die_x1 [expr {[$die xMax] / $dbu}]
 set die_y1 [expr {[$die yMax] / $dbu}]
-lassign [dict get $plan east_column] column_x0 column_x1
-set column_middle [expr {($column_x0 + $column_x1) / 2}]
-
-# Stretches of each edge, in microns along it
-set stretches [dict create \
-    west,eband_channel [dict get $plan eband_channel] \
-    west,spine [dict get $plan spine] \
-    east,upper [list [lindex [dict get $plan N2] 0] [lindex [dict get $plan N1] 1]] \
-    east,lower [list [lindex [dict get $plan S1] 0] [lindex [dict get $plan S2] 1]] \
-    north,east_column_west [list $column_x0 $column_middle] \
-    south,east_column [list $column_x0 $column_x1]]
+set stretches [pin_stretches $block $plan]
 
 # Pins alternate between two layers on each edge. The track grid is 0.48 um
 # across and 0.42 um up.

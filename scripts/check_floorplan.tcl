@@ -8,7 +8,7 @@ proc fail {message} {
     puts "FAIL: $message"
 }
 
-foreach name {ACM_CHECK_ODB ACM_MACRO_HALO ACM_STREET ACM_EAST_COLUMN ACM_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+foreach name {ACM_CHECK_ODB ACM_SPARE_GROUPS ACM_MACRO_HALO ACM_STREET ACM_STREET_N2 ACM_STREET_S2 ACM_CHANNEL ACM_EAST_COLUMN ACM_NORTH_PINS ACM_SOUTH_PINS ACM_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         utl::error FLW 940 "$name is not set. Run this check through the flow's make targets."
     }
@@ -67,15 +67,16 @@ puts [format "Starting utilization %.2f%%, now %.2f%% with the placed cells and 
 
 # Macros
 # Each stream's row lies in its band, in its orientation, in the order buffer A,
-# buffer B, descriptor SRAM from the west edge. N2 and S2 leave streets of
-# 55 to 65 um, N1 and S1 no more than two halos. The east column keeps at
-# least 180 um free of macros and halos.
+# buffer B, descriptor SRAM from the west edge. N2 and S2 leave the streets of
+# their settings (place_macro may add up to a track), N1 and S1 no more than
+# two halos. The east column keeps ACM_EAST_COLUMN free of macros and halos.
 set expected {
     eb0 N1 R0 halo
-    eb1 N2 MX street
-    mw0 S2 R0 street
+    eb1 N2 MX street_N2
+    mw0 S2 R0 street_S2
     mw1 S1 MX halo
 }
+set column [expr {double($::env(ACM_EAST_COLUMN))}]
 if {[llength $macros] != 12} {
     fail "[llength $macros] macros, expected 12"
 }
@@ -107,18 +108,34 @@ foreach {stream band orientation spacing} $expected {
             }
         } else {
             set gap [expr {$x0 - $previous_x1}]
-            if {$spacing eq "street" && ($gap < 55.0 || $gap > 65.0)} {
-                fail [format "street of %.2f um west of %s, expected about 60" $gap $name]
+            if {$spacing ne "halo"} {
+                set street [dict get $plan $spacing]
+                if {$gap < $street - 0.01 || $gap > $street + 1.0} {
+                    fail [format "street of %.2f um west of %s, expected %s" $gap $name $street]
+                }
             }
             if {$spacing eq "halo" && ($gap < 0.0 || $gap > 2 * $halo)} {
                 fail [format "gap of %.2f um west of %s, expected at most two halos" $gap $name]
             }
         }
-        if {$x1 + $halo > $core_x1 - 180.0} {
-            fail [format "%s and its halo leave %.1f um of the east column, expected at least 180" $name [expr {$core_x1 - $x1 - $halo}]]
+        if {$x1 + $halo > $core_x1 - $column} {
+            fail [format "%s and its halo leave %.1f um of the east column, expected at least %s" $name [expr {$core_x1 - $x1 - $halo}] $::env(ACM_EAST_COLUMN)]
         }
         set previous_x1 $x1
     }
+    puts [format "Row %s ends at %.2f um with its halo, strip east of it %.2f um" $band [expr {$previous_x1 + $halo}] [expr {$core_x1 - $previous_x1 - $halo}]]
+}
+
+# Channels
+# Both channels have the setting's height, and never under 27 rows, because
+# the E-band channel's mouth carries the 110 E-band stream pins.
+foreach band {eband_channel microwave_channel} {
+    lassign [dict get $plan $band] band_y0 band_y1
+    set height [expr {$band_y1 - $band_y0}]
+    if {$height < 27 * [dict get $plan row_height] - 0.001} {
+        fail [format "%s is %.2f um tall, under 27 rows" $band $height]
+    }
+    puts [format "Band %s %.2f um tall" $band $height]
 }
 
 # Keep-outs
@@ -143,17 +160,22 @@ foreach inst $macros {
 }
 
 # Pins
-# Each interface has its edge, its stretch of that edge and its layers.
-lassign [dict get $plan east_column] column_x0 column_x1
-set column_middle [expr {($column_x0 + $column_x1) / 2}]
+# Each interface has its edge, its stretch of that edge and its layers. The
+# north and south interfaces take the stretches that the settings name.
+set stretches [pin_stretches $block $plan]
+foreach {edge setting} {north ACM_NORTH_PINS south ACM_SOUTH_PINS} {
+    if {![dict exists $stretches $edge,$::env($setting)]} {
+        utl::error FLW 942 "$setting names $::env($setting), which is no stretch of the $edge edge."
+    }
+}
 set spine [dict get $plan spine]
 set pin_rules [list \
     {^(eb0|eb1)_}                   west  [dict get $plan eband_channel] \
     {^(eb_rpt|eb_cmd)_}             west  $spine \
     {^m_axis_}                      east  [list [lindex $spine 1] $core_y1] \
     {^(scan_en|test_mode|scan_in|scan_out)} east [list $core_y0 [lindex $spine 0]] \
-    {^(cfg_|clk_core$|rst_core_n$)} north [list $column_x0 $column_middle] \
-    {^(mw0|mw1|mw_rpt|mw_cmd)_|^clk_mw$|^rst_mw_n$} south [list $column_x0 $column_x1]]
+    {^(cfg_|clk_core$|rst_core_n$)} north [dict get $stretches north,$::env(ACM_NORTH_PINS)] \
+    {^(mw0|mw1|mw_rpt|mw_cmd)_|^clk_mw$|^rst_mw_n$} south [dict get $stretches south,$::env(ACM_SOUTH_PINS)]]
 set edge_layers {north {Metal2 Metal4} south {Metal2 Metal4} east {Metal3 Metal5} west {Metal3 Metal5}}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -543,8 +565,9 @@ foreach inst [$block getInsts] {
         dict lappend groups $group [list $inst $cell]
     }
 }
-if {[dict size $groups] < 35 || [dict size $groups] > 45} {
-    fail "[dict size $groups] spare gate groups, expected 35 to 45"
+lassign $::env(ACM_SPARE_GROUPS) fewest most
+if {[dict size $groups] < $fewest || [dict size $groups] > $most} {
+    fail "[dict size $groups] spare gate groups, expected $fewest to $most"
 }
 
 set spares {}

@@ -1,0 +1,37 @@
+# OpenROAD-flow-scripts settings of the compact derivative (flow variant
+# compact): revision A's settings, with the outline, bands and pins of the
+# smaller die
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Runs beside revision A's flow in make signoff, so the two share the cores.
+export NUM_CORES = 6
+
+# Floorplan
+# 227 steps give 2288.16 x 1525.44 um, the largest die on revision A's grid
+# under the derivative's limit. The starting utilization is what revision A's
+# netlist gives in that core.
+export ACM_DIE_STEPS = 227
+export ACM_UTILIZATION = 60.2
+export ACM_PIN_ORDER = $(ACM_FLOW)/cliffrose_acm_compact.pins
+export ACM_NORTH_PINS = east_of_N1
+export ACM_SOUTH_PINS = east_of_S1
+
+# Streets sized from the nets that cross each row, at about 3.3 usable
+# vertical tracks per um on Metal2 and Metal4: about 245 over N2, 150 over S2.
+export ACM_STREET_N2 = 45
+export ACM_STREET_S2 = 30
+export ACM_CHANNEL = 151.2
+
+# The narrowest strip east of a row is N2's, 91.31 um.
+export ACM_EAST_COLUMN = 91
+
+# Placement
+# The cells fill about 27% of the rows left to them here, against 21% in
+# revision A, and the target density stays at twice the fill.
+export PLACE_DENSITY = 0.55
+
+# The spare step's tile rule gave 37 groups on the trial placement, more
+# than the 30 estimated from the tile count, because the denser spine and
+# strips put logic into more tiles.
+export ACM_SPARE_GROUPS = 30 45
