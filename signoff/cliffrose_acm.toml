@@ -145,3 +145,8 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 3.333]
 output_ns = [0.0, 3.333]
+
+# Late pops on mw1
+[[extra_bench]]
+top = "acm_late_pop_tb"
+files = ["tb/acm_reference_model.sv", "tests/late_pop/acm_late_pop_tb.sv"]
