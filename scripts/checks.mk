@@ -83,3 +83,32 @@ drc-decks-case:
 	grep -q "^FAIL: extra1: the log has no 'completed in' line" $(DRC_DECKS_CASE)/table.log \
 		|| { echo "drc_decks.py failed without naming extra1"; exit 1; }
 	@echo "drc_decks.py rejected the deck that did not end"
+
+# Four-state run of a routed netlist, with the bench of the RTL run
+# XSTATE_NETLIST is not exported, because make xstate would read it from its
+# environment and run the netlist instead of the RTL.
+XSTATE_NETLIST ?= $(FINAL_NETLIST)
+XSTATE_NETLIST_BUILD ?= build/xstate/netlist
+unexport XSTATE_NETLIST
+.PHONY: xstate-netlist xstate-netlist-case
+xstate-netlist:
+	XSTATE_NETLIST=$(XSTATE_NETLIST) XSTATE_BUILD=$(XSTATE_NETLIST_BUILD) scripts/xstate.sh
+
+# The run must fail on two copies of the netlist with a reset tied off: the
+# core reset synchronizer's output, and the reset pin of one mw_cmd_epoch flop
+define xstate_netlist_case
+	mkdir -p $(XSTATE_NETLIST_BUILD)/$(1)
+	sed -f tests/cases/$(1).sed $(XSTATE_NETLIST) > $(XSTATE_NETLIST_BUILD)/$(1)/6_final.v
+	if cmp -s $(XSTATE_NETLIST) $(XSTATE_NETLIST_BUILD)/$(1)/6_final.v; then \
+		echo "$(1): the sed script changed nothing"; exit 1; fi
+	if XSTATE_NETLIST=$(XSTATE_NETLIST_BUILD)/$(1)/6_final.v XSTATE_BUILD=$(XSTATE_NETLIST_BUILD)/$(1) scripts/xstate.sh; then \
+		echo "$(1): the check passed the broken netlist"; exit 1; fi
+	grep -q "^XSTATE FAIL: unknown control outputs" $(XSTATE_NETLIST_BUILD)/$(1)/run.log && \
+		grep -q "^UNKNOWN $(2) " $(XSTATE_NETLIST_BUILD)/$(1)/run.log || \
+		{ echo "$(1): the check failed without finding $(2) unknown"; exit 1; }
+endef
+
+xstate-netlist-case:
+	$(call xstate_netlist_case,xstate_core_reset_tied,eb_cmd_valid)
+	$(call xstate_netlist_case,xstate_epoch_reset_tied,mw_cmd_epoch)
+	@echo "xstate rejected both netlists with a reset tied off"
