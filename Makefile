@@ -15,6 +15,7 @@ PLACED_DB = build/flow/results/ihp-sg13g2/cliffrose_acm/base/3_place.odb
 include flow/flow.mk
 include scripts/checks.mk
 include flow/compact_flow.mk
+include scripts/compact_sources.mk
 -include model/model.mk
 -include eco/eco.mk
 -include eco/a1.mk
