@@ -18,13 +18,20 @@ export ACM_NORTH_PINS = east_of_N1
 export ACM_SOUTH_PINS = east_of_S1
 
 # Streets sized from the nets that cross each row, at about 3.3 usable
-# vertical tracks per um on Metal2 and Metal4: about 245 over N2, 150 over S2.
+# vertical tracks per um on Metal2 and Metal4. The trial placement counted
+# 267 nets over N2 and 206 over S2, and its global route filled the 30 um
+# streets of S2 to 96 and 100%, so S2 gets 40 um (about 78%). N2 stays at
+# 45 um (86 and 91% at the trial, as revision A's busiest street), because
+# wider streets would narrow the densest strip, the one beside N2.
 export ACM_STREET_N2 = 45
-export ACM_STREET_S2 = 30
+export ACM_STREET_S2 = 40
 export ACM_CHANNEL = 151.2
 
 # The narrowest strip east of a row is N2's, 91.31 um.
 export ACM_EAST_COLUMN = 91
+
+# Global routing
+export ACM_GRT_REMOVE_CHAINS = 1
 
 # Placement
 # The cells fill about 27% of the rows left to them here, against 21% in

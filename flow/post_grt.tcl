@@ -1,4 +1,22 @@
-# Worst paths after the flow's repair at global routing, and antenna repair
+# Rebuffer chains, worst paths and antenna repair after the flow's repair at global routing
+
+# The flow's setup repair here can string dozens of rebuffer cells on a side
+# path and then fail on it, as after the tree (-0.277 ns through 40 buf_1 in
+# 30 um on the compact derivative's trial). Where the variant asks for it, the
+# chains are taken out and setup is repaired again without new buffering.
+# Revision A's layout is released as it is, so its variant leaves them.
+if {$::env(ACM_GRT_REMOVE_CHAINS)} {
+    source [file join [file dirname [info script]] rebuffer_chains.tcl]
+    global_route -start_incremental
+    if {[remove_rebuffer_chains]} {
+        estimate_parasitics -global_routing
+        repair_timing_helper -setup -sequence unbuffer,sizeup,swap,clone,split
+        repair_timing_helper -hold
+    }
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
 
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3

@@ -15,8 +15,9 @@ set plan [floorplan_bands $block]
 lassign [dict get $plan core] core_x0 core_y0 core_x1 core_y1
 set halo [dict get $plan halo]
 
-# Macro rows as placed: the gaps between neighbours and the strip east of
-# the last one, halos included in the macros
+# Macro rows as placed: the streets between neighbours and the strip east
+# of the last one. Routing may use the halos, so the regions run from macro
+# edge to macro edge, while cell density counts the rows left beside them.
 set rows {eb0 N1 eb1 N2 mw0 S2 mw1 S1}
 foreach {stream band} $rows {
     set boxes {}
@@ -32,13 +33,13 @@ foreach {stream band} $rows {
     }
     set regions {}
     for {set index 1} {$index < 3} {incr index} {
-        set street_x0 [expr {[lindex $boxes [expr {$index - 1}] 1] + $halo}]
-        set street_x1 [expr {[lindex $boxes $index 0] - $halo}]
+        set street_x0 [lindex $boxes [expr {$index - 1}] 1]
+        set street_x1 [lindex $boxes $index 0]
         if {$street_x1 > $street_x0} {
             lappend regions street$index [list $street_x0 $street_x1]
         }
     }
-    lappend regions strip [list [expr {[lindex $boxes 2 1] + $halo}] $core_x1]
+    lappend regions strip [list [lindex $boxes 2 1] $core_x1]
     dict set row_regions $band $regions
 }
 
