@@ -21,8 +21,21 @@ include scripts/compact_sources.mk
 -include eco/a1.mk
 -include scripts/views.mk
 
-# What CI runs on every landing
-ci: bench bench-133 xstate xstate-case place early early-133 check-floorplan check-floorplan-cases check-placed-cases
+# What CI runs on every landing. The compact derivative's placement runs
+# beside revision A's checks, and its own checks follow.
+.PHONY: ci-revision-a ci-compact compact-bench compact-early
+ci:
+	mkdir -p build
+	status=0; \
+	$(MAKE) --no-print-directory compact-place > build/ci-compact-place.log 2>&1 & compact_place=$$!; \
+	$(MAKE) --no-print-directory ci-revision-a || status=1; \
+	if ! wait $$compact_place; then status=1; tail -40 build/ci-compact-place.log; fi; \
+	$(MAKE) --no-print-directory ci-compact || status=1; \
+	exit $$status
+
+ci-revision-a: bench bench-133 xstate xstate-case place early early-133 check-floorplan check-floorplan-cases check-placed-cases
+
+ci-compact: compact-bench compact-early compact-check-floorplan compact-check-floorplan-cases compact-sources compact-sources-case
 
 # Lock, design description and testbench, with coverage and mutants
 bench:
@@ -42,16 +55,25 @@ early: $(PLACED_DB)
 early-133: $(PLACED_DB)
 	signoff run $(SIGNOFF_CONFIG_133) -j $(SIGNOFF_JOBS) --early $(PLACED_DB) --out build/signoff/early-133
 
+# The compact derivative: lock, design and bench, and the early checks on its placement
+COMPACT_PLACED_DB = build/flow/results/ihp-sg13g2/cliffrose_acm/compact/3_place.odb
+compact-bench:
+	signoff run $(COMPACT_SIGNOFF) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench-compact
+
+compact-early: $(COMPACT_PLACED_DB)
+	signoff run $(COMPACT_SIGNOFF) -j $(SIGNOFF_JOBS) --early $(COMPACT_PLACED_DB) --out build/signoff/early-compact
+
 # Every revision from a clean checkout: revision A's flow to GDS and its
 # closure rounds, revision B's ECO and revision A1's metal-only change on that
-# database, the project's own checks of what the command does not measure,
-# and the command on each revision at each grade.
+# database, the compact derivative's flow and closure rounds beside revision
+# A's (it needs no database of revision A), the project's own checks of what
+# the command does not measure, and the command on every configuration.
 # Revision A's sign-off at both grades runs beside revision B's ECO, which
 # reads only its own extraction of revision A (build/signoff/revb-start).
-# Revision B's sign-off runs beside revision A1's change, and revision A1's
-# two grades beside each other. Every check runs even when an earlier one
-# fails, and any failure fails make. Logs of the background runs are printed
-# at the end.
+# Revision B's sign-off runs beside revision A1's change, revision A1's two
+# grades beside each other, and the derivative's sign-off beside them once
+# its build is done. Every check runs even when an earlier one fails, and any
+# failure fails make. Logs of the background runs are printed at the end.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_FLAGS ?=
 SIGNOFF_A_LOG = build/signoff-cliffrose_acm.log
@@ -59,8 +81,14 @@ SIGNOFF_133_LOG = build/signoff-cliffrose_acm_133.log
 SIGNOFF_B_LOG = build/signoff-cliffrose_acm_revb.log
 SIGNOFF_A1_LOG = build/signoff-cliffrose_acm_a1.log
 SIGNOFF_A1_133_LOG = build/signoff-cliffrose_acm_a1_133.log
-signoff: finish eco
+SIGNOFF_COMPACT_LOG = build/signoff-cliffrose_acm_compact.log
+COMPACT_BUILD_LOG = build/compact-build.log
+signoff:
+	mkdir -p build
 	status=0; \
+	$(MAKE) --no-print-directory compact-build > $(COMPACT_BUILD_LOG) 2>&1 & compact_build=$$!; \
+	if ! $(MAKE) --no-print-directory finish eco; then \
+		wait $$compact_build; tail -40 $(COMPACT_BUILD_LOG); exit 1; fi; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_A_LOG) 2>&1 & revision_a=$$!; \
 	signoff run $(SIGNOFF_CONFIG_133) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_133_LOG) 2>&1 & grade_133=$$!; \
 	$(MAKE) --no-print-directory -k project-checks FINAL_ODB=$(ECO_RESULTS)/6_final.odb \
@@ -71,9 +99,17 @@ signoff: finish eco
 	$(MAKE) --no-print-directory a1 a1-checks || status=1; \
 	signoff run signoff/cliffrose_acm_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_A1_LOG) 2>&1 & revision_a1=$$!; \
 	signoff run signoff/cliffrose_acm_a1_133.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_A1_133_LOG) 2>&1 & grade_a1_133=$$!; \
-	for job in $$revision_a $$grade_133 $$revision_b $$revision_a1 $$grade_a1_133; do wait $$job || status=1; done; \
+	compact=; \
+	if wait $$compact_build; then \
+		signoff run $(COMPACT_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_COMPACT_LOG) 2>&1 & compact=$$!; \
+		$(MAKE) --no-print-directory compact-project-checks || status=1; \
+	else \
+		status=1; tail -40 $(COMPACT_BUILD_LOG); echo "the compact derivative's build failed" > $(SIGNOFF_COMPACT_LOG); \
+	fi; \
+	for job in $$revision_a $$grade_133 $$revision_b $$revision_a1 $$grade_a1_133 $$compact; do wait $$job || status=1; done; \
 	$(MAKE) --no-print-directory a1-paths || status=1; \
-	cat $(SIGNOFF_A_LOG) $(SIGNOFF_133_LOG) $(SIGNOFF_B_LOG) $(SIGNOFF_A1_LOG) $(SIGNOFF_A1_133_LOG); \
+	if [ -n "$$compact" ]; then $(MAKE) --no-print-directory compact-room-paths || status=1; fi; \
+	cat $(SIGNOFF_A_LOG) $(SIGNOFF_133_LOG) $(SIGNOFF_B_LOG) $(SIGNOFF_A1_LOG) $(SIGNOFF_A1_133_LOG) $(SIGNOFF_COMPACT_LOG); \
 	exit $$status
 
 clean:

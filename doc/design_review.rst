@@ -672,3 +672,91 @@ are to show each fix.
        on layers rests on sign-off's frozen check.
      - sign-off of revision A1 at both grades; the clock report on
        revision A1
+
+Findings on the compact derivative
+----------------------------------
+
+For release 1.4 the plan gained its section on the compact derivative. A
+team member with no part in the plan read that section against the
+requirements, the rest of the plan, the derivative's locked limits and the
+flow's floorplan, pin and routing scripts as built, and hunted faults
+against the derivative's budgets. Two serious and four minor faults were
+shown, each worked in numbers. No case was found against the static IR drop,
+the clock trees, the merger loop or the power goal. No run of the derivative
+exists yet, so the last column names the runs that are to show each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+   * - C1
+     - With the north and south pins kept in a 100 um east column, the 138
+       microwave pins over its south stretch are (100 - 10) / 137 = 0.66 um
+       apart and the 72 configuration pins over its west half 0.56 um. Both
+       are under the pin step's floor of two tracks (0.96 um), so the pin
+       step stops (FLW 925). Holding 0.96 um would take 141.5 um for the
+       microwave pins and a column of 156.3 um, which leaves streets of at
+       most 2.4 um at n = 225.
+     - serious
+     - The microwave pins spread over the south edge east of S1 (172.83 um
+       at n = 227, 1.19 um apart) and the configuration pins over the north
+       edge east of N1 (2.29 um apart), because the derivative keeps no
+       room for revision B. The floorplan check uses the same stretches.
+     - the derivative's pin step and floorplan check at its trial
+       placement, with the pitch of each stretch printed
+   * - C2
+     - About 245 nets cross N2, not 150. Each E-band head's bypass carries
+       about 50 of them, and descriptor read data and addresses, buffer read
+       addresses and enables, write and pop counts and status make up the
+       rest. Two 30 um streets give about 198 usable tracks after the flow's
+       derating of Metal2 and Metal4, so they would be 124% full, against
+       62% in revision A.
+     - serious
+     - Each row's streets are sized from its crossing count at about 3.3
+       usable tracks per um. N2 gets two of 45 um (about 82% full) and S2
+       two of 30 um (about 76%). At n = 227 that leaves 91.31 um beside N2
+       for the traffic east of the rows.
+     - crossing count per row from the netlist, and congestion by band at
+       the derivative's trial global routing, N2 first
+   * - C3
+     - The starting utilization was counted from 429,592 um2 of cells, the
+       area at freeze 9fc4c0a, before the later RTL changes. Revision A's
+       52.40% start at freeze 674aa6e gives 452,290 um2, so the derivative
+       starts higher than the section said.
+     - minor
+     - The utilization is counted from 452,290 um2 (about 60.2% at
+       n = 227), and the variant's target is set from the fixed outline.
+     - the derivative's floorplan log and floorplan check (starting
+       utilization)
+   * - C4
+     - The E-band channel has a floor. Its 110 west-edge pins need at least
+       109 x 0.84 + 10 = 101.6 um, so a channel cut to half its height
+       stops the pin step. The band script also fixed both channels at
+       150 um.
+     - minor
+     - The channels stay at least 27 rows (102.06 um) tall, and the channel
+       height is a setting of the variant.
+     - the derivative's pin step (the channel's floor)
+   * - C5
+     - The section took n = 225 with a larger outline to fall back on, but
+       n = 228 gives 3,521,271 um2, over the 3,500,000 um2 limit. n = 227 is
+       therefore the largest outline allowed, and nothing beyond it is left
+       to fall back on.
+     - minor
+     - The plan takes n = 227 and tries n = 225 only if the trial shows
+       room.
+     - the outline against the locked die-area goal, in sign-off of
+       ``cliffrose_acm_compact``
+   * - C6
+     - The section quoted an east column of 100 um against revision A's
+       180 um, while the free width beside N2, halo included, falls from
+       222.59 um in revision A to 101.15 um at n = 225 with 30 um streets.
+     - minor
+     - The plan quotes the strip east of each row (91.31 to 161.31 um at
+       n = 227, against 222.59 to 322.59 um in revision A).
+     - the derivative's floorplan log (strip widths)

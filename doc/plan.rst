@@ -1083,6 +1083,16 @@ Sign-off reports ``cells_added``, ``cells_removed``, ``cells_resized`` and
 ``nets_rerouted``. Equivalence compares the final netlist with the patched
 RTL's own synthesis (variant ``a1_synth``).
 
+Sign-off raises no finding on the spare cells themselves. On the routed
+base of release 1.3 (35 gate groups and 24 spare flip-flops) its structure
+and equivalence checks passed with no entry naming a spare, so there is
+nothing to accept through entries, and an entry that named them would match
+no finding. The floorplan and scan check (``scripts/check_floorplan.tcl``)
+holds the spares to their rules. Every spare input must be tied and every
+spare output left open, each spare flip-flop must hang on an ungated leaf,
+sit in a scan chain and take its own domain's reset, and the version cells
+must form eight complete pairs.
+
 Microwave room check
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -1105,3 +1115,309 @@ would just have fitted can be dropped, and that shows at the ports. The
 change is therefore made only with the interface specification's drop rule
 restated and the locked testbench passing (see *Design review*, section
 *Findings on spare cells and revision A1*, T3).
+
+Compact derivative
+------------------
+
+A second chip top has less room for the block, so release 1.4 adds a
+compact derivative of revision A that gives area back. It is level
+``cliffrose_acm_compact``, built as flow variant ``compact``. The RTL
+(frozen at 674aa6e), the netlist, the testbench, the clocks and modes, the
+port budgets, the pin sides, the layers, the spare cells and the version
+pairs are revision A's, and it runs at 120 MHz under revision A's power goal.
+``ID`` reads 0x41434D01, as in revision A. Revision B, revision A1 and the
+133.3 MHz grade stay on revision A's layout, and the derivative has no grade
+or revision of its own. Its locked limits are revision A's, except that the
+die must be at most 3,500,000 um2 (12.5% below revision A's 3,999,837 um2)
+and 3:2 within 0.1%.
+
+Only the outline and the floorplan differ, and the variant sets them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - revision A
+     - compact
+   * - die steps (``ACM_DIE_STEPS``)
+     - 243
+     - 227
+   * - starting utilization target (``ACM_UTILIZATION``)
+     - 52%
+     - 60.2%
+   * - streets of N2 (``ACM_STREET_N2``)
+     - 60 um
+     - 45 um
+   * - streets of S2 (``ACM_STREET_S2``)
+     - 60 um
+     - 30 um
+   * - channel height (``ACM_CHANNEL``)
+     - 150 um, snapped to 40 rows
+     - 151.2 um, 40 rows
+   * - east column kept free of macros (``ACM_EAST_COLUMN``)
+     - 180 um
+     - 91 um, the strip beside N2
+   * - north pins (``ACM_NORTH_PINS``)
+     - west half of the east column
+     - north edge east of N1
+   * - south pins (``ACM_SOUTH_PINS``)
+     - east column
+     - south edge east of S1
+   * - pin order file (``ACM_PIN_ORDER``)
+     - revision A's
+     - the derivative's, in revision A's order
+   * - placement density (``PLACE_DENSITY``)
+     - 0.50
+     - 0.55
+
+Outline
+~~~~~~~
+
+The die stays on revision A's grid of n steps of 10.08 x 6.72 um, so it is
+exactly 3:2 and on the routing track grid, and the core keeps the same
+margin of three rows on the site grid. The area limit sets n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - n
+     - die (um)
+     - die area (um2)
+     - core (um)
+     - starting utilization
+   * - 225
+     - 2268.00 x 1512.00
+     - 3,429,216
+     - 2244.96 x 1485.54
+     - 61.2%
+   * - 227
+     - 2288.16 x 1525.44
+     - 3,490,451
+     - 2265.12 x 1496.88
+     - 60.2%
+   * - 228
+     - 2298.24 x 1532.16
+     - 3,521,271 (over the limit)
+     - 2275.20 x 1504.44
+     - 59.7%
+   * - 243 (revision A)
+     - 2449.44 x 1632.96
+     - 3,999,837
+     - 2426.40 x 1606.50
+     - 52.4%
+
+n = 227 is the largest outline under the limit, 12.7% below revision A, and
+the plan takes it. The starting utilization counts 452,290 um2 of standard
+cells and 1,590,268 um2 of SRAMs over the core's 3,390,613 um2. The cell
+area is the one that gives revision A its 52.40% start at freeze 674aa6e,
+and the spares come later, after global placement. The smaller n = 225 is
+tried only if the trial at n = 227 shows room (see *Risk and the trial*).
+The outline is fixed at the trial placement and then taken as numbers, as
+revision A's is.
+
+Widths
+~~~~~~
+
+Each macro row is revision A's. It holds buffer A, buffer B and the
+descriptor SRAM from the core's west edge, 2073.81 um of macros in all. N1
+and S1 keep only their 10 um halos and end 2103.81 um from the core's west
+edge, which leaves 161.31 um east of them.
+
+N2 and S2 need streets so that the channels reach the spine, and we size
+them from the nets that cross each row. The flow's derating leaves about 3.3
+usable vertical tracks per um on Metal2 and Metal4. About 245 nets cross N2.
+Each E-band head's bypass carries about 50 of them, and the rest are
+descriptor read data and addresses, buffer read addresses and enables, write
+and pop counts and status. The microwave streams have no bypass, so only
+about 150 nets cross S2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - nets crossing
+     - streets (um)
+     - usable tracks
+     - full
+   * - N2
+     - about 245
+     - 2 x 45
+     - about 297
+     - about 82%
+   * - S2
+     - about 150
+     - 2 x 30
+     - about 198
+     - about 76%
+   * - N2 in revision A
+     - about 245
+     - 2 x 60
+     - about 396
+     - about 62%
+
+The strips east of the rows carry the traffic that goes round the rows,
+mainly the microwave read data on its way north to the egress, and they hold
+the configuration port. Row ends below include the east halo, and the
+floorplan log prints both figures for every row. The strip beside N2 is the
+narrowest, and we estimate it at about 69% of its derated capacity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - row end from the core's west edge (um)
+     - strip east of it (um)
+     - strip in revision A (um)
+   * - N1, S1
+     - 2103.81
+     - 161.31
+     - 322.59
+   * - N2
+     - 2173.81
+     - 91.31
+     - 222.59
+   * - S2
+     - 2143.81
+     - 121.31
+     - 252.59
+
+Heights
+~~~~~~~
+
+Bands snap to the 3.78 um rows. The 219.77 um SRAMs give macro bands of 59
+rows, and the four take 892.08 um, as in revision A. That leaves 604.80 um
+at n = 227. Each channel keeps revision A's 40 rows and the spine takes the
+rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band, north to south
+     - rows
+     - height (um)
+     - revision A (um)
+   * - N1
+     - 59
+     - 223.02
+     - 223.02
+   * - E-band channel
+     - 40
+     - 151.20
+     - 151.20
+   * - N2
+     - 59
+     - 223.02
+     - 223.02
+   * - spine
+     - 80
+     - 302.40
+     - 412.02
+   * - S2
+     - 59
+     - 223.02
+     - 223.02
+   * - microwave channel
+     - 40
+     - 151.20
+     - 151.20
+   * - S1
+     - 59
+     - 223.02
+     - 223.02
+   * - core
+     - 396
+     - 1496.88
+     - 1606.50
+
+A channel is cut only if the trial shows it under half full, and never
+below 27 rows (102.06 um). The 110 E-band stream pins at the mouth of the
+E-band channel need 109 x 0.84 + 10 = 101.6 um of the west edge, at two
+tracks apart and 5 um in from either end, and the macro step stops on a
+shorter channel. The egress queue and registers stay in the north-east
+corner beside N1, the configuration port below the north edge, and the
+microwave pin registers in the south-east corner beside S1.
+
+Pins
+~~~~
+
+An east column narrow enough to leave the streets would put the north and
+south pins closer than the pin step's floor of two tracks (0.96 um across).
+The derivative keeps no room for revision B's egress, so the configuration
+pins spread over the north edge east of N1 and the microwave pins over the
+south edge east of S1, each stretch running from the row's end to the die's
+corner. The derivative's pin order file names these stretches, the floorplan
+check uses the same ones, and the pin step prints every stretch's pitch.
+Every other interface keeps revision A's stretch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - count
+     - edge, stretch
+     - length (um)
+     - pitch (um)
+   * - E-band streams
+     - 110
+     - west, E-band channel
+     - 151.20
+     - 1.30
+   * - E-band reports and commands
+     - 36
+     - west, spine
+     - 302.40
+     - 8.35
+   * - egress
+     - 69
+     - east, N2 to the north edge
+     - 597.24
+     - 8.64
+   * - test
+     - 18
+     - east, S2 to the south edge
+     - 597.24
+     - 34.54
+   * - configuration, ``clk_core``, ``rst_core_n``
+     - 72
+     - north, east of N1
+     - 172.83
+     - 2.29
+   * - microwave streams, reports and commands, ``clk_mw``, ``rst_mw_n``
+     - 138
+     - south, east of S1
+     - 172.83
+     - 1.19
+
+The pitch is the stretch's length less 10 um, divided by the number of gaps
+between its pins. The floor is 0.96 um on the north and south edges and
+0.84 um on the east and west ones.
+
+Grid, trees, spares and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything else comes from revision A's scripts, run on the variant. The
+power grid keeps its strap pitch (TopMetal1 every 75.6 um, Metal5 over the
+SRAMs every 30 um). Sign-off's supply sources sit on the derivative's own
+TopMetal1 straps in revision A's pattern, every other strap of a net and
+every 151.2 um along it. The clock trees are built by the same script to the
+same aims, and the port registers are held at their pins as in revision A.
+The spare step places gate groups by tile, about 30 on the smaller die of 8
+by 6 tiles, and the same 24 spare flip-flops. The eight version pairs stand
+beside the configuration registers, and scan keeps its eight chains.
+
+Risk and the trial
+~~~~~~~~~~~~~~~~~~
+
+Wires get shorter in the spine and east of the rows, so we expect setup,
+clock insertion and power at or better than revision A's. The risk is
+density. The spine has about 31% less area for the same logic (302.40 x
+2265.12 um against 412.02 x 2426.40 um), and the strips east of the rows are
+half as wide as revision A's or less, while they still carry the microwave
+pins and pin registers, the egress and the configuration port.
+
+The trial settles it before any detailed routing. We count the nets that
+cross each row in the netlist and read congestion by band at the trial's
+global routing, N2 first, and the streets and channel heights are set from
+those figures. n = 225 is tried only if the N2 streets and the strip beside
+N2 come out under 60% of their derated capacity. At n = 225 that strip
+would be 71.15 um and the spine 291.06 um.

@@ -5,11 +5,14 @@ COMPACT_VARIANT = compact
 COMPACT_CLOSURE = compact_closure
 COMPACT_SIGNOFF = signoff/cliffrose_acm_compact.toml
 COMPACT_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cliffrose_acm/$(COMPACT_VARIANT)
+COMPACT_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/cliffrose_acm/$(COMPACT_CLOSURE)
 COMPACT_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk -f flow/compact_flow.mk \
 	ACM_CONFIG=flow/compact.mk ACM_VARIANT=$(COMPACT_VARIANT) \
-	ECO_VARIANT=$(COMPACT_CLOSURE) ECO_SIGNOFF=$(COMPACT_SIGNOFF)
+	ECO_VARIANT=$(COMPACT_CLOSURE) ECO_SIGNOFF=$(COMPACT_SIGNOFF) \
+	SCAN_SHIFT_DIR=$(FLOW_WORK)/scan_shift_$(COMPACT_VARIANT)
 
-.PHONY: compact-place compact-grt compact-finish compact-eco compact-check-floorplan
+.PHONY: compact-place compact-grt compact-finish compact-eco compact-build compact-check-floorplan
+.PHONY: compact-project-checks compact-room-paths
 .PHONY: compact-check-floorplan-cases compact-floorplan-cases compact-band-report band-report
 
 compact-place:
@@ -23,6 +26,31 @@ compact-finish:
 
 compact-eco:
 	$(COMPACT_FLOW) eco
+
+# The derivative to its closing database, without any database of revision A
+compact-build: compact-finish
+	$(MAKE) --no-print-directory compact-eco
+
+# The project's own checks of the closing database: scan shift through every
+# chain, the four-state run of its netlist, the floorplan and scan check,
+# clock insertion, skew, SRAM lead and port registers, and the spare report.
+# Every check runs past a failing one (make -k).
+compact-project-checks:
+	status=0; \
+	$(COMPACT_FLOW) scan-shift SCAN_NETLIST=$(COMPACT_FINAL)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory xstate-netlist XSTATE_NETLIST=$(COMPACT_FINAL)/6_final.v \
+		XSTATE_NETLIST_BUILD=build/xstate/netlist_compact || status=1; \
+	$(COMPACT_FLOW) check-floorplan FLOORPLAN_ODB=$(COMPACT_FINAL)/6_final.odb || status=1; \
+	$(COMPACT_FLOW) clock-report CLOCK_ODB=$(COMPACT_FINAL)/6_final.odb CLOCK_SPEF=$(COMPACT_FINAL)/6_final.spef \
+		CLOCK_TAG=closure_ || status=1; \
+	$(COMPACT_FLOW) spare-report SPARE_ODB=$(COMPACT_FINAL)/6_final.odb SPARE_SPEF=$(COMPACT_FINAL)/6_final.spef || status=1; \
+	if [ $$status = 0 ]; then echo "compact-project-checks: every check passed on $(COMPACT_FINAL)/6_final.odb"; fi; \
+	exit $$status
+
+# Microwave room paths on sign-off's extraction of the closing database
+compact-room-paths:
+	$(COMPACT_FLOW) room-paths ROOM_VARIANT=$(COMPACT_CLOSURE) \
+		ROOM_SPEF=build/signoff/cliffrose_acm_compact/parasitics/slow_1p08V_125C.spef
 
 COMPACT_FLOORPLAN_ODB ?= $(COMPACT_RESULTS)/3_place.odb
 compact-check-floorplan:

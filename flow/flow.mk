@@ -93,8 +93,9 @@ check-placed-cases:
 # Scan shift simulation of the final netlist against the stitch step's chain report
 SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 SCAN_CHAINS = $(FLOW_WORK)/reports/ihp-sg13g2/cliffrose_acm/$(ACM_VARIANT)/3_scan_chains.rpt
+SCAN_SHIFT_DIR ?= $(FLOW_WORK)/scan_shift
 scan-shift:
-	scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(FLOW_WORK)/scan_shift
+	scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SHIFT_DIR)
 
 # The simulation must reject a chain that is one flop short.
 scan-shift-cases:

@@ -38,6 +38,15 @@ VIEWS_CONSTRAINTS_revA1 ?= constraints
 VIEWS_PERIOD_revA1 = 8.333
 VIEWS_GRADE_SDC_revA1 = _func_133.sdc
 
+# The compact derivative, revision A's netlist and constraints in the smaller
+# outline, at 120 MHz only
+VIEWS_RESULTS_compact ?= build/flow/results/ihp-sg13g2/cliffrose_acm/compact_closure
+VIEWS_SIGNOFF_compact ?= signoff/cliffrose_acm_compact.toml
+VIEWS_SIGNOFF_OUT_compact ?= build/signoff/views-compact
+VIEWS_PINS_compact ?= flow/cliffrose_acm_compact.pins
+VIEWS_CONSTRAINTS_compact ?= constraints
+VIEWS_PERIOD_compact = 8.333
+
 # Liberty of each corner
 # The SRAMs' fast view is characterised at -55 C, the cells' at -40 C.
 VIEWS_CELL_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
@@ -52,7 +61,7 @@ views_inputs = $(VIEWS_RESULTS_$(1))/6_final.odb $(VIEWS_RESULTS_$(1))/6_final.g
 
 .PHONY: views views-cases
 
-views: views-revA views-revB views-revA1
+views: views-revA views-revB views-revA1 views-compact
 
 # Views of one revision
 # Inputs are looked for first, so that a revision still being written stops
@@ -129,7 +138,7 @@ $$(views_$(1)_dir)/$(VIEWS_DESIGN)_%.lib: $(VIEWS_RESULTS_$(1))/6_final.odb $(VI
 	mv $$(views_$(1)_work)/$(VIEWS_DESIGN)_$$*.lib $$@
 endef
 
-$(foreach revision,revA revB revA1,$(eval $(call views_revision,$(revision))))
+$(foreach revision,revA revB revA1 compact,$(eval $(call views_revision,$(revision))))
 
 # Broken cases
 # check_views must reject each of them against revision A's views: a pin order
