@@ -118,11 +118,12 @@ clean:
 # Layout pictures for the README, from the placed and the final database
 PICTURE_STAGE ?= 3_place
 PICTURE_VARIANT ?= base
+PICTURE_OUT ?= doc/layout_$(PICTURE_STAGE).png
 picture:
 	mkdir -p build/pictures
 	ACM_PICTURE_ODB=build/flow/results/ihp-sg13g2/cliffrose_acm/$(PICTURE_VARIANT)/$(PICTURE_STAGE).odb \
-	ACM_PICTURE_BOXES=build/pictures/$(PICTURE_STAGE).txt openroad -exit -no_init scripts/layout_boxes.tcl
-	python3 scripts/layout_picture.py build/pictures/$(PICTURE_STAGE).txt doc/layout_$(PICTURE_STAGE).png
+	ACM_PICTURE_BOXES=build/pictures/$(PICTURE_VARIANT)_$(PICTURE_STAGE).txt openroad -exit -no_init scripts/layout_boxes.tcl
+	python3 scripts/layout_picture.py build/pictures/$(PICTURE_VARIANT)_$(PICTURE_STAGE).txt $(PICTURE_OUT)
 
 # Merger loop and SRAM read paths by name, at the slow corner
 PATHS_STAGE ?= 3_place

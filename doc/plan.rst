@@ -1150,7 +1150,7 @@ Only the outline and the floorplan differ, and the variant sets them:
      - 45 um
    * - streets of S2 (``ACM_STREET_S2``)
      - 60 um
-     - 30 um
+     - 40 um, from the trial (30 um planned)
    * - channel height (``ACM_CHANNEL``)
      - 150 um, snapped to 40 rows
      - 151.2 um, 40 rows
@@ -1169,6 +1169,12 @@ Only the outline and the floorplan differ, and the variant sets them:
    * - placement density (``PLACE_DENSITY``)
      - 0.50
      - 0.55
+   * - spare gate groups the floorplan check accepts (``ACM_SPARE_GROUPS``)
+     - 35 to 45
+     - 30 to 45
+   * - rebuffer chains removed after the global route's repair (``ACM_GRT_REMOVE_CHAINS``)
+     - no, the layout is released
+     - yes
 
 Outline
 ~~~~~~~
@@ -1228,32 +1234,35 @@ them from the nets that cross each row. The flow's derating leaves about 3.3
 usable vertical tracks per um on Metal2 and Metal4. About 245 nets cross N2.
 Each E-band head's bypass carries about 50 of them, and the rest are
 descriptor read data and addresses, buffer read addresses and enables, write
-and pop counts and status. The microwave streams have no bypass, so only
-about 150 nets cross S2.
+and pop counts and status. The microwave streams have no bypass, so we
+expected only about 150 nets over S2. The first trial placement counted 267
+over N2 and 206 over S2, because the read side of both microwave rows sits in the
+microwave channel and all of its read data goes north to the heads and the
+egress (see *The trial* below). N2 keeps its 45 um streets and S2 gets 40 um.
 
 .. list-table::
    :header-rows: 1
 
    * - row
-     - nets crossing
+     - nets crossing, planned and at the trial
      - streets (um)
      - usable tracks
-     - full
+     - full, by the trial's count
    * - N2
-     - about 245
+     - about 245, 267
      - 2 x 45
      - about 297
-     - about 82%
+     - about 90%
    * - S2
-     - about 150
-     - 2 x 30
-     - about 198
-     - about 76%
+     - about 150, 206
+     - 2 x 40
+     - about 264
+     - about 78%
    * - N2 in revision A
-     - about 245
+     - 227 (placement of the baseline run)
      - 2 x 60
      - about 396
-     - about 62%
+     - about 57%
 
 The strips east of the rows carry the traffic that goes round the rows,
 mainly the microwave read data on its way north to the egress, and they hold
@@ -1277,9 +1286,9 @@ narrowest, and we estimate it at about 69% of its derated capacity.
      - 91.31
      - 222.59
    * - S2
-     - 2143.81
-     - 121.31
-     - 252.59
+     - 2163.81
+     - 101.31
+     - 222.59
 
 Heights
 ~~~~~~~
@@ -1401,8 +1410,10 @@ SRAMs every 30 um). Sign-off's supply sources sit on the derivative's own
 TopMetal1 straps in revision A's pattern, every other strap of a net and
 every 151.2 um along it. The clock trees are built by the same script to the
 same aims, and the port registers are held at their pins as in revision A.
-The spare step places gate groups by tile, about 30 on the smaller die of 8
-by 6 tiles, and the same 24 spare flip-flops. The eight version pairs stand
+The spare step places gate groups by tile and the same 24 spare flip-flops.
+We expected about 30 groups on the smaller die of 8 by 6 tiles, but the
+denser spine and strips put 150 logic cells into more tiles, and the trial
+placements got 37 and 38. The eight version pairs stand
 beside the configuration registers, and scan keeps its eight chains.
 
 Risk and the trial
@@ -1421,3 +1432,76 @@ global routing, N2 first, and the streets and channel heights are set from
 those figures. n = 225 is tried only if the N2 streets and the strip beside
 N2 come out under 60% of their derated capacity. At n = 225 that strip
 would be 71.15 um and the spine 291.06 um.
+
+The trial
+~~~~~~~~~
+
+Two trials ran through placement and global routing at n = 227 before any
+detailed routing (runs compact-trial-1 and compact-trial-2 in the run record
+of the derivative). The band report (``make compact-band-report``) counts the
+nets that cross each row from the placed pins, and reads the global router's
+grid as demand over derated capacity, vertically across the middle of each
+row and in both directions over the channels and the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial 1 (S2 streets 30 um)
+     - trial 2 (S2 streets 40 um)
+     - revision A (release 1.3)
+   * - nets crossing N2, S2 at placement
+     - 267, 206
+     - 262, 196
+     - 227, 200
+   * - N2 streets (west, east), strip
+     - 91%, 86%, 62%
+     - 94%, 83%, 60%
+     - 53%, 86%, 35%
+   * - S2 streets (west, east), strip
+     - 96%, 100%, 33%
+     - 89%, 100%, 26%
+     - 36%, 91%, 19%
+   * - E-band channel, horizontal and vertical
+     - 47%, 19%
+     - 47%, 19%
+     - 39%, 16%
+   * - spine, horizontal and vertical
+     - 28%, 23%
+     - 28%, 23%
+     - 21%, 19%
+   * - microwave channel, horizontal and vertical
+     - 32%, 19%
+     - 32%, 19%
+     - 28%, 17%
+   * - overflow at global routing
+     - none
+     - none
+     - none
+   * - cell density at global routing, spine and strip beside N2
+     - 23%, 64%
+     - 24%, 61%
+     - 14%, 54%
+   * - setup at 7.5 ns after placement, after global routing
+     - -0.041, -0.277 ns
+     - -0.057, +0.096 ns
+     - -0.134, +0.116 ns
+
+Trial 1 filled S2's 30 um streets to the limit, so S2 got 40 um for trial 2.
+The eastern street of S2 still reads 100% there, as the router fills the
+street nearest the egress first and sends the rest west or round the row,
+and revision A's eastern S2 street read 91% with its worst gcells at 100%
+and routed clean. N2's streets stay at 45 um, because wider ones would
+narrow the strip beside N2, which holds the densest logic of the block.
+
+The N2 streets and the strip beside N2 are far above 60% of their derated
+capacity, so n = 225 was not tried and n = 227 is the outline. Both channels
+are under half full on average, but their pin mouths and capture registers
+reach 100% in single gcells, and the spine that a cut would widen is neither
+dense nor crowded, so the channels keep 151.20 um.
+
+Trial 1's worst path after global routing ran through 40 ``buf_1`` in 30 um
+that the flow's setup repair had strung on a side path of the status
+counters. The derivative's variant therefore takes rebuffer chains out after
+the global route's repair, as the clock tree step does in both variants.
+Trial 2 had none, and met 7.5 ns at global routing.
