@@ -118,14 +118,28 @@ a1-finish:
 	$(A1_ORFS) do-gds
 
 # Scan shift through every chain of revision A1's netlist, with the spare
-# flip-flop that holds fast_fade in its chain as before, and the clock report
-# (insertion, skew, SRAM lead) on revision A1's routed database, which the
-# router may have changed beside the touched nets
-.PHONY: a1-checks
-a1-checks:
+# flip-flop that holds fast_fade in its chain as before, the clock nets' wires
+# against revision A's closing layout, and the clock report (insertion, skew,
+# SRAM lead) on revision A1's routed database
+.PHONY: a1-checks a1-clock-wires
+a1-checks: a1-clock-wires
 	scripts/scan_shift.sh $(A1_RESULTS)/6_final.v $(SCAN_CHAINS) $(FLOW_WORK)/a1_scan_shift
 	$(MAKE) --no-print-directory -f flow/flow.mk clock-report CLOCK_ODB=$(A1_RESULTS)/6_final.odb \
 		CLOCK_SPEF=$(A1_RESULTS)/6_final.spef CLOCK_TAG=a1_
+
+a1-clock-wires:
+	python3 scripts/clock_wires.py $(ECO_RESULTS)/6_final.def $(A1_RESULTS)/6_final.def
+
+# The wire comparison must catch a clock net moved to another layer
+.PHONY: clock-wires-case
+clock-wires-case:
+	mkdir -p $(A1_DIR)
+	sed -f tests/cases/clock_wire_moved.sed $(ECO_RESULTS)/6_final.def > $(A1_DIR)/case_clock_wire_moved.def
+	! cmp -s $(ECO_RESULTS)/6_final.def $(A1_DIR)/case_clock_wire_moved.def
+	python3 scripts/clock_wires.py $(ECO_RESULTS)/6_final.def $(A1_DIR)/case_clock_wire_moved.def \
+		> $(A1_DIR)/case_clock_wire_moved.log 2>&1; test $$? -eq 1
+	grep -q "^moved *clock_stage_1512_net:" $(A1_DIR)/case_clock_wire_moved.log
+	@echo "clock_wires caught the moved clock wire"
 
 # New paths of the change at both grades, on sign-off's extraction of the result
 A1_PATHS_PARASITICS ?= build/signoff/cliffrose_acm_a1/parasitics

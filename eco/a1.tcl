@@ -45,7 +45,7 @@ for {set bit 13} {$bit < 32} {incr bit} {
     puts [format "  bit %2d  %7.3f ns%s" $bit [get_property $path slack] $marker]
 }
 
-# Start state: every cell's master and place, every signal net's pins and wires
+# Start state: every cell's master and place, every signal net's pins
 proc net_pins {net} {
     set pins [lmap iterm [$net getITerms] {
         list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
@@ -53,27 +53,61 @@ proc net_pins {net} {
     return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
 }
 
-proc wire_shape {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return {}
+proc signal_pins {inst} {
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            incr count
+        }
     }
-    return [list [$wire length] [$wire count]]
+    return $count
 }
 
 set start_cells [dict create]
+set start_connected {}
 foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[signal_pins $inst]} {
+        lappend start_connected $inst
+    }
 }
 set start_nets [dict create]
-set start_wires [dict create]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
     dict set start_nets [$net getName] [net_pins $net]
-    dict set start_wires [$net getName] [wire_shape $net]
 }
+
+# Clock nets, from the clock ports through the tree's buffers and clock gates
+# to the register and SRAM clock pins
+proc clock_nets {} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    set queue [lmap port {clk_core clk_mw} {[$block findBTerm $port] getNet}]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $found [$net getName]]} {
+            continue
+        }
+        dict set found [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set ::clock_nets [clock_nets]
+set typed [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? [$net getName] : [continue]}}]
+puts "Clock nets: [dict size $::clock_nets] reached from the clock ports, [llength $typed] of type CLOCK"
 
 global_route -start_incremental
 
@@ -144,6 +178,9 @@ proc release {inst} {
 }
 
 proc touch {net} {
+    if {$net ne "NULL" && [dict exists $::clock_nets [$net getName]]} {
+        utl::error FLW 1222 "The change touches clock net [$net getName]."
+    }
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         dict set ::touched [$net getName] $net
     }
@@ -308,6 +345,12 @@ for {set bit 0} {$bit < 8} {incr bit} {
     }
     $to connect $bit_net
     touch $bit_net
+    # The released cell gets an open net of its own, named after it as the
+    # base's are. A cell left with no net at all is written to the netlist
+    # without pins, and sign-off then counts it as removed.
+    set open_name [regsub {u_(high|low)$} [[$from getInst] getName] {\1}]
+    $from connect [odb::dbNet_create $block $open_name]
+    [$from getNet] setSigType SIGNAL
     puts "Version: bit $bit moved to [[$to getInst] getName]"
 }
 
@@ -460,6 +503,11 @@ foreach inst [$block getInsts] {
 if {[llength [$block getInsts]] != [dict size $start_cells]} {
     utl::error FLW 1213 "[expr {[dict size $start_cells] - [llength [$block getInsts]]}] cells were removed."
 }
+foreach inst $start_connected {
+    if {![signal_pins $inst]} {
+        utl::error FLW 1214 "Cell [$inst getName] lost every connection, so the netlist would list it without pins."
+    }
+}
 
 # Spares used and nets touched
 puts "Spares used:"
@@ -482,8 +530,87 @@ dict for {name net} $::touched {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_a1.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
+# Detailed routing with every clock net held
+# The router also rips up and moves nets that it was not given, clock nets
+# among them, and neither FIXED wires nor dont_touch stop it. So it runs in a
+# scratch session from the patched DEF, where the clock nets are special
+# wiring (scripts/held_route.tcl), and the wires it writes anew are spliced
+# into this database, which keeps what a DEF does not carry (dont_touch,
+# FIRM placement, the netlist's bus order).
+set scratch $::env(OBJECTS_DIR)/a1_route
+file mkdir $scratch
+write_def $scratch/patched.def
+write_guides $scratch/patched.guide
+set file [open $scratch/held_nets.txt w]
+puts $file [join [lsort [dict keys $::clock_nets]] \n]
+close $file
+set ::env(ACM_HELD_DEF) $scratch/patched.def
+set ::env(ACM_HELD_GUIDES) $scratch/patched.guide
+set ::env(ACM_HELD_NETS) $scratch/held_nets.txt
+set ::env(ACM_HELD_WIRES) $scratch/wires.txt
+set ::env(ACM_HELD_DRC) $::env(REPORTS_DIR)/5_route_drc.rpt
+file delete $scratch/wires.txt $::env(ACM_HELD_DRC)
+set log $::env(LOG_DIR)/6_0_a1_route.log
+if {[catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit [file join $root scripts held_route.tcl] > $log 2>@1}]
+    || ![file exists $scratch/wires.txt]} {
+    utl::error FLW 1224 "Routing with the clock nets held failed ($log)."
+}
+
+proc splice {net steps} {
+    set tech [ord::get_db_tech]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    if {![llength $steps]} {
+        return
+    }
+    set encoder [odb::new_dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach step $steps {
+        set values [lrange $step 1 end]
+        switch [lindex $step 0] {
+            path {
+                $encoder newPath [$tech findLayer [lindex $values 0]] [lindex $values 1]
+            }
+            point {
+                # With three values Tcl calls the overload that takes an extension.
+                $encoder addPoint {*}$values
+            }
+            via {
+                set via [[ord::get_db_block] findVia [lindex $values 0]]
+                if {$via eq "NULL"} {
+                    utl::error FLW 1225 "Via [lindex $values 0] of net [$net getName] is not in this database."
+                }
+                $encoder addVia $via
+            }
+            tech_via {
+                $encoder addTechVia [$tech findVia [lindex $values 0]]
+            }
+            rect {
+                $encoder addRect {*}$values
+            }
+        }
+    }
+    $encoder end
+    odb::delete_dbWireEncoder $encoder
+}
+
+set file [open $scratch/wires.txt]
+set spliced {}
+foreach line [split [read $file] \n] {
+    if {$line eq ""} {
+        continue
+    }
+    lassign $line name steps
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $::clock_nets $name]} {
+        utl::error FLW 1226 "The scratch session wrote wires for net $name, which is missing here or a clock net."
+    }
+    splice $net $steps
+    lappend spliced $name
+}
+close $file
+puts "Nets spliced from the scratch session: [llength $spliced]"
 if {![design_is_routed]} {
     utl::error FLW 1215 "The design has unrouted nets."
 }
@@ -497,16 +624,7 @@ if {[check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log]} {
 # Wire of the touched nets, and nets the router moved beyond them
 puts "Wire of the touched nets after the change:"
 report_wire_length -net [dict keys $::touched] -detailed_route
-set rerouted {}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net getSigType] in {POWER GROUND} || [dict exists $::touched $name]} {
-        continue
-    }
-    if {[dict exists $start_wires $name] && [wire_shape $net] ne [dict get $start_wires $name]} {
-        lappend rerouted $name
-    }
-}
+set rerouted [lmap name $spliced {expr {[dict exists $::touched $name] ? [continue] : $name}}]
 puts "Rerouted beyond the touched nets: [llength $rerouted]"
 foreach name $rerouted {
     puts "  $name"

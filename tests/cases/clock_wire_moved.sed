@@ -1,0 +1,1 @@
+/^    - clock_stage_1512_net /,/ ;$/ s/+ ROUTED Metal2 /+ ROUTED Metal4 /
