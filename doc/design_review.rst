@@ -676,14 +676,15 @@ are to show each fix.
 Findings on the compact derivative
 ----------------------------------
 
-For release 1.4 the plan gained its section on the compact derivative. A
-team member with no part in the plan read that section against the
+For release 1.4 the plan gained its section on the compact derivative. One
+reviewer with no part in the plan read that section against the
 requirements, the rest of the plan, the derivative's locked limits and the
 flow's floorplan, pin and routing scripts as built, and hunted faults
 against the derivative's budgets. Two serious and four minor faults were
 shown, each worked in numbers. No case was found against the static IR drop,
-the clock trees, the merger loop or the power goal. No run of the derivative
-exists yet, so the last column names the runs that are to show each fix.
+the clock trees, the merger loop or the power goal. The last column names
+the runs that show each fix, and the run record of the derivative has their
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -720,7 +721,9 @@ exists yet, so the last column names the runs that are to show each fix.
      - Each row's streets are sized from its crossing count at about 3.3
        usable tracks per um. N2 gets two of 45 um (about 82% full) and S2
        two of 30 um (about 76%). At n = 227 that leaves 91.31 um beside N2
-       for the traffic east of the rows.
+       for the traffic east of the rows. The first trial counted 267 nets
+       over N2 and 206 over S2 and filled S2's 30 um streets to the limit,
+       so S2 now has 40 um streets.
      - crossing count per row from the netlist, and congestion by band at
        the derivative's trial global routing, N2 first
    * - C3
