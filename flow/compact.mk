@@ -42,3 +42,14 @@ export PLACE_DENSITY = 0.55
 # than the 30 estimated from the tile count, because the denser spine and
 # strips put logic into more tiles.
 export ACM_SPARE_GROUPS = 30 45
+
+# Fill
+# N2's rows start 0.48 um before a fill tile, and the lone fill_1 left there
+# broke pSD.k (minimum pSD area) in five rows of the first closing layout.
+export ACM_FILL_ROW_ENDS = 1
+
+# Closure rounds
+# A resized register moved 72 um off its clock leaf in the first closure
+# round, and the leaf broke the clock-pin slew limit, so registers keep their
+# masters here.
+export ACM_ECO_KEEP_REGISTERS = 1

@@ -24,8 +24,16 @@ compact-grt:
 compact-finish:
 	$(COMPACT_FLOW) finish
 
+# Three closure rounds, each against sign-off's extraction of the one before.
+# Revision A's two left -0.005 ns at 8.333 ns on the derivative, through a
+# buf_1 that the second round put on a 131 fF net it had read as almost free,
+# so a third round follows that only resizes and swaps, which keeps every
+# net's routed parasitics.
 compact-eco:
-	$(COMPACT_FLOW) eco
+	$(COMPACT_FLOW) eco-round ECO_FROM=$(COMPACT_VARIANT) ECO_TO=$(COMPACT_CLOSURE)1
+	$(COMPACT_FLOW) eco-round ECO_FROM=$(COMPACT_CLOSURE)1 ECO_TO=$(COMPACT_CLOSURE)2 ECO_ANY_FOOTPRINT=1 ECO_ROUNDS=1
+	$(COMPACT_FLOW) eco-round ECO_FROM=$(COMPACT_CLOSURE)2 ECO_TO=$(COMPACT_CLOSURE) ECO_ANY_FOOTPRINT=1 ECO_ROUNDS=1 \
+		ECO_SEQUENCE=sizeup,swap
 
 # The derivative to its closing database, without any database of revision A
 compact-build: compact-finish

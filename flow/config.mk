@@ -113,3 +113,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # Fill is left out of tiles where both rows under a VDD rail are free, because
 # full rows made one extra DRC deck (latch-up, LU.c) run for hours.
 export POST_FILLCELL_TCL = $(ACM_FLOW)/post_fill.tcl
+export ACM_FILL_ROW_ENDS = 0
+
+# Closure rounds (flow/eco.tcl)
+export ACM_ECO_KEEP_REGISTERS = 0

@@ -67,13 +67,37 @@ set rounds 3
 if {[info exists ::env(ACM_ECO_ROUNDS)] && $::env(ACM_ECO_ROUNDS) ne ""} {
     set rounds $::env(ACM_ECO_ROUNDS)
 }
+
+# A variant can keep every register at its master, because a register that
+# grows must move off its site in a full row, away from its clock leaf: in the
+# compact derivative's first round u_eb1_ingress.pin_start moved 72 um and its
+# leaf reached 154.7 ps at the typical corner, against 150. A round can also
+# be held to repairs that add no cell (ACM_ECO_SEQUENCE), so that every net it
+# changes keeps its routed parasitics.
+set kept_registers {}
+if {[info exists ::env(ACM_ECO_KEEP_REGISTERS)] && $::env(ACM_ECO_KEEP_REGISTERS)} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend kept_registers $inst
+        }
+    }
+    puts "ECO: [llength $kept_registers] registers kept at their masters"
+}
+set setup_args {}
+if {[info exists ::env(ACM_ECO_SEQUENCE)] && $::env(ACM_ECO_SEQUENCE) ne ""} {
+    set setup_args [list -sequence $::env(ACM_ECO_SEQUENCE)]
+}
 for {set round 1} {$round <= $rounds} {incr round} {
     repair_design_helper
-    repair_timing_helper -setup
+    repair_timing_helper -setup {*}$setup_args
     read_extraction
     slack_summary "round $round, extraction read again"
 }
 repair_timing_helper -hold
+foreach inst $kept_registers {
+    $inst setDoNotTouch 0
+}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

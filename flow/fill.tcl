@@ -39,11 +39,15 @@ dict for {y row_fillers} $fillers {
   dict set runs $y $row_runs
 }
 
-# Rows that share a VDD rail
+# Rows that share a VDD rail, and where row pieces start and end
 set rows_at_rail [dict create]
 set orient_at [dict create]
+set row_starts [dict create]
+set row_ends [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
+  dict set row_starts [$box yMin] [$box xMin] 1
+  dict set row_ends [$box yMin] [$box xMax] 1
   set orient [$row getOrient]
   if { $orient == "R0" } {
     dict set rows_at_rail [$box yMax] [$box yMin] 1
@@ -57,6 +61,11 @@ foreach row [$block getRows] {
 # The tiles lie on one grid for all rows, so the openings of the two rows on a VSS
 # rail overlap by whole tiles or not at all. This keeps pSD.b (0.31 um) clean next
 # to cells whose pSD reaches 0.30 um past their edge (sg13g2_slgcp_1).
+# Where both rows start or end off the grid with fill, the part tile at the row's
+# end would keep a lone fill_1 under pSD.k's minimum area (0.25 um2): the
+# compact derivative's N2 rows, which start 0.48 um before a tile. A variant that
+# sets ACM_FILL_ROW_ENDS opens that part tile too.
+set open_row_ends [expr {[info exists ::env(ACM_FILL_ROW_ENDS)] && $::env(ACM_FILL_ROW_ENDS)}]
 set openings [dict create]
 dict for {rail ys} $rows_at_rail {
   if { [dict size $ys] != 2 } {
@@ -74,10 +83,16 @@ dict for {rail ys} $rows_at_rail {
   while { $i < [llength $runs_a] && $j < [llength $runs_b] } {
     lassign [lindex $runs_a $i] a_lo a_hi
     lassign [lindex $runs_b $j] b_lo b_hi
-    set lo [expr { max($a_lo, $b_lo) - $grid_origin }]
-    set hi [expr { min($a_hi, $b_hi) - $grid_origin }]
-    set lo [expr { $grid_origin + ($lo + $tile - 1) / $tile * $tile }]
-    set hi [expr { $grid_origin + $hi / $tile * $tile }]
+    set run_lo [expr { max($a_lo, $b_lo) }]
+    set run_hi [expr { min($a_hi, $b_hi) }]
+    set lo [expr { $grid_origin + ($run_lo - $grid_origin + $tile - 1) / $tile * $tile }]
+    set hi [expr { $grid_origin + ($run_hi - $grid_origin) / $tile * $tile }]
+    if { $open_row_ends && [dict exists $row_starts $y_a $run_lo] && [dict exists $row_starts $y_b $run_lo] } {
+      set lo $run_lo
+    }
+    if { $open_row_ends && [dict exists $row_ends $y_a $run_hi] && [dict exists $row_ends $y_b $run_hi] } {
+      set hi $run_hi
+    }
     if { $hi > $lo } {
       lappend common [list $lo $hi]
     }

@@ -161,6 +161,7 @@ ECO_RESULTS_DIR = $(FLOW_WORK)/results/ihp-sg13g2/cliffrose_acm
 # ECO_ANY_FOOTPRINT (1: resizes may change a cell's footprint)
 ECO_ANY_FOOTPRINT ?= 0
 ECO_ROUNDS ?= 3
+ECO_SEQUENCE ?=
 ECO_SIGNOFF ?= signoff/cliffrose_acm.toml
 eco-round:
 	signoff run $(ECO_SIGNOFF) -D variant=$(ECO_FROM) --only parasitics --out build/signoff/parasitics-$(ECO_FROM)
@@ -169,7 +170,7 @@ eco-round:
 	test -s build/signoff/parasitics-$(ECO_FROM)/parasitics/fast_1p32V_m40C.spef
 	for stage in results logs reports objects; do mkdir -p $(FLOW_WORK)/$$stage/ihp-sg13g2/cliffrose_acm/$(ECO_TO); done
 	$(ORFS) run FLOW_VARIANT=$(ECO_TO) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-		ACM_ECO_ANY_FOOTPRINT=$(ECO_ANY_FOOTPRINT) ACM_ECO_ROUNDS=$(ECO_ROUNDS) \
+		ACM_ECO_ANY_FOOTPRINT=$(ECO_ANY_FOOTPRINT) ACM_ECO_ROUNDS=$(ECO_ROUNDS) ACM_ECO_SEQUENCE=$(ECO_SEQUENCE) \
 		ACM_ECO_ODB=$(ECO_RESULTS_DIR)/$(ECO_FROM)/6_final.odb \
 		ACM_ECO_SPEF_SLOW=$(CURDIR)/build/signoff/parasitics-$(ECO_FROM)/parasitics/slow_1p08V_125C.spef \
 		ACM_ECO_SPEF_TYP=$(CURDIR)/build/signoff/parasitics-$(ECO_FROM)/parasitics/typ_1p20V_25C.spef \
