@@ -70,10 +70,12 @@ compact-early: $(COMPACT_PLACED_DB)
 # the command does not measure, and the command on every configuration.
 # Revision A's sign-off at both grades runs beside revision B's ECO, which
 # reads only its own extraction of revision A (build/signoff/revb-start).
-# Revision B's sign-off runs beside revision A1's change, revision A1's two
-# grades beside each other, and the derivative's sign-off beside them once
-# its build is done. Every check runs even when an earlier one fails, and any
-# failure fails make. Logs of the background runs are printed at the end.
+# Revision B's sign-off runs beside revision A1's change, and revision A1's
+# two grades beside each other. The derivative's own checks run once its
+# build is done, and its sign-off runs alone after the others, since a fourth
+# sign-off beside three ran the machine out of memory. Every check runs even
+# when an earlier one fails, and any failure fails make. Logs of the
+# background runs are printed at the end.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_FLAGS ?=
 SIGNOFF_A_LOG = build/signoff-cliffrose_acm.log
@@ -99,16 +101,18 @@ signoff:
 	$(MAKE) --no-print-directory a1 a1-checks || status=1; \
 	signoff run signoff/cliffrose_acm_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_A1_LOG) 2>&1 & revision_a1=$$!; \
 	signoff run signoff/cliffrose_acm_a1_133.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_A1_133_LOG) 2>&1 & grade_a1_133=$$!; \
-	compact=; \
+	compact=0; \
 	if wait $$compact_build; then \
-		signoff run $(COMPACT_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_COMPACT_LOG) 2>&1 & compact=$$!; \
-		$(MAKE) --no-print-directory compact-project-checks || status=1; \
+		compact=1; $(MAKE) --no-print-directory compact-project-checks || status=1; \
 	else \
 		status=1; tail -40 $(COMPACT_BUILD_LOG); echo "the compact derivative's build failed" > $(SIGNOFF_COMPACT_LOG); \
 	fi; \
-	for job in $$revision_a $$grade_133 $$revision_b $$revision_a1 $$grade_a1_133 $$compact; do wait $$job || status=1; done; \
+	for job in $$revision_a $$grade_133 $$revision_b $$revision_a1 $$grade_a1_133; do wait $$job || status=1; done; \
 	$(MAKE) --no-print-directory a1-paths || status=1; \
-	if [ -n "$$compact" ]; then $(MAKE) --no-print-directory compact-room-paths || status=1; fi; \
+	if [ $$compact = 1 ]; then \
+		signoff run $(COMPACT_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_COMPACT_LOG) 2>&1 || status=1; \
+		$(MAKE) --no-print-directory compact-room-paths || status=1; \
+	fi; \
 	cat $(SIGNOFF_A_LOG) $(SIGNOFF_133_LOG) $(SIGNOFF_B_LOG) $(SIGNOFF_A1_LOG) $(SIGNOFF_A1_133_LOG) $(SIGNOFF_COMPACT_LOG); \
 	exit $$status
 

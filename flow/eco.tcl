@@ -74,15 +74,20 @@ if {[info exists ::env(ACM_ECO_ROUNDS)] && $::env(ACM_ECO_ROUNDS) ne ""} {
 # leaf reached 154.7 ps at the typical corner, against 150. A round can also
 # be held to repairs that add no cell (ACM_ECO_SEQUENCE), so that every net it
 # changes keeps its routed parasitics.
-set kept_registers {}
+# The registers are not set dont_touch for it, because the resizer then
+# cannot buffer a net in front of their pins (RSZ-3006): their masters are
+# taken from the resizer's choices instead.
 if {[info exists ::env(ACM_ECO_KEEP_REGISTERS)] && $::env(ACM_ECO_KEEP_REGISTERS)} {
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
-            $inst setDoNotTouch 1
-            lappend kept_registers $inst
+    set register_masters {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master isSequential]} {
+                lappend register_masters [$master getName]
+            }
         }
     }
-    puts "ECO: [llength $kept_registers] registers kept at their masters"
+    set_dont_use [get_lib_cells $register_masters]
+    puts "ECO: [llength $register_masters] register masters kept out of resizing"
 }
 set setup_args {}
 if {[info exists ::env(ACM_ECO_SEQUENCE)] && $::env(ACM_ECO_SEQUENCE) ne ""} {
@@ -95,9 +100,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
     slack_summary "round $round, extraction read again"
 }
 repair_timing_helper -hold
-foreach inst $kept_registers {
-    $inst setDoNotTouch 0
-}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
