@@ -322,3 +322,102 @@ The change used 16 of the base's 700 spare gates, in three of its 35 gate
 groups, and one of its 24 spare flip-flops. The rest stay free for later
 changes (*cliffrose-acm plan*, section *Spare cells
 and version cells*).
+
+Compact derivative
+------------------
+
+The compact derivative is revision A's netlist in a smaller die, for a chip
+top with less room: 2288.16 x 1525.44 um (3,490,451 um2, 12.7% below
+revision A), 3:2 on revision A's grid, with the core of 2265.12 x
+1496.88 um at (11.52, 11.34). Function, registers, clocks, modes, port
+budgets, layers and the power goal are revision A's at 120 MHz, so
+everything above applies to it except the outline, the pin positions and the
+figures below. It has no 133.3 MHz grade and no revision B or A1. It is
+signed off by ``signoff/cliffrose_acm_compact.toml``, and ``make views``
+builds its hand-off views into ``build/views/compact``, with the pin order
+file ``flow/cliffrose_acm_compact.pins``.
+
+.. image:: layout_compact_6_final.png
+   :alt: routed layout of the compact derivative
+
+Routed layout of the compact derivative (run work-compact, drawn by
+``make picture`` from the variant ``compact_closure``): SRAM macros grey,
+standard cells blue, wire density orange, spare gate groups red and spare
+flip-flops magenta, in the bands of revision A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge, stretch (um along the edge)
+     - pitch (um)
+     - layers
+   * - E-band streams (110)
+     - west, 1134.00 to 1285.20, the mouth of the E-band channel
+     - 1.30
+     - Metal3, Metal5
+   * - E-band reports and commands (36)
+     - west, 608.58 to 910.98, beside the spine
+     - 8.35
+     - Metal3, Metal5
+   * - ``m_axis_`` egress (69)
+     - east, 910.98 to 1508.22
+     - 8.64
+     - Metal3, Metal5
+   * - test (18)
+     - east, 11.34 to 608.58
+     - 34.54
+     - Metal3, Metal5
+   * - configuration, ``clk_core``, ``rst_core_n`` (72)
+     - north, 2115.33 to 2288.16, east of the eb0 SRAM row
+     - 2.29
+     - Metal2, Metal4
+   * - microwave streams, reports and commands, ``clk_mw``, ``rst_mw_n`` (138)
+     - south, 2115.33 to 2288.16, east of the mw1 SRAM row
+     - 1.19
+     - Metal2, Metal4
+
+Each stretch keeps 5 um free at either end. The north and south stretches run
+to the die's corner, past the east end of the core, so their last pins drop
+into the corner margin.
+
+The supply feed is the same assumption as revision A's. The static drop is
+judged with 150 feed points on each of VDD and VSS, on every other TopMetal1
+strap (151.2 um apart) every 151.2 um along it from 75.6 um above the die's
+lower edge, which stands for the chip top's TopMetal2 grid of about 150 um
+pitch crossing the straps (``signoff/cliffrose_acm_compact.sources.toml``,
+written by ``make compact-sources`` from the derivative's own grid). The
+chip top must feed the block at least this densely for the figure to hold.
+
+Clock latency and clock-to-output from the derivative's timing models
+(``make views``, one corner a session, sign-off's extraction of run
+work-compact's closing layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core`` latency (ns)
+     - ``clk_mw`` latency (ns)
+     - clock-to-output at 20 fF (ns)
+   * - slow, 1.08 V, 125 C
+     - 0.979 to 2.346
+     - 0.626 to 1.418
+     - 2.303 to 3.462 (``clk_core``), 2.004 to 3.251 (``clk_mw``)
+   * - typical, 1.20 V, 25 C
+     - 0.658 to 1.591
+     - 0.415 to 0.916
+     - 1.451 to 2.181, 1.285 to 2.011
+   * - fast, 1.32 V, -40 C
+     - 0.465 to 1.132
+     - 0.297 to 0.625
+     - 0.978 to 1.467, 0.870 to 1.294
+
+Inside the block, at the slow corner with the flow's extraction, ``clk_core``
+reaches its 5,182 registers at 1.476 to 2.293 ns (mean 1.839, skew
+0.817 ns) and its 18 SRAM clock pins 0.460 to 0.791 ns ahead of the register
+mean, and ``clk_mw`` reaches its 402 registers at 1.167 to 1.438 ns (mean
+1.356, skew 0.271 ns) and its 6 SRAM clock pins 0.569 to 0.654 ns ahead
+(``make compact-project-checks``, run work-compact). Port registers stand
+within 138 um of their pins.
+

@@ -1175,6 +1175,15 @@ Only the outline and the floorplan differ, and the variant sets them:
    * - rebuffer chains removed after the global route's repair (``ACM_GRT_REMOVE_CHAINS``)
      - no, the layout is released
      - yes
+   * - fill opened to a row's end off the tile grid (``ACM_FILL_ROW_ENDS``)
+     - no
+     - yes
+   * - register masters held in the closure rounds (``ACM_ECO_KEEP_REGISTERS``)
+     - no
+     - yes
+   * - closure rounds on sign-off's extraction
+     - two
+     - three, the last only resizing and swapping
 
 Outline
 ~~~~~~~
@@ -1505,3 +1514,11 @@ that the flow's setup repair had strung on a side path of the status
 counters. The derivative's variant therefore takes rebuffer chains out after
 the global route's repair, as the clock tree step does in both variants.
 Trial 2 had none, and met 7.5 ns at global routing.
+
+The closing layout came from the second attempt at closure. The first
+attempt, with revision A's two rounds, missed setup by 0.005 ns at
+8.333 ns, the clock-pin slew by 4.7 ps and pSD.k in five places, and the
+last three settings above answer those causes (run record of the
+derivative). The derivative signs off at 120 MHz with +0.615 ns of setup and
+38.35 mW, and its figures against revision A's stand in the README.
+

@@ -439,3 +439,63 @@ mm2 without fill. A dash means the stage was not reached.
      - 0 (every deck)
      - 0.68
      - `spares-a1 <spares-a1.rst>`_
+   * - base-51bf556
+     - 51bf556
+     - make signoff from a clean checkout of release 1.3's records: A at both grades, B and A1 at 120 MHz SIGNOFF PASS, equal to release 1.3's figures; A1 at 133.3 MHz killed by the kernel for memory (other runs beside it), SIGNOFF PASS when run again alone; make exited 2
+     - +0.693 (A, 8.333 ns), +0.016 (A, 7.5 ns), +0.318 (B), +0.693 and +0.016 (A1)
+     - 0
+     - +0.051
+     - 0
+     - 0 (every deck)
+     - 0.68
+     - `compact <compact.rst>`_
+   * - a1-held
+     - a96640c
+     - revision A1's change again on release 1.3's build, clock nets held and released ties kept on open nets: both grades SIGNOFF PASS, frozen figures 0, 0, 0, 0, 48 nets rerouted, no clock net moved
+     - +0.693 (8.333 ns), +0.016 (7.5 ns)
+     - 0
+     - +0.052
+     - 0
+     - 0 (every deck)
+     - 0.68
+     - `spares-a1 <spares-a1.rst>`_
+   * - compact-trial-1
+     - e5e2c03
+     - compact derivative at n = 227, streets of 45 um (N2) and 30 um (S2), to global routing
+     - -0.277 (7.5 ns, global routing)
+     - -0.311
+     - not judged
+     - 0
+     - -
+     - 0.68
+     - `compact <compact.rst>`_
+   * - compact-trial-2
+     - 18c39ea
+     - the same with S2 streets of 40 um and rebuffer chains removed after the global route's repair, to global routing
+     - +0.096 (7.5 ns, global routing)
+     - 0
+     - not judged
+     - 0
+     - -
+     - 0.68
+     - `compact <compact.rst>`_
+   * - work-compact-a
+     - 944b44d
+     - compact derivative to GDS and revision A's two closure rounds in a working build; sign-off failed on setup (-0.005 ns at 8.333 ns, 3 endpoints), clock-pin slew (154.7 ps at typical) and pSD.k (5 items)
+     - -0.005 (8.333 ns)
+     - -0.012
+     - +0.037
+     - 0
+     - 5 (pSD.k)
+     - 0.68
+     - `compact <compact.rst>`_
+   * - work-compact
+     - 122f951
+     - the same routed database with three closure rounds, register masters held and fill opened to row ends: SIGNOFF PASS and --release PASS at 120 MHz, project checks and views pass
+     - +0.615 (8.333 ns)
+     - 0
+     - +0.037
+     - 0
+     - 0 (every deck)
+     - 0.68
+     - `compact <compact.rst>`_

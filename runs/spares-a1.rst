@@ -257,3 +257,73 @@ passes. What those two cells are was not traced.
 
 Not done: a second clean ``make signoff`` at the commit with the fixed
 ``a1-paths``.
+
+Two findings, release 1.4 (run a1-held)
+---------------------------------------
+
+Both were worked on release 1.3's build (run release-1.3), with the change
+and revision A1's sign-off of both grades run again there at 4 threads.
+
+The two cells that ``cells_removed`` counted are
+``u_cfg_regs.gen_version[0].u_bit.u_high`` (``sg13g2_tiehi``) and
+``u_cfg_regs.gen_version[1].u_bit.u_low`` (``sg13g2_tielo``), the ties
+that the change releases when version bits 0 and 1 flip. Neither went: both
+stand in the same place in sign-off's start and final dumps. In the base,
+the unloaded tie of each pair sits on an open net of its own. The change
+destroyed that net and left the released tie with no net at all, so the
+netlist listed it without pins::
+
+   start.v   sg13g2_tiehi \u_cfg_regs.gen_version[0].u_bit.u_high (.L_HI(\u_cfg_regs.gen_version[0].u_bit.value ));
+   final.v   sg13g2_tiehi \u_cfg_regs.gen_version[0].u_bit.u_high ();
+
+Sign-off's frozen check counts only cells with pins, so the two dropped out
+of its count. Each released tie now keeps an open net named as in the base,
+and the change stops if any cell loses every connection.
+
+The router had also moved a clock net, ``clock_stage_1512_net``: a stretch
+of its Metal2 and Metal3 went to Metal4 through two Via3. The changed nets
+are now routed in a scratch session read from the patched DEF, in which
+every one of the 2414 clock nets is special wiring of its own shapes
+(``scripts/held_route.tcl``), and only the new wires are spliced back into
+the change's database. Special boxes must be of type STRIPE there, because
+boxes of type NONE get half a width of extension and left 62 Metal2 spacing
+violations. Holding the clock nets on the routed database itself stopped
+the router with DRT-0218 and then DRT-0300. ``scripts/clock_wires.py``
+compares every clock net's wires with revision A's closing layout, in
+``make a1-checks``, and rejects a copy with one clock wire moved (``make
+clock-wires-case``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-1.3
+     - a1-held
+   * - clock nets moved
+     - 1
+     - 0 of 2414
+   * - cells added, removed, resized, moved (sign-off's frozen check)
+     - 0, 2, 0, 0
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - 45
+     - 48
+   * - setup and hold at 120 MHz (ns)
+     - +0.693, +0.051
+     - +0.693, +0.052
+   * - setup and hold at 133.3 MHz (ns)
+     - +0.016, +0.051
+     - +0.016, +0.052
+   * - verdict, both grades
+     - SIGNOFF PASS
+     - SIGNOFF PASS (30 passed each)
+
+With the clock nets held, the router moved nine signal nets beside the
+change instead of five: ``_08558_``, ``net19054``, ``net20507``,
+``net20508``, ``reg_rdata[27]``, ``u_cfg_port.header_op[1]``,
+``u_cfg_regs.u_rdata_gate.enable``, ``u_quality_tracker.q_previous[0]`` and
+``u_quality_tracker.u_slope_gate.enable``. The change's log now lists them
+from an exact comparison of each net's wire, where the earlier one compared
+only wire length and count. The lock check was not applicable in that
+checkout, and ``a1-paths``, the release runs and the views were not run
+again on it.

@@ -21,9 +21,20 @@ microwave channel. The port registers stand at their pins: the E-band ones
 on the west edge, the egress and configuration registers in the east
 column, the microwave ones in the south-east corner.
 
-**Status.** Release 1.3 gives the base layers spare cells (35 gate groups
-and 24 spare flip-flops) and a version byte made of tie-cell pairs, and
-makes revision A1, a change request in metal alone on that base. Every configuration is signed off: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of fc7b1f5 (run release-1.3) gave SIGNOFF PASS for revision A at 120 MHz and at 133.3 MHz, revision B, and revision A1 at both grades, and `signoff run --release` of every configuration passed on that build. The 133.3 MHz grade, open on one endpoint in release 1.2, closes with +0.016 ns. Make itself exited with status 2 after every sign-off had passed, because its last step, `make a1-paths`, crashed; that step is fixed and its figures were read again on the run's database (runs/spares-a1.rst). `signoff/pending` holds one row, a 'tool:' item on how sign-off accepts spare cells (see open items).
+**Status.** Release 1.4 adds the compact derivative `cliffrose_acm_compact`,
+revision A's netlist in a 3:2 die of 3,490,451 um2, 12.7% below revision A,
+for a chip top with less room. In the working build (run work-compact) it
+gives SIGNOFF PASS and `signoff run --release` PASS at 120 MHz, with
++0.615 ns of setup and 38.35 mW. The release run of 1.4, one
+`make signoff` from a clean checkout of its commit, has not been made yet,
+so release 1.3 (commit 4e7d576) is the latest release and the releases
+table does not list 1.4. A clean `make signoff` of main at 51bf556 (run
+base-51bf556) repeated release 1.3's figures, with SIGNOFF PASS for revision
+A at both grades, revision B and revision A1 at 120 MHz. Its revision A1 run
+at 133.3 MHz was killed by the kernel for memory while other runs shared the
+machine, and passed when run again alone, so make exited with status 2.
+Revision A1's change now holds every clock net's wires and reads 0 cells
+removed (runs/spares-a1.rst). `signoff/pending` is empty.
 The RTL of revision A is frozen at commit 674aa6e (plan section RTL
 freeze); revision A1's RTL is that RTL with `eco/a1/rtl.patch`.
 
@@ -64,7 +75,7 @@ clean clone of fc7b1f5). Release 1.2's figures are in brackets.
 | cells | about 31,000 (estimate) | 27,693 after synthesis at `HEAD_DEPTH` 12 (27,608); 41,039 placed with scan, tree, repair and 946 spares | release-1.3 |
 | signal layers | Metal1 to Metal5 | Metal1 to Metal5, nothing on TopMetal2 | release-1.3 |
 | coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off `coverage` |
-| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 20 of 20; survivors listed in open items | sign-off `mutants` |
+| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 by the released bench, 28 of 30 with the extra bench `acm_late_pop_tb` (mutant 30); 20 of 20; survivors listed in open items | sign-off `mutants` |
 
 ## Spare cells
 
@@ -120,24 +131,62 @@ closing database: `STATUS[24]` becomes the sticky `fast_fade` bit and `ID`
 reads 0x41434D02 (*Interface of cliffrose-acm*, section *Revision A1*). It
 is signed off at both grades by `signoff/cliffrose_acm_a1.toml` and
 `signoff/cliffrose_acm_a1_133.toml`, which include revision A's locked
-limits. Figures from run release-1.3.
+limits. Figures from run release-1.3, except where run a1-held is named:
+the change made again on release 1.3's build with every clock net's wires
+held, and with the released ties kept on open nets of their own.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| base layers | every cell, master and place, fill included, unchanged | pass (sign-off's frozen check: 0 cells added, removed, resized or moved); 45 nets rerouted | release-1.3 |
+| base layers | every cell, master and place, fill included, unchanged | pass; sign-off's frozen figures 0 cells added, removed, resized or moved, 48 nets rerouted (release 1.3 read 2 removed: the released ties of version bits 0 and 1 were left without pins, so sign-off did not count them) | a1-held, a96640c |
+| clock nets' wires | unchanged | 0 of 2414 clock nets moved (`make a1-clock-wires`; release 1.3 moved `clock_stage_1512_net`) | a1-held, a96640c |
 | layers above Metal5, pins, pin order, outline, clock tree | unchanged | pass | release-1.3 |
 | equivalence with the patched RTL's synthesis | pass | pass | release-1.3 |
 | setup, slow corner with OCV, both modes | WNS >= 0 | +0.693 ns at 120 MHz, +0.016 ns at 133.3 MHz, TNS 0; the new paths keep +0.220 ns or more at 7.5 ns (`make a1-paths`) | release-1.3 |
 | hold, every corner and mode | >= 0 | +0.051 ns | release-1.3 |
 | power at 120 MHz, sustained workload | at most 39.4 mW | 38.82 mW, of which the clock network 9.16 mW; 42.60 mW at 133.3 MHz | release-1.3 |
 | every other check of revision A (DRC, LVS, IR drop, slew, clocks, ports, bench and gate-level simulation of the patched bench) | as revision A | pass; IR drop 0.222% | release-1.3 |
-| coverage and mutants of the patched RTL | as revision A | 100% of lines, 99.5% of branches; 27 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
+| coverage and mutants of the patched RTL | as revision A | 100% of lines, 99.5% of branches; 27 of 30, 20 of 20 (the extra bench is revision A's only) | sign-off `coverage`, `mutants` |
 | spares used | reported | 16 spare gates in three groups and one spare flip-flop; the tie pairs of version bits 0 and 1 | release-1.3 |
 
-The hand-off views of all three revisions are built by `make views` (one
-openroad session a corner for the timing models), with revision A's
-functional constraints for each grade. *Integration notes* give their
-figures.
+## Targets and results, compact derivative
+
+The compact derivative is revision A's netlist (synthesis gives the same
+netlist to the bit) in the largest 3:2 die on revision A's grid under
+3,500,000 um2, with streets of 45 um in N2 and 40 um in S2 and channels of
+151.20 um (*cliffrose-acm plan*, section *Compact derivative*). It is signed
+off at 120 MHz by `signoff/cliffrose_acm_compact.toml`, which includes its
+locked limits. Figures from run work-compact (`make compact-build` and
+sign-off at 122f951), against revision A's of run release-1.3.
+
+Its layout picture is in *Integration notes* (doc/layout_compact_6_final.png).
+
+| target | specification | compact derivative | revision A |
+|---|---|---|---|
+| outline | 3:2, at most 3,500,000 um2 (revision A: 3,995,000 to 4,000,000) | 2288.16 x 1525.44 um (3,490,451 um2), core 2265.12 x 1496.88 um | 2449.44 x 1632.96 um (3,999,837 um2) |
+| power, sustained workload, typical corner | at most 39.4 mW | 38.35 mW, of which the clock network 8.88 mW | 38.82 mW (9.16) |
+| setup, slow corner with OCV, both modes | WNS >= 0 | +0.615 ns, TNS 0 | +0.693 ns |
+| hold, every corner and mode | >= 0 | +0.037 ns | +0.052 ns |
+| slew, load and fanout | Liberty's and the SDC's limits, fanout 8 | no miss at any corner | no miss |
+| clock-pin slew | <= 150 ps at the typical corner | 116.2 ps | 116.8 ps |
+| port registers against the mean clock arrival | 2% of the period or 300 ps (500 with macros) | passes, 0.266 ns worst | 0.246 ns |
+| port registers at their pins | within 150 um | farthest 117, 115, 138 and 121 um for E-band, microwave, egress and configuration | 153 um (one register) |
+| DRC, LVS, antenna, routing | no item | pass, no DRC item in any deck | pass |
+| static IR drop | 3% per rail | 0.201% (2.42 mV) | 0.222% |
+| starting and final utilization | reported | 60.24% and 66.94% | 52.40% and 58.29% |
+| clock insertion and skew, slow corner (project clock report) | aims as revision A | `clk_core` 1.839 ns mean, 0.817 ns skew; `clk_mw` 1.356 ns, 0.271 ns. Aims missed, see open items | 1.843, 0.551; 1.445, 0.326 |
+| SRAM clock lead, slow corner | 0.6 to 0.7 ns | `clk_core` 0.460 to 0.791 ns, `clk_mw` 0.569 to 0.654 ns | 0.599 to 0.750, 0.608 to 0.698 |
+| wire length | reported | 2.991 m | 2.954 m |
+| cells | reported | 41,054 placed with scan, tree, repair and 1,024 spares (38 gate groups, 24 spare flip-flops) | 41,151 placed, 946 spares |
+| bench, coverage, mutants | as revision A | the same bench and RTL: 100% and 6 cycles; 100% of lines, 99.5% of branches; 28 of 30 with the extra bench, 27 of 30 without | the same |
+
+The spare flip-flops' clock takes 0.092 mW (`make compact-project-checks`).
+Scan shift passes through every chain, and the four-state run of the
+derivative's routed netlist leaves no control output unknown.
+
+The hand-off views of the three revisions and the derivative are built by
+`make views` (one openroad session a corner for the timing models), with
+revision A's functional constraints for each grade. *Integration notes* give
+their figures.
 
 The planned size of about 31,000 cells was an estimate. With every unit of
 the plan at full size, synthesis gives 27,608 cells at `HEAD_DEPTH` 12, the
@@ -167,10 +216,19 @@ floorplan check (outline, starting utilization, macro bands and orientation,
 halos, pin sides, routing layers, and the scan chains: count, clock of each
 chain, lengths, no chain ending on a synchronizer's first stage, and the
 spare cells and version pairs) with the
-broken cases under `tests/cases` that each check must reject.
+broken cases under `tests/cases` that each check must reject. The compact
+derivative's placement runs beside these, and then its bench, `signoff run
+--early` on its placed database, its floorplan check with the variant's
+streets and stretches (rejecting a street under its setting and egress pins
+outside their stretch) and the comparison of its committed supply sources
+with its grid (`make compact-sources`, rejecting a moved source).
 
-`make signoff` rebuilds every revision from a clean checkout and signs off
-each: revision A's flow to GDS (variant `base`, with the port registers held
+`make signoff` rebuilds every revision and the compact derivative from a
+clean checkout and signs off each. The derivative (`make compact-build`:
+flow variant `compact` to GDS with `flow/compact.mk`, then three closure
+rounds into variant `compact_closure`) builds beside revision A, since it
+needs no database of revision A, and `make compact-project-checks` and its
+sign-off follow once revision A's sign-offs are done. Revision A: its flow to GDS (variant `base`, with the port registers held
 at their pins in placement by `flow/port_registers.tcl`, the spare cells and
 version pairs placed by `flow/spare_cells.tcl` after global placement, and
 both clock trees built by `flow/clock_tree.tcl`), its two closure rounds,
@@ -215,7 +273,16 @@ paths with depth and clock arrivals, at either grade), `make
 revb-worst-paths` (revision B at 7.5 ns, as a figure), `make
 port-slack-grades` (every port path at 8.333 and 7.5 ns), `make counter-wrap` (the bench's drops run
 alone in Verilator, about three minutes; `make counter-wrap-case` shows it
-fail with bit 24 of eb0's DROPPED counter stuck at 0).
+fail with bit 24 of eb0's DROPPED counter stuck at 0), `make
+xstate-netlist` (the four-state bench on a routed netlist, `FINAL_NETLIST`
+or `XSTATE_NETLIST`, with 100 ps on every flop output and `scan_out` held at
+0 as in the RTL; `make xstate-netlist-case` shows it reject two netlists
+with a reset tied off), `make a1-clock-wires` (every clock net's wires of
+revision A1 against revision A's; `make clock-wires-case`), and for the
+compact derivative `make compact-place`, `compact-grt`, `compact-build`,
+`compact-band-report` (nets crossing each macro row, global-route fill by
+band and cell density, at `BAND_STAGE`), `compact-project-checks` and
+`views-compact`.
 
 The block has one level, so flat timing across a hierarchy does not apply.
 
@@ -230,15 +297,30 @@ and a record of each run that decided something.
 
 ## Open items
 
-`signoff/pending` holds one row, `spare-entries`, with a reason starting
-'tool:': sign-off's structure and equivalence checks pass the spare cells
-with no entry at all, and an `[[allow]]` entry that names them fails as
-matching no finding, so the spares cannot be accepted only through entries
-that name them. The floorplan and scan check stands in (every spare input
-tied, every output open, every spare flip-flop on an ungated leaf, in a
-chain and on its domain's reset, eight complete version pairs). Weaknesses
-and what was not done:
+`signoff/pending` is empty. Its former row `spare-entries` is gone, since
+sign-off raises no finding on the spare cells at all, so there is nothing to
+accept and no fault of the command. The floorplan and scan check holds the
+spares to their rules (*cliffrose-acm plan*, section *Frozen items*).
+Release 1.4 itself is not made yet: its `make signoff` from a clean
+checkout of the release commit, `make views`, check_views and `signoff run
+--release` of all six configurations are the next work. Weaknesses and what
+was not done:
 
+- The compact derivative misses the clock aims further than revision A:
+  `clk_core` skew is 0.817 ns against the aim of 0.30 (revision A 0.551)
+  and its SRAM lead spans 0.460 to 0.791 ns against 0.6 to 0.7. Its cause
+  was not traced.
+- The compact derivative's floorplan check accepts 30 to 45 spare gate
+  groups. The range was set after the first trial placement gave 37, above
+  the plan's estimate of about 30.
+- The compact derivative's global-route wire length and sign-off wire
+  length are about 1% longer than revision A's, against the plan's
+  expectation of shorter wires. S2's eastern street reads 100% of its
+  derated capacity at global routing (routed clean).
+- The compact variant carries three settings that revision A's released
+  flow does not use (rebuffer chains removed after global routing, fill
+  opened to row ends, register masters held in the closure rounds) and a
+  third closure round. They were not tried on revision A.
 - One configuration port register, `u_cfg_port.cfg_out_data[0]`, stands
   153 um from `cfg_out_ready`, 3 um beyond the 150 um the project holds port
   registers to (project clock report, run release-1.3). Its path meets the
@@ -261,13 +343,18 @@ and what was not done:
 - In revision B the egress registers move up to 650 um from their revision A
   pins, and the credit registers that `m_axis_tready` feeds stay behind.
 - Mutant survivors in sign-off's list: 15 (the SRAM write clock inverted, no
-  port-visible effect), 27 (bit 24 of a statistics counter, killed by `make
-  counter-wrap` outside the bench) and 30 (`skip_pairs` of a late pop with
-  `front_len + 1` bit 0 stuck at 1; the locked bench has no late pop of an
-  odd length). No late pop with a queued successor occurs in the bench, so
-  that case of the merger's stored order bits is covered only by their
-  assertions in the other cases and by construction. Revision A1's patched
-  bench leaves the same three.
+  port-visible effect) and 27 (bit 24 of a statistics counter, killed by
+  `make counter-wrap` outside the bench). Mutant 30 (`skip_pairs` of a
+  late pop on mw1 with `front_len + 1` bit 0 stuck at 1, which frees one
+  pair too many after a late segment of 2 or 4 pairs) is caught outside the
+  released bench, by the extra bench `tests/late_pop/acm_late_pop_tb.sv`. It
+  pops late mw1 segments of every length with an in-order successor queued
+  behind them, then fills mw1's buffer to exactly 512 pairs, so that the
+  over-freed pair lets in a segment that must be dropped. Sign-off counts
+  28 of 30 with it and 27 of 30 (90%) with the released bench alone, which
+  is what binds at a release. Revision A1's patched bench leaves 15, 27 and
+  30, since the extra bench is configured for revision A and the
+  derivative only.
 - A report that moves `q` below `snr_down` and `m` below the limit at once
   leaves `fast_fade` open in revision A1's reference model, since the step
   can be taken on `q` a cycle before `m` follows. The bench checks the
