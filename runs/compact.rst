@@ -310,7 +310,11 @@ full sign-off had no row to compare with.
 
 Not done or not checked: the derivative's ``clk_core`` skew (0.817 ns
 against the aim of 0.30) and SRAM lead (0.460 to 0.791 ns against 0.6 to
-0.7) are worse than revision A's and their cause was not traced. The
+0.7) are worse than revision A's. A probe of the closing layout at the slow
+corner found the latest registers to be the entries of
+``u_mw1_head.g_ring[2]``, placed in the microwave channel at y = 268 to
+302 um, at 2.39 to 2.41 ns against a mean of 1.84 ns. Why the tree left
+that branch late was not traced. The
 derivative's settings that revision A's flow does not use were not tried on
 revision A. The release run of 1.4 (a clean ``make signoff`` of all six
 configurations) was not made in this run.

@@ -308,8 +308,12 @@ was not done:
 
 - The compact derivative misses the clock aims further than revision A:
   `clk_core` skew is 0.817 ns against the aim of 0.30 (revision A 0.551)
-  and its SRAM lead spans 0.460 to 0.791 ns against 0.6 to 0.7. Its cause
-  was not traced.
+  and its SRAM lead spans 0.460 to 0.791 ns against 0.6 to 0.7. The
+  latest `clk_core` registers are the entries of mw1's head ring
+  (`u_mw1_head.g_ring[2]`), which placement put in the microwave channel,
+  south of the smaller spine, and which the clock reaches at 2.39 to
+  2.41 ns against a mean of 1.84 ns (slow corner, the flow's extraction).
+  Why the tree builder left that branch so late was not traced.
 - The compact derivative's floorplan check accepts 30 to 45 spare gate
   groups. The range was set after the first trial placement gave 37, above
   the plan's estimate of about 30.
