@@ -318,3 +318,17 @@ that branch late was not traced. The
 derivative's settings that revision A's flow does not use were not tried on
 revision A. The release run of 1.4 (a clean ``make signoff`` of all six
 configurations) was not made in this run.
+
+A clean run of the new ``make signoff``
+---------------------------------------
+
+A clean ``make signoff`` of 33000cb (run pre-33000cb) was started at 09:48
+UTC as a check of the new recipe, which builds the derivative beside
+revision A. By 10:27 revision A's databases had the baseline run's hashes
+through routing and fill (``5_2_route`` d9186c7de526, ``6_1_fill``
+c9c8dc4c892a), the derivative's had the working build's through the tree
+(``4_1_cts`` c29570bcc73b), and the derivative's routed report read the same
+setup, hold and power as the working build's (+0.100 ns at 7.5 ns, -0.030
+ns, 0.166 W). Its ``5_1_grt`` database differs in hash while its log is the
+same line for line. The run was stopped with the session, before the
+closure rounds and sign-off, so it is not a release run.
