@@ -330,5 +330,8 @@ c9c8dc4c892a), the derivative's had the working build's through the tree
 (``4_1_cts`` c29570bcc73b), and the derivative's routed report read the same
 setup, hold and power as the working build's (+0.100 ns at 7.5 ns, -0.030
 ns, 0.166 W). Its ``5_1_grt`` database differs in hash while its log is the
-same line for line. The run was stopped with the session, before the
-closure rounds and sign-off, so it is not a release run.
+same line for line. By 10:43 its first two closure rounds of the derivative
+had read the working build's figures line for line (-0.433 to +0.052 ns with
+113 cells changed, then -0.874 to -0.018 ns with 6). The run was stopped
+with the session, before the third round and sign-off, so it is not a
+release run.
