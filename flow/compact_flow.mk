@@ -12,7 +12,7 @@ COMPACT_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk -f flow/compact_flow
 	SCAN_SHIFT_DIR=$(FLOW_WORK)/scan_shift_$(COMPACT_VARIANT)
 
 .PHONY: compact-place compact-grt compact-finish compact-eco compact-build compact-check-floorplan
-.PHONY: compact-project-checks compact-room-paths
+.PHONY: compact-project-checks compact-room-paths compact-clock-branches
 .PHONY: compact-check-floorplan-cases compact-floorplan-cases compact-band-report band-report
 
 compact-place:
@@ -90,3 +90,9 @@ band-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/band_report.tcl RUN_LOG_NAME_STEM=band_report_$(BAND_STAGE) \
 		ACM_BAND_ODB=$(FLOW_RESULTS)/$(BAND_STAGE).odb
 	sed -n '/^Nets that cross/,/^Band report done/p' $(FLOW_LOGS)/band_report_$(BAND_STAGE).log
+
+# Where the derivative's clk_core tree comes late: the nets above the leaves
+# of its closing database, and the route of the level-5 net whose southern
+# sinks arrive late (see the run record of the derivative)
+compact-clock-branches:
+	$(COMPACT_FLOW) clock-branches BRANCH_NETS="clock_clk_core_level5_1582_net clock_clk_core_level5_1581_net"

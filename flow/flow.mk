@@ -17,7 +17,7 @@ ORFS = TMPDIR=/tmp TERM=$${TERM:-dumb} $(MAKE) --no-print-directory -f $(FLOW_HO
 	DESIGN_CONFIG=$(CURDIR)/$(ACM_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ACM_VARIANT)
 
 .PHONY: synth floorplan place check-placed check-placed-cases check-floorplan check-floorplan-cases
-.PHONY: cts grt route finish clock-report scan-shift scan-shift-cases
+.PHONY: cts grt route finish clock-report clock-branches scan-shift scan-shift-cases
 
 synth:
 	$(ORFS) synth
@@ -273,6 +273,21 @@ room-paths:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/room_report.tcl RUN_LOG_NAME_STEM=room_paths_$(ROOM_VARIANT) \
 		ACM_ROOM_ODB=$(ECO_RESULTS_DIR)/$(ROOM_VARIANT)/6_final.odb ACM_ROOM_SPEF=$(abspath $(ROOM_SPEF))
 	grep "^Room check" $(FLOW_LOGS)/room_paths_$(ROOM_VARIANT).log
+
+# Clock tree nets above the leaves at the slow corner, with each sink's wire
+# delay and slew, and the routed wire of the nets named in BRANCH_NETS: a
+# report of where a branch of the tree comes late, not a check.
+BRANCH_ODB ?= $(ECO_RESULTS)/6_final.odb
+BRANCH_SPEF ?= $(ECO_RESULTS)/6_final.spef
+BRANCH_DEF ?= $(ECO_RESULTS)/6_final.def
+BRANCH_LEVELS ?= pin level6 level5 level4
+BRANCH_NETS ?=
+clock-branches:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_branches.tcl RUN_LOG_NAME_STEM=clock_branches_$(ECO_VARIANT) \
+		ACM_CLOCK_ODB=$(abspath $(BRANCH_ODB)) ACM_CLOCK_SPEF=$(abspath $(BRANCH_SPEF)) ACM_CLOCK_CORNER=slow \
+		"ACM_BRANCH_LEVELS=$(BRANCH_LEVELS)"
+	sed -n '/^Clock branches at/,/^Clock branches:/p' $(FLOW_LOGS)/clock_branches_$(ECO_VARIANT).log
+	$(if $(strip $(BRANCH_NETS)),python3 scripts/net_route.py $(BRANCH_DEF) $(BRANCH_NETS))
 
 # Spare cells of a database: types, regions, area and the flip-flops' clock power
 SPARE_ODB ?= $(ECO_RESULTS)/6_final.odb

@@ -313,11 +313,75 @@ against the aim of 0.30) and SRAM lead (0.460 to 0.791 ns against 0.6 to
 0.7) are worse than revision A's. A probe of the closing layout at the slow
 corner found the latest registers to be the entries of
 ``u_mw1_head.g_ring[2]``, placed in the microwave channel at y = 268 to
-302 um, at 2.39 to 2.41 ns against a mean of 1.84 ns. Why the tree left
-that branch late was not traced. The
+302 um, at 2.39 to 2.41 ns against a mean of 1.84 ns. The branch is
+traced in *Clock skew of the derivative* below. The
 derivative's settings that revision A's flow does not use were not tried on
 revision A. The release run of 1.4 (a clean ``make signoff`` of all six
 configurations) was not made in this run.
+
+Clock skew of the derivative
+----------------------------
+
+``make compact-clock-branches`` (``scripts/clock_branches.tcl`` and
+``scripts/net_route.py``) was run on the closing database of run
+work-compact, at the slow corner with the flow's extraction, and the same
+report (``make -f flow/flow.mk clock-branches``) on revision A's closing
+database of run base-51bf556. It lists every tree net above the leaves
+with each sink's place, late arrival, slew and wire delay (sink arrival
+less driver arrival), and the routed wire of named nets.
+
+* In revision A, no tree net above the leaves has more than 0.130 ns of
+  wire delay to any sink, and the level-4 buffers' outputs arrive between
+  1.199 and 1.330 ns.
+* In the derivative, the level-4 outputs arrive between 1.118 and
+  1.520 ns. The late end is one net of the fifth level,
+  ``clock_clk_core_level5_1582_net`` (a ``buf_16`` at x = 1655, y = 533 um,
+  on the north edge of mw0's head SRAM in row S2):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - sink
+       - place (um)
+       - distance from the driver
+       - wire delay
+       - slew
+     * - four sinks north of S2 (level-4 buffers 1573, 1575, 1576, 1577)
+       - y = 533 to 786
+       - 177 to 701 um
+       - 0.037 to 0.163 ns
+       - 0.179 to 0.379 ns
+     * - ``clock_sram_1466``, ``clock_sram_1469``, ``clock_sram_1470``,
+         ``clock_clk_core_level4_1572``
+       - y = 163 to 370, in the microwave channel south of S2
+       - 308 to 752 um
+       - 0.277 to 0.300 ns
+       - 0.559 to 0.594 ns
+
+* Row S2 spans the core from x = 12 to 2166 um, so a vertical wire can
+  cross it only in its two 40 um streets or past its east end. The net's
+  3,060 um of wire (Metal2 782, Metal3 784, Metal4 340, Metal5 1,154 um)
+  runs east along y = 533.8 um, down Metal2 at x = 2174.9 um past S2's east
+  end, and back west on Metal5 along y = 372.5 um from x = 1966 to 1077 um:
+  the four southern sinks are reached over 1.2 to 2.0 mm of wire along
+  the route (shortest path through its segments), the four northern ones
+  over 0.2 to 0.7 mm.
+* The slow slew also slows the level-4 buffer ``clock_clk_core_level4_1572``
+  (0.363 ns from input to output, against 0.218 to 0.312 ns for the other
+  eleven), which feeds the late entries of ``u_mw1_head.g_ring[2]``.
+* The three SRAM clock buffers on the net drive mw1's head SRAM, mw0's head
+  SRAM and mw0's odd buffer SRAM, the three SRAMs with the smallest
+  ``clk_core`` lead (0.460 to 0.489 ns, project clock report of the run).
+
+The tree script (*cliffrose-acm plan*, section *Clock trees*) puts each
+upper buffer at its cluster's centre, moved out of the macros, without
+regard to the macro rows, so a fifth-level cluster straddles S2. Revision
+A's layout has no such detour (0.130 ns at most, above). Clustering each
+upper level within the bands between macro rows, or placing that cluster's
+driver in the channel, should remove it; neither was tried, since either
+changes the signed-off derivative while its release run was under way. Why
+the global router chose S2's east end over a street was not read from its
+congestion map.
 
 A clean run of the new ``make signoff``
 ---------------------------------------

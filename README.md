@@ -313,7 +313,19 @@ was not done:
   (`u_mw1_head.g_ring[2]`), which placement put in the microwave channel,
   south of the smaller spine, and which the clock reaches at 2.39 to
   2.41 ns against a mean of 1.84 ns (slow corner, the flow's extraction).
-  Why the tree builder left that branch so late was not traced.
+  The cause is one net of the tree's fifth level,
+  `clock_clk_core_level5_1582_net`: its driver stands on the north edge of
+  macro row S2, four of its sinks stand south of S2, and the router takes
+  it round S2's east end and back west along y = 372.5 um on Metal5,
+  1.2 to 2.0 mm of wire to sinks 0.3 to 0.75 mm away. Those four sinks,
+  the clock buffers of the three SRAMs with the smallest lead and the
+  level-4 buffer above the late ring entries, get 0.28 to 0.30 ns of wire delay and 0.56 to 0.59 ns of
+  slew, where no tree net above the leaves of revision A has more than
+  0.13 ns (`make compact-clock-branches`, run work-compact; run record
+  compact, section *Clock skew of the derivative*). The tree script
+  places its upper buffers at cluster centres without regard to the macro
+  rows. Clustering each level within the rows' bands would remove the
+  detour; it was not tried, since it changes the signed-off derivative.
 - The compact derivative's floorplan check accepts 30 to 45 spare gate
   groups. The range was set after the first trial placement gave 37, above
   the plan's estimate of about 30.
