@@ -281,7 +281,10 @@ with a reset tied off), `make a1-clock-wires` (every clock net's wires of
 revision A1 against revision A's; `make clock-wires-case`), and for the
 compact derivative `make compact-place`, `compact-grt`, `compact-build`,
 `compact-band-report` (nets crossing each macro row, global-route fill by
-band and cell density, at `BAND_STAGE`), `compact-project-checks` and
+band and cell density, at `BAND_STAGE`), `compact-project-checks`,
+`compact-clock-branches` (every `clk_core` and `clk_mw` tree net above the
+leaves with each sink's wire delay and slew, and the route of the late
+level-5 net; `make clock-branches` on any closing database) and
 `views-compact`.
 
 The block has one level, so flat timing across a hierarchy does not apply.
