@@ -151,8 +151,8 @@ Clock latency
 The timing models give the clock latency from each clock pin to the block's
 registers, so the chip top's tree can allow for it. They are written one
 corner a session from sign-off's extraction (``make views``) of the
-release 1.2 run's closure database (run release-1.2), and are the same for
-both grades.
+release 1.4 run's closure database (run release-1.4, at 9e1e84c), and are
+the same for both grades.
 Revision A:
 
 .. list-table::
@@ -163,38 +163,42 @@ Revision A:
      - ``clk_mw`` latency (ns)
      - clock-to-output at 20 fF (ns)
    * - slow, 1.08 V, 125 C
-     - 1.080 to 2.266
-     - 0.676 to 1.504
-     - 2.432 to 3.945 (``clk_core``), 1.900 to 2.536 (``clk_mw``)
+     - 1.021 to 2.142
+     - 0.673 to 1.541
+     - 2.385 to 3.954 (``clk_core``), 1.861 to 2.644 (``clk_mw``)
    * - typical, 1.20 V, 25 C
-     - 0.712 to 1.519
-     - 0.454 to 0.970
-     - 1.583 to 2.473, 1.223 to 1.600
+     - 0.675 to 1.418
+     - 0.444 to 1.002
+     - 1.557 to 2.491, 1.205 to 1.666
    * - fast, 1.32 V, -40 C
-     - 0.499 to 1.079
-     - 0.326 to 0.659
-     - 1.088 to 1.649, 0.833 to 1.058
+     - 0.472 to 1.009
+     - 0.310 to 0.684
+     - 1.077 to 1.660, 0.827 to 1.099
 
-Release 1.1's views gave 0.993 to 2.042 ns on ``clk_core`` and clock-to-output
-of 2.245 to 3.637 ns at the slow corner. At 7.5 ns the slowest output leaves
-3.945 ns after the clock edge at the pin, which the 3.3 to 5.4 ns budgets
-count from the mean register arrival.
+Revision A1's views (``build/views/revA1``) give the same figures, since its
+clock tree and cells are revision A's. Release 1.2's views gave 1.080 to
+2.266 ns on ``clk_core`` and clock-to-output of 2.432 to 3.945 ns at the
+slow corner, release 1.1's 0.993 to 2.042 ns and 2.245 to 3.637 ns. At
+7.5 ns the slowest output leaves 3.954 ns after the clock edge at the pin,
+which the 3.3 to 5.4 ns budgets count from the mean register arrival.
 
 Release 1.0's stock tree gave 1.358 to 2.350 ns on ``clk_core`` and 0.314 to
 1.365 ns on ``clk_mw`` at the slow corner, and clock-to-output up to
 3.888 ns.
 
-Revision B's views are written from the same run (release 1.2); its figures are in the release record.
+Revision B's views are written from the same run (release 1.4): the same
+latencies, with ``clk_core`` clock-to-output of 2.413 to 3.955 ns at the
+slow corner, 1.573 to 2.491 ns typical and 1.086 to 1.660 ns fast.
 
 Inside the block the SRAMs are clocked ahead of their registers. At the slow
 corner, with the flow's extraction (``make clock-report``), ``clk_core``
-reaches its 5,162 registers at 1.561 to 2.232 ns (mean 1.882, skew 0.671 ns)
-and its 18 SRAM clock pins 0.600 to 0.733 ns ahead of the register mean;
-``clk_mw`` reaches its 398 registers at 1.251 to 1.515 ns (mean 1.424, skew
-0.263 ns) and its 6 SRAM clock pins 0.566 to 0.677 ns ahead (run
-work-cd33b3f). Port registers sit within 0.285 ns of the mean arrival
-(sign-off's port skew, revision A). The clock-pin slew is 115.9 ps at most at
-the typical corner. The
+reaches its 5,182 registers at 1.566 to 2.117 ns (mean 1.843, skew 0.551 ns)
+and its 18 SRAM clock pins 0.599 to 0.750 ns ahead of the register mean;
+``clk_mw`` reaches its 402 registers at 1.222 to 1.549 ns (mean 1.445, skew
+0.326 ns) and its 6 SRAM clock pins 0.608 to 0.698 ns ahead (run
+release-1.4, ``make project-checks``). Port registers sit within 0.246 ns
+of the mean arrival (sign-off's port skew, revision A). The clock-pin slew
+is 116.8 ps at most at the typical corner. The
 models hold ``scan_en`` and ``test_mode`` at 0, and shift-mode timing is in
 the shift SDC only. The fast models use the SRAMs' -55 C view, the only fast
 one the kit has. ``rst_core_n`` and ``rst_mw_n`` are asynchronous inputs.
@@ -241,14 +245,17 @@ TopMetal2 grid at the crossings. The specification's static drop of 3% per
 rail is the block's own budget from those crossings, and the chip top adds its
 own share. Sign-off assumes a feed at every other strap of each net every
 151.2 um along it, which a TopMetal2 grid of about 150 um pitch gives, and
-measured on the sustained workload at the typical corner 0.182% (2.18 mV) of
-static drop with 38.68 mW in revision A at 120 MHz, 0.182% with 42.46 mW at
-133.3 MHz, and 0.182% with 39.01 mW in revision B (run work-cd33b3f).
+measured on the sustained workload at the typical corner 0.222% (2.66 mV) of
+static drop with 38.82 mW in revision A at 120 MHz, 0.222% with 42.60 mW at
+133.3 MHz, 0.222% with 39.09 mW in revision B, 0.222% with 38.82 mW in
+revision A1, and 0.201% (2.42 mV) with 38.35 mW in the compact derivative
+(run release-1.4).
 
-The clock network takes 8.95 mW of revision A's 38.68 mW at 120 MHz, the
-registers 13.20 mW, the SRAMs 10.50 mW and the rest of the logic 6.03 mW
-(sign-off's power, run work-cd33b3f). Release 1.1 took 38.05 mW and release
-1.0 46.42 mW.
+The clock network takes 9.16 mW of revision A's 38.82 mW at 120 MHz, the
+registers 13.39 mW, the SRAMs 10.50 mW and the rest of the logic 5.77 mW
+(sign-off's power, run release-1.4); in the compact derivative 8.88, 13.38,
+10.50 and 5.59 mW. Release 1.2 took 38.68 mW, release 1.1 38.05 mW and
+release 1.0 46.42 mW.
 
 Test
 ----
@@ -340,7 +347,7 @@ file ``flow/cliffrose_acm_compact.pins``.
 .. image:: layout_compact_6_final.png
    :alt: routed layout of the compact derivative
 
-Routed layout of the compact derivative (run work-compact, drawn by
+Routed layout of the compact derivative (run release-1.4, drawn by
 ``make picture`` from the variant ``compact_closure``): SRAM macros grey,
 standard cells blue, wire density orange, spare gate groups red and spare
 flip-flops magenta, in the bands of revision A.
@@ -391,7 +398,7 @@ chip top must feed the block at least this densely for the figure to hold.
 
 Clock latency and clock-to-output from the derivative's timing models
 (``make views``, one corner a session, sign-off's extraction of run
-work-compact's closing layout):
+release-1.4's closing layout; run work-compact gave the same figures):
 
 .. list-table::
    :header-rows: 1
@@ -418,6 +425,9 @@ reaches its 5,182 registers at 1.476 to 2.293 ns (mean 1.839, skew
 0.817 ns) and its 18 SRAM clock pins 0.460 to 0.791 ns ahead of the register
 mean, and ``clk_mw`` reaches its 402 registers at 1.167 to 1.438 ns (mean
 1.356, skew 0.271 ns) and its 6 SRAM clock pins 0.569 to 0.654 ns ahead
-(``make compact-project-checks``, run work-compact). Port registers stand
-within 138 um of their pins.
+(``make compact-project-checks``, run release-1.4, equal to run
+work-compact). Port registers stand within 138 um of their pins. The late
+end of ``clk_core`` is one upper tree net routed round macro row S2
+(``make compact-clock-branches``; run record compact, section *Clock skew
+of the derivative*).
 

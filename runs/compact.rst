@@ -399,3 +399,118 @@ had read the working build's figures line for line (-0.433 to +0.052 ns with
 113 cells changed, then -0.874 to -0.018 ns with 6). The run was stopped
 with the session, before the third round and sign-off, so it is not a
 release run.
+
+Release run of 1.4 (run release-1.4, 9e1e84c)
+---------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran as one command in a clean clone
+of main at 9e1e84c, with build/ linked to an empty folder, from 10:55:32 to
+13:16:53 UTC: 141 minutes, and make's exit status was 0. Nothing else heavy
+ran beside it (the clock branch report above, single openroad sessions on
+the working build, ran during the flow stages). Memory, sampled every 30 s,
+peaked at 29.2 GB used of 47 GB, with revision A's two sign-offs, the
+derivative's closure rounds and revision B's flow at once.
+
+Verdicts, as printed at the end of the run::
+
+   SIGNOFF PASS cliffrose_acm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS cliffrose_acm_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS cliffrose_acm_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS cliffrose_acm_a1: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS cliffrose_acm_a1_133: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS cliffrose_acm_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's checks printed ``project-checks: every check passed`` on
+revision A's closing database, ``Revision B checks passed`` (68 of 68
+egress registers, 0.36% disturbance by the project's count),
+``compact-project-checks: every check passed`` on the derivative's, and
+``Clock nets: 2414 compared, 2414 unchanged, 0 moved`` for revision A1.
+``make a1-paths`` ran to its end (release 1.3's crash is fixed) and gave
++0.316 ns at 7.5 ns on the worst new path of revision A1. The microwave
+room paths read +0.693 ns at worst on revision A and +0.615 ns on the
+derivative (sign-off's extraction).
+
+Revision A's databases have release 1.3's and the baseline run's hashes
+(``5_2_route`` 621e11d19f0b, closing ``6_final.odb`` 934c45e98ef1), as
+have revision B's (96ebd7d0f292); revision A1's closing database is run
+a1-held's (e1137e777cac). The derivative's databases have the working
+build's hashes through routing (``1_synth`` cd8068e847b0, ``4_1_cts``
+93e804879364, ``5_2_route`` c7ab3c431cad) and differ from fill on; why was
+not traced, and every figure that sign-off, the project's checks and the
+views read of the derivative is the working build's to the printed digit.
+runs/signoff.csv from this run keeps every row of revisions A and B and of
+the derivative, and renews revision A1's, whose change now holds the clock
+nets: hold 0.051658 against 0.051218 ns, setup at 7.5 ns 0.015555 against
+0.015546 ns, and power and wire length in their sixth digit.
+
+After make ended, on the same build: ``make views-revA views-revB
+views-revA1`` (started beside the derivative's sign-off, 13:01 to 13:17)
+and then ``make views`` (13:21 to 13:29) built the hand-off views, and
+``scripts/check_views.py`` printed ``every view present and in agreement``
+for ``build/views/revA``, ``revB``, ``revA1`` and ``compact``. ``signoff
+run --release`` then ran on each of the six configurations with its own
+``--out`` (build/signoff/release-NAME), three at a time at four threads
+each, from 13:21:33:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``signoff run --release``, as printed
+     - ended (UTC)
+   * - ``cliffrose_acm``
+     - SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, levels, faults
+     - 13:38
+   * - ``cliffrose_acm_133``
+     - SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, levels, faults
+     - 13:38
+   * - ``cliffrose_acm_compact``
+     - SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, levels, faults
+     - 13:38
+   * - ``cliffrose_acm_revb``
+     - SIGNOFF PASS: 31 passed; not applicable: rebuilt, levels, faults
+     - 13:53
+   * - ``cliffrose_acm_a1``
+     - SIGNOFF PASS: 31 passed; not applicable: rebuilt, levels, faults
+     - 13:52
+   * - ``cliffrose_acm_a1_133``
+     - SIGNOFF PASS: 31 passed; not applicable: rebuilt, levels, faults
+     - 13:53
+
+Each ``--release`` run passed its ``record`` check against runs/signoff.csv
+as this run wrote it. The release's figures against release 1.3
+(runs/signoff.csv and the project's reports):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - setup, A at 8.333 and 7.5 ns, B
+     - +0.693, +0.016, +0.318
+     - +0.693, +0.016, +0.318
+   * - hold, A and B
+     - +0.052
+     - +0.052
+   * - revision A1: setup at 8.333 and 7.5 ns, hold
+     - +0.693, +0.016, +0.051
+     - +0.693, +0.016, +0.052
+   * - revision A1: cells removed, clock nets moved, nets rerouted
+     - 2, 1, 45
+     - 0, 0, 48
+   * - power at 120 MHz, A (clock network), B
+     - 38.82 (9.16), 39.09
+     - 38.82 (9.16), 39.09
+   * - the derivative: setup, hold, power (clock network), IR drop
+     - -
+     - +0.615, +0.037, 38.35 (8.88), 0.201%
+   * - the derivative: die area, starting and final utilization
+     - -
+     - 3,490,451 um2, 60.24% and 66.94%
+
+Not done in this run: nothing of the release procedure was left out. The
+derivative's open weak points stand as listed above and in the project's
+open items (its ``clk_core`` skew and SRAM lead, the spare range set after
+the first trial, its 1% longer wires, and its settings not tried on
+revision A).

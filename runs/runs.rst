@@ -499,3 +499,13 @@ mm2 without fill. A dash means the stage was not reached.
      - 0 (every deck)
      - 0.68
      - `compact <compact.rst>`_
+   * - release-1.4
+     - 9e1e84c
+     - make signoff --record from a clean checkout, 141 min, make exit status 0: all six configurations SIGNOFF PASS (A at both grades, B, A1 at both grades, the compact derivative); --release PASS for all six; views of A, B, A1 and the derivative pass check_views
+     - +0.693 (A, 8.333 ns), +0.016 (A, 7.5 ns), +0.318 (B), +0.693 and +0.016 (A1), +0.615 (compact)
+     - 0
+     - +0.052 (A, B, A1), +0.037 (compact)
+     - 0
+     - 0 (every deck)
+     - 0.68
+     - `compact <compact.rst>`_

@@ -42,14 +42,14 @@ cliffrose_acm_a1,die_area_um2,3.99984e+06
 cliffrose_acm_a1,die_aspect_ratio,1.5
 cliffrose_acm_a1,excepted_endpoints,6854
 cliffrose_acm_a1,exceptions,16
-cliffrose_acm_a1,hold_slack_ns,0.051218
+cliffrose_acm_a1,hold_slack_ns,0.051658
 cliffrose_acm_a1,max_delays_ns,47.5
 cliffrose_acm_a1,period_ns,8.333
-cliffrose_acm_a1,power_mw,38.8163
+cliffrose_acm_a1,power_mw,38.8165
 cliffrose_acm_a1,setup_slack_ns,0.692872
 cliffrose_acm_a1,synth_cells,27748
 cliffrose_acm_a1,timed_endpoints,30376
-cliffrose_acm_a1,wire_length_um,2.95792e+06
+cliffrose_acm_a1,wire_length_um,2.95793e+06
 cliffrose_acm_a1_133,bench_eb_latency_cycles,6
 cliffrose_acm_a1_133,bench_fade_mw_rate_pct,100.12
 cliffrose_acm_a1_133,bench_throughput_pct,100
@@ -59,14 +59,14 @@ cliffrose_acm_a1_133,die_area_um2,3.99984e+06
 cliffrose_acm_a1_133,die_aspect_ratio,1.5
 cliffrose_acm_a1_133,excepted_endpoints,6854
 cliffrose_acm_a1_133,exceptions,16
-cliffrose_acm_a1_133,hold_slack_ns,0.051218
+cliffrose_acm_a1_133,hold_slack_ns,0.051658
 cliffrose_acm_a1_133,max_delays_ns,47.5
 cliffrose_acm_a1_133,period_ns,7.5
-cliffrose_acm_a1_133,power_mw,42.6023
-cliffrose_acm_a1_133,setup_slack_ns,0.015546
+cliffrose_acm_a1_133,power_mw,42.6025
+cliffrose_acm_a1_133,setup_slack_ns,0.015555
 cliffrose_acm_a1_133,synth_cells,27748
 cliffrose_acm_a1_133,timed_endpoints,30376
-cliffrose_acm_a1_133,wire_length_um,2.95792e+06
+cliffrose_acm_a1_133,wire_length_um,2.95793e+06
 cliffrose_acm_compact,bench_eb_latency_cycles,6
 cliffrose_acm_compact,bench_fade_mw_rate_pct,100.28
 cliffrose_acm_compact,bench_throughput_pct,100

@@ -11,7 +11,8 @@ It is one flat block in IHP SG13G2 with twelve two-port SRAMs.
 
 ![routed layout](doc/layout_6_final.png)
 
-Routed layout of revision A of release 1.3 (run release-1.3, drawn by
+Routed layout of revision A of release 1.3 (run release-1.3; release 1.4's
+closing database of revision A is the same to the bit), drawn by
 `scripts/layout_boxes.tcl` and `scripts/layout_picture.py` from the closure
 variant's final database): SRAM macros grey, standard cells blue, wire
 density orange, spare gate groups red and spare flip-flops magenta. Bands
@@ -23,18 +24,17 @@ column, the microwave ones in the south-east corner.
 
 **Status.** Release 1.4 adds the compact derivative `cliffrose_acm_compact`,
 revision A's netlist in a 3:2 die of 3,490,451 um2, 12.7% below revision A,
-for a chip top with less room. In the working build (run work-compact) it
-gives SIGNOFF PASS and `signoff run --release` PASS at 120 MHz, with
-+0.615 ns of setup and 38.35 mW. The release run of 1.4, one
-`make signoff` from a clean checkout of its commit, has not been made yet,
-so release 1.3 (commit 4e7d576) is the latest release and the releases
-table does not list 1.4. A clean `make signoff` of main at 51bf556 (run
-base-51bf556) repeated release 1.3's figures, with SIGNOFF PASS for revision
-A at both grades, revision B and revision A1 at 120 MHz. Its revision A1 run
-at 133.3 MHz was killed by the kernel for memory while other runs shared the
-machine, and passed when run again alone, so make exited with status 2.
-Revision A1's change now holds every clock net's wires and reads 0 cells
-removed (runs/spares-a1.rst). `signoff/pending` is empty.
+for a chip top with less room. Its release run (run release-1.4: `make
+signoff SIGNOFF_FLAGS=--record` as one command in a clean clone of 9e1e84c,
+build/ linked to an empty folder, 141 minutes, make's exit status 0) gave
+SIGNOFF PASS for all six configurations: revision A at 120 and 133.3 MHz,
+revision B, revision A1 at both grades, and the derivative at 120 MHz with
++0.615 ns of setup and 38.35 mW. `signoff run --release` passed on each of
+the six on the same build, and `make views` built the hand-off views of
+revisions A, B and A1 and of the derivative, each passing check_views.
+Revision A's and B's figures repeat release 1.3's to the digit; revision A1
+now holds every clock net's wires and reads 0 cells removed
+(runs/spares-a1.rst). `signoff/pending` is empty.
 The RTL of revision A is frozen at commit 674aa6e (plan section RTL
 freeze); revision A1's RTL is that RTL with `eco/a1/rtl.patch`.
 
@@ -46,34 +46,37 @@ freeze); revision A1's RTL is that RTL with `eco/a1/rtl.patch`.
 | 1.1 | 75bc142 | 81050ed | clock trees of our own, port registers at their pins, power 46.42 to 38.05 mW |
 | 1.2 | 6f43906 | cb86923 | 133.3 MHz grade (one endpoint open at -0.079 ns), merger loop restructured inside its cycle, configuration, egress and filter paths at 7.5 ns |
 | 1.3 | 4e7d576 | fc7b1f5 | spare cells and version pairs in the base, the 133.3 MHz grade closed, revision A1 in metal alone |
+| 1.4 | @REL@ | 9e1e84c | compact derivative in a 3:2 die of 3,490,451 um2 (12.7% smaller), revision A1's change with every clock net's wires held |
 
 Each release is rebuilt from its commit with `make signoff`.
 
 ## Targets and results, revision A at 120 MHz
 
-Figures from run release-1.3 (`make signoff SIGNOFF_FLAGS=--record` in a
-clean clone of fc7b1f5). Release 1.2's figures are in brackets.
+Figures from run release-1.4 (`make signoff SIGNOFF_FLAGS=--record` in a
+clean clone of 9e1e84c), which repeat release 1.3's to the digit (its closing
+database of revision A is the same to the bit). Release 1.2's figures are
+in brackets.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| power, sustained workload, typical corner | at most 39.4 mW | 38.82 mW, of which the clock network 9.16 mW and the spare flip-flops' clock about 0.09 mW (38.68 and 8.95 mW) | release-1.3 |
-| setup, slow corner with OCV, both modes | WNS >= 0 | +0.693 ns, TNS 0 (+0.754 ns) | release-1.3 |
-| hold, every corner and mode | >= 0 | +0.052 ns (+0.041 ns) | release-1.3 |
-| slew, load and fanout | Liberty's and the SDC's limits, fanout 8 | no miss at any corner | release-1.3 |
-| clock-pin slew | <= 150 ps at the typical corner | 116.8 ps (115.9 ps) | release-1.3 |
-| port registers against the mean clock arrival | 2% of the period or 300 ps (500 with macros) | passes, 0.246 ns worst (0.285 ns) | release-1.3 |
-| port registers at their pins | within 150 um | **missed by 3 um on one register**: medians 45, 55, 28 and 84 um and farthest 112, 99, 150 and 153 um for E-band, microwave, egress and configuration (`u_cfg_port.cfg_out_data[0]` at `cfg_out_ready`) | release-1.3 |
-| DRC, LVS, antenna, routing | no item | pass, no DRC item in any deck | release-1.3 |
-| static IR drop | 3% per rail | 0.222% (2.66 mV) | release-1.3 |
-| final utilization | reported | 58.29% (52.40% at the start; 58.10% and 52.36%) | release-1.3 |
-| merger loop in one cycle | slack >= 0 | met, inside the setup figure above | release-1.3 |
+| power, sustained workload, typical corner | at most 39.4 mW | 38.82 mW, of which the clock network 9.16 mW and the spare flip-flops' clock about 0.09 mW (38.68 and 8.95 mW) | release-1.4 |
+| setup, slow corner with OCV, both modes | WNS >= 0 | +0.693 ns, TNS 0 (+0.754 ns) | release-1.4 |
+| hold, every corner and mode | >= 0 | +0.052 ns (+0.041 ns) | release-1.4 |
+| slew, load and fanout | Liberty's and the SDC's limits, fanout 8 | no miss at any corner | release-1.4 |
+| clock-pin slew | <= 150 ps at the typical corner | 116.8 ps (115.9 ps) | release-1.4 |
+| port registers against the mean clock arrival | 2% of the period or 300 ps (500 with macros) | passes, 0.246 ns worst (0.285 ns) | release-1.4 |
+| port registers at their pins | within 150 um | **missed by 3 um on one register**: medians 45, 55, 28 and 84 um and farthest 112, 99, 150 and 153 um for E-band, microwave, egress and configuration (`u_cfg_port.cfg_out_data[0]` at `cfg_out_ready`) | release-1.4 |
+| DRC, LVS, antenna, routing | no item | pass, no DRC item in any deck | release-1.4 |
+| static IR drop | 3% per rail | 0.222% (2.66 mV) | release-1.4 |
+| final utilization | reported | 58.29% (52.40% at the start; 58.10% and 52.36%) | release-1.4 |
+| merger loop in one cycle | slack >= 0 | met, inside the setup figure above | release-1.4 |
 | sustained throughput at the capped load | >= 99.9% | 100% | bench `workload` |
 | E-band latency without contention | <= 8 cycles | 6 cycles | bench `latency` |
-| outline | 3:2, 3,995,000 to 4,000,000 um2 | 2449.44 x 1632.96 um (3,999,837 um2), unchanged | release-1.3 |
-| clock insertion and skew, slow corner (project clock report) | aims: `clk_core` 1.6 ns and 0.30 ns, `clk_mw` 1.0 ns and 0.25 ns | `clk_core` 1.843 ns mean, 0.551 ns skew; `clk_mw` 1.445 ns, 0.326 ns (1.882, 0.671; 1.424, 0.263). Aims missed, see open items | release-1.3 |
-| SRAM clock lead, slow corner | 0.6 to 0.7 ns | `clk_core` 0.599 to 0.750 ns, `clk_mw` 0.608 to 0.698 ns | release-1.3 |
-| cells | about 31,000 (estimate) | 27,693 after synthesis at `HEAD_DEPTH` 12 (27,608); 41,039 placed with scan, tree, repair and 946 spares | release-1.3 |
-| signal layers | Metal1 to Metal5 | Metal1 to Metal5, nothing on TopMetal2 | release-1.3 |
+| outline | 3:2, 3,995,000 to 4,000,000 um2 | 2449.44 x 1632.96 um (3,999,837 um2), unchanged | release-1.4 |
+| clock insertion and skew, slow corner (project clock report) | aims: `clk_core` 1.6 ns and 0.30 ns, `clk_mw` 1.0 ns and 0.25 ns | `clk_core` 1.843 ns mean, 0.551 ns skew; `clk_mw` 1.445 ns, 0.326 ns (1.882, 0.671; 1.424, 0.263). Aims missed, see open items | release-1.4 |
+| SRAM clock lead, slow corner | 0.6 to 0.7 ns | `clk_core` 0.599 to 0.750 ns, `clk_mw` 0.608 to 0.698 ns | release-1.4 |
+| cells | about 31,000 (estimate) | 27,693 after synthesis at `HEAD_DEPTH` 12 (27,608); 41,039 placed with scan, tree, repair and 946 spares | release-1.4 |
+| signal layers | Metal1 to Metal5 | Metal1 to Metal5, nothing on TopMetal2 | release-1.4 |
 | coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off `coverage` |
 | mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 by the released bench, 28 of 30 with the extra bench `acm_late_pop_tb` (mutant 30); 20 of 20; survivors listed in open items | sign-off `mutants` |
 
@@ -87,41 +90,41 @@ pairs in each of the configuration registers, tracker, mode controller,
 merger and egress, one in each microwave ingress). Together 946 cells,
 2.31% of the placed cells and 1.41% of their area (9,620 um2); the
 flip-flops' clock takes about 0.093 mW at 120 MHz (`make spare-report`,
-run release-1.3). The plan's section on spare cells gives the rules, and
+run release-1.4). The plan's section on spare cells gives the rules, and
 `make check-floorplan` holds every spare to them.
 
 ## Targets and results, revision A at 133.3 MHz
 
 The same closing database, signed off by `signoff/cliffrose_acm_133.toml`
 with `clk_core` at 7.5 ns in its design file and its functional mode. Figures
-from run release-1.3.
+from run release-1.4.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup, slow corner with OCV, both modes | WNS >= 0 | +0.016 ns, TNS 0 (-0.079 ns on one endpoint in release 1.2) | release-1.3 |
-| hold, every corner and mode | >= 0 | +0.052 ns | release-1.3 |
-| every other check (slew, clocks, ports, DRC, LVS, IR drop, bench, gate-level simulation) | as at 120 MHz | pass | release-1.3 |
-| power at 7.5 ns, sustained workload | reported, no goal | 42.60 mW | release-1.3 |
+| setup, slow corner with OCV, both modes | WNS >= 0 | +0.016 ns, TNS 0 (-0.079 ns on one endpoint in release 1.2) | release-1.4 |
+| hold, every corner and mode | >= 0 | +0.052 ns | release-1.4 |
+| every other check (slew, clocks, ports, DRC, LVS, IR drop, bench, gate-level simulation) | as at 120 MHz | pass | release-1.4 |
+| power at 7.5 ns, sustained workload | reported, no goal | 42.60 mW | release-1.4 |
 | sustained throughput, E-band latency | >= 99.9%, <= 8 cycles | 100%, 6 cycles (bench at 7.5 ns) | bench `workload`, `latency` |
-| microwave room paths (freed and pop counts into `A_MEN`), `clk_mw` | slack >= 0 | +0.176 ns at global routing, +0.693 ns on sign-off's extraction (mw1 freed count both times) | release-1.3 |
+| microwave room paths (freed and pop counts into `A_MEN`), `clk_mw` | slack >= 0 | +0.176 ns at global routing, +0.693 ns on sign-off's extraction (mw1 freed count both times) | release-1.4 |
 
 ## Targets and results, revision B
 
 Revision B is an ECO on revision A's closure database: the egress pins on
 the north edge, microwave budgets of 5.5 ns and egress budgets of 4.2 ns,
-the clock tree frozen, at 120 MHz. Figures from run release-1.3 (the ECO on
-that run's revision A).
+the clock tree frozen, at 120 MHz. Figures from run release-1.4 (the ECO on
+that run's revision A), equal to release 1.3's.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| power, sustained workload, typical corner | at most 39.4 mW | 39.09 mW, of which the clock network 9.26 mW (39.01 mW) | release-1.3 |
-| disturbance (added, resized and moved cells over the start's) | at most 4% | 0.367% (2 added, 9 resized, 140 moved, 1 removed; sign-off's count) | release-1.3 |
-| frozen clock tree, logic, ports, outline, pins, pin order | unchanged except the egress pins | pass | release-1.3 |
-| moved egress registers on their clock leaves and scan positions | all | 68 of 68 (`make revb-checks`) | release-1.3 |
-| equivalence with the frozen RTL and its netlist | pass | pass (freeze 674aa6e) | release-1.3 |
-| setup, slow corner with OCV, both modes | WNS >= 0 | +0.318 ns, TNS 0 (+0.232 ns) | release-1.3 |
-| hold, every corner and mode | >= 0 | +0.052 ns | release-1.3 |
-| DRC, LVS, antenna, routing, static IR drop | as revision A | pass; IR drop 0.222% | release-1.3 |
+| power, sustained workload, typical corner | at most 39.4 mW | 39.09 mW, of which the clock network 9.26 mW (39.01 mW) | release-1.4 |
+| disturbance (added, resized and moved cells over the start's) | at most 4% | 0.367% (2 added, 9 resized, 140 moved, 1 removed; sign-off's count) | release-1.4 |
+| frozen clock tree, logic, ports, outline, pins, pin order | unchanged except the egress pins | pass | release-1.4 |
+| moved egress registers on their clock leaves and scan positions | all | 68 of 68 (`make revb-checks`) | release-1.4 |
+| equivalence with the frozen RTL and its netlist | pass | pass (freeze 674aa6e) | release-1.4 |
+| setup, slow corner with OCV, both modes | WNS >= 0 | +0.318 ns, TNS 0 (+0.232 ns) | release-1.4 |
+| hold, every corner and mode | >= 0 | +0.052 ns | release-1.4 |
+| DRC, LVS, antenna, routing, static IR drop | as revision A | pass; IR drop 0.222% | release-1.4 |
 | sustained throughput, E-band latency | >= 99.9%, <= 8 cycles | 100%, 6 cycles | bench |
 
 ## Targets and results, revision A1
@@ -131,22 +134,23 @@ closing database: `STATUS[24]` becomes the sticky `fast_fade` bit and `ID`
 reads 0x41434D02 (*Interface of cliffrose-acm*, section *Revision A1*). It
 is signed off at both grades by `signoff/cliffrose_acm_a1.toml` and
 `signoff/cliffrose_acm_a1_133.toml`, which include revision A's locked
-limits. Figures from run release-1.3, except where run a1-held is named:
-the change made again on release 1.3's build with every clock net's wires
-held, and with the released ties kept on open nets of their own.
+limits. Figures from run release-1.4, whose change holds every clock net's
+wires and keeps the released ties on open nets of their own; it gives the
+same database as run a1-held, which first made the change that way on
+release 1.3's build.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| base layers | every cell, master and place, fill included, unchanged | pass; sign-off's frozen figures 0 cells added, removed, resized or moved, 48 nets rerouted (release 1.3 read 2 removed: the released ties of version bits 0 and 1 were left without pins, so sign-off did not count them) | a1-held, a96640c |
-| clock nets' wires | unchanged | 0 of 2414 clock nets moved (`make a1-clock-wires`; release 1.3 moved `clock_stage_1512_net`) | a1-held, a96640c |
-| layers above Metal5, pins, pin order, outline, clock tree | unchanged | pass | release-1.3 |
-| equivalence with the patched RTL's synthesis | pass | pass | release-1.3 |
-| setup, slow corner with OCV, both modes | WNS >= 0 | +0.693 ns at 120 MHz, +0.016 ns at 133.3 MHz, TNS 0; the new paths keep +0.220 ns or more at 7.5 ns (`make a1-paths`) | release-1.3 |
-| hold, every corner and mode | >= 0 | +0.051 ns | release-1.3 |
-| power at 120 MHz, sustained workload | at most 39.4 mW | 38.82 mW, of which the clock network 9.16 mW; 42.60 mW at 133.3 MHz | release-1.3 |
-| every other check of revision A (DRC, LVS, IR drop, slew, clocks, ports, bench and gate-level simulation of the patched bench) | as revision A | pass; IR drop 0.222% | release-1.3 |
+| base layers | every cell, master and place, fill included, unchanged | pass; sign-off's frozen figures 0 cells added, removed, resized or moved, 48 nets rerouted (release 1.3 read 2 removed: the released ties of version bits 0 and 1 were left without pins, so sign-off did not count them) | release-1.4 |
+| clock nets' wires | unchanged | 0 of 2414 clock nets moved (`make a1-clock-wires`; release 1.3 moved `clock_stage_1512_net`) | release-1.4 |
+| layers above Metal5, pins, pin order, outline, clock tree | unchanged | pass | release-1.4 |
+| equivalence with the patched RTL's synthesis | pass | pass | release-1.4 |
+| setup, slow corner with OCV, both modes | WNS >= 0 | +0.693 ns at 120 MHz, +0.016 ns at 133.3 MHz, TNS 0; the new paths keep +0.316 ns or more at 7.5 ns (`make a1-paths`; +0.220 ns in release 1.3) | release-1.4 |
+| hold, every corner and mode | >= 0 | +0.052 ns (+0.051 ns in release 1.3) | release-1.4 |
+| power at 120 MHz, sustained workload | at most 39.4 mW | 38.82 mW, of which the clock network 9.16 mW; 42.60 mW at 133.3 MHz | release-1.4 |
+| every other check of revision A (DRC, LVS, IR drop, slew, clocks, ports, bench and gate-level simulation of the patched bench) | as revision A | pass; IR drop 0.222% | release-1.4 |
 | coverage and mutants of the patched RTL | as revision A | 100% of lines, 99.5% of branches; 27 of 30, 20 of 20 (the extra bench is revision A's only) | sign-off `coverage`, `mutants` |
-| spares used | reported | 16 spare gates in three groups and one spare flip-flop; the tie pairs of version bits 0 and 1 | release-1.3 |
+| spares used | reported | 16 spare gates in three groups and one spare flip-flop; the tie pairs of version bits 0 and 1 | release-1.4 |
 
 ## Targets and results, compact derivative
 
@@ -155,8 +159,9 @@ netlist to the bit) in the largest 3:2 die on revision A's grid under
 3,500,000 um2, with streets of 45 um in N2 and 40 um in S2 and channels of
 151.20 um (*cliffrose-acm plan*, section *Compact derivative*). It is signed
 off at 120 MHz by `signoff/cliffrose_acm_compact.toml`, which includes its
-locked limits. Figures from run work-compact (`make compact-build` and
-sign-off at 122f951), against revision A's of run release-1.3.
+locked limits. Figures from run release-1.4, equal to those of the working
+run work-compact (`make compact-build` and sign-off at 122f951), against
+revision A's of the same run.
 
 Its layout picture is in *Integration notes* (doc/layout_compact_6_final.png).
 
@@ -179,7 +184,8 @@ Its layout picture is in *Integration notes* (doc/layout_compact_6_final.png).
 | cells | reported | 41,054 placed with scan, tree, repair and 1,024 spares (38 gate groups, 24 spare flip-flops) | 41,151 placed, 946 spares |
 | bench, coverage, mutants | as revision A | the same bench and RTL: 100% and 6 cycles; 100% of lines, 99.5% of branches; 28 of 30 with the extra bench, 27 of 30 without | the same |
 
-The spare flip-flops' clock takes 0.092 mW (`make compact-project-checks`).
+The spare flip-flops' clock takes 0.092 mW (`make compact-project-checks`,
+run release-1.4).
 Scan shift passes through every chain, and the four-state run of the
 derivative's routed netlist leaves no control output unknown.
 
@@ -304,10 +310,7 @@ and a record of each run that decided something.
 sign-off raises no finding on the spare cells at all, so there is nothing to
 accept and no fault of the command. The floorplan and scan check holds the
 spares to their rules (*cliffrose-acm plan*, section *Frozen items*).
-Release 1.4 itself is not made yet: its `make signoff` from a clean
-checkout of the release commit, `make views`, check_views and `signoff run
---release` of all six configurations are the next work. Weaknesses and what
-was not done:
+Weaknesses and what was not done:
 
 - The compact derivative misses the clock aims further than revision A:
   `clk_core` skew is 0.817 ns against the aim of 0.30 (revision A 0.551)
@@ -342,12 +345,12 @@ was not done:
   third closure round. They were not tried on revision A.
 - One configuration port register, `u_cfg_port.cfg_out_data[0]`, stands
   153 um from `cfg_out_ready`, 3 um beyond the 150 um the project holds port
-  registers to (project clock report, run release-1.3). Its path meets the
+  registers to (project clock report, run release-1.4). Its path meets the
   port budget at both grades.
 - The clock aims are missed: `clk_core` has a mean insertion delay of
   1.843 ns and a skew of 0.551 ns against 1.6 and 0.30, and `clk_mw` 1.445
   and 0.326 ns against 1.0 and 0.25 (project clock report, slow corner, run
-  release-1.3). A balancing step met neither aim after legalization and read
+  release-1.4). A balancing step met neither aim after legalization and read
   worse at global routing (runs/clock-balance.rst). The `clk_core` SRAM lead
   reaches 0.750 ns against the aim of 0.7 (eb0's descriptor SRAM).
 - The 133.3 MHz grade closes with +0.016 ns of setup, so there is almost no
