@@ -255,8 +255,9 @@ moved and 45 nets rerouted, and ``cells_removed`` reads 2 while the
 ``base_layers`` item (the same cells in the same places, fill included)
 passes. What those two cells are was not traced.
 
-Not done: a second clean ``make signoff`` at the commit with the fixed
-``a1-paths``.
+Not done in this run: a second clean ``make signoff`` at the commit with
+the fixed ``a1-paths``. Release 1.4's run (run release-1.4, run record
+compact) made it: ``a1-paths`` ran to its end there.
 
 Two findings, release 1.4 (run a1-held)
 ---------------------------------------
@@ -327,3 +328,13 @@ from an exact comparison of each net's wire, where the earlier one compared
 only wire length and count. The lock check was not applicable in that
 checkout, and ``a1-paths``, the release runs and the views were not run
 again on it.
+
+Release 1.4's clean ``make signoff`` (run release-1.4, at 9e1e84c) made the
+change this way from an empty build. Its closing database of revision A1 is
+run a1-held's to the bit, sign-off's frozen figures read 0, 0, 0, 0 and 48
+nets rerouted, ``make a1-clock-wires`` printed ``Clock nets: 2414 compared,
+2414 unchanged, 0 moved``, ``make a1-paths`` gave +0.316 ns at 7.5 ns on the
+worst new path (``a1_step_down_request_true``, ``a1_fast_fade_set_n`` and
+``a1_fast_fade_next`` into ``spare_quality_tracker_1_ff1/D``), and both
+grades gave SIGNOFF PASS (30 passed each) and ``--release`` PASS (31 passed
+each), with revision A1's views passing check_views.
