@@ -125,8 +125,3 @@ output_ns = [0.0, 3.333]
 [[extra_bench]]
 top = "acm_late_pop_tb"
 files = ["tb/acm_reference_model.sv", "tests/late_pop/acm_late_pop_tb.sv"]
-
-# Late pops on mw1
-[[extra_bench]]
-top = "acm_late_pop_tb"
-files = ["tb/acm_reference_model.sv", "tests/late_pop/acm_late_pop_tb.sv"]
