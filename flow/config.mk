@@ -78,9 +78,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ACM_FLOW)/place_syncs.tcl
 export POST_GLOBAL_PLACE_TCL = $(ACM_FLOW)/post_global_place.tcl
-# Spare gate groups the floorplan check expects, one in every 300 um tile
-# with logic
-export ACM_SPARE_GROUPS = 35 45
 export POST_DETAIL_PLACE_TCL = $(ACM_FLOW)/post_place.tcl
 
 # Timing repair

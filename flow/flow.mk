@@ -119,7 +119,8 @@ check-floorplan:
 # chains that swap their last flops across the clocks, a chain whose
 # scan_out reads a synchronizer's first stage, a spare gate input cut from
 # its tie, a spare flip-flop behind a clock gate, a microwave spare on the
-# crossing ends' reset, and a version pair without its tiehi.
+# crossing ends' reset, a version pair without its tiehi, and a gate group
+# moved into the neighbouring tile.
 check-floorplan-cases:
 	mkdir -p $(FLOW_WORK)/cases
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/repin.tcl RUN_LOG_NAME_STEM=case_egress_west_repin \
@@ -145,6 +146,9 @@ check-floorplan-cases:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/spare_broken.tcl RUN_LOG_NAME_STEM=case_spare_version_remove \
 		ACM_SPARE_FAULT=version ACM_CASE_IN=$(FLOW_RESULTS)/3_place.odb ACM_CASE_OUT=$(FLOW_WORK)/cases/spare_version.odb
 	$(call expect_failure,case_spare_version,RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl ACM_CHECK_ODB=$(FLOW_WORK)/cases/spare_version.odb,version pair 0 lacks its sg13g2_tiehi u_high)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/spare_broken.tcl RUN_LOG_NAME_STEM=case_spare_group_move \
+		ACM_SPARE_FAULT=group ACM_CASE_IN=$(FLOW_RESULTS)/3_place.odb ACM_CASE_OUT=$(FLOW_WORK)/cases/spare_group.odb
+	$(call expect_failure,case_spare_group,RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl ACM_CHECK_ODB=$(FLOW_WORK)/cases/spare_group.odb,spare gate group spare_g00 lies in tile)
 	@echo "check_floorplan rejected every broken case"
 
 # Closure round on the routed database against sign-off's extraction. It

@@ -8,7 +8,7 @@ proc fail {message} {
     puts "FAIL: $message"
 }
 
-foreach name {ACM_CHECK_ODB ACM_SPARE_GROUPS ACM_MACRO_HALO ACM_STREET ACM_STREET_N2 ACM_STREET_S2 ACM_CHANNEL ACM_EAST_COLUMN ACM_NORTH_PINS ACM_SOUTH_PINS ACM_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+foreach name {ACM_CHECK_ODB ACM_MACRO_HALO ACM_STREET ACM_STREET_N2 ACM_STREET_S2 ACM_CHANNEL ACM_EAST_COLUMN ACM_NORTH_PINS ACM_SOUTH_PINS ACM_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         utl::error FLW 940 "$name is not set. Run this check through the flow's make targets."
     }
@@ -565,10 +565,97 @@ foreach inst [$block getInsts] {
         dict lappend groups $group [list $inst $cell]
     }
 }
-lassign $::env(ACM_SPARE_GROUPS) fewest most
-if {[dict size $groups] < $fewest || [dict size $groups] > $most} {
-    fail "[dict size $groups] spare gate groups, expected $fewest to $most"
+
+# Tile rule
+# The spare step put one group in every 300 um tile, counted from the die's
+# lower-left corner, that held at least 150 logic cells after global
+# placement. Cells added after it are known by their names (the spares, scan
+# port buffers, SRAM drivers, clock trees and clock gate copies, the
+# resizer's buffers, clones and hold cells, antenna diodes and fill) and are
+# left out of the recount. The placer's own buffers (place*) and the port
+# buffers (input*, output*) came before the spare step and count.
+# The recount sees legalized places, not global placement's, and misses the
+# scan_out ties that the scan stitch removes, so a tile within a few cells
+# of the threshold can cross it. The summary line names the tile nearest the
+# threshold for that reason.
+set tile 300.0
+set tile_min_cells 150
+set later_cells {^(spare_|scan_(in|out)_buffer_[0-9]+$|sram_driver_[0-9]+$|clock_|clkbuf_|clkload[0-9]+$|(wire|fanout|load_slew|max_cap|hold|rebuffer|split|clone_?|buffer)[0-9]+$|ANTENNA_|FILLER_)|_copy[0-9]+$}
+set die_x0 [expr {[$die xMin] / $dbu}]
+set die_y0 [expr {[$die yMin] / $dbu}]
+
+proc tile_of {inst} {
+    lassign [microns [$inst getBBox]] x0 y0 x1 y1
+    set column [expr {int(floor((($x0 + $x1) / 2 - $::die_x0) / $::tile))}]
+    set row [expr {int(floor((($y0 + $y1) / 2 - $::die_y0) / $::tile))}]
+    return $column,$row
 }
+
+set tile_cells [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [string match "*tap*" [$master getName]]
+        || [string match "*fill*" [$master getName]] || [regexp $later_cells [$inst getName]]} {
+        continue
+    }
+    dict incr tile_cells [tile_of $inst]
+}
+if {![dict size $tile_cells]} {
+    fail "no logic cells found, so the spare tiles cannot be counted"
+}
+
+# Home tile of each group, where most of its cells lie
+set tile_groups [dict create]
+dict for {group members} $groups {
+    set votes [dict create]
+    foreach member $members {
+        dict incr votes [tile_of [lindex $member 0]]
+    }
+    set home [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    dict lappend tile_groups $home spare_g$group
+    foreach member $members {
+        set here [tile_of [lindex $member 0]]
+        if {$here ne $home} {
+            fail "[[lindex $member 0] getName] lies in tile $here, outside its group's tile $home"
+        }
+    }
+}
+
+set columns [expr {int(ceil($die_width / $tile))}]
+set rows [expr {int(ceil($die_height / $tile))}]
+set full_tiles 0
+set nearest {- Inf}
+for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+        set key $column,$row
+        set count [expr {[dict exists $tile_cells $key] ? [dict get $tile_cells $key] : 0}]
+        set found [expr {[dict exists $tile_groups $key] ? [dict get $tile_groups $key] : {}}]
+        if {$count >= $tile_min_cells} {
+            incr full_tiles
+            if {![llength $found]} {
+                fail "tile $key holds $count logic cells and no spare gate group"
+            }
+        } else {
+            foreach name $found {
+                fail "spare gate group $name lies in tile $key, which holds $count logic cells"
+            }
+        }
+        if {[llength $found] > 1} {
+            fail "tile $key holds [llength $found] spare gate groups, [join [lsort $found] {, }], expected one"
+        }
+        if {$count && abs($count - $tile_min_cells) < abs([lindex $nearest 1] - $tile_min_cells)} {
+            set nearest [list $key $count]
+        }
+    }
+}
+dict for {key found} $tile_groups {
+    lassign [split $key ,] column row
+    if {$column < 0 || $column >= $columns || $row < 0 || $row >= $rows} {
+        fail "spare gate group [join $found {, }] lies in tile $key, outside the die"
+    }
+}
+puts [format "Spare tiles: %d tiles of %.0f um, %d with at least %d logic cells, %d gate groups, nearest to the threshold tile %s with %s" \
+    [expr {$columns * $rows}] $tile $full_tiles $tile_min_cells [dict size $groups] {*}$nearest]
 
 set spares {}
 set gate_count 0

@@ -1,8 +1,9 @@
 # Breaks the spare cells in a copy of a placed database, one fault chosen by
 # ACM_SPARE_FAULT: tie (a spare gate input cut from its tie), clock (a spare
 # flip-flop moved onto a clock gate's output), reset (a microwave spare moved
-# to the reset of the crossing ends, which a microwave reset does not assert)
-# or version (the loaded cell of version bit 0 removed). scripts/check_floorplan.tcl must reject each.
+# to the reset of the crossing ends, which a microwave reset does not assert),
+# version (the loaded cell of version bit 0 removed) or group (gate group
+# spare_g00 moved whole into the neighbouring tile). scripts/check_floorplan.tcl must reject each.
 
 read_db $::env(ACM_CASE_IN)
 set block [ord::get_db_block]
@@ -67,8 +68,39 @@ switch -- $::env(ACM_SPARE_FAULT) {
         puts "Case: [$cell getName] removed"
         odb::dbInst_destroy $cell
     }
+    group {
+        # spare_g00 takes the first full tile in row order, so the tile west
+        # of it, or south of it in column 0, holds too few cells for a group.
+        set members {}
+        foreach inst [$block getInsts] {
+            if {[string match spare_g00_* [$inst getName]]} {
+                lappend members [existing [$inst getName]]
+            }
+        }
+        if {![llength $members]} {
+            utl::error FLW 1235 "No gate group spare_g00 to move."
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        set step [expr {300 * $dbu}]
+        set die [$block getDieArea]
+        set box [[lindex $members 0] getBBox]
+        set column [expr {(([$box xMin] + [$box xMax]) / 2 - [$die xMin]) / $step}]
+        set row [expr {(([$box yMin] + [$box yMax]) / 2 - [$die yMin]) / $step}]
+        if {$column > 0} {
+            set shift [list -$step 0]
+        } elseif {$row > 0} {
+            set shift [list 0 -$step]
+        } else {
+            set shift [list $step 0]
+        }
+        foreach inst $members {
+            lassign [$inst getLocation] x y
+            $inst setLocation [expr {$x + [lindex $shift 0]}] [expr {$y + [lindex $shift 1]}]
+        }
+        puts "Case: [llength $members] cells of spare_g00 moved from tile $column,$row by [expr {[lindex $shift 0] / $dbu}], [expr {[lindex $shift 1] / $dbu}] um"
+    }
     default {
-        utl::error FLW 1233 "ACM_SPARE_FAULT is '$::env(ACM_SPARE_FAULT)', expected tie, clock, reset or version."
+        utl::error FLW 1233 "ACM_SPARE_FAULT is '$::env(ACM_SPARE_FAULT)', expected tie, clock, reset, version or group."
     }
 }
 
