@@ -30,6 +30,12 @@ export ACM_CHANNEL = 151.2
 # The narrowest strip east of a row is N2's, 91.31 um.
 export ACM_EAST_COLUMN = 91
 
+# Clock tree
+# Each clock's tree is built band by band between the macro rows, so that
+# no net below a band root crosses a row (flow/band_tree.tcl). Revision A's
+# tree, flow/clock_tree.tcl, runs as released.
+export PRE_CTS_TCL = $(ACM_FLOW)/band_tree.tcl
+
 # Global routing
 export ACM_GRT_REMOVE_CHAINS = 1
 
@@ -37,11 +43,6 @@ export ACM_GRT_REMOVE_CHAINS = 1
 # The cells fill about 27% of the rows left to them here, against 21% in
 # revision A, and the target density stays at twice the fill.
 export PLACE_DENSITY = 0.55
-
-# The spare step's tile rule gave 37 groups on the trial placement, more
-# than the 30 estimated from the tile count, because the denser spine and
-# strips put logic into more tiles.
-export ACM_SPARE_GROUPS = 30 45
 
 # Fill
 # N2's rows start 0.48 um before a fill tile, and the lone fill_1 left there

@@ -4,6 +4,7 @@
 COMPACT_VARIANT = compact
 COMPACT_CLOSURE = compact_closure
 COMPACT_SIGNOFF = signoff/cliffrose_acm_compact.toml
+COMPACT_SIGNOFF_133 = signoff/cliffrose_acm_compact_133.toml
 COMPACT_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cliffrose_acm/$(COMPACT_VARIANT)
 COMPACT_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/cliffrose_acm/$(COMPACT_CLOSURE)
 COMPACT_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk -f flow/compact_flow.mk \
