@@ -763,3 +763,72 @@ figures.
      - The plan quotes the strip east of each row (91.31 to 161.31 um at
        n = 227, against 222.59 to 322.59 um in revision A).
      - the derivative's floorplan log (strip widths)
+
+Derivative at 133.3 MHz (release 1.5)
+-------------------------------------
+
+Release 1.5 signs the compact derivative off at 133.3 MHz as well, on the
+same layout, after its clock tree is rebuilt band by band. One reviewer with
+no part in the plan read the requirements and the whole plan and hunted
+faults in that section against the budgets, at limits and at mode changes.
+It showed one serious and two minor faults. No case was found against the
+insertion delay through the street-mouth drivers, skew between bands, slew,
+clock power, fast-corner hold, scan shift, the ``clk_mw`` domain or the port
+budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+   * - F1
+     - The section claimed that revisions A, B and A1 keep release 1.4's
+       hashes, while it also reported the derivative's databases differing
+       between builds from fill on (and once at global routing), and the
+       derivative runs revision A's routing and fill scripts. Either
+       revision A can drift the same way, or fixing the cause changes
+       revision A's stages too. Revision A1's frozen check compares with the
+       rebuilt revision A, so a change of revision A's fill would pass
+       unnoticed, and a change to the shared tree script can make make redo
+       revision A from the tree on.
+     - serious
+     - The cause is found before the new tree is built. Two clean builds of
+       revisions A, B and A1 must give release 1.4's hashes, the baseline and
+       release runs compare every result file of A, B and A1 with release
+       1.4's (``make hashes``), and revision A's base layers are compared by
+       an XOR of its GDS with release 1.4's (``make base-xor``). The band
+       tree lives in a file that revision A's stages do not read
+       (``flow/band_tree.tcl``).
+     - hash table of A, B and A1 in the baseline and release runs, the
+       base-layer XOR, and two builds of the derivative with equal hashes
+   * - F2
+     - With the SRAM buffers kept at today's hang point, the detour's end
+       raises the three shortest ``clk_core`` leads (0.460 to 0.489 ns) to
+       about 0.75 ns, and the longest (0.791 ns) is on a macro that the
+       detour does not reach, so nearly every macro ends above the 0.6 to
+       0.7 ns aim and the macro input paths lose setup at 7.5 ns.
+     - minor
+     - Each macro's lead is set after the band tree is built, by a trim
+       stage on its own branch where the lead measured against the
+       registers that launch into it is above the window, and the macro's
+       input and read paths are read at 7.5 ns in the same run.
+     - project clock report (lead per macro) and the tree step's lead per
+       macro against its launching registers
+   * - F3
+     - One layout: a new tree or a repair for 7.5 ns lands in the database
+       that the 120 MHz grade signs off on, whose 1.05 mW of power room and
+       0.037 ns of hold were measured on the old tree. A miss at 7.5 ns
+       cannot leave the 120 MHz grade untouched, and a listed miss at the
+       new level leaves the design not signed off there.
+     - minor
+     - Both grades are signed off on every closing database of the
+       derivative, a change is kept only where the 120 MHz grade still
+       passes with its power goal and hold, and a listed miss at
+       ``cliffrose_acm_compact_133`` is stated at the top of the README as
+       that level not signed off.
+     - sign-off of ``cliffrose_acm_compact`` and
+       ``cliffrose_acm_compact_133`` on each closing database

@@ -897,6 +897,18 @@ macro, and we expect about 35 to 45 tiles to qualify. The count of the first
 run goes in its run record. At 40 groups that is about 1,000 cells and
 9,000 um2, about 2% of the netlist's standard-cell area.
 
+The floorplan check holds every layout to the rule itself rather than to a
+count: it recounts the logic cells of each tile and wants exactly one group
+in every tile with at least 150 of them, none in any other, and every cell of
+a group inside its tile. It counts the cells that existed when the spare step
+ran, so it leaves out by name what later stages add (spares, clock tree
+buffers and gate copies, scan and SRAM drivers, the resizer's buffers and
+hold cells, antenna diodes and fill), and it keeps the placer's own buffers,
+which came before. Legalization and the tree step move a few counted cells
+across tile borders, so a tile within a few cells of 150 could read the other
+way. The check prints the tile nearest the threshold to show the margin
+(145 cells for revision A, 154 for the compact derivative).
+
 The gates, their ties and the tie nets are dont_touch, so repair, resizing
 and buffer removal leave them alone. The supplies are connected by
 ``global_connect`` before dont_touch is set, because ``global_connect``
@@ -1169,9 +1181,9 @@ Only the outline and the floorplan differ, and the variant sets them:
    * - placement density (``PLACE_DENSITY``)
      - 0.50
      - 0.55
-   * - spare gate groups the floorplan check accepts (``ACM_SPARE_GROUPS``)
-     - 35 to 45
-     - 30 to 45
+   * - clock tree script (``PRE_CTS_TCL``)
+     - ``flow/clock_tree.tcl``
+     - ``flow/band_tree.tcl``, by band between the macro rows
    * - rebuffer chains removed after the global route's repair (``ACM_GRT_REMOVE_CHAINS``)
      - no, the layout is released
      - yes
