@@ -23,7 +23,7 @@ include scripts/compact_sources.mk
 
 # What CI runs on every landing. The compact derivative's placement runs
 # beside revision A's checks, and its own checks follow.
-.PHONY: ci-revision-a ci-compact compact-bench compact-early
+.PHONY: ci-revision-a ci-compact compact-bench compact-early compact-early-133
 ci:
 	mkdir -p build
 	status=0; \
@@ -35,7 +35,7 @@ ci:
 
 ci-revision-a: bench bench-133 xstate xstate-case place early early-133 check-floorplan check-floorplan-cases check-placed-cases
 
-ci-compact: compact-bench compact-early compact-check-floorplan compact-check-floorplan-cases compact-sources compact-sources-case
+ci-compact: compact-bench compact-early compact-early-133 compact-check-floorplan compact-check-floorplan-cases compact-sources compact-sources-case
 
 # Lock, design description and testbench, with coverage and mutants
 bench:
@@ -63,6 +63,13 @@ compact-bench:
 compact-early: $(COMPACT_PLACED_DB)
 	signoff run $(COMPACT_SIGNOFF) -j $(SIGNOFF_JOBS) --early $(COMPACT_PLACED_DB) --out build/signoff/early-compact
 
+# The derivative's 133.3 MHz grade: its lock and design description, and the
+# early checks on the same placement. Its bench is the 133.3 MHz grade's of
+# revision A (the same RTL and design file), which bench-133 runs.
+compact-early-133: $(COMPACT_PLACED_DB)
+	signoff run $(COMPACT_SIGNOFF_133) -j $(SIGNOFF_JOBS) --only lock,design --out build/signoff/design-compact-133
+	signoff run $(COMPACT_SIGNOFF_133) -j $(SIGNOFF_JOBS) --early $(COMPACT_PLACED_DB) --out build/signoff/early-compact-133
+
 # Every revision from a clean checkout: revision A's flow to GDS and its
 # closure rounds, revision B's ECO and revision A1's metal-only change on that
 # database, the compact derivative's flow and closure rounds beside revision
@@ -72,10 +79,11 @@ compact-early: $(COMPACT_PLACED_DB)
 # reads only its own extraction of revision A (build/signoff/revb-start).
 # Revision B's sign-off runs beside revision A1's change, and revision A1's
 # two grades beside each other. The derivative's own checks run once its
-# build is done, and its sign-off runs alone after the others, since a fourth
-# sign-off beside three ran the machine out of memory. Every check runs even
-# when an earlier one fails, and any failure fails make. Logs of the
-# background runs are printed at the end.
+# build is done, and its two grades are signed off side by side after the
+# others, since a fourth sign-off beside three ran the machine out of memory.
+# Revisions A, B and A1 must rebuild release 1.4's databases exactly (make
+# hashes). Every check runs even when an earlier one fails, and any failure
+# fails make. Logs of the background runs are printed at the end.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_FLAGS ?=
 SIGNOFF_A_LOG = build/signoff-cliffrose_acm.log
@@ -84,6 +92,7 @@ SIGNOFF_B_LOG = build/signoff-cliffrose_acm_revb.log
 SIGNOFF_A1_LOG = build/signoff-cliffrose_acm_a1.log
 SIGNOFF_A1_133_LOG = build/signoff-cliffrose_acm_a1_133.log
 SIGNOFF_COMPACT_LOG = build/signoff-cliffrose_acm_compact.log
+SIGNOFF_COMPACT_133_LOG = build/signoff-cliffrose_acm_compact_133.log
 COMPACT_BUILD_LOG = build/compact-build.log
 signoff:
 	mkdir -p build
@@ -109,11 +118,16 @@ signoff:
 	fi; \
 	for job in $$revision_a $$grade_133 $$revision_b $$revision_a1 $$grade_a1_133; do wait $$job || status=1; done; \
 	$(MAKE) --no-print-directory a1-paths || status=1; \
+	$(MAKE) --no-print-directory hashes || status=1; \
 	if [ $$compact = 1 ]; then \
-		signoff run $(COMPACT_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_COMPACT_LOG) 2>&1 || status=1; \
+		signoff run $(COMPACT_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_COMPACT_LOG) 2>&1 & compact_120=$$!; \
+		signoff run $(COMPACT_SIGNOFF_133) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_COMPACT_133_LOG) 2>&1 & compact_133=$$!; \
+		for job in $$compact_120 $$compact_133; do wait $$job || status=1; done; \
 		$(MAKE) --no-print-directory compact-room-paths || status=1; \
+	else \
+		echo "the compact derivative's build failed" > $(SIGNOFF_COMPACT_133_LOG); \
 	fi; \
-	cat $(SIGNOFF_A_LOG) $(SIGNOFF_133_LOG) $(SIGNOFF_B_LOG) $(SIGNOFF_A1_LOG) $(SIGNOFF_A1_133_LOG) $(SIGNOFF_COMPACT_LOG); \
+	cat $(SIGNOFF_A_LOG) $(SIGNOFF_133_LOG) $(SIGNOFF_B_LOG) $(SIGNOFF_A1_LOG) $(SIGNOFF_A1_133_LOG) $(SIGNOFF_COMPACT_LOG) $(SIGNOFF_COMPACT_133_LOG); \
 	exit $$status
 
 clean:
@@ -147,3 +161,38 @@ xstate-case:
 	grep -q "^XSTATE FAIL: unknown control outputs" build/xstate/case/run.log || \
 		{ echo "xstate-case: the check failed without finding unknown outputs"; exit 1; }
 	@echo "xstate rejected the run without reset"
+
+# Result files of revisions A, B and A1 against release 1.4's (GDS and SPEF
+# carry their writing time and are left out; make base-xor compares the GDS)
+RELEASE_HASHES = runs/hashes-1.4.txt
+HASH_VARIANTS = base closure1 closure revb a1 a1_synth
+.PHONY: hashes hashes-case base-xor base-xor-case
+hashes:
+	python3 scripts/db_hashes.py compare build/flow/results/ihp-sg13g2/cliffrose_acm $(RELEASE_HASHES) $(HASH_VARIANTS)
+
+# The comparison must fail on a list whose synthesis hash of revision A is changed
+hashes-case:
+	mkdir -p build/cases
+	sed -f tests/cases/hashes_changed.sed $(RELEASE_HASHES) > build/cases/hashes_changed.txt
+	if python3 scripts/db_hashes.py compare build/flow/results/ihp-sg13g2/cliffrose_acm build/cases/hashes_changed.txt base \
+		> build/cases/hashes_changed.log 2>&1; then echo "hashes-case: the comparison passed a changed hash"; exit 1; fi
+	grep -q "^DIFFERS base/1_synth.odb" build/cases/hashes_changed.log || { echo "hashes-case: the comparison failed without finding the change"; exit 1; }
+	@echo "hashes rejected the changed synthesis hash"
+
+# Base layers of revision A's closing GDS against another build's, such as
+# release 1.4's rebuilt from its commit: BASE_REFERENCE_GDS names that file.
+PYTHON_EXE ?= python3
+BASE_GDS = build/flow/results/ihp-sg13g2/cliffrose_acm/closure/6_final.gds
+base-xor:
+	test -n "$(BASE_REFERENCE_GDS)" || { echo "base-xor: set BASE_REFERENCE_GDS"; exit 1; }
+	$(PYTHON_EXE) scripts/gds_xor.py $(BASE_GDS) $(BASE_REFERENCE_GDS)
+
+# The XOR must fail on a copy with one standard cell moved by a site
+base-xor-case:
+	mkdir -p build/cases
+	$(PYTHON_EXE) tests/cases/gds_move_cell.py $(BASE_GDS) build/cases/moved_cell.gds
+	if $(PYTHON_EXE) scripts/gds_xor.py build/cases/moved_cell.gds $(BASE_GDS) > build/cases/base_xor.log 2>&1; then \
+		echo "base-xor-case: the XOR passed a moved cell"; exit 1; fi
+	grep -q "^FAIL: base layers differ" build/cases/base_xor.log || { echo "base-xor-case: the XOR failed without finding the move"; exit 1; }
+	grep "shapes differ" build/cases/base_xor.log | head -3
+	@echo "base-xor rejected the moved cell"

@@ -92,8 +92,9 @@ band-report:
 		ACM_BAND_ODB=$(FLOW_RESULTS)/$(BAND_STAGE).odb
 	sed -n '/^Nets that cross/,/^Band report done/p' $(FLOW_LOGS)/band_report_$(BAND_STAGE).log
 
-# Where the derivative's clk_core tree comes late: the nets above the leaves
-# of its closing database, and the route of the level-5 net whose southern
-# sinks arrive late (see the run record of the derivative)
+# Wire delay of every tree net above the leaves of the derivative's closing
+# database, band by band, and the routes of the two top nets, which reach
+# the channels through the streets
 compact-clock-branches:
-	$(COMPACT_FLOW) clock-branches BRANCH_NETS="clock_clk_core_level5_1582_net clock_clk_core_level5_1581_net"
+	$(COMPACT_FLOW) clock-branches "BRANCH_LEVELS=pin top band[0-9]_level6 band[0-9]_level5 band[0-9]_level4" \
+		"BRANCH_NETS=$$(grep -o 'clock_clk_[a-z]*_top_[0-9]*_net' $(COMPACT_FINAL)/6_final.def | sort -u | tr '\n' ' ')"
