@@ -39,13 +39,14 @@ VIEWS_PERIOD_revA1 = 8.333
 VIEWS_GRADE_SDC_revA1 = _func_133.sdc
 
 # The compact derivative, revision A's netlist and constraints in the smaller
-# outline, at 120 MHz only
+# outline, at both grades
 VIEWS_RESULTS_compact ?= build/flow/results/ihp-sg13g2/cliffrose_acm/compact_closure
 VIEWS_SIGNOFF_compact ?= signoff/cliffrose_acm_compact.toml
 VIEWS_SIGNOFF_OUT_compact ?= build/signoff/views-compact
 VIEWS_PINS_compact ?= flow/cliffrose_acm_compact.pins
 VIEWS_CONSTRAINTS_compact ?= constraints
 VIEWS_PERIOD_compact = 8.333
+VIEWS_GRADE_SDC_compact = _func_133.sdc
 
 # Liberty of each corner
 # The SRAMs' fast view is characterised at -55 C, the cells' at -40 C.
