@@ -104,6 +104,7 @@ export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(ACM_FLOW)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ACM_FLOW)/post_grt.tcl
 export ACM_GRT_REMOVE_CHAINS = 0
+export ACM_GRT_PIN_ACCESS = 0
 # Decap cells break Metal1 spacing (M1.b) in the kit's deck, so rows are
 # filled with plain fill cells alone.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

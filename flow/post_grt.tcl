@@ -31,3 +31,13 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
+# Pin access rebuilt
+# The stage redoes pin access piecemeal for the cells that repair moves and
+# for the new diodes, and the table it stores then differs from build to
+# build (the diode's two access patterns swap numbers, and access points
+# repeat pins a varying number of times). One full pass stores the same
+# table every build. Detailed routing builds its own, so the routed layout
+# does not change. Revision A's released stage runs without it.
+if {$::env(ACM_GRT_PIN_ACCESS)} {
+    pin_access
+}
