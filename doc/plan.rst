@@ -1534,3 +1534,108 @@ last three settings above answer those causes (run record of the
 derivative). The derivative signs off at 120 MHz with +0.615 ns of setup and
 38.35 mW, and its figures against revision A's stand in the README.
 
+
+The derivative at 133.3 MHz
+---------------------------
+
+The second chip top takes the fast bin too, so the compact derivative is
+signed off at 133.3 MHz as well as at 120 MHz, on one closing database, as
+revision A is. Its 7.5 ns grade has its own sign-off configuration
+(``signoff/cliffrose_acm_compact_133.toml``), with the fast grade's limits,
+the derivative's outline and revision A's 133.3 MHz design file, so its
+bench, power workload and IR drop run at 7.5 ns. Revisions A, B and A1 and
+revision A's fast grade do not change, because revision A's base layers are
+those that revision A1 was made on in metal.
+
+Clock trees by band
+~~~~~~~~~~~~~~~~~~~
+
+The derivative's trees are built by ``flow/band_tree.tcl``, a file that
+revision A's stages do not read. Release 1.4's tree grouped each upper level
+by halving the sinks' box without regard to the macro rows, and one
+fifth-level net of ``clk_core`` had its driver north of row S2 and four
+sinks south of it. The router took it round S2's east end, 1.2 to 2.0 mm of
+wire to sinks 0.3 to 0.75 mm away, which gave 0.28 to 0.30 ns of wire delay
+and a skew of 0.817 ns.
+
+The inner macro rows (N2 and S2) split the core into three bands that a wire
+can leave only through a street or past a row's east end: the E-band
+channel, the spine and the microwave channel. A sink joins the band on its
+side of the nearest row's centre line, so a sink in a strip east of the rows
+or above a descriptor SRAM joins the band it faces. Leaves and level 2 are
+built as in revision A's tree, with a clock gate copy serving leaves of one
+band only. Above level 2 each band is clustered on its own up to one band
+root, so no net below a band root crosses a row. Every band's subtree gets
+the depth of the deepest one: the deepest band clusters eight at a time, and
+a smaller band takes at each level the smallest cluster size that still
+reaches one root at that depth. A top buffer in the band with the most sinks
+(the spine for ``clk_core``, the microwave channel for ``clk_mw``) drives the
+band roots. The root of every other band stands at the mouth of the street
+nearest the top buffer's band root, on its own side of the row, so the one
+net that crosses a row runs straight up that street. Both clocks pick the
+streets at x = 1443 and 1450 um, which line up across S2 and N2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - level-2 sinks in the microwave channel, spine and E-band channel
+     - band roots at level
+     - top buffer in
+   * - ``clk_core``
+     - 107, 371 and 214 (5,182 registers, 119 clock gates, 12 SRAMs)
+     - 6
+     - the spine
+   * - ``clk_mw``
+     - 44, 1 and none (402 registers, 2 clock gates, 6 SRAMs)
+     - 5
+     - the microwave channel
+
+Twelve ``clk_mw`` registers, the freed and pop count synchronizers of mw0,
+stand in the spine above mw0's descriptor SRAM. Their band reaches its root
+through stages of one load each, which are fast, and they arrive about
+0.35 ns before the other ``clk_mw`` registers. We leave them early. Their
+outputs start the microwave room check into the buffer's ``A_MEN``, the one
+``clk_mw`` path the project watches in every run, and three buf_1 stages
+that would bring them to the mean would take those 0.35 ns off that path
+(+0.332 ns at the working build's global routing). The ``clk_mw`` skew
+figure carries them.
+
+SRAM lead
+~~~~~~~~~
+
+Each SRAM buffer still hangs on the level above the band's level-4 buffers.
+After the tree is sized, the script reads each macro's lead against the
+mean clock arrival of the registers that launch into its inputs on the same
+clock, on the flow's placement parasitics. Where the lead is above 0.7 ns, a
+trim buffer goes in front of the SRAM buffer, in the size whose lead comes
+nearest 0.65 ns. On the working build two ``clk_mw`` macros (mw0's and mw1's
+odd buffers) were trimmed, from 0.744 and 0.719 ns to 0.632 and 0.606 ns,
+and every other lead was already within 0.593 to 0.698 ns of its launching
+registers.
+
+Repeatable builds
+~~~~~~~~~~~~~~~~~
+
+A release must rebuild its databases exactly at a fixed thread count. In
+release 1.4 the derivative's fill database of the working build differed from
+the release run's. That working build had kept a fill database from before
+the fill script's row-end change, because the flow redoes a stage when its
+input databases are newer, not when its script changes. Two fill runs of the
+same routed database with the current script gave the release run's
+database both times. The global-route database also differed between builds
+(revision A's in every build, with the same log). The field is the pin
+access table that the stage stores: it redoes pin access piecemeal for
+moved cells and new antenna diodes, and the diode's two access patterns swap
+numbers and access points repeat pins a varying number of times. Detailed
+routing builds its own table, so every routed database was equal. The
+derivative's global routing therefore ends with one full pin access pass,
+which stores the same table every time (``ACM_GRT_PIN_ACCESS``). Revision A's
+released stage runs without it, so its global-route database still varies,
+and the release list of hashes says so.
+
+``make hashes`` compares every result file of revisions A, B and A1 with
+release 1.4's list (``runs/hashes-1.4.txt``, written by
+``scripts/db_hashes.py``). GDS and SPEF files carry their writing time and
+are left out. ``make base-xor`` compares revision A's GDS below Metal1's
+routing with another build's by XOR, layer by layer.

@@ -509,3 +509,23 @@ mm2 without fill. A dash means the stage was not reached.
      - 0 (every deck)
      - 0.68
      - `compact <compact.rst>`_
+   * - base-1.5
+     - b2e83b6
+     - revisions A, B and A1 to their closing databases from a clean checkout, 126 min: 75 of 79 result files equal to release 1.4's, the other four the varying global-route database and revision A1's synthesis files with the build folder's path
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 0.68
+     - `compact-133 <compact-133.rst>`_
+   * - work-band
+     - ec93806
+     - the derivative's band tree, routing and three closure rounds from release 1.4's placement; both grades signed off with every check passing but record
+     - +0.407 (8.333 ns), +0.093 (7.5 ns)
+     - 0
+     - +0.039
+     - 0
+     - 0 (every deck)
+     - 0.68
+     - `compact-133 <compact-133.rst>`_
