@@ -1630,8 +1630,10 @@ moved cells and new antenna diodes, and the diode's two access patterns swap
 numbers and access points repeat pins a varying number of times. Detailed
 routing builds its own table, so every routed database was equal. The
 derivative's global routing therefore ends with one full pin access pass,
-which stores the same table every time (``ACM_GRT_PIN_ACCESS``). Revision A's
-released stage runs without it, so its global-route database still varies,
+which stores the same table every time (``ACM_GRT_PIN_ACCESS``). The pass
+also stores a second set of access points for the ports, which stays in the
+routed database, so it stays off in revision A, whose routed and fill
+databases it would change. Revision A's global-route database still varies,
 and the release list of hashes says so.
 
 ``make hashes`` compares every result file of revisions A, B and A1 with

@@ -52,25 +52,42 @@ build (8ec2db469ba7) and its release run (b3d1a53a784c). The working build's
 fill stage had run at 06:50 with the fill script of 18c39ea, before 8f559d6
 opened fill to the row ends, and the flow did not run it again, because
 make redoes a stage when its input databases are newer, not when its script
-changes. The fill step run twice on the same routed database with the
-current script gave b3d1a53a784c both times, the release run's database,
-and with the old script the working build's. There was nothing to fix in
-the flow. A working build is now started from an empty folder or from
-databases whose stage scripts have not changed since.
+changes. The 176 fill cells that only the working build had all stand at
+the start of row pieces, where the row-end change opens the fill. The fill
+step run twice on the same routed database with the current script gave
+b3d1a53a784c both times, the release run's database, and once more on one
+thread the same. With the old script, or with ``ACM_FILL_ROW_ENDS = 0``, it
+gave the working build's 8ec2db469ba7. The fill script itself has no
+order hazard (its tables follow the database's row and instance order, its
+sorts are stable and its names are counted). There was nothing to fix in the
+fill. A working build must be started from an empty folder or from
+databases whose stage scripts have not changed since. A make rule that
+would redo the fill when its scripts change was drafted and not applied,
+because it would change revision A's flow settings after the release run
+had started.
 
 Global routing. Three builds of revision A gave three different global-route
 databases with the same log, and two runs of the derivative's global-route
 stage on one tree database gave c9051a075492 and aa45cf9d2f51. A dump of the
 databases showed the difference in the pin access table that the stage
-stores. The stage redoes pin access piecemeal for the cells that repair moves
-and for the new antenna diodes, and the diode's two access patterns swap
-numbers while the access points repeat pins a varying number of times. One
-full ``pin_access`` pass at the end of the stage stores the same table every
-run: two runs with it both gave 3eff22c50c4e. Detailed routing builds its own
-table, so every routed database was already equal. The pass is a setting of
-the derivative's variant (``ACM_GRT_PIN_ACCESS``). Revision A's released
-stage runs without it, so its global-route database still varies, and
-``runs/hashes-1.4.txt`` says so.
+stores, and in nothing else (placement, nets, wires, guides, markers and
+properties dumped equal). The stage redoes pin access piecemeal for the
+cells that repair moves and for the new antenna diodes. The R0 and MX diodes
+swap access patterns 0 and 1 from run to run (110 diodes in the derivative,
+69 in revision A), and each access point's list of pins repeats pins a
+varying number of times (access point 1086 of a ``nand2_1`` lists pin 3730
+twice in release 1.4's revision A and three times in release 1.3's). The
+repeats already differ on entry to our hook, so they come from the flow's
+own steps. One full ``pin_access`` pass at the end of the stage stores the
+same table every run: three runs with it gave 3eff22c50c4e, two detailed
+routes from it 2dcee852e2d8 and three fills from that 1619a627d054. The
+pass also stores another 653 access points for the ports, which no later
+stage removes, so the routed database differs from one routed without the
+pass, while its DEF and its wires are the same. Without the pass every
+routed database was already equal. The pass is a setting of the derivative's
+variant (``ACM_GRT_PIN_ACCESS``). It stays off in revision A, whose routed
+and fill databases it would change, so revision A's global-route database
+still varies, and ``runs/hashes-1.4.txt`` says so.
 
 Band tree (run work-band, ec93806)
 ----------------------------------
