@@ -70,20 +70,37 @@ cliffrose_acm_a1_133,wire_length_um,2.95793e+06
 cliffrose_acm_compact,bench_eb_latency_cycles,6
 cliffrose_acm_compact,bench_fade_mw_rate_pct,100.28
 cliffrose_acm_compact,bench_throughput_pct,100
-cliffrose_acm_compact,cell_area_um2,679506
+cliffrose_acm_compact,cell_area_um2,677515
 cliffrose_acm_compact,core_area_um2,3.39061e+06
 cliffrose_acm_compact,die_area_um2,3.49045e+06
 cliffrose_acm_compact,die_aspect_ratio,1.5
-cliffrose_acm_compact,excepted_endpoints,6848
+cliffrose_acm_compact,excepted_endpoints,6862
 cliffrose_acm_compact,exceptions,16
-cliffrose_acm_compact,hold_slack_ns,0.037464
+cliffrose_acm_compact,hold_slack_ns,0.039345
 cliffrose_acm_compact,max_delays_ns,47.5
 cliffrose_acm_compact,period_ns,8.333
-cliffrose_acm_compact,power_mw,38.3474
-cliffrose_acm_compact,setup_slack_ns,0.615172
+cliffrose_acm_compact,power_mw,37.9473
+cliffrose_acm_compact,setup_slack_ns,0.407036
 cliffrose_acm_compact,synth_cells,27693
-cliffrose_acm_compact,timed_endpoints,30322
-cliffrose_acm_compact,wire_length_um,2.99072e+06
+cliffrose_acm_compact,timed_endpoints,30319
+cliffrose_acm_compact,wire_length_um,2.97176e+06
+cliffrose_acm_compact_133,bench_eb_latency_cycles,6
+cliffrose_acm_compact_133,bench_fade_mw_rate_pct,100.12
+cliffrose_acm_compact_133,bench_throughput_pct,100
+cliffrose_acm_compact_133,cell_area_um2,677515
+cliffrose_acm_compact_133,core_area_um2,3.39061e+06
+cliffrose_acm_compact_133,die_area_um2,3.49045e+06
+cliffrose_acm_compact_133,die_aspect_ratio,1.5
+cliffrose_acm_compact_133,excepted_endpoints,6862
+cliffrose_acm_compact_133,exceptions,16
+cliffrose_acm_compact_133,hold_slack_ns,0.039345
+cliffrose_acm_compact_133,max_delays_ns,47.5
+cliffrose_acm_compact_133,period_ns,7.5
+cliffrose_acm_compact_133,power_mw,41.6288
+cliffrose_acm_compact_133,setup_slack_ns,0.093476
+cliffrose_acm_compact_133,synth_cells,27693
+cliffrose_acm_compact_133,timed_endpoints,30319
+cliffrose_acm_compact_133,wire_length_um,2.97176e+06
 cliffrose_acm_revb,bench_eb_latency_cycles,6
 cliffrose_acm_revb,bench_fade_mw_rate_pct,100.28
 cliffrose_acm_revb,bench_throughput_pct,100
