@@ -10,8 +10,8 @@ cliffrose-acm*), and sizes and timing are derived in the plan
 Speed grades
 ------------
 
-Revision A is one layout signed off at two grades of ``clk_core``. The chip
-picks one. ``clk_mw`` stays at 100 MHz and scan shift at 25 MHz in both, and
+Revision A is one layout signed off at two grades of ``clk_core``, and so is
+the compact derivative (below). The chip picks one. ``clk_mw`` stays at 100 MHz and scan shift at 25 MHz in both, and
 the port budgets below are the same figures in ns in both grades, because
 the paths outside the block are mostly wire across the die.
 
@@ -248,13 +248,14 @@ own share. Sign-off assumes a feed at every other strap of each net every
 measured on the sustained workload at the typical corner 0.222% (2.66 mV) of
 static drop with 38.82 mW in revision A at 120 MHz, 0.222% with 42.60 mW at
 133.3 MHz, 0.222% with 39.09 mW in revision B, 0.222% with 38.82 mW in
-revision A1, and 0.201% (2.42 mV) with 38.35 mW in the compact derivative
-(run release-1.4).
+revision A1 (run release-1.4), and 0.207% (2.48 mV) with 37.95 mW in the
+compact derivative at 120 MHz and 0.212% with 41.63 mW at 133.3 MHz (run
+release-1.5).
 
 The clock network takes 9.16 mW of revision A's 38.82 mW at 120 MHz, the
 registers 13.39 mW, the SRAMs 10.50 mW and the rest of the logic 5.77 mW
-(sign-off's power, run release-1.4); in the compact derivative 8.88, 13.38,
-10.50 and 5.59 mW. Release 1.2 took 38.68 mW, release 1.1 38.05 mW and
+(sign-off's power, run release-1.4); in the compact derivative 8.44, 13.35,
+10.50 and 5.66 mW (run release-1.5). Release 1.2 took 38.68 mW, release 1.1 38.05 mW and
 release 1.0 46.42 mW.
 
 Test
@@ -339,16 +340,20 @@ revision A), 3:2 on revision A's grid, with the core of 2265.12 x
 1496.88 um at (11.52, 11.34). Function, registers, clocks, modes, port
 budgets, layers and the power goal are revision A's at 120 MHz, so
 everything above applies to it except the outline, the pin positions and the
-figures below. It has no 133.3 MHz grade and no revision B or A1. It is
-signed off by ``signoff/cliffrose_acm_compact.toml``, and ``make views``
-builds its hand-off views into ``build/views/compact``, with the pin order
-file ``flow/cliffrose_acm_compact.pins``.
+figures below. It has no revision B or A1. Its one layout is signed off at
+120 MHz by ``signoff/cliffrose_acm_compact.toml`` and at 133.3 MHz by
+``signoff/cliffrose_acm_compact_133.toml``, with the grades' constraints and
+timeouts as above, and ``make views`` builds its hand-off views into
+``build/views/compact`` (``cliffrose_acm_func.sdc`` and
+``cliffrose_acm_func_133.sdc`` for the two grades), with the pin order file
+``flow/cliffrose_acm_compact.pins``.
 
 .. image:: layout_compact_6_final.png
    :alt: routed layout of the compact derivative
 
-Routed layout of the compact derivative (run release-1.4, drawn by
-``make picture`` from the variant ``compact_closure``): SRAM macros grey,
+Routed layout of the compact derivative (run work-band, whose closing DEF
+is run release-1.5's, drawn by ``make picture`` from the variant
+``compact_closure``): SRAM macros grey,
 standard cells blue, wire density orange, spare gate groups red and spare
 flip-flops magenta, in the bands of revision A.
 
@@ -398,7 +403,8 @@ chip top must feed the block at least this densely for the figure to hold.
 
 Clock latency and clock-to-output from the derivative's timing models
 (``make views``, one corner a session, sign-off's extraction of run
-release-1.4's closing layout; run work-compact gave the same figures):
+release-1.5's closing layout). Latency and clock-to-output do not depend on
+the clock's period, so the figures serve both grades:
 
 .. list-table::
    :header-rows: 1
@@ -408,26 +414,24 @@ release-1.4's closing layout; run work-compact gave the same figures):
      - ``clk_mw`` latency (ns)
      - clock-to-output at 20 fF (ns)
    * - slow, 1.08 V, 125 C
-     - 0.979 to 2.346
-     - 0.626 to 1.418
-     - 2.303 to 3.462 (``clk_core``), 2.004 to 3.251 (``clk_mw``)
+     - 0.948 to 1.871
+     - 0.838 to 1.709
+     - 2.125 to 3.138 (``clk_core``), 2.226 to 3.519 (``clk_mw``)
    * - typical, 1.20 V, 25 C
-     - 0.658 to 1.591
-     - 0.415 to 0.916
-     - 1.451 to 2.181, 1.285 to 2.011
+     - 0.620 to 1.192
+     - 0.556 to 1.090
+     - 1.344 to 1.975, 1.416 to 2.172
    * - fast, 1.32 V, -40 C
-     - 0.465 to 1.132
-     - 0.297 to 0.625
-     - 0.978 to 1.467, 0.870 to 1.294
+     - 0.429 to 0.804
+     - 0.390 to 0.736
+     - 0.898 to 1.347, 0.953 to 1.398
 
 Inside the block, at the slow corner with the flow's extraction, ``clk_core``
-reaches its 5,182 registers at 1.476 to 2.293 ns (mean 1.839, skew
-0.817 ns) and its 18 SRAM clock pins 0.460 to 0.791 ns ahead of the register
-mean, and ``clk_mw`` reaches its 402 registers at 1.167 to 1.438 ns (mean
-1.356, skew 0.271 ns) and its 6 SRAM clock pins 0.569 to 0.654 ns ahead
-(``make compact-project-checks``, run release-1.4, equal to run
-work-compact). Port registers stand within 138 um of their pins. The late
-end of ``clk_core`` is one upper tree net routed round macro row S2
-(``make compact-clock-branches``; run record compact, section *Clock skew
-of the derivative*).
-
+reaches its 5,182 registers at 1.412 to 1.863 ns (mean 1.681, skew
+0.451 ns) and its 18 SRAM clock pins 0.623 to 0.671 ns ahead of the register
+mean, and ``clk_mw`` reaches its 402 registers at 1.197 to 1.707 ns (mean
+1.535, skew 0.511 ns) and its 6 SRAM clock pins 0.560 to 0.631 ns ahead
+(``make compact-project-checks``, run release-1.5). Port registers stand
+within 138 um of their pins. The trees are built band by band between the
+macro rows, and the only tree nets that cross a row run up the streets at
+x = 1436 to 1450 um (``make compact-clock-branches``).

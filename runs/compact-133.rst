@@ -228,6 +228,117 @@ figures (setup 0.615 ns, 6,848 excepted endpoints).
      - pass
      - pass
 
+At 7.5 ns the SRAM paths keep room on the new leads: the worst read path
+(``u_mw0_buffer.u_even.u_macro/B_DOUT[12]`` into its capture register)
++0.458 ns, the worst ``clk_core`` input path (eb1's even buffer's
+``A_MEN``) +0.942 ns, and on ``clk_mw`` the room check into mw0's even
+buffer +0.407 ns (sign-off's timing of the 133.3 MHz grade, slow corner).
+The microwave room paths of ``make compact-room-paths`` (freed and pop
+counts into ``A_MEN``) keep +0.462 ns at worst (mw0's freed count), against
++0.615 ns in release 1.4.
+
 The 120 MHz grade's worst path is now the microwave room check, at
 +0.407 ns against +0.615 ns in release 1.4; why it lost 0.21 ns was not
 traced. The power goal keeps 1.45 mW to spare.
+
+Release run of 1.5 (run release-1.5, a14d798)
+---------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran as one command in a clean clone
+of main at a14d798, with build/ linked to an empty folder, from 17:26 to
+19:32 UTC: 126 minutes, and make's exit status was 0. A second clean build
+of the derivative alone (``make compact-build`` in another clone of
+a14d798, run cmp-1.5) and the CI run ran beside it for part of the time.
+Memory, sampled every 30 s, peaked at 32.6 GB used of 47 GB, with three
+sign-offs of revisions B and A1 and the second build's routing at once.
+
+Verdicts, as printed at the end of the run::
+
+   SIGNOFF PASS cliffrose_acm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS cliffrose_acm_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS cliffrose_acm_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS cliffrose_acm_a1: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS cliffrose_acm_a1_133: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS cliffrose_acm_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS cliffrose_acm_compact_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's checks printed ``project-checks: every check passed`` on
+revision A's closing database, ``Revision B checks passed``,
+``Clock nets: 2414 compared, 2414 unchanged, 0 moved`` for revision A1,
+``compact-project-checks: every check passed`` on the derivative's, and
+``make hashes`` found all 75 compared result files of revisions A, B and A1
+equal to release 1.4's (``Hashes: 79 files ... 0 differ or are missing``;
+the four varying files printed as such). ``make hashes-case`` then rejected
+a list with the synthesis hash changed.
+
+The derivative's databases equal the working build's through the tree
+(``1_synth`` cd8068e847b0, ``3_place`` 8d5316d7425a, ``4_1_cts``
+1debcaf13746). From global routing on the database files differ, because
+the release run's global routing ends with the pin access pass that the
+working build lacked, while every DEF and netlist is equal (routed DEF
+dffa6f26e4a6, closing DEF 1dc14c5cdfb5, closing netlist 428804d9cf31), the
+closure rounds read the same figures line for line, and both grades' sign-off
+figures equal the working build's to the printed digit. runs/signoff.csv
+from this run keeps every row of revisions A, B and A1 and renews the
+derivative's, with new rows for ``cliffrose_acm_compact_133``.
+
+A second clean build of the derivative (run cmp-1.5: ``make compact-build``
+in another clean clone of a14d798 with build/ linked to an empty folder,
+18:40 to 19:54 UTC) gave every result file of the variants ``compact``,
+``compact_closure1``, ``compact_closure2`` and ``compact_closure`` equal to
+the release run's, GDS and SPEF aside, global-route database included. So
+the derivative now rebuilds exactly at its pinned 6 threads.
+
+After make ended, on the same build: ``make views`` built the hand-off views,
+and ``scripts/check_views.py`` printed ``every view present and in
+agreement`` for ``build/views/revA``, ``revB``, ``revA1`` and ``compact``
+(the derivative's now with ``cliffrose_acm_func_133.sdc``). ``make base-xor
+BASE_REFERENCE_GDS=`` release 1.4's closing GDS of revision A printed
+``Base layers: 10 compared, 0 differ``. ``signoff run --release`` then ran on
+each of the eight configurations with its own ``--out``
+(build/signoff/release-NAME), three at a time at four threads each, from
+19:32 UTC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``signoff run --release``, as printed
+   * - ``cliffrose_acm``
+     - SIGNOFF PASS cliffrose_acm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   * - ``cliffrose_acm_133``
+     - SIGNOFF PASS cliffrose_acm_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   * - ``cliffrose_acm_revb``
+     - SIGNOFF PASS cliffrose_acm_revb: 31 passed; not applicable: rebuilt, levels, faults
+   * - ``cliffrose_acm_a1``
+     - SIGNOFF PASS cliffrose_acm_a1: 31 passed; not applicable: rebuilt, levels, faults
+   * - ``cliffrose_acm_a1_133``
+     - SIGNOFF PASS cliffrose_acm_a1_133: 31 passed; not applicable: rebuilt, levels, faults
+   * - ``cliffrose_acm_compact``
+     - SIGNOFF PASS cliffrose_acm_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   * - ``cliffrose_acm_compact_133``
+     - SIGNOFF PASS cliffrose_acm_compact_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+CI (``.ci/run`` in a clean clone with an empty HOME) passed on a14d798 in
+14 minutes.
+
+What was not done or stays open
+-------------------------------
+
+- ``clk_mw`` skew (0.511 ns) and mean insertion (1.535 ns) are worse than
+  release 1.4's (0.271 and 1.356 ns), from the top level and the early
+  synchronizer band above. A ``clk_mw`` tree without a top level, with the
+  spine's twelve registers hung from a channel buffer through the street,
+  was not tried.
+- The worst endpoints by unit at 7.5 ns on the new tree were not listed
+  before closure, because the existing closure rounds closed the grade from
+  -0.112 ns in their first round.
+- The 120 MHz grade's room check lost 0.21 ns against release 1.4; the
+  cause was not traced.
+- The make rule that would redo the fill when its scripts change was not
+  applied.
+- The derivative's ``clk_mw`` band root reaches two SRAM buffers with
+  0.133 and 0.134 ns of wire delay, over the 0.13 ns measure.
+- ``flow/band_tree.tcl`` repeats about 100 lines of ``flow/clock_tree.tcl``
+  (the ``duplicates`` tool pairs lines 102 to 209 with 50 to 162), since a
+  shared file would change the script of revision A's released tree step.

@@ -22,19 +22,23 @@ microwave channel. The port registers stand at their pins: the E-band ones
 on the west edge, the egress and configuration registers in the east
 column, the microwave ones in the south-east corner.
 
-**Status.** Release 1.4 adds the compact derivative `cliffrose_acm_compact`,
-revision A's netlist in a 3:2 die of 3,490,451 um2, 12.7% below revision A,
-for a chip top with less room. Its release run (run release-1.4: `make
-signoff SIGNOFF_FLAGS=--record` as one command in a clean clone of 9e1e84c,
-build/ linked to an empty folder, 141 minutes, make's exit status 0) gave
-SIGNOFF PASS for all six configurations: revision A at 120 and 133.3 MHz,
-revision B, revision A1 at both grades, and the derivative at 120 MHz with
-+0.615 ns of setup and 38.35 mW. `signoff run --release` passed on each of
-the six on the same build, and `make views` built the hand-off views of
-revisions A, B and A1 and of the derivative, each passing check_views.
-Revision A's and B's figures repeat release 1.3's to the digit; revision A1
-now holds every clock net's wires and reads 0 cells removed
-(runs/spares-a1.rst). `signoff/pending` is empty.
+**Status.** Release 1.5 signs the compact derivative off at 133.3 MHz as
+well (`cliffrose_acm_compact_133`), on the same closing database as its
+120 MHz grade, after its clock trees were rebuilt band by band between the
+macro rows: `clk_core` skew fell from 0.817 to 0.451 ns and every `clk_core`
+SRAM lead now lies in 0.623 to 0.671 ns. Its release run (run release-1.5:
+`make signoff SIGNOFF_FLAGS=--record` as one command in a clean clone of
+a14d798, build/ linked to an empty folder, 126 minutes, make's exit status
+0) gave SIGNOFF PASS for all eight configurations: revision A at 120 and
+133.3 MHz, revision B, revision A1 at both grades, and the derivative at
+120 MHz (+0.407 ns, 37.95 mW) and at 133.3 MHz (+0.093 ns). `signoff run
+--release` passed on each of the eight on the same build, `make views` built
+the hand-off views of revisions A, B and A1 and of the derivative, each
+passing check_views, and a second clean build of the derivative gave the
+same databases. Revisions A, B and A1 rebuild release 1.4's databases (`make hashes`; revision A's
+global-route database varies between builds and is listed so, with its
+cause), and `make base-xor` found revision A's base layers equal to
+release 1.4's GDS. `signoff/pending` is empty.
 The RTL of revision A is frozen at commit 674aa6e (plan section RTL
 freeze); revision A1's RTL is that RTL with `eco/a1/rtl.patch`.
 
@@ -47,6 +51,7 @@ freeze); revision A1's RTL is that RTL with `eco/a1/rtl.patch`.
 | 1.2 | 6f43906 | cb86923 | 133.3 MHz grade (one endpoint open at -0.079 ns), merger loop restructured inside its cycle, configuration, egress and filter paths at 7.5 ns |
 | 1.3 | 4e7d576 | fc7b1f5 | spare cells and version pairs in the base, the 133.3 MHz grade closed, revision A1 in metal alone |
 | 1.4 | 8dca989 | 9e1e84c | compact derivative in a 3:2 die of 3,490,451 um2 (12.7% smaller), revision A1's change with every clock net's wires held |
+| 1.5 | this commit | a14d798 | the compact derivative at 133.3 MHz too, its clock trees built by band between the macro rows |
 
 Each release is rebuilt from its commit with `make signoff`.
 
@@ -54,7 +59,9 @@ Each release is rebuilt from its commit with `make signoff`.
 
 Figures from run release-1.4 (`make signoff SIGNOFF_FLAGS=--record` in a
 clean clone of 9e1e84c), which repeat release 1.3's to the digit (its closing
-database of revision A is the same to the bit). Release 1.2's figures are
+database of revision A is the same to the bit). Run release-1.5 rebuilt the
+same databases of revisions A, B and A1 and repeated every figure of their
+sign-off, so runs/signoff.csv keeps their rows. Release 1.2's figures are
 in brackets.
 
 | target | specification | measured | run, commit |
@@ -157,35 +164,40 @@ release 1.3's build.
 The compact derivative is revision A's netlist (synthesis gives the same
 netlist to the bit) in the largest 3:2 die on revision A's grid under
 3,500,000 um2, with streets of 45 um in N2 and 40 um in S2 and channels of
-151.20 um (*cliffrose-acm plan*, section *Compact derivative*). It is signed
-off at 120 MHz by `signoff/cliffrose_acm_compact.toml`, which includes its
-locked limits. Figures from run release-1.4, equal to those of the working
-run work-compact (`make compact-build` and sign-off at 122f951), against
-revision A's of the same run.
+151.20 um (*cliffrose-acm plan*, section *Compact derivative*). Its clock
+trees are built band by band between the macro rows (section *The
+derivative at 133.3 MHz*). One closing database is signed off at 120 MHz by
+`signoff/cliffrose_acm_compact.toml` and at 133.3 MHz by
+`signoff/cliffrose_acm_compact_133.toml`, which include their locked limits.
+Figures from run release-1.5, against release 1.4's derivative and revision
+A's of the same run. The closing layout's DEF and netlist are those of the
+working run work-band (run record compact-133), and so are its figures.
 
 Its layout picture is in *Integration notes* (doc/layout_compact_6_final.png).
 
-| target | specification | compact derivative | revision A |
-|---|---|---|---|
-| outline | 3:2, at most 3,500,000 um2 (revision A: 3,995,000 to 4,000,000) | 2288.16 x 1525.44 um (3,490,451 um2), core 2265.12 x 1496.88 um | 2449.44 x 1632.96 um (3,999,837 um2) |
-| power, sustained workload, typical corner | at most 39.4 mW | 38.35 mW, of which the clock network 8.88 mW | 38.82 mW (9.16) |
-| setup, slow corner with OCV, both modes | WNS >= 0 | +0.615 ns, TNS 0 | +0.693 ns |
-| hold, every corner and mode | >= 0 | +0.037 ns | +0.052 ns |
-| slew, load and fanout | Liberty's and the SDC's limits, fanout 8 | no miss at any corner | no miss |
-| clock-pin slew | <= 150 ps at the typical corner | 116.2 ps | 116.8 ps |
-| port registers against the mean clock arrival | 2% of the period or 300 ps (500 with macros) | passes, 0.266 ns worst | 0.246 ns |
-| port registers at their pins | within 150 um | farthest 117, 115, 138 and 121 um for E-band, microwave, egress and configuration | 153 um (one register) |
-| DRC, LVS, antenna, routing | no item | pass, no DRC item in any deck | pass |
-| static IR drop | 3% per rail | 0.201% (2.42 mV) | 0.222% |
-| starting and final utilization | reported | 60.24% and 66.94% | 52.40% and 58.29% |
-| clock insertion and skew, slow corner (project clock report) | aims as revision A | `clk_core` 1.839 ns mean, 0.817 ns skew; `clk_mw` 1.356 ns, 0.271 ns. Aims missed, see open items | 1.843, 0.551; 1.445, 0.326 |
-| SRAM clock lead, slow corner | 0.6 to 0.7 ns | `clk_core` 0.460 to 0.791 ns, `clk_mw` 0.569 to 0.654 ns | 0.599 to 0.750, 0.608 to 0.698 |
-| wire length | reported | 2.991 m | 2.954 m |
-| cells | reported | 41,054 placed with scan, tree, repair and 1,024 spares (38 gate groups, 24 spare flip-flops) | 41,151 placed, 946 spares |
-| bench, coverage, mutants | as revision A | the same bench and RTL: 100% and 6 cycles; 100% of lines, 99.5% of branches; 28 of 30 with the extra bench, 27 of 30 without | the same |
+| target | specification | compact derivative | release 1.4's derivative | revision A |
+|---|---|---|---|---|
+| outline | 3:2, at most 3,500,000 um2 (revision A: 3,995,000 to 4,000,000) | 2288.16 x 1525.44 um (3,490,451 um2), core 2265.12 x 1496.88 um | the same | 2449.44 x 1632.96 um (3,999,837 um2) |
+| power at 120 MHz, sustained workload, typical corner | at most 39.4 mW | 37.95 mW, of which the clock network 8.44 mW | 38.35 mW (8.88) | 38.82 mW (9.16) |
+| setup at 120 MHz, slow corner with OCV, both modes | WNS >= 0 | +0.407 ns, TNS 0 (the microwave room check) | +0.615 ns | +0.693 ns |
+| setup at 133.3 MHz | WNS >= 0 | +0.093 ns, TNS 0 (`u_egress.captured_stream[0]` to `m_axis_tdata[60]`) | not signed off | +0.016 ns |
+| hold, every corner and mode | >= 0 | +0.039 ns | +0.037 ns | +0.052 ns |
+| slew, load and fanout | Liberty's and the SDC's limits, fanout 8 | no miss at any corner | no miss | no miss |
+| clock-pin slew | <= 150 ps at the typical corner | 112.9 ps | 116.2 ps | 116.8 ps |
+| port registers against the mean clock arrival | 2% of the period or 300 ps (500 with macros) | passes, 0.233 ns worst | 0.266 ns | 0.246 ns |
+| port registers at their pins | within 150 um | farthest 117, 115, 138 and 121 um for E-band, microwave, egress and configuration | the same | 153 um (one register) |
+| DRC, LVS, antenna, routing | no item | pass, no DRC item in any deck | pass | pass |
+| static IR drop | 3% per rail | 0.207% (2.48 mV); 0.212% at 133.3 MHz with 41.63 mW | 0.201% | 0.222% |
+| starting and final utilization | reported | 60.24% and 66.88% | 60.24% and 66.94% | 52.40% and 58.29% |
+| clock insertion and skew, slow corner (project clock report) | aims as revision A: 1.6 and 0.30 ns, 1.0 and 0.25 ns | `clk_core` 1.681 ns mean, 0.451 ns skew; `clk_mw` 1.535 ns, 0.511 ns. Aims missed, see open items | 1.839, 0.817; 1.356, 0.271 | 1.843, 0.551; 1.445, 0.326 |
+| SRAM clock lead, slow corner | 0.6 to 0.7 ns | `clk_core` 0.623 to 0.671 ns, `clk_mw` 0.560 to 0.631 ns | 0.460 to 0.791, 0.569 to 0.654 | 0.599 to 0.750, 0.608 to 0.698 |
+| tree nets above the leaves, wire delay to a sink (clock branch report) | aim 0.13 ns | 0.134 ns at most (the `clk_mw` band root to two SRAM buffers), `clk_core` 0.067 ns | 0.30 ns | 0.13 ns |
+| microwave room paths (freed and pop counts into `A_MEN`), `clk_mw` | slack >= 0 | +0.462 ns on sign-off's extraction (mw0 freed count) | +0.615 ns | +0.693 ns |
+| wire length | reported | 2.972 m | 2.991 m | 2.954 m |
+| cells | reported | 40,948 placed with scan, tree, repair and 1,024 spares (38 gate groups, 24 spare flip-flops) | 41,054 | 41,151 placed, 946 spares |
+| bench, coverage, mutants | as revision A | the same bench and RTL at both grades: 100% and 6 cycles; 100% of lines, 99.5% of branches; 28 of 30 with the extra bench, 27 of 30 without | the same | the same |
 
-The spare flip-flops' clock takes 0.092 mW (`make compact-project-checks`,
-run release-1.4).
+The spare flip-flops' clock takes 0.092 mW (`make compact-project-checks`).
 Scan shift passes through every chain, and the four-state run of the
 derivative's routed netlist leaves no control output unknown.
 
@@ -224,17 +236,23 @@ chain, lengths, no chain ending on a synchronizer's first stage, and the
 spare cells and version pairs) with the
 broken cases under `tests/cases` that each check must reject. The compact
 derivative's placement runs beside these, and then its bench, `signoff run
---early` on its placed database, its floorplan check with the variant's
+--early` on its placed database at both grades (with the lock and design
+checks of `signoff/cliffrose_acm_compact_133.toml`; that grade's bench is
+revision A's at 7.5 ns), its floorplan check with the variant's
 streets and stretches (rejecting a street under its setting and egress pins
 outside their stretch) and the comparison of its committed supply sources
 with its grid (`make compact-sources`, rejecting a moved source).
 
 `make signoff` rebuilds every revision and the compact derivative from a
 clean checkout and signs off each. The derivative (`make compact-build`:
-flow variant `compact` to GDS with `flow/compact.mk`, then three closure
-rounds into variant `compact_closure`) builds beside revision A, since it
-needs no database of revision A, and `make compact-project-checks` and its
-sign-off follow once revision A's sign-offs are done. Revision A: its flow to GDS (variant `base`, with the port registers held
+flow variant `compact` to GDS with `flow/compact.mk` and its band tree
+`flow/band_tree.tcl`, then three closure rounds into variant
+`compact_closure`) builds beside revision A, since it needs no database of
+revision A, and `make compact-project-checks` and its sign-off at both
+grades follow once revision A's sign-offs are done. Before that, `make
+hashes` compares every result file of revisions A, B and A1 with release
+1.4's (`runs/hashes-1.4.txt`, GDS and SPEF aside) and fails make on a
+difference. Revision A: its flow to GDS (variant `base`, with the port registers held
 at their pins in placement by `flow/port_registers.tcl`, the spare cells and
 version pairs placed by `flow/spare_cells.tcl` after global placement, and
 both clock trees built by `flow/clock_tree.tcl`), its two closure rounds,
@@ -284,13 +302,17 @@ xstate-netlist` (the four-state bench on a routed netlist, `FINAL_NETLIST`
 or `XSTATE_NETLIST`, with 100 ps on every flop output and `scan_out` held at
 0 as in the RTL; `make xstate-netlist-case` shows it reject two netlists
 with a reset tied off), `make a1-clock-wires` (every clock net's wires of
-revision A1 against revision A's; `make clock-wires-case`), and for the
+revision A1 against revision A's; `make clock-wires-case`), `make hashes`
+(`make hashes-case` shows it reject a changed hash), `make base-xor
+BASE_REFERENCE_GDS=...` (revision A's GDS below Metal1's routing against
+another build's, such as release 1.4's rebuilt from its commit, by XOR;
+`make base-xor-case` shows it reject a cell moved by one site), and for the
 compact derivative `make compact-place`, `compact-grt`, `compact-build`,
 `compact-band-report` (nets crossing each macro row, global-route fill by
 band and cell density, at `BAND_STAGE`), `compact-project-checks`,
-`compact-clock-branches` (every `clk_core` and `clk_mw` tree net above the
-leaves with each sink's wire delay and slew, and the route of the late
-level-5 net; `make clock-branches` on any closing database) and
+`compact-clock-branches` (every tree net of the band tree above the leaves
+with each sink's wire delay and slew, and the routes of the two top nets
+through the streets; `make clock-branches` on any closing database) and
 `views-compact`.
 
 The block has one level, so flat timing across a hierarchy does not apply.
@@ -312,29 +334,39 @@ accept and no fault of the command. The floorplan and scan check holds the
 spares to their rules (*cliffrose-acm plan*, section *Frozen items*).
 Weaknesses and what was not done:
 
-- The compact derivative misses the clock aims further than revision A:
-  `clk_core` skew is 0.817 ns against the aim of 0.30 (revision A 0.551)
-  and its SRAM lead spans 0.460 to 0.791 ns against 0.6 to 0.7. The
-  latest `clk_core` registers are the entries of mw1's head ring
-  (`u_mw1_head.g_ring[2]`), which placement put in the microwave channel,
-  south of the smaller spine, and which the clock reaches at 2.39 to
-  2.41 ns against a mean of 1.84 ns (slow corner, the flow's extraction).
-  The cause is one net of the tree's fifth level,
-  `clock_clk_core_level5_1582_net`: its driver stands on the north edge of
-  macro row S2, four of its sinks stand south of S2, and the router takes
-  it round S2's east end and back west along y = 372.5 um on Metal5,
-  1.2 to 2.0 mm of wire to sinks 0.3 to 0.75 mm away. Those four sinks,
-  the clock buffers of the three SRAMs with the smallest lead and the
-  level-4 buffer above the late ring entries, get 0.28 to 0.30 ns of wire delay and 0.56 to 0.59 ns of
-  slew, where no tree net above the leaves of revision A has more than
-  0.13 ns (`make compact-clock-branches`, run work-compact; run record
-  compact, section *Clock skew of the derivative*). The tree script
-  places its upper buffers at cluster centres without regard to the macro
-  rows. Clustering each level within the rows' bands would remove the
-  detour; it was not tried, since it changes the signed-off derivative.
-- The compact derivative's floorplan check accepts 30 to 45 spare gate
-  groups. The range was set after the first trial placement gave 37, above
-  the plan's estimate of about 30.
+- The compact derivative misses the clock aims. Its band tree took
+  `clk_core` skew from 0.817 to 0.451 ns (revision A 0.551, aim 0.30) and
+  brought every `clk_core` SRAM lead into the window, but `clk_mw` got
+  worse: 0.511 ns of skew against 0.271 in release 1.4, and a mean
+  insertion of 1.535 ns against 1.356 (aim 1.0). The top level of the band
+  tree adds a stage, and twelve `clk_mw` registers, mw0's freed and pop
+  count synchronizers above mw0's descriptor SRAM, form a band of their own
+  whose single-load stages arrive 0.35 ns early. Three buf_1 stages would
+  bring them to the mean in the tree step, but they launch the microwave
+  room check, so they were left early (run record compact-133). The four
+  microwave buffer macros' `clk_mw` leads (0.560 to 0.580 ns) sit below
+  0.6 ns against the registers' mean in the routed layout. The tree step
+  reads each lead against the registers that launch into that macro, and
+  had them at 0.606 to 0.663 ns on placement parasitics.
+- The derivative's `clk_mw` band root reaches two SRAM buffers 890 to
+  930 um away with 0.133 to 0.134 ns of wire delay, just over the 0.13 ns
+  that no upper net of revision A exceeds.
+- The derivative's 120 MHz setup fell from +0.615 to +0.407 ns, on the
+  microwave room check (mw0's segment length into its even buffer's
+  `A_MEN`); why the new tree costs that path 0.21 ns was not traced.
+- The floorplan check's spare tile count is a recount by cell name on the
+  checked database, so legalization and the tree step can move a few
+  counted cells across a tile border. The tile nearest 150 holds 145 cells
+  in revision A and 155 in the derivative, so a later layout with a tile
+  within a few cells of 150 could fail the check falsely.
+- `flow/band_tree.tcl` repeats about 100 lines of `flow/clock_tree.tcl`
+  (the free-spot, clustering, placing and egress-leaf procedures and the
+  gate cloning), because moving them into a shared file would change the
+  script that revision A's released tree step reads.
+- Revision A's global-route database still differs from build to build in
+  its stored pin access table. The derivative's stage ends with a full pin
+  access pass that fixes it, which revision A's released stage does not
+  run; every routed database of revision A is equal in every build.
 - The compact derivative's global-route wire length and sign-off wire
   length are about 1% longer than revision A's, against the plan's
   expectation of shorter wires. S2's eastern street reads 100% of its
