@@ -51,7 +51,7 @@ freeze); revision A1's RTL is that RTL with `eco/a1/rtl.patch`.
 | 1.2 | 6f43906 | cb86923 | 133.3 MHz grade (one endpoint open at -0.079 ns), merger loop restructured inside its cycle, configuration, egress and filter paths at 7.5 ns |
 | 1.3 | 4e7d576 | fc7b1f5 | spare cells and version pairs in the base, the 133.3 MHz grade closed, revision A1 in metal alone |
 | 1.4 | 8dca989 | 9e1e84c | compact derivative in a 3:2 die of 3,490,451 um2 (12.7% smaller), revision A1's change with every clock net's wires held |
-| 1.5 | this commit | a14d798 | the compact derivative at 133.3 MHz too, its clock trees built by band between the macro rows |
+| 1.5 | 36f5405 | a14d798 | the compact derivative at 133.3 MHz too, its clock trees built by band between the macro rows |
 
 Each release is rebuilt from its commit with `make signoff`.
 
