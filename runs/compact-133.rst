@@ -294,7 +294,9 @@ and ``scripts/check_views.py`` printed ``every view present and in
 agreement`` for ``build/views/revA``, ``revB``, ``revA1`` and ``compact``
 (the derivative's now with ``cliffrose_acm_func_133.sdc``). ``make base-xor
 BASE_REFERENCE_GDS=`` release 1.4's closing GDS of revision A printed
-``Base layers: 10 compared, 0 differ``. ``signoff run --release`` then ran on
+``Base layers: 10 compared, 0 differ``, and ``make base-xor-case`` on the
+same build rejected a copy with one inverter moved by one site (4, 2 and 22
+shapes on Activ, GatPoly and Cont). ``signoff run --release`` then ran on
 each of the eight configurations with its own ``--out``
 (build/signoff/release-NAME), three at a time at four threads each, from
 19:32 UTC:
