@@ -81,9 +81,9 @@ compact-early-133: $(COMPACT_PLACED_DB)
 # two grades beside each other. The derivative's own checks run once its
 # build is done, and its two grades are signed off side by side after the
 # others, since a fourth sign-off beside three ran the machine out of memory.
-# Revisions A, B and A1 must rebuild release 1.4's databases exactly (make
-# hashes). Every check runs even when an earlier one fails, and any failure
-# fails make. Logs of the background runs are printed at the end.
+# Revisions A, B and A1 and the compact derivative must rebuild release 1.5's
+# databases exactly (make hashes). Every check runs even when an earlier one
+# fails, and any failure fails make. Logs of the background runs are printed at the end.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_FLAGS ?=
 SIGNOFF_A_LOG = build/signoff-cliffrose_acm.log
@@ -162,22 +162,38 @@ xstate-case:
 		{ echo "xstate-case: the check failed without finding unknown outputs"; exit 1; }
 	@echo "xstate rejected the run without reset"
 
-# Result files of revisions A, B and A1 against release 1.4's (GDS and SPEF
-# carry their writing time and are left out; make base-xor compares the GDS)
-RELEASE_HASHES = runs/hashes-1.4.txt
-HASH_VARIANTS = base closure1 closure revb a1 a1_synth
+# Result files of revisions A, B and A1 and of the compact derivative against
+# release 1.5's (GDS and SPEF carry their writing time and are left out; make
+# base-xor compares the GDS). Netlists that carry source attributes are
+# compared with those blanked.
+RELEASE_HASHES = runs/hashes-1.5.txt
+HASH_VARIANTS = base closure1 closure revb a1 a1_synth compact compact_closure1 compact_closure2 compact_closure
 .PHONY: hashes hashes-case base-xor base-xor-case
 hashes:
 	python3 scripts/db_hashes.py compare build/flow/results/ihp-sg13g2/cliffrose_acm $(RELEASE_HASHES) $(HASH_VARIANTS)
 
-# The comparison must fail on a list whose synthesis hash of revision A is changed
+# The comparison must fail on a list whose synthesis hash of revision A is
+# changed, pass revision A's netlist with every source line moved, and fail it
+# with one cell's master changed
+HASH_CASES = build/cases/hashes
 hashes-case:
-	mkdir -p build/cases
-	sed -f tests/cases/hashes_changed.sed $(RELEASE_HASHES) > build/cases/hashes_changed.txt
-	if python3 scripts/db_hashes.py compare build/flow/results/ihp-sg13g2/cliffrose_acm build/cases/hashes_changed.txt base \
-		> build/cases/hashes_changed.log 2>&1; then echo "hashes-case: the comparison passed a changed hash"; exit 1; fi
-	grep -q "^DIFFERS base/1_synth.odb" build/cases/hashes_changed.log || { echo "hashes-case: the comparison failed without finding the change"; exit 1; }
-	@echo "hashes rejected the changed synthesis hash"
+	mkdir -p $(HASH_CASES)/moved/base $(HASH_CASES)/changed/base
+	sed -f tests/cases/hashes_changed.sed $(RELEASE_HASHES) > $(HASH_CASES)/hashes_changed.txt
+	if python3 scripts/db_hashes.py compare build/flow/results/ihp-sg13g2/cliffrose_acm $(HASH_CASES)/hashes_changed.txt base \
+		> $(HASH_CASES)/hashes_changed.log 2>&1; then echo "hashes-case: the comparison passed a changed hash"; exit 1; fi
+	grep -q "^DIFFERS base/1_synth.odb" $(HASH_CASES)/hashes_changed.log || { echo "hashes-case: the comparison failed without finding the change"; exit 1; }
+	grep "^base/1_2_yosys.v stripped " $(RELEASE_HASHES) > $(HASH_CASES)/netlist.txt
+	sed 's/\.sv:\([0-9]\)/.sv:1\1/g' build/flow/results/ihp-sg13g2/cliffrose_acm/base/1_2_yosys.v > $(HASH_CASES)/moved/base/1_2_yosys.v
+	! cmp -s $(HASH_CASES)/moved/base/1_2_yosys.v build/flow/results/ihp-sg13g2/cliffrose_acm/base/1_2_yosys.v
+	python3 scripts/db_hashes.py compare $(HASH_CASES)/moved $(HASH_CASES)/netlist.txt base > $(HASH_CASES)/moved.log 2>&1 || \
+		{ cat $(HASH_CASES)/moved.log; echo "hashes-case: the comparison failed a netlist whose source lines moved"; exit 1; }
+	sed -f tests/cases/netlist_master_changed.sed $(HASH_CASES)/moved/base/1_2_yosys.v > $(HASH_CASES)/changed/base/1_2_yosys.v
+	! cmp -s $(HASH_CASES)/changed/base/1_2_yosys.v $(HASH_CASES)/moved/base/1_2_yosys.v
+	if python3 scripts/db_hashes.py compare $(HASH_CASES)/changed $(HASH_CASES)/netlist.txt base > $(HASH_CASES)/changed.log 2>&1; then \
+		echo "hashes-case: the comparison passed a netlist with a changed cell"; exit 1; fi
+	grep -q "^DIFFERS base/1_2_yosys.v .* with source attributes blanked" $(HASH_CASES)/changed.log || \
+		{ echo "hashes-case: the comparison failed without finding the changed cell"; exit 1; }
+	@echo "hashes rejected the changed synthesis hash and the changed cell, and passed the moved source lines"
 
 # Base layers of revision A's closing GDS against another build's, such as
 # release 1.4's rebuilt from its commit: BASE_REFERENCE_GDS names that file.

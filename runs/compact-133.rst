@@ -297,7 +297,7 @@ BASE_REFERENCE_GDS=`` release 1.4's closing GDS of revision A printed
 ``Base layers: 10 compared, 0 differ``, and ``make base-xor-case`` on the
 same build rejected a copy with one inverter moved by one site (4, 2 and 22
 shapes on Activ, GatPoly and Cont). ``signoff run --release`` then ran on
-each of the eight configurations with its own ``--out``
+each of the seven configurations with its own ``--out``
 (build/signoff/release-NAME), three at a time at four threads each, from
 19:32 UTC:
 

@@ -531,7 +531,7 @@ mm2 without fill. A dash means the stage was not reached.
      - `compact-133 <compact-133.rst>`_
    * - release-1.5
      - a14d798
-     - make signoff --record from a clean checkout, 126 min, make exit status 0: all eight configurations SIGNOFF PASS (A at both grades, B, A1 at both grades, the compact derivative at both grades); --release PASS for all eight; views of A, B, A1 and the derivative pass check_views; A, B and A1 equal to release 1.4's hashes and base layers
+     - make signoff --record from a clean checkout, 126 min, make exit status 0: all seven configurations SIGNOFF PASS (A at both grades, B, A1 at both grades, the compact derivative at both grades); --release PASS for all seven; views of A, B, A1 and the derivative pass check_views; A, B and A1 equal to release 1.4's hashes and base layers
      - +0.693 (A, 8.333 ns), +0.016 (A, 7.5 ns), +0.318 (B), +0.693 and +0.016 (A1), +0.407 and +0.093 (compact)
      - 0
      - +0.052 (A, B, A1), +0.039 (compact)

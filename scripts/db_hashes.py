@@ -9,12 +9,19 @@ the GDS of revision A is compared by an XOR of its layers instead
 (scripts/gds_xor.py). A file that is missing on either side fails. A list
 line 'variant/file varies REASON' names a file whose content is known to
 differ between builds; it must exist, and its hash is printed, not compared.
+A line 'variant/file stripped SHA256 REASON' is compared with every source
+attribute blanked (a string naming an RTL file and line, which Yosys writes
+into its netlists and moves whenever the RTL text moves); write gives such a
+line for every file that carries one.
 """
 import hashlib
 import os
+import re
 import sys
 
 SKIPPED_SUFFIXES = (".gds", ".spef")
+SOURCE_ATTRIBUTE = re.compile(rb'"[^"\n]*\.s?v:[0-9][^"\n]*"')
+STRIPPED_REASON = "carries source attributes (RTL file and line), which move with the RTL text; compared with them blanked"
 
 
 def digest(path):
@@ -23,6 +30,16 @@ def digest(path):
         for block in iter(lambda: handle.read(1 << 20), b""):
             sha.update(block)
     return sha.hexdigest()
+
+
+def stripped_digest(path):
+    with open(path, "rb") as handle:
+        return hashlib.sha256(SOURCE_ATTRIBUTE.sub(b'""', handle.read())).hexdigest()
+
+
+def has_source_attributes(path):
+    with open(path, "rb") as handle:
+        return SOURCE_ATTRIBUTE.search(handle.read()) is not None
 
 
 def hashes(results, variants):
@@ -49,6 +66,12 @@ def read_list(path):
             if len(fields) == 3 and fields[1] == "varies":
                 table[fields[0]] = "varies"
                 continue
+            if len(fields) == 3 and fields[1] == "stripped":
+                value = fields[2].split(maxsplit=1)
+                if len(value) != 2 or len(value[0]) != 64:
+                    sys.exit(f"db_hashes: {path}:{number}: cannot read '{line}'")
+                table[fields[0]] = ("stripped", value[0])
+                continue
             if len(fields) != 2 or len(fields[1]) != 64:
                 sys.exit(f"db_hashes: {path}:{number}: cannot read '{line}'")
             table[fields[0]] = fields[1]
@@ -58,7 +81,11 @@ def read_list(path):
 def main():
     if len(sys.argv) >= 4 and sys.argv[1] == "write":
         for name, value in hashes(sys.argv[2], sys.argv[3:]).items():
-            print(name, value)
+            path = os.path.join(sys.argv[2], name)
+            if has_source_attributes(path):
+                print(name, "stripped", stripped_digest(path), STRIPPED_REASON)
+            else:
+                print(name, value)
         return 0
     if len(sys.argv) >= 4 and sys.argv[1] == "compare":
         expected = read_list(sys.argv[3])
@@ -75,6 +102,13 @@ def main():
                 failures += 1
             elif expected[name] == "varies":
                 print(f"varies  {name} {found[name][:12]}")
+            elif isinstance(expected[name], tuple):
+                blanked = stripped_digest(os.path.join(sys.argv[2], name))
+                if blanked != expected[name][1]:
+                    print(f"DIFFERS {name} {blanked[:12]} against {expected[name][1][:12]} with source attributes blanked")
+                    failures += 1
+                else:
+                    print(f"equal   {name} {blanked[:12]} with source attributes blanked")
             elif found[name] != expected[name]:
                 print(f"DIFFERS {name} {found[name][:12]} against {expected[name][:12]}")
                 failures += 1

@@ -29,10 +29,10 @@ macro rows: `clk_core` skew fell from 0.817 to 0.451 ns and every `clk_core`
 SRAM lead now lies in 0.623 to 0.671 ns. Its release run (run release-1.5:
 `make signoff SIGNOFF_FLAGS=--record` as one command in a clean clone of
 a14d798, build/ linked to an empty folder, 126 minutes, make's exit status
-0) gave SIGNOFF PASS for all eight configurations: revision A at 120 and
+0) gave SIGNOFF PASS for all seven configurations: revision A at 120 and
 133.3 MHz, revision B, revision A1 at both grades, and the derivative at
 120 MHz (+0.407 ns, 37.95 mW) and at 133.3 MHz (+0.093 ns). `signoff run
---release` passed on each of the eight on the same build, `make views` built
+--release` passed on each of the seven on the same build, `make views` built
 the hand-off views of revisions A, B and A1 and of the derivative, each
 passing check_views, and a second clean build of the derivative gave the
 same databases. Revisions A, B and A1 rebuild release 1.4's databases (`make hashes`; revision A's
