@@ -832,3 +832,134 @@ budgets.
        that level not signed off.
      - sign-off of ``cliffrose_acm_compact`` and
        ``cliffrose_acm_compact_133`` on each closing database
+
+Long-haul derivative (release 1.6)
+----------------------------------
+
+Release 1.6 adds the long-haul derivative with deeper memories. One reviewer
+with no part in the plan read the requirements, the whole plan and the
+project as it stood, and hunted faults in the derivative's section across
+the RTL sizes against revision A's released layout, the bench's capacity
+tests, the SRAM read and write budgets, the outline and rows, and the clock
+tree shared with the compact derivative. It showed four serious and six
+minor faults, and confirmed the macro sizes and timing against the kit's
+views, the row and die arithmetic (597 rows, 5,596,481 um2, aspect 1.072,
+2,715,939 um2 of macros) and the deskew times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+   * - D1
+     - The plan asked for revision A's synthesized netlist to stay equal to
+       the bit, but the flow writes the netlist with each cell's RTL file,
+       line and column, so any edit of the RTL text moves those attributes
+       and changes the hashes of revision A's netlist and of its closure
+       and A1 copies, and ``make hashes`` then fails every level. Revision
+       A's synthesis also read every file in ``rtl/``, so a new wrapper
+       would enter it, and a generate block can rename instances.
+     - serious
+     - Revision A's databases from ``1_synth.odb`` on must equal release
+       1.5's bit for bit; text netlists are compared with their source
+       attributes blanked; revision A reads an explicit file list; no
+       instance or net of revision A is renamed; a formal equivalence run
+       against the freeze commit's RTL; after three failed attempts the
+       derivative's RTL becomes a patch on a copy and revision A's text
+       stays as released.
+     - ``make hashes`` against release 1.5's list, with the blanked
+       comparison of the text netlists (``make hashes-case``); the
+       equivalence run in the run record deep
+   * - D2
+     - A larger lead on the 1024x32 read clock pins means editing the band
+       tree, which gives both clock pins of an E-band buffer one branch and
+       trims any lead above 0.7 ns, and which the compact also runs. Make
+       did not redo the tree when only its script changed, so the compact's
+       tree would change unseen and first in a release run. The plan also
+       said both that the compact does not change and that it takes the
+       ``clk_mw`` fix, and the larger lead is not needed, since a lead in
+       the window leaves 0.33 to 0.43 ns for a capture register at the
+       pins.
+     - serious
+     - Every SRAM clock pin keeps the 0.6 to 0.7 ns window, and a larger
+       ``B_CLK`` lead comes only if the trial's read paths fail, as a
+       setting of the deep variant. The ``clk_mw`` fix is a band-tree
+       setting whose default rebuilds release 1.5's compact tree. The
+       compact's variants join the release hash list, and every stage is
+       redone when a script it reads changes.
+     - the trial's read paths of all eight buffers; the hash list with the
+       compact's variants; the compact's sign-off at both grades if it
+       takes the setting
+   * - D3
+     - The extra late-pop bench fills mw1 with 128 four-pair segments and
+       expects the 129th to drop. At the derivative's sizes it fits, so the
+       run fails, and leaving the bench out of the derivative drops the only
+       full-buffer check on the freed count, the count that widens.
+     - serious
+     - The late-pop bench derives its counts from the sizes and runs in both
+       configurations.
+     - bench and mutants of ``cliffrose_acm`` and ``cliffrose_acm_deep``
+       with the extra bench
+   * - D4
+     - The released deskew probe holds 127 x 4 + 3 = 511 pairs at its first
+       drop, so a figure of pairs held before the first drop, derived from
+       the sizes, reads 255 x 4 + 3 = 1023 in the derivative and fails the
+       goal of at least 1024.
+     - serious
+     - ``buffer_pairs`` is the most pairs that one stream's buffer held at
+       once (512 in revision A, after the one-pair segment that still fits),
+       and the probe is kept.
+     - the bench figure ``bench_buffer_pairs`` against the derivative's
+       limit
+   * - D5
+     - A goal of at least 516 descriptor segments would pass with up to
+       eight head entries lost, since the block is built with
+       ``HEAD_DEPTH`` 12.
+     - minor
+     - The goal is 524 (512 + 12).
+     - the bench figure ``bench_descriptor_segments``
+   * - D6
+     - The design already has twelve bench runs, sign-off's most, so new
+       runs for the derivative would be refused.
+     - minor
+     - The derivative's checks go into the existing ``deskew`` and
+       ``resets`` runs.
+     - ``signoff run --only design,bench`` of both configurations
+   * - D7
+     - Revision A1's patches apply with no fuzz and rewrite
+       ``BLOCK_VERSION``, ``ID_VALUE`` and the resets test, the lines that
+       the derivative's ``ID`` and mid-traffic resets would touch.
+     - minor
+     - The derivative's changes stay outside those hunks' context, and
+       revision A1's patches apply unchanged.
+     - ``make a1-sources`` and ``make a1-bench``; revision A1's hashes
+       against release 1.5's
+   * - D8
+     - The four-state run and the counter-wrap check refused any define in
+       the design and loaded only the 512x32 and 256x32 models, so a
+       derivative chosen by a define breaks its four-state run.
+     - minor
+     - Both scripts take the derivative's design file, with its define and
+       its macros' models.
+     - the four-state run on the derivative's routed netlist
+   * - D9
+     - The plan put the descriptor SRAMs of N1 and S1 against the channel,
+       with their pockets toward the east strip, but the macro script
+       places them against the core edge, so their pockets open to the
+       channels, and the band tree as written would put pocket sinks into
+       the channel band on the far side of the SRAM.
+     - minor
+     - The descriptor SRAMs keep revision A's places; the N1 and S1 pockets
+       join the channel bands and the N2 and S2 pockets open to the spine.
+     - the derivative's floorplan check; the clock branch report
+   * - D10
+     - The descriptor's spare on its read path is 1.23 ns at the 6.70 ns
+       access, not 1.37 ns, and "0.6 instead of 1.4 ns" compared figures on
+       two different bases.
+     - minor
+     - Corrected in the plan.
+     - none needed

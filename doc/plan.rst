@@ -1641,3 +1641,189 @@ release 1.4's list (``runs/hashes-1.4.txt``, written by
 ``scripts/db_hashes.py``). GDS and SPEF files carry their writing time and
 are left out. ``make base-xor`` compares revision A's GDS below Metal1's
 routing with another build's by XOR, layer by layer.
+
+Long-haul derivative
+--------------------
+
+A long-haul product pairs the E-band link with a microwave hop several times
+longer than today's, so the delay between the two links can exceed what
+revision A absorbs. The long-haul derivative (level ``cliffrose_acm_deep``,
+flow variant ``deep``, sign-off configuration
+``signoff/cliffrose_acm_deep.toml``) doubles both memories of each stream.
+Its buffer is a pair of ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` (685.49 by
+385.37 um) and its descriptor queue one ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+(685.49 by 219.77 um), so it still has twelve macros. It runs at 120 MHz
+only. Revisions A, B and A1, revision A's 133.3 MHz grade and the compact
+derivative at both grades do not change.
+
+Function
+~~~~~~~~
+
+The deskew ranges double. At full rate one-pair segments fill the
+descriptors after 512 + ``HEAD_DEPTH`` segments, which takes 8.7 us on an
+E-band stream and 10.5 us on a microwave one (4.5 and 5.4 us in revision A).
+Long segments fill the buffer after 1024 pairs, 17.1 and 20.5 us (8.5 and
+10.2 us). Ports, registers, throughput and the 8-cycle E-band latency are
+revision A's. Only ``ID`` changes, so that software can tell the two ranges
+apart: it reads 0x41434D81, bit 7 of its low byte marking the deeper
+memories, and the version pairs carry that byte as in revision A.
+
+RTL
+~~~
+
+The top has two parameters, ``BUFFER_PAIRS`` (512 or 1024) and
+``DESCRIPTORS`` (256 or 512), and every width follows from them: the room
+checks and used counts, one bit wider; the descriptor's first-pair field,
+bits 30:21 in the derivative, which takes bit 30 from the zero field; the
+head's ring entries, the read pointers, and the write, pop and freed counts;
+and the Gray-coded pointers and counts that cross between ``clk_mw`` and
+``clk_core``, one bit wider with the same bounds in ns. The sign-off
+benches cannot override parameters, so the define ``ACM_DEEP`` chooses the
+derivative's values, in the RTL and in the bench alike. A wrapper
+``acm_sram_2p_1024x32`` joins the others, and the 512x32 wrapper also serves
+as the derivative's descriptor queue. The define chooses each wrapper around
+its instance, so no instance of revision A moves into a generate block or
+changes its name.
+
+This is a change to the frozen RTL for a new product, and revision A's
+layout must not move, because revision A1 was made in metal on its base
+layers. So revision A's databases from ``1_synth.odb`` on must equal release
+1.5's bit for bit, names and order included, and so must those of revisions
+B and A1. Yosys writes each cell's RTL file and line into the text netlists,
+so those files change wherever the RTL text moves. ``make hashes`` compares
+them with every source attribute blanked instead. Revision A's synthesis
+reads an explicit list of its files, so the new wrapper does not enter it.
+A formal equivalence run of the new RTL without the define against the RTL
+of the freeze commit (674aa6e) shows the function unchanged, and revision
+A1's patch still applies without fuzz, because the derivative's lines stay
+outside its hunks.
+
+Bench
+~~~~~
+
+The bench takes the same two sizes by the same define and derives every
+capacity test from them. Without the define it runs the released checks
+with the released values. The extra late-pop bench, which fills mw1 with
+four-pair segments until the next one drops, takes its counts from the sizes
+too and runs in both configurations, because it is the only full-buffer
+check on the freed count, which widens. Our four-state run and counter-wrap
+check take the derivative's define and macro models.
+
+The design already has twelve bench runs, sign-off's most, so the
+derivative's checks go into the existing ``deskew`` and ``resets`` runs: the
+buffer fills at 1024 pairs and not before, the descriptors at
+512 + ``HEAD_DEPTH``, a deskew run goes beyond revision A's limits on an
+E-band and a microwave stream, the pointers and Gray-coded counts pass
+through their wrap, and each clock domain's reset is asserted alone in
+mid-traffic with a buffer more than half full, with an access in the first
+cycle after it ends. The deskew run prints two figures. ``buffer_pairs`` is
+the most pairs that one stream's buffer held at once: 512 in revision A,
+where the probe's 127 four-pair and one three-pair segments leave room for
+one more one-pair segment. ``descriptor_segments`` is the count of one-pair
+segments held before the first drop, 256 + 12 in revision A. The
+derivative's limits ask for at least 1024 and 524, since the block is built
+with ``HEAD_DEPTH`` 12.
+
+Timing
+~~~~~~
+
+The 1024x32 reads in 7.41 to 7.55 ns at the slow corner (the 512x32 in 6.56
+to 6.70 ns), with the 512x32's input setup and hold. At 8.333 ns its read
+path needs 7.93 ns (access at the largest load, with the 5% derate), 0.37 ns
+of capture register setup, 0.25 ns of uncertainty and 0.05 ns of OCV, 8.60
+ns in all, less the macro's clock lead. A lead L therefore leaves L - 0.27 ns
+for the wire to the capture register and the lead's own spread, which is
+0.33 to 0.43 ns in the 0.6 to 0.7 ns window, against 1.23 to 1.33 ns for a
+512x32 buffer in revision A. The capture registers stand at the pins, so
+this is enough, and every SRAM clock pin keeps the window. Only if the
+trial's read paths fail does the derivative get a larger lead on ``B_CLK``,
+as a setting of the deep variant. The 512x32 descriptor queue now reads as
+revision A's buffers do, with 1.23 ns or more to spare, into a capture
+register at its pins. At 7.5 ns the buffer read path would need a lead of
+about 1.1 ns plus the wire, so no 133.3 MHz grade is planned.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The long-haul chip top keeps revision A's column width for the block and
+gives it more height, so the derivative keeps revision A's die width (243
+steps, 2449.44 um), its bands, streets, channels and east column, and only
+the macro bands grow. A 385.37 um macro takes 102 rows (385.56 um), so the
+core is 4 x 102 + 2 x 40 + 109 = 597 rows, 2256.66 um, and the die is 340
+steps of 6.72 um, 2284.80 um tall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - long-haul derivative
+     - revision A
+   * - die
+     - 2449.44 x 2284.80 um, 5,596,481 um2, aspect 1.072
+     - 2449.44 x 1632.96 um, 3,999,837 um2, 3:2
+   * - core rows
+     - 597 (macro bands of 102, channels of 40, spine of 109)
+     - 425
+   * - macro area
+     - 2,715,939 um2
+     - 1,590,268 um2
+   * - starting utilization
+     - about 58%
+     - 52.40%
+
+About 455,000 um2 of cells sit with 2,715,939 um2 of macros in a core of
+5,475,560 um2. The rise in utilization is all macro area, and the cell area
+between the rows is revision A's, so the logic sees revision A's density. A
+3:2 die at this height would be about 3,430 um wide and 41% used, and one at
+52% would not hold four macro rows of this height with the channels and
+spine. The limits allow at most 5,600,000 um2 at an aspect of 1.066 to
+1.078, so rows may move between the channels and the spine after the trial,
+but the die cannot grow.
+
+Each row holds buffer A, buffer B and the descriptor SRAM from the west edge,
+2056.47 um of macros, in revision A's orientations, so the pins of N1 and N2
+face the E-band channel and those of S2 and S1 the microwave channel. The
+descriptor SRAM is 165.6 um shorter than its band and keeps revision A's
+place in it. In N1 and S1 it lies against the core edge, so the pocket
+between it and the channel joins the channel's band. In N2 and S2 it lies
+against the channel, so its pocket opens to the spine. Pins keep revision
+A's edges and order, with stretches taken from the new band positions. The
+power grid keeps revision A's pitch, and sign-off's supply sources are
+written from the derivative's own straps. Port registers, spare gate groups
+by the tile rule, the 24 spare flip-flops, the version pairs and the eight
+scan chains all come from revision A's scripts. Power is reported, with no
+goal.
+
+Where it will be fought
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Rows N2 and S2 are 165.6 um taller, so every net that crosses them (about
+230 to 270 a row: the E-band bypass, descriptor read data, read addresses,
+counts and status) runs 165.6 um further through its street, and so does
+every clock net that joins a channel to the spine. The buffer read path
+keeps 0.33 to 0.43 ns for wire and lead spread instead of 1.23 to 1.33 ns.
+The trial runs through placement and global routing before any detailed
+routing and reads the crossings per row, the global-route fill by band, the
+read paths of all eight buffers at the planned lead and the E-band bypass.
+
+Clock trees
+~~~~~~~~~~~
+
+The derivative uses the compact's band tree. That tree made the compact's
+``clk_mw`` worse than release 1.4's (skew 0.511 against 0.271 ns, insertion
+1.535 against 1.356 ns), through an extra top level and twelve mw0
+synchronizer registers in the spine that arrive 0.35 ns early and also
+launch the microwave room check. The fix comes first, at its cause, as a
+band-tree setting whose default rebuilds release 1.5's compact tree, with a
+trace of the compact's 0.21 ns loss on the room check at 120 MHz. The
+compact takes the setting only if both its grades still pass with better
+``clk_mw`` figures, and is then signed off again; otherwise its databases
+equal release 1.5's. Every stage of every variant is redone when a script it
+reads changes, so a tree change is never first seen in a release run. The
+aims are revision A's: ``clk_core`` 1.6 ns and 0.30 ns, ``clk_mw`` 1.0 ns
+and 0.25 ns, SRAM lead 0.6 to 0.7 ns, and no net above the leaves with more
+than 0.13 ns of wire delay.
+
+If the derivative misses a target after three different, well-founded
+attempts at its cause, it stays listed with its best figure and cause, the
+level is not signed off, and the other levels keep their own verdicts.
