@@ -33,7 +33,7 @@ ci:
 	$(MAKE) --no-print-directory ci-compact || status=1; \
 	exit $$status
 
-ci-revision-a: bench bench-133 xstate xstate-case place early early-133 check-floorplan check-floorplan-cases check-placed-cases
+ci-revision-a: bench bench-133 xstate xstate-case stage-inputs-case place early early-133 check-floorplan check-floorplan-cases check-placed-cases
 
 ci-compact: compact-bench compact-early compact-early-133 compact-check-floorplan compact-check-floorplan-cases compact-sources compact-sources-case
 

@@ -17,29 +17,36 @@ ORFS = TMPDIR=/tmp TERM=$${TERM:-dumb} $(MAKE) --no-print-directory -f $(FLOW_HO
 	DESIGN_CONFIG=$(CURDIR)/$(ACM_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ACM_VARIANT)
 
 .PHONY: synth floorplan place check-placed check-placed-cases check-floorplan check-floorplan-cases
-.PHONY: cts grt route finish clock-report clock-branches scan-shift scan-shift-cases
+.PHONY: cts grt route finish clock-report clock-branches scan-shift scan-shift-cases stage-inputs stage-inputs-case
 
-synth:
+# Results from the first stage whose scripts or settings changed in content
+# are removed first, since the flow itself redoes a stage only when its input
+# databases are newer.
+stage-inputs:
+	$(ORFS) $$(python3 scripts/stage_inputs.py --variables | sed 's/^/print-/') \
+		| python3 scripts/stage_inputs.py $(FLOW_RESULTS) $(ACM_CONFIG)
+
+synth: stage-inputs
 	$(ORFS) synth
 
-floorplan:
+floorplan: stage-inputs
 	$(ORFS) floorplan
 
-place:
+place: stage-inputs
 	$(ORFS) place
 	$(MAKE) --no-print-directory -f flow/flow.mk check-placed
 
-cts:
+cts: stage-inputs
 	$(ORFS) cts
 	$(MAKE) --no-print-directory -f flow/flow.mk clock-report
 
-grt:
+grt: stage-inputs
 	$(ORFS) grt
 
-route:
+route: stage-inputs
 	$(ORFS) route
 
-finish:
+finish: stage-inputs
 	$(ORFS) finish
 	$(MAKE) --no-print-directory -f flow/flow.mk clock-report \
 		CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef
@@ -301,3 +308,23 @@ spare-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/spare_report.tcl RUN_LOG_NAME_STEM=spare_report_$(basename $(notdir $(SPARE_ODB))) \
 		ACM_SPARE_ODB=$(abspath $(SPARE_ODB)) ACM_SPARE_SPEF=$(SPARE_SPEF) ACM_SDC_FILE=$(CURDIR)/constraints/func.sdc
 	sed -n '/^Spare cells by type/,$$p' $(FLOW_LOGS)/spare_report_$(basename $(notdir $(SPARE_ODB))).log | grep -v "^Elapsed"
+
+# A changed tree script must remove the tree stage's results and those after
+# it, and keep the earlier ones
+STAGE_CASE = $(FLOW_WORK)/cases/stage_inputs
+STAGE_CASE_RESULTS = $(STAGE_CASE)/results
+stage-inputs-case:
+	rm -rf $(STAGE_CASE)
+	mkdir -p $(STAGE_CASE_RESULTS)
+	$(ORFS) $$(python3 scripts/stage_inputs.py --variables | sed 's/^/print-/') > $(STAGE_CASE)/variables.txt
+	python3 scripts/stage_inputs.py $(STAGE_CASE_RESULTS) $(ACM_CONFIG) < $(STAGE_CASE)/variables.txt
+	for stage in 1_synth 2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final; do touch $(STAGE_CASE_RESULTS)/$$stage.odb; done
+	python3 scripts/stage_inputs.py $(STAGE_CASE_RESULTS) $(ACM_CONFIG) < $(STAGE_CASE)/variables.txt
+	test $$(ls $(STAGE_CASE_RESULTS) | wc -l) -eq 7 || { echo "stage-inputs-case: results removed with no change"; exit 1; }
+	tree=$$(sed -n 's/^PRE_CTS_TCL: //p' $(STAGE_CASE)/variables.txt); \
+		sed '$$a # changed' $$tree > $(STAGE_CASE)/changed_tree.tcl; \
+		sed "s|^PRE_CTS_TCL: .*|PRE_CTS_TCL: $(STAGE_CASE)/changed_tree.tcl|" $(STAGE_CASE)/variables.txt \
+		| python3 scripts/stage_inputs.py $(STAGE_CASE_RESULTS) $(ACM_CONFIG)
+	test "$$(ls $(STAGE_CASE_RESULTS) | tr '\n' ' ')" = "1_synth.odb 2_floorplan.odb 3_place.odb " || \
+		{ echo "stage-inputs-case: a changed tree script left $$(ls $(STAGE_CASE_RESULTS) | tr '\n' ' ')"; exit 1; }
+	@echo "stage_inputs removed the tree stage's results and those after it, and kept the earlier ones"
