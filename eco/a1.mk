@@ -55,12 +55,17 @@ a1-bench: a1-sources
 	exit $$status
 
 # Synthesis of the patched RTL into flow variant a1_synth, which the A1
-# sign-off files read as their synthesized netlist. The file list is read in
-# the recipe, after a1-sources has made the copy, and replaces the ?= of
-# flow/config.mk from the command line.
+# sign-off files read as their synthesized netlist. The list is revision A's,
+# in flow/config.mk's order, so that files of the long-haul derivative in the
+# copy stay out; it replaces the ?= of flow/config.mk from the command line.
+A1_RTL_FILES = acm_cfg_port acm_cfg_regs acm_clock_gate acm_eb_ingress acm_egress \
+	acm_handshake acm_merger acm_mode_controller acm_mw_ingress acm_mw_link \
+	acm_quality_tracker acm_reset_sync acm_sram_2p_256x32 acm_sram_2p_512x32 \
+	acm_stream_buffer acm_stream_head acm_sync acm_version_bit cliffrose_acm
+
 a1-synth: a1-sources
 	$(ORFS) FLOW_VARIANT=$(A1_SYNTH_VARIANT) \
-		VERILOG_FILES="$$(LC_ALL=C ls -d $(CURDIR)/$(A1_SRC)/rtl/*.sv | tr '\n' ' ')" synth
+		VERILOG_FILES="$(foreach file,$(A1_RTL_FILES),$(CURDIR)/$(A1_SRC)/rtl/$(file).sv)" synth
 	test -s $(FLOW_WORK)/results/ihp-sg13g2/cliffrose_acm/$(A1_SYNTH_VARIANT)/1_2_yosys.v
 
 # The change on revision A's closing database

@@ -29,7 +29,27 @@ export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).
 # The RTL wrappers instantiate the SRAMs and the clock gates (sg13g2_slgcp_1),
 # which Yosys keeps as Liberty cells. The platform's DONT_USE_CELLS only stops
 # the mapper and the resizer from adding more of them.
-export VERILOG_FILES ?= $(sort $(wildcard $(ACM_ROOT)/rtl/*.sv))
+# Revision A reads its own list, so files of the long-haul derivative stay
+# out of its synthesis
+export VERILOG_FILES ?= $(ACM_ROOT)/rtl/acm_cfg_port.sv \
+	$(ACM_ROOT)/rtl/acm_cfg_regs.sv \
+	$(ACM_ROOT)/rtl/acm_clock_gate.sv \
+	$(ACM_ROOT)/rtl/acm_eb_ingress.sv \
+	$(ACM_ROOT)/rtl/acm_egress.sv \
+	$(ACM_ROOT)/rtl/acm_handshake.sv \
+	$(ACM_ROOT)/rtl/acm_merger.sv \
+	$(ACM_ROOT)/rtl/acm_mode_controller.sv \
+	$(ACM_ROOT)/rtl/acm_mw_ingress.sv \
+	$(ACM_ROOT)/rtl/acm_mw_link.sv \
+	$(ACM_ROOT)/rtl/acm_quality_tracker.sv \
+	$(ACM_ROOT)/rtl/acm_reset_sync.sv \
+	$(ACM_ROOT)/rtl/acm_sram_2p_256x32.sv \
+	$(ACM_ROOT)/rtl/acm_sram_2p_512x32.sv \
+	$(ACM_ROOT)/rtl/acm_stream_buffer.sv \
+	$(ACM_ROOT)/rtl/acm_stream_head.sv \
+	$(ACM_ROOT)/rtl/acm_sync.sv \
+	$(ACM_ROOT)/rtl/acm_version_bit.sv \
+	$(ACM_ROOT)/rtl/cliffrose_acm.sv
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(ACM_ROOT)/constraints/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 7500

@@ -3,7 +3,9 @@
 // cycle, so events of the cycle are counted after it. reg_rdata and reg_status
 // follow one cycle later. CLEAR zeroes every counter at its own edge, which
 // drops the events of that cycle.
-module acm_cfg_regs (
+module acm_cfg_regs #(
+  parameter logic [7:0] VERSION_MARK = 8'h00
+) (
   input  logic         clk_core,
   input  logic         core_rst_n,
   input  logic         scan_en,
@@ -263,7 +265,7 @@ module acm_cfg_regs (
   // Version byte from tie-cell pairs
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : gen_version
     acm_version_bit #(
-      .VALUE (BLOCK_VERSION[bit_index])
+      .VALUE (BLOCK_VERSION[bit_index] | VERSION_MARK[bit_index])
     ) u_bit (
       .value (version[bit_index])
     );

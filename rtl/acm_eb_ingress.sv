@@ -5,7 +5,11 @@
 // last word is in, into the head's flop entries when the bypass is open and
 // into the descriptor SRAM otherwise.
 module acm_eb_ingress #(
-  parameter int HEAD_DEPTH = 8
+  parameter int HEAD_DEPTH = 8,
+  parameter int BUFFER_PAIRS = 512,
+  parameter int DESCRIPTORS = 256,
+  localparam int PAIR_WIDTH = $clog2(BUFFER_PAIRS),
+  localparam int SLOT_WIDTH = $clog2(DESCRIPTORS)
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -22,14 +26,14 @@ module acm_eb_ingress #(
   // Buffer write port
   output logic        buffer_write_enable_even,
   output logic        buffer_write_enable_odd,
-  output logic [8:0]  buffer_write_address,
+  output logic [PAIR_WIDTH-1:0] buffer_write_address,
   output logic [31:0] buffer_write_data,
 
   // Descriptor queue write port
   output logic        queue_write_enable,
-  output logic [7:0]  queue_write_address,
+  output logic [SLOT_WIDTH-1:0] queue_write_address,
   output logic [31:0] queue_write_data,
-  output logic [8:0]  queue_write_count,
+  output logic [SLOT_WIDTH:0] queue_write_count,
 
   // Bypass into the head
   output logic        bypass_valid,
@@ -38,8 +42,8 @@ module acm_eb_ingress #(
   input  logic        bypass_ready,
 
   // Read side positions
-  input  logic [9:0]  freed_count,
-  input  logic [8:0]  pop_count,
+  input  logic [PAIR_WIDTH:0] freed_count,
+  input  logic [SLOT_WIDTH:0] pop_count,
 
   // Events
   output logic        accepted_pulse,
@@ -75,14 +79,14 @@ module acm_eb_ingress #(
   // allocated counts the pairs of complete segments and descriptors counts
   // their descriptors. A start ends any open segment, so the open one is not
   // counted against the new one.
-  logic [9:0] allocated;
-  logic [8:0] descriptors;
-  logic [9:0] buffer_used;
-  logic [8:0] queue_used;
-  logic       buffer_room;
-  logic       queue_room;
-  logic       first_word;
-  logic       accept;
+  logic [PAIR_WIDTH:0] allocated;
+  logic [SLOT_WIDTH:0] descriptors;
+  logic [PAIR_WIDTH:0] buffer_used;
+  logic [SLOT_WIDTH:0] queue_used;
+  logic                buffer_room;
+  logic                queue_room;
+  logic                first_word;
+  logic                accept;
 
   // Keep this check at the first word and the head's refill issue
   // unregistered. The SRAM has no conflict handling, and counting room as a
@@ -90,8 +94,8 @@ module acm_eb_ingress #(
   // issue the read of the write slot in this cycle, before any write.
   assign buffer_used = allocated - freed_count;
   assign queue_used = descriptors - pop_count;
-  assign buffer_room = buffer_used + {8'd0, pin_len} < 10'd512;
-  assign queue_room = queue_used < 9'(256 + HEAD_DEPTH);
+  assign buffer_room = buffer_used + (PAIR_WIDTH + 1)'(pin_len) < (PAIR_WIDTH + 1)'(BUFFER_PAIRS);
+  assign queue_room = queue_used < (SLOT_WIDTH + 1)'(DESCRIPTORS + HEAD_DEPTH);
   assign first_word = pin_valid && pin_start;
   assign accept = first_word && buffer_room && queue_room;
 
@@ -141,17 +145,18 @@ module acm_eb_ingress #(
   // the segment's first pair is the allocation pointer until it completes.
   assign buffer_write_enable_even = accept || (segment_word && !word_index[0]);
   assign buffer_write_enable_odd = segment_word && word_index[0];
-  assign buffer_write_address = allocated[8:0] + (pin_start ? 9'd0 : {7'd0, word_index[2:1]});
+  assign buffer_write_address = allocated[PAIR_WIDTH-1:0]
+                                + (pin_start ? PAIR_WIDTH'(0) : PAIR_WIDTH'(word_index[2:1]));
   assign buffer_write_data = pin_data;
 
   // Descriptor write
   logic [31:0] descriptor;
 
-  assign descriptor = {2'b00, allocated[8:0], segment_epoch, segment_len, segment_seq};
+  assign descriptor = 32'({allocated[PAIR_WIDTH-1:0], segment_epoch, segment_len, segment_seq});
   assign bypass_valid = last_word && bypass_ready;
   assign bypass_descriptor = descriptor;
   assign queue_write_enable = last_word && !bypass_ready;
-  assign queue_write_address = queue_write_count[7:0];
+  assign queue_write_address = queue_write_count[SLOT_WIDTH-1:0];
   assign queue_write_data = descriptor;
 
   // seq + 1 of the bypassed descriptor
@@ -162,13 +167,13 @@ module acm_eb_ingress #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      allocated <= 10'd0;
-      descriptors <= 9'd0;
-      queue_write_count <= 9'd0;
+      allocated <= '0;
+      descriptors <= '0;
+      queue_write_count <= '0;
     end else if (last_word) begin
-      allocated <= allocated + {8'd0, segment_len} + 10'd1;
-      descriptors <= descriptors + 9'd1;
-      queue_write_count <= queue_write_count + 9'(!bypass_ready);
+      allocated <= allocated + (PAIR_WIDTH + 1)'(segment_len) + 1'b1;
+      descriptors <= descriptors + 1'b1;
+      queue_write_count <= queue_write_count + (SLOT_WIDTH + 1)'(!bypass_ready);
     end
   end
 

@@ -6,7 +6,9 @@
 // keep and successor candidates a cycle ahead, for every outcome the cycle
 // can have, and the outcome picks what the flops take.
 module acm_merger #(
-  parameter int EGRESS_DEPTH = 8
+  parameter int EGRESS_DEPTH = 8,
+  parameter int BUFFER_PAIRS = 512,
+  localparam int PAIR_WIDTH = $clog2(BUFFER_PAIRS)
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -18,14 +20,14 @@ module acm_merger #(
   input  logic [3:0][15:0] front_seq_next,
   input  logic [3:0][1:0]  front_len,
   input  logic [3:0][2:0]  front_epoch,
-  input  logic [3:0][8:0]  front_address,
+  input  logic [3:0][PAIR_WIDTH-1:0] front_address,
   input  logic [3:0][15:0] keep_seq,
   input  logic [3:0][15:0] successor_seq,
   output logic [3:0]       pop,
 
   // Buffer reads
   output logic [3:0]       read_enable,
-  output logic [3:0][8:0]  read_pointer,
+  output logic [3:0][PAIR_WIDTH-1:0] read_pointer,
   output logic [3:0][2:0]  skip_pairs,
 
   // Egress
@@ -239,9 +241,9 @@ module acm_merger #(
   // Each stream's pointer takes the front's first pair on release and steps
   // once per further beat. The SRAM address is this register and nothing else.
   for (genvar s = 0; s < 4; s++) begin : g_read
-    logic       load;
-    logic       step;
-    logic [8:0] pointer;
+    logic                  load;
+    logic                  step;
+    logic [PAIR_WIDTH-1:0] pointer;
 
     assign load = release_select[s];
     assign step = continue_beat && beat_stream_current == 2'(s);
@@ -251,9 +253,9 @@ module acm_merger #(
     // and the release decision comes last in the cycle.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        pointer <= 9'd0;
+        pointer <= '0;
       end else if (load || step) begin
-        pointer <= load ? front_address[s] : pointer + 9'd1;
+        pointer <= load ? front_address[s] : pointer + 1'b1;
       end
     end
 

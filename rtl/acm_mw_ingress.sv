@@ -13,7 +13,11 @@
 // flag, so a microwave reset that lands on that edge either commits the whole
 // descriptor or none of it.
 module acm_mw_ingress #(
-  parameter int HEAD_DEPTH = 8
+  parameter int HEAD_DEPTH = 8,
+  parameter int BUFFER_PAIRS = 512,
+  parameter int DESCRIPTORS = 256,
+  localparam int PAIR_WIDTH = $clog2(BUFFER_PAIRS),
+  localparam int SLOT_WIDTH = $clog2(DESCRIPTORS)
 ) (
   input  logic        clk_mw,
   input  logic        mw_rst_n,
@@ -33,31 +37,33 @@ module acm_mw_ingress #(
   // Buffer write port, clk_mw
   output logic        buffer_write_enable_even,
   output logic        buffer_write_enable_odd,
-  output logic [8:0]  buffer_write_address,
+  output logic [PAIR_WIDTH-1:0] buffer_write_address,
   output logic [31:0] buffer_write_data,
 
   // Descriptor queue write port, clk_mw
   output logic        queue_write_enable,
-  output logic [7:0]  queue_write_address,
+  output logic [SLOT_WIDTH-1:0] queue_write_address,
   output logic [31:0] queue_write_data,
 
   // Core side
-  input  logic [9:0]  freed_count,
-  input  logic [8:0]  pop_count,
-  output logic [8:0]  queue_write_count,
+  input  logic [PAIR_WIDTH:0] freed_count,
+  input  logic [SLOT_WIDTH:0] pop_count,
+  output logic [SLOT_WIDTH:0] queue_write_count,
   output logic [1:0]  accepted_inc,
   output logic [1:0]  dropped_inc,
   output logic [1:0]  malformed_inc
 );
 
-  function automatic logic [9:0] gray_of(input logic [9:0] binary);
+  // Codes are converted at the freed count's width, the widest, since every
+  // segment takes a pair and DESCRIPTORS is never above BUFFER_PAIRS
+  function automatic logic [PAIR_WIDTH:0] gray_of(input logic [PAIR_WIDTH:0] binary);
     return binary ^ (binary >> 1);
   endfunction
 
-  function automatic logic [9:0] binary_of(input logic [9:0] gray);
-    logic [9:0] binary;
-    binary[9] = gray[9];
-    for (int i = 8; i >= 0; i--) begin
+  function automatic logic [PAIR_WIDTH:0] binary_of(input logic [PAIR_WIDTH:0] gray);
+    logic [PAIR_WIDTH:0] binary;
+    binary[PAIR_WIDTH] = gray[PAIR_WIDTH];
+    for (int i = PAIR_WIDTH - 1; i >= 0; i--) begin
       binary[i] = binary[i + 1] ^ gray[i];
     end
     return binary;
@@ -92,15 +98,15 @@ module acm_mw_ingress #(
   end
 
   // Core positions, synchronized
-  logic [9:0] freed_gray;
-  logic [8:0] pop_gray;
-  logic [9:0] freed_gray_synced;
-  logic [8:0] pop_gray_synced;
-  logic [9:0] freed_synced;
-  logic [8:0] pop_synced;
+  logic [PAIR_WIDTH:0] freed_gray;
+  logic [SLOT_WIDTH:0] pop_gray;
+  logic [PAIR_WIDTH:0] freed_gray_synced;
+  logic [SLOT_WIDTH:0] pop_gray_synced;
+  logic [PAIR_WIDTH:0] freed_synced;
+  logic [SLOT_WIDTH:0] pop_synced;
 
   acm_sync #(
-    .WIDTH (10)
+    .WIDTH (PAIR_WIDTH + 1)
   ) u_freed_sync (
     .clk      (clk_mw),
     .rst_n    (mw_xrst_n),
@@ -109,7 +115,7 @@ module acm_mw_ingress #(
   );
 
   acm_sync #(
-    .WIDTH (9)
+    .WIDTH (SLOT_WIDTH + 1)
   ) u_pop_sync (
     .clk      (clk_mw),
     .rst_n    (mw_xrst_n),
@@ -118,34 +124,34 @@ module acm_mw_ingress #(
   );
 
   assign freed_synced = binary_of(freed_gray_synced);
-  assign pop_synced = 9'(binary_of({1'b0, pop_gray_synced}));
+  assign pop_synced = (SLOT_WIDTH + 1)'(binary_of((PAIR_WIDTH + 1)'(pop_gray_synced)));
 
   // Room check at the first word
   // A segment waiting for its commit already counts against the room.
-  logic [9:0] allocated;
-  logic [8:0] queue_write_pointer;
-  logic       commit;
-  logic [9:0] allocated_now;
-  logic [9:0] buffer_used;
-  logic [8:0] queue_used;
-  logic       buffer_room;
-  logic       queue_room;
-  logic       first_word;
-  logic       accept;
-  logic [1:0] segment_len;
+  logic [PAIR_WIDTH:0] allocated;
+  logic [SLOT_WIDTH:0] queue_write_pointer;
+  logic                commit;
+  logic [PAIR_WIDTH:0] allocated_now;
+  logic [PAIR_WIDTH:0] buffer_used;
+  logic [SLOT_WIDTH:0] queue_used;
+  logic                buffer_room;
+  logic                queue_room;
+  logic                first_word;
+  logic                accept;
+  logic [1:0]          segment_len;
 
   // The crossing keeps a reused SRAM word clear of its read. A pair counts as
   // freed from the core edge that samples its read, and a slot from the pop
   // of the descriptor HEAD_DEPTH before its old one, by when the head has had
-  // 255 commits to refill to HEAD_DEPTH - 1 entries and reads in flight and
-  // so samples the slot's read by the next core edge; either count then
-  // crosses a core Gray register and two clk_mw flops, and the write comes
-  // later still.
-  assign allocated_now = allocated + (commit ? {8'd0, segment_len} + 10'd1 : 10'd0);
+  // DESCRIPTORS - 1 commits to refill to HEAD_DEPTH - 1 entries and reads
+  // in flight and so samples the slot's read by the next core edge; either
+  // count then crosses a core Gray register and two clk_mw flops, and the
+  // write comes later still.
+  assign allocated_now = allocated + (commit ? (PAIR_WIDTH + 1)'(segment_len) + 1'b1 : '0);
   assign buffer_used = allocated_now - freed_synced;
-  assign queue_used = queue_write_pointer + 9'(commit) - pop_synced;
-  assign buffer_room = buffer_used + {8'd0, pin_len} < 10'd512;
-  assign queue_room = queue_used < 9'(256 + HEAD_DEPTH);
+  assign queue_used = queue_write_pointer + (SLOT_WIDTH + 1)'(commit) - pop_synced;
+  assign buffer_room = buffer_used + (PAIR_WIDTH + 1)'(pin_len) < (PAIR_WIDTH + 1)'(BUFFER_PAIRS);
+  assign queue_room = queue_used < (SLOT_WIDTH + 1)'(DESCRIPTORS + HEAD_DEPTH);
   assign first_word = pin_valid && pin_start;
   assign accept = first_word && buffer_room && queue_room;
 
@@ -190,34 +196,36 @@ module acm_mw_ingress #(
   // Buffer writes
   assign buffer_write_enable_even = accept || (segment_word && !word_index[0]);
   assign buffer_write_enable_odd = segment_word && word_index[0];
-  assign buffer_write_address = allocated_now[8:0] + (pin_start ? 9'd0 : {7'd0, word_index[2:1]});
+  assign buffer_write_address = allocated_now[PAIR_WIDTH-1:0]
+                                + (pin_start ? PAIR_WIDTH'(0) : PAIR_WIDTH'(word_index[2:1]));
   assign buffer_write_data = pin_data;
 
   // Commit
   // The header registers still hold the segment in the commit cycle, because
   // a new header is only loaded at its end.
   assign queue_write_enable = commit;
-  assign queue_write_address = queue_write_pointer[7:0];
-  assign queue_write_data = {2'b00, allocated[8:0], segment_epoch, segment_len, segment_seq};
+  assign queue_write_address = queue_write_pointer[SLOT_WIDTH-1:0];
+  assign queue_write_data = 32'({allocated[PAIR_WIDTH-1:0], segment_epoch, segment_len,
+                                 segment_seq});
 
   // Write positions and their Gray image
   // The Gray register follows the binary pointer one cycle later, after the
   // descriptor is in the SRAM.
-  logic [8:0] queue_write_gray;
+  logic [SLOT_WIDTH:0] queue_write_gray;
 
   always_ff @(posedge clk_mw or negedge mw_xrst_n) begin
     if (!mw_xrst_n) begin
       commit <= 1'b0;
-      allocated <= 10'd0;
-      queue_write_pointer <= 9'd0;
-      queue_write_gray <= 9'd0;
+      allocated <= '0;
+      queue_write_pointer <= '0;
+      queue_write_gray <= '0;
     end else begin
       commit <= last_word;
       if (commit) begin
         allocated <= allocated_now;
-        queue_write_pointer <= queue_write_pointer + 9'd1;
+        queue_write_pointer <= queue_write_pointer + 1'b1;
       end
-      queue_write_gray <= 9'(gray_of({1'b0, queue_write_pointer}));
+      queue_write_gray <= (SLOT_WIDTH + 1)'(gray_of((PAIR_WIDTH + 1)'(queue_write_pointer)));
     end
   end
 
@@ -230,8 +238,8 @@ module acm_mw_ingress #(
 
   function automatic logic [2:0] gray_step(input logic [2:0] gray);
     logic [2:0] binary;
-    binary = 3'(binary_of({7'd0, gray})) + 3'd1;
-    return 3'(gray_of({7'd0, binary}));
+    binary = 3'(binary_of((PAIR_WIDTH + 1)'(gray))) + 3'd1;
+    return 3'(gray_of((PAIR_WIDTH + 1)'(binary)));
   endfunction
 
   always_ff @(posedge clk_mw or negedge mw_xrst_n) begin
@@ -253,10 +261,10 @@ module acm_mw_ingress #(
   end
 
   // Core end: write count
-  logic [8:0] queue_write_gray_synced;
+  logic [SLOT_WIDTH:0] queue_write_gray_synced;
 
   acm_sync #(
-    .WIDTH (9)
+    .WIDTH (SLOT_WIDTH + 1)
   ) u_queue_write_sync (
     .clk      (clk_core),
     .rst_n    (core_rst_n),
@@ -264,7 +272,8 @@ module acm_mw_ingress #(
     .sync_out (queue_write_gray_synced)
   );
 
-  assign queue_write_count = 9'(binary_of({1'b0, queue_write_gray_synced}));
+  assign queue_write_count = (SLOT_WIDTH + 1)'(binary_of(
+                               (PAIR_WIDTH + 1)'(queue_write_gray_synced)));
 
   // Core end: events
   // The core keeps the last count it has added and reports the difference.
@@ -285,9 +294,9 @@ module acm_mw_ingress #(
     .sync_out (event_gray_synced)
   );
 
-  assign accepted_now = 3'(binary_of({7'd0, event_gray_synced[2:0]}));
-  assign dropped_now = 3'(binary_of({7'd0, event_gray_synced[5:3]}));
-  assign malformed_now = 3'(binary_of({7'd0, event_gray_synced[8:6]}));
+  assign accepted_now = 3'(binary_of((PAIR_WIDTH + 1)'(event_gray_synced[2:0])));
+  assign dropped_now = 3'(binary_of((PAIR_WIDTH + 1)'(event_gray_synced[5:3])));
+  assign malformed_now = 3'(binary_of((PAIR_WIDTH + 1)'(event_gray_synced[8:6])));
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -313,24 +322,24 @@ module acm_mw_ingress #(
   // binary beside the Gray register and both load from the same next value,
   // so the step is a compare and an increment with no Gray decode. The top
   // bit of a Gray code is the binary top bit, so it is kept only once.
-  logic [8:0] freed_low;
-  logic [9:0] freed_published;
-  logic [9:0] freed_next;
+  logic [PAIR_WIDTH-1:0] freed_low;
+  logic [PAIR_WIDTH:0]   freed_published;
+  logic [PAIR_WIDTH:0]   freed_next;
 
-  assign freed_published = {freed_gray[9], freed_low};
-  assign freed_next = freed_published + 10'd1;
+  assign freed_published = {freed_gray[PAIR_WIDTH], freed_low};
+  assign freed_next = freed_published + 1'b1;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      freed_low <= 9'd0;
-      freed_gray <= 10'd0;
-      pop_gray <= 9'd0;
+      freed_low <= '0;
+      freed_gray <= '0;
+      pop_gray <= '0;
     end else begin
       if (freed_published != freed_count) begin
-        freed_low <= freed_next[8:0];
+        freed_low <= freed_next[PAIR_WIDTH-1:0];
         freed_gray <= gray_of(freed_next);
       end
-      pop_gray <= 9'(gray_of({1'b0, pop_count}));
+      pop_gray <= (SLOT_WIDTH + 1)'(gray_of((PAIR_WIDTH + 1)'(pop_count)));
     end
   end
 

@@ -1,4 +1,4 @@
-// Deskew buffer memory, 512 x 32, port A writes, port B reads
+// 512 x 32 memory of a deskew buffer or a long-haul descriptor queue, port A writes, port B reads
 module acm_sram_2p_512x32 (
   input  logic        write_clk,
   input  logic        write_enable,

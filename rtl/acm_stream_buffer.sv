@@ -1,10 +1,13 @@
-// Deskew buffer of one stream: even and odd words of a pair in two 512x32 SRAMs
-module acm_stream_buffer (
+// Deskew buffer of one stream: even and odd words of a pair in two SRAMs
+module acm_stream_buffer #(
+  parameter int BUFFER_PAIRS = 512,
+  localparam int PAIR_WIDTH = $clog2(BUFFER_PAIRS)
+) (
   // Write port, on the ingress clock
   input  logic        write_clk,
   input  logic        write_enable_even,
   input  logic        write_enable_odd,
-  input  logic [8:0]  write_address,
+  input  logic [PAIR_WIDTH-1:0] write_address,
   input  logic [31:0] write_data,
 
   // Read port
@@ -12,10 +15,10 @@ module acm_stream_buffer (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        read_enable,
-  input  logic [8:0]  read_address,
+  input  logic [PAIR_WIDTH-1:0] read_address,
   input  logic [2:0]  skip_pairs,
   output logic [63:0] read_data,
-  output logic [9:0]  freed_count
+  output logic [PAIR_WIDTH:0] freed_count
 );
 
   logic [31:0] even_data;
@@ -23,7 +26,12 @@ module acm_stream_buffer (
   logic        read_sampled;
   logic        capture_clk;
 
+  // The define picks the macro, so that the instance keeps its name
+`ifdef ACM_DEEP
+  acm_sram_2p_1024x32 u_even (
+`else
   acm_sram_2p_512x32 u_even (
+`endif
     .write_clk     (write_clk),
     .write_enable  (write_enable_even),
     .write_address (write_address),
@@ -34,7 +42,11 @@ module acm_stream_buffer (
     .read_data     (even_data)
   );
 
+`ifdef ACM_DEEP
+  acm_sram_2p_1024x32 u_odd (
+`else
   acm_sram_2p_512x32 u_odd (
+`endif
     .write_clk     (write_clk),
     .write_enable  (write_enable_odd),
     .write_address (write_address),
@@ -61,10 +73,11 @@ module acm_stream_buffer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_sampled <= 1'b0;
-      freed_count <= 10'd0;
+      freed_count <= '0;
     end else begin
       read_sampled <= read_enable;
-      freed_count <= freed_count + (read_enable ? 10'd1 : {7'd0, skip_pairs});
+      freed_count <= freed_count + (read_enable ? (PAIR_WIDTH + 1)'(1)
+                                                : (PAIR_WIDTH + 1)'(skip_pairs));
     end
   end
 

@@ -1,5 +1,6 @@
-// Descriptor queue of one stream: a 256x32 SRAM behind HEAD_DEPTH flop
-// entries, which are the front register, the next register and a small ring.
+// Descriptor queue of one stream: an SRAM of DESCRIPTORS words behind
+// HEAD_DEPTH flop entries, which are the front register, the next register
+// and a small ring.
 // A refill read is issued in every cycle in which the entries plus the reads
 // in flight leave room, so the merger can pop one descriptor a cycle for as
 // long as the SRAM holds more. A completed E-band descriptor goes straight
@@ -10,7 +11,11 @@
 // is seen by the issue logic one cycle later, so a slot turns over in four
 // cycles. HEAD_DEPTH must therefore be at least 4 for one descriptor a cycle.
 module acm_stream_head #(
-  parameter int HEAD_DEPTH = 8
+  parameter int HEAD_DEPTH = 8,
+  parameter int BUFFER_PAIRS = 512,
+  parameter int DESCRIPTORS = 256,
+  localparam int PAIR_WIDTH = $clog2(BUFFER_PAIRS),
+  localparam int SLOT_WIDTH = $clog2(DESCRIPTORS)
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -19,9 +24,9 @@ module acm_stream_head #(
   // Queue write port, on the ingress clock
   input  logic        write_clk,
   input  logic        write_enable,
-  input  logic [7:0]  write_address,
+  input  logic [SLOT_WIDTH-1:0] write_address,
   input  logic [31:0] write_data,
-  input  logic [8:0]  write_count,
+  input  logic [SLOT_WIDTH:0] write_count,
 
   // Bypass from the E-band ingress
   input  logic        bypass_valid,
@@ -36,8 +41,8 @@ module acm_stream_head #(
   output logic [15:0] front_seq_next,
   output logic [1:0]  front_len,
   output logic [2:0]  front_epoch,
-  output logic [8:0]  front_address,
-  output logic [8:0]  pop_count,
+  output logic [PAIR_WIDTH-1:0] front_address,
+  output logic [SLOT_WIDTH:0] pop_count,
 
   // Candidates for the next front
   output logic [15:0] keep_seq,
@@ -58,16 +63,19 @@ module acm_stream_head #(
   localparam int RING_COUNT_WIDTH = width_of(RING_DEPTH);
   localparam int RESERVED_WIDTH = width_of(HEAD_DEPTH);
 
+  // Descriptor bits above the first pair's address are zero and are not kept
+  localparam int ENTRY_WIDTH = 21 + PAIR_WIDTH;
+
   // Refill
   // reserved counts the entries plus the reads in flight.
-  logic [8:0]                queue_read_pointer;
+  logic [SLOT_WIDTH:0]       queue_read_pointer;
   logic [RESERVED_WIDTH-1:0] reserved;
   logic                      queue_empty;
   logic                      refill_issue;
   logic                      refill_sampled;
   logic                      capture_valid;
   logic [31:0]               queue_read_data;
-  logic [29:0]               capture_descriptor;
+  logic [ENTRY_WIDTH-1:0]    capture_descriptor;
   logic                      capture_clk;
 
   assign queue_empty = write_count == queue_read_pointer;
@@ -75,14 +83,19 @@ module acm_stream_head #(
   assign bypass_ready = queue_empty && !refill_sampled && !capture_valid
                         && reserved < RESERVED_WIDTH'(HEAD_DEPTH);
 
+  // The define picks the macro, so that the instance keeps its name
+`ifdef ACM_DEEP
+  acm_sram_2p_512x32 u_queue (
+`else
   acm_sram_2p_256x32 u_queue (
+`endif
     .write_clk     (write_clk),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data),
     .read_clk      (clk),
     .read_enable   (refill_issue),
-    .read_address  (queue_read_pointer[7:0]),
+    .read_address  (queue_read_pointer[SLOT_WIDTH-1:0]),
     .read_data     (queue_read_data)
   );
 
@@ -92,7 +105,8 @@ module acm_stream_head #(
   // Clocked on the write clock, so on clk_mw it checks the core read pending
   // at each write edge.
   assert property (@(posedge write_clk)
-                   !(write_enable && refill_issue && write_address == queue_read_pointer[7:0]))
+                   !(write_enable && refill_issue
+                     && write_address == queue_read_pointer[SLOT_WIDTH-1:0]))
     else $error("descriptor slot %0d written at the edge that reads it", write_address);
 
   // The merger's pop arrives late in the cycle, so it only selects between
@@ -103,27 +117,26 @@ module acm_stream_head #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_read_pointer <= 9'd0;
+      queue_read_pointer <= '0;
       reserved <= '0;
       refill_sampled <= 1'b0;
       capture_valid <= 1'b0;
-      pop_count <= 9'd0;
+      pop_count <= '0;
     end else begin
-      queue_read_pointer <= queue_read_pointer + 9'(refill_issue);
+      queue_read_pointer <= queue_read_pointer + (SLOT_WIDTH + 1)'(refill_issue);
       reserved <= pop ? reserved_kept - 1'b1 : reserved_kept;
       refill_sampled <= refill_issue;
       capture_valid <= refill_sampled;
       if (pop) begin
-        pop_count <= pop_count + 9'd1;
+        pop_count <= pop_count + 1'b1;
       end
     end
   end
 
   // Capture at the SRAM pins
-  // Bits 31:30 of a descriptor are zero and are not kept.
-  logic [1:0] unused_queue_bits;
+  logic [31-ENTRY_WIDTH:0] unused_queue_bits;
 
-  assign unused_queue_bits = queue_read_data[31:30];
+  assign unused_queue_bits = queue_read_data[31:ENTRY_WIDTH];
 
   acm_clock_gate u_capture_gate (
     .clk         (clk),
@@ -133,38 +146,39 @@ module acm_stream_head #(
   );
 
   always_ff @(posedge capture_clk) begin
-    capture_descriptor <= queue_read_data[29:0];
+    capture_descriptor <= queue_read_data[ENTRY_WIDTH-1:0];
   end
 
   // Incoming descriptor
   // A capture and a bypass never meet, because the bypass waits for an empty pipe.
-  logic        incoming_valid;
-  logic [29:0] incoming_descriptor;
-  logic [15:0] capture_seq_next;
-  logic [15:0] incoming_seq_next;
-  logic [1:0]  unused_bypass_bits;
+  logic                    incoming_valid;
+  logic [ENTRY_WIDTH-1:0]  incoming_descriptor;
+  logic [15:0]             capture_seq_next;
+  logic [15:0]             incoming_seq_next;
+  logic [31-ENTRY_WIDTH:0] unused_bypass_bits;
 
-  assign unused_bypass_bits = bypass_descriptor[31:30];
+  assign unused_bypass_bits = bypass_descriptor[31:ENTRY_WIDTH];
   assign incoming_valid = capture_valid || bypass_valid;
-  assign incoming_descriptor = capture_valid ? capture_descriptor : bypass_descriptor[29:0];
+  assign incoming_descriptor = capture_valid ? capture_descriptor
+                                             : bypass_descriptor[ENTRY_WIDTH-1:0];
   assign capture_seq_next = capture_descriptor[15:0] + 16'd1;
   assign incoming_seq_next = capture_valid ? capture_seq_next : bypass_seq_next;
 
   // Ring behind the next register
-  logic [29:0]                 ring [RING_DEPTH];
+  logic [ENTRY_WIDTH-1:0]      ring [RING_DEPTH];
   logic [RING_INDEX_WIDTH-1:0] ring_read;
   logic [RING_INDEX_WIDTH-1:0] ring_write;
   logic [RING_COUNT_WIDTH-1:0] ring_count;
   logic                        ring_filled;
-  logic [29:0]                 ring_head;
+  logic [ENTRY_WIDTH-1:0]      ring_head;
   logic [15:0]                 ring_head_seq_next;
   logic                        ring_push;
   logic                        ring_pop;
 
-  logic        next_valid;
-  logic [29:0] next_descriptor;
-  logic [15:0] next_seq_next;
-  logic [29:0] front_descriptor;
+  logic                   next_valid;
+  logic [ENTRY_WIDTH-1:0] next_descriptor;
+  logic [15:0]            next_seq_next;
+  logic [ENTRY_WIDTH-1:0] front_descriptor;
 
   assign ring_filled = ring_count != '0;
   assign ring_head = ring[ring_read];
@@ -182,8 +196,8 @@ module acm_stream_head #(
                            + RING_COUNT_WIDTH'(incoming_valid && front_valid && next_valid);
 
   for (genvar k = 0; k < RING_DEPTH; k++) begin : g_ring
-    logic        entry_clk;
-    logic [29:0] entry;
+    logic                   entry_clk;
+    logic [ENTRY_WIDTH-1:0] entry;
 
     // The entry at the write index takes every incoming descriptor, also one
     // that goes on to the next or front register, so that the gate's enable
@@ -275,7 +289,7 @@ module acm_stream_head #(
   assign front_seq = front_descriptor[15:0];
   assign front_len = front_descriptor[17:16];
   assign front_epoch = front_descriptor[20:18];
-  assign front_address = front_descriptor[29:21];
+  assign front_address = front_descriptor[ENTRY_WIDTH-1:21];
 
   // Candidates for the next front
   // Formed without the pop, so the merger can compare them while it decides.

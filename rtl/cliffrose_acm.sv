@@ -1,6 +1,13 @@
 // cliffrose-acm: receive-side carrier aggregation and adaptive modulation
 module cliffrose_acm #(
-  parameter int HEAD_DEPTH = 12
+  parameter int HEAD_DEPTH = 12,
+`ifdef ACM_DEEP
+  parameter int BUFFER_PAIRS = 1024,
+  parameter int DESCRIPTORS = 512
+`else
+  parameter int BUFFER_PAIRS = 512,
+  parameter int DESCRIPTORS = 256
+`endif
 ) (
   // Clocks and resets
   input  logic        clk_core,
@@ -81,6 +88,8 @@ module cliffrose_acm #(
 );
 
   localparam int EGRESS_DEPTH = 8;
+  localparam int PAIR_WIDTH = $clog2(BUFFER_PAIRS);
+  localparam int SLOT_WIDTH = $clog2(DESCRIPTORS);
 
   // Scan chains are stitched after synthesis
   logic [7:0] unused_scan_in;
@@ -126,45 +135,47 @@ module cliffrose_acm #(
   );
 
   // Stream signals, index 0 eb0, 1 eb1, 2 mw0, 3 mw1
-  logic [3:0]       buffer_write_enable_even;
-  logic [3:0]       buffer_write_enable_odd;
-  logic [3:0][8:0]  buffer_write_address;
-  logic [3:0][31:0] buffer_write_data;
-  logic [3:0]       queue_write_enable;
-  logic [3:0][7:0]  queue_write_address;
-  logic [3:0][31:0] queue_write_data;
-  logic [3:0][8:0]  queue_write_count;
-  logic [3:0][9:0]  freed_count;
-  logic [3:0][8:0]  pop_count;
-  logic [1:0]       bypass_valid;
-  logic [1:0][31:0] bypass_descriptor;
-  logic [1:0][15:0] bypass_seq_next;
-  logic [1:0]       bypass_ready;
-  logic [1:0]       eband_accepted;
-  logic [1:0]       eband_dropped;
-  logic [1:0]       eband_malformed;
-  logic [1:0][1:0]  microwave_accepted;
-  logic [1:0][1:0]  microwave_dropped;
-  logic [1:0][1:0]  microwave_malformed;
+  logic [3:0]                 buffer_write_enable_even;
+  logic [3:0]                 buffer_write_enable_odd;
+  logic [3:0][PAIR_WIDTH-1:0] buffer_write_address;
+  logic [3:0][31:0]           buffer_write_data;
+  logic [3:0]                 queue_write_enable;
+  logic [3:0][SLOT_WIDTH-1:0] queue_write_address;
+  logic [3:0][31:0]           queue_write_data;
+  logic [3:0][SLOT_WIDTH:0]   queue_write_count;
+  logic [3:0][PAIR_WIDTH:0]   freed_count;
+  logic [3:0][SLOT_WIDTH:0]   pop_count;
+  logic [1:0]                 bypass_valid;
+  logic [1:0][31:0]           bypass_descriptor;
+  logic [1:0][15:0]           bypass_seq_next;
+  logic [1:0]                 bypass_ready;
+  logic [1:0]                 eband_accepted;
+  logic [1:0]                 eband_dropped;
+  logic [1:0]                 eband_malformed;
+  logic [1:0][1:0]            microwave_accepted;
+  logic [1:0][1:0]            microwave_dropped;
+  logic [1:0][1:0]            microwave_malformed;
 
-  logic [3:0]       front_valid;
-  logic [3:0][15:0] front_seq;
-  logic [3:0][15:0] front_seq_next;
-  logic [3:0][1:0]  front_len;
-  logic [3:0][2:0]  front_epoch;
-  logic [3:0][8:0]  front_address;
-  logic [3:0][15:0] keep_seq;
-  logic [3:0][15:0] successor_seq;
-  logic [3:0]       pop;
+  logic [3:0]                 front_valid;
+  logic [3:0][15:0]           front_seq;
+  logic [3:0][15:0]           front_seq_next;
+  logic [3:0][1:0]            front_len;
+  logic [3:0][2:0]            front_epoch;
+  logic [3:0][PAIR_WIDTH-1:0] front_address;
+  logic [3:0][15:0]           keep_seq;
+  logic [3:0][15:0]           successor_seq;
+  logic [3:0]                 pop;
 
-  logic [3:0]       read_enable;
-  logic [3:0][8:0]  read_pointer;
-  logic [3:0][2:0]  skip_pairs;
-  logic [3:0][63:0] read_data;
+  logic [3:0]                 read_enable;
+  logic [3:0][PAIR_WIDTH-1:0] read_pointer;
+  logic [3:0][2:0]            skip_pairs;
+  logic [3:0][63:0]           read_data;
 
   // Ingress
   acm_eb_ingress #(
-    .HEAD_DEPTH (HEAD_DEPTH)
+    .HEAD_DEPTH   (HEAD_DEPTH),
+    .BUFFER_PAIRS (BUFFER_PAIRS),
+    .DESCRIPTORS  (DESCRIPTORS)
   ) u_eb0_ingress (
     .clk                      (clk_core),
     .rst_n                    (core_rst_n),
@@ -195,7 +206,9 @@ module cliffrose_acm #(
   );
 
   acm_eb_ingress #(
-    .HEAD_DEPTH (HEAD_DEPTH)
+    .HEAD_DEPTH   (HEAD_DEPTH),
+    .BUFFER_PAIRS (BUFFER_PAIRS),
+    .DESCRIPTORS  (DESCRIPTORS)
   ) u_eb1_ingress (
     .clk                      (clk_core),
     .rst_n                    (core_rst_n),
@@ -226,7 +239,9 @@ module cliffrose_acm #(
   );
 
   acm_mw_ingress #(
-    .HEAD_DEPTH (HEAD_DEPTH)
+    .HEAD_DEPTH   (HEAD_DEPTH),
+    .BUFFER_PAIRS (BUFFER_PAIRS),
+    .DESCRIPTORS  (DESCRIPTORS)
   ) u_mw0_ingress (
     .clk_mw                   (clk_mw),
     .mw_rst_n                 (mw_rst_n),
@@ -256,7 +271,9 @@ module cliffrose_acm #(
   );
 
   acm_mw_ingress #(
-    .HEAD_DEPTH (HEAD_DEPTH)
+    .HEAD_DEPTH   (HEAD_DEPTH),
+    .BUFFER_PAIRS (BUFFER_PAIRS),
+    .DESCRIPTORS  (DESCRIPTORS)
   ) u_mw1_ingress (
     .clk_mw                   (clk_mw),
     .mw_rst_n                 (mw_rst_n),
@@ -286,7 +303,9 @@ module cliffrose_acm #(
   );
 
   // Deskew buffers
-  acm_stream_buffer u_eb0_buffer (
+  acm_stream_buffer #(
+    .BUFFER_PAIRS (BUFFER_PAIRS)
+  ) u_eb0_buffer (
     .write_clk         (clk_core),
     .write_enable_even (buffer_write_enable_even[0]),
     .write_enable_odd  (buffer_write_enable_odd[0]),
@@ -302,7 +321,9 @@ module cliffrose_acm #(
     .freed_count       (freed_count[0])
   );
 
-  acm_stream_buffer u_eb1_buffer (
+  acm_stream_buffer #(
+    .BUFFER_PAIRS (BUFFER_PAIRS)
+  ) u_eb1_buffer (
     .write_clk         (clk_core),
     .write_enable_even (buffer_write_enable_even[1]),
     .write_enable_odd  (buffer_write_enable_odd[1]),
@@ -318,7 +339,9 @@ module cliffrose_acm #(
     .freed_count       (freed_count[1])
   );
 
-  acm_stream_buffer u_mw0_buffer (
+  acm_stream_buffer #(
+    .BUFFER_PAIRS (BUFFER_PAIRS)
+  ) u_mw0_buffer (
     .write_clk         (clk_mw),
     .write_enable_even (buffer_write_enable_even[2]),
     .write_enable_odd  (buffer_write_enable_odd[2]),
@@ -334,7 +357,9 @@ module cliffrose_acm #(
     .freed_count       (freed_count[2])
   );
 
-  acm_stream_buffer u_mw1_buffer (
+  acm_stream_buffer #(
+    .BUFFER_PAIRS (BUFFER_PAIRS)
+  ) u_mw1_buffer (
     .write_clk         (clk_mw),
     .write_enable_even (buffer_write_enable_even[3]),
     .write_enable_odd  (buffer_write_enable_odd[3]),
@@ -352,7 +377,9 @@ module cliffrose_acm #(
 
   // Stream heads
   acm_stream_head #(
-    .HEAD_DEPTH (HEAD_DEPTH)
+    .HEAD_DEPTH   (HEAD_DEPTH),
+    .BUFFER_PAIRS (BUFFER_PAIRS),
+    .DESCRIPTORS  (DESCRIPTORS)
   ) u_eb0_head (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
@@ -379,7 +406,9 @@ module cliffrose_acm #(
   );
 
   acm_stream_head #(
-    .HEAD_DEPTH (HEAD_DEPTH)
+    .HEAD_DEPTH   (HEAD_DEPTH),
+    .BUFFER_PAIRS (BUFFER_PAIRS),
+    .DESCRIPTORS  (DESCRIPTORS)
   ) u_eb1_head (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
@@ -409,7 +438,9 @@ module cliffrose_acm #(
   logic [1:0] unused_microwave_bypass_ready;
 
   acm_stream_head #(
-    .HEAD_DEPTH (HEAD_DEPTH)
+    .HEAD_DEPTH   (HEAD_DEPTH),
+    .BUFFER_PAIRS (BUFFER_PAIRS),
+    .DESCRIPTORS  (DESCRIPTORS)
   ) u_mw0_head (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
@@ -436,7 +467,9 @@ module cliffrose_acm #(
   );
 
   acm_stream_head #(
-    .HEAD_DEPTH (HEAD_DEPTH)
+    .HEAD_DEPTH   (HEAD_DEPTH),
+    .BUFFER_PAIRS (BUFFER_PAIRS),
+    .DESCRIPTORS  (DESCRIPTORS)
   ) u_mw1_head (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
@@ -486,7 +519,8 @@ module cliffrose_acm #(
   logic        resync_pulse;
 
   acm_merger #(
-    .EGRESS_DEPTH (EGRESS_DEPTH)
+    .EGRESS_DEPTH (EGRESS_DEPTH),
+    .BUFFER_PAIRS (BUFFER_PAIRS)
   ) u_merger (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
@@ -600,7 +634,10 @@ module cliffrose_acm #(
     .cfg_error_pulse (cfg_error_pulse)
   );
 
-  acm_cfg_regs u_cfg_regs (
+  // Bit 7 of the version byte marks the long-haul derivative
+  acm_cfg_regs #(
+    .VERSION_MARK (BUFFER_PAIRS > 512 ? 8'h80 : 8'h00)
+  ) u_cfg_regs (
     .clk_core            (clk_core),
     .core_rst_n          (core_rst_n),
     .scan_en             (scan_en),
