@@ -75,8 +75,9 @@ Words are paired in arrival order: the first word of a pair leaves on
 of ``len + 1`` pairs leaves as ``len + 1`` beats.
 
 The block checks room at the first word. A segment needs ``len + 1`` free
-pairs in the stream's deskew buffer (512 pairs) and one free descriptor slot
-(256 in the descriptor memory plus ``HEAD_DEPTH`` at the stream head). If
+pairs in the stream's deskew buffer (512 pairs, 1024 in the long-haul
+derivative) and one free descriptor slot (256 in the descriptor memory, 512
+in the long-haul derivative, plus ``HEAD_DEPTH`` at the stream head). If
 either is short, the whole segment is dropped and counted in ``DROPPED``.
 A segment is complete when its last word is taken; only then can the merger
 see it.
@@ -634,3 +635,48 @@ fields and reset values, and the other bits of ``STATUS`` (bits 31:25 and
 23:13 read as 0) are those of revision A. Bit 24 was taken among the free
 bits for the setup slack of its read data at 7.5 ns (*cliffrose-acm plan*,
 section *Spare cells and version cells*).
+
+Long-haul derivative
+--------------------
+
+The long-haul derivative serves a microwave hop whose delay differs from the
+E-band link's by more than revision A can absorb. Its deskew buffers and
+descriptor memories are twice as deep (section *Streams*), and its stream
+heads keep the ``HEAD_DEPTH`` of 12 that revision A is built with. Its
+ports, timing and behaviour are revision A's, and so are its registers
+except ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x41434D81
+     - block identifier and version, with bit 7 set to mark the long-haul
+       derivative
+
+A stream at full rate can run ahead of the slowest stream of its row by the
+times below before its segments are dropped. One-pair segments fill the
+descriptors first, and long segments fill the buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - revision A
+     - long-haul derivative
+   * - one-pair segments held before the first drop
+     - 268
+     - 524
+   * - one-pair segments, E-band and microwave stream
+     - 4.5 and 5.4 us
+     - 8.7 and 10.5 us
+   * - long segments, E-band and microwave stream
+     - 8.5 and 10.2 us
+     - 17.1 and 20.5 us

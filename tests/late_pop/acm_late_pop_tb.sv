@@ -481,12 +481,12 @@ module acm_late_pop_tb;
     // A late pop frees its pairs without a read, and a free count that is off
     // by a pair shows only when the buffer is full, so we fill mw1's buffer
     // to the pair. Its numbers run ahead of a missing one, so nothing is read
-    // while it fills. 128 segments of 4 pairs take exactly the 512 pairs and
-    // the single pair after them finds no room. eb0 then brings the missing
+    // while it fills. Segments of 4 pairs take exactly BUFFER_PAIRS and the
+    // single pair after them finds no room. eb0 then brings the missing
     // number and the whole buffer drains in order.
     cycles(100);
-    for (int n = 1; n <= 128; n++) fill.push_back(send(MW1, next + 16'(n), 3, FATE_RELEASED));
-    void'(send(MW1, next + 16'd129, 0, FATE_DROPPED));
+    for (int n = 1; n <= BUFFER_PAIRS / 4; n++) fill.push_back(send(MW1, next + 16'(n), 3, FATE_RELEASED));
+    void'(send(MW1, next + 16'(BUFFER_PAIRS / 4 + 1), 0, FATE_DROPPED));
     while (stream_words[MW1].size() > 0) cycles(1);
     cycles(50);
     expect_release(send(EB0, next, 1, FATE_RELEASED));
