@@ -33,7 +33,7 @@ ci:
 	$(MAKE) --no-print-directory ci-compact || status=1; \
 	exit $$status
 
-ci-revision-a: bench bench-133 xstate xstate-case stage-inputs-case place early early-133 check-floorplan check-floorplan-cases check-placed-cases
+ci-revision-a: bench bench-133 xstate xstate-case freeze-equivalence freeze-equivalence-case stage-inputs-case place early early-133 check-floorplan check-floorplan-cases check-placed-cases
 
 ci-compact: compact-bench compact-early compact-early-133 compact-check-floorplan compact-check-floorplan-cases compact-sources compact-sources-case
 
@@ -161,6 +161,19 @@ xstate-case:
 	grep -q "^XSTATE FAIL: unknown control outputs" build/xstate/case/run.log || \
 		{ echo "xstate-case: the check failed without finding unknown outputs"; exit 1; }
 	@echo "xstate rejected the run without reset"
+
+# Revision A's RTL against the RTL of the freeze commit (674aa6e), formally
+.PHONY: freeze-equivalence freeze-equivalence-case
+freeze-equivalence:
+	scripts/freeze_equivalence.sh
+
+# The proof must fail when the ingresses take one descriptor too many
+freeze-equivalence-case:
+	if EQUIVALENCE_BUILD=build/equivalence-case scripts/freeze_equivalence.sh tests/cases/queue_room_off_by_one.sed \
+		> build/equivalence-case.log 2>&1; then echo "freeze-equivalence-case: the proof passed a changed room check"; exit 1; fi
+	grep -q "are unproven" build/equivalence-case.log && grep -q "^equivalence: FAIL" build/equivalence-case.log || \
+		{ cat build/equivalence-case.log; echo "freeze-equivalence-case: the proof failed without unproven cells"; exit 1; }
+	@echo "freeze-equivalence rejected the changed room check"
 
 # Result files of revisions A, B and A1 and of the compact derivative against
 # release 1.5's (GDS and SPEF carry their writing time and are left out; make
