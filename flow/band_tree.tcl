@@ -28,12 +28,6 @@ set block $::block
 set ::dbu [expr {double([$block getDbUnitsPerMicron])}]
 set dbu $::dbu
 
-proc centre {iterm} {
-    set box [$iterm getBBox]
-    set dbu $::dbu
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
 # Macros, their halos and their rows
 set ::keepouts {}
 set macro_boxes {}
@@ -99,115 +93,7 @@ proc band_of {y} {
     return $band
 }
 
-proc free_spot {x y} {
-    lassign $::core_box x0 y0 x1 y1
-    set x [expr {min(max($x, $x0), $x1)}]
-    set y [expr {min(max($y, $y0), $y1)}]
-    foreach box $::keepouts {
-        lassign $box bx0 by0 bx1 by1
-        if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
-            set best {}
-            foreach candidate [list [list $bx0 $y] [list $bx1 $y] [list $x $by0] [list $x $by1]] {
-                lassign $candidate cx cy
-                if {$cx < $x0 || $cx > $x1 || $cy < $y0 || $cy > $y1} {
-                    continue
-                }
-                set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-                if {$best eq "" || $distance < [lindex $best 0]} {
-                    set best [list $distance $cx $cy]
-                }
-            }
-            lassign $best -> x y
-        }
-    }
-    return [list $x $y]
-}
-
-# Groups of at most 'size' points and at most 'span' um across (half the
-# perimeter), by halving along the longer side. A point is a list whose
-# second and third elements are x and y.
-proc cluster {points size {span 1e9}} {
-    set count [llength $points]
-    set xs [lmap point $points {lindex $point 1}]
-    set ys [lmap point $points {lindex $point 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set groups [expr {int(ceil($count / double($size)))}]
-    if {$groups <= 1} {
-        if {$count == 1 || $width + $height <= $span} {
-            return [list $points]
-        }
-        set groups 2
-    }
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set sorted [lsort -real -index $axis $points]
-    set first_groups [expr {$groups / 2}]
-    set split [expr {int(round($count * double($first_groups) / $groups))}]
-    set split [expr {min($split, $first_groups * $size)}]
-    set split [expr {max($split, $count - ($groups - $first_groups) * $size, 1)}]
-    return [concat [cluster [lrange $sorted 0 [expr {$split - 1}]] $size $span] \
-        [cluster [lrange $sorted $split end] $size $span]]
-}
-
-proc mean_place {points} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach point $points {
-        set sum_x [expr {$sum_x + [lindex $point 1]}]
-        set sum_y [expr {$sum_y + [lindex $point 2]}]
-    }
-    return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
-}
-
-proc place_inst {inst x y} {
-    lassign [free_spot $x $y] x y
-    $inst setLocation [expr {int($x * $::dbu)}] [expr {int($y * $::dbu)}]
-    $inst setPlacementStatus PLACED
-}
-
-proc add_driver {name master x y loads} {
-    set block $::block
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    place_inst $inst $x $y
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    foreach load $loads {
-        $load disconnect
-        $load connect $net
-    }
-    [$inst findITerm X] connect $net
-    lappend ::tree_buffers $inst
-    return [list [$inst findITerm A] {*}[centre [$inst findITerm A]]]
-}
-
-# Egress registers
-# Their leaves start at buf_8, as in revision A's tree.
-set ::egress_registers [dict create]
-foreach port [get_ports m_axis_*] {
-    if {[get_property $port direction] eq "input"} {
-        set paths [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1]
-        set side endpoint
-    } else {
-        set paths [find_timing_paths -to $port -path_delay max -group_path_count 1000 -endpoint_path_count 1]
-        set side startpoint
-    }
-    foreach path $paths {
-        set pin [get_property $path $side]
-        if {[sta::object_type $pin] eq "Pin"} {
-            dict set ::egress_registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
-        }
-    }
-}
-set ::egress_leaf sg13g2_buf_8
-
-proc leaf_master {group} {
-    foreach point $group {
-        if {[dict exists $::egress_registers [[[lindex $point 0] getInst] getName]]} {
-            return $::egress_leaf
-        }
-    }
-    return sg13g2_buf_1
-}
+source [file join [file dirname [info script]] tree_common.tcl]
 
 # Levels a band needs from level 2 to one root, with the SRAM buffers joining
 # at sram_level, at most 'fanout' sinks a driver
@@ -351,6 +237,25 @@ foreach clock [all_clocks] {
         dict lappend level2_by_band [band_of [lindex $point 2]] $point
     }
     set bands [lsort -integer -unique [concat [dict keys $level2_by_band] [dict keys $sram_points]]]
+
+    # Joined clocks
+    # A clock named in ACM_BAND_TREE_JOINED_CLOCKS is built as one band, the
+    # one with the most level-2 sinks, and the pin buffer drives its root.
+    # A band of a few sinks otherwise reaches its root through stages of one
+    # load, which arrive early (clk_mw's twelve registers above mw0's
+    # descriptor SRAM by 0.33 ns), and the top buffer adds a stage to every
+    # sink. Sinks across a row are then reached through a street by the
+    # level-3 net that clusters them.
+    set joined [expr {[info exists ::env(ACM_BAND_TREE_JOINED_CLOCKS)] && $clock_name in $::env(ACM_BAND_TREE_JOINED_CLOCKS)}]
+    if {$joined} {
+        set counts [lmap band $bands {expr {[dict exists $level2_by_band $band] ? [llength [dict get $level2_by_band $band]] : 0}}]
+        set main [lindex $bands [lsearch -exact $counts [tcl::mathfunc::max {*}$counts]]]
+        puts [format "Band tree: %s joined into band %d, level-2 sinks of bands %s: %s" \
+            $clock_name $main [join $bands /] [join $counts /]]
+        set level2_by_band [dict create $main $level2]
+        set sram_points [dict create $main [concat {*}[dict values $sram_points]]]
+        set bands [list $main]
+    }
     set root_level [expr {$sram_level + 1}]
     foreach band $bands {
         set count [expr {[dict exists $level2_by_band $band] ? [llength [dict get $level2_by_band $band]] : 0}]
@@ -430,9 +335,14 @@ foreach clock [all_clocks] {
         lappend ::band_roots $root_inst
         lappend children $root
     }
-    set level [expr {$root_level + 1}]
-    set name clock_${clock_name}_top_[llength $::tree_buffers]
-    set root [add_driver $name sg13g2_buf_16 {*}[mean_place $children] [lmap point $children {lindex $point 0}]]
+    if {$joined} {
+        set level $root_level
+        set root [lindex $children 0]
+    } else {
+        set level [expr {$root_level + 1}]
+        set name clock_${clock_name}_top_[llength $::tree_buffers]
+        set root [add_driver $name sg13g2_buf_16 {*}[mean_place $children] [lmap point $children {lindex $point 0}]]
+    }
 
     # Trunk from the clock pin to the top buffer: a buffer at the pin, and
     # repeaters along the way where the top buffer is far
@@ -587,7 +497,32 @@ proc launching_registers {macro} {
     return $launch
 }
 
+# The mean late arrival of every register of a clock. The clock report reads
+# each arrival midway between early and late at the slow corner alone, but
+# this session holds every corner, so its early arrivals are the fast
+# corner's, and late arrivals stand on both sides of the lead instead.
+proc clock_register_mean {clock_name} {
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]
+            || $clock_name ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+            continue
+        }
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
 proc sram_lead {clock_name macro} {
+    if {$::lead_reference eq "mean"} {
+        set arrival 1e9
+        foreach pin [get_pins $macro/*CLK] {
+            if {$clock_name in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+                set arrival [expr {min($arrival, [get_property $pin arrival_max_rise])}]
+            }
+        }
+        return [expr {[dict get $::register_means $clock_name] - $arrival}]
+    }
     if {![dict exists $::launch_pins $macro]} {
         dict set ::launch_pins $macro [launching_registers $macro]
     }
@@ -603,6 +538,36 @@ proc sram_lead {clock_name macro} {
         return ""
     }
     return [expr {$mean - $arrival}]
+}
+
+# Lead reference
+# By default a lead is read against the registers that launch into the
+# macro's inputs, on late arrivals, as release 1.5's tree was built. A
+# variant may read it against the mean of all the clock's registers instead
+# (ACM_SRAM_LEAD_REFERENCE=mean), as the clock report judges the window: on
+# the long-haul derivative the first reading trimmed three E-band buffers to
+# 0.61 to 0.62 ns over their launching registers, which left them at 0.54 to
+# 0.55 ns over the mean. The trim buffers change no register's arrival, so
+# the means are read once.
+set ::lead_reference launch
+if {[info exists ::env(ACM_SRAM_LEAD_REFERENCE)] && $::env(ACM_SRAM_LEAD_REFERENCE) ne ""} {
+    set ::lead_reference $::env(ACM_SRAM_LEAD_REFERENCE)
+}
+if {$::lead_reference ni {launch mean}} {
+    utl::error FLW 996 "ACM_SRAM_LEAD_REFERENCE is $::lead_reference, expected launch or mean."
+}
+# The window's ends, ACM_SRAM_LEAD_WINDOW where the variant sets them. Read
+# on late arrivals at both ends, a lead carries the late derate of the
+# constraints, so the variant may give the window in those terms.
+if {[info exists ::env(ACM_SRAM_LEAD_WINDOW)] && $::env(ACM_SRAM_LEAD_WINDOW) ne ""} {
+    set lead_window $::env(ACM_SRAM_LEAD_WINDOW)
+}
+set ::register_means [dict create]
+if {$::lead_reference eq "mean"} {
+    estimate_parasitics -placement
+    foreach clock [all_clocks] {
+        dict set ::register_means [get_name $clock] [clock_register_mean [get_name $clock]]
+    }
 }
 
 set ::launch_pins [dict create]
@@ -637,7 +602,8 @@ foreach branch $::sram_branches {
         set lead [lindex $best 1]
         incr trims
     }
-    puts [format "Band tree: %s on %s leads its launching registers by %.3f ns, %.3f after trim" $macro $clock_name $before $lead]
+    puts [format "Band tree: %s on %s leads %s by %.3f ns, %.3f after trim" $macro $clock_name \
+        [expr {$::lead_reference eq "mean" ? "the mean of its clock's registers" : "its launching registers"}] $before $lead]
 }
 estimate_parasitics -placement
 report_band_roots
