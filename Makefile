@@ -16,26 +16,34 @@ include flow/flow.mk
 include scripts/checks.mk
 include flow/compact_flow.mk
 include scripts/compact_sources.mk
+include flow/deep_flow.mk
+include scripts/deep_sources.mk
 -include model/model.mk
 -include eco/eco.mk
 -include eco/a1.mk
 -include scripts/views.mk
 
-# What CI runs on every landing. The compact derivative's placement runs
-# beside revision A's checks, and its own checks follow.
-.PHONY: ci-revision-a ci-compact compact-bench compact-early compact-early-133
+# What CI runs on every landing. The placements of the compact and the
+# long-haul derivatives run beside revision A's checks, and their own checks
+# follow.
+.PHONY: ci-revision-a ci-compact ci-deep compact-bench compact-early compact-early-133 deep-bench deep-early
 ci:
 	mkdir -p build
 	status=0; \
 	$(MAKE) --no-print-directory compact-place > build/ci-compact-place.log 2>&1 & compact_place=$$!; \
+	$(MAKE) --no-print-directory deep-place > build/ci-deep-place.log 2>&1 & deep_place=$$!; \
 	$(MAKE) --no-print-directory ci-revision-a || status=1; \
 	if ! wait $$compact_place; then status=1; tail -40 build/ci-compact-place.log; fi; \
 	$(MAKE) --no-print-directory ci-compact || status=1; \
+	if wait $$deep_place; then $(MAKE) --no-print-directory ci-deep || status=1; \
+	else status=1; tail -40 build/ci-deep-place.log; fi; \
 	exit $$status
 
 ci-revision-a: bench bench-133 xstate xstate-case freeze-equivalence freeze-equivalence-case stage-inputs-case place early early-133 check-floorplan check-floorplan-cases check-placed-cases
 
 ci-compact: compact-bench compact-early compact-early-133 compact-check-floorplan compact-check-floorplan-cases compact-sources compact-sources-case
+
+ci-deep: deep-bench deep-early deep-check-floorplan deep-check-floorplan-cases deep-sources deep-sources-case
 
 # Lock, design description and testbench, with coverage and mutants
 bench:
@@ -63,6 +71,15 @@ compact-bench:
 compact-early: $(COMPACT_PLACED_DB)
 	signoff run $(COMPACT_SIGNOFF) -j $(SIGNOFF_JOBS) --early $(COMPACT_PLACED_DB) --out build/signoff/early-compact
 
+# The long-haul derivative: lock, design and bench, and the early checks on
+# its placement
+DEEP_PLACED_DB = build/flow/results/ihp-sg13g2/cliffrose_acm/deep/3_place.odb
+deep-bench:
+	signoff run $(DEEP_SIGNOFF) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench-deep
+
+deep-early: $(DEEP_PLACED_DB)
+	signoff run $(DEEP_SIGNOFF) -j $(SIGNOFF_JOBS) --early $(DEEP_PLACED_DB) --out build/signoff/early-deep
+
 # The derivative's 133.3 MHz grade: its lock and design description, and the
 # early checks on the same placement. Its bench is the 133.3 MHz grade's of
 # revision A (the same RTL and design file), which bench-133 runs.
@@ -70,20 +87,21 @@ compact-early-133: $(COMPACT_PLACED_DB)
 	signoff run $(COMPACT_SIGNOFF_133) -j $(SIGNOFF_JOBS) --only lock,design --out build/signoff/design-compact-133
 	signoff run $(COMPACT_SIGNOFF_133) -j $(SIGNOFF_JOBS) --early $(COMPACT_PLACED_DB) --out build/signoff/early-compact-133
 
-# Every revision from a clean checkout: revision A's flow to GDS and its
-# closure rounds, revision B's ECO and revision A1's metal-only change on that
-# database, the compact derivative's flow and closure rounds beside revision
-# A's (it needs no database of revision A), the project's own checks of what
-# the command does not measure, and the command on every configuration.
-# Revision A's sign-off at both grades runs beside revision B's ECO, which
-# reads only its own extraction of revision A (build/signoff/revb-start).
-# Revision B's sign-off runs beside revision A1's change, and revision A1's
-# two grades beside each other. The derivative's own checks run once its
-# build is done, and its two grades are signed off side by side after the
-# others, since a fourth sign-off beside three ran the machine out of memory.
-# Revisions A, B and A1 and the compact derivative must rebuild release 1.5's
-# databases exactly (make hashes). Every check runs even when an earlier one
-# fails, and any failure fails make. Logs of the background runs are printed at the end.
+# Every level from a clean checkout: revision A's flow to GDS and its closure
+# rounds, revision B's ECO and revision A1's metal-only change on that
+# database, the compact and long-haul derivatives' flows and closure rounds
+# beside revision A's (they need no database of revision A), the project's own
+# checks of what the command does not measure, and the command on every
+# configuration. Revision A's sign-off at both grades runs beside revision B's
+# ECO, which reads only its own extraction of revision A
+# (build/signoff/revb-start). Revision B's sign-off runs beside revision A1's
+# change, and revision A1's two grades beside each other. Each derivative's own
+# checks run once its build is done, and the derivatives' three sign-offs run
+# side by side after the others, since a fourth sign-off beside three ran the
+# machine out of memory. Revisions A, B and A1 and the compact derivative must
+# rebuild release 1.5's databases exactly (make hashes). Every check runs even
+# when an earlier one fails, and any failure fails make. Logs of the background
+# runs are printed at the end.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_FLAGS ?=
 SIGNOFF_A_LOG = build/signoff-cliffrose_acm.log
@@ -93,13 +111,16 @@ SIGNOFF_A1_LOG = build/signoff-cliffrose_acm_a1.log
 SIGNOFF_A1_133_LOG = build/signoff-cliffrose_acm_a1_133.log
 SIGNOFF_COMPACT_LOG = build/signoff-cliffrose_acm_compact.log
 SIGNOFF_COMPACT_133_LOG = build/signoff-cliffrose_acm_compact_133.log
+SIGNOFF_DEEP_LOG = build/signoff-cliffrose_acm_deep.log
 COMPACT_BUILD_LOG = build/compact-build.log
+DEEP_BUILD_LOG = build/deep-build.log
 signoff:
 	mkdir -p build
 	status=0; \
 	$(MAKE) --no-print-directory compact-build > $(COMPACT_BUILD_LOG) 2>&1 & compact_build=$$!; \
+	$(MAKE) --no-print-directory deep-build > $(DEEP_BUILD_LOG) 2>&1 & deep_build=$$!; \
 	if ! $(MAKE) --no-print-directory finish eco; then \
-		wait $$compact_build; tail -40 $(COMPACT_BUILD_LOG); exit 1; fi; \
+		wait $$compact_build $$deep_build; tail -40 $(COMPACT_BUILD_LOG) $(DEEP_BUILD_LOG); exit 1; fi; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_A_LOG) 2>&1 & revision_a=$$!; \
 	signoff run $(SIGNOFF_CONFIG_133) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_133_LOG) 2>&1 & grade_133=$$!; \
 	$(MAKE) --no-print-directory -k project-checks FINAL_ODB=$(ECO_RESULTS)/6_final.odb \
@@ -116,18 +137,30 @@ signoff:
 	else \
 		status=1; tail -40 $(COMPACT_BUILD_LOG); echo "the compact derivative's build failed" > $(SIGNOFF_COMPACT_LOG); \
 	fi; \
+	deep=0; \
+	if wait $$deep_build; then \
+		deep=1; $(MAKE) --no-print-directory deep-project-checks || status=1; \
+	else \
+		status=1; tail -40 $(DEEP_BUILD_LOG); echo "the long-haul derivative's build failed" > $(SIGNOFF_DEEP_LOG); \
+	fi; \
 	for job in $$revision_a $$grade_133 $$revision_b $$revision_a1 $$grade_a1_133; do wait $$job || status=1; done; \
 	$(MAKE) --no-print-directory a1-paths || status=1; \
 	$(MAKE) --no-print-directory hashes || status=1; \
+	jobs=""; \
 	if [ $$compact = 1 ]; then \
-		signoff run $(COMPACT_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_COMPACT_LOG) 2>&1 & compact_120=$$!; \
-		signoff run $(COMPACT_SIGNOFF_133) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_COMPACT_133_LOG) 2>&1 & compact_133=$$!; \
-		for job in $$compact_120 $$compact_133; do wait $$job || status=1; done; \
-		$(MAKE) --no-print-directory compact-room-paths || status=1; \
+		signoff run $(COMPACT_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_COMPACT_LOG) 2>&1 & jobs="$$jobs $$!"; \
+		signoff run $(COMPACT_SIGNOFF_133) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_COMPACT_133_LOG) 2>&1 & jobs="$$jobs $$!"; \
 	else \
 		echo "the compact derivative's build failed" > $(SIGNOFF_COMPACT_133_LOG); \
 	fi; \
-	cat $(SIGNOFF_A_LOG) $(SIGNOFF_133_LOG) $(SIGNOFF_B_LOG) $(SIGNOFF_A1_LOG) $(SIGNOFF_A1_133_LOG) $(SIGNOFF_COMPACT_LOG) $(SIGNOFF_COMPACT_133_LOG); \
+	if [ $$deep = 1 ]; then \
+		signoff run $(DEEP_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_DEEP_LOG) 2>&1 & jobs="$$jobs $$!"; \
+	fi; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	if [ $$compact = 1 ]; then $(MAKE) --no-print-directory compact-room-paths || status=1; fi; \
+	if [ $$deep = 1 ]; then $(MAKE) --no-print-directory deep-room-paths || status=1; fi; \
+	cat $(SIGNOFF_A_LOG) $(SIGNOFF_133_LOG) $(SIGNOFF_B_LOG) $(SIGNOFF_A1_LOG) $(SIGNOFF_A1_133_LOG) \
+		$(SIGNOFF_COMPACT_LOG) $(SIGNOFF_COMPACT_133_LOG) $(SIGNOFF_DEEP_LOG); \
 	exit $$status
 
 clean:

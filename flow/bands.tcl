@@ -77,3 +77,41 @@ proc pin_stretches {block plan} {
         south,east_column [list $column_x0 $column_x1] \
         south,east_of_S1 [list [dict get $plan row_end S1] $die_x1]]
 }
+
+# Pockets: the part of a macro band beside an SRAM shorter than the band,
+# keyed by the SRAM's name, each a dict of band, box {x0 y0 x1 y1} in microns
+# and opens, the band on the pocket's open side ("" at the core's edge).
+proc band_pockets {block plan} {
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set row_height [dict get $plan row_height]
+    set sides {N1 {eband_channel ""} N2 {spine eband_channel} S2 {microwave_channel spine} S1 {"" microwave_channel}}
+    set pockets [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] / $dbu}]
+        set y0 [expr {[$box yMin] / $dbu}]
+        set x1 [expr {[$box xMax] / $dbu}]
+        set y1 [expr {[$box yMax] / $dbu}]
+        dict for {band neighbours} $sides {
+            lassign [dict get $plan $band] band_y0 band_y1
+            if {$y0 < $band_y0 - 0.001 || $y1 > $band_y1 + 0.001} {
+                continue
+            }
+            lassign $neighbours below above
+            if {$y0 - $band_y0 > $band_y1 - $y1} {
+                set pocket [list $x0 $band_y0 $x1 $y0]
+                set opens $below
+            } else {
+                set pocket [list $x0 $y1 $x1 $band_y1]
+                set opens $above
+            }
+            if {[lindex $pocket 3] - [lindex $pocket 1] > $row_height} {
+                dict set pockets [$inst getName] [dict create band $band box $pocket opens $opens]
+            }
+        }
+    }
+    return $pockets
+}

@@ -14,7 +14,7 @@ COMPACT_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk -f flow/compact_flow
 
 .PHONY: compact-place compact-grt compact-finish compact-eco compact-build compact-check-floorplan
 .PHONY: compact-project-checks compact-room-paths compact-clock-branches
-.PHONY: compact-check-floorplan-cases compact-floorplan-cases compact-band-report band-report
+.PHONY: compact-check-floorplan-cases compact-floorplan-cases compact-band-report
 
 compact-place:
 	$(COMPACT_FLOW) place
@@ -82,15 +82,9 @@ compact-floorplan-cases:
 	$(call expect_failure,case_egress_lower,RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl ACM_CHECK_ODB=$(FLOW_WORK)/cases/compact_egress_lower.odb,pin m_axis_tdata.* lies outside its stretch of the east edge)
 	@echo "check_floorplan rejected every broken case of the compact derivative"
 
-# Crossings, routing fill and density by band, of one stage of a variant
-BAND_STAGE ?= 3_place
+# Crossings, routing fill and density by band, of one stage (band-report in flow/flow.mk)
 compact-band-report:
 	$(COMPACT_FLOW) band-report BAND_STAGE=$(BAND_STAGE)
-
-band-report:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/band_report.tcl RUN_LOG_NAME_STEM=band_report_$(BAND_STAGE) \
-		ACM_BAND_ODB=$(FLOW_RESULTS)/$(BAND_STAGE).odb
-	sed -n '/^Nets that cross/,/^Band report done/p' $(FLOW_LOGS)/band_report_$(BAND_STAGE).log
 
 # Wire delay of every tree net above the leaves of the derivative's closing
 # database, band by band, and the routes of the two top nets, which reach

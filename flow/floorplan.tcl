@@ -28,20 +28,27 @@ set target [expr {$::env(ACM_UTILIZATION) / 100.0}]
 
 # Die and core
 # The outline is frozen at RTL freeze (cliffrose-acm plan, RTL freeze),
-# so a synthesis setting cannot move the die. Die sides are ACM_DIE_STEPS
-# steps of 10.08 x 6.72 um, exactly 3:2 and on the routing track grid
-# (0.48 um across, 0.42 um up): 243 for revision A, 227 for the compact
-# derivative. The core sits inside a margin of three rows, on the site grid
-# (0.48 x 3.78 um) counted from the die's origin. At freeze the netlist gave
-# 51.82% starting utilization in revision A's core against the 52% target.
+# so a synthesis setting cannot move the die. The die is ACM_DIE_STEPS steps
+# of 10.08 um wide and ACM_DIE_HEIGHT_STEPS steps of 6.72 um tall, on the
+# routing track grid (0.48 um across, 0.42 um up). Without a height the die
+# is square in steps, so exactly 3:2: 243 for revision A, 227 for the compact
+# derivative. The long-haul derivative keeps revision A's 243 across and
+# takes 340 up for its taller macro rows. The core sits inside a margin of
+# three rows, on the site grid (0.48 x 3.78 um) counted from the die's
+# origin. At freeze the netlist gave 51.82% starting utilization in revision
+# A's core against the 52% target.
 set site_width 0.48
 set row_height 3.78
 set margin [expr {3 * $row_height}]
 
 # Sides in hundredths of a micron first, so that revision A's die is the
 # same double as the literal it had (its core height is exactly 425 rows).
+set height_steps $::env(ACM_DIE_STEPS)
+if {[info exists ::env(ACM_DIE_HEIGHT_STEPS)] && $::env(ACM_DIE_HEIGHT_STEPS) ne ""} {
+    set height_steps $::env(ACM_DIE_HEIGHT_STEPS)
+}
 set die_width [expr {round($::env(ACM_DIE_STEPS) * 1008) / 100.0}]
-set die_height [expr {round($::env(ACM_DIE_STEPS) * 672) / 100.0}]
+set die_height [expr {round($height_steps * 672) / 100.0}]
 set core_width [expr {floor(($die_width - 2 * $margin) / $site_width) * $site_width}]
 set core_height [expr {floor(($die_height - 2 * $margin - $row_height) / $row_height) * $row_height}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]

@@ -300,6 +300,30 @@ clock-branches:
 	sed -n '/^Clock branches at/,/^Clock branches:/p' $(FLOW_LOGS)/clock_branches_$(ECO_VARIANT).log
 	$(if $(strip $(BRANCH_NETS)),python3 scripts/net_route.py $(BRANCH_DEF) $(BRANCH_NETS))
 
+# Crossings, routing fill and density by band, of one stage of a variant
+BAND_STAGE ?= 3_place
+.PHONY: band-report
+band-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/band_report.tcl RUN_LOG_NAME_STEM=band_report_$(BAND_STAGE) \
+		ACM_BAND_ODB=$(FLOW_RESULTS)/$(BAND_STAGE).odb
+	sed -n '/^Nets that cross/,/^Band report done/p' $(FLOW_LOGS)/band_report_$(BAND_STAGE).log
+
+# Setup by unit, SRAM read paths and the E-band bypass of one stage, at the
+# slow corner and the 120 MHz grade. Parasitics come from the placement, or
+# from the global route where the stage has one.
+TRIAL_STAGE ?= 3_place
+TRIAL_PARASITICS ?= $(if $(filter 3_place 4_cts,$(TRIAL_STAGE)),placement,global_route)
+.PHONY: trial-route trial-paths
+trial-paths:
+	CORE_PERIOD=8.333 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trial_paths.tcl RUN_LOG_NAME_STEM=trial_paths_$(TRIAL_STAGE) \
+		ACM_TRIAL_ODB=$(FLOW_RESULTS)/$(TRIAL_STAGE).odb ACM_TRIAL_PARASITICS=$(TRIAL_PARASITICS) > /dev/null
+	sed -n '/^Trial paths of/,/^Trial paths done/p' $(FLOW_LOGS)/trial_paths_$(TRIAL_STAGE).log
+
+# Global route of the placed database before the tree, as 3_trial_grt.odb
+trial-route:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trial_route.tcl RUN_LOG_NAME_STEM=3_trial_grt
+	test -s $(FLOW_RESULTS)/3_trial_grt.odb
+
 # Spare cells of a database: types, regions, area and the flip-flops' clock power
 SPARE_ODB ?= $(ECO_RESULTS)/6_final.odb
 SPARE_SPEF ?=

@@ -73,6 +73,27 @@ if {[dict get $plan channel] < 27 * [dict get $plan row_height] - 1e-6} {
 # That leaves the streets of N2 and S2 to routing.
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 80
 
+# Pockets kept free of cells
+# A pocket that opens to the spine lies across its descriptor SRAM from the
+# channel. The placer reads the channel's logic as near, through the SRAM,
+# but the wires run round the SRAM through a street or the strip. In the
+# long-haul derivative's first trial the E-band heads' logic filled N2's
+# pocket and one bypass path crossed the row three times, 1 mm each way, for
+# -2.2 ns at global routing. The variant names such pockets in
+# ACM_POCKET_BLOCKAGES, and each gets a placement blockage; its rows stay.
+if {[info exists ::env(ACM_POCKET_BLOCKAGES)] && $::env(ACM_POCKET_BLOCKAGES) ne ""} {
+    dict for {name pocket} [band_pockets $block $plan] {
+        if {[dict get $pocket band] ni $::env(ACM_POCKET_BLOCKAGES)} {
+            continue
+        }
+        lassign [dict get $pocket box] x0 y0 x1 y1
+        odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+        puts [format "Pocket of %s beside %s blocked to cells, %.2f x %.2f um" [dict get $pocket band] $name \
+            [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    }
+}
+
 # Report
 foreach band {N1 eband_channel N2 spine S2 microwave_channel S1} {
     puts [format "Band %-17s %8.2f to %8.2f um" $band {*}[dict get $plan $band]]

@@ -81,6 +81,21 @@ foreach cell $logic_cells {
     lappend tile_cells($key) $cell
 }
 
+# Counts kept for the floorplan check
+# Legalization moves cells across tile edges, and in a tile near the
+# threshold the check's recount can then differ from the count the groups
+# were placed by: in the long-haul derivative's first placement a 38 um tile
+# at the east edge held 153 logic cells here and 145 after legalization.
+# Where the variant asks for it (ACM_SPARE_TILE_RECORD), the counts are
+# stored in the database.
+if {[info exists ::env(ACM_SPARE_TILE_RECORD)] && $::env(ACM_SPARE_TILE_RECORD)} {
+    set record {}
+    foreach key [lsort [array names tile_cells]] {
+        lappend record $key [llength $tile_cells($key)]
+    }
+    odb::dbStringProperty_create $block acm_spare_tile_cells $record
+}
+
 set group_index 0
 set spare_report {}
 for {set row 0} {$row < $rows} {incr row} {
@@ -156,15 +171,39 @@ for {set row 0} {$row < $rows} {incr row} {
         }
 
         set group_members [concat [lmap gate $gates {lindex $gate 0}] $ties]
-        set offset 0.0
         set half [expr {[llength $group_members] / 2}]
+
+        # A group that would run past its tile's east or north edge starts
+        # that much further in, so legalization leaves it in its tile.
+        set width 0.0
+        set offset 0.0
         set index 0
         foreach inst $group_members {
             if {$index == $half} {
                 set offset 0.0
             }
-            set y [expr {[lindex $anchor 1] + ($index < $half ? 0.0 : 3.78)}]
-            place_at $inst [expr {[lindex $anchor 0] + $offset}] $y
+            set offset [expr {$offset + [[$inst getMaster] getWidth] / $dbu}]
+            set width [expr {max($width, $offset)}]
+            incr index
+        }
+        lassign $anchor start_x start_y
+        set tile_x1 [expr {($column + 1) * $tile}]
+        set tile_y1 [expr {($row + 1) * $tile}]
+        if {$start_x + $width > $tile_x1} {
+            set start_x [expr {$tile_x1 - $width - 5.0}]
+        }
+        if {$start_y + 2 * 3.78 > $tile_y1} {
+            set start_y [expr {$tile_y1 - 3 * 3.78}]
+        }
+
+        set offset 0.0
+        set index 0
+        foreach inst $group_members {
+            if {$index == $half} {
+                set offset 0.0
+            }
+            set y [expr {$start_y + ($index < $half ? 0.0 : 3.78)}]
+            place_at $inst [expr {$start_x + $offset}] $y
             set offset [expr {$offset + [[$inst getMaster] getWidth] / $dbu}]
             lappend spare_gates $inst
             incr index
@@ -196,8 +235,15 @@ foreach clock {clk_core clk_mw} {
 # A reset net belongs to a domain's pin if its driving cone, through buffers
 # and gates, reaches that pin's reset synchronizer. On clk_mw this picks the
 # ingress's assembly reset, which a microwave reset alone asserts, and not the
-# core reset that the crossing ends use.
+# core reset that the crossing ends use. The cone is searched six cells deep,
+# or ACM_SPARE_RESET_DEPTH where the variant sets it: placement's repair
+# buffers a reset that spans a taller die in more levels (the long-haul
+# derivative's core reset reaches u_egress through two gates and six buffers).
 set reset_source {clk_core u_core_reset.released clk_mw u_mw_reset.released}
+set reset_depth 6
+if {[info exists ::env(ACM_SPARE_RESET_DEPTH)] && $::env(ACM_SPARE_RESET_DEPTH) ne ""} {
+    set reset_depth $::env(ACM_SPARE_RESET_DEPTH)
+}
 proc reaches {net source depth} {
     if {$net eq "NULL" || $depth < 0} {
         return 0
@@ -244,7 +290,7 @@ foreach {unit clock group_count} $flop_units {
     }
     set reset_net NULL
     foreach {name number} [lsort -stride 2 -index 1 -integer -decreasing $resets] {
-        if {[reaches [$block findNet $name] [dict get $reset_source $clock] 6]} {
+        if {[reaches [$block findNet $name] [dict get $reset_source $clock] $reset_depth]} {
             set reset_net [$block findNet $name]
             break
         }

@@ -60,25 +60,44 @@ proc net_points {net} {
 
 # Crossings
 # A net crosses a row when it has pins both north and south of the row's
-# band. It needs a street unless every pin lies east of the row's end.
+# band. It needs a street unless every pin lies east of the row's end. A pin
+# in a pocket beside a descriptor SRAM stands on the pocket's open side, so
+# the nets that cross only on that count are given apart.
+set pockets [band_pockets $block $plan]
 puts "Nets that cross each macro row (placed pins)"
-puts [format "%-4s %8s %10s %10s" row total streets east]
+puts [format "%-4s %8s %10s %10s %10s" row total streets east "by pocket"]
 foreach {stream band} $rows {
     lassign [dict get $plan $band] band_y0 band_y1
     set row_end [lindex [dict get $row_regions $band] end 0]
+    set row_pockets {}
+    dict for {name pocket} $pockets {
+        if {[dict get $pocket band] eq $band} {
+            lassign [dict get $pocket box] x0 y0 x1 y1
+            lappend row_pockets [list $x0 $y0 $x1 $y1 [expr {$y0 - $band_y0 < 0.01 ? "south" : "north"}]]
+        }
+    }
     set total 0
     set east 0
+    set by_pocket 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} {
             continue
         }
         set north 0
         set south 0
+        set pocket_north 0
+        set pocket_south 0
         set west_most 1e9
         foreach point [net_points $net] {
             lassign $point x y
             if {$y > $band_y1} {set north 1}
             if {$y < $band_y0} {set south 1}
+            foreach pocket $row_pockets {
+                lassign $pocket x0 y0 x1 y1 side
+                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                    set pocket_$side 1
+                }
+            }
             set west_most [expr {min($west_most, $x)}]
         }
         if {$north && $south} {
@@ -86,9 +105,11 @@ foreach {stream band} $rows {
             if {$west_most > $row_end} {
                 incr east
             }
+        } elseif {($north || $pocket_north) && ($south || $pocket_south)} {
+            incr by_pocket
         }
     }
-    puts [format "%-4s %8d %10d %10d" $band $total [expr {$total - $east}] $east]
+    puts [format "%-4s %8d %10d %10d %10d" $band $total [expr {$total - $east}] $east $by_pocket]
 }
 
 # Cell density
@@ -129,6 +150,9 @@ foreach {stream band} $rows {
     lassign [dict get $plan $band] band_y0 band_y1
     lappend density_regions "strip east of $band" [list [lindex [dict get $row_regions $band] end 0] $band_y0 $core_x1 $band_y1]
 }
+dict for {name pocket} $pockets {
+    lappend density_regions "pocket of [dict get $pocket band]" [dict get $pocket box]
+}
 puts "Cell density by region"
 puts [format "%-22s %12s %12s %8s" region "cells um2" "rows um2" density]
 foreach {name region} $density_regions {
@@ -146,7 +170,7 @@ set grid [$block getGCellGrid]
 if {$grid eq "NULL" || [llength [$grid getGridX]] < 2} {
     puts "Routing fill: the database holds no global routing grid"
     puts "Band report done on $::env(ACM_BAND_ODB)"
-    return
+    exit
 }
 set adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set grid_x [$grid getGridX]

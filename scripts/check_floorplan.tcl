@@ -8,7 +8,7 @@ proc fail {message} {
     puts "FAIL: $message"
 }
 
-foreach name {ACM_CHECK_ODB ACM_MACRO_HALO ACM_STREET ACM_STREET_N2 ACM_STREET_S2 ACM_CHANNEL ACM_EAST_COLUMN ACM_NORTH_PINS ACM_SOUTH_PINS ACM_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+foreach name {ACM_CHECK_ODB ACM_DIE_STEPS ACM_MACRO_HALO ACM_STREET ACM_STREET_N2 ACM_STREET_S2 ACM_CHANNEL ACM_EAST_COLUMN ACM_NORTH_PINS ACM_SOUTH_PINS ACM_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         utl::error FLW 940 "$name is not set. Run this check through the flow's make targets."
     }
@@ -30,12 +30,36 @@ proc microns {box} {
 }
 
 # Outline
-# The die is 3:2 within 0.1%. The starting utilization is the netlist's cell
-# area, as the floorplan step measured it, plus the macros, over the core,
-# and must lie within half a point of the target.
+# The die is ACM_DIE_STEPS steps of 10.08 um across and ACM_DIE_HEIGHT_STEPS
+# (by default as many) of 6.72 um up. It is 3:2 within 0.1%, unless the
+# variant gives its own ratio limits (ACM_DIE_ASPECT) and area limit
+# (ACM_DIE_AREA_MAX). The starting utilization is the netlist's cell area, as
+# the floorplan step measured it, plus the macros, over the core, and must
+# lie within half a point of the target.
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set width_steps $::env(ACM_DIE_STEPS)
+set height_steps [setting ACM_DIE_HEIGHT_STEPS $width_steps]
+if {abs($die_width - $width_steps * 10.08) > 0.001 || abs($die_height - $height_steps * 6.72) > 0.001} {
+    fail [format "die is %.2f x %.2f um, expected %s x %s steps of 10.08 x 6.72 um" $die_width $die_height $width_steps $height_steps]
+}
 set ratio [expr {$die_width / $die_height}]
-if {abs($ratio / 1.5 - 1.0) > 0.001} {
+set aspect [setting ACM_DIE_ASPECT ""]
+if {$aspect ne ""} {
+    lassign $aspect ratio_min ratio_max
+    if {$ratio < $ratio_min || $ratio > $ratio_max} {
+        fail [format "die is %.2f x %.2f um, ratio %.4f, outside %s to %s" $die_width $die_height $ratio $ratio_min $ratio_max]
+    }
+} elseif {abs($ratio / 1.5 - 1.0) > 0.001} {
     fail [format "die is %.2f x %.2f um, ratio %.4f, not 3:2" $die_width $die_height $ratio]
+}
+set area_max [setting ACM_DIE_AREA_MAX ""]
+if {$area_max ne "" && $die_width * $die_height > $area_max} {
+    fail [format "die of %.0f um2 is over the limit of %s um2" [expr {$die_width * $die_height}] $area_max]
 }
 set property [odb::dbDoubleProperty_find $block acm_start_cell_area_um2]
 if {$property eq "NULL"} {
@@ -62,25 +86,28 @@ set utilization [expr {100.0 * ($start_cells + $macro_area) / $core_area}]
 if {abs($utilization - $::env(ACM_UTILIZATION)) > 0.5} {
     fail [format "starting utilization %.2f%%, target %s%%" $utilization $::env(ACM_UTILIZATION)]
 }
-puts [format "Die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+puts [format "Die %.2f x %.2f um (%.0f um2, ratio %.4f), core %.2f x %.2f um" $die_width $die_height \
+    [expr {$die_width * $die_height}] $ratio [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
 puts [format "Starting utilization %.2f%%, now %.2f%% with the placed cells and no fill" $utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 # Macros
 # Each stream's row lies in its band, in its orientation, in the order buffer A,
-# buffer B, descriptor SRAM from the west edge. N2 and S2 leave the streets of
-# their settings (place_macro may add up to a track), N1 and S1 no more than
-# two halos. The east column keeps ACM_EAST_COLUMN free of macros and halos.
+# buffer B, descriptor SRAM from the west edge, every macro against the side
+# of its band that faces the core's edge (N1, S1) or its channel (N2, S2).
+# N2 and S2 leave the streets of their settings (place_macro may add up to a
+# track), N1 and S1 no more than two halos. The east column keeps
+# ACM_EAST_COLUMN free of macros and halos.
 set expected {
-    eb0 N1 R0 halo
-    eb1 N2 MX street_N2
-    mw0 S2 R0 street_S2
-    mw1 S1 MX halo
+    eb0 N1 R0 halo      north
+    eb1 N2 MX street_N2 north
+    mw0 S2 R0 street_S2 south
+    mw1 S1 MX halo      south
 }
 set column [expr {double($::env(ACM_EAST_COLUMN))}]
 if {[llength $macros] != 12} {
     fail "[llength $macros] macros, expected 12"
 }
-foreach {stream band orientation spacing} $expected {
+foreach {stream band orientation spacing side} $expected {
     lassign [dict get $plan $band] band_y0 band_y1
     set previous_x1 ""
     foreach slot {even odd queue} {
@@ -101,6 +128,8 @@ foreach {stream band orientation spacing} $expected {
         }
         if {$y0 < $band_y0 - 0.001 || $y1 > $band_y1 + 0.001} {
             fail [format "%s spans %.2f to %.2f um, outside band %s (%.2f to %.2f)" $name $y0 $y1 $band $band_y0 $band_y1]
+        } elseif {abs($side eq "north" ? $band_y1 - $y1 : $y0 - $band_y0) > 0.001} {
+            fail [format "%s spans %.2f to %.2f um, not against the %s side of band %s (%.2f to %.2f)" $name $y0 $y1 $side $band $band_y0 $band_y1]
         }
         if {$previous_x1 eq ""} {
             if {$x0 - $core_x0 > 1.0} {
@@ -136,6 +165,85 @@ foreach band {eband_channel microwave_channel} {
         fail [format "%s is %.2f um tall, under 27 rows" $band $height]
     }
     puts [format "Band %s %.2f um tall" $band $height]
+}
+
+set spine [dict get $plan spine]
+if {[lindex $spine 1] - [lindex $spine 0] < 100.0} {
+    fail [format "spine is %.2f um tall, under 100" [expr {[lindex $spine 1] - [lindex $spine 0]}]]
+}
+puts [format "Band spine %.2f um tall" [expr {[lindex $spine 1] - [lindex $spine 0]}]]
+
+# Pockets
+# A descriptor SRAM is shorter than its band, and the pocket beside it opens
+# to the channel in N1 and S1 and to the spine in N2 and S2. No buffer leaves
+# one, and each pocket keeps its rows. A pocket of a band that the variant
+# names in ACM_POCKET_BLOCKAGES lies under a placement blockage and holds no
+# cell.
+set pocket_sides {N1 eband_channel N2 spine S2 spine S1 microwave_channel}
+set pockets [band_pockets $block $plan]
+set blocked_bands [setting ACM_POCKET_BLOCKAGES ""]
+proc covers {outer inner} {
+    lassign $outer ox0 oy0 ox1 oy1
+    lassign $inner ix0 iy0 ix1 iy1
+    return [expr {$ox0 <= $ix0 + 0.01 && $oy0 <= $iy0 + 0.01 && $ox1 >= $ix1 - 0.01 && $oy1 >= $iy1 - 0.01}]
+}
+foreach inst $macros {
+    set name [$inst getName]
+    set is_queue [regexp {^u_\w+_head\W+u_queue\W+u_macro$} $name]
+    if {$is_queue && ![dict exists $pockets $name]} {
+        fail "descriptor SRAM $name leaves no pocket in its band"
+    } elseif {!$is_queue && [dict exists $pockets $name]} {
+        fail "$name leaves a pocket in band [dict get $pockets $name band], which only a descriptor SRAM should"
+    }
+}
+dict for {name pocket} $pockets {
+    set band [dict get $pocket band]
+    lassign [dict get $pocket box] x0 y0 x1 y1
+    set opens [dict get $pocket opens]
+    if {$opens ne [dict get $pocket_sides $band]} {
+        fail [format "pocket beside %s in %s opens to %s, expected %s" $name $band \
+            [expr {$opens eq "" ? "the core's edge" : $opens}] [dict get $pocket_sides $band]]
+    }
+    set row_area 0.0
+    foreach row [$block getRows] {
+        lassign [microns [$row getBBox]] row_x0 row_y0 row_x1 row_y1
+        set dx [expr {min($row_x1, $x1) - max($row_x0, $x0)}]
+        set dy [expr {min($row_y1, $y1) - max($row_y0, $y0)}]
+        if {$dx > 0 && $dy > 0} {
+            set row_area [expr {$row_area + $dx * $dy}]
+        }
+    }
+    if {$row_area <= 0.0} {
+        fail "pocket beside $name in $band holds no rows"
+    }
+    set blocked 0
+    foreach blockage [$block getBlockages] {
+        if {[covers [microns [$blockage getBBox]] [list $x0 $y0 $x1 $y1]]} {
+            set blocked 1
+        }
+    }
+    if {$band in $blocked_bands} {
+        if {!$blocked} {
+            fail "pocket beside $name in $band has no placement blockage"
+        }
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+                continue
+            }
+            lassign [microns [$inst getBBox]] cx0 cy0 cx1 cy1
+            set x [expr {($cx0 + $cx1) / 2}]
+            set y [expr {($cy0 + $cy1) / 2}]
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                fail "[$inst getName] lies in the blocked pocket beside $name in $band"
+                break
+            }
+        }
+    } elseif {$blocked} {
+        fail "pocket beside $name in $band is blocked, but $band is not in ACM_POCKET_BLOCKAGES"
+    }
+    puts [format "Pocket %s beside %s: %.2f x %.2f um, %.2f to %.2f um, opens to %s, %.0f um2 of rows%s" $band $name \
+        [expr {$x1 - $x0}] [expr {$y1 - $y0}] $y0 $y1 [expr {$opens eq "" ? "the core's edge" : $opens}] $row_area \
+        [expr {$blocked ? ", blocked to cells" : ""}]]
 }
 
 # Keep-outs
@@ -454,6 +562,71 @@ foreach {clock expected} {clk_core 7 clk_mw 1} {
 }
 puts "Scan: [dict size $chained] flops on [dict size $chain_length] chains, $synchronizers synchronizers with [dict size $first_stages] first stages"
 
+# Pocket sinks on the band tree
+# Where the band tree clocks the layout, a register or SRAM clock buffer in a
+# pocket hangs below the band root of the band that the pocket opens to, not
+# that of the band across the SRAM. The tree counts bands from the south.
+proc clock_band {iterm} {
+    set net [$iterm getNet]
+    for {set step 0} {$step < 40 && $net ne "NULL"} {incr step} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[regexp {^clock_clk_[a-z]+_band([0-9]+)_level[0-9]+_[0-9]+$} [$inst getName] -> band]} {
+            return $band
+        }
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[passes_through $inst]} {
+            set net [[lindex [signal_inputs $inst] 0] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+set band_tree 0
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_clk_[a-z]+_band[0-9]+_level} [$inst getName]]} {
+        set band_tree 1
+        break
+    }
+}
+if {$band_tree} {
+    set tree_bands {microwave_channel 0 spine 1 eband_channel 2}
+    set pocket_sinks 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isSequential] && [$inst findITerm CLK] ne "NULL"} {
+            set clock_pin [$inst findITerm CLK]
+        } elseif {[string match clock_sram_* [$inst getName]]} {
+            set clock_pin [$inst findITerm A]
+        } else {
+            continue
+        }
+        lassign [microns [$inst getBBox]] x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        dict for {name pocket} $pockets {
+            lassign [dict get $pocket box] pocket_x0 pocket_y0 pocket_x1 pocket_y1
+            if {$x < $pocket_x0 || $x > $pocket_x1 || $y < $pocket_y0 || $y > $pocket_y1
+                || ![dict exists $tree_bands [dict get $pocket opens]]} {
+                continue
+            }
+            incr pocket_sinks
+            set want [dict get $tree_bands [dict get $pocket opens]]
+            set found [clock_band $clock_pin]
+            if {$found ne $want} {
+                fail [format "%s in the pocket beside %s hangs below %s, expected the root of band %d (%s)" [$inst getName] $name \
+                    [expr {$found eq "" ? "no band root" : "the root of band $found"}] $want [dict get $pocket opens]]
+            }
+        }
+    }
+    puts "Pocket sinks: $pocket_sinks registers and SRAM clock buffers in pockets, checked against their band roots"
+}
+
 # Routing layers and grid
 # Signals stay on Metal1 to Metal5. TopMetal2 belongs to the chip top, and the
 # block's supply pins are its TopMetal1 straps.
@@ -604,6 +777,22 @@ if {![dict size $tile_cells]} {
     fail "no logic cells found, so the spare tiles cannot be counted"
 }
 
+# Where the spare step stored its own counts, the rule is held to them, and
+# the recount of the legalized layout is printed beside them.
+set recount $tile_cells
+set property [odb::dbStringProperty_find $block acm_spare_tile_cells]
+set counts_from "legalized recount"
+if {$property ne "NULL"} {
+    set tile_cells [dict create {*}[$property getValue]]
+    set counts_from "spare step's counts"
+    dict for {key count} $tile_cells {
+        set now [expr {[dict exists $recount $key] ? [dict get $recount $key] : 0}]
+        if {($count >= $tile_min_cells) != ($now >= $tile_min_cells)} {
+            puts "Spare tiles: tile $key held $count logic cells at the spare step and holds $now after legalization"
+        }
+    }
+}
+
 # Home tile of each group, where most of its cells lie
 set tile_groups [dict create]
 dict for {group members} $groups {
@@ -654,8 +843,8 @@ dict for {key found} $tile_groups {
         fail "spare gate group [join $found {, }] lies in tile $key, outside the die"
     }
 }
-puts [format "Spare tiles: %d tiles of %.0f um, %d with at least %d logic cells, %d gate groups, nearest to the threshold tile %s with %s" \
-    [expr {$columns * $rows}] $tile $full_tiles $tile_min_cells [dict size $groups] {*}$nearest]
+puts [format "Spare tiles: %d tiles of %.0f um, %d with at least %d logic cells (%s), %d gate groups, nearest to the threshold tile %s with %s" \
+    [expr {$columns * $rows}] $tile $full_tiles $tile_min_cells $counts_from [dict size $groups] {*}$nearest]
 
 set spares {}
 set gate_count 0
