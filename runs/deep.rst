@@ -171,3 +171,146 @@ patch applies with offsets alone and its twelve runs pass. The four-state
 run (``XSTATE_DESIGN=design_deep.json``) passes on the derivative's RTL and
 fails without reset, as revision A's does; ``make counter-wrap`` passes on
 both (532 segments past 2^24 in the derivative).
+
+Floorplan and trial (runs deep-trial-1 and deep-trial)
+-------------------------------------------------------
+
+The deep variant (``flow/deep.mk``) keeps revision A's scripts and settings
+and adds only its own: 340 height steps, the deep file list and define, its
+flow constraints at 8.333 ns (``flow/deep.sdc``, since the 1024x32 reads
+cannot meet 7.5 ns), pocket blockages, the band tree and the SRAM lead
+settings below. The floorplan came out as planned: die 2449.44 x 2284.80 um
+(5,596,481 um2, ratio 1.0721), core 2426.40 x 2256.66 um with 597 rows,
+macro bands of 385.56 um, channels of 151.20 um and a spine of 412.02 um.
+Each pocket is 685.49 x 165.79 um; N1's opens to the E-band channel and
+S1's to the microwave channel, N2's and S2's to the spine. The cells take
+57.96% of the core at the start (457,929 um2 of cells, 2,715,939 um2 of
+macros) and 61.32% after placement. The floorplan check passes on the
+placement and the tree, and rejects six broken cases (a pocket on the wrong
+side, its blockage removed, a street 6 um narrow, the egress pins below
+their stretch, a spare group moved a tile, and a pocket register moved onto
+a spine clock leaf). ``make deep-sources`` matches the committed sources
+(240 a net) and rejects a moved one.
+
+Trial 1 left every pocket open. The placer read N2's pocket as near the
+E-band channel, through the descriptor SRAM, while the wires run about 1 mm
+round the SRAM through a street or the strip. The E-band heads' logic
+filled the pocket and one eb1 bypass path crossed the row three times: the
+trial route without repair read -2.216 ns, with 114 failing endpoints. The
+variant now blocks the N2 and S2 pockets to cells (``ACM_POCKET_BLOCKAGES``,
+their rows kept), and trial 2 gave the figures below, with revision A's
+from the same scripts on release 1.5's databases. Both are read at 8.333 ns
+and the slow corner; revision A's flow closes at 7.5 ns, so it carries more
+margin at this period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - long-haul derivative
+     - revision A
+   * - nets crossing N2 and S2 at placement
+     - 241 and 236 (none through a pocket)
+     - 227 and 200
+   * - N2 streets west and east, strip, trial route
+     - 34.2%, 84.1% (worst gcell 91.3%), 24.1%
+     - 50.0%, 81.6% (95.7%), 31.1%
+   * - S2 streets west and east, strip, trial route
+     - 35.3%, 63.8% (91.3%), 14.5%
+     - 33.7%, 90.3% (91.3%), 17.7%
+   * - N2 and S2 east streets at global routing after the tree
+     - 85.0% and 64.3%
+     - 85.5% and 91.3% (worst 100%)
+   * - overflow, trial route and global routing
+     - 0 and 0
+     - 0 and 0
+   * - density: spine, E-band channel, N2 strip, N1 pocket
+     - 16.1%, 34.1%, 34.4%, 32.3%
+     - 12.7%, 29.4%, 49.6%, 27.5%
+   * - wire length, trial route and after the tree
+     - 3.508 and 3.805 m
+     - 3.384 and 3.692 m
+   * - setup at placement, ideal clocks
+     - -0.114 ns, the 256 buffer read endpoints before any lead (worst
+       other path +0.309 ns)
+     - +0.708 ns
+   * - setup at the trial route, no repair
+     - -0.903 ns, TNS -20.61 ns (12 endpoints;
+       ``u_mw1_head.capture_valid`` to ``u_merger``)
+     - -0.620 ns, TNS -5.35 ns (the same path family)
+   * - setup at the tree and at global routing after it
+     - +0.001 and +0.148 ns, TNS 0
+     - +0.519 and +0.176 ns
+   * - eight buffer reads: access time
+     - 7.80 to 7.85 ns
+     - 6.92 to 7.02 ns
+   * - eight buffer reads: slack at a 0.6 ns lead, ideal clocks
+     - +0.436 to +0.494 ns
+     - +1.06 to +1.38 ns
+   * - eight buffer reads with the tree, at the tree and global routing
+     - +0.394 to +0.673 and +0.409 to +0.712 ns
+     - +1.13 to +1.54 and +1.02 to +1.55 ns
+   * - E-band bypass after the tree (eb0 to head and merger, eb1 to head
+       and merger)
+     - +0.389, +0.622, +0.340, +0.394 ns
+     - +1.201, +1.184, +1.031, +1.167 ns
+   * - microwave room check at global routing
+     - +0.247 ns
+     - +0.176 ns
+
+The read paths pass at the planned lead, so ``B_CLK`` keeps the 0.6 to
+0.7 ns window and no larger lead was set. The worst paths by unit after the
+tree and global routing are ``u_merger`` +0.148, ``u_cfg_regs`` +0.207,
+``u_eb0_head`` +0.219 and ``u_quality_tracker`` +0.244 ns.
+
+Three shared scripts needed settings that default to revision A's
+behaviour. The spare step found the derivative's core reset reaching
+``u_egress`` through 2 gates and 6 repair buffers, past its search depth of
+6, so the variant sets 10 (``ACM_SPARE_RESET_DEPTH``). The spare tile counts
+are stored in the database at the spare step (``ACM_SPARE_TILE_RECORD``),
+because a 38 um tile at the east edge held 153 cells there and 145 to 149
+after legalization, across the 150-cell rule. A first fix that stopped
+buffers counting toward the reset depth moved three spare reset choices in
+revision A's global placement, which the stage hashes showed, so it was
+replaced by the setting. With the final scripts revision A's and the
+compact's floorplan to placement databases, and the compact's tree, equal
+release 1.5's.
+
+Clock tree at the tree stage
+----------------------------
+
+The derivative uses the band tree. Its first build read each SRAM's lead
+against the registers that launch into it, as the compact's does, and left
+three E-band buffers at 0.544 to 0.552 ns ahead of the register mean. The
+deep variant reads the lead against the register mean
+(``ACM_SRAM_LEAD_REFERENCE = mean``) within 0.63 to 0.735 ns of late-derated
+delay (``ACM_SRAM_LEAD_WINDOW``), and two trim buffers brought every pin
+into the window. The twelve mw0 synchronizers no longer stand in the spine
+here, so ``clk_mw`` is one band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (project clock report, slow corner, placement parasitics)
+     - long-haul derivative
+     - revision A
+     - compact
+   * - ``clk_core`` mean insertion and skew
+     - 1.960 and 0.537 ns
+     - 1.886 and 0.524 ns
+     - 1.784 and 0.449 ns
+   * - ``clk_mw`` mean insertion and skew
+     - 1.598 and 0.218 ns
+     - 1.502 and 0.295 ns
+     - 1.563 and 0.449 ns
+   * - SRAM lead, ``clk_core`` and ``clk_mw``
+     - 0.612 to 0.700 and 0.648 to 0.697 ns
+     - 0.572 to 0.748 and 0.678 to 0.729 ns
+     - 0.631 to 0.699 and 0.570 to 0.648 ns
+
+``clk_mw`` skew meets its aim of 0.25 ns; ``clk_core`` skew and both
+insertion delays miss their aims (1.6 and 0.30 ns, 1.0 ns), as revision A's
+do. The pocket sinks (374 registers and eb0's descriptor SRAM buffer in
+N1's pocket, 305 registers and mw1's descriptor SRAM buffers in S1's) all
+hang below their channel's band root. Clock-pin slew is 160 ps at the slow
+corner; the 150 ps limit is read at the typical corner in sign-off.
