@@ -1786,7 +1786,10 @@ face the E-band channel and those of S2 and S1 the microwave channel. The
 descriptor SRAM is 165.6 um shorter than its band and keeps revision A's
 place in it. In N1 and S1 it lies against the core edge, so the pocket
 between it and the channel joins the channel's band. In N2 and S2 it lies
-against the channel, so its pocket opens to the spine. Pins keep revision
+against the channel, so its pocket opens to the spine. Those two pockets
+are blocked to cells: the placer reads the channel's logic as near them,
+through the SRAM, while every wire runs round the SRAM, and in the first
+trial an eb1 bypass path crossed N2 three times for -2.2 ns. Pins keep revision
 A's edges and order, with stretches taken from the new band positions. The
 power grid keeps revision A's pitch, and sign-off's supply sources are
 written from the derivative's own straps. Port registers, spare gate groups
