@@ -63,6 +63,10 @@ export ACM_SRAM_LEAD_WINDOW = 0.63 0.735
 # Global routing
 export ACM_GRT_REMOVE_CHAINS = 1
 export ACM_GRT_PIN_ACCESS = 1
+# The first routed layout kept nine drivers over the fanout limit from the
+# setup repair here, which the closure rounds buffered blind, so the design
+# is repaired again on global-route parasitics (flow/post_grt.tcl).
+export ACM_GRT_REPAIR_DESIGN = 1
 
 # Fill
 export ACM_FILL_ROW_ENDS = 1

@@ -18,6 +18,23 @@ if {$::env(ACM_GRT_REMOVE_CHAINS)} {
     estimate_parasitics -global_routing
 }
 
+# Fanout after the setup repair
+# The flow's setup repair at this stage takes buffers out and can leave a
+# driver over the fanout limit of 8 (place18063 at 16 in the long-haul
+# derivative's first routed layout). The closure rounds then buffer it on
+# wire-load estimates, and their buf_1 drove 176 fF at 1.1 ns of slew. Where
+# the variant asks for it, the design is repaired here on global-route
+# parasitics instead.
+if {[info exists ::env(ACM_GRT_REPAIR_DESIGN)] && $::env(ACM_GRT_REPAIR_DESIGN)} {
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+    repair_design_helper
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    report_check_types -max_fanout -max_slew -max_capacitance -violators
+}
+
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3
 source [file join [file dirname [info script]] room_paths.tcl]

@@ -314,3 +314,47 @@ do. The pocket sinks (374 registers and eb0's descriptor SRAM buffer in
 N1's pocket, 305 registers and mw1's descriptor SRAM buffers in S1's) all
 hang below their channel's band root. Clock-pin slew is 160 ps at the slow
 corner; the 150 ps limit is read at the typical corner in sign-off.
+
+First routed layout and closure attempt (run deep-route-1)
+-----------------------------------------------------------
+
+The trial's placement and tree went on through global and detailed routing
+in 6 threads. The flow's own report read +0.25 ns at 8.333 ns with TNS 0,
+no antenna violation, and the project clock report on the routed database's
+extraction gave ``clk_core`` 1.856 ns mean insertion and 0.531 ns skew,
+``clk_mw`` 1.592 and 0.239 ns, and SRAM leads of 0.555 to 0.647 ns
+(``clk_core``) and 0.566 to 0.663 ns (``clk_mw``), below the window for
+some pins once the wires are extracted.
+
+The first closure round read sign-off's extraction at -0.367 ns (the
+egress, ``u_egress.m_axis_tdata[56]``) and found nine drivers over the
+fanout limit of 8::
+
+    place18063/X                              8     16     -8 (VIOLATED)
+    place18663/X                              8     15     -7 (VIOLATED)
+
+The round buffered them first, with no parasitics estimated for the new
+nets (``EST-0027 no estimated parasitics. Using wire load models``), and
+read +0.063 ns after its three passes. Sign-off's extraction of its routed
+result then read -0.884 ns on the flow's bound of 7.5 ns from ``test_mode``
+to the reset pins, through two of the new buffers::
+
+    fanout22812/X (sg13g2_buf_1)   8  0.176  1.104  0.882   5.056 ^
+    fanout22811/X (sg13g2_buf_1)   8  0.134  0.850  0.932   6.013 ^
+    ...
+    -0.884   slack (VIOLATED)
+
+and the second round stopped on the same net, whose stored global route
+reached one of its eight pins::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'fanout22812/X' and net 'net22812' ... found route to 1 pins, expected 8
+
+The fanout violations came from the setup repair at global routing, which
+takes buffers out (none were rebuffer chains: ``Timing repair: 0 buffers
+in rebuffer chains``); the tree stage's own repair had fixed 62. The deep
+variant now repairs the design once more at the end of global routing, on
+global-route parasitics (``ACM_GRT_REPAIR_DESIGN``, read only by
+``flow/post_grt.tcl`` and off for revision A and the compact), so the
+closure rounds start without fanout violations. The layout was rebuilt
+from the tree's database.
