@@ -22,6 +22,12 @@ microwave channel. The port registers stand at their pins: the E-band ones
 on the west edge, the egress and configuration registers in the east
 column, the microwave ones in the south-east corner.
 
+**`cliffrose_acm_deep`, the long-haul derivative of release 1.6, is not
+signed off yet.** Its RTL, bench, floorplan, trial and tree are done and its
+closure is in progress (run record deep); release 1.6 has not been made.
+Every other level keeps release 1.5's verdict below, and `make hashes`
+shows their databases unchanged.
+
 **Status.** Release 1.5 signs the compact derivative off at 133.3 MHz as
 well (`cliffrose_acm_compact_133`), on the same closing database as its
 120 MHz grade, after its clock trees were rebuilt band by band between the
@@ -38,9 +44,30 @@ passing check_views, and a second clean build of the derivative gave the
 same databases. Revisions A, B and A1 rebuild release 1.4's databases (`make hashes`; revision A's
 global-route database varies between builds and is listed so, with its
 cause), and `make base-xor` found revision A's base layers equal to
-release 1.4's GDS. `signoff/pending` is empty.
+release 1.4's GDS. `signoff/pending` is empty. The long-haul derivative has not been through
+`make signoff` or its own sign-off yet, so it has no row there; its open
+work is listed first.
+
+- `cliffrose_acm_deep`: the closure rounds, sign-off, the four-state run and
+  scan shift on its routed netlist, its views and integration notes, and
+  release 1.6 are still to be done. The first routed layout's SRAM leads
+  read 0.555 to 0.647 ns on extracted wires, below the 0.6 ns end of the
+  window for some pins, against 0.612 to 0.700 ns at the tree stage; its
+  `clk_core` skew (0.53 ns) and both insertion delays miss the aims as
+  revision A's do.
+- The compact derivative's `clk_mw` fix (a band-tree setting that builds a
+  clock as one band, `ACM_BAND_TREE_JOINED_CLOCKS`) is in the script, off by
+  default; whether the compact takes it is not decided, so the compact
+  keeps release 1.5's tree and databases.
+
 The RTL of revision A is frozen at commit 674aa6e (plan section RTL
-freeze); revision A1's RTL is that RTL with `eco/a1/rtl.patch`.
+freeze); revision A1's RTL is that RTL with `eco/a1/rtl.patch`. Release 1.6
+changed the RTL's text for the long-haul derivative: the top takes the
+buffer pairs and descriptor entries as parameters, which the define
+`ACM_DEEP` sets, and every width follows from them. Without the define,
+`make freeze-equivalence` proves the RTL equivalent to 674aa6e's, and
+revision A's and A1's synthesized databases equal release 1.5's bit for bit
+(run record deep).
 
 ## Releases
 
@@ -210,6 +237,31 @@ The planned size of about 31,000 cells was an estimate. With every unit of
 the plan at full size, synthesis gives 27,608 cells at `HEAD_DEPTH` 12, the
 largest value allowed. Nothing was added to reach the estimate.
 
+## Targets and results, long-haul derivative
+
+The long-haul derivative doubles both memories of each stream (a pair of
+1024x32 SRAMs for the deskew buffer and a 512x32 SRAM for the descriptors)
+in revision A's die width with taller macro rows, at 120 MHz only (*cliffrose-acm
+plan*, section *Long-haul derivative*). It is chosen by the define
+`ACM_DEEP` (`design_deep.json`), built as flow variant `deep` with
+`flow/deep.mk`, and signed off by `signoff/cliffrose_acm_deep.toml`. The
+figures below are from the working runs named; the closing figures will
+come from its sign-off.
+
+| target | specification | long-haul derivative | revision A |
+|---|---|---|---|
+| outline | at most 5,600,000 um2, width over height 1.066 to 1.078 | 2449.44 x 2284.80 um (5,596,481 um2, 1.0721), 597 rows | 2449.44 x 1632.96 um, 425 rows |
+| starting utilization | reported | 57.96% (61.32% placed) | 52.40% |
+| deskew capacity (bench `deskew`) | at least 1024 pairs and 524 one-pair segments | 1024 and 524 | 512 and 268 |
+| sustained throughput, E-band latency | >= 99.9%, <= 8 cycles | 100%, 6 cycles | 100%, 6 cycles |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 100%, 99.5%; 29 of 30 (28 without the extra bench), 20 of 20 | 100%, 99.5%; 28 (27) of 30, 20 of 20 |
+| cells after synthesis | reported | 28,111 (475,027 um2) | 27,693 (469,939 um2) |
+| eight buffer reads at global routing after the tree | slack >= 0 | +0.409 to +0.712 ns | +1.02 to +1.55 ns |
+| setup at global routing after the tree, 8.333 ns | WNS >= 0 | +0.148 ns (run deep-trial) | +0.176 ns |
+| clock insertion and skew at the tree stage | aims 1.6 and 0.30 ns, 1.0 and 0.25 ns | `clk_core` 1.960, 0.537 ns; `clk_mw` 1.598, 0.218 ns | 1.886, 0.524; 1.502, 0.295 |
+| SRAM clock lead at the tree stage | 0.6 to 0.7 ns | 0.612 to 0.700 ns (`clk_core`), 0.648 to 0.697 ns (`clk_mw`) | 0.572 to 0.748, 0.678 to 0.729 |
+| everything sign-off checks | SIGNOFF PASS | not yet run | pass |
+
 ## Using the repository
 
 Tools the project needs: the `signoff` command (the project's sign-off),
@@ -241,17 +293,30 @@ checks of `signoff/cliffrose_acm_compact_133.toml`; that grade's bench is
 revision A's at 7.5 ns), its floorplan check with the variant's
 streets and stretches (rejecting a street under its setting and egress pins
 outside their stretch) and the comparison of its committed supply sources
-with its grid (`make compact-sources`, rejecting a moved source).
+with its grid (`make compact-sources`, rejecting a moved source). The
+long-haul derivative's placement runs beside them too, followed by its
+lock, design and bench, `signoff run --early` on its placement, its
+floorplan check (outline, bands, pockets and their tree roots, streets, pin
+stretches, spares, with six broken cases) and its supply sources. CI also
+runs `make freeze-equivalence` (revision A's RTL against the freeze
+commit's, formally, with a broken case) and `make stage-inputs-case`: every
+flow stage is redone when a script or setting it reads changes in content
+(`scripts/stage_inputs.py`), and the case shows a changed tree script
+removing the tree stage's results and those after it.
 
-`make signoff` rebuilds every revision and the compact derivative from a
-clean checkout and signs off each. The derivative (`make compact-build`:
+`make signoff` rebuilds every revision and both derivatives from a
+clean checkout and signs off each. The long-haul derivative (`make
+deep-build`: variant `deep` to GDS, then three closure rounds into
+`deep_closure`) builds beside revision A and the compact, and is signed off
+beside the compact's two grades. The derivative (`make compact-build`:
 flow variant `compact` to GDS with `flow/compact.mk` and its band tree
 `flow/band_tree.tcl`, then three closure rounds into variant
 `compact_closure`) builds beside revision A, since it needs no database of
 revision A, and `make compact-project-checks` and its sign-off at both
 grades follow once revision A's sign-offs are done. Before that, `make
-hashes` compares every result file of revisions A, B and A1 with release
-1.4's (`runs/hashes-1.4.txt`, GDS and SPEF aside) and fails make on a
+hashes` compares every result file of revisions A, B and A1 and of the
+compact derivative with release 1.5's (`runs/hashes-1.5.txt`, GDS and SPEF
+aside, netlists with their source attributes blanked) and fails make on a
 difference. Revision A: its flow to GDS (variant `base`, with the port registers held
 at their pins in placement by `flow/port_registers.tcl`, the spare cells and
 version pairs placed by `flow/spare_cells.tcl` after global placement, and
@@ -359,10 +424,6 @@ Weaknesses and what was not done:
   counted cells across a tile border. The tile nearest 150 holds 145 cells
   in revision A and 155 in the derivative, so a later layout with a tile
   within a few cells of 150 could fail the check falsely.
-- `flow/band_tree.tcl` repeats about 100 lines of `flow/clock_tree.tcl`
-  (the free-spot, clustering, placing and egress-leaf procedures and the
-  gate cloning), because moving them into a shared file would change the
-  script that revision A's released tree step reads.
 - Revision A's global-route database still differs from build to build in
   its stored pin access table. The derivative's stage ends with a full pin
   access pass that fixes it, which revision A's released stage does not
