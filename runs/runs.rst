@@ -549,3 +549,33 @@ mm2 without fill. A dash means the stage was not reached.
      - -
      - 0.68
      - `compact-133 <compact-133.rst>`_
+   * - deep-trial-1
+     - 4c19d94 (working tree)
+     - long-haul derivative, placement and trial global route without repair, every pocket open
+     - -2.216 (trial route; eb1 bypass across N2's filled pocket)
+     - 114 endpoints failing
+     - not judged before the tree
+     - 0
+     - -
+     - 0.46
+     - `deep <deep.rst>`_
+   * - deep-trial
+     - 4c19d94
+     - long-haul derivative, N2 and S2 pockets blocked: placement, trial route, band tree, global routing
+     - -0.903 (trial route, no repair); +0.148 at global routing after the tree
+     - 0 after the tree
+     - not read
+     - 0
+     - -
+     - 0.46
+     - `deep <deep.rst>`_
+   * - deep-route-1
+     - 4c19d94
+     - long-haul derivative routed; first closure round, second stopped (RSZ-0074)
+     - -0.367 (sign-off's extraction of the routed layout); -0.884 after the first round (flow's test_mode bound)
+     - -
+     - +0.030 (slow), -0.052 (fast) before the round
+     - 0
+     - -
+     - 0.46
+     - `deep <deep.rst>`_
