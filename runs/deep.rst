@@ -358,3 +358,99 @@ global-route parasitics (``ACM_GRT_REPAIR_DESIGN``, read only by
 ``flow/post_grt.tcl`` and off for revision A and the compact), so the
 closure rounds start without fanout violations. The layout was rebuilt
 from the tree's database.
+
+The compact's ``clk_mw`` and its room check (runs mw-trace and mw-joined)
+--------------------------------------------------------------------------
+
+The compact's tree stage was rebuilt at 4 threads from release 1.5's
+placement, which is release 1.4's (no placement script changed between
+them), with release 1.5's band tree (tree 1debcaf1 and global route
+1d66c9f9, both release 1.5's) and with release 1.4's tree script (tree
+93e80487, release 1.4's hash). The band tree does not cost the room check
+its clock: it gives the path more clock margin than release 1.4's tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow corner
+     - band tree: launch, mw0 even ``A_CLK``, room check
+     - release 1.4's tree: launch, ``A_CLK``, room check
+   * - tree stage, placement estimate
+     - 1.252, 0.927, +0.762 ns
+     - 1.379, 0.792, +0.507 ns
+   * - global routing, after its repair
+     - 1.272, 0.938, +0.332 ns
+     - 1.443, 0.815, +0.485 ns
+
+The loss is in the data path, in the repair at global routing. Before that
+repair the path read -0.126 ns on the band tree and -0.416 ns on release
+1.4's. The repair lifts a path only to its 0.2 ns margin, so on release
+1.4's tree it went further and split net ``_26563_``, mw0's header-accept
+term, which drives both copies of the header clock gate and the gate into
+``A_MEN``. On the band tree it stopped at +0.332 ns with the full load::
+
+    band tree:  4  0.100  0.661  0.585  8.827 ^ _26563_/Y (sg13g2_a21oi_2) ... slack 0.332
+    1.4 tree:   2  0.026  0.157  0.139  8.594 v _26563_/Y (sg13g2_a21oi_2) ... slack 0.485
+
+Release 1.5's +0.407 ns at 120 MHz is a second leg of the same compare,
+from ``u_mw0_ingress.segment_len[1]``, where the first closure round put a
+0.63 ns hold cell (``hold22744``) to hold ``A_DIN[17]`` of mw0's descriptor
+SRAM, which leads that register by only 0.226 ns at the fast corner. That
+hold is as tight on both trees. So the twelve early synchronizer registers
+did not protect the room check, and bringing them to the mean costs it
+nothing that the repair kept.
+
+The band tree now takes ``ACM_BAND_TREE_JOINED_CLOCKS``, empty by default:
+a listed clock is built as one band, the one with the most level-2 sinks,
+whose root the pin buffer drives, with no top buffer, and sinks across a
+row are reached through a street by the level-3 net that clusters them. For
+``clk_mw`` that is 6 stages to a register and 3 to an SRAM, release 1.4's
+depth. With the default the compact's tree is release 1.5's (1debcaf1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_mw``, project clock report
+     - release 1.5's band tree
+     - release 1.4's tree
+     - one band (``clk_mw`` joined)
+   * - tree stage: mean insertion, skew
+     - 1.563, 0.449 ns
+     - 1.412, 0.278 ns
+     - 1.436, 0.291 ns
+   * - tree stage: spine registers against the mean
+     - -0.310 ns
+     - -0.036 ns
+     - -0.021 ns
+   * - global routing: mean insertion, skew, SRAM leads
+     - 1.606, 0.492, 0.615 to 0.690 ns
+     - 1.463, 0.281, 0.648 to 0.715 ns
+     - 1.489, 0.318, 0.625 to 0.706 ns
+   * - global routing: room check
+     - +0.332 ns
+     - +0.485 ns
+     - +0.380 ns
+   * - closing database (flow extraction): mean, skew, SRAM leads
+     - 1.535, 0.511, 0.560 to 0.631 ns (release 1.5)
+     - -
+     - 1.431, 0.324, 0.563 to 0.653 ns
+
+The compact with ``clk_mw`` joined was built through routing and its three
+closure rounds at 4 threads in a scratch clone (run mw-joined). The first
+round's extraction check stopped on ``spare_g11_lo_0``, a spare tie net
+whose 7.6 um Metal2 segment at x = 1378.08 um OpenRCX dropped, leaving one
+spare NOR as an island, although the detailed route has no violation and
+LVS passes. The rounds were run past that one net by hand (-0.270 to
++0.064 ns), which the flow does not do. Sign-off then failed both grades
+on the same net's parasitics and on the excepted-endpoint record (6838
+against 6862), with +0.435 ns at 120 MHz (release 1.5 +0.407), +0.064 ns at
+133.3 MHz (+0.093), hold +0.037 ns, 37.90 mW and 0.218% IR drop. So the
+compact keeps release 1.5's tree: ``flow/compact.mk`` does not set the
+option and its hashes stay release 1.5's. Its 133.3 MHz margin also fell by
+0.029 ns, where the router took the ``clk_core`` trunk's 585 um run on
+Metal2 instead of Metal4.
+
+The tree scripts now share their clustering, placing and driver procedures
+(``flow/tree_common.tcl``). Rebuilt from release 1.5's placements, revision
+A's tree database (3b8564b9) and the compact's (1debcaf1) equal release
+1.5's.
