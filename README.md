@@ -55,10 +55,14 @@ work is listed first.
   window for some pins, against 0.612 to 0.700 ns at the tree stage; its
   `clk_core` skew (0.53 ns) and both insertion delays miss the aims as
   revision A's do.
-- The compact derivative's `clk_mw` fix (a band-tree setting that builds a
-  clock as one band, `ACM_BAND_TREE_JOINED_CLOCKS`) is in the script, off by
-  default; whether the compact takes it is not decided, so the compact
-  keeps release 1.5's tree and databases.
+- The compact derivative keeps release 1.5's tree. A band-tree setting that
+  builds `clk_mw` as one band (`ACM_BAND_TREE_JOINED_CLOCKS`, off by
+  default) took its closing `clk_mw` from 1.535 ns mean and 0.511 ns skew
+  to 1.431 and 0.324 ns, but that build failed sign-off at both grades:
+  extraction dropped a 7.6 um segment of one spare tie net
+  (`spare_g11_lo_0`), which the detailed route and LVS show connected, and
+  its 133.3 MHz margin fell from +0.093 to +0.064 ns (run record deep). No
+  flow step guards against such an extraction island.
 
 The RTL of revision A is frozen at commit 674aa6e (plan section RTL
 freeze); revision A1's RTL is that RTL with `eco/a1/rtl.patch`. Release 1.6
@@ -416,9 +420,12 @@ Weaknesses and what was not done:
 - The derivative's `clk_mw` band root reaches two SRAM buffers 890 to
   930 um away with 0.133 to 0.134 ns of wire delay, just over the 0.13 ns
   that no upper net of revision A exceeds.
-- The derivative's 120 MHz setup fell from +0.615 to +0.407 ns, on the
-  microwave room check (mw0's segment length into its even buffer's
-  `A_MEN`); why the new tree costs that path 0.21 ns was not traced.
+- The compact derivative's 120 MHz setup fell from +0.615 to +0.407 ns.
+  The trace (run record deep) found the clock not at fault: the repair at
+  global routing stops at its margin and, on the band tree, left mw0's
+  header-accept net unsplit, and the worst leg carries a 0.63 ns hold cell
+  that holds the descriptor SRAM's data input, which leads its register by
+  only 0.226 ns at the fast corner.
 - The floorplan check's spare tile count is a recount by cell name on the
   checked database, so legalization and the tree step can move a few
   counted cells across a tile border. The tile nearest 150 holds 145 cells
