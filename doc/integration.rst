@@ -435,3 +435,44 @@ mean, and ``clk_mw`` reaches its 402 registers at 1.197 to 1.707 ns (mean
 within 138 um of their pins. The trees are built band by band between the
 macro rows, and the only tree nets that cross a row run up the streets at
 x = 1436 to 1450 um (``make compact-clock-branches``).
+
+Long-haul derivative
+--------------------
+
+The long-haul derivative (level ``cliffrose_acm_deep``) is for a chip top
+that pairs the E-band link with a much longer microwave hop. Its deskew
+buffers and descriptor memories are twice as deep, and ``ID`` reads
+0x41434D81. Ports, registers, clocks, modes, port budgets and layers are
+revision A's at 120 MHz, and it has no 133.3 MHz grade, because its buffer
+reads take 7.41 to 7.55 ns at the slow corner. It is not signed off yet
+(see the README), so the figures below are from its working runs and its
+hand-off views have not been built.
+
+Its die keeps revision A's width and is taller: 2449.44 x 2284.80 um
+(5,596,481 um2), with the core of 2426.40 x 2256.66 um at (11.52, 11.34).
+Its pins sit on revision A's edges in revision A's order
+(``flow/cliffrose_acm.pins``), each interface on the stretch of its band in
+the taller die. The supply feed is judged as for revision A, on every other
+TopMetal1 strap every 151.2 um, 240 points a net
+(``signoff/cliffrose_acm_deep.sources.toml``, written by ``make
+deep-sources``).
+
+A stream at full rate can run ahead of the slowest stream of its row by
+these times before its segments are dropped (*Interface of cliffrose-acm*,
+section *Long-haul derivative*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - segments
+     - E-band stream
+     - microwave stream
+     - revision A
+   * - one-pair segments, which fill the 512 + 12 descriptors
+     - 8.7 us
+     - 10.5 us
+     - 4.5 and 5.4 us
+   * - long segments, which fill the 1024 pairs
+     - 17.1 us
+     - 20.5 us
+     - 8.5 and 10.2 us
