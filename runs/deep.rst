@@ -454,3 +454,78 @@ The tree scripts now share their clustering, placing and driver procedures
 (``flow/tree_common.tcl``). Rebuilt from release 1.5's placements, revision
 A's tree database (3b8564b9) and the compact's (1debcaf1) equal release
 1.5's.
+
+Second routed layout and closure (run deep-route-2)
+----------------------------------------------------
+
+With the fanout repaired at global routing (no driver was over the limit
+when the first closure round started), the layout was routed again from the
+tree's database in 6 threads and went through the three closure rounds.
+Each round's first line reads sign-off's extraction of the layout before
+it, with the flow's constraints (which also bound ``test_mode`` and
+``scan_en`` to the reset pins by 7.5 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - sign-off's extraction before it, slow corner setup and hold
+     - the round's own reading after repair
+     - cells changed
+   * - 1
+     - -0.472 ns, +0.061 ns (fast corner hold -0.038 ns)
+     - +0.135 ns
+     - 71
+   * - 2 (any footprint)
+     - -1.041 ns, +0.139 ns (``u_merger.at_expected[2]``)
+     - +0.059 ns
+     - 5
+   * - 3 (sizing and swaps)
+     - +0.059 ns, +0.142 ns (fast corner +0.051 ns)
+     - +0.059 ns
+     - 0
+
+The first round buffered on wire-load estimates again: its +0.135 ns became
+-1.041 ns on the merger loop once routed, with a buf_1 (``fanout22815``)
+driving 0.26 pF on the core reset's distribution, and the second round's
+resizing with any footprint recovered it. A closure-round setting that
+estimates the nets a round changes from their incremental global route
+(read over sign-off's extraction) was tried on the same start in a scratch
+build (run eco-grt): its first round read -0.283, -0.250 and +0.135 ns over
+its three passes, where the released round read +0.135 ns at once. It was
+not finished in this session and is not in the flow.
+
+On the closing database (``make deep-project-checks``) scan shift passes
+through all eight chains (5,594 flops), the four-state run of the routed
+netlist leaves no control output unknown (556 beats, 10 responses), and the
+floorplan check passes. The project clock report at the slow corner on the
+flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - long-haul derivative
+     - aim
+   * - ``clk_core`` mean insertion, skew
+     - 1.860, 0.586 ns
+     - 1.6, 0.30 ns
+   * - ``clk_mw`` mean insertion, skew
+     - 1.593, 0.245 ns
+     - 1.0, 0.25 ns
+   * - SRAM lead, ``clk_core`` and ``clk_mw``
+     - 0.544 to 0.644 and 0.564 to 0.663 ns
+     - 0.6 to 0.7 ns
+   * - clock-pin slew, slow corner
+     - 174.5 ps (``clk_core``), 165.8 ps (``clk_mw``)
+     - 150 ps at the typical corner
+   * - port registers from their pins, farthest
+     - 104, 99, 143 and 145 um (E-band, microwave, egress, configuration)
+     - 150 um
+   * - utilization, start and end
+     - 57.96% and 62.17%
+     - reported
+
+The SRAM leads fell below the window on extracted wires for some pins,
+where the tree stage had them at 0.612 to 0.700 ns on placement estimates;
+the tree step reads its leads on placement parasitics.
