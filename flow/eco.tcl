@@ -48,6 +48,19 @@ foreach inst [$block getInsts] {
 # set after the tree.
 global_route -start_incremental
 
+# Nets the repair changes, on global-route estimates
+# Without estimates the repairer reads a net it adds by wire-load models, as
+# almost free. On the long-haul derivative's long nets a round that read
+# +0.135 ns gave -1.041 ns in sign-off's extraction, through a buf_1 it put
+# on 0.26 pF; with the estimates the same start held +0.122 ns. Where the
+# variant asks for it, every net is first estimated from the global route
+# and the extraction read again over them, so that a net the repair changes
+# is estimated from its incremental global route.
+if {[info exists ::env(ACM_ECO_GRT_ESTIMATES)] && $::env(ACM_ECO_GRT_ESTIMATES)} {
+    estimate_parasitics -global_routing
+    read_extraction
+}
+
 # The platform holds every resize to the cell's own footprint, so a nand2_1
 # that drives a long wire can only be buffered. Unchanged cells are locked
 # around legalization here, so in the second round resized cells may grow:
