@@ -529,3 +529,24 @@ flow's extraction:
 The SRAM leads fell below the window on extracted wires for some pins,
 where the tree stage had them at 0.612 to 0.700 ns on placement estimates;
 the tree step reads its leads on placement parasitics.
+
+Sign-off of run deep-route-2
+----------------------------
+
+``signoff run signoff/cliffrose_acm_deep.toml --record`` on the closing
+database of run deep-route-2 ended::
+
+    PASS  slack        39 of 39 items passed, 216 s
+    PASS  drc          3 of 3 items passed, 1670 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS cliffrose_acm_deep: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.096 ns and hold +0.042 ns over every corner and mode, 42.22 mW
+at the typical corner on the sustained workload (no goal), 0.19% static IR
+drop (2.34 mV worst), 3.055 m of wire, 688,010 um2 of cells, and the bench
+goals 1024 pairs and 524 segments. Its 19 figures are in runs/signoff.csv.
+This is a working run in /work/main's build, not ``make signoff`` from a
+clean checkout. It was built before the closure rounds took global-route
+estimates (``ACM_ECO_GRT_ESTIMATES``), which the deep variant now sets, so
+a clean build runs its rounds differently from this one; release 1.6 needs
+that clean build and its own sign-off.

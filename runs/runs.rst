@@ -579,3 +579,23 @@ mm2 without fill. A dash means the stage was not reached.
      - -
      - 0.46
      - `deep <deep.rst>`_
+   * - deep-route-2
+     - ca95c30
+     - long-haul derivative: fanout repaired at global routing, routed, three closure rounds; signoff run --record SIGNOFF PASS (29 passed)
+     - +0.096
+     - 0
+     - +0.042
+     - 0
+     - 0 (every deck)
+     - 0.69
+     - `deep <deep.rst>`_
+   * - eco-grt
+     - scratch copy
+     - long-haul derivative: closure rounds with global-route estimates from deep-route-2's routed layout; second round's start read +0.122 ns on sign-off's extraction (-1.041 without); not finished
+     - +0.122 (before round 2)
+     - -
+     - +0.142 (slow)
+     - 0
+     - -
+     - 0.69
+     - `deep <deep.rst>`_

@@ -101,6 +101,25 @@ cliffrose_acm_compact_133,setup_slack_ns,0.093476
 cliffrose_acm_compact_133,synth_cells,27693
 cliffrose_acm_compact_133,timed_endpoints,30319
 cliffrose_acm_compact_133,wire_length_um,2.97176e+06
+cliffrose_acm_deep,bench_buffer_pairs,1024
+cliffrose_acm_deep,bench_descriptor_segments,524
+cliffrose_acm_deep,bench_eb_latency_cycles,6
+cliffrose_acm_deep,bench_fade_mw_rate_pct,100.28
+cliffrose_acm_deep,bench_throughput_pct,100
+cliffrose_acm_deep,cell_area_um2,688006
+cliffrose_acm_deep,core_area_um2,5.47556e+06
+cliffrose_acm_deep,die_area_um2,5.59648e+06
+cliffrose_acm_deep,die_aspect_ratio,1.07206
+cliffrose_acm_deep,excepted_endpoints,6990
+cliffrose_acm_deep,exceptions,16
+cliffrose_acm_deep,hold_slack_ns,0.042109
+cliffrose_acm_deep,max_delays_ns,47.5
+cliffrose_acm_deep,period_ns,8.333
+cliffrose_acm_deep,power_mw,42.221
+cliffrose_acm_deep,setup_slack_ns,0.096211
+cliffrose_acm_deep,synth_cells,28111
+cliffrose_acm_deep,timed_endpoints,30931
+cliffrose_acm_deep,wire_length_um,3.0554e+06
 cliffrose_acm_revb,bench_eb_latency_cycles,6
 cliffrose_acm_revb,bench_fade_mw_rate_pct,100.28
 cliffrose_acm_revb,bench_throughput_pct,100

@@ -23,10 +23,12 @@ on the west edge, the egress and configuration registers in the east
 column, the microwave ones in the south-east corner.
 
 **`cliffrose_acm_deep`, the long-haul derivative of release 1.6, is not
-signed off yet.** Its RTL, bench, floorplan, trial and tree are done and its
-closure is in progress (run record deep); release 1.6 has not been made.
-Every other level keeps release 1.5's verdict below, and `make hashes`
-shows their databases unchanged.
+released yet.** One working build of it gave SIGNOFF PASS (run
+deep-route-2: setup +0.096 ns, hold +0.042 ns, 42.22 mW, 0.19% IR drop),
+but it has not been through `make signoff` from a clean checkout, its views
+are not built, and release 1.6 has not been made (run record deep). Every
+other level keeps release 1.5's verdict below, and `make hashes` compares
+their databases with release 1.5's.
 
 **Status.** Release 1.5 signs the compact derivative off at 133.3 MHz as
 well (`cliffrose_acm_compact_133`), on the same closing database as its
@@ -48,13 +50,17 @@ release 1.4's GDS. `signoff/pending` is empty. The long-haul derivative has not 
 `make signoff` or its own sign-off yet, so it has no row there; its open
 work is listed first.
 
-- `cliffrose_acm_deep`: the closure rounds, sign-off, the four-state run and
-  scan shift on its routed netlist, its views and integration notes, and
-  release 1.6 are still to be done. The first routed layout's SRAM leads
-  read 0.555 to 0.647 ns on extracted wires, below the 0.6 ns end of the
-  window for some pins, against 0.612 to 0.700 ns at the tree stage; its
-  `clk_core` skew (0.53 ns) and both insertion delays miss the aims as
-  revision A's do.
+- `cliffrose_acm_deep`: signed off on one working build only. `make
+  signoff` from a clean checkout (with the closure rounds' global-route
+  estimates, which that build did not have), its views, its clock
+  latency in the integration notes and release 1.6 are still to be done.
+  Its SRAM leads read 0.544 to 0.664 ns on extracted wires, below the 0.6 ns
+  end of the window on some pins, against 0.612 to 0.700 ns at the tree
+  stage, because the tree step reads leads on placement parasitics; its
+  `clk_core` skew (0.586 ns) and both insertion delays miss the aims, as
+  revision A's do. Clock-pin slew reads 174.5 ps at the slow corner on the
+  flow's extraction (sign-off's typical-corner check passes). The
+  `clk_mw` aim of 0.25 ns is met (0.245 ns).
 - The compact derivative keeps release 1.5's tree. A band-tree setting that
   builds `clk_mw` as one band (`ACM_BAND_TREE_JOINED_CLOCKS`, off by
   default) took its closing `clk_mw` from 1.535 ns mean and 0.511 ns skew
@@ -249,8 +255,8 @@ in revision A's die width with taller macro rows, at 120 MHz only (*cliffrose-ac
 plan*, section *Long-haul derivative*). It is chosen by the define
 `ACM_DEEP` (`design_deep.json`), built as flow variant `deep` with
 `flow/deep.mk`, and signed off by `signoff/cliffrose_acm_deep.toml`. The
-figures below are from the working runs named; the closing figures will
-come from its sign-off.
+figures below are from the working runs named; the closing figures are
+from run deep-route-2's sign-off, a working build, not yet a clean one.
 
 | target | specification | long-haul derivative | revision A |
 |---|---|---|---|
@@ -264,7 +270,22 @@ come from its sign-off.
 | setup at global routing after the tree, 8.333 ns | WNS >= 0 | +0.148 ns (run deep-trial) | +0.176 ns |
 | clock insertion and skew at the tree stage | aims 1.6 and 0.30 ns, 1.0 and 0.25 ns | `clk_core` 1.960, 0.537 ns; `clk_mw` 1.598, 0.218 ns | 1.886, 0.524; 1.502, 0.295 |
 | SRAM clock lead at the tree stage | 0.6 to 0.7 ns | 0.612 to 0.700 ns (`clk_core`), 0.648 to 0.697 ns (`clk_mw`) | 0.572 to 0.748, 0.678 to 0.729 |
-| everything sign-off checks | SIGNOFF PASS | not yet run | pass |
+| setup, slow corner with OCV, both modes | WNS >= 0 | +0.096 ns, TNS 0 (run deep-route-2) | +0.693 ns |
+| hold, every corner and mode | >= 0 | +0.042 ns | +0.052 ns |
+| power, sustained workload, typical corner | reported, no goal | 42.22 mW | 38.82 mW |
+| static IR drop | 3% per rail | 0.19% (2.34 mV) | 0.222% |
+| clock insertion and skew, closing database (project clock report) | aims as revision A | `clk_core` 1.860, 0.586 ns; `clk_mw` 1.593, 0.245 ns | 1.843, 0.551; 1.445, 0.326 |
+| SRAM clock lead, closing database | 0.6 to 0.7 ns | 0.544 to 0.644 ns (`clk_core`), 0.564 to 0.663 ns (`clk_mw`); aim missed on some pins | 0.599 to 0.750, 0.608 to 0.698 |
+| port registers at their pins | within 150 um | farthest 104, 99, 143 and 145 um | 153 um (one register) |
+| wire length, cells | reported | 3.055 m, 688,010 um2 of cells | 2.954 m |
+| scan shift, four-state run of the routed netlist, floorplan check | pass | pass | pass |
+| everything sign-off checks | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run deep-route-2) | pass |
+
+![routed layout of the long-haul derivative](doc/layout_deep_6_final.png)
+
+Closing layout of run deep-route-2 (`make picture` of variant
+`deep_closure`): the same bands as revision A with 102-row macro rows, the
+N2 and S2 pockets beside the spine left empty.
 
 ## Using the repository
 
