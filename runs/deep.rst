@@ -550,3 +550,18 @@ clean checkout. It was built before the closure rounds took global-route
 estimates (``ACM_ECO_GRT_ESTIMATES``), which the deep variant now sets, so
 a clean build runs its rounds differently from this one; release 1.6 needs
 that clean build and its own sign-off.
+
+The microwave room paths on sign-off's extraction of the same layout
+(``make deep-room-paths``) keep +0.857 ns at worst (mw0's pop count into
+its even buffer's ``A_MEN``; mw0 freed +1.639, mw1 freed +1.132, mw1 pop
++1.156 ns).
+
+Not done in this run
+--------------------
+
+``make signoff`` from a clean checkout with the derivative, its memory peak,
+``make views`` with the derivative's views and check_views, the clock
+branch report of the derivative, the ``--release`` run and release 1.6.
+The scratch build with the closure rounds' global-route estimates (run
+eco-grt) was stopped after its second round began, so its closing figures
+are unknown.
