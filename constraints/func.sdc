@@ -92,13 +92,14 @@ set_output_delay {*}[at_mean_arrival clk_mw] -max 4.0 [get_ports {scan_out[7]}]
 set_output_delay {*}[at_mean_arrival clk_mw] -min 0.0 [get_ports {scan_out[7]}]
 
 # Resets
-# rst_core_n and rst_mw_n are asserted asynchronously and reach only reset
-# synchronizers (all flops in test_mode). Each counts from its own clock.
+# rst_core_n and rst_mw_n reach only their reset synchronizers (all flops in
+# test_mode). rst_core_n is asserted asynchronously, and rst_mw_n is sampled
+# by its synchronizer's first flop. Each counts from its own clock.
 set_input_delay {*}[at_mean_arrival clk_core] 0.0 [get_ports rst_core_n]
 set_input_delay {*}[at_mean_arrival clk_mw] 0.0 [get_ports rst_mw_n]
 # Bounded by the shortest period, so that an assertion lands within one cycle of either clock.
 set_max_delay $fast_core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_mw_n}]
-# Assertion is asynchronous, so we time no hold or removal from the pins.
+# Both pins are asynchronous to the clocks, so we time no hold or removal from them.
 set_false_path -hold -from [get_ports {rst_core_n rst_mw_n}]
 
 # Scan controls in the flow

@@ -96,6 +96,8 @@ module acm_merger #(
   logic [2:0]              new_epoch;
   logic [3:0]              new_mask;
   logic [3:0]              seen;
+  logic                    epoch_released;
+  logic [15:0]             join_wait;
 
   // Comparison flops
   // lower[s][t], kept for t < s only since the scan reads no other, is set
@@ -328,10 +330,12 @@ module acm_merger #(
   // and the old-only streams (leaving) go at the first release of the new
   // epoch, which may come after the switch has completed.
   logic released_new_epoch;
+  logic join_timed_out;
   logic switch_complete;
 
   assign released_new_epoch = release_now && release_epoch == new_epoch && leaving != 4'd0;
-  assign switch_complete = in_switch && (seen | ~new_mask) == 4'hF;
+  assign join_timed_out = epoch_released && join_wait >= switch_timeout;
+  assign switch_complete = in_switch && ((seen | ~new_mask) == 4'hF || join_timed_out);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -357,13 +361,18 @@ module acm_merger #(
 
   // Switch progress
   // A new-row stream counts as seen when it shows a front of the new epoch or
-  // times out of the active set during the switch.
+  // times out of the active set during the switch. A stream that the
+  // transmitter leaves idle never does either while the others' fronts are
+  // released in order, so the switch also completes switch_timeout cycles
+  // after the first release of the new epoch.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_switch <= 1'b0;
       new_epoch <= 3'd0;
       new_mask <= 4'd0;
       seen <= 4'd0;
+      epoch_released <= 1'b0;
+      join_wait <= 16'd0;
       switch_done <= 1'b0;
     end else begin
       switch_done <= switch_complete && !switch_start;
@@ -372,7 +381,15 @@ module acm_merger #(
         new_epoch <= switch_epoch;
         new_mask <= switch_mask;
         seen <= 4'd0;
+        epoch_released <= 1'b0;
+        join_wait <= 16'd0;
       end else begin
+        if (in_switch && release_now && release_epoch == new_epoch) begin
+          epoch_released <= 1'b1;
+        end
+        if (in_switch && epoch_released && join_wait != 16'hFFFF) begin
+          join_wait <= join_wait + 16'd1;
+        end
         if (switch_complete) begin
           in_switch <= 1'b0;
         end

@@ -1,9 +1,11 @@
 // Mode controller: sequences switches between rows of the mode table. A
 // switch copies the target row, steps the epoch, issues both links' commands
 // and pulses switch_start at one edge, and it ends once the merger reports
-// switch_done and the microwave command is acknowledged. A request that
-// arrives meanwhile is held until then (a later one replaces it), and a
-// request for the active row is dropped.
+// switch_done and the microwave command is acknowledged. A write that arrives
+// meanwhile is held until then (a later one replaces it), and a request for
+// the active row is dropped. The tracker steps only while step_allowed is
+// high, so its request always finds the controller idle and on the row it was
+// decided from. A write in the same cycle wins, and the step is dropped.
 module acm_mode_controller (
   input  logic         clk_core,
   input  logic         core_rst_n,
@@ -35,7 +37,8 @@ module acm_mode_controller (
   output logic [2:0]   active_row,
   output logic [2:0]   active_epoch,
   output logic         switch_busy,
-  output logic         switch_pulse
+  output logic         switch_pulse,
+  output logic         step_allowed
 );
 
   // Reset value of ROW_LINK 0; it must equal the register file's
@@ -46,8 +49,6 @@ module acm_mode_controller (
   logic        waiting_merger;
   logic        held_valid;
   logic [2:0]  held_row;
-  logic        request_now;
-  logic [2:0]  request_row;
   logic        pending;
   logic [2:0]  pending_row;
   logic        idle;
@@ -65,12 +66,13 @@ module acm_mode_controller (
   assign in_reset = !core_rst_n;
 
   // Request selection
-  assign request_now = switch_request || (step_request && ctrl_auto);
-  assign request_row = switch_request ? switch_row : step_row;
-  assign pending = request_now || held_valid;
-  assign pending_row = request_now ? request_row : held_row;
+  // Only writes are held. A tracker step that finds the controller busy is
+  // dropped, because the row it was decided from may not be active by then.
+  assign pending = switch_request || held_valid || (step_request && ctrl_auto);
+  assign pending_row = switch_request ? switch_row : (held_valid ? held_row : step_row);
   assign idle = !starting && !switch_busy && !mw_command_valid;
   assign start = idle && pending && (pending_row != active_row);
+  assign step_allowed = idle && !switch_request && !held_valid;
   assign target_link = row_link_table[16 * pending_row +: 16];
 
   // Switch state
@@ -97,9 +99,9 @@ module acm_mode_controller (
       switch_start <= start;
       eb_cmd_valid <= start || starting;
       mw_command_valid <= command_valid_next;
-      held_valid <= pending && !idle;
-      if (pending && !idle) begin
-        held_row <= pending_row;
+      held_valid <= (switch_request || held_valid) && !idle;
+      if (switch_request && !idle) begin
+        held_row <= switch_row;
       end
       if (start) begin
         active_row <= pending_row;

@@ -8,10 +8,10 @@
 // The microwave ends of the crossings and the write positions are reset by
 // mw_xrst_n (the core reset in this domain) and never by rst_mw_n alone, so
 // that complete segments survive a microwave reset and the core side sees no
-// step. The pin valid flop and the assembly are reset by either reset. A
-// complete segment is committed one cycle after its last word from a single
-// flag, so a microwave reset that lands on that edge either commits the whole
-// descriptor or none of it.
+// step. The pin valid flop and the assembly are also cleared by mw_rst_n, at a
+// clk_mw edge, because the buffer write port and the commit logic hang off
+// them. A complete segment is committed one cycle after its last word from a
+// single flag.
 module acm_mw_ingress #(
   parameter int HEAD_DEPTH = 8,
   parameter int BUFFER_PAIRS = 512,
@@ -69,10 +69,6 @@ module acm_mw_ingress #(
     return binary;
   endfunction
 
-  logic assembly_rst_n;
-
-  assign assembly_rst_n = mw_rst_n & mw_xrst_n;
-
   // Pin registers
   logic        pin_valid;
   logic [31:0] pin_data;
@@ -81,8 +77,10 @@ module acm_mw_ingress #(
   logic [1:0]  pin_len;
   logic [2:0]  pin_epoch;
 
-  always_ff @(posedge clk_mw or negedge assembly_rst_n) begin
-    if (!assembly_rst_n) begin
+  always_ff @(posedge clk_mw or negedge mw_xrst_n) begin
+    if (!mw_xrst_n) begin
+      pin_valid <= 1'b0;
+    end else if (!mw_rst_n) begin
       pin_valid <= 1'b0;
     end else begin
       pin_valid <= stream_valid;
@@ -167,8 +165,11 @@ module acm_mw_ingress #(
   assign segment_word = pin_valid && !pin_start && open;
   assign last_word = segment_word && word_index == {segment_len, 1'b1};
 
-  always_ff @(posedge clk_mw or negedge assembly_rst_n) begin
-    if (!assembly_rst_n) begin
+  always_ff @(posedge clk_mw or negedge mw_xrst_n) begin
+    if (!mw_xrst_n) begin
+      open <= 1'b0;
+      word_index <= 3'd0;
+    end else if (!mw_rst_n) begin
       open <= 1'b0;
       word_index <= 3'd0;
     end else if (first_word) begin

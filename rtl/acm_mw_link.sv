@@ -56,7 +56,9 @@ module acm_mw_link (
   logic        unused_done_ready;
 
   // Report pin registers
-  always_ff @(posedge clk_mw or negedge mw_rst_n) begin
+  // mw_rst_n is a synchronous clear throughout, because the slot and both
+  // handshakes behind these flops are reset by the core reset alone.
+  always_ff @(posedge clk_mw) begin
     if (!mw_rst_n) begin
       report_pin_valid <= 1'b0;
       report_pin_data <= '0;
@@ -146,7 +148,7 @@ module acm_mw_link (
   end
 
   // Command outputs; running and replayed restart with every microwave reset
-  always_ff @(posedge clk_mw or negedge mw_rst_n) begin
+  always_ff @(posedge clk_mw) begin
     if (!mw_rst_n) begin
       running <= 1'b0;
       replayed <= 1'b0;

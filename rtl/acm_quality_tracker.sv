@@ -3,7 +3,8 @@
 // decision against the active row's levels. An E-band report moves through
 // three stages (pin registers, filters, q), and the slope is updated in the
 // cycle after q. Decisions wait for the first E-band report to reach q, since
-// the filters hold nothing before it.
+// the filters hold nothing before it, and are not taken while a report is
+// part way through, so that q, the condition and m are always of one report.
 module acm_quality_tracker (
   input  logic         clk_core,
   input  logic         core_rst_n,
@@ -27,6 +28,7 @@ module acm_quality_tracker (
   input  logic [255:0] row_levels_table,
   input  logic [2:0]   active_row,
   input  logic         switch_busy,
+  input  logic         step_allowed,
 
   output logic         step_request,
   output logic [2:0]   step_row,
@@ -88,6 +90,7 @@ module acm_quality_tracker (
   logic [7:0]        q;
   logic              filters_updated;
   logic              slope_due;
+  logic              settled;
   logic              tracking;
   logic              slope_loaded;
   logic [7:0]        q_previous;
@@ -188,7 +191,8 @@ module acm_quality_tracker (
     endcase
   end
 
-  // The first E-band report sets the reference q, the second loads m
+  // The first E-band report sets the reference q, and the first update of m
+  // after it loads m
   assign slope_sample = $signed({1'b0, q}) - $signed({1'b0, q_previous});
 
   // Row change
@@ -248,7 +252,7 @@ module acm_quality_tracker (
       slope_due <= filters_updated;
       if (slope_due) begin
         tracking <= 1'b1;
-        slope_loaded <= tracking;
+        slope_loaded <= slope_loaded || (tracking && !rebase);
       end
     end
   end
@@ -263,7 +267,8 @@ module acm_quality_tracker (
                     && (filtered_cond >= row_levels[31:24])
                     && !slope[8];
   assign step_up = (active_row != 3'd0) && up_holds && (up_held >= tracker_dwell);
-  assign may_step = ctrl_auto && tracking && !switch_busy && !step_request && (holdoff == 16'd0);
+  assign settled = !filters_updated && !slope_due;
+  assign may_step = ctrl_auto && tracking && settled && step_allowed && !step_request && (holdoff == 16'd0);
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin

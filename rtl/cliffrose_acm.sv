@@ -110,7 +110,9 @@ module cliffrose_acm #(
     .rst_out_n (core_rst_n)
   );
 
-  acm_reset_sync u_mw_reset (
+  // The microwave reset acts at clk_mw edges, so that the microwave buffers
+  // and the crossings, which it does not reset, see no change between edges
+  acm_reset_sync_clocked u_mw_reset (
     .clk       (clk_mw),
     .rst_in_n  (rst_mw_n),
     .test_mode (test_mode),
@@ -685,6 +687,7 @@ module cliffrose_acm #(
   logic [7:0] mw_report_snr1;
   logic       step_request;
   logic [2:0] step_row;
+  logic       step_allowed;
   logic       mw_command_valid;
   logic [7:0] mw_command_data;
   logic       mw_command_ack;
@@ -708,6 +711,7 @@ module cliffrose_acm #(
     .row_link_table      (row_link_table),
     .row_levels_table    (row_levels_table),
     .active_row          (active_row),
+    .step_allowed        (step_allowed),
     .switch_busy         (switch_busy),
     .step_request        (step_request),
     .step_row            (step_row),
@@ -741,7 +745,8 @@ module cliffrose_acm #(
     .active_row       (active_row),
     .active_epoch     (active_epoch),
     .switch_busy      (switch_busy),
-    .switch_pulse     (switch_pulse)
+    .switch_pulse     (switch_pulse),
+    .step_allowed     (step_allowed)
   );
 
   acm_mw_link u_mw_link (

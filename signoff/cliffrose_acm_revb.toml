@@ -149,7 +149,7 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_mw_n"]
 to = ["u_mw_reset.meta", "u_mw_reset.released"]
-reason = "the microwave reset pin, asserted asynchronously, released through its synchronizer on clk_mw"
+reason = "the microwave reset pin, asserted and released through its synchronizer on clk_mw, whose output the microwave flops take as a synchronous clear"
 
 [[crossing]]
 scheme = "reset"

@@ -1,6 +1,6 @@
 --- a/rtl/acm_cfg_regs.sv
 +++ b/rtl/acm_cfg_regs.sv
-@@ -46,11 +46,15 @@
+@@ -48,11 +48,15 @@
    input  logic [15:0]  lost_add,
    input  logic         skip_pulse,
    input  logic         resync_pulse,
@@ -18,7 +18,7 @@
  
    localparam logic [1:0] STATUS_DONE = 2'd0;
    localparam logic [1:0] STATUS_NO_REGISTER = 2'd1;
-@@ -94,6 +98,7 @@
+@@ -96,6 +100,7 @@
    logic [15:0] global_step [5];
    logic        rdata_clk;
    logic [7:0]  version;
@@ -26,7 +26,7 @@
  
    assign write_access = reg_valid && reg_write;
    assign read_access = reg_valid && !reg_write;
-@@ -121,6 +126,17 @@
+@@ -123,6 +128,17 @@
      end
    end
  
@@ -44,7 +44,7 @@
    // Configuration words: SKIP_TIMEOUT, SWITCH_TIMEOUT, RESYNC_RUN, TRACKER
    for (genvar word = 0; word < 4; word++) begin : g_word
      localparam int WIDTH = (word == 3) ? 32 : 16;
-@@ -270,7 +286,8 @@
+@@ -272,7 +288,8 @@
    end
  
    // Read and status decode
@@ -56,7 +56,7 @@
      read_value = '0;
 --- a/rtl/acm_quality_tracker.sv
 +++ b/rtl/acm_quality_tracker.sv
-@@ -30,6 +30,7 @@
+@@ -32,6 +32,7 @@
  
    output logic         step_request,
    output logic [2:0]   step_row,
@@ -64,7 +64,7 @@
    output logic [31:0]  quality,
    output logic [23:0]  channel
  );
-@@ -99,6 +100,7 @@
+@@ -102,6 +103,7 @@
    logic signed [7:0] slope_view;
  
    logic [31:0]       row_levels;
@@ -72,7 +72,7 @@
    logic              step_down;
    logic              up_holds;
    logic              step_up;
-@@ -255,16 +257,21 @@
+@@ -259,10 +261,11 @@
  
    // Step rules
    assign row_levels = row_levels_table[32 * active_row +: 32];
@@ -85,8 +85,9 @@
    assign up_holds = (q >= row_levels[15:8])
                      && (filtered_cond >= row_levels[31:24])
                      && !slope[8];
-   assign step_up = (active_row != 3'd0) && up_holds && (up_held >= tracker_dwell);
-   assign may_step = ctrl_auto && tracking && !switch_busy && !step_request && (holdoff == 16'd0);
+@@ -270,6 +273,10 @@
+   assign settled = !filters_updated && !slope_due;
+   assign may_step = ctrl_auto && tracking && settled && step_allowed && !step_request && (holdoff == 16'd0);
  
 +  // A step down with the slope below the limit, in the cycle that loads its
 +  // request
@@ -97,7 +98,7 @@
        step_request <= 1'b0;
 --- a/rtl/cliffrose_acm.sv
 +++ b/rtl/cliffrose_acm.sv
-@@ -565,6 +565,7 @@
+@@ -601,6 +601,7 @@
    logic [2:0]   active_epoch;
    logic         switch_busy;
    logic         switch_pulse;
@@ -105,7 +106,7 @@
    logic [31:0]  quality;
    logic [23:0]  channel;
  
-@@ -639,7 +640,8 @@
+@@ -678,7 +679,8 @@
      .lost_add            (lost_add),
      .skip_pulse          (skip_pulse),
      .resync_pulse        (resync_pulse),
@@ -115,7 +116,7 @@
    );
  
    // Tracker and mode controller
-@@ -674,6 +676,7 @@
+@@ -715,6 +717,7 @@
      .switch_busy         (switch_busy),
      .step_request        (step_request),
      .step_row            (step_row),

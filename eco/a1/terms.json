@@ -13,7 +13,7 @@
   "search": false
  },
  "step_down": "active_row != 7 and (value('u_quality_tracker.q') < row_q_level or value('u_quality_tracker.filtered_cond') < row_cond_level or slope_below)",
- "may_step": "bit('u_cfg_regs.ctrl_auto') and bit('u_quality_tracker.tracking') and not bit('u_mode_controller.switch_busy') and not bit('u_quality_tracker.step_request') and value('u_quality_tracker.holdoff') == 0",
+ "may_step": "bit('u_cfg_regs.ctrl_auto') and bit('u_quality_tracker.tracking') and not bit('u_quality_tracker.filters_updated') and not bit('u_quality_tracker.slope_due') and not bit('u_mode_controller.starting') and not bit('u_mode_controller.switch_busy') and not bit('u_mode_controller.mw_command_valid') and not bit('u_cfg_regs.switch_request') and not bit('u_mode_controller.held_valid') and not bit('u_quality_tracker.step_request') and value('u_quality_tracker.holdoff') == 0",
  "step_down_request": "may_step and step_down",
  "decide": {
   "expression": "value('u_cfg_port.in_count') != 0 and bit('u_cfg_port.head[32]') and value('u_cfg_port.credits') >= 2 and not bit('u_cfg_port.decided')",
