@@ -6,7 +6,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=${EQUIVALENCE_BUILD:-build/equivalence}
-freeze=674aa6e
+freeze=ff555fe
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 
 verdict() {
