@@ -113,13 +113,14 @@ Budgets are the outside delay that the chip top may use, counted from the
 mean clock arrival at the block's port registers. Every output leaves from a
 flop through its port buffer. Every input but one goes through its port
 buffer straight to a flop; ``m_axis_tready`` also feeds the egress's ready
-logic (one AND-OR gate in the RTL, as synthesis maps it was not checked), and its worst path ends at ``u_egress.ring_read[0]``
-with +0.674 ns at 7.5 ns (+1.507 ns at 8.333 ns). Every port register stands
-within 150 um of its pin in revision A: medians of 47, 54, 28 and 83 um and
-at most 114, 99, 136 and 143 um for the E-band, microwave, egress and
-configuration registers (``make clock-report`` on the closure database of run
-work-cd33b3f). Revision B moves the egress registers under
-their new pins on the north edge (figures of release 1.1, run work-01fcb65): up to 650 um from their revision A pins, and the egress median becomes 62 um. The credit registers that ``m_axis_tready`` feeds stay where revision A put them, 665 um from the new pin, and the port keeps +0.160 ns of setup at revision B's budget.
+logic (one AND-OR gate in the RTL, as synthesis maps it was not checked),
+and its worst path ends at ``u_egress.ring_read[0]``. The port registers are
+placed at their pins.
+Revision B moves the egress registers under their new pins on the north
+edge, and the credit registers that ``m_axis_tready`` feeds stay where
+revision A put them. The distances and slacks of the release are in the
+README (*cliffrose-acm*, sections *Targets and results, revision A at
+120 MHz* and *Targets and results, revision B*).
 
 .. list-table::
    :header-rows: 1
@@ -275,21 +276,16 @@ revb-keep). No chain ends on the first stage of a synchronizer.
 Status
 ------
 
-Revision A at 120 MHz and revision B pass sign-off in run work-cd33b3f, each
-with every DRC deck, LVS, antenna, electrical and timing check at every
-corner. Setup is +0.754 ns at the slow corner in revision A at 120 MHz and
-+0.232 ns in revision B, hold +0.041 ns at the fast corner in both, and no
-port budget is missed. The 133.3 MHz grade is not signed off: one path
-(``u_egress.captured_stream[0]`` to ``u_egress.m_axis_tdata[60]``) misses
-setup by 0.079 ns at 7.5 ns, and every other check of that grade passes.
-A chip that runs the faster grade does so without a signed-off setup margin
-on that path.
+The sign-off verdict of each revision, derivative and grade, with its
+setup, hold and other figures, is given in the README (*cliffrose-acm*, the
+sections *Targets and results*), and its section *Open items* lists what is
+not yet done.
 
 Revision B
 ----------
 
 Revision B is the chip top's floorplan change, built as an ECO on revision
-A's routed database (run work-01fcb65). What changed:
+A's routed database. What changed:
 
 * The 69 ``m_axis_`` pins moved from the east edge to the east half of the
   north edge, beside the configuration port, in the order of
@@ -299,18 +295,16 @@ A's routed database (run work-01fcb65). What changed:
 * The 68 egress registers and their port buffers moved under the new pins,
   each on its original clock leaf and between its original scan
   neighbours. The antenna diode of ``m_axis_tready`` was taken off and the
-  new routes got their own. Sign-off counts 1 cell added, 14 resized and
-  144 moved, 0.42% of the cells. At the slow corner the egress keeps +0.160 ns
-  on ``m_axis_tready`` and +2.468 ns or more on its outputs; the microwave
-  ports keep +2.475 ns or more.
+  new routes got their own. The cells added, resized and moved and the
+  slack are in the README (*cliffrose-acm*, section *Targets and results,
+  revision B*).
 
 What did not change: the RTL (the layout is proved equivalent to revision
 A's synthesized netlist), the clock tree (no clock buffer or gate added,
 removed, resized or moved), the outline, the scan chains and the supply
 pins, and every path that the ECO did not change: its hold repair could
 reach only the changed nets, and every microwave port keeps revision A's
-slack (``make port-slack``). The worst path inside the block gains 10 ps,
-from +0.229 to +0.239 ns.
+slack (``make port-slack``).
 
 Revision A1
 -----------

@@ -29,7 +29,7 @@ Clocks and resets
      - microwave clock, 100 MHz, asynchronous to ``clk_core``
    * - ``rst_mw_n``
      - in
-     - microwave reset, active low, asserted asynchronously
+     - microwave reset, active low, taken at ``clk_mw`` edges
 
 Every port below belongs to one of the two clocks and is sampled or driven on
 its rising edge.
@@ -86,7 +86,8 @@ Malformed input is handled as follows.
 
 * A ``start`` before the last word of the open segment ends that segment
   unfinished. It is discarded, counted in ``MALFORMED``, and the new segment
-  begins normally.
+  begins normally. A segment dropped at its first word is not open, so a
+  ``start`` within it counts nothing more.
 * A word with ``valid`` and without ``start`` while no segment is open is
   discarded and not counted.
 
@@ -144,15 +145,18 @@ taken.
    ``RESYNC_RUN`` late removals in a row, with no release between, ``synced``
    is cleared and ``RESYNCS`` counts it.
 2. Equal. If ``synced`` and a front is equal, it is released.
-3. All present. If every stream in ``A`` holds a front, the lowest is
-   released. When ``synced``, lowest means the smallest ``d`` and the numbers
-   skipped (``d``) are added to ``LOST``. When not ``synced``, lowest is the
-   modular minimum of the fronts (``a`` is below ``b`` when ``(b - a) mod
-   65536`` lies in 1 to 32767), nothing is counted, and ``synced`` is set.
-4. Timeout. Otherwise, if some front has waited ``T`` cycles, the lowest
-   front is released as in rule 3, and every stream of ``A`` without a front
-   leaves ``A`` (``SKIPS`` counts the event). ``T`` is ``SKIP_TIMEOUT``, or
-   ``SWITCH_TIMEOUT`` while a switch is in progress.
+3. All present. If every stream in ``A`` holds a front, the lowest of all
+   fronts, also of streams outside ``A``, is released. When ``synced``,
+   lowest means the smallest ``d`` and the numbers skipped (``d``) are added
+   to ``LOST``. When not ``synced``, lowest is the modular minimum of the
+   fronts (``a`` is below ``b`` when ``(b - a) mod 65536`` lies in 1 to
+   32767), nothing is counted, and ``synced`` is set.
+4. Timeout. Otherwise, if fronts have waited ``T`` cycles, counted in free
+   cycles without a late removal since the last release or the last free
+   cycle without a front, the lowest front is released as in rule 3, and
+   every stream of ``A`` without a front leaves ``A`` (``SKIPS`` counts the
+   event). ``T`` is ``SKIP_TIMEOUT``, or ``SWITCH_TIMEOUT`` while a switch is
+   in progress.
 
 A release sets ``E`` to ``s + 1``. A stream outside ``A`` that shows a front
 rejoins ``A`` if it belongs to the active link mode. A late or repeated
@@ -187,20 +191,33 @@ It increments the epoch (modulo 8) and sends the new settings with the new
 epoch on ``eb_cmd_`` and ``mw_cmd_``. The transmitters mark every segment sent
 under the new mode with the new epoch.
 
-During the switch the active set is the union of the old and new rows'
-streams, and ``SWITCH_TIMEOUT`` replaces ``SKIP_TIMEOUT``. A stream of the
-old row only leaves ``A`` once a new-epoch segment has been released. The
-switch is complete when every stream of the new row has shown a new-epoch
-front or has timed out of ``A``, and the microwave side has driven its new
-command. ``STATUS.busy`` is set until then, and a request made while a switch
-is in progress waits for it to complete. The merger never stops during a
-switch. A timeout needs a waiting front, so a switch made while every link is
-idle completes with the first traffic of the new mode.
+At the start of a switch the new row's streams join ``A``, also those that
+had timed out, and ``SWITCH_TIMEOUT`` replaces ``SKIP_TIMEOUT``. Any other
+stream that had timed out stays out until it shows a front. Streams that
+only the old row uses leave ``A`` at the first release of a new-epoch
+segment, which can come after the switch is complete. Until that release
+the streams of both rows count as the active link mode for rejoining. A
+stream still to leave when the next switch starts leaves at the first release
+of that switch's epoch, unless the new row uses it.
 
-A request for the row that is already active is ignored. When a write to
-``SWITCH`` and a tracker step arrive in the same cycle, the write wins. After a
-core reset the block sends row 0's settings with epoch 0 once on both links,
-which is not a switch and does not set ``busy``.
+The switch is complete when every stream of the new row has shown a
+new-epoch front or has timed out of ``A``, or once ``SWITCH_TIMEOUT`` core
+cycles have passed since the first new-epoch segment was released, and the
+microwave side has driven its new command. A joining stream whose first
+new-epoch segments come within ``SWITCH_TIMEOUT`` loses nothing.
+``STATUS.busy`` is set until the switch is complete, and a write to
+``SWITCH`` made meanwhile is held (section *Simultaneous requests*). The
+merger never stops during a switch. A timeout needs a waiting front, so a
+switch made while every link is idle completes with the first traffic of the
+new mode.
+
+A request, also a held one, is ignored when its row is the active row at the
+time it would start. A tracker step reaches the mode controller at the edge
+after the tracker decides it, and a write to ``SWITCH`` that arrives in that
+cycle wins and the step is dropped. A step is therefore never taken from a row
+that is no longer active. After a core reset the block sends row 0's settings
+with epoch 0 once on both links, which is not a switch and does not set
+``busy``.
 
 Reports and commands
 --------------------
@@ -287,9 +304,20 @@ it uses none). At each E-band report the slope ``m`` is filtered the same way
 from the change of ``q`` since the previous report, with
 ``TRACKER.slope_shift``. The first E-band report only sets the reference for
 that change, and so does the first one after a switch, because the new row
-can use other streams for ``q``.
+can use other streams for ``q``. The first change of ``q`` after reset loads
+``m``, also when a switch comes between the first E-band reports. ``m`` is
+kept from -255 to 255 and compared with ``TRACKER.slope_limit`` at that
+width.
 
-With ``CONTROL.auto`` set and no switch in progress, in active row ``r``:
+An E-band report updates the filtered condition one edge after its pin
+register, ``q`` one edge later and ``m`` one edge after ``q``. No step is
+decided while a report is part way through, so ``q``, the filtered condition
+and ``m`` of one report are always judged together.
+
+The tracker takes no step before the first E-band report after a core reset.
+After that, with ``CONTROL.auto`` set and the mode controller idle (no switch
+in progress or starting, no microwave command outstanding, and no write to
+``SWITCH`` held or arriving in that cycle), in active row ``r``:
 
 * step down to row ``r + 1`` (if ``r < 7``) when ``q < ROW_LEVELS[r].snr_down``,
   or the filtered condition is below ``ROW_LEVELS[r].cond_down``, or ``m`` is
@@ -298,9 +326,11 @@ With ``CONTROL.auto`` set and no switch in progress, in active row ``r``:
   and the filtered condition is at least ``ROW_LEVELS[r].cond_up`` and
   ``m >= 0``, and all three have held for ``TRACKER.dwell`` cycles.
 
-After any switch no step is taken for ``TRACKER.dwell`` cycles. The gap
-between ``snr_up`` of a row and ``snr_down`` of the row above it is the
-hysteresis, and it is the table's to set.
+No step is taken for ``TRACKER.dwell`` cycles after a switch completes (the
+value in force at completion), and the step-up conditions are counted only
+from then, so a step up comes two dwells after a completion at the earliest.
+The gap between ``snr_up`` of a row and ``snr_down`` of the row above it is
+the hysteresis, and it is the table's to set.
 
 Configuration packets
 ---------------------
@@ -370,8 +400,9 @@ read that is done answers with the header and the register value (two words);
 every other response is the header alone. A packet is malformed when its
 operation is 0 or 3, or it has the wrong number of words (a write ends at the
 header, a write or read runs past the words it needs). A malformed packet is
-consumed up to its ``last`` word, changes no register, and counts in
-``CFG_ERRORS``, as do answers with status 1 and 3. Reserved bits are ignored.
+consumed up to its ``last`` word, answers status 2 whatever its address,
+changes no register, and counts in ``CFG_ERRORS``, as do answers with status
+1 and 3. Reserved bits are ignored.
 
 Registers
 ---------
@@ -444,7 +475,8 @@ bits shown, and the other bits read as 0.
      - ``CHANNEL``
      - RO
      -
-     - [7:0] filtered condition, [15:8] slope ``m`` (signed), [23:16] ``q``
+     - [7:0] filtered condition, [15:8] slope ``m`` (signed, saturated to
+       -128 to 127), [23:16] ``q``
    * - 0x10 + 2r
      - ``ROW_LINK`` r
      - RW
@@ -462,8 +494,10 @@ bits shown, and the other bits read as 0.
      - stream counters
      - RO
      - 0
-     - stream ``s`` (0 eb0, 1 eb1, 2 mw0, 3 mw1); ``k``: 0 ``ACCEPTED``,
-       1 ``DROPPED``, 2 ``MALFORMED``, 3 ``LATE``, 4 ``RELEASED``
+     - stream ``s`` (0 eb0, 1 eb1, 2 mw0, 3 mw1); ``k``: 0 ``ACCEPTED``
+       (segments completed, their last word taken), 1 ``DROPPED``,
+       2 ``MALFORMED`` (a segment cut short counts here only), 3 ``LATE``,
+       4 ``RELEASED``
    * - 0x60
      - ``LOST``
      - RO
@@ -536,8 +570,8 @@ Write to the active row during a switch
    used at the next switch to that row.
 
 Write to ``SWITCH`` during a switch
-   The request is held and starts when the current switch completes. A second
-   write before then replaces the held target.
+   The write is held and starts when the current switch completes. A second
+   write before then replaces the held target. Only writes are held.
 
 Counter read while the counter counts
    The read returns the count of all events up to the cycle before the read
@@ -571,19 +605,31 @@ flight on the egress are lost, and ``m_axis_tvalid`` and ``cfg_out_valid``
 fall at once. The microwave streams take nothing until both sides are out of
 reset.
 
-``rst_mw_n`` alone resets the microwave ingress: pin registers, the segment
-being assembled (discarded, not counted) and the ``mw_cmd_`` outputs. The core
-side is not reset and never sees an asynchronous change from it. Segments
-already complete in the microwave buffers are forwarded, and the merger treats
-the microwave streams as empty. When the microwave side leaves reset it sends
-the command of the active row again on ``mw_cmd_``, so the radio gets the
-current settings, and a switch in progress waits for that command.
+``rst_mw_n`` passes a two-flop synchronizer on ``clk_mw`` that asserts as
+well as releases at ``clk_mw`` edges, and the microwave side takes it as a
+synchronous clear. The core side, the microwave buffers and the crossings
+therefore never see a change from it between ``clk_mw`` edges. It takes
+effect at the third rising edge of ``clk_mw`` after ``rst_mw_n`` falls. Words
+taken at the first two edges are handled as usual, so a segment whose last
+word was taken by the second edge is complete and forwarded. At the third
+edge the microwave ports take nothing, the segment being assembled is
+discarded (not counted) and the ``mw_cmd_`` outputs clear. ``rst_mw_n`` must
+be held low for at least three ``clk_mw`` cycles with ``clk_mw`` running.
 
-No port takes a transfer while the logic behind it is in reset. A stream
-port takes its first word at the third rising edge of its clock after its
-reset pin rises, or later. A word offered earlier is ignored, and the rest of
-its segment is discarded as words without ``start``. ``cfg_in_ready`` is low
-during a core reset.
+``rst_mw_n`` alone resets nothing on the core side. Segments already
+complete in the microwave buffers are forwarded, and the merger treats the
+microwave streams as empty. When the microwave side leaves reset it sends the
+command of the active row again on ``mw_cmd_``, so the radio gets the current
+settings, and a switch in progress waits for that command.
+
+No port takes a transfer while the logic behind it is in reset. An E-band
+stream port takes its first word at the third rising edge of ``clk_core``
+after ``rst_core_n`` rises, and a microwave stream port at the third rising
+edge of ``clk_mw`` after the later of ``rst_mw_n`` and ``rst_core_n`` rises.
+A word offered earlier is ignored, and the rest of its segment is discarded
+as words without ``start``. Report ports take every report from the third
+rising edge of their clock after the resets behind them rise, and a report
+offered earlier may be ignored. ``cfg_in_ready`` is low during a core reset.
 
 Revision A1
 -----------
@@ -622,9 +668,8 @@ A write to ``CLEAR`` with bit 0 set clears ``fast_fade`` along with the
 counters.
 
 Set and clear in the same cycle
-   The set wins and the bit stays 1. The step-down request is a one-cycle
-   pulse that cannot return for at least ``TRACKER.dwell`` cycles, so a clear
-   that won would lose the fast fade for good.
+   The set wins and the bit stays 1. The set comes with the one-cycle
+   step-down request, so a clear that won would lose that fast fade.
 
 ``rst_core_n`` resets ``fast_fade`` to 0. ``rst_mw_n`` alone leaves it as it
 is.

@@ -498,10 +498,6 @@ Weaknesses and what was not done:
   is what binds at a release. Revision A1's patched bench leaves 15, 27 and
   30, since the extra bench is configured for revision A and the
   derivative only.
-- A report that moves `q` below `snr_down` and `m` below the limit at once
-  leaves `fast_fade` open in revision A1's reference model, since the step
-  can be taken on `q` a cycle before `m` follows. The bench checks the
-  case with `m` below the limit before the step only.
 - The flow's own estimates read long nets across the SRAM bands short of
   sign-off's extraction, which is why the closure round reads sign-off's
   SPEF; the gap was not traced further.
