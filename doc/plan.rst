@@ -967,11 +967,11 @@ the unit flop nearest its spot. Its reset is the unit's own reset net that
 the reset pin of its clock's domain asserts, found by tracing each candidate
 net back through buffers and gates to that domain's reset synchronizer. In
 the control units that is the core's synchronized reset (``core_rst_n``).
-In a microwave ingress most ``clk_mw`` flip-flops are crossing ends and
-write positions on the core reset's copy in ``clk_mw`` (``mw_xrst_n``), but
-the spares take the segment assembly's reset, which either reset asserts
-(``mw_rst_n & mw_xrst_n``). A reset of one domain alone then acts on a used
-spare as it acts on the logic it would join.
+In a microwave ingress every reset pin is on the core reset's copy in
+``clk_mw`` (``mw_xrst_n``), since the microwave reset acts only as a
+synchronous clear, and the spares take it too. A used spare that the
+microwave reset must clear takes ``mw_rst_n`` through a spare gate, as the
+assembly flops do.
 
 The spare flip-flops are not dont_touch. The clock tree takes them as
 ordinary sinks, so each ends up on a leaf of free registers near it. That

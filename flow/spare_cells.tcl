@@ -233,13 +233,13 @@ foreach clock {clk_core clk_mw} {
 }
 
 # A reset net belongs to a domain's pin if its driving cone, through buffers
-# and gates, reaches that pin's reset synchronizer. On clk_mw this picks the
-# ingress's assembly reset, which a microwave reset alone asserts, and not the
-# core reset that the crossing ends use. The cone is searched six cells deep,
+# and gates, reaches that pin's reset synchronizer. On clk_mw that is the core
+# reset's copy, since the microwave reset acts only as a synchronous clear and
+# drives no reset pin. The cone is searched six cells deep,
 # or ACM_SPARE_RESET_DEPTH where the variant sets it: placement's repair
 # buffers a reset that spans a taller die in more levels (the long-haul
 # derivative's core reset reaches u_egress through two gates and six buffers).
-set reset_source {clk_core u_core_reset.released clk_mw u_mw_reset.released}
+set reset_source {clk_core u_core_reset.released clk_mw u_mw_core_reset.released}
 set reset_depth 6
 if {[info exists ::env(ACM_SPARE_RESET_DEPTH)] && $::env(ACM_SPARE_RESET_DEPTH) ne ""} {
     set reset_depth $::env(ACM_SPARE_RESET_DEPTH)

@@ -981,10 +981,8 @@ foreach {unit clock parts} $flop_units {
     }
 
     # Reset register behind most of the unit's own flip-flops on the clock
-    # On clk_mw the spares take the ingress's assembly reset, which the
-    # microwave reset asserts as well as the register behind the other
-    # flip-flops. We therefore look for that register in the spare's reset
-    # cone, not for the same net.
+    # We look for that register in the spare's reset cone, not for the same
+    # net, since placement may buffer the reset differently.
     set sources [dict create]
     foreach inst [$block getInsts] {
         if {![string match "u_$unit.*" [$inst getName]] || [$inst findITerm RESET_B] eq "NULL" || [$inst findITerm CLK] eq "NULL"
@@ -1043,7 +1041,7 @@ foreach {unit clock parts} $flop_units {
         }
 
         # A reset of the spare's own domain alone must also reach it
-        set own [dict get {clk_core u_core_reset.released clk_mw u_mw_reset.released} $clock]
+        set own [dict get {clk_core u_core_reset.released clk_mw u_mw_core_reset.released} $clock]
         if {![llength [lsearch -all -glob $registers "${own}*"]]} {
             fail "spare flip-flop $name is not reset by its own domain's reset synchronizer $own"
         }
