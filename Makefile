@@ -39,7 +39,7 @@ ci:
 	else status=1; tail -40 build/ci-deep-place.log; fi; \
 	exit $$status
 
-ci-revision-a: bench bench-133 xstate xstate-case freeze-equivalence freeze-equivalence-case stage-inputs-case place early early-133 check-floorplan check-floorplan-cases check-placed-cases
+ci-revision-a: bench bench-133 xstate xstate-case mw-edges mw-edges-case freeze-equivalence freeze-equivalence-case stage-inputs-case place early early-133 check-floorplan check-floorplan-cases check-placed-cases
 
 ci-compact: compact-bench compact-early compact-early-133 compact-check-floorplan compact-check-floorplan-cases compact-sources compact-sources-case
 
@@ -194,6 +194,43 @@ xstate-case:
 	grep -q "^XSTATE FAIL: unknown control outputs" build/xstate/case/run.log || \
 		{ echo "xstate-case: the check failed without finding unknown outputs"; exit 1; }
 	@echo "xstate rejected the run without reset"
+
+# The resets run with edge checks bound to the microwave side of the RTL.
+# Sign-off's bench may not reach inside the design, so the checks are built
+# here alone.
+MW_EDGES_BUILD = build/mw_edges
+MW_EDGES_RTL = rtl
+MW_EDGES_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MW_EDGES_KIT = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
+MW_EDGES_SRAM = $(MW_EDGES_KIT)/sg13g2_sram/verilog
+.PHONY: mw-edges mw-edges-case
+mw-edges:
+	mkdir -p $(MW_EDGES_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+		--Mdir $(MW_EDGES_BUILD)/obj --top-module cliffrose_acm_tb -o bench \
+		$(MW_EDGES_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+		$(MW_EDGES_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(MW_EDGES_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+		$(MW_EDGES_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(MW_EDGES_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+		$(patsubst rtl/%,$(MW_EDGES_RTL)/%,$(MW_EDGES_FILES)) \
+		tb/acm_reference_model.sv tb/cliffrose_acm_tb.sv tests/mw_edges/acm_mw_edge_check.sv \
+		> $(MW_EDGES_BUILD)/build.log 2>&1 || { tail -20 $(MW_EDGES_BUILD)/build.log; exit 1; }
+	$(MW_EDGES_BUILD)/obj/bench +test=resets +seed=5 +period_ns=8.333 > $(MW_EDGES_BUILD)/run.log 2>&1; \
+		grep -m5 "ERROR" $(MW_EDGES_BUILD)/run.log; ! grep -q "BENCH FAIL" $(MW_EDGES_BUILD)/run.log && grep -qx "BENCH PASS" $(MW_EDGES_BUILD)/run.log
+
+# The edge check must fail on the RTL of b5c62ce, whose microwave reset acts
+# between clk_mw edges
+MW_EDGES_CASE = build/mw_edges_case
+MW_EDGES_CASE_COMMIT = b5c62ce
+mw-edges-case:
+	rm -rf $(MW_EDGES_CASE)
+	mkdir -p $(MW_EDGES_CASE)/rtl
+	for file in $(MW_EDGES_FILES); do \
+		git show $(MW_EDGES_CASE_COMMIT):$$file > $(MW_EDGES_CASE)/$$file || exit 1; done
+	if $(MAKE) --no-print-directory mw-edges MW_EDGES_BUILD=$(MW_EDGES_CASE) MW_EDGES_RTL=$(MW_EDGES_CASE)/rtl; then \
+		echo "mw-edges-case: the check passed the RTL of $(MW_EDGES_CASE_COMMIT)"; exit 1; fi
+	grep -q "^ERROR at .* saw .* change between clk_mw edges" $(MW_EDGES_CASE)/run.log || \
+		{ echo "mw-edges-case: the run failed without an edge-check error"; exit 1; }
+	@echo "mw-edges rejected the RTL of $(MW_EDGES_CASE_COMMIT)"
 
 # Revision A's RTL against the RTL of the freeze commit (ff555fe), formally
 .PHONY: freeze-equivalence freeze-equivalence-case

@@ -15,7 +15,7 @@
  
    // Stream counters, ADDR_STREAM + 8 * stream + kind
    localparam int KIND_ACCEPTED  = 0;
-@@ -212,12 +218,31 @@
+@@ -219,12 +225,31 @@
      bit  slope_known;
      bit  slope_loaded;
      bit  reference_only;
@@ -47,7 +47,7 @@
        set_register(32'h0400_F843);
        eb_loaded = 1'b0;
        mw_loaded = 1'b0;
-@@ -228,11 +253,21 @@
+@@ -235,11 +260,21 @@
        slope_known = 1'b1;
        slope_loaded = 1'b0;
        reference_only = 1'b1;
@@ -70,7 +70,7 @@
      endfunction
  
      // The step is rounded away from zero, so a steady input is reached exactly
-@@ -256,8 +291,14 @@
+@@ -263,8 +298,14 @@
        return value;
      endfunction
  
@@ -86,7 +86,7 @@
        if (!eb_loaded) begin
          snr[0] = snr0;
          snr[1] = snr1;
-@@ -291,6 +332,71 @@
+@@ -298,6 +339,71 @@
        if (slope > 127 || slope < -128) slope_known = 1'b0;
      endfunction
  
@@ -107,28 +107,28 @@
 +      end
 +    endfunction
 +
-+    // A tracker step down commanded in this cycle. A report may move q, the
-+    // condition and m in different cycles, so shortly after one the decision
-+    // may have seen any mix of old and new values, and a recent TRACKER write
-+    // may not have reached it. Where the states that could have stepped
-+    // disagree on m below the limit, or a CLEAR may have landed after the
-+    // decision, fast_fade becomes unknown.
++    // A tracker step down commanded in this cycle. The decision judges q, the
++    // condition and m of one report together, so shortly after a report it
++    // may have seen the state before that report or after it, and a recent
++    // TRACKER write may not have reached it. Where the states that could have
++    // stepped disagree on m below the limit, or a CLEAR may have landed after
++    // the decision, fast_fade becomes unknown.
 +    function void step_down(longint cycle, logic [3:0] streams, logic [31:0] levels, logic [31:0] tracker_written);
 +      int limits [$];
 +      bit below = 1'b0;
 +      bit above = 1'b0;
-+      int mixes = (cycle - report_cycle <= DECISION_CYCLES) ? 8 : 1;
++      int states = (cycle - report_cycle <= DECISION_CYCLES) ? 2 : 1;
 +      bit raced = cycle >= clear_header && cycle - clear_response <= DECISION_CYCLES;
 +      limits.push_back(slope_limit);
 +      limits.push_back(int'($signed(tracker_written[15:8])));
 +      if (cycle - limit_cycle <= DECISION_CYCLES) limits.push_back(limit_before);
 +      foreach (limits[i]) begin
-+        for (int mix = 0; mix < mixes; mix++) begin
-+          int q = mix[0] ? quality_before : quality(streams);
-+          int cond = mix[1] ? condition_before : condition;
-+          int m = mix[2] ? slope_before : slope;
-+          bit m_known = mix[2] ? slope_known_before : slope_known;
-+          bit loaded = (mix[0] || mix[1]) ? loaded_before : eb_loaded;
++        for (int old = 0; old < states; old++) begin
++          int q = old ? quality_before : quality(streams);
++          int cond = old ? condition_before : condition;
++          int m = old ? slope_before : slope;
++          bit m_known = old ? slope_known_before : slope_known;
++          bit loaded = old ? loaded_before : eb_loaded;
 +          if (could_step(loaded, q, cond, m, m_known, levels, limits[i]))
 +            judge(m, m_known, limits[i], below, above);
 +        end
@@ -171,7 +171,7 @@
    // ------------------------------------------------------------------
    // The bench proper. It sits in a class so that its tasks stay out of line,
    // which keeps the generated model small enough to build quickly.
-@@ -386,6 +390,7 @@
+@@ -387,6 +391,7 @@
      int          cfg_gap_pct = 0;
      int          cfg_out_ready_pct = 100;
      longint      cfg_out_hold_until = 0;
@@ -179,7 +179,7 @@
  
      // inputs for the next cycle of each clock
      core_drive_t core_drive = '0;
-@@ -403,6 +408,7 @@
+@@ -404,6 +409,7 @@
      longint  next_report_cycle = 0;
      longint  eb_report_due = 0;
      longint  eb_report_driven = 0;
@@ -187,7 +187,7 @@
  
      // ------------------------------------------------------------------
      // Helpers
-@@ -1014,8 +1020,12 @@
+@@ -1006,8 +1012,12 @@
          EFFECT_SWITCH: begin
            if (switch_pending >= 0 && pending_id == request.id) pending_latest = core_cycle + 64;
          end
@@ -202,7 +202,7 @@
          default: ;
        endcase
      endfunction
-@@ -1066,7 +1076,7 @@
+@@ -1058,7 +1068,7 @@
      endfunction
  
      function automatic void cfg_drive();
@@ -211,7 +211,7 @@
        if (offer && !cfg_in_valid && cfg_gap_pct > 0 && int'($urandom_range(99)) < cfg_gap_pct) offer = 1'b0;
        core_drive.cfg_in_valid = offer;
        core_drive.cfg_in_data = offer ? cfg_words[0].data : random_word();
-@@ -1179,6 +1189,9 @@
+@@ -1171,6 +1181,9 @@
          end else if (switch_pending >= 0) begin
            if (core_cycle < pending_earliest)
              fail("switch command before its request");
@@ -221,7 +221,7 @@
            commit_switch(switch_pending);
            switch_pending = -1;
          end else if (switch_held >= 0) begin
-@@ -1241,7 +1254,8 @@
+@@ -1235,7 +1248,8 @@
        if (!eb_report_shown) return;
        eb_report_shown = 1'b0;
        if (rst_core_n && edges_since_core_reset[0] >= 3)
@@ -231,7 +231,7 @@
      endfunction
  
      function automatic void eb_report_drive();
-@@ -1518,7 +1532,8 @@
+@@ -1514,7 +1528,8 @@
        read_check(ADDR_CFG_ERRORS, model_cfg_errors, model_cfg_errors, "CFG_ERRORS");
      endtask
  
@@ -241,7 +241,7 @@
      task automatic check_status(int row, int epoch, int busy, int mw_reset, int active, int synced, string when);
        logic [31:0] status;
        logic [31:0] expected = 32'd0;
-@@ -1531,6 +1546,8 @@
+@@ -1527,6 +1542,8 @@
        if (active >= 0)   begin expected[11:8] = 4'(active);  mask[11:8] = 4'hF; end
        if (synced >= 0)   begin expected[12] = 1'(synced);    mask[12] = 1'b1;   end
        mask[31:13] = '1;
@@ -250,7 +250,7 @@
        if (((status ^ expected) & mask) != 0)
          fail($sformatf("STATUS %s reads %h, expected %h under mask %h", when, status, expected, mask));
      endtask
-@@ -1645,6 +1662,31 @@
+@@ -1641,6 +1658,31 @@
        if (eb_commands != commands_before) fail($sformatf("a switch was commanded %s", why));
      endtask
  
@@ -282,7 +282,7 @@
      // ------------------------------------------------------------------
      // workload: capped load on both E-band streams, the figure of merit
  
-@@ -2122,8 +2164,8 @@
+@@ -2181,8 +2223,8 @@
        #(0.43 * core_period_ns);
        rst_core_n = 1'b1;
        cfg_wait(id, status);
@@ -293,7 +293,7 @@
      endtask
  
      task automatic mw_reset_pulse(int length);
-@@ -2163,10 +2205,24 @@
+@@ -2224,10 +2266,24 @@
        while (!(egress_open && egress_entry.pairs >= 3 && egress_beat == 1) && core_cycle - start < 5000) cycles(1);
        core_reset_pulse(5, 0.12);
        cycles(1200);
@@ -318,7 +318,7 @@
  
        // a switch requested at once after a core reset follows the reset's commands
        cfg_idle();
-@@ -2208,8 +2264,12 @@
+@@ -2269,8 +2325,12 @@
        wait_switch_done(3000);
        cycles(1500);
  
@@ -332,7 +332,7 @@
        request_switch(1);
        wait_switch_done(3000);
        for (int round = 0; round < 3; round++) begin
-@@ -2225,6 +2285,7 @@
+@@ -2286,6 +2346,7 @@
          cycles(60);
          check_tracker_registers(1'b0);
        end
@@ -340,7 +340,7 @@
  
        // microwave reset while a switch towards microwave sends its commands
        request_switch(0);
-@@ -2554,6 +2615,218 @@
+@@ -2837,6 +2898,218 @@
        cycles(12);
      endtask
  
@@ -559,7 +559,7 @@
      task automatic test_tracker();
        int     q;
        int     dwell = 300;
-@@ -2597,6 +2870,7 @@
+@@ -2880,6 +3153,7 @@
        tracker_report(8'h2F, 255);
        wait_row(1, 100);
        wait_switch_done(3000);
@@ -567,7 +567,7 @@
  
        // the hysteresis band of row 1 holds it
        for (q = 8'h2F; q <= 8'h3F; q += 4) tracker_report(q, 255);
-@@ -2630,6 +2904,7 @@
+@@ -2913,6 +3187,7 @@
        tracker_report(8'h70, 255);
        wait_switch_done(3000);
        check_tracker_registers(1'b1);
@@ -575,7 +575,7 @@
  
        // channel condition below cond_down
        cycles(dwell + 50);
-@@ -2639,6 +2914,7 @@
+@@ -2922,6 +3197,7 @@
        wait_row(2, 100);
        wait_switch_done(3000);
        check_tracker_registers(1'b1);
@@ -583,7 +583,7 @@
  
        // auto off holds the row; auto on then steps at once
        cfg_write(ADDR_CONTROL, 32'd0);
-@@ -2670,6 +2946,7 @@
+@@ -2953,6 +3229,7 @@
        wait_row(3, 300);
        cfg_write(ADDR_CONTROL, 32'd0);
        wait_switch_done(3000);
@@ -591,7 +591,7 @@
  
        // filter arithmetic with a shift of 2, and a microwave report replaced while crossing
        cfg_write(ADDR_TRACKER, {16'(dwell), 8'hF8, 4'd2, 4'd2});
-@@ -2747,9 +3024,20 @@
+@@ -3030,9 +3307,20 @@
        cfg_write(ADDR_TRACKER, {16'(dwell), 8'hF8, 4'd0, 4'd0});
        request_switch(0);
        wait_switch_done(3000);
@@ -612,3 +612,55 @@
        // After a core reset the first report sets the slope's reference and the
        // second loads m, here a fast fade that steps down at once. Reports are
        // an odd number of cycles apart, then even.
+@@ -3066,6 +3354,7 @@
+       check_counters();
+       tracker_switch_before_slope();
+       tracker_write_meets_step();
++      fast_fade_in_one_report();
+     endtask
+ 
+     // After a core reset, a switch between the first two reports: the first
+@@ -3122,6 +3411,43 @@
+       request_switch(0);
+       wait_switch_done(3000);
+       drain();
++      check_counters();
++    endtask
++
++    // One report takes m below the slope limit and q, or the condition, below
++    // its level. The step that follows is a fast fade.
++    task automatic fast_fade_in_one_report();
++      // q below snr_down
++      one_report_fade(8'h40, 8'h20, 200, "after a report that took q and m below their limits");
++
++      // condition below cond_down, q above snr_down
++      one_report_fade(8'h60, 8'h40, 8'h40, "after a report that took the condition and m below their limits");
++    endtask
++
++    // From a core reset, two reports with eb0 at snr_before, then one with eb0
++    // at snr_after and the condition at cond_after, which puts m at -32. It
++    // ends in row 0 with the traffic drained, so that no mw0 segment is in
++    // flight at the next core reset.
++    task automatic one_report_fade(int snr_before, int snr_after, int cond_after, string when);
++      core_reset_pulse(6, 0.31);
++      cfg_write(ADDR_TRACKER, {16'd200, 8'hF8, 4'd0, 4'd0});
++      cfg_write(ADDR_CONTROL, 32'd1);
++      start_traffic(60);
++      eb_report(snr_before, 200, 200);
++      cycles(12);
++      eb_report(snr_before, 200, 200);
++      cycles(12);
++      expect_switch(1, core_cycle, core_cycle + DECISION_CYCLES + 20);
++      eb_report(snr_after, 200, cond_after);
++      wait_row(1, DECISION_CYCLES + 100);
++      cfg_write(ADDR_CONTROL, 32'd0);
++      wait_switch_done(3000);
++      if (tracker.slope != -32) fail($sformatf("test error: the model gives m %0d, expected -32", tracker.slope));
++      check_tracker_registers(1'b1);
++      check_fast_fade(1'b1, when);
++      request_switch(0);
++      wait_switch_done(3000);
++      drain();
+       check_counters();
+     endtask
+ 
