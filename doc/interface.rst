@@ -204,7 +204,8 @@ The switch is complete when every stream of the new row has shown a
 new-epoch front or has timed out of ``A``, or once ``SWITCH_TIMEOUT`` core
 cycles have passed since the first new-epoch segment was released, and the
 microwave side has driven its new command. A joining stream whose first
-new-epoch segments come within ``SWITCH_TIMEOUT`` loses nothing.
+new-epoch segments arrive within ``SWITCH_TIMEOUT`` cycles of that first
+release loses nothing.
 ``STATUS.busy`` is set until the switch is complete, and a write to
 ``SWITCH`` made meanwhile is held (section *Simultaneous requests*). The
 merger never stops during a switch. A timeout needs a waiting front, so a

@@ -725,9 +725,9 @@ the bypass, the merger and the egress credits.
 Both check order, data, that every number is released, removed as late,
 counted lost or dropped on its link exactly once, and that every run can
 drain. ``make model-faults`` breaks one rule at a time (bypass condition,
-late removal, switch completion, old streams leaving at the switch start,
-room counted as a total, the credit check, the refill issue) and each broken
-copy fails.
+late removal, switch completion, the join timer, old streams leaving at the
+switch start, room counted as a total, the credit check, the refill issue)
+and each broken copy fails.
 
 The models leave out the data buffers, the microwave pointers' crossing
 delay, sequence wrap in the pipeline model and the timeouts' lengths. A
@@ -753,7 +753,13 @@ What the models decided:
 
 * Switch completion. Completing at the first new-epoch release loses the
   joining stream's first segment when that link is slower. The switch
-  timeout holds until every new stream has shown a new-epoch front.
+  timeout holds until every new stream has shown a new-epoch front, or until
+  the join timer expires ``SWITCH_TIMEOUT`` cycles after the first new-epoch
+  release. Without the timer, a switch whose new row has a stream the
+  transmitter never uses does not complete. The timer loses nothing as long
+  as the switch timeout covers the joining link's late start, so that the
+  link has started when the timer expires. If its first segment is still on
+  its way then, the skip timeout can give it up with no link drop.
 * Loss after a timeout. A stream that leaves the active set on a timeout can
   lose its next segment in flight, with no link drop, when a later number
   on another stream overtakes it. The same happens after reset to a link

@@ -52,7 +52,7 @@ seconds=$(( $(date +%s) - start ))
 [ $status = 124 ] && fail "time limit of $limit s reached"
 
 states=$(grep -oE '[0-9]+ states' "$log" | tail -1)
-errors=$(grep -E 'failed|not hit|deadlock|overflow' "$log" \
+errors=$(grep -E 'failed|not hit|violated|deadlock|overflow' "$log" \
   | head -3 | sed 's/^[[:space:]]*//' | tr '\n' ' ')
 
 if [ $status = 0 ] && grep -q 'No error found' "$log"; then

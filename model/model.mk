@@ -32,6 +32,8 @@ model-faults:
 	  $(MODEL_MESSAGES) FAULT_NO_LATE_POP=true
 	$(MODEL_CHECK) fault_old_leaves_at_start 'lost without a drop' \
 	  $(MODEL_MESSAGES) FAULT_OLD_LEAVES_AT_START=true
+	$(MODEL_CHECK) fault_no_join_timeout 'completes after its first new-epoch release|mw0 unused' \
+	  $(MODEL_MESSAGES) FAULT_NO_JOIN_TIMEOUT=true
 	$(MODEL_CHECK) fault_bypass 'lost in the head|out of order' \
 	  $(MODEL_PIPELINE) $(MODEL_RATE) HEAD_DEPTH=4 LAT=3 SEGMENTS=16 FAULT_BYPASS_IGNORES_REFILL=true
 	$(MODEL_CHECK) fault_room_by_total 'SRAM' \

@@ -16,6 +16,11 @@
 -- switch timeout also covers the late start of the joining link, which
 -- stays uncovered by the skip timeout until its first segment arrives. The
 -- loss properties hold only on runs without an early firing.
+--
+-- Join timer. A switch also completes SWITCH_TIMEOUT cycles after its first
+-- new-epoch release, so that a new-row stream the transmitter leaves idle
+-- cannot hold it. The timer may expire at any point after that release, see
+-- "join timer expires".
 
 const
   STREAMS: 3;
@@ -37,6 +42,7 @@ const
   FAULT_EARLY_COMPLETE: false;
   FAULT_NO_LATE_POP: false;
   FAULT_OLD_LEAVES_AT_START: false;
+  FAULT_NO_JOIN_TIMEOUT: false;
 
 type
   stream_t: 0..STREAMS-1;
@@ -68,6 +74,7 @@ var
   tx_new_mode: boolean;
   tx_repeats: 0..REPEATS;
   first_new: 0..SEGMENTS;
+  joiner_sent: boolean;
 
   -- links and queues
   link: array [stream_t] of link_t;
@@ -85,6 +92,7 @@ var
   epoch: epoch_t;
   member: array [stream_t] of boolean;
   seen_new: array [stream_t] of boolean;
+  epoch_released: boolean;
 
   -- scoreboard
   released: array [tag_t] of boolean;
@@ -109,6 +117,11 @@ end;
 function in_new(s: stream_t): boolean;
 begin
   return s = 0 | s = 2;
+end;
+
+function joins(s: stream_t): boolean;
+begin
+  return in_new(s) & !in_old(s);
 end;
 
 function tx_uses(s: stream_t): boolean;
@@ -364,6 +377,9 @@ begin
 
   -- first release of the new epoch: old-only streams leave
   if switch_started & seg.epoch = epoch then
+    if in_switch then
+      epoch_released := true;
+    end;
     for t: stream_t do
       if !in_new(t) then
         member[t] := false;
@@ -387,6 +403,7 @@ begin
   tx_new_mode := false;
   tx_repeats := REPEATS;
   first_new := SEGMENTS;
+  joiner_sent := false;
 
   for s: stream_t do
     undefine link[s].entry;
@@ -405,6 +422,7 @@ begin
 
   switch_started := false;
   in_switch := false;
+  epoch_released := false;
   epoch := OLD_EPOCH;
 
   for g: tag_t do
@@ -434,6 +452,9 @@ ruleset s: stream_t do
       append(s, (FIRST_SEQ + tx_next) % SEQ_MOD, OLD_EPOCH, tx_next, false);
     end;
     tx_next := tx_next + 1;
+    if joins(s) then
+      joiner_sent := true;
+    end;
   end;
 
   ruleset g: tag_t do
@@ -447,6 +468,9 @@ ruleset s: stream_t do
         append(s, (FIRST_SEQ + g) % SEQ_MOD, OLD_EPOCH, g, true);
       end;
       tx_repeats := tx_repeats - 1;
+      if joins(s) then
+        joiner_sent := true;
+      end;
     end;
   end;
 end;
@@ -520,7 +544,7 @@ begin
       member[t] := true;
       active[t] := true;
     end;
-    if in_new(t) & !in_old(t) then
+    if joins(t) then
       fresh[t] := true;
     end;
     if FAULT_OLD_LEAVES_AT_START & !in_new(t) then
@@ -597,6 +621,23 @@ begin
   check_switch_done();
 end;
 
+-- We take the switch timeout to cover the late start of a joining link, so
+-- every link counts as started once the timer expires and is covered by the
+-- skip timeout from then on. A joining link whose first segment is still on
+-- its way at the expiry has started later than that, and the run is early.
+rule "join timer expires"
+  !FAULT_NO_JOIN_TIMEOUT & in_switch & epoch_released
+==>
+begin
+  if exists s: stream_t do fresh[s] & link[s].count > 0 end then
+    early_timeout := true;
+  end;
+  for s: stream_t do
+    fresh[s] := false;
+  end;
+  in_switch := false;
+end;
+
 -- Idle step once everything has drained, so that the stuck check reports
 -- only states with work left
 rule "run complete"
@@ -653,6 +694,14 @@ cover "switch example"
 
 cover "switch completes"
   switch_started & !in_switch & tx_new_mode;
+
+-- Switch completion
+liveness "a switch completes after its first new-epoch release"
+  !in_switch | !epoch_released;
+
+cover "switch completes with mw0 unused"
+  drained() & tx_new_mode & !in_switch & !joiner_sent
+  & link_drops = 0 & !early_timeout & !unsynced_removal;
 
 cover "late segment popped"
   copies_late > 0 & !early_timeout;
