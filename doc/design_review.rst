@@ -628,9 +628,10 @@ are to show each fix.
      - minor
      - Each spare flip-flop takes the reset of its unit that its own
        domain's reset pin asserts: the core's synchronized reset on
-       ``clk_core``, and in a microwave ingress the segment assembly's
-       reset, which either reset asserts, so a microwave reset alone clears
-       a used spare as it clears the assembly.
+       ``clk_core``. On ``clk_mw`` the microwave reset is a synchronous
+       clear and drives no reset pin, so the spares take the core reset's
+       copy there, and a used spare that the microwave reset must clear
+       takes ``mw_rst_n`` through a spare gate, as the assembly flops do.
      - the floorplan and scan check of the spares' resets; the testbench
        of revision A1 with the core reset alone
    * - T5

@@ -567,9 +567,13 @@ registers, synchronizers of the read pointers, handshake ends and their held
 data) and holds the microwave ingress. Both ends of a crossing therefore
 restart together, and neither side sees a pointer jump.
 
-``rst_mw_n`` is synchronized into the microwave domain only. It resets the
-microwave pin registers, the segment being assembled and the ``mw_cmd_``
-outputs, and no crossing end. The core domain sees it only as a synchronized
+``rst_mw_n`` is synchronized into the microwave domain only, and its
+synchronizer asserts as well as releases at ``clk_mw`` edges. The flops it
+resets take it as a synchronous clear, because the buffer write ports and
+flops that only the core reset clears hang off them, and an asynchronous
+clear between edges could move a macro address inside its setup window or
+split a handshake. It resets the microwave pin registers, the segment being
+assembled and the ``mw_cmd_`` outputs, and no crossing end. The core domain sees it only as a synchronized
 status bit. We chose this over clearing the core-side microwave state,
 because an asynchronous clear in the core domain would change the merger's
 inputs inside its one-cycle choice. Segments already complete in a microwave
