@@ -313,7 +313,9 @@ width.
 An E-band report updates the filtered condition one edge after its pin
 register, ``q`` one edge later and ``m`` one edge after ``q``. No step is
 decided while a report is part way through, so ``q``, the filtered condition
-and ``m`` of one report are always judged together.
+and ``m`` of one report are always judged together. Reports that come every
+cycle or every other cycle therefore hold every decision until they space
+out.
 
 The tracker takes no step before the first E-band report after a core reset.
 After that, with ``CONTROL.auto`` set and the mode controller idle (no switch
