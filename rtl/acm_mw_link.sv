@@ -57,15 +57,18 @@ module acm_mw_link (
 
   // Report pin registers
   // mw_rst_n is a synchronous clear throughout, because the slot and both
-  // handshakes behind these flops are reset by the core reset alone.
+  // handshakes behind these flops are reset by the core reset alone. The
+  // data needs no clear, since only a valid report is taken from it.
   always_ff @(posedge clk_mw) begin
     if (!mw_rst_n) begin
       report_pin_valid <= 1'b0;
-      report_pin_data <= '0;
     end else begin
       report_pin_valid <= mw_rpt_valid;
-      report_pin_data <= {mw_rpt_snr1, mw_rpt_snr0};
     end
+  end
+
+  always_ff @(posedge clk_mw) begin
+    report_pin_data <= {mw_rpt_snr1, mw_rpt_snr0};
   end
 
   // Report sender. A report waits two cycles in the slot before it crosses,
