@@ -70,14 +70,15 @@ work is listed first.
   its 133.3 MHz margin fell from +0.093 to +0.064 ns (run record deep). No
   flow step guards against such an extraction island.
 
-The RTL of revision A is frozen at commit 674aa6e (plan section RTL
-freeze); revision A1's RTL is that RTL with `eco/a1/rtl.patch`. Release 1.6
-changed the RTL's text for the long-haul derivative: the top takes the
-buffer pairs and descriptor entries as parameters, which the define
-`ACM_DEEP` sets, and every width follows from them. Without the define,
-`make freeze-equivalence` proves the RTL equivalent to 674aa6e's, and
-revision A's and A1's synthesized databases equal release 1.5's bit for bit
-(run record deep).
+The RTL of revision A is frozen at commit 21df7be, after the commits that mended the switch
+completion, the tracker's step decisions, the slope's first load and the
+microwave reset (run record mends); revision A1's RTL is that RTL with
+`eco/a1/rtl.patch`. The top takes the buffer pairs and descriptor entries
+as parameters, which the define `ACM_DEEP` sets for the long-haul
+derivative. Without the define, `make freeze-equivalence` proves the RTL
+equivalent to 21df7be's. Every level was laid out again from its synthesis
+for release 1.6, and revision B's ECO and revision A1's metal change were
+made again on the new base by the same scripts.
 
 ## Releases
 
@@ -302,6 +303,11 @@ It runs `signoff run signoff/cliffrose_acm.toml --only lock,design,bench,coverag
 and the bench of the 133.3 MHz grade (`signoff/cliffrose_acm_133.toml --only
 lock,design,bench`), the project's four-state simulation in Icarus (`make xstate`, no control
 output unknown after reset, with a case that skips the reset and must fail),
+the resets run with an edge check bound into the RTL under Verilator (`make
+mw-edges`: the microwave buffer write ports and the inputs of the flops that
+the microwave reset does not clear move only at `clk_mw` edges, with `make
+mw-edges-case` rejecting the RTL of b5c62ce, whose microwave reset acts
+between edges; sign-off's bench may not reach inside the design),
 the flow through placement with its post-placement checks (unconstrained
 endpoints, constraints that match nothing, macro legality, supply
 connections, and every `set_max_delay` bound no longer than the grade's core
@@ -338,11 +344,11 @@ flow variant `compact` to GDS with `flow/compact.mk` and its band tree
 `flow/band_tree.tcl`, then three closure rounds into variant
 `compact_closure`) builds beside revision A, since it needs no database of
 revision A, and `make compact-project-checks` and its sign-off at both
-grades follow once revision A's sign-offs are done. Before that, `make
-hashes` compares every result file of revisions A, B and A1 and of the
-compact derivative with release 1.5's (`runs/hashes-1.5.txt`, GDS and SPEF
-aside, netlists with their source attributes blanked) and fails make on a
-difference. Revision A: its flow to GDS (variant `base`, with the port registers held
+grades follow once revision A's sign-offs are done. Before that, make
+writes the hashes of every result file of every level to build/hashes.txt
+(GDS and SPEF aside, netlists with their source attributes blanked), from
+which the release's list in runs/ is made for `make hashes` to compare a
+later build with. Revision A: its flow to GDS (variant `base`, with the port registers held
 at their pins in placement by `flow/port_registers.tcl`, the spare cells and
 version pairs placed by `flow/spare_cells.tcl` after global placement, and
 both clock trees built by `flow/clock_tree.tcl`), its two closure rounds,
