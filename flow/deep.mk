@@ -38,9 +38,6 @@ export ACM_DIE_AREA_MAX = 5600000
 export ACM_POCKET_BLOCKAGES = N2 S2
 
 # Placement
-# The core reset spans the taller die, and placement's repair buffers it in
-# up to six levels, so the spare step searches reset cones ten cells deep.
-export ACM_SPARE_RESET_DEPTH = 10
 # A 38 um tile at the east edge holds about 150 logic cells, and legalization
 # moves some of them out, so the spare step stores the tile counts its groups
 # were placed by, and the floorplan check holds the groups to them.

@@ -235,15 +235,12 @@ foreach clock {clk_core clk_mw} {
 # A reset net belongs to a domain's pin if its driving cone, through buffers
 # and gates, reaches that pin's reset synchronizer. On clk_mw that is the core
 # reset's copy, since the microwave reset acts only as a synchronous clear and
-# drives no reset pin. The cone is searched six cells deep,
-# or ACM_SPARE_RESET_DEPTH where the variant sets it: placement's repair
-# buffers a reset that spans a taller die in more levels (the long-haul
+# drives no reset pin. The cone is searched ten cells deep, because
+# placement's repair buffers the core reset in up to six levels behind its
+# gates, and a small change of the netlist can add a level (the long-haul
 # derivative's core reset reaches u_egress through two gates and six buffers).
 set reset_source {clk_core u_core_reset.released clk_mw u_mw_core_reset.released}
-set reset_depth 6
-if {[info exists ::env(ACM_SPARE_RESET_DEPTH)] && $::env(ACM_SPARE_RESET_DEPTH) ne ""} {
-    set reset_depth $::env(ACM_SPARE_RESET_DEPTH)
-}
+set reset_depth 10
 proc reaches {net source depth} {
     if {$net eq "NULL" || $depth < 0} {
         return 0
