@@ -37,6 +37,10 @@ export ACM_EAST_COLUMN = 91
 export PRE_CTS_TCL = $(ACM_FLOW)/band_tree.tcl
 
 # Global routing
+# The microwave report and command pins at the east end of the south edge
+# left four gcells one Metal2 track over after the default 30 rip-up
+# iterations on the mended RTL, and 62 iterations cleared them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 export ACM_GRT_REMOVE_CHAINS = 1
 # A full pin access pass ends the stage, so its database is the same in
 # every build (flow/post_grt.tcl).

@@ -1,7 +1,7 @@
 # Breaks the spare cells in a copy of a placed database, one fault chosen by
 # ACM_SPARE_FAULT: tie (a spare gate input cut from its tie), clock (a spare
 # flip-flop moved onto a clock gate's output), reset (a microwave spare moved
-# to the reset of the crossing ends, which a microwave reset does not assert),
+# to the core-side reset of its ingress, from the synchronizer on clk_core),
 # version (the loaded cell of version bit 0 removed) or group (gate group
 # spare_g00 moved whole into the neighbouring tile). scripts/check_floorplan.tcl must reject each.
 
@@ -51,13 +51,13 @@ switch -- $::env(ACM_SPARE_FAULT) {
         set flop [existing spare_mw0_ingress_0_ff0]
         set crossing_end ""
         foreach inst [$block getInsts] {
-            if {[string match "u_mw0_ingress.u_freed_sync.meta*" [$inst getName]]} {
+            if {[string match "u_mw0_ingress.u_queue_write_sync.meta*" [$inst getName]]} {
                 set crossing_end $inst
                 break
             }
         }
         if {$crossing_end eq ""} {
-            utl::error FLW 1234 "No first stage of u_mw0_ingress.u_freed_sync found."
+            utl::error FLW 1234 "No first stage of u_mw0_ingress.u_queue_write_sync found."
         }
         [$flop findITerm RESET_B] disconnect
         [$flop findITerm RESET_B] connect [[$crossing_end findITerm RESET_B] getNet]
