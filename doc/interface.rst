@@ -604,8 +604,8 @@ Reset behaviour
 ``rst_core_n`` alone resets every unit on the core clock, and through its own
 synchronizer on ``clk_mw`` it resets the microwave write pointers, the ends of
 every crossing in the microwave domain and the microwave ingress. Beats in
-flight on the egress are lost, and ``m_axis_tvalid`` and ``cfg_out_valid``
-fall at once. The microwave streams take nothing until both sides are out of
+flight on the egress are lost, and ``m_axis_tvalid``, ``cfg_out_valid`` and
+the ``mw_cmd_`` outputs fall at once. The microwave streams take nothing until both sides are out of
 reset.
 
 ``rst_mw_n`` passes a two-flop synchronizer on ``clk_mw`` that asserts as

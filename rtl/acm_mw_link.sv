@@ -150,20 +150,35 @@ module acm_mw_link (
     end
   end
 
-  // Command outputs; running and replayed restart with every microwave reset
+  // Replay state; running and replayed restart with every microwave reset
   always_ff @(posedge clk_mw) begin
     if (!mw_rst_n) begin
       running <= 1'b0;
       replayed <= 1'b0;
-      mw_cmd_valid <= 1'b0;
-      mw_cmd_bw <= '0;
-      mw_cmd_mod <= '0;
-      mw_cmd_epoch <= '0;
     end else begin
       running <= 1'b1;
       if (command_drive) begin
         replayed <= 1'b1;
       end
+    end
+  end
+
+  // Command outputs
+  // The core reset's copy also clears them at once, so that the radio sees
+  // no strobe while the block powers up in reset, before the microwave reset
+  // has reached them through its synchronizer. They drive only ports.
+  always_ff @(posedge clk_mw or negedge mw_xrst_n) begin
+    if (!mw_xrst_n) begin
+      mw_cmd_valid <= 1'b0;
+      mw_cmd_bw <= '0;
+      mw_cmd_mod <= '0;
+      mw_cmd_epoch <= '0;
+    end else if (!mw_rst_n) begin
+      mw_cmd_valid <= 1'b0;
+      mw_cmd_bw <= '0;
+      mw_cmd_mod <= '0;
+      mw_cmd_epoch <= '0;
+    end else begin
       mw_cmd_valid <= command_drive;
       if (command_drive) begin
         mw_cmd_bw <= command_held[7:6];

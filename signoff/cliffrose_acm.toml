@@ -129,7 +129,7 @@ reason = "the core reset pin, asserted asynchronously, released through a reset 
 scheme = "reset"
 modes = ["func"]
 from = ["rst_mw_n"]
-to = ["u_mw_reset.meta", "u_mw_reset.released"]
+to = ["u_mw_reset.meta"]
 reason = "the microwave reset pin, asserted and released through its synchronizer on clk_mw, whose output the microwave flops take as a synchronous clear"
 
 [[crossing]]
