@@ -70,13 +70,13 @@ work is listed first.
   its 133.3 MHz margin fell from +0.093 to +0.064 ns (run record deep). No
   flow step guards against such an extraction island.
 
-The RTL of revision A is frozen at commit 21df7be, after the commits that mended the switch
+The RTL of revision A is frozen at commit 325c7d7, after the commits that mended the switch
 completion, the tracker's step decisions, the slope's first load and the
 microwave reset (run record mends); revision A1's RTL is that RTL with
 `eco/a1/rtl.patch`. The top takes the buffer pairs and descriptor entries
 as parameters, which the define `ACM_DEEP` sets for the long-haul
 derivative. Without the define, `make freeze-equivalence` proves the RTL
-equivalent to 21df7be's. Every level was laid out again from its synthesis
+equivalent to 325c7d7's. Every level was laid out again from its synthesis
 for release 1.6, and revision B's ECO and revision A1's metal change were
 made again on the new base by the same scripts.
 
