@@ -70,6 +70,3 @@ export ACM_FILL_ROW_ENDS = 1
 
 # Closure rounds
 export ACM_ECO_KEEP_REGISTERS = 1
-# Nets a round changes are estimated from their incremental global route,
-# not by wire-load models (flow/eco.tcl)
-export ACM_ECO_GRT_ESTIMATES = 1
