@@ -599,3 +599,23 @@ mm2 without fill. A dash means the stage was not reached.
      - -
      - 0.69
      - `deep <deep.rst>`_
+   * - rc-1
+     - 76556f3
+     - release candidate, make signoff of every level on the mended RTL; stopped in the compact derivative's global route (6 gcells over at the microwave report and command pins)
+     - -
+     - -
+     - -
+     - 6 (compact)
+     - -
+     - -
+     - `mends <mends.rst>`_
+   * - rc-2
+     - f2e7abb
+     - release candidate with the report data's clear removed; stopped in revision A's placement (FLW-0966, spare reset search six cells deep)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `mends <mends.rst>`_

@@ -1,0 +1,214 @@
+mends: switch completion, tracker steps and the microwave reset (release 1.6)
+==============================================================================
+
+Five faults of the released RTL were mended in one change (ff555fe), and
+every level was laid out again from synthesis and signed off once. Each
+fault has a case that fails on the RTL of b5c62ce, the last commit before
+the mends, and passes after them. The interface specification states the
+new rules (sections *Link modes and switches*, *Quality tracker* and
+*Reset behaviour*).
+
+The faults and their mends
+--------------------------
+
+Switch with an idle new-row stream
+   A new-row stream counted as done only by a new-epoch front or by a skip,
+   and a skip needs a front that waits. With eb0 carrying every number in
+   order and mw0 carrying nothing, no front ever waited, so the switch to
+   row 1 never completed and every later tracker step and write waited for
+   it. The merger now also completes a switch ``SWITCH_TIMEOUT`` cycles after
+   the first release of a new-epoch segment (``epoch_released`` and
+   ``join_wait`` in ``rtl/acm_merger.sv``). The timer starts at a release,
+   so a switch on idle links still waits for new-mode traffic, and a joining
+   stream that shows its first new-epoch front within ``SWITCH_TIMEOUT`` of
+   that release is seen as before. The message-level release model carries
+   the rule (below).
+
+Tracker step decided in the cycle a write starts a switch
+   ``may_step`` was judged on ``switch_busy``, which rises the cycle after
+   the start, and the mode controller held tracker steps as well as writes,
+   so a step decided from row 0 in the start cycle of a switch to row 6 was
+   carried out after it, to row 1. The mode controller now gives the tracker
+   ``step_allowed`` (idle, with no write held or arriving), the tracker
+   decides only while it is high, and only writes are held. A step then
+   always reaches an idle controller on the row it was decided from, and a
+   write in the same cycle wins and drops it.
+
+fast_fade missed when one report moves q or the condition and m
+   The filtered condition, ``q`` and ``m`` of a report are updated on three
+   successive edges, and the tracker decided in every cycle, so it stepped
+   on the condition or ``q`` before ``m`` was in, and revision A1's
+   ``fast_fade_set`` saw the old ``m``. The tracker now takes no decision in
+   the two cycles in which a report is part way through (``settled``).
+   Revision A1's patch is unchanged in content; one context line of its
+   tracker hunk follows the new ``may_step``, and the change's net finder
+   (``eco/a1/terms.json``) reads the new condition.
+
+m marked loaded by a report that only set the reference
+   ``slope_loaded <= tracking`` marked ``m`` loaded at the second report
+   after reset even when the switch before it made that report a reference
+   only, so the first change of ``q`` was filtered from 0 (-3 instead of
+   -41). ``slope_loaded`` is now set by the first report that updates ``m``.
+
+Microwave reset between clk_mw edges
+   ``mw_rst_n`` cleared the pin valid flop, ``open`` and ``word_index`` of
+   each microwave ingress, and the link's ``running`` and ``replayed``,
+   asynchronously. The buffer write ports and flops that only the core reset
+   clears (the commit flag, the command handshake's acknowledge,
+   ``command_fresh``, the report slot) are fed from them, so a reset falling
+   between edges could move a macro's address inside its setup window while
+   its write enable was taken, or split the command handshake. The
+   microwave reset synchronizer (``acm_reset_sync_clocked``) now asserts as
+   well as releases at ``clk_mw`` edges, and those flops take it as a
+   synchronous clear, so every path from it is timed as data. It takes
+   effect at the third ``clk_mw`` edge after ``rst_mw_n`` falls. The
+   microwave ingresses' spare flip-flops take the core reset's copy on
+   ``clk_mw``, since no reset pin in that domain is driven by the
+   microwave reset any more (placement stopped with FLW-0966 until the
+   spare step was changed). The report pin data takes no clear at all
+   (21df7be), only its valid flag does, because a data word is read only
+   with its flag.
+
+Every level was laid out again from synthesis. The first release
+candidate (run rc-1, on 76556f3) stopped in the compact derivative's global
+route with 6 gcells of overflow (3 on Metal2, 3 on Metal4), all within
+100 um of the microwave report and command pins at the east end of the
+south edge. The congestion report names the report pin registers' nets
+among its sources::
+
+    violation type: Vertical congestion
+        srcs: ... net:u_mw1_ingress.pin_len\[1\] net:u_mw_link.report_pin_data\[14\]
+              net:u_mw_link.report_pin_data\[8\] ... net:mw_rpt_snr0[2] ...
+        comment: capacity:23 usage:24 overflow:1
+
+The mend had put a synchronous-clear gate in front of each of the 16
+report data registers, which stand at those pins, where the released RTL
+had none. Taking the clear off the data removed them.
+
+The second candidate (run rc-2, on f2e7abb) stopped in revision A's
+placement: the spare step found no reset net of ``u_merger`` that reaches
+``u_core_reset.released`` within six cells (FLW-0966), where run rc-1 had
+found one. Placement's repair had buffered the core reset one level deeper
+for the changed netlist. The step now searches ten cells deep on every
+variant, as the long-haul derivative already did (d16a15b).
+
+The third candidate (run rc-3, ``make signoff SIGNOFF_FLAGS=--record`` in a
+clean clone of d16a15b from 11:15 UTC) built every level but the compact
+derivative, whose global route again stopped with overflow (4 gcells, all
+on Metal2, at the same pins). Revision A's project checks all passed on
+its closing database (scan shift, four-state run of the netlist, floorplan,
+clock report, counter wrap; room check +0.496 ns), and sign-off failed it
+on three classes:
+
+``slack``
+   -0.276 ns at 8.333 ns and -1.109 ns at 7.5 ns, from
+   ``u_eb0_head.front_valid`` to ``u_merger.lost_add[2]`` through two
+   ``buf_1`` fanout buffers that drive 210 fF each with 1.33 ns slews::
+
+       3  210.5282  1.3311  1.0547  7.3326 ^ fanout22972/X (sg13g2_buf_1)
+       9  211.7671  1.3359  1.3121  8.6447 ^ fanout23052/X (sg13g2_buf_1)
+
+   The second closure round's ``repair_design`` split a fanout of nine
+   (``fanout22972/X``, itself from the first round) on wire-load estimates
+   (``EST-0027 no estimated parasitics. Using wire load models``), and read
+   +0.060 ns after it. It is the failure that the long-haul derivative
+   showed in its first closure and that ``ACM_ECO_GRT_ESTIMATES`` cured there.
+``gatesim``
+   0 of 24 runs, every one from all-ones flops: ``mw_cmd_valid high while
+   the microwave side is in reset`` at core cycle 1. The command outputs had
+   become a synchronous clear, which does not act before the microwave
+   reset's synchronizer has clocked. They now also take the core reset's
+   copy on ``clk_mw`` as an asynchronous clear, so they are quiet from the
+   start of a power-up reset (325c7d7), and the gate-level runs of the
+   synthesized netlist pass 12 of 12.
+``crossings``
+   ``reset/rst_mw_n: u_mw_reset.released: matches no crossing``. The raw
+   microwave reset now reaches only the synchronizer's first flop, so the
+   entry lists that flop alone (8 of 8 on rc-3's database).
+
+Cases
+-----
+
+The cases were run on ff555fe's RTL and on b5c62ce's RTL with the same
+bench (sign-off's bench group, ``--out`` of their own).
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - run and case
+     - b5c62ce, first failing line
+     - after the mend
+   * - idle new-row stream
+     - switch, ``switch_idle_stream``: tracker step to row 1 with eb0 alone
+       at a fifth of its rate, then a report that asks for row 2 and a
+       write of 3; every switch completes, the first no sooner than
+       ``SWITCH_TIMEOUT`` (256), and ``SKIPS`` stays 0
+     - ``switch to row 1 still in progress after 2000 cycles``
+     - pass
+   * - step in the start cycle
+     - tracker, ``tracker_write_meets_step``: write of 6 to ``SWITCH`` with
+       a report at 0x20 one cycle later; the switch to row 6 and then only
+       the step to row 7
+     - ``switch command before its request``, then ``STATUS 00001d21 after
+       the switch, expected row 7 epoch 4``
+     - pass
+   * - fast_fade (revision A1)
+     - tracker, ``fast_fade_in_one_report``: a report that takes ``q`` from
+       0x40 to 0x20 and ``m`` to -32, and one that takes the condition below
+       ``cond_down`` and ``m`` to -32
+     - ``STATUS.fast_fade reads 0 after a report that took q and m below
+       their limits, expected 1``, and the same for the condition
+     - pass at both grades
+   * - m loaded by a reference report
+     - tracker, ``tracker_switch_before_slope``: after a core reset, reports
+       of 180, a switch to row 1, then 180 and 139
+     - ``CHANNEL slope reads -3, expected -41``
+     - pass
+   * - microwave reset between edges
+     - resets: six microwave resets 2 ns after an edge, mid-segment and
+       with a command and a report crossing; ``make mw-edges`` binds an
+       edge check into the RTL
+     - sign-off's bench: ``mw command fields changed without
+       mw_cmd_valid``; ``make mw-edges``: ``u_mw0_ingress.u_edge_check saw
+       0000000000000b08 change between clk_mw edges``
+     - pass; ``make mw-edges-case`` rejects b5c62ce's RTL
+
+The edge check is outside sign-off's bench, because sign-off's design
+check rejects a bench that reaches inside the design. It runs the resets
+run under Verilator with the check bound to ``acm_mw_ingress`` and
+``acm_mw_link``, and CI runs it and its case.
+
+The resets run now expects words at the first two ``clk_mw`` edges after
+``rst_mw_n`` falls to be taken, and drops the open segments at the third.
+The marking of segments that completed just before a microwave reset as
+uncertain is gone, since the rule now fixes their fate, so that check is
+stricter than before.
+
+Bench, model and own checks on the mended RTL
+---------------------------------------------
+
+On 325c7d7's RTL, sign-off's bench group passed 16 of 16 runs, coverage
+100% of lines and 99.2% of branches, and mutants 28 of 30 (survivors 15, the
+SRAM write clock inverted, and 28, bit 24 of a statistics counter, 27 in
+release 1.5's numbering) and 20 of 20 in control logic. Revision A1's
+patched bench passed at both grades, with mutants 27 of 30 (15, 28 and the
+late-pop mutant 32, which only the extra bench reaches). The long-haul
+derivative's bench, coverage and mutants passed on ff555fe's RTL (29 of 30,
+20 of 20). The bench runs of one configuration take 3.3 to 3.7 s of
+simulation against sign-off's 40 s. ``make xstate``, ``make mw-edges``,
+``make mw-edges-case`` and ``make freeze-equivalence`` pass.
+
+The message-level release model (``make model``) completes a switch by the
+join timer after the first new-epoch release, modelled as an expiry that
+may come at any later step, and holds every earlier property: the message
+check reached 6,711,596 states in 102 s (5,781,573 before the timer). A
+cover of a switch whose new row has a stream that the transmitter never
+uses is hit, and ``fault_no_join_timeout``, the old rule, misses it::
+
+    fault_no_join_timeout: cover "switch completes with mw0 unused" not hit
+
+Without the assumption that a joining link has started by the time the
+timer expires, the model finds a loss without a link drop ("timeout while
+synced without a drop"), so the specification bounds the lossless join by
+``SWITCH_TIMEOUT`` from the first new-epoch release.

@@ -22,15 +22,24 @@ microwave channel. The port registers stand at their pins: the E-band ones
 on the west edge, the egress and configuration registers in the east
 column, the microwave ones in the south-east corner.
 
-**`cliffrose_acm_deep`, the long-haul derivative of release 1.6, is not
-released yet.** One working build of it gave SIGNOFF PASS (run
-deep-route-2: setup +0.096 ns, hold +0.042 ns, 42.22 mW, 0.19% IR drop),
-but it has not been through `make signoff` from a clean checkout, its views
-are not built, and release 1.6 has not been made (run record deep). Every
-other level keeps release 1.5's verdict below, and `make hashes` compares
-their databases with release 1.5's.
+**Main is between releases, and no level of it is signed off.** Its RTL
+carries five mends made after release 1.5: a switch completes
+`SWITCH_TIMEOUT` cycles after the first new-epoch release even when a stream
+of the new row stays idle, the tracker decides a step only when the mode
+controller is idle and a report's updates are all in, the slope's first load
+follows the first change of `q`, and the microwave reset acts at `clk_mw`
+edges (run record mends). Every level has to be laid out again from
+synthesis and signed off, and release 1.6 has not been made. Three release
+candidates (runs rc-1 to rc-3) each stopped on a problem that main now
+fixes, and the last fixes were seen to work on parts of a build only (run
+record mends, open items). The figures in the tables below are those of
+release 1.5 and earlier, for the RTL before the mends; releases stay
+buildable from their commits. The long-haul derivative
+(`cliffrose_acm_deep`) has never been released: one working build of the
+RTL before the mends gave SIGNOFF PASS (run deep-route-2: setup +0.096 ns,
+hold +0.042 ns, 42.22 mW, 0.19% IR drop), and its views are not built.
 
-**Status.** Release 1.5 signs the compact derivative off at 133.3 MHz as
+**Status of release 1.5.** Release 1.5 signs the compact derivative off at 133.3 MHz as
 well (`cliffrose_acm_compact_133`), on the same closing database as its
 120 MHz grade, after its clock trees were rebuilt band by band between the
 macro rows: `clk_core` skew fell from 0.817 to 0.451 ns and every `clk_core`
@@ -76,8 +85,8 @@ microwave reset (run record mends); revision A1's RTL is that RTL with
 `eco/a1/rtl.patch`. The top takes the buffer pairs and descriptor entries
 as parameters, which the define `ACM_DEEP` sets for the long-haul
 derivative. Without the define, `make freeze-equivalence` proves the RTL
-equivalent to 325c7d7's. Every level was laid out again from its synthesis
-for release 1.6, and revision B's ECO and revision A1's metal change were
+equivalent to 325c7d7's. Every level is laid out again from its synthesis
+by `make signoff`, and revision B's ECO and revision A1's metal change are
 made again on the new base by the same scripts.
 
 ## Releases
@@ -430,6 +439,32 @@ accept and no fault of the command. The floorplan and scan check holds the
 spares to their rules (*cliffrose-acm plan*, section *Frozen items*).
 Weaknesses and what was not done:
 
+- Main's `make signoff` has not passed on the mended RTL, so no level of
+  main is signed off and release 1.6 is not made. Run rc-3 (d16a15b) built
+  every level but the compact derivative. Revision A failed sign-off on
+  setup (-0.276 ns at 8.333 ns after its second closure round split a
+  fanout with `buf_1` on wire-load estimates), on the gate-level runs
+  (`mw_cmd_valid` high at power-up) and on the microwave reset's crossing
+  entry. Revision B's ECO stopped with GRT-0703 on that failing base. The
+  fixes in main are: closure rounds on placement estimates
+  (`ACM_ECO_GRT_ESTIMATES` on every variant), the command outputs cleared by
+  the core reset's copy, the crossing entry, and 100 rip-up iterations in
+  the compact derivative's global route. Each was seen to work on a part of
+  a build only (run record mends), not in one `make signoff`.
+- The microwave reset's edge check (`make mw-edges`) runs outside sign-off,
+  whose bench may not reach inside the design, so sign-off's own runs show
+  the mend only through the resets run's expectations.
+- E-band reports that come every cycle or every other cycle hold every
+  tracker decision, since a decision waits until a report's updates are all
+  in (interface specification, section *Quality tracker*).
+- The join timer completes a switch without loss only if a joining link's
+  first new-epoch segment arrives within `SWITCH_TIMEOUT` cycles of the
+  first new-epoch release; the message-level model shows a loss without a
+  drop when it arrives later (run record mends).
+- The compact derivative's global route needs more than the default 30
+  rip-up iterations at the microwave report and command pins (62 on rc-3's
+  tree database), so the corner has little routing margin left.
+
 - The compact derivative misses the clock aims. Its band tree took
   `clk_core` skew from 0.817 to 0.451 ns (revision A 0.551, aim 0.30) and
   brought every `clk_core` SRAM lead into the window, but `clk_mw` got
@@ -491,19 +526,20 @@ Weaknesses and what was not done:
   was not seen to fire on a broken input.
 - In revision B the egress registers move up to 650 um from their revision A
   pins, and the credit registers that `m_axis_tready` feeds stay behind.
-- Mutant survivors in sign-off's list: 15 (the SRAM write clock inverted, no
-  port-visible effect) and 27 (bit 24 of a statistics counter, killed by
-  `make counter-wrap` outside the bench). Mutant 30 (`skip_pairs` of a
-  late pop on mw1 with `front_len + 1` bit 0 stuck at 1, which frees one
-  pair too many after a late segment of 2 or 4 pairs) is caught outside the
-  released bench, by the extra bench `tests/late_pop/acm_late_pop_tb.sv`. It
-  pops late mw1 segments of every length with an in-order successor queued
+- Mutant survivors in sign-off's list on main's RTL: 15 (the SRAM write
+  clock inverted, no port-visible effect) and 28 (bit 24 of a statistics
+  counter, killed by `make counter-wrap` outside the bench; 27 in release
+  1.5's numbering). The late-pop mutant (`skip_pairs` of a late pop on mw1
+  with `front_len + 1` bit 0 stuck at 1, which frees one pair too many
+  after a late segment of 2 or 4 pairs) is caught outside the design's own
+  bench, by the extra bench `tests/late_pop/acm_late_pop_tb.sv`. It pops
+  late mw1 segments of every length with an in-order successor queued
   behind them, then fills mw1's buffer to exactly 512 pairs, so that the
   over-freed pair lets in a segment that must be dropped. Sign-off counts
-  28 of 30 with it and 27 of 30 (90%) with the released bench alone, which
-  is what binds at a release. Revision A1's patched bench leaves 15, 27 and
-  30, since the extra bench is configured for revision A and the
-  derivative only.
+  28 of 30 with it and 27 of 30 (90%) with the design's own bench alone,
+  which is what binds at a release. Revision A1's patched bench leaves 15,
+  28 and 32 (the late-pop mutant), since the extra bench is configured for
+  revision A and the derivative only.
 - The flow's own estimates read long nets across the SRAM bands short of
   sign-off's extraction, which is why the closure round reads sign-off's
   SPEF; the gap was not traced further.
