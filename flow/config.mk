@@ -135,6 +135,6 @@ export ACM_FILL_ROW_ENDS = 0
 
 # Closure rounds (flow/eco.tcl)
 export ACM_ECO_KEEP_REGISTERS = 0
-# Nets a round changes are estimated from their incremental global route,
-# not by wire-load models
-export ACM_ECO_GRT_ESTIMATES = 1
+# Nets a round changes are estimated from their placement, not by wire-load
+# models
+export ACM_ECO_ESTIMATES = placement

@@ -70,3 +70,5 @@ export ACM_FILL_ROW_ENDS = 1
 
 # Closure rounds
 export ACM_ECO_KEEP_REGISTERS = 1
+# Nets a round changes are estimated from their incremental global route
+export ACM_ECO_ESTIMATES = global_route

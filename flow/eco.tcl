@@ -43,25 +43,34 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Nets the repair changes, on placement or global-route estimates
+# Without estimates the repairer reads a net it adds by wire-load models, as
+# almost free. On the long-haul derivative's long nets a round that read
+# +0.135 ns gave -1.041 ns in sign-off's extraction, through a buf_1 it put
+# on 0.26 pF, and revision A's second round on the mended RTL split a fanout
+# of nine with two buf_1 on 210 fF each, read +0.060 ns, and sign-off found
+# -0.276 ns at 8.333 ns. Every net is therefore first estimated and the
+# extraction read again over them, so that a net the repair changes keeps
+# its estimate: from its global route where the variant sets global_route,
+# else from its placement. Global-route estimates are closer, but revision
+# A's second round stopped on them (RSZ-0074), because the guides stored
+# with a database that an earlier round changed miss pins of nets it
+# touched (EST-0026).
+if {[info exists ::env(ACM_ECO_ESTIMATES)] && $::env(ACM_ECO_ESTIMATES) ne ""} {
+    if {$::env(ACM_ECO_ESTIMATES) eq "global_route"} {
+        estimate_parasitics -global_routing
+    } elseif {$::env(ACM_ECO_ESTIMATES) eq "placement"} {
+        estimate_parasitics -placement
+    } else {
+        utl::error FLW 985 "ACM_ECO_ESTIMATES is '$::env(ACM_ECO_ESTIMATES)', expected global_route or placement."
+    }
+    read_extraction
+}
+
 # Repair, then legalize with every unchanged cell locked
 # Only new and resized cells may move. The clock network keeps the dont_touch
 # set after the tree.
 global_route -start_incremental
-
-# Nets the repair changes, on global-route estimates
-# Without estimates the repairer reads a net it adds by wire-load models, as
-# almost free. On the long-haul derivative's long nets a round that read
-# +0.135 ns gave -1.041 ns in sign-off's extraction, through a buf_1 it put
-# on 0.26 pF; with the estimates the same start held +0.122 ns. Revision A's
-# second round on the mended RTL split a fanout of nine with two buf_1 on
-# 210 fF each and read +0.060 ns, and sign-off found -0.276 ns at 8.333 ns.
-# Every net is therefore first estimated from the global route and the
-# extraction read again over them, so that a net the repair changes is
-# estimated from its incremental global route.
-if {[info exists ::env(ACM_ECO_GRT_ESTIMATES)] && $::env(ACM_ECO_GRT_ESTIMATES)} {
-    estimate_parasitics -global_routing
-    read_extraction
-}
 
 # The platform holds every resize to the cell's own footprint, so a nand2_1
 # that drives a long wire can only be buffered. Unchanged cells are locked

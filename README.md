@@ -445,12 +445,20 @@ Weaknesses and what was not done:
   setup (-0.276 ns at 8.333 ns after its second closure round split a
   fanout with `buf_1` on wire-load estimates), on the gate-level runs
   (`mw_cmd_valid` high at power-up) and on the microwave reset's crossing
-  entry. Revision B's ECO stopped with GRT-0703 on that failing base. The
-  fixes in main are: closure rounds on placement estimates
-  (`ACM_ECO_GRT_ESTIMATES` on every variant), the command outputs cleared by
-  the core reset's copy, the crossing entry, and 100 rip-up iterations in
-  the compact derivative's global route. Each was seen to work on a part of
-  a build only (run record mends), not in one `make signoff`.
+  entry. Revision B's ECO stopped with GRT-0703 on that failing base, and
+  revision A1's metal change left 4 shorts of its new nets against a held
+  clock wire (`clock_stage_1508_net`) on Metal2. The fixes in main are
+  closure rounds that estimate the nets they change (`ACM_ECO_ESTIMATES`,
+  from placement on revision A and the compact derivative, from the global
+  route on the long-haul derivative), the command outputs cleared by the
+  core reset's copy, the crossing entry, and 100 rip-up iterations in the
+  compact derivative's global route. Each was seen to work on a part of a
+  build only (run record mends), not in one `make signoff`. On rc-3's base
+  with placement estimates, revision A's first round read -0.047 ns at
+  7.5 ns on sign-off's extraction (global-route estimates +0.064 ns, but
+  they stopped the second round with RSZ-0074; wire-load estimates
+  -0.858 ns), so the 133.3 MHz grade may still need a closing step. Revision
+  B's ECO and revision A1's change were not seen on a passing base.
 - The microwave reset's edge check (`make mw-edges`) runs outside sign-off,
   whose bench may not reach inside the design, so sign-off's own runs show
   the mend only through the resets run's expectations.
