@@ -212,3 +212,64 @@ Without the assumption that a joining link has started by the time the
 timer expires, the model finds a loss without a link drop ("timeout while
 synced without a drop"), so the specification bounds the lossless join by
 ``SWITCH_TIMEOUT`` from the first new-epoch release.
+
+Closure rounds on estimates (runs eco-est and eco-place)
+--------------------------------------------------------
+
+Both runs started from a copy of rc-3's routed base of revision A and ran
+``make eco`` with the nets that a round changes estimated first. The start
+read -0.625 ns at 7.5 ns on sign-off's extraction. The table gives the
+first round's result on sign-off's extraction of it, at 7.5 ns and the slow
+corner, which is where the second round starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - estimates of changed nets
+     - first round's own last reading
+     - sign-off's extraction of the first round
+     - second round
+   * - wire-load models (rc-3)
+     - +0.052 ns
+     - -0.858 ns
+     - read +0.060 ns; sign-off -1.109 ns at 7.5 ns, -0.276 ns at 8.333 ns
+   * - global route (eco-est)
+     - +0.030 ns
+     - +0.064 ns
+     - stopped: ``RSZ-0074 Failed to build tree from global routes for pin
+       'place20188/X' and net 'net20188' ... found route to 7 pins,
+       expected 8``
+   * - placement (eco-place)
+     - -0.214 ns
+     - -0.047 ns
+     - read -0.125 ns on its own estimates
+
+The second round with global-route estimates read the stored guides of the
+first round's database, which miss a pin of two nets that the first round
+changed (``EST-0026 Missing route to pin place20187/A in net net20188``). A
+full global route before the estimates left the same pins missing, and was
+not kept. Revision A and the compact derivative now use placement estimates
+and the long-haul derivative keeps global-route estimates
+(``ACM_ECO_ESTIMATES``), under which its three rounds in rc-3 ran through
+and its sign-off passed setup (39 of 39 timing items). Whether revision A
+closes at 7.5 ns on placement estimates is not yet known.
+
+What rc-3 showed of the other levels
+------------------------------------
+
+Revision B's ECO started at -0.663 ns on rc-3's failing base and stopped in
+its repair with ``GRT-0703 No segment was found in the routing that
+connects to the pin position``; it was not run on a passing base.
+Revision A1's change found every term of the new step condition in the
+closing netlist (``eco/a1/terms.json``) and built the logic from spare
+gates, but the detailed route with the clock nets held left four shorts of
+its new nets against ``clock_stage_1508_net`` on Metal2::
+
+    violation type: Short
+        srcs: net:a1_step_down_request_true net:clock_stage_1508_net
+        bbox = (1651.5800, 992.3150) - (1651.7800, 992.6050) on Layer Metal2
+
+The long-haul derivative passed its project checks and every sign-off check
+but the two that main now fixes (crossings and gate-level runs). The
+compact derivative's build on 5400887 (run rc-3c) ended its first global route with no
+overflow.

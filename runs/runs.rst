@@ -619,3 +619,33 @@ mm2 without fill. A dash means the stage was not reached.
      - -
      - -
      - `mends <mends.rst>`_
+   * - rc-3
+     - d16a15b
+     - release candidate, make signoff of every level; compact global route over by 4 gcells; revision A failed sign-off on setup (second closure round on wire-load estimates), gate-level runs and one crossing entry; revision B's ECO stopped (GRT-0703); revision A1's held route left 4 shorts; long-haul derivative passed every check but crossings and gate-level runs
+     - -0.276 (A, 8.333 ns), -1.109 (7.5 ns)
+     - -1.504 (8.333 ns)
+     - -
+     - 4 (compact)
+     - 4 (A1)
+     - -
+     - `mends <mends.rst>`_
+   * - eco-est
+     - scratch copy of rc-3's base
+     - revision A's closure rounds with global-route estimates; first round +0.064 ns at 7.5 ns on sign-off's extraction, second round stopped with RSZ-0074
+     - +0.064 (7.5 ns, round 1)
+     - -
+     - +0.040 (fast, round 1)
+     - -
+     - -
+     - -
+     - `mends <mends.rst>`_
+   * - eco-place
+     - scratch copy of rc-3's base
+     - revision A's closure rounds with placement estimates; first round -0.047 ns at 7.5 ns on sign-off's extraction
+     - -0.047 (7.5 ns, round 1)
+     - -
+     - +0.045 (fast, round 1)
+     - -
+     - -
+     - -
+     - `mends <mends.rst>`_
