@@ -251,8 +251,21 @@ full global route before the estimates left the same pins missing, and was
 not kept. Revision A and the compact derivative now use placement estimates
 and the long-haul derivative keeps global-route estimates
 (``ACM_ECO_ESTIMATES``), under which its three rounds in rc-3 ran through
-and its sign-off passed setup (39 of 39 timing items). Whether revision A
-closes at 7.5 ns on placement estimates is not yet known.
+and its sign-off passed setup (39 of 39 timing items).
+
+Sign-off's slack check on eco-place's closing database passed at 8.333 ns
+(+0.177 ns at the slow corner, hold +0.165 ns) and failed at 7.5 ns,
+-0.656 ns on the same path as rc-3's, with 10 of 12323 endpoints missing::
+
+       4  204.9727  0.1646  0.3363  6.2753 ^ place17142/X (sg13g2_buf_8)
+       2  206.7775  1.3070  1.0419  7.3172 ^ fanout22972/X (sg13g2_buf_1)
+       9  243.2419  0.7779  0.9230  8.2402 ^ fanout23053/X (sg13g2_buf_2)
+
+``fanout22972`` is not in the base. The first round adds it, with the same
+name, on every kind of estimate, when it splits the fanout of
+``place17142``, and neither round sizes it up. The 133.3 MHz grade
+therefore still misses on placement estimates, and the cause to take up
+next is that first-round fanout split.
 
 What rc-3 showed of the other levels
 ------------------------------------

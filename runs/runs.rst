@@ -641,8 +641,8 @@ mm2 without fill. A dash means the stage was not reached.
      - `mends <mends.rst>`_
    * - eco-place
      - scratch copy of rc-3's base
-     - revision A's closure rounds with placement estimates; first round -0.047 ns at 7.5 ns on sign-off's extraction
-     - -0.047 (7.5 ns, round 1)
+     - revision A's closure rounds with placement estimates; first round -0.047 ns at 7.5 ns on sign-off's extraction; sign-off's slack check of the second round passes at 8.333 ns and misses 7.5 ns
+     - +0.177 (8.333 ns), -0.656 (7.5 ns)
      - -
      - +0.045 (fast, round 1)
      - -

@@ -454,11 +454,13 @@ Weaknesses and what was not done:
   core reset's copy, the crossing entry, and 100 rip-up iterations in the
   compact derivative's global route. Each was seen to work on a part of a
   build only (run record mends), not in one `make signoff`. On rc-3's base
-  with placement estimates, revision A's first round read -0.047 ns at
-  7.5 ns on sign-off's extraction (global-route estimates +0.064 ns, but
-  they stopped the second round with RSZ-0074; wire-load estimates
-  -0.858 ns), so the 133.3 MHz grade may still need a closing step. Revision
-  B's ECO and revision A1's change were not seen on a passing base.
+  with placement estimates, revision A's closure rounds pass setup at
+  8.333 ns (+0.177 ns) and miss 7.5 ns by 0.656 ns, through a `buf_1`
+  fanout buffer on 207 fF that the first round adds on every kind of
+  estimate (global-route estimates stopped the second round with RSZ-0074).
+  The 133.3 MHz grades of revisions A and A1 are therefore not closed yet.
+  Revision B's ECO and revision A1's change were not seen on a passing
+  base.
 - The microwave reset's edge check (`make mw-edges`) runs outside sign-off,
   whose bench may not reach inside the design, so sign-off's own runs show
   the mend only through the resets run's expectations.
