@@ -272,7 +272,13 @@ What rc-3 showed of the other levels
 
 Revision B's ECO started at -0.663 ns on rc-3's failing base and stopped in
 its repair with ``GRT-0703 No segment was found in the routing that
-connects to the pin position``; it was not run on a passing base.
+connects to the pin position``. On eco-place's closing database, which
+passes setup at 8.333 ns, it stopped the same way. Like RSZ-0074 in
+eco-est, this points at global-route guides stored with a closure round's
+database that miss pins of nets the round changed, so that any later
+repair on global-route parasitics stops; release 1.5's closure databases
+did not show it. That is the next cause to take up, with the fanout split
+above.
 Revision A1's change found every term of the new step condition in the
 closing netlist (``eco/a1/terms.json``) and built the logic from spare
 gates, but the detailed route with the clock nets held left four shorts of

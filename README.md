@@ -459,8 +459,9 @@ Weaknesses and what was not done:
   fanout buffer on 207 fF that the first round adds on every kind of
   estimate (global-route estimates stopped the second round with RSZ-0074).
   The 133.3 MHz grades of revisions A and A1 are therefore not closed yet.
-  Revision B's ECO and revision A1's change were not seen on a passing
-  base.
+  Revision B's ECO stopped with GRT-0703 on that base too, which points at
+  global-route guides that a closure round leaves missing pins of the nets
+  it changed (run record mends).
 - The microwave reset's edge check (`make mw-edges`) runs outside sign-off,
   whose bench may not reach inside the design, so sign-off's own runs show
   the mend only through the resets run's expectations.
