@@ -289,6 +289,32 @@ its new nets against ``clock_stage_1508_net`` on Metal2::
         bbox = (1651.5800, 992.3150) - (1651.7800, 992.6050) on Layer Metal2
 
 The long-haul derivative passed its project checks and every sign-off check
-but the two that main now fixes (crossings and gate-level runs). The
+but the two that main now fixes (crossings and gate-level runs), 26 in all.
+Its figures on the mended RTL, from rc-3's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rc-3 (mended RTL)
+     - deep-route-2 (RTL before the mends)
+   * - setup, slow corner, 8.333 ns
+     - +0.120 ns
+     - +0.096 ns
+   * - hold, fast corner
+     - +0.045 ns
+     - +0.042 ns
+   * - power, typical corner (clock network)
+     - 42.38 mW (9.07 mW)
+     - 42.22 mW
+   * - static IR drop
+     - 0.169% (2.03 mV)
+     - 0.19% (2.34 mV)
+   * - wire length, cell area
+     - 3.054 m, 690,533 um2
+     - 3.055 m, 688,010 um2
+   * - bench capacity
+     - 1024 pairs, 524 segments
+     - 1024 pairs, 524 segments The
 compact derivative's build on 5400887 (run rc-3c) ended its first global route with no
 overflow.
