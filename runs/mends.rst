@@ -288,6 +288,10 @@ its new nets against ``clock_stage_1508_net`` on Metal2::
         srcs: net:a1_step_down_request_true net:clock_stage_1508_net
         bbox = (1651.5800, 992.3150) - (1651.7800, 992.6050) on Layer Metal2
 
+On eco-place's closing database the held route again stood at four shorts
+from its 57th iteration on, and was still running when this record was
+written.
+
 The long-haul derivative passed its project checks and every sign-off check
 but the two that main now fixes (crossings and gate-level runs), 26 in all.
 Its figures on the mended RTL, from rc-3's sign-off:

@@ -447,7 +447,8 @@ Weaknesses and what was not done:
   (`mw_cmd_valid` high at power-up) and on the microwave reset's crossing
   entry. Revision B's ECO stopped with GRT-0703 on that failing base, and
   revision A1's metal change left 4 shorts of its new nets against a held
-  clock wire (`clock_stage_1508_net`) on Metal2. The fixes in main are
+  clock wire (`clock_stage_1508_net`) on Metal2, and stood at 4 shorts on
+  the next base too. The fixes in main are
   closure rounds that estimate the nets they change (`ACM_ECO_ESTIMATES`,
   from placement on revision A and the compact derivative, from the global
   route on the long-haul derivative), the command outputs cleared by the
