@@ -464,9 +464,11 @@ report_worst_slack -min -digits 3
 # Repair against the revision B budgets
 # Setup is repaired to 0.1 ns on top of the scaled estimates, the margin that
 # the flow's own ECO rounds keep.
+# No buffer is removed, since global routing stops with GRT-0703 when it joins
+# the routes of a removed buffer's nets as read from the routed database.
 for {set round 1} {$round <= 3} {incr round} {
     repair_design
-    repair_timing -setup -setup_margin 0.1 -repair_tns 100
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
     read_parasitics $setup_scale
     report_worst_slack -max -digits 3
 }

@@ -42,9 +42,6 @@ export PRE_CTS_TCL = $(ACM_FLOW)/band_tree.tcl
 # iterations on the mended RTL, and 62 iterations cleared them.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 export ACM_GRT_REMOVE_CHAINS = 1
-# A full pin access pass ends the stage, so its database is the same in
-# every build (flow/post_grt.tcl).
-export ACM_GRT_PIN_ACCESS = 1
 
 # Placement
 # The cells fill about 27% of the rows left to them here, against 21% in

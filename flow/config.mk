@@ -124,7 +124,14 @@ export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(ACM_FLOW)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ACM_FLOW)/post_grt.tcl
 export ACM_GRT_REMOVE_CHAINS = 0
-export ACM_GRT_PIN_ACCESS = 0
+# The flow's setup repair at global routing can leave drivers over the fanout
+# limit, which the closure rounds then buffer with little to go on: revision
+# A's base on the mended RTL kept seven, and a buf_1 from the first round came
+# to drive 0.26 pF. The design is repaired again on global-route parasitics.
+export ACM_GRT_REPAIR_DESIGN = 1
+# A full pin access pass ends the stage, so its database is the same in every
+# build (flow/post_grt.tcl).
+export ACM_GRT_PIN_ACCESS = 1
 # Decap cells break Metal1 spacing (M1.b) in the kit's deck, so rows are
 # filled with plain fill cells alone.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
@@ -135,6 +142,5 @@ export ACM_FILL_ROW_ENDS = 0
 
 # Closure rounds (flow/eco.tcl)
 export ACM_ECO_KEEP_REGISTERS = 0
-# Nets a round changes are estimated from their placement, not by wire-load
-# models
-export ACM_ECO_ESTIMATES = placement
+# Nets a round changes are estimated from their incremental global route
+export ACM_ECO_ESTIMATES = global_route

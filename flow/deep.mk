@@ -59,16 +59,9 @@ export ACM_SRAM_LEAD_WINDOW = 0.63 0.735
 
 # Global routing
 export ACM_GRT_REMOVE_CHAINS = 1
-export ACM_GRT_PIN_ACCESS = 1
-# The first routed layout kept nine drivers over the fanout limit from the
-# setup repair here, which the closure rounds buffered blind, so the design
-# is repaired again on global-route parasitics (flow/post_grt.tcl).
-export ACM_GRT_REPAIR_DESIGN = 1
 
 # Fill
 export ACM_FILL_ROW_ENDS = 1
 
 # Closure rounds
 export ACM_ECO_KEEP_REGISTERS = 1
-# Nets a round changes are estimated from their incremental global route
-export ACM_ECO_ESTIMATES = global_route

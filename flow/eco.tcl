@@ -47,15 +47,12 @@ foreach inst [$block getInsts] {
 # Without estimates the repairer reads a net it adds by wire-load models, as
 # almost free. On the long-haul derivative's long nets a round that read
 # +0.135 ns gave -1.041 ns in sign-off's extraction, through a buf_1 it put
-# on 0.26 pF, and revision A's second round on the mended RTL split a fanout
-# of nine with two buf_1 on 210 fF each, read +0.060 ns, and sign-off found
-# -0.276 ns at 8.333 ns. Every net is therefore first estimated and the
-# extraction read again over them, so that a net the repair changes keeps
-# its estimate: from its global route where the variant sets global_route,
-# else from its placement. Global-route estimates are closer, but revision
-# A's second round stopped on them (RSZ-0074), because the guides stored
-# with a database that an earlier round changed miss pins of nets it
-# touched (EST-0026).
+# on 0.26 pF. Placement estimates were little better on revision A: a
+# fanout buffer that the first round put on 0.26 pF read as cheap, and the
+# second round's split of its load made -0.656 ns at 7.5 ns. Every net is
+# therefore first estimated and the extraction read again over them, so that
+# a net the repair changes keeps its estimate: from its global route (the
+# default), or from its placement.
 if {[info exists ::env(ACM_ECO_ESTIMATES)] && $::env(ACM_ECO_ESTIMATES) ne ""} {
     if {$::env(ACM_ECO_ESTIMATES) eq "global_route"} {
         estimate_parasitics -global_routing
@@ -81,6 +78,13 @@ global_route -start_incremental
 if {[info exists ::env(ACM_ECO_ANY_FOOTPRINT)] && $::env(ACM_ECO_ANY_FOOTPRINT)} {
     set ::env(MATCH_CELL_FOOTPRINT) 0
 }
+
+# No buffer removal
+# Removing a buffer makes global routing join the routes of its two nets,
+# and on routes read back from a routed database that stops with GRT-0703
+# (revision B's repair) or leaves a pin off the joined route, so that the
+# next round's estimate stops with RSZ-0074.
+set ::env(SKIP_BUFFER_REMOVAL) 1
 
 # The repairer estimates every net it changes by wire-load models, which read
 # a routed net as almost free: one round reported +0.068 ns for a path that

@@ -4,7 +4,6 @@
 # path and then fail on it, as after the tree (-0.277 ns through 40 buf_1 in
 # 30 um on the compact derivative's trial). Where the variant asks for it, the
 # chains are taken out and setup is repaired again without new buffering.
-# Revision A's layout is released as it is, so its variant leaves them.
 if {$::env(ACM_GRT_REMOVE_CHAINS)} {
     source [file join [file dirname [info script]] rebuffer_chains.tcl]
     global_route -start_incremental
@@ -54,7 +53,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 # build (the diode's two access patterns swap numbers, and access points
 # repeat pins a varying number of times). One full pass stores the same
 # table every build. Detailed routing builds its own, so the routed layout
-# does not change. Revision A's released stage runs without it.
+# does not change.
 if {$::env(ACM_GRT_PIN_ACCESS)} {
     pin_access
 }
