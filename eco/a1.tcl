@@ -146,8 +146,87 @@ proc driver_of {net} {
     return NULL
 }
 
-# Spare gates with every output open, by master
+# Held Metal2, in 20 um bins
+set ::bin_size [expr {int(20 * $dbu)}]
+proc bins {x_min y_min x_max y_max} {
+    set keys {}
+    for {set i [expr {$x_min / $::bin_size}]} {$i <= $x_max / $::bin_size} {incr i} {
+        for {set j [expr {$y_min / $::bin_size}]} {$j <= $y_max / $::bin_size} {incr j} {
+            lappend keys $i,$j
+        }
+    }
+    return $keys
+}
+
+set ::held_metal2 [dict create]
+set paths [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set piece [odb::new_dbWirePathShape]
+dict for {name net} $::clock_nets {
+    if {[$net getWire] eq "NULL"} {
+        continue
+    }
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [odb::dbWirePathShape_shape_get $piece]
+            if {![$shape isVia]} {
+                set boxes [list [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+            } else {
+                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                set point [odb::dbWirePathShape_point_get $piece]
+                set boxes [lmap box [$via getBoxes] {
+                    list [[$box getTechLayer] getName] \
+                        [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
+                        [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]
+                }]
+            }
+            foreach box $boxes {
+                if {[lindex $box 0] eq "Metal2"} {
+                    foreach key [bins {*}[lrange $box 1 end]] {
+                        dict lappend ::held_metal2 $key [linsert [lrange $box 1 end] end $name]
+                    }
+                }
+            }
+        }
+    }
+}
+odb::delete_dbWirePathItr $paths
+odb::delete_dbWirePath $path
+odb::delete_dbWirePathShape $piece
+
+# A cell's first unrouted pin that held Metal2 lies over, with the held net
+# The held route cannot move that wire, and every via onto the pin shorts it
+# (four shorts with clock_stage_1508_net over spare_g23_inv_1_0 and
+# spare_g23_nand2_1_0). A routed pin already has a legal via, which a new net
+# can take, so only unrouted pins are looked at.
+proc held_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}
+            || ([$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL")} {
+            continue
+        }
+        foreach geometry [$iterm getGeometries] {
+            set rect [lindex $geometry 1]
+            foreach key [bins [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {
+                if {![dict exists $::held_metal2 $key]} {
+                    continue
+                }
+                foreach box [dict get $::held_metal2 $key] {
+                    lassign $box x_min y_min x_max y_max net
+                    if {$x_min <= [$rect xMax] && $x_max >= [$rect xMin] && $y_min <= [$rect yMax] && $y_max >= [$rect yMin]} {
+                        return [list [[$iterm getMTerm] getName] $net]
+                    }
+                }
+            }
+        }
+    }
+    return {}
+}
+
+# Spare gates with every output open and no pin under held Metal2, by master
 set ::free_spares [dict create]
+set passed_over {}
 foreach inst [$block getInsts] {
     if {![regexp {^spare_g[0-9]+_} [$inst getName]] || [string match *tie* [$inst getName]]} {
         continue
@@ -158,9 +237,20 @@ foreach inst [$block getInsts] {
             set open 0
         }
     }
-    if {$open} {
-        dict lappend ::free_spares [[$inst getMaster] getName] $inst
+    if {!$open} {
+        continue
     }
+    set held [held_pin $inst]
+    if {[llength $held]} {
+        lappend passed_over [list [$inst getName] {*}$held]
+        continue
+    }
+    dict lappend ::free_spares [[$inst getMaster] getName] $inst
+}
+puts "Free spares passed over, a pin under held Metal2: [llength $passed_over]"
+foreach entry [lsort $passed_over] {
+    lassign $entry name pin net
+    puts "  $name $pin under $net"
 }
 set ::touched [dict create]
 set ::used {}
@@ -371,6 +461,11 @@ foreach inst [$block getInsts] {
     }
     set d_net [[$inst findITerm D] getNet]
     if {$d_net eq "NULL" || [driver_of $d_net] eq "NULL" || [[[driver_of $d_net] getMaster] getName] ne "sg13g2_tielo"} {
+        continue
+    }
+    set held [held_pin $inst]
+    if {[llength $held]} {
+        puts "Spare flip-flop [$inst getName] passed over: [join $held { under }]"
         continue
     }
     lassign [inst_center $inst] x y
