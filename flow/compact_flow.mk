@@ -28,11 +28,13 @@ compact-finish:
 # Three closure rounds, each against sign-off's extraction of the one before.
 # Revision A's two left -0.005 ns at 8.333 ns on the derivative, through a
 # buf_1 that the second round put on a 131 fF net it had read as almost free,
-# so a third round follows that only resizes and swaps, which keeps every
-# net's routed parasitics.
+# so the second and third rounds only resize and swap, which keeps every
+# net's routed parasitics and builds no buffer tree on stored guides
+# (flow/flow.mk, eco).
 compact-eco:
 	$(COMPACT_FLOW) eco-round ECO_FROM=$(COMPACT_VARIANT) ECO_TO=$(COMPACT_CLOSURE)1
-	$(COMPACT_FLOW) eco-round ECO_FROM=$(COMPACT_CLOSURE)1 ECO_TO=$(COMPACT_CLOSURE)2 ECO_ANY_FOOTPRINT=1 ECO_ROUNDS=1
+	$(COMPACT_FLOW) eco-round ECO_FROM=$(COMPACT_CLOSURE)1 ECO_TO=$(COMPACT_CLOSURE)2 ECO_ANY_FOOTPRINT=1 ECO_ROUNDS=1 \
+		ECO_SEQUENCE=sizeup,swap
 	$(COMPACT_FLOW) eco-round ECO_FROM=$(COMPACT_CLOSURE)2 ECO_TO=$(COMPACT_CLOSURE) ECO_ANY_FOOTPRINT=1 ECO_ROUNDS=1 \
 		ECO_SEQUENCE=sizeup,swap
 

@@ -46,11 +46,12 @@ deep-trial: deep-place deep-trial-route
 deep-trial-paths:
 	$(DEEP_FLOW) trial-paths TRIAL_STAGE=$(TRIAL_STAGE)
 
-# Three closure rounds, as the compact derivative's: two on sign-off's
-# extraction of the round before, and a third that only resizes and swaps.
+# Three closure rounds, as the compact derivative's, each on sign-off's
+# extraction of the round before. The second and third only resize and swap.
 deep-eco:
 	$(DEEP_FLOW) eco-round ECO_FROM=$(DEEP_VARIANT) ECO_TO=$(DEEP_CLOSURE)1
-	$(DEEP_FLOW) eco-round ECO_FROM=$(DEEP_CLOSURE)1 ECO_TO=$(DEEP_CLOSURE)2 ECO_ANY_FOOTPRINT=1 ECO_ROUNDS=1
+	$(DEEP_FLOW) eco-round ECO_FROM=$(DEEP_CLOSURE)1 ECO_TO=$(DEEP_CLOSURE)2 ECO_ANY_FOOTPRINT=1 ECO_ROUNDS=1 \
+		ECO_SEQUENCE=sizeup,swap
 	$(DEEP_FLOW) eco-round ECO_FROM=$(DEEP_CLOSURE)2 ECO_TO=$(DEEP_CLOSURE) ECO_ANY_FOOTPRINT=1 ECO_ROUNDS=1 \
 		ECO_SEQUENCE=sizeup,swap
 

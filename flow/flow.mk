@@ -197,9 +197,15 @@ eco-round:
 # routed database, so it sees what the first round's routing changed (run
 # work-cd33b3f: +0.066 ns in the round's own reading, -0.079 ns in
 # sign-off's, on one egress path at 7.5 ns).
+# Rounds after the first only resize and swap pins. The database of a round
+# with global-route estimates can keep the guides of the round before on
+# nets that it changed, so the next round's routes miss pins of resized
+# cells (EST-0026), and a buffer tree built on them stops with RSZ-0074
+# (net20188 after place20187 went from buf_1 to buf_2, run close-grt).
 eco:
 	$(MAKE) --no-print-directory -f flow/flow.mk eco-round ECO_FROM=$(ACM_VARIANT) ECO_TO=$(ECO_VARIANT)1
-	$(MAKE) --no-print-directory -f flow/flow.mk eco-round ECO_FROM=$(ECO_VARIANT)1 ECO_TO=$(ECO_VARIANT) ECO_ANY_FOOTPRINT=1 ECO_ROUNDS=1
+	$(MAKE) --no-print-directory -f flow/flow.mk eco-round ECO_FROM=$(ECO_VARIANT)1 ECO_TO=$(ECO_VARIANT) ECO_ANY_FOOTPRINT=1 ECO_ROUNDS=1 \
+		ECO_SEQUENCE=sizeup,swap
 
 # Setup slack of one stage at the slow corner, for the correlation table
 # Arguments: CORR_NAME, CORR_ODB, CORR_PARASITICS (placement, clock_tree,
