@@ -33,10 +33,8 @@ compact-finish:
 # (flow/flow.mk, eco).
 compact-eco:
 	$(COMPACT_FLOW) eco-round ECO_FROM=$(COMPACT_VARIANT) ECO_TO=$(COMPACT_CLOSURE)1
-	$(COMPACT_FLOW) eco-round ECO_FROM=$(COMPACT_CLOSURE)1 ECO_TO=$(COMPACT_CLOSURE)2 ECO_ANY_FOOTPRINT=1 ECO_ROUNDS=1 \
-		ECO_SEQUENCE=sizeup,swap
-	$(COMPACT_FLOW) eco-round ECO_FROM=$(COMPACT_CLOSURE)2 ECO_TO=$(COMPACT_CLOSURE) ECO_ANY_FOOTPRINT=1 ECO_ROUNDS=1 \
-		ECO_SEQUENCE=sizeup,swap
+	$(COMPACT_FLOW) eco-round ECO_FROM=$(COMPACT_CLOSURE)1 ECO_TO=$(COMPACT_CLOSURE)2 $(ECO_LATER)
+	$(COMPACT_FLOW) eco-round ECO_FROM=$(COMPACT_CLOSURE)2 ECO_TO=$(COMPACT_CLOSURE) $(ECO_LATER)
 
 # The derivative to its closing database, without any database of revision A
 compact-build: compact-finish

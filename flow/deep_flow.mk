@@ -50,10 +50,8 @@ deep-trial-paths:
 # extraction of the round before. The second and third only resize and swap.
 deep-eco:
 	$(DEEP_FLOW) eco-round ECO_FROM=$(DEEP_VARIANT) ECO_TO=$(DEEP_CLOSURE)1
-	$(DEEP_FLOW) eco-round ECO_FROM=$(DEEP_CLOSURE)1 ECO_TO=$(DEEP_CLOSURE)2 ECO_ANY_FOOTPRINT=1 ECO_ROUNDS=1 \
-		ECO_SEQUENCE=sizeup,swap
-	$(DEEP_FLOW) eco-round ECO_FROM=$(DEEP_CLOSURE)2 ECO_TO=$(DEEP_CLOSURE) ECO_ANY_FOOTPRINT=1 ECO_ROUNDS=1 \
-		ECO_SEQUENCE=sizeup,swap
+	$(DEEP_FLOW) eco-round ECO_FROM=$(DEEP_CLOSURE)1 ECO_TO=$(DEEP_CLOSURE)2 $(ECO_LATER)
+	$(DEEP_FLOW) eco-round ECO_FROM=$(DEEP_CLOSURE)2 ECO_TO=$(DEEP_CLOSURE) $(ECO_LATER)
 
 # The derivative to its closing database, without any database of revision A
 deep-build: deep-finish

@@ -173,6 +173,7 @@ ECO_RESULTS_DIR = $(FLOW_WORK)/results/ihp-sg13g2/cliffrose_acm
 ECO_ANY_FOOTPRINT ?= 0
 ECO_ROUNDS ?= 3
 ECO_SEQUENCE ?=
+ECO_ESTIMATES ?=
 ECO_SIGNOFF ?= signoff/cliffrose_acm.toml
 eco-round:
 	signoff run $(ECO_SIGNOFF) -D variant=$(ECO_FROM) --only parasitics --out build/signoff/parasitics-$(ECO_FROM)
@@ -182,6 +183,7 @@ eco-round:
 	for stage in results logs reports objects; do mkdir -p $(FLOW_WORK)/$$stage/ihp-sg13g2/cliffrose_acm/$(ECO_TO); done
 	$(ORFS) run FLOW_VARIANT=$(ECO_TO) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		ACM_ECO_ANY_FOOTPRINT=$(ECO_ANY_FOOTPRINT) ACM_ECO_ROUNDS=$(ECO_ROUNDS) ACM_ECO_SEQUENCE=$(ECO_SEQUENCE) \
+		$(if $(ECO_ESTIMATES),ACM_ECO_ESTIMATES=$(ECO_ESTIMATES)) \
 		ACM_ECO_ODB=$(ECO_RESULTS_DIR)/$(ECO_FROM)/6_final.odb \
 		ACM_ECO_SPEF_SLOW=$(CURDIR)/build/signoff/parasitics-$(ECO_FROM)/parasitics/slow_1p08V_125C.spef \
 		ACM_ECO_SPEF_TYP=$(CURDIR)/build/signoff/parasitics-$(ECO_FROM)/parasitics/typ_1p20V_25C.spef \
@@ -197,15 +199,16 @@ eco-round:
 # routed database, so it sees what the first round's routing changed (run
 # work-cd33b3f: +0.066 ns in the round's own reading, -0.079 ns in
 # sign-off's, on one egress path at 7.5 ns).
-# Rounds after the first only resize and swap pins. The database of a round
-# with global-route estimates can keep the guides of the round before on
-# nets that it changed, so the next round's routes miss pins of resized
-# cells (EST-0026), and a buffer tree built on them stops with RSZ-0074
-# (net20188 after place20187 went from buf_1 to buf_2, run close-grt).
+# Rounds after the first estimate from placement and only resize and swap
+# pins. The database of a round with global-route estimates can keep the
+# guides of the round before on nets that it changed, so the next round's
+# routes miss pins of resized cells (EST-0026), and the buffer trees that
+# repair builds on them stop with RSZ-0074 (net20188 after place20187 went
+# from buf_1 to buf_2, run close-grt, in repair_design as well).
+ECO_LATER = ECO_ANY_FOOTPRINT=1 ECO_ROUNDS=1 ECO_SEQUENCE=sizeup,swap ECO_ESTIMATES=placement
 eco:
 	$(MAKE) --no-print-directory -f flow/flow.mk eco-round ECO_FROM=$(ACM_VARIANT) ECO_TO=$(ECO_VARIANT)1
-	$(MAKE) --no-print-directory -f flow/flow.mk eco-round ECO_FROM=$(ECO_VARIANT)1 ECO_TO=$(ECO_VARIANT) ECO_ANY_FOOTPRINT=1 ECO_ROUNDS=1 \
-		ECO_SEQUENCE=sizeup,swap
+	$(MAKE) --no-print-directory -f flow/flow.mk eco-round ECO_FROM=$(ECO_VARIANT)1 ECO_TO=$(ECO_VARIANT) $(ECO_LATER)
 
 # Setup slack of one stage at the slow corner, for the correlation table
 # Arguments: CORR_NAME, CORR_ODB, CORR_PARASITICS (placement, clock_tree,
