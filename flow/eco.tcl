@@ -121,8 +121,34 @@ set setup_args {}
 if {[info exists ::env(ACM_ECO_SEQUENCE)] && $::env(ACM_ECO_SEQUENCE) ne ""} {
     set setup_args [list -sequence $::env(ACM_ECO_SEQUENCE)]
 }
-for {set round 1} {$round <= $rounds} {incr round} {
+# Design-rule repair with the antenna diodes off their nets
+# The resizer counts a diode's pin in a net's fanout, and sign-off does not.
+# With the diodes on, the first round buffered 13 nets of rc-5's base for
+# fanout, all of them within the limit without their diodes (net18054: 8
+# loads and 16 diodes), and one such buf_1 from the first round drove
+# 0.26 pF into revision A's worst path at 7.5 ns.
+proc repair_design_without_diodes {} {
+    set diodes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend diodes $iterm $net
+                $iterm disconnect
+            }
+        }
+    }
     repair_design_helper
+    foreach {iterm net} $diodes {
+        $iterm connect $net
+    }
+}
+
+for {set round 1} {$round <= $rounds} {incr round} {
+    repair_design_without_diodes
     repair_timing_helper -setup {*}$setup_args
     read_extraction
     slack_summary "round $round, extraction read again"
