@@ -474,17 +474,23 @@ proc repair_design_without_diodes {} {
         if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
             continue
         }
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                lappend diodes $iterm $net
+            if {$net ne "NULL" && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}} {
+                lappend diodes $iterm $net $held
                 $iterm disconnect
             }
         }
+        $inst setDoNotTouch $held
     }
     repair_design
-    foreach {iterm net} $diodes {
+    foreach {iterm net held} $diodes {
+        set inst [$iterm getInst]
+        $inst setDoNotTouch 0
         $iterm connect $net
+        $inst setDoNotTouch $held
     }
 }
 
