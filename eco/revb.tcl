@@ -466,36 +466,8 @@ report_worst_slack -min -digits 3
 # the flow's own ECO rounds keep.
 # No buffer is removed, since global routing stops with GRT-0703 when it joins
 # the routes of a removed buffer's nets as read from the routed database.
-# Design rules are repaired with the antenna diodes off their nets, because
-# the resizer counts a diode in its net's fanout and sign-off does not.
-proc repair_design_without_diodes {} {
-    set diodes {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
-            continue
-        }
-        set held [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}} {
-                lappend diodes $iterm $net $held
-                $iterm disconnect
-            }
-        }
-        $inst setDoNotTouch $held
-    }
-    repair_design
-    foreach {iterm net held} $diodes {
-        set inst [$iterm getInst]
-        $inst setDoNotTouch 0
-        $iterm connect $net
-        $inst setDoNotTouch $held
-    }
-}
-
 for {set round 1} {$round <= 3} {incr round} {
-    repair_design_without_diodes
+    repair_design
     repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
     read_parasitics $setup_scale
     report_worst_slack -max -digits 3

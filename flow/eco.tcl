@@ -43,6 +43,33 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Antenna diodes off their nets for the repair
+# The resizer counts a diode's pin in its net's fanout, and sign-off does not.
+# With the diodes on, the first round buffered 13 nets of rc-5's base for
+# fanout, all of them within the limit without their diodes (net18054: 8
+# loads and 16 diodes), and one such buf_1 from the first round drove
+# 0.26 pF into revision A's worst path at 7.5 ns. They are taken off before
+# the parasitics are read, since repair_design stops with EST-0104 when a
+# net's pins change after that, and put back before legalization. Diodes on
+# dont_touch nets stay, because repair leaves those nets alone.
+set diodes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+        continue
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}} {
+            lappend diodes $iterm $net
+            $iterm disconnect
+        }
+    }
+    $inst setDoNotTouch $held
+}
+puts "ECO: [expr {[llength $diodes] / 2}] antenna diodes off their nets"
+
 # Nets the repair changes, on placement or global-route estimates
 # Without estimates the repairer reads a net it adds by wire-load models, as
 # almost free. On the long-haul derivative's long nets a round that read
@@ -121,45 +148,20 @@ set setup_args {}
 if {[info exists ::env(ACM_ECO_SEQUENCE)] && $::env(ACM_ECO_SEQUENCE) ne ""} {
     set setup_args [list -sequence $::env(ACM_ECO_SEQUENCE)]
 }
-# Design-rule repair with the antenna diodes off their nets
-# The resizer counts a diode's pin in a net's fanout, and sign-off does not.
-# With the diodes on, the first round buffered 13 nets of rc-5's base for
-# fanout, all of them within the limit without their diodes (net18054: 8
-# loads and 16 diodes), and one such buf_1 from the first round drove
-# 0.26 pF into revision A's worst path at 7.5 ns.
-proc repair_design_without_diodes {} {
-    set diodes {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
-            continue
-        }
-        set held [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}} {
-                lappend diodes $iterm $net $held
-                $iterm disconnect
-            }
-        }
-        $inst setDoNotTouch $held
-    }
-    repair_design_helper
-    foreach {iterm net held} $diodes {
-        set inst [$iterm getInst]
-        $inst setDoNotTouch 0
-        $iterm connect $net
-        $inst setDoNotTouch $held
-    }
-}
-
 for {set round 1} {$round <= $rounds} {incr round} {
-    repair_design_without_diodes
+    repair_design_helper
     repair_timing_helper -setup {*}$setup_args
     read_extraction
     slack_summary "round $round, extraction read again"
 }
 repair_timing_helper -hold
+foreach {iterm net} $diodes {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm connect $net
+    $inst setDoNotTouch $held
+}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
