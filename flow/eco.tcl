@@ -154,6 +154,36 @@ for {set round 1} {$round <= $rounds} {incr round} {
     read_extraction
     slack_summary "round $round, extraction read again"
 }
+
+# Drivers still over their load limit
+# repair_design finds a port register's output at 0.31 pF against 0.30
+# (u_eb1_ingress.pin_seq[9], 1 mm from the west edge to its loads) and leaves
+# it, so a buf_4 is put in at each such driver. insert_buffer crashes
+# without names of its own.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set violators [sta::redirect_string_end]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set load_buffers 0
+foreach line [split $violators "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+    }
+    if {[catch {get_pins $name} pin] || $pin eq ""} {
+        continue
+    }
+    set net [get_nets -of_objects $pin]
+    if {[get_property $pin direction] ne "output" || [[sta::sta_to_db_net $net] isDoNotTouch]} {
+        continue
+    }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name eco_load_$::env(FLOW_VARIANT)_$load_buffers -net_name eco_load_$::env(FLOW_VARIANT)_net$load_buffers
+    puts "ECO: buf_4 after $name"
+    incr load_buffers
+}
+
 repair_timing_helper -hold
 foreach {iterm net} $diodes {
     set inst [$iterm getInst]
