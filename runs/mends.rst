@@ -263,9 +263,8 @@ Sign-off's slack check on eco-place's closing database passed at 8.333 ns
 
 ``fanout22972`` is not in the base. The first round adds it, with the same
 name, on every kind of estimate, when it splits the fanout of
-``place17142``, and neither round sizes it up. The 133.3 MHz grade
-therefore still misses on placement estimates, and the cause to take up
-next is that first-round fanout split.
+``place17142``, and neither round sizes it up. The split was for a fanout
+that only antenna diodes put over the limit (below).
 
 What rc-3 showed of the other levels
 ------------------------------------
@@ -273,12 +272,8 @@ What rc-3 showed of the other levels
 Revision B's ECO started at -0.663 ns on rc-3's failing base and stopped in
 its repair with ``GRT-0703 No segment was found in the routing that
 connects to the pin position``. On eco-place's closing database, which
-passes setup at 8.333 ns, it stopped the same way. Like RSZ-0074 in
-eco-est, this points at global-route guides stored with a closure round's
-database that miss pins of nets the round changed, so that any later
-repair on global-route parasitics stops; release 1.5's closure databases
-did not show it. That is the next cause to take up, with the fanout split
-above.
+passes setup at 8.333 ns, it stopped the same way. The cause was buffer removal on routes read back from the database
+(below).
 Revision A1's change found every term of the new step condition in the
 closing netlist (``eco/a1/terms.json``) and built the logic from spare
 gates, but the detailed route with the clock nets held left four shorts of
@@ -289,8 +284,7 @@ its new nets against ``clock_stage_1508_net`` on Metal2::
         bbox = (1651.5800, 992.3150) - (1651.7800, 992.6050) on Layer Metal2
 
 On eco-place's closing database the held route again stood at four shorts
-from its 57th iteration on, and was still running when this record was
-written.
+from its 57th iteration on (cause below).
 
 The long-haul derivative passed its project checks and every sign-off check
 but the two that main now fixes (crossings and gate-level runs), 26 in all.
@@ -319,6 +313,111 @@ Its figures on the mended RTL, from rc-3's sign-off:
      - 3.055 m, 688,010 um2
    * - bench capacity
      - 1024 pairs, 524 segments
-     - 1024 pairs, 524 segments The
-compact derivative's build on 5400887 (run rc-3c) ended its first global route with no
-overflow.
+     - 1024 pairs, 524 segments
+
+The compact derivative's build on 5400887 (run rc-3c) ended its first global
+route with no overflow.
+
+From rc-3 to the release run
+----------------------------
+
+Four causes were found between rc-3 and the release run, each on a scratch
+copy of a base, and each is mended in the closure rounds or the ECOs.
+
+Antenna diodes counted as fanout
+   The resizer counts a diode's pin in its net's fanout, and sign-off does
+   not. Every fanout violation that the first closure round repaired was a
+   net within the limit of 8 without its diodes, and the round buffered
+   each one on estimates. On rc-5's base of revision A:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - driver
+        - loads
+        - diodes
+      * - ``place18054``
+        - 8
+        - 16
+      * - ``place18271``
+        - 8
+        - 10
+      * - ``place20859``
+        - 8
+        - 10
+      * - ``wire22326``
+        - 4
+        - 9
+      * - ``place18530``
+        - 8
+        - 4
+
+   ``fanout22972``, the ``buf_1`` that rc-3 and eco-place put on revision
+   A's worst path at 7.5 ns, was such a buffer. The closure rounds now take
+   the diodes off their nets before they read the estimates and the
+   extraction, and put them back before legalization. Taking them off only
+   around each ``repair_design`` stopped the round with EST-0104
+   (inconsistent parasitics state), and the diodes are dont_touch, so they
+   are released for it (the first try stopped with ODB-0370). With the
+   diodes off, the first repair on rc-5's base found one load violation
+   and no fanout violation, and setup repair started from 13 failing
+   endpoints, where the blind fanout buffers had left 1081. Revision B's
+   ECO chooses between extraction and estimate by comparing each net's
+   pins with the start's, so it keeps its diodes on and its one fanout
+   repair.
+
+Buffer removal on routes read back from the database
+   Removing a buffer makes global routing join the routes of its two nets.
+   On routes read from a routed database this stopped revision B's repair
+   with GRT-0703 on eco-place's base. With ``-skip_buffer_removal`` the same
+   ECO ran through (run revb-skip). The closure rounds skip buffer removal
+   too.
+
+Stale guides after a round on global-route estimates
+   With global-route estimates (run close-grt, rc-3's base) the first round
+   read +0.065 ns at 7.5 ns on sign-off's extraction, where placement
+   estimates had given -0.047 ns. The second round stopped with RSZ-0074 on
+   ``net20188``, both with the full repair and with resizing alone, in
+   ``repair_design``::
+
+       [WARNING EST-0026] Missing route to pin place20187/A in net net20188.
+       [ERROR RSZ-0074] Failed to build tree from global routes for pin
+       'place20188/X' and net 'net20188' ... found route to 7 pins, expected 8
+
+   The first round had resized ``place20187`` from ``buf_1`` to ``buf_2``,
+   which moved its pin into the next gcell, and the first round's database
+   still held the base's guides for its two nets. On a routed database
+   ``global_route`` routes nothing again, and reconnecting a pin in an
+   incremental session did not route the net again either. Rounds after the
+   first therefore estimate from placement and only resize and swap pins,
+   as the derivatives' third rounds already did.
+
+Spares under held clock wires (revision A1)
+   Both spares that drove the shorting nets (``spare_g23_inv_1_0`` and
+   ``spare_g23_nand2_1_0``) had their output pin under
+   ``clock_stage_1508_net``'s held Metal2 wire, so every via onto the pin
+   shorted it. The spare picker now passes over a gate or flip-flop whose
+   unrouted pin lies under held Metal2 (29 of 744 spares on eco-place's
+   base). On that base the held route ended clean at its third iteration
+   (run a1-spares, 6 min 56 s), and the clock wire comparison found 2379 of
+   2379 clock nets unchanged.
+
+A port register's load
+   With the three changes above, revision A's two rounds on rc-5's base
+   (run diode-a) passed sign-off's timing at both grades, +0.737 ns at
+   8.333 ns and +0.133 ns at 7.5 ns (``u_egress.captured_stream[0]`` to
+   ``m_axis_tdata[60]``), hold +0.012 ns at the fast corner. Sign-off's
+   electrical check failed on one pin::
+
+       fail  capacitance/func/slow_1p08V_125C: 1 pins over; worst
+             u_eb1_ingress.pin_seq[9]$_DFF_P_/Q 308.3 fF (at most 300)
+
+   The register stands at its pin on the west edge and its loads 1 mm
+   east, and every ``repair_design`` of the base and the rounds found the
+   violation and left it. Each round now reads the load violators after its
+   setup repair and puts a ``buf_4`` in at each driver's pin.
+
+Revision A and the compact derivative now also repair design rules again at
+global routing and end that stage with a full pin access pass, as the
+long-haul derivative did. On rc-5's base of revision A that repair fixed 38
+slews and 3 loads.

@@ -649,3 +649,63 @@ mm2 without fill. A dash means the stage was not reached.
      - -
      - -
      - `mends <mends.rst>`_
+   * - rc-4
+     - d5335dd
+     - release candidate, stopped after ten minutes in revision A's floorplan, since the closure and global-route settings were about to change and every stage reads the settings file
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `mends <mends.rst>`_
+   * - revb-skip
+     - scratch copy of eco-place's base
+     - revision B's ECO with buffer removal skipped; its repair ran through where it had stopped with GRT-0703
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `mends <mends.rst>`_
+   * - close-grt
+     - scratch copy of rc-3's base, 41fee19's closure rounds
+     - revision A's first round on global-route estimates without buffer removal read +0.065 ns at 7.5 ns on sign-off's extraction; the second round stopped with RSZ-0074 on global-route estimates, and on placement estimates with resizing alone it read -0.085 ns at 7.5 ns (a fanout split of the first round's buffer)
+     - -0.085 (7.5 ns)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `mends <mends.rst>`_
+   * - a1-spares
+     - scratch copy of eco-place's base
+     - revision A1's change with spares under held Metal2 passed over; held route clean at its third iteration, clock wires unchanged
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - `mends <mends.rst>`_
+   * - rc-5
+     - 41fee19
+     - release candidate; every flow to GDS; revision A's second closure round ran the recipe read at the start and stopped with RSZ-0074; its first round buffered 13 nets for fanout that only their antenna diodes put over the limit
+     - -0.483 (A base, 7.5 ns, sign-off's extraction)
+     - -
+     - -0.062 (A base, fast)
+     - -
+     - -
+     - -
+     - `mends <mends.rst>`_
+   * - diode-a
+     - scratch copy of rc-5's base, 792432a's closure rounds
+     - revision A's two closure rounds with the diodes off their nets; sign-off's timing passed at both grades, its electrical check failed on one port register's load (308.3 fF against 300)
+     - +0.737 (8.333 ns), +0.133 (7.5 ns)
+     - 0
+     - +0.012 (fast)
+     - -
+     - -
+     - -
+     - `mends <mends.rst>`_
