@@ -74,8 +74,29 @@ dict for {name place} $clock_cells {
 }
 puts "Clock network: [dict size $clock_cells] cells and [dict size $clock_nets] nets set dont_touch"
 
-# Start state of every cell and signal net, fill left out
+# Start state of every cell and signal net, fill and antenna diodes left out
+# The resizer counts a diode's pin in its net's fanout, and sign-off does not.
+# With the diodes on, repair tried to buffer u_eb0_head.g_ring[1]'s clock gate
+# enable (7 loads and 4 diodes) and stopped with RSZ-3006 on rc-6's base.
+# Diodes on dont_touch nets stay, because repair leaves those nets alone.
 remove_fillers
+set diodes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+        continue
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}} {
+            lappend diodes $iterm $net
+            $iterm disconnect
+        }
+    }
+    $inst setDoNotTouch $held
+}
+puts "Antenna diodes off their nets: [expr {[llength $diodes] / 2}]"
 set start [dict create]
 foreach inst [$block getInsts] {
     dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
@@ -541,6 +562,13 @@ foreach net [$block getNets] {
         && (![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net])} {
         dict set touched $name $net
     }
+}
+foreach {iterm net} $diodes {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm connect $net
+    $inst setDoNotTouch $held
 }
 set removed [llength [lmap name [dict keys $start] {
     expr {[$block findInst $name] eq "NULL" ? $name : [continue]}
