@@ -74,38 +74,20 @@ dict for {name place} $clock_cells {
 }
 puts "Clock network: [dict size $clock_cells] cells and [dict size $clock_nets] nets set dont_touch"
 
-# Start state of every cell and signal net, fill and antenna diodes left out
-# The resizer counts a diode's pin in its net's fanout, and sign-off does not.
-# With the diodes on, repair tried to buffer u_eb0_head.g_ring[1]'s clock gate
-# enable (7 loads and 4 diodes) and stopped with RSZ-3006 on rc-6's base.
-# Diodes on dont_touch nets stay, because repair leaves those nets alone.
+# Start state of every cell and signal net, fill left out
 remove_fillers
-set diodes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
-        continue
-    }
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}} {
-            lappend diodes $iterm $net
-            $iterm disconnect
-        }
-    }
-    $inst setDoNotTouch $held
-}
-puts "Antenna diodes off their nets: [expr {[llength $diodes] / 2}]"
 set start [dict create]
 foreach inst [$block getInsts] {
     dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
 proc net_pins {net} {
-    set pins [lmap iterm [$net getITerms] {
-        list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-    }]
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+    }
     return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
 }
 
@@ -478,6 +460,31 @@ proc read_parasitics {{scale {1.25 2.0}}} {
 global_route -end_incremental
 global_route -start_incremental
 
+# Antenna diodes off their nets for the repair
+# The resizer counts a diode's pin in its net's fanout, and sign-off does not.
+# With the diodes on, repair tried to buffer u_eb0_head.g_ring[1]'s clock gate
+# enable (7 loads and 4 diodes) and stopped with RSZ-3006 on rc-6's base.
+# They come off before the parasitics are read and go back before
+# legalization, and net_pins leaves them out. Diodes on dont_touch nets stay,
+# because repair leaves those nets alone.
+set diodes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+        continue
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}} {
+            lappend diodes $iterm $net
+            $iterm disconnect
+        }
+    }
+    $inst setDoNotTouch $held
+}
+puts "Antenna diodes off their nets: [expr {[llength $diodes] / 2}]"
+
 read_parasitics $setup_scale
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -519,6 +526,14 @@ read_parasitics $hold_scale
 report_worst_slack -min -digits 3
 read_parasitics $setup_scale
 report_worst_slack -max -digits 3
+
+foreach {iterm net} $diodes {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm connect $net
+    $inst setDoNotTouch $held
+}
 
 # Legalization of new and resized cells
 lock_unchanged $egress_cells
@@ -562,13 +577,6 @@ foreach net [$block getNets] {
         && (![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net])} {
         dict set touched $name $net
     }
-}
-foreach {iterm net} $diodes {
-    set inst [$iterm getInst]
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm connect $net
-    $inst setDoNotTouch $held
 }
 set removed [llength [lmap name [dict keys $start] {
     expr {[$block findInst $name] eq "NULL" ? $name : [continue]}
