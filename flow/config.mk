@@ -124,10 +124,9 @@ export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(ACM_FLOW)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ACM_FLOW)/post_grt.tcl
 export ACM_GRT_REMOVE_CHAINS = 0
-# The flow's setup repair at global routing can leave drivers over the fanout
-# limit, which the closure rounds then buffer with little to go on: revision
-# A's base on the mended RTL kept seven, and a buf_1 from the first round came
-# to drive 0.26 pF. The design is repaired again on global-route parasitics.
+# The flow's setup repair at global routing leaves design-rule misses (38
+# slews and 3 loads on rc-5's base of revision A), so the design is repaired
+# again on global-route parasitics.
 export ACM_GRT_REPAIR_DESIGN = 1
 # A full pin access pass ends the stage, so its database is the same in every
 # build (flow/post_grt.tcl).
