@@ -184,6 +184,41 @@ foreach line [split $violators "\n"] {
     incr load_buffers
 }
 
+# Loads still over their slew limit
+# In the compact derivative u_eb1_head.u_queue.u_macro/B_REN read 0.645 ns
+# against 0.595 in sign-off, driven by an inv_1 80 um away, and every
+# repair_design from global routing on found it and left it. The driver of
+# each such pin takes the next drive strength of its kind.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set violators [sta::redirect_string_end]
+set upsized [dict create]
+foreach line [split $violators "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+    }
+    if {[catch {get_pins $name} pin] || $pin eq ""} {
+        continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[$inst isDoNotTouch] || [dict exists $upsized [$inst getName]]
+        || ![regexp {^(.*)_([0-9]+)$} [[$inst getMaster] getName] -> kind drive]} {
+        continue
+    }
+    foreach size {2 4 8 16} {
+        if {$size > $drive && [llength [get_lib_cells -quiet */${kind}_$size]]} {
+            replace_cell [get_full_name [get_cells -of_objects $driver]] ${kind}_$size
+            dict set upsized [$inst getName] ${kind}_$size
+            puts "ECO: [$inst getName] to ${kind}_$size for $name"
+            break
+        }
+    }
+}
+
 repair_timing_helper -hold
 foreach {iterm net} $diodes {
     set inst [$iterm getInst]
