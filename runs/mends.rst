@@ -421,3 +421,93 @@ Revision A and the compact derivative now also repair design rules again at
 global routing and end that stage with a full pin access pass, as the
 long-haul derivative did. On rc-5's base of revision A that repair fixed 38
 slews and 3 loads.
+
+Run rc-6
+--------
+
+Run rc-6 was ``make signoff SIGNOFF_FLAGS=--record`` at 6d7bb96 in rc-5's
+build, so every flow stage that rc-5 had built at 41fee19 from the same
+inputs was kept (``scripts/stage_inputs.py``), and the closure rounds,
+revision B, revision A1 and every sign-off ran again. It took 105 minutes
+(17:48 to 19:34 UTC). Two earlier starts in that build stopped in the first
+closure round, with ODB-0370 and EST-0104 (the diode changes above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup, slow corner
+     - hold
+     - power
+     - static IR drop
+   * - revision A, 8.333 ns
+     - SIGNOFF PASS, 28 checks
+     - +0.779 ns
+     - +0.014 ns
+     - 38.92 mW (clock network 9.22)
+     - 0.174%
+   * - revision A, 7.5 ns
+     - SIGNOFF PASS, 28 checks
+     - +0.137 ns
+     - +0.014 ns
+     - 42.74 mW
+     - 0.174%
+   * - compact derivative, 8.333 ns
+     - SIGNOFF FAIL, electrical only
+     - +0.651 ns
+     - +0.052 ns
+     - 38.12 mW
+     - 0.207%
+   * - compact derivative, 7.5 ns
+     - SIGNOFF FAIL, electrical only
+     - +0.013 ns
+     - +0.052 ns
+     - 41.84 mW
+     - 0.217%
+   * - long-haul derivative, 8.333 ns
+     - SIGNOFF PASS, 28 checks
+     - +0.107 ns
+     - +0.039 ns
+     - 42.47 mW
+     - 0.197%
+
+Revision A's first round on rc-5's base read +0.086 ns at 7.5 ns in its
+own reading and +0.063 ns on sign-off's extraction, and it put a ``buf_4``
+after ``u_eb1_ingress.pin_seq[9]``. Its wire length is 2.922 m and its
+utilization 58.34%.
+
+The compact derivative failed one slew at both grades::
+
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst
+         u_eb1_head.u_queue.u_macro/B_REN 0.645 ns (at most 0.5952)
+
+The pin is driven by the ``inv_1`` ``_34937_`` 80 um away. Its global route
+had it at 0.61 ns and no ``repair_design`` since fixed it. The closure
+rounds now give the driver of each pin still over its slew limit the next
+drive strength (b0679a4). On the closing database with sign-off's
+extraction that step made ``_34937_`` an ``inv_2``; a round with it has not
+been run.
+
+Revision B's ECO stopped in rc-6's repair with RSZ-3006: with the diodes on,
+the clock gate enable of ``u_eb0_head.g_ring[1]`` (7 loads and 4 diodes)
+was over the resizer's fanout limit, and the buffer could not go in front of
+the gate. With the diodes off from the start of the ECO, its detailed route
+found pins not visited on nets with diodes (``mw0_data[1]``, ``net18052``,
+``net22052``) and crashed, since the first global-route refresh had routed
+the moved nets without them. With the diodes off after that refresh
+(c6fecab) the ECO ran through on rc-6's closing database (run revb-rc6:
+2 cells added, 2 resized, 205 moved and 1 removed of 41,479), and
+``make revb-checks`` passed, scan shift included. Its sign-off ran after
+rc-6 (below).
+
+Revision A1's change stopped after its held route with three antenna
+violations, which it may not repair with diodes::
+
+    _08513_                        spare_g26_nand2_1_0/B   Metal4  271.03 (at most 200)
+    spare_quality_tracker_1_ff1_q  spare_g26_nand2_1_0/A   Metal4  211.03
+    net19114                       u_cfg_regs.skip_timeout[14]$_DFF_PN0_/D  Metal3  213.75
+
+``net19114`` is not one of the change's nets; the held route moved it.
+Revision A1 therefore has no layout on the mended RTL yet, and its sign-off
+at both grades failed for want of one.

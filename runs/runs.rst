@@ -709,3 +709,23 @@ mm2 without fill. A dash means the stage was not reached.
      - -
      - -
      - `mends <mends.rst>`_
+   * - rc-6
+     - 6d7bb96, in rc-5's build
+     - release candidate, make signoff with rc-5's flow stages kept; revision A signed off at both grades and the long-haul derivative at 120 MHz; compact derivative failed one slew at both grades; revision B's ECO stopped (RSZ-3006); revision A1's change stopped on three antenna violations
+     - +0.779 (A, 8.333 ns), +0.137 (A, 7.5 ns), +0.651 and +0.013 (compact), +0.107 (deep)
+     - 0
+     - +0.014 (A), +0.052 (compact), +0.039 (deep)
+     - -
+     - 0 (A, compact, deep)
+     - -
+     - `mends <mends.rst>`_
+   * - revb-rc6
+     - c6fecab, on rc-6's closing database
+     - revision B's ECO with the diodes off after its first global-route refresh; ran through, revision B checks passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `mends <mends.rst>`_

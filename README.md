@@ -22,22 +22,34 @@ microwave channel. The port registers stand at their pins: the E-band ones
 on the west edge, the egress and configuration registers in the east
 column, the microwave ones in the south-east corner.
 
-**Main is between releases, and no level of it is signed off.** Its RTL
-carries five mends made after release 1.5: a switch completes
-`SWITCH_TIMEOUT` cycles after the first new-epoch release even when a stream
-of the new row stays idle, the tracker decides a step only when the mode
-controller is idle and a report's updates are all in, the slope's first load
-follows the first change of `q`, and the microwave reset acts at `clk_mw`
-edges (run record mends). Every level has to be laid out again from
-synthesis and signed off, and release 1.6 has not been made. Three release
-candidates (runs rc-1 to rc-3) each stopped on a problem that main now
-fixes, and the last fixes were seen to work on parts of a build only (run
-record mends, open items). The figures in the tables below are those of
-release 1.5 and earlier, for the RTL before the mends; releases stay
-buildable from their commits. The long-haul derivative
-(`cliffrose_acm_deep`) has never been released: one working build of the
-RTL before the mends gave SIGNOFF PASS (run deep-route-2: setup +0.096 ns,
-hold +0.042 ns, 42.22 mW, 0.19% IR drop), and its views are not built.
+**Main is between releases.** Its RTL carries five mends made after
+release 1.5: a switch completes `SWITCH_TIMEOUT` cycles after the first
+new-epoch release even when a stream of the new row stays idle, the tracker
+decides a step only when the mode controller is idle and a report's updates
+are all in, the slope's first load follows the first change of `q`, and the
+microwave reset acts at `clk_mw` edges (run record mends). Every level is
+laid out again from synthesis, and release 1.6 has not been made. The
+latest release candidate, run rc-6 (`make signoff SIGNOFF_FLAGS=--record`
+at 6d7bb96 in rc-5's build, whose flow stages rc-5 had built at 41fee19
+from the same inputs), gave:
+
+| level | verdict | setup (slow corner) | hold | power |
+|---|---|---|---|---|
+| revision A, 120 MHz | SIGNOFF PASS | +0.779 ns | +0.014 ns | 38.92 mW (clock network 9.22) |
+| revision A, 133.3 MHz | SIGNOFF PASS | +0.137 ns | +0.014 ns | 42.74 mW |
+| revision B | REVB_VERDICT |
+| revision A1, both grades | not signed off: the metal change left 3 antenna violations (FLW-1216), so no layout was made |
+| compact derivative, 120 MHz | SIGNOFF FAIL on one pin's slew (`u_eb1_head.u_queue.u_macro/B_REN`, 0.645 ns against 0.595); the 27 other checks passed | +0.651 ns | +0.052 ns | 38.12 mW |
+| compact derivative, 133.3 MHz | SIGNOFF FAIL on the same pin | +0.013 ns | +0.052 ns | 41.84 mW |
+| long-haul derivative, 120 MHz | SIGNOFF PASS | +0.107 ns | +0.039 ns | 42.47 mW (clock network 9.13) |
+
+Revision A's static IR drop is 0.174% (2.08 mV), its utilization 58.34%
+and its wire length 2.922 m (rc-6). The fixes found on the way, each of
+them a closure or ECO script change, are in the run record mends. Those made
+after rc-6 (revision B's diodes, the slew step of the closure rounds) and
+revision A1's antennas have not been through a run of the whole build. The
+figures in the tables below are those of release 1.5 and earlier, for the
+RTL before the mends; releases stay buildable from their commits.
 
 **Status of release 1.5.** Release 1.5 signs the compact derivative off at 133.3 MHz as
 well (`cliffrose_acm_compact_133`), on the same closing database as its
@@ -59,11 +71,11 @@ release 1.4's GDS. `signoff/pending` is empty. The long-haul derivative has not 
 `make signoff` or its own sign-off yet, so it has no row there; its open
 work is listed first.
 
-- `cliffrose_acm_deep`: signed off on one working build only. `make
-  signoff` from a clean checkout (with the closure rounds' global-route
-  estimates, which that build did not have), its views, its clock
-  latency in the integration notes and release 1.6 are still to be done.
-  Its SRAM leads read 0.544 to 0.664 ns on extracted wires, below the 0.6 ns
+- `cliffrose_acm_deep`: signed off on the mended RTL in run rc-6 (above),
+  which built it with the rest of `make signoff` but in rc-5's build, not a
+  clean clone. Its views, its clock latency in the integration notes and
+  release 1.6 are still to be done. In run deep-route-2, on the RTL before
+  the mends, its SRAM leads read 0.544 to 0.664 ns on extracted wires, below the 0.6 ns
   end of the window on some pins, against 0.612 to 0.700 ns at the tree
   stage, because the tree step reads leads on placement parasitics; its
   `clk_core` skew (0.586 ns) and both insertion delays miss the aims, as
@@ -439,30 +451,30 @@ accept and no fault of the command. The floorplan and scan check holds the
 spares to their rules (*cliffrose-acm plan*, section *Frozen items*).
 Weaknesses and what was not done:
 
-- Main's `make signoff` has not passed on the mended RTL, so no level of
-  main is signed off and release 1.6 is not made. Run rc-3 (d16a15b) built
-  every level but the compact derivative. Revision A failed sign-off on
-  setup (-0.276 ns at 8.333 ns after its second closure round split a
-  fanout with `buf_1` on wire-load estimates), on the gate-level runs
-  (`mw_cmd_valid` high at power-up) and on the microwave reset's crossing
-  entry. Revision B's ECO stopped with GRT-0703 on that failing base, and
-  revision A1's metal change left 4 shorts of its new nets against a held
-  clock wire (`clock_stage_1508_net`) on Metal2, and stood at 4 shorts on
-  the next base too. The fixes in main are
-  closure rounds that estimate the nets they change (`ACM_ECO_ESTIMATES`,
-  from placement on revision A and the compact derivative, from the global
-  route on the long-haul derivative), the command outputs cleared by the
-  core reset's copy, the crossing entry, and 100 rip-up iterations in the
-  compact derivative's global route. Each was seen to work on a part of a
-  build only (run record mends), not in one `make signoff`. On rc-3's base
-  with placement estimates, revision A's closure rounds pass setup at
-  8.333 ns (+0.177 ns) and miss 7.5 ns by 0.656 ns, through a `buf_1`
-  fanout buffer on 207 fF that the first round adds on every kind of
-  estimate (global-route estimates stopped the second round with RSZ-0074).
-  The 133.3 MHz grades of revisions A and A1 are therefore not closed yet.
-  Revision B's ECO stopped with GRT-0703 on that base too, which points at
-  global-route guides that a closure round leaves missing pins of the nets
-  it changed (run record mends).
+- Release 1.6 is not made. In run rc-6 revision A passed sign-off at both
+  grades; revision A1's metal change stopped on three antenna violations
+  (`_08513_` and `spare_quality_tracker_1_ff1_q` at
+  `spare_g26_nand2_1_0`, cumulative ratios 271 and 211 on Metal4, and
+  `net19114`, an untouched net that the held route moved, 214 on Metal3,
+  against 200), and no diode may be added there; the compact derivative
+  failed one slew at an SRAM read enable, for which the closure rounds now
+  upsize the driver (b0679a4, tried on one database in one session, not in
+  a round); revision B's ECO stopped twice in rc-6 (RSZ-3006 with the
+  diodes on, then pins not visited with the diodes off from the start) and
+  was made again with c6fecab (REVB_NOTE). A whole `make signoff` from a
+  clean clone of the current main has not been run.
+- The closure rounds after the first only resize and swap pins, on
+  placement estimates, because a round on global-route estimates leaves the
+  stored guides of the nets it resized as they were (EST-0026, RSZ-0074 in
+  the next round). Neither a fresh `global_route` nor reconnecting a pin
+  in an incremental session routed such nets again on a routed database, so
+  the cause inside the router was not found.
+- Antenna diodes are taken off their nets during the closure rounds' repair
+  and revision B's, because the resizer counts them in fanout and sign-off
+  does not. The long-haul derivative's reason for the design-rule repair at
+  global routing (`place18063` at a fanout of 16 in its first routed
+  layout) was read on a routed layout, so diodes may have made it too; it
+  was not rechecked.
 - The microwave reset's edge check (`make mw-edges`) runs outside sign-off,
   whose bench may not reach inside the design, so sign-off's own runs show
   the mend only through the resets run's expectations.
@@ -505,10 +517,10 @@ Weaknesses and what was not done:
   counted cells across a tile border. The tile nearest 150 holds 145 cells
   in revision A and 155 in the derivative, so a later layout with a tile
   within a few cells of 150 could fail the check falsely.
-- Revision A's global-route database still differs from build to build in
-  its stored pin access table. The derivative's stage ends with a full pin
-  access pass that fixes it, which revision A's released stage does not
-  run; every routed database of revision A is equal in every build.
+- Revision A's global-route stage now ends with the full pin access pass
+  that made the derivative's global-route database the same in every
+  build. For revision A that was not checked with a second build (rc-5
+  built it once).
 - The compact derivative's global-route wire length and sign-off wire
   length are about 1% longer than revision A's, against the plan's
   expectation of shorter wires. S2's eastern street reads 100% of its
@@ -527,8 +539,9 @@ Weaknesses and what was not done:
   release-1.4). A balancing step met neither aim after legalization and read
   worse at global routing (runs/clock-balance.rst). The `clk_core` SRAM lead
   reaches 0.750 ns against the aim of 0.7 (eb0's descriptor SRAM).
-- The 133.3 MHz grade closes with +0.016 ns of setup, so there is almost no
-  margin left at that grade.
+- The 133.3 MHz grade closed with +0.016 ns of setup in release 1.5 and
+  +0.137 ns in rc-6, and rc-6's hold margin is +0.014 ns at the fast
+  corner, so little margin is left.
 - STATUS bit 24 was chosen for `fast_fade` from the read-data slack on the
   first routed spare base, where it led (1.250 ns against 1.248 ns for bit
   17). On the closing database of release 1.3 bit 17 leads with 1.512 ns and
