@@ -511,3 +511,19 @@ violations, which it may not repair with diodes::
 ``net19114`` is not one of the change's nets; the held route moved it.
 Revision A1 therefore has no layout on the mended RTL yet, and its sign-off
 at both grades failed for want of one.
+
+A trial on a copy of rc-6's closing database (run a1-antenna, five runs of
+the change step alone) found the cause and no fix yet. The rule binds on the
+cumulative ratio only, which a ``nand2_1`` input reaches with about 250 um of
+wire before the net joins its driver's diffusion, and about a dozen of the
+change's new nets run 250 to 630 um into minimum gates, joined to their
+drivers only on a higher layer. ``repair_antennas -jumper_only`` changed
+nothing while any net had detailed wires, and jumpered only one net with
+them parked; a Metal4 violation cannot take a jumper, since TopMetal1 is
+outside the routing range. Moving the STATUS term gate beside the fast_fade
+flip-flop and doubling the read-data gate's inputs on the long net cleared
+the three nets above, and ``a1_differ_6`` then failed at
+``spare_g16_mux2_1_0/S`` (Metal3, 225.06). Those edits are not in main,
+since they leave a violation and were not through equivalence or timing.
+The next step is to split the longest new nets with spare gates, so that no
+minimum gate ends more than about 250 um of wire.

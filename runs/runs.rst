@@ -729,3 +729,13 @@ mm2 without fill. A dash means the stage was not reached.
      - -
      - -
      - `mends <mends.rst>`_
+   * - a1-antenna
+     - scratch copy of rc-6's closing database
+     - revision A1's change step alone, five runs: jumpers, guides moved off Metal5, the term gate moved and the read-data gate's inputs doubled; the three violations cleared and one more net (a1_differ_6, Metal3, 225.06) failed; not in main
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `mends <mends.rst>`_
