@@ -498,8 +498,11 @@ found pins not visited on nets with diodes (``mw0_data[1]``, ``net18052``,
 the moved nets without them. With the diodes off after that refresh
 (c6fecab) the ECO ran through on rc-6's closing database (run revb-rc6:
 2 cells added, 2 resized, 205 moved and 1 removed of 41,479), and
-``make revb-checks`` passed, scan shift included. Its sign-off ran after
-rc-6 (below).
+``make revb-checks`` passed, scan shift included. Its sign-off, run after
+rc-6 with ``--record``, gave SIGNOFF PASS: setup +0.504 ns, hold +0.013 ns,
+39.22 mW (clock network 9.33 mW), static IR drop 0.174%, and sign-off's
+frozen figures of 2 cells added, 2 resized, 206 moved and 0 removed, with
+the clock tree, logic, ports, outline and pins unchanged.
 
 Revision A1's change stopped after its held route with three antenna
 violations, which it may not repair with diodes::

@@ -37,8 +37,8 @@ from the same inputs), gave:
 |---|---|---|---|---|
 | revision A, 120 MHz | SIGNOFF PASS | +0.779 ns | +0.014 ns | 38.92 mW (clock network 9.22) |
 | revision A, 133.3 MHz | SIGNOFF PASS | +0.137 ns | +0.014 ns | 42.74 mW |
-| revision B | REVB_VERDICT |
-| revision A1, both grades | not signed off: the metal change left 3 antenna violations (FLW-1216), so no layout was made |
+| revision B, 120 MHz (ECO of c6fecab on rc-6's revision A, run revb-rc6) | SIGNOFF PASS | +0.504 ns | +0.013 ns | 39.22 mW (clock network 9.33) |
+| revision A1, both grades | not signed off: the metal change left 3 antenna violations (FLW-1216), so no layout was made | - | - | - |
 | compact derivative, 120 MHz | SIGNOFF FAIL on one pin's slew (`u_eb1_head.u_queue.u_macro/B_REN`, 0.645 ns against 0.595); the 27 other checks passed | +0.651 ns | +0.052 ns | 38.12 mW |
 | compact derivative, 133.3 MHz | SIGNOFF FAIL on the same pin | +0.013 ns | +0.052 ns | 41.84 mW |
 | long-haul derivative, 120 MHz | SIGNOFF PASS | +0.107 ns | +0.039 ns | 42.47 mW (clock network 9.13) |
@@ -47,8 +47,8 @@ Revision A's static IR drop is 0.174% (2.08 mV), its utilization 58.34%
 and its wire length 2.922 m (rc-6). The fixes found on the way, each of
 them a closure or ECO script change, are in the run record mends. Those made
 after rc-6 (revision B's diodes, the slew step of the closure rounds) and
-revision A1's antennas have not been through a run of the whole build. The
-figures in the tables below are those of release 1.5 and earlier, for the
+revision A1's antennas have not been through a run of the whole build, and
+signoff/pending lists the two open levels' checks. The figures in the tables below are those of release 1.5 and earlier, for the
 RTL before the mends; releases stay buildable from their commits.
 
 **Status of release 1.5.** Release 1.5 signs the compact derivative off at 133.3 MHz as
@@ -461,7 +461,8 @@ Weaknesses and what was not done:
   upsize the driver (b0679a4, tried on one database in one session, not in
   a round); revision B's ECO stopped twice in rc-6 (RSZ-3006 with the
   diodes on, then pins not visited with the diodes off from the start) and
-  was made again with c6fecab (REVB_NOTE). A whole `make signoff` from a
+  was made again with c6fecab on rc-6's closing database, where it passed
+  sign-off (2 cells added, 2 resized, 206 moved of 41,479, 0.51%). A whole `make signoff` from a
   clean clone of the current main has not been run.
 - The closure rounds after the first only resize and swap pins, on
   placement estimates, because a round on global-route estimates leaves the
