@@ -721,10 +721,10 @@ mm2 without fill. A dash means the stage was not reached.
      - `mends <mends.rst>`_
    * - revb-rc6
      - c6fecab, on rc-6's closing database
-     - revision B's ECO with the diodes off after its first global-route refresh; ran through, revision B checks passed
-     - -
-     - -
-     - -
+     - revision B's ECO with the diodes off after its first global-route refresh; ran through, revision B checks passed, SIGNOFF PASS
+     - +0.504
+     - 0
+     - +0.013
      - -
      - -
      - -
