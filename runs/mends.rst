@@ -485,9 +485,12 @@ The compact derivative failed one slew at both grades::
 The pin is driven by the ``inv_1`` ``_34937_`` 80 um away. Its global route
 had it at 0.61 ns and no ``repair_design`` since fixed it. The closure
 rounds now give the driver of each pin still over its slew limit the next
-drive strength (b0679a4). On the closing database with sign-off's
-extraction that step made ``_34937_`` an ``inv_2``; a round with it has not
-been run.
+drive strength (b0679a4). Run compact-slew made the derivative's three
+rounds again on rc-6's base with that step, which made ``_34937_`` an
+``inv_2`` in the first round, and sign-off's extraction, timing, electrical
+and clock checks then passed at both grades (setup +0.651 and +0.013 ns,
+hold +0.052 ns, as before). The other sign-off checks were not run on that
+database.
 
 Revision B's ECO stopped in rc-6's repair with RSZ-3006: with the diodes on,
 the clock gate enable of ``u_eb0_head.g_ring[1]`` (7 loads and 4 diodes)

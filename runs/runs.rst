@@ -739,3 +739,13 @@ mm2 without fill. A dash means the stage was not reached.
      - -
      - -
      - `mends <mends.rst>`_
+   * - compact-slew
+     - 0549254, in rc-5's build on rc-6's compact base
+     - the compact derivative's three closure rounds with the slew step; sign-off's parasitics, slack, electrical and clocks passed at both grades (other checks not run)
+     - +0.651 (8.333 ns), +0.013 (7.5 ns)
+     - 0
+     - +0.052
+     - -
+     - -
+     - -
+     - `mends <mends.rst>`_

@@ -47,8 +47,12 @@ Revision A's static IR drop is 0.174% (2.08 mV), its utilization 58.34%
 and its wire length 2.922 m (rc-6). The fixes found on the way, each of
 them a closure or ECO script change, are in the run record mends. Those made
 after rc-6 (revision B's diodes, the slew step of the closure rounds) and
-revision A1's antennas have not been through a run of the whole build, and
-signoff/pending lists the two open levels' checks. The figures in the tables below are those of release 1.5 and earlier, for the
+revision A1's antennas have not been through a run of the whole build. The
+compact derivative's closure rounds with the slew step, run again on rc-6's
+base (run compact-slew), passed sign-off's extraction, timing, electrical
+and clock checks at both grades with the same setup and hold; its other
+checks were not run on that database. signoff/pending lists the two open
+levels' checks. The figures in the tables below are those of release 1.5 and earlier, for the
 RTL before the mends; releases stay buildable from their commits.
 
 **Status of release 1.5.** Release 1.5 signs the compact derivative off at 133.3 MHz as
@@ -458,8 +462,8 @@ Weaknesses and what was not done:
   `net19114`, an untouched net that the held route moved, 214 on Metal3,
   against 200), and no diode may be added there; the compact derivative
   failed one slew at an SRAM read enable, for which the closure rounds now
-  upsize the driver (b0679a4, tried on one database in one session, not in
-  a round); revision B's ECO stopped twice in rc-6 (RSZ-3006 with the
+  upsize the driver (b0679a4; run compact-slew passed the timing and
+  electrical checks with it, and the rest of sign-off was not run); revision B's ECO stopped twice in rc-6 (RSZ-3006 with the
   diodes on, then pins not visited with the diodes off from the start) and
   was made again with c6fecab on rc-6's closing database, where it passed
   sign-off (2 cells added, 2 resized, 206 moved of 41,479, 0.51%). A whole `make signoff` from a
