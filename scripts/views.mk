@@ -14,6 +14,7 @@ VIEWS_SIGNOFF_revA ?= signoff/cliffrose_acm.toml
 VIEWS_SIGNOFF_OUT_revA ?= build/signoff/views-revA
 VIEWS_PINS_revA ?= flow/cliffrose_acm.pins
 VIEWS_CONSTRAINTS_revA ?= constraints
+VIEWS_SRAMS_revA = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # Revision A's functional constraints read the core period from CORE_PERIOD.
 # Its view of each grade sets it first: cliffrose_acm_func.sdc is the
@@ -27,6 +28,7 @@ VIEWS_SIGNOFF_revB ?= signoff/cliffrose_acm_revb.toml
 VIEWS_SIGNOFF_OUT_revB ?= build/signoff/views-revB
 VIEWS_PINS_revB ?= eco/cliffrose_acm_revb.pins
 VIEWS_CONSTRAINTS_revB ?= eco
+VIEWS_SRAMS_revB = $(VIEWS_SRAMS_revA)
 
 # Revision A1, revision A's layout changed in metal, with revision A's pins
 # and constraints of each grade
@@ -35,6 +37,7 @@ VIEWS_SIGNOFF_revA1 ?= signoff/cliffrose_acm_a1.toml
 VIEWS_SIGNOFF_OUT_revA1 ?= build/signoff/views-revA1
 VIEWS_PINS_revA1 ?= flow/cliffrose_acm.pins
 VIEWS_CONSTRAINTS_revA1 ?= constraints
+VIEWS_SRAMS_revA1 = $(VIEWS_SRAMS_revA)
 VIEWS_PERIOD_revA1 = 8.333
 VIEWS_GRADE_SDC_revA1 = _func_133.sdc
 
@@ -45,29 +48,46 @@ VIEWS_SIGNOFF_compact ?= signoff/cliffrose_acm_compact.toml
 VIEWS_SIGNOFF_OUT_compact ?= build/signoff/views-compact
 VIEWS_PINS_compact ?= flow/cliffrose_acm_compact.pins
 VIEWS_CONSTRAINTS_compact ?= constraints
+VIEWS_SRAMS_compact = $(VIEWS_SRAMS_revA)
 VIEWS_PERIOD_compact = 8.333
 VIEWS_GRADE_SDC_compact = _func_133.sdc
 
-# Liberty of each corner
-# The SRAMs' fast view is characterised at -55 C, the cells' at -40 C.
+# The long-haul derivative, with deeper SRAMs in a taller die, on revision A's
+# pins and constraints. It is a 120 MHz part only, so it has no view of the
+# 133.3 MHz grade.
+VIEWS_RESULTS_deep ?= build/flow/results/ihp-sg13g2/cliffrose_acm/deep_closure
+VIEWS_SIGNOFF_deep ?= signoff/cliffrose_acm_deep.toml
+VIEWS_SIGNOFF_OUT_deep ?= build/signoff/views-deep
+VIEWS_PINS_deep ?= flow/cliffrose_acm.pins
+VIEWS_CONSTRAINTS_deep ?= constraints
+VIEWS_SRAMS_deep = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+VIEWS_PERIOD_deep = 8.333
+VIEWS_GRADE_SDC_deep =
+
+# Liberty of a corner and revision
+# The SRAMs' fast view is characterised at -55 C, the cells' at -40 C. Each
+# revision reads only the Liberty of its own SRAMs (VIEWS_SRAMS_*).
 VIEWS_CELL_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 VIEWS_SRAM_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-VIEWS_SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 views_sram_corner = $(patsubst fast_1p32V_m40C,fast_1p32V_m55C,$(1))
 views_liberty = $(VIEWS_CELL_LIBERTY)/sg13g2_stdcell_$(1).lib \
-	$(foreach sram,$(VIEWS_SRAMS),$(VIEWS_SRAM_LIBERTY)/$(sram)_$(call views_sram_corner,$(1)).lib)
+	$(foreach sram,$(VIEWS_SRAMS_$(2)),$(VIEWS_SRAM_LIBERTY)/$(sram)_$(call views_sram_corner,$(1)).lib)
 
 views_inputs = $(VIEWS_RESULTS_$(1))/6_final.odb $(VIEWS_RESULTS_$(1))/6_final.gds $(VIEWS_SIGNOFF_$(1)) \
 	$(VIEWS_PINS_$(1)) $(foreach mode,$(VIEWS_MODES),$(VIEWS_CONSTRAINTS_$(1))/$(mode).sdc)
 
 .PHONY: views views-cases
 
-views: views-revA views-revB views-revA1 views-compact
+views: views-revA views-revB views-revA1 views-compact views-deep
 
 # Views of one revision
 # Inputs are looked for first, so that a revision still being written stops
 # with the names of what it lacks.
 define views_revision
+ifeq ($(strip $(VIEWS_SRAMS_$(1))),)
+$$(error views-$(1) has no SRAM list (VIEWS_SRAMS_$(1)))
+endif
+
 views_$(1)_dir = $(VIEWS_DIR)/$(1)
 views_$(1)_work = $(VIEWS_WORK)/$(1)
 views_$(1)_parasitics = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SIGNOFF_OUT_$(1))/parasitics/$(corner).spef)
@@ -103,9 +123,11 @@ $$(views_$(1)_dir)/$(VIEWS_DESIGN)_%.sdc: $(VIEWS_CONSTRAINTS_$(1))/%.sdc
 	mkdir -p $$(@D)
 	$(if $(VIEWS_PERIOD_$(1)),if [ $$* = func ]; then { echo "set CORE_PERIOD $(VIEWS_PERIOD_$(1))"; cat $$<; } > $$@; else cp $$< $$@; fi,cp $$< $$@)
 
+ifneq ($(VIEWS_GRADE_SDC_$(1)),)
 $$(views_$(1)_dir)/$(VIEWS_DESIGN)_func_133.sdc: $(VIEWS_CONSTRAINTS_$(1))/func.sdc
 	mkdir -p $$(@D)
 	{ echo "set CORE_PERIOD 7.5"; cat $$<; } > $$@
+endif
 
 $$(views_$(1)_dir)/$(VIEWS_DESIGN)_%.spef: $(VIEWS_SIGNOFF_OUT_$(1))/parasitics/%.spef
 	mkdir -p $$(@D)
@@ -131,7 +153,7 @@ $$(views_$(1)_work)/func_model.sdc: $(VIEWS_CONSTRAINTS_$(1))/func.sdc
 $$(views_$(1)_dir)/$(VIEWS_DESIGN)_%.lib: $(VIEWS_RESULTS_$(1))/6_final.odb $(VIEWS_SIGNOFF_OUT_$(1))/parasitics/%.spef \
 		$$(views_$(1)_work)/func_model.sdc scripts/views.tcl
 	mkdir -p $$(@D) $$(views_$(1)_work)
-	VIEWS_CORNER=$$* VIEWS_LIBERTY="$$(call views_liberty,$$*)" VIEWS_ODB=$$< \
+	VIEWS_CORNER=$$* VIEWS_LIBERTY="$$(call views_liberty,$$*,$(1))" VIEWS_ODB=$$< \
 	VIEWS_SPEF=$(VIEWS_SIGNOFF_OUT_$(1))/parasitics/$$*.spef VIEWS_SDC=$$(views_$(1)_work)/func_model.sdc \
 	VIEWS_TIMING_MODEL=$$(views_$(1)_work)/$(VIEWS_DESIGN)_$$*.lib \
 		flock $(VIEWS_WORK)/openroad.lock openroad -exit -no_init -threads $(VIEWS_THREADS) scripts/views.tcl \
@@ -139,7 +161,7 @@ $$(views_$(1)_dir)/$(VIEWS_DESIGN)_%.lib: $(VIEWS_RESULTS_$(1))/6_final.odb $(VI
 	mv $$(views_$(1)_work)/$(VIEWS_DESIGN)_$$*.lib $$@
 endef
 
-$(foreach revision,revA revB revA1 compact,$(eval $(call views_revision,$(revision))))
+$(foreach revision,revA revB revA1 compact deep,$(eval $(call views_revision,$(revision))))
 
 # Broken cases
 # check_views must reject each of them against revision A's views: a pin order

@@ -28,6 +28,22 @@ if {[wanted VIEWS_TIMING_MODEL]} {
         read_liberty $library
     }
     read_db [required VIEWS_ODB]
+
+    # A macro without Liberty is a black box to the timer, and the model
+    # would quietly lose its arcs, so a revision's wrong SRAM list stops here.
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && [$master getName] ni $macros} {
+            lappend macros [$master getName]
+        }
+    }
+    foreach macro $macros {
+        if {[get_lib_cells -quiet */$macro] eq ""} {
+            utl::error FLW 974 "No Liberty read for macro $macro."
+        }
+    }
+
     read_spef [required VIEWS_SPEF]
 
     # The SDC has no set_driving_cell, since the model would count the clock

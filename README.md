@@ -313,6 +313,12 @@ Closing layout of run deep-route-2 (`make picture` of variant
 `deep_closure`): the same bands as revision A with 102-row macro rows, the
 N2 and S2 pockets beside the spine left empty.
 
+Its hand-off views are built by `make views-deep` (part of `make views`) into
+build/views/deep from the closing database. They use revision A's pin order
+file and the 120 MHz functional constraints, so there is no
+`cliffrose_acm_func_133.sdc`, and the timing models read the Liberty of the
+1024x32 and 512x32 SRAMs.
+
 ## Using the repository
 
 Tools the project needs: the `signoff` command (the project's sign-off),
@@ -400,10 +406,11 @@ own scripts that read `constraints/func.sdc` take `CORE_PERIOD` from make
 Other targets: `make a1-bench` (revision A1's patched bench, coverage and
 mutants, and its bench at 7.5 ns), `make find-nets-cases` (the net finder
 rejects a register that does not exist and reports a term no net carries),
-`make views` (the hand-off views of all three revisions into
-build/views, checked against each revision's pin order by
-`scripts/check_views.py`; `make views-cases` shows the check fail on broken
-views), `make revb` (revision B), `make revb-cases` (each revision B check fails on
+`make views` (the hand-off views of every revision into its own folder of
+build/views, `revA`, `revB`, `revA1`, `compact` and `deep`, checked against
+each revision's pin order by `scripts/check_views.py`; `make views-cases`
+shows the check fail on broken views), `make revb` (revision B), `make
+revb-cases` (each revision B check fails on
 its broken copy of the result), `make port-slack` (the slack of every egress
 and microwave port path before and after the ECO, with the worst path inside
 the block; `make port-slack-case`), `make drc-decks` (each DRC deck's time
