@@ -328,16 +328,17 @@ proc output {inst pin name} {
 
 # A found term in the wanted polarity, through a spare inverter where only
 # its complement exists
-proc term {name polarity x y} {
+proc term {name polarity x y {loads 1}} {
     if {![dict exists $::found $name]} {
         utl::error FLW 1203 "Term $name was not found in the start's netlist."
     }
     # Of several copies of a term (a buffered net has many), a leaf copy
     # that keeps most setup slack once a wire to the spot is counted (at
     # 2 ps a micron, about what a long Metal3 wire costs a weak driver here),
-    # with room for a load under the fanout limit of 8. A copy that feeds
-    # other copies is taken only when no leaf is left, since its new load
-    # slows every copy below it.
+    # with room under the fanout limit of 8 for the new loads. A copy that
+    # feeds other copies is taken only when no leaf is left, since its new
+    # load slows every copy below it. The other polarity needs room for one
+    # inverter, and a copy with room for one load only takes a spare buffer.
     set drivers {}
     foreach match [dict get $::found $name] {
         set net [odb_net [lindex $match 0]]
@@ -348,16 +349,18 @@ proc term {name polarity x y} {
             lappend drivers [[driver_of $net] getName]
         }
     }
+    set other [expr {$polarity eq "+" ? "-" : "+"}]
     foreach pass {leaf any} {
-        set best(+) {}
-        set best(-) {}
-        set score(+) -Inf
-        set score(-) -Inf
+        foreach key [list $polarity $other short] {
+            set best($key) {}
+            set score($key) -Inf
+        }
         foreach match [dict get $::found $name] {
             lassign $match net_name sense
             set net [odb_net $net_name]
             set driver [driver_of $net]
-            if {$driver eq "NULL" || [llength [$net getITerms]] > 8} {
+            set room [expr {9 - [llength [$net getITerms]]}]
+            if {$driver eq "NULL" || $room < 1} {
                 continue
             }
             if {$pass eq "leaf" && [llength [lmap iterm [$net getITerms] {
@@ -371,25 +374,30 @@ proc term {name polarity x y} {
             set path [expr {[llength $sta_net] ? [lindex [find_timing_paths -through $sta_net -path_delay max -corner slow] 0] : ""}]
             set slack [expr {$path eq "" ? 10.0 : [get_property $path slack]}]
             set here [expr {$slack - 0.002 * $distance}]
-            if {$here > $score($sense)} {
-                set score($sense) $here
-                set best($sense) $net
+            set key [expr {$sense eq $polarity && $room < $loads ? "short" : $sense}]
+            if {$here > $score($key)} {
+                set score($key) $here
+                set best($key) $net
             }
         }
-        if {$best(+) ne "" || $best(-) ne ""} {
+        if {$best($polarity) ne "" || $best($other) ne "" || $best(short) ne ""} {
             break
         }
     }
     if {$best($polarity) ne ""} {
         return $best($polarity)
     }
-    set other [expr {$polarity eq "+" ? "-" : "+"}]
-    if {$best($other) eq ""} {
-        utl::error FLW 1217 "Term $name has no net with a driver and room for one more load."
+    if {$best($other) ne ""} {
+        set inverter [take inv_1 $x $y]
+        connect $inverter A $best($other)
+        return [output $inverter Y a1_${name}_[expr {$polarity eq "+" ? "true" : "false"}]]
     }
-    set inverter [take inv_1 $x $y]
-    connect $inverter A $best($other)
-    return [output $inverter Y a1_${name}_[expr {$polarity eq "+" ? "true" : "false"}]]
+    if {$best(short) ne ""} {
+        set buffer [take buf_4 $x $y]
+        connect $buffer A $best(short)
+        return [output $buffer X a1_${name}_[expr {$polarity eq "+" ? "true" : "false"}]]
+    }
+    utl::error FLW 1217 "Term $name has no net with a driver and room for one more load."
 }
 set ::dbu $dbu
 set ::found $found
@@ -484,80 +492,107 @@ lappend ::used [list [$flop getName] sdfrbp_1 "fast_fade"]
 
 # Slope below the limit
 # Synthesis merged the comparison into the step-down logic, so it is built
-# again from what is left of it. below(h, l) compares slope[h:l] with the
-# limit's bits (signed where bit 8 is in), and is taken as found, or from a
-# found upper part joined to a lower one, or one bit at a time:
-# below(h, l) = slope[h] != limit[h] ? limit[h] : below(h - 1, l), with the
-# sign bit the other way round.
+# again as a ripple chain from bit 0 up. With a = !slope[k] and b = limit[k]
+# (a = slope[8] and b = !limit[8] for the sign bit), below(k, 0) is the
+# majority of a, b and below(k - 1, 0). The stages alternate in polarity so
+# that they take only nand2, nor2, mux2 and a21oi spares:
+#   true carry c:     !below = mux2(S = c, A0 = nand2(a, b), A1 = nor2(a, b))
+#   inverted carry:    below = a21oi(A1 = !c, A2 = nand2(a, b), B1 = nor2(a, b))
+# A spare group holds four nand2, four nor2, two mux2 and two a21oi, so four
+# bits fit in one group, and each stage is built around its nand2. An earlier
+# chain of one xor2 and one mux2 a bit took the one xor2 of eight groups, and
+# its nets between groups, up to 600 um long into minimum gates, broke the
+# antenna rule.
+# The chain starts from the highest below(k, 0) found in the netlist, in
+# either polarity, or from bit 0.
 proc found_term {name} {
     return [dict exists $::found $name]
 }
 
-proc below {high low x y} {
-    if {[found_term below_${high}_$low]} {
-        return [term below_${high}_$low + $x $y]
+proc found_polarities {name} {
+    if {![found_term $name]} {
+        return {}
     }
-    for {set split $high} {$split > $low} {incr split -1} {
-        if {![found_term below_${high}_$split]} {
-            continue
-        }
-        if {[found_term equal_${high}_$split]} {
-            set equal [term equal_${high}_$split + $x $y]
-        } elseif {[found_term above_${high}_$split]} {
-            set equal [term above_${high}_$split - $x $y]
-        } else {
-            continue
-        }
-        # Not above stands for equal, since below is ORed in beside it.
-        set lower [below [expr {$split - 1}] $low $x $y]
-        set join [take a21oi_1 $x $y]
-        connect $join B1 [term below_${high}_$split + $x $y]
-        connect $join A1 $equal
-        connect $join A2 $lower
-        set inverter [take inv_1 $x $y]
-        connect $inverter A [output $join Y a1_not_below_${high}_$low]
-        return [output $inverter Y a1_below_${high}_$low]
-    }
-    if {$high == $low} {
-        set lower {}
-    } else {
-        set lower [below [expr {$high - 1}] $low $x $y]
-    }
-    set slope [term slope_bit_$high + $x $y]
-    set limit [term limit_bit_$high + $x $y]
-    set differ [take xor2_1 $x $y]
-    connect $differ A $slope
-    connect $differ B $limit
-    set differ_net [output $differ X a1_differ_$high]
-    if {$lower eq ""} {
-        # One bit: below where the bits differ and the limit's is 1 (the
-        # slope's for the sign bit)
-        set gate [take nand2_1 $x $y]
-        connect $gate A $differ_net
-        connect $gate B [expr {$high == 8 ? $slope : $limit}]
-        set inverter [take inv_1 $x $y]
-        connect $inverter A [output $gate Y a1_not_below_${high}_$low]
-        return [output $inverter Y a1_below_${high}_$low]
-    }
-    set select [take mux2_1 $x $y]
-    connect $select S $differ_net
-    connect $select A0 $lower
-    connect $select A1 [expr {$high == 8 ? $slope : $limit}]
-    return [output $select X a1_below_${high}_$low]
+    return [lsort -unique [lmap match [dict get $::found $name] {lindex $match 1}]]
 }
+
+proc stage {bit carry polarity x y} {
+    set both [take nand2_1 $x $y]
+    lassign [inst_center $both] x y
+    if {$bit == 8} {
+        set a [term slope_bit_8 + $x $y 2]
+        set b [term limit_bit_8 - $x $y 2]
+    } else {
+        set a [term slope_bit_$bit - $x $y 2]
+        set b [term limit_bit_$bit + $x $y 2]
+    }
+    connect $both A $a
+    connect $both B $b
+    set not_both [output $both Y a1_nand_$bit]
+    set either [take nor2_1 $x $y]
+    connect $either A $a
+    connect $either B $b
+    set neither [output $either Y a1_nor_$bit]
+    if {$polarity eq "+"} {
+        set select [take mux2_1 $x $y]
+        connect $select S $carry
+        connect $select A0 $not_both
+        connect $select A1 $neither
+        return [list [output $select X a1_not_below_${bit}_0] -]
+    }
+    set join [take a21oi_1 $x $y]
+    connect $join A1 $carry
+    connect $join A2 $not_both
+    connect $join B1 $neither
+    return [list [output $join Y a1_below_${bit}_0] +]
+}
+
+proc slope_below {x y} {
+    set first -1
+    for {set bit 7} {$bit >= 0} {incr bit -1} {
+        if {[llength [found_polarities below_${bit}_0]]} {
+            set first $bit
+            break
+        }
+    }
+    if {$first >= 0} {
+        # The found polarity that makes the chain end true: eight stages less
+        # the found bits, each inverting
+        set polarity [expr {(8 - $first) % 2 ? "-" : "+"}]
+        set carry [term below_${first}_0 $polarity $x $y]
+    } else {
+        # Bit 0 alone: below where the limit's bit is 1 and the slope's is 0
+        set gate [take nor2_1 $x $y]
+        connect $gate A [term slope_bit_0 + $x $y]
+        connect $gate B [term limit_bit_0 - $x $y]
+        set carry [output $gate Y a1_below_0_0]
+        set polarity +
+        set first 0
+    }
+    for {set bit [expr {$first + 1}]} {$bit <= 8} {incr bit} {
+        lassign [stage $bit $carry $polarity $x $y] carry polarity
+    }
+    if {$polarity ne "+"} {
+        utl::error FLW 1227 "The chain ends inverted."
+    }
+    return $carry
+}
+
+# Gates beside the flip-flop, ahead of the chain's
+set set_gate [take nand2_1 $flop_x $flop_y]
+set next_gate [take o21ai_1 $flop_x $flop_y]
+set term_gate [take nand2_1 $flop_x $flop_y]
 
 if {[found_term slope_below]} {
     set slope_net [term slope_below + $flop_x $flop_y]
 } else {
-    set slope_net [below 8 0 $flop_x $flop_y]
+    set slope_net [slope_below $flop_x $flop_y]
 }
 
 # Next state: set | (fast_fade & !clear), with a set winning over a clear
-set set_gate [take nand2_1 $flop_x $flop_y]
 connect $set_gate A $request_net
 connect $set_gate B $slope_net
 set set_false [output $set_gate Y a1_fast_fade_set_n]
-set next_gate [take o21ai_1 $flop_x $flop_y]
 connect $next_gate B1 $set_false
 connect $next_gate A2 [term clear + $flop_x $flop_y]
 set state_false [output $flop Q_N a1_fast_fade_n]
@@ -571,17 +606,27 @@ set bit $::env(ACM_A1_STATUS_BIT)
 set data_flop [sta::sta_to_db_inst [get_cells -of_objects [dict get $read_data_pins $bit]]]
 set data_old [[$data_flop findITerm D] getNet]
 lassign [inst_center $data_flop] data_x data_y
-set decode [term status_decode + $data_x $data_y]
-set term_gate [take nand2_1 $data_x $data_y]
+
+# The STATUS term is built beside the fast_fade flip-flop, where the status
+# decode is driven too, so that one wire crosses to the read data path
+# instead of two. Taken beside the read data flip-flop, both of its inputs
+# ended on a nand2_1 after over 600 um, and both broke the antenna rule at
+# spare_g26_nand2_1_0 (Metal4, 271 and 211 against 200).
+set decode [term status_decode + $flop_x $flop_y]
 connect $term_gate A $state_net
 connect $term_gate B $decode
 set term_false [output $term_gate Y a1_status_fast_fade_n]
 set data_inverter [take inv_1 $data_x $data_y]
 connect $data_inverter A $data_old
 set data_false [output $data_inverter Y a1_read_value_n]
-set data_gate [take nand2_1 $data_x $data_y]
-connect $data_gate A $data_false
-connect $data_gate B $term_false
+# The OR is an o21ai_1 with both A inputs on the STATUS term, a nand2 in
+# function. The term's wire crosses from the tracker's region, and with
+# both A inputs on it its gate area is 0.558 um2 where a nand2_1 input has
+# 0.242; on a nand2_1 it ended at 200.86 against 200 on Metal4.
+set data_gate [take o21ai_1 $data_x $data_y]
+connect $data_gate B1 $data_false
+connect $data_gate A1 $term_false
+connect $data_gate A2 $term_false
 set data_new [output $data_gate Y a1_read_value]
 connect $data_flop D $data_new
 
@@ -636,19 +681,50 @@ set scratch $::env(OBJECTS_DIR)/a1_route
 file mkdir $scratch
 write_def $scratch/patched.def
 write_guides $scratch/patched.guide
-set file [open $scratch/held_nets.txt w]
-puts $file [join [lsort [dict keys $::clock_nets]] \n]
-close $file
 set ::env(ACM_HELD_DEF) $scratch/patched.def
 set ::env(ACM_HELD_GUIDES) $scratch/patched.guide
 set ::env(ACM_HELD_NETS) $scratch/held_nets.txt
 set ::env(ACM_HELD_WIRES) $scratch/wires.txt
 set ::env(ACM_HELD_DRC) $::env(REPORTS_DIR)/5_route_drc.rpt
-file delete $scratch/wires.txt $::env(ACM_HELD_DRC)
+set ::env(ACM_HELD_ANTENNAS) $::env(REPORTS_DIR)/held_route_antennas.log
 set log $::env(LOG_DIR)/6_0_a1_route.log
-if {[catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit [file join $root scripts held_route.tcl] > $log 2>@1}]
-    || ![file exists $scratch/wires.txt]} {
-    utl::error FLW 1224 "Routing with the clock nets held failed ($log)."
+
+# Nets moved beyond the change
+# The router also moves nets that it was not given, and a moved net can break
+# the antenna rule (net19114 at u_cfg_regs.skip_timeout[14]$_DFF_PN0_/D in the
+# first run, Metal3 213.75 against 200). Such a net is held with its wire from
+# the start for the next round, and the router routes the change around it.
+# Violations on the touched nets are left to the check after the splice.
+set held_names [dict keys $::clock_nets]
+for {set round 1} {1} {incr round} {
+    set file [open $scratch/held_nets.txt w]
+    puts $file [join [lsort $held_names] \n]
+    close $file
+    file delete $scratch/wires.txt $::env(ACM_HELD_DRC) $::env(ACM_HELD_ANTENNAS)
+    if {[catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit [file join $root scripts held_route.tcl] > $log 2>@1}]
+        || ![file exists $scratch/wires.txt]} {
+        utl::error FLW 1224 "Routing with the clock nets held failed ($log)."
+    }
+    file copy -force $log $::env(LOG_DIR)/6_0_a1_route_$round.log
+
+    if {![file exists $::env(ACM_HELD_ANTENNAS)]} {
+        utl::error FLW 1228 "The held route wrote no antenna report ($log)."
+    }
+    set file [open $::env(ACM_HELD_ANTENNAS)]
+    set violating [regexp -all -inline -line {^Net: (\S+)} [read $file]]
+    close $file
+    set moved {}
+    foreach {-> name} $violating {
+        if {![dict exists $::touched $name]} {
+            lappend moved $name
+        }
+    }
+    puts "Held route round $round: [expr {[llength $violating] / 2}] nets with antenna violations, [llength $moved] of them moved beyond the change"
+    if {![llength $moved] || $round == 3} {
+        break
+    }
+    puts "  held from the start in the next round: [join $moved { }]"
+    lappend held_names {*}$moved
 }
 
 proc splice {net steps} {

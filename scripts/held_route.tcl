@@ -1,6 +1,6 @@
 # Detailed routing of a patched DEF, with the wires of the listed nets held
 
-foreach name {ACM_HELD_DEF ACM_HELD_GUIDES ACM_HELD_NETS ACM_HELD_WIRES ACM_HELD_DRC} {
+foreach name {ACM_HELD_DEF ACM_HELD_GUIDES ACM_HELD_NETS ACM_HELD_WIRES ACM_HELD_DRC ACM_HELD_ANTENNAS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         utl::error FLW 1301 "$name is not set. This session is started by eco/a1.tcl."
     }
@@ -179,3 +179,6 @@ dict for {name steps} $before {
 }
 close $file
 puts "Nets with new wires: $count"
+
+# Antennas of the routed block, for the caller's rounds
+check_antennas -report_file $::env(ACM_HELD_ANTENNAS)
