@@ -533,3 +533,61 @@ the three nets above, and ``a1_differ_6`` then failed at
 since they leave a violation and were not through equivalence or timing.
 The next step is to split the longest new nets with spare gates, so that no
 minimum gate ends more than about 250 um of wire.
+
+Revision A1's antennas
+----------------------
+
+The long nets came from the slope comparison. Its chain of one ``xor2_1``
+and one ``mux2_1`` a bit took the one ``xor2_1`` of each of eight spare
+groups, up to 582 um from the wanted spot, so most of its nets ran from one
+group to the next. The comparison is now a ripple chain from bit 0 up: with
+``a`` the slope's bit inverted and ``b`` the limit's bit (the other way round
+for the sign bit), each stage is the majority of ``a``, ``b`` and the chain
+below it. The stages alternate in polarity, so that a stage with a true
+carry is a ``mux2_1`` choosing between ``nand2(a, b)`` and ``nor2(a, b)``,
+and a stage with an inverted carry is an ``a21oi_1`` on the same two gates.
+A spare group holds four bits of it. Each stage is taken around its
+``nand2_1``, and the gates of the fast_fade state and the STATUS term are
+taken beside the flip-flop before the chain. The term finder now asks for
+room for two loads where a stage drives both gates from one net, and falls
+back to an inverter of the other polarity or a spare ``buf_4``
+(``_08354_``, the slope's bit 7, had 8 pins and went to 10 in the first
+try). The held route is repeated, up to three times, with any net outside
+the change that breaks the antenna rule held from the start. The STATUS
+term gate beside fast_fade and the doubled read-data input of run
+a1-antenna are kept.
+
+Run a1-chain made the change on a copy of rc-6's closing database (7 min,
+with 155184e's scripts before its check for a missing antenna report and
+its shorter term list, whose matches are the same) and then ``make a1-finish`` and
+``signoff run signoff/cliffrose_acm_a1_133.toml``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rc-6, xor2 chain
+     - a1-chain
+   * - spare groups used
+     - 9
+     - 4 (g17, g24, g11 and g26 at the read data register)
+   * - antenna violations after the held route
+     - 3 (FLW-1216)
+     - 0 in the first round
+   * - nets rerouted (sign-off's frozen count)
+     - no layout
+     - 91, no cell added, removed, resized or moved
+   * - setup at 7.5 ns, hold
+     - no layout
+     - +0.137 ns, +0.014 ns
+   * - longest new net
+     - 630 um
+     - 893 um (``a1_status_fast_fade_n``, into both A inputs of the
+       read-data ``o21ai_1``)
+
+Every check of that sign-off passed except ``record``, which compares with
+runs/signoff.csv and failed because the csv still held release 1.5's
+figures. The scan shift of ``make a1-checks`` could not run on the copy,
+which lacks revision A's scan chain report. Some found nets now run far to
+several new gates each (``_09709_`` 1156 um, ``_08279_`` 1081 um), and the
+antenna check after the splice passed them.
