@@ -587,7 +587,7 @@ its shorter term list, whose matches are the same) and then ``make a1-finish`` a
 
 Every check of that sign-off passed except ``record``, which compares with
 runs/signoff.csv and failed because the csv still held release 1.5's
-figures. The scan shift of ``make a1-checks`` could not run on the copy,
-which lacks revision A's scan chain report. Some found nets now run far to
+figures. ``make a1-checks``, with rc-6's scan chain report copied in, found
+2418 of 2418 clock nets unchanged and every chain shifting. Some found nets now run far to
 several new gates each (``_09709_`` 1156 um, ``_08279_`` 1081 um), and the
 antenna check after the splice passed them.

@@ -751,7 +751,7 @@ mm2 without fill. A dash means the stage was not reached.
      - `mends <mends.rst>`_
    * - a1-chain
      - scratch copy of rc-6's closing database, 155184e's change scripts
-     - revision A1's change with the slope comparison as a ripple chain in four spare groups; no antenna violation; sign-off at 7.5 ns passed every design check (its record check failed on the old csv); scan shift not run
+     - revision A1's change with the slope comparison as a ripple chain in four spare groups; no antenna violation; sign-off at 7.5 ns passed every design check (its record check failed on the old csv); clock wires unchanged, scan shift passed
      - +0.137 (7.5 ns)
      - 0
      - +0.014 (fast)
