@@ -245,18 +245,18 @@ freeze-equivalence-case:
 		{ cat build/equivalence-case.log; echo "freeze-equivalence-case: the proof failed without unproven cells"; exit 1; }
 	@echo "freeze-equivalence rejected the changed room check"
 
-# Result files of revisions A, B and A1 and of the compact derivative against
-# release 1.5's (GDS and SPEF carry their writing time and are left out; make
-# base-xor compares the GDS). Netlists that carry source attributes are
-# compared with those blanked.
-RELEASE_HASHES = runs/hashes-1.5.txt
-HASH_VARIANTS = base closure1 closure revb a1 a1_synth compact compact_closure1 compact_closure2 compact_closure
+# Result files of every level against release 1.6's (GDS and SPEF carry
+# their writing time and are left out; make base-xor compares the GDS).
+# Netlists that carry source attributes are compared with those blanked.
+RELEASE_HASHES = runs/hashes-1.6.txt
+HASH_VARIANTS = base closure1 closure revb a1 a1_synth compact compact_closure1 compact_closure2 compact_closure \
+	deep deep_closure1 deep_closure2 deep_closure
 .PHONY: hashes hashes-write hashes-case base-xor base-xor-case
 hashes:
 	python3 scripts/db_hashes.py compare build/flow/results/ihp-sg13g2/cliffrose_acm $(RELEASE_HASHES) $(HASH_VARIANTS)
 
 # The list of this build, every variant of every level
-HASH_WRITE_VARIANTS = $(HASH_VARIANTS) deep deep_closure1 deep_closure2 deep_closure
+HASH_WRITE_VARIANTS = $(HASH_VARIANTS)
 hashes-write:
 	python3 scripts/db_hashes.py write build/flow/results/ihp-sg13g2/cliffrose_acm $(HASH_WRITE_VARIANTS) > build/hashes.txt
 	test -s build/hashes.txt
