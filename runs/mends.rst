@@ -591,3 +591,94 @@ figures. ``make a1-checks``, with rc-6's scan chain report copied in, found
 2418 of 2418 clock nets unchanged and every chain shifting. Some found nets now run far to
 several new gates each (``_09709_`` 1156 um, ``_08279_`` 1081 um), and the
 antenna check after the splice passed them.
+
+Run release-1.6
+---------------
+
+Run release-1.6 was ``make signoff SIGNOFF_FLAGS=--record`` as one command
+in a clean clone, with build/ linked to an empty folder. It started at
+c1f4f43 at 20:58 UTC and ended at 23:35 UTC with make's exit status 0 after
+156 minutes, using 31.8 GB at most. The clone was brought to 155184e at
+21:25 and to b44a019 at 21:46, while revision A's first route was running
+and before any sign-off or revision A1's step began. Those commits change
+revision A1's change scripts, the views' makefile, the documents and the
+pending list, and no flow stage before revision A1 reads them, so the run is
+a clean build of b44a019.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup, slow corner
+     - hold
+     - power (clock network)
+     - static IR drop
+   * - ``cliffrose_acm``
+     - SIGNOFF PASS, 28 checks
+     - +0.779 ns
+     - +0.014 ns
+     - 38.92 mW (9.22)
+     - 0.174%
+   * - ``cliffrose_acm_133``
+     - SIGNOFF PASS, 28 checks
+     - +0.137 ns
+     - +0.014 ns
+     - 42.74 mW (10.15)
+     - 0.174%
+   * - ``cliffrose_acm_revb``
+     - SIGNOFF PASS, 29 checks
+     - +0.504 ns
+     - +0.013 ns
+     - 39.22 mW (9.33)
+     - 0.174%
+   * - ``cliffrose_acm_a1``
+     - SIGNOFF PASS, 29 checks
+     - +0.779 ns
+     - +0.014 ns
+     - 38.92 mW (9.22)
+     - 0.174%
+   * - ``cliffrose_acm_a1_133``
+     - SIGNOFF PASS, 29 checks
+     - +0.137 ns
+     - +0.014 ns
+     - 42.74 mW (10.15)
+     - 0.174%
+   * - ``cliffrose_acm_compact``
+     - SIGNOFF PASS, 28 checks
+     - +0.651 ns
+     - +0.052 ns
+     - 38.12 mW (8.57)
+     - 0.207%
+   * - ``cliffrose_acm_compact_133``
+     - SIGNOFF PASS, 28 checks
+     - +0.013 ns
+     - +0.052 ns
+     - 41.84 mW (9.43)
+     - 0.217%
+   * - ``cliffrose_acm_deep``
+     - SIGNOFF PASS, 28 checks
+     - +0.107 ns
+     - +0.039 ns
+     - 42.47 mW (9.13)
+     - 0.197%
+
+Revision A1's change found no antenna violation after its first held
+route, took 33 spare gates in four groups and one spare flip-flop, and rerouted 91 nets
+(sign-off's frozen count, with no cell added, removed, resized or moved).
+Its clock wire comparison found 2418 of 2418 clock nets unchanged, and its
+new paths keep +0.267 ns or more at 7.5 ns (``make a1-paths``,
+``a1_step_down_request_true`` into the fast_fade flip-flop). Revision B
+again added 2 cells, resized 2 and moved 206, and ``make revb-checks``,
+``make project-checks``, ``make compact-project-checks`` and
+``make deep-project-checks`` passed.
+
+The build repeats the earlier ones. Every result file of the flows of
+revision A and both derivatives to GDS (117 files, GDS and SPEF aside)
+equals run rc-5's, built from the same inputs but a comment in the
+settings, revision A's global-route database included. That database
+varied between builds in release 1.5, before revision A's global route
+ended with a full pin access pass, so ``runs/hashes-1.6.txt`` marks no file
+as varying. The closing databases of revision A and both derivatives, and
+revision B's, equal those of runs rc-6, compact-slew and revb-rc6 (78
+files).
