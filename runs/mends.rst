@@ -467,7 +467,7 @@ closure round, with ODB-0370 and EST-0104 (the diode changes above).
      - 0.217%
    * - long-haul derivative, 8.333 ns
      - SIGNOFF PASS, 28 checks
-     - +0.107 ns
+     - +0.106 ns
      - +0.039 ns
      - 42.47 mW
      - 0.197%
@@ -658,7 +658,7 @@ a clean build of b44a019.
      - 0.217%
    * - ``cliffrose_acm_deep``
      - SIGNOFF PASS, 28 checks
-     - +0.107 ns
+     - +0.106 ns
      - +0.039 ns
      - 42.47 mW (9.13)
      - 0.197%

@@ -712,7 +712,7 @@ mm2 without fill. A dash means the stage was not reached.
    * - rc-6
      - 6d7bb96, in rc-5's build
      - release candidate, make signoff with rc-5's flow stages kept; revision A signed off at both grades and the long-haul derivative at 120 MHz; compact derivative failed one slew at both grades; revision B's ECO stopped (RSZ-3006); revision A1's change stopped on three antenna violations
-     - +0.779 (A, 8.333 ns), +0.137 (A, 7.5 ns), +0.651 and +0.013 (compact), +0.107 (deep)
+     - +0.779 (A, 8.333 ns), +0.137 (A, 7.5 ns), +0.651 and +0.013 (compact), +0.106 (deep)
      - 0
      - +0.014 (A), +0.052 (compact), +0.039 (deep)
      - -
