@@ -10,10 +10,11 @@ cliffrose-acm*), and sizes and timing are derived in the plan
 Speed grades
 ------------
 
-Revision A is one layout signed off at two grades of ``clk_core``, and so is
-the compact derivative (below). The chip picks one. ``clk_mw`` stays at 100 MHz and scan shift at 25 MHz in both, and
-the port budgets below are the same figures in ns in both grades, because
-the paths outside the block are mostly wire across the die.
+Revision A is one layout signed off at two grades of ``clk_core``, and so
+are revision A1 and the compact derivative (below). The chip picks one.
+``clk_mw`` stays at 100 MHz and scan shift at 25 MHz in both, and the port
+budgets below are the same figures in ns in both grades, because the paths
+outside the block are mostly wire across the die.
 
 .. list-table::
    :header-rows: 1
@@ -21,19 +22,24 @@ the paths outside the block are mostly wire across the die.
    * - grade
      - ``clk_core`` period
      - constraints (hand-off view)
-     - sign-off configuration
+     - sign-off configurations
    * - 120 MHz
      - 8.333 ns
      - ``cliffrose_acm_func.sdc``, ``cliffrose_acm_shift.sdc``
-     - ``signoff/cliffrose_acm.toml``
+     - ``signoff/cliffrose_acm.toml``, ``cliffrose_acm_revb.toml``,
+       ``cliffrose_acm_a1.toml``, ``cliffrose_acm_compact.toml``,
+       ``cliffrose_acm_deep.toml``
    * - 133.3 MHz
      - 7.5 ns
      - ``cliffrose_acm_func_133.sdc``, ``cliffrose_acm_shift.sdc``
-     - ``signoff/cliffrose_acm_133.toml``
+     - ``signoff/cliffrose_acm_133.toml``, ``cliffrose_acm_a1_133.toml``,
+       ``cliffrose_acm_compact_133.toml``
 
 Both functional views are ``constraints/func.sdc`` with ``CORE_PERIOD`` set
 on their first line. Every crossing, reset and scan-control bound in it is
-7.5 ns in both grades. Revision B is delivered at 120 MHz only.
+7.5 ns in both grades. Revision B and the long-haul derivative are
+delivered at 120 MHz only, and their views have no
+``cliffrose_acm_func_133.sdc``.
 
 The timeouts and the tracker's dwell count core cycles, so their length in
 time follows the grade:
@@ -113,9 +119,10 @@ Budgets are the outside delay that the chip top may use, counted from the
 mean clock arrival at the block's port registers. Every output leaves from a
 flop through its port buffer. Every input but one goes through its port
 buffer straight to a flop; ``m_axis_tready`` also feeds the egress's ready
-logic (one AND-OR gate in the RTL, as synthesis maps it was not checked),
-and its worst path ends at ``u_egress.ring_read[0]``. The port registers are
-placed at their pins.
+logic (one AND-OR gate in the RTL, as synthesis maps it was not checked).
+Its worst path ends at ``u_egress.ring_count[2]`` in revision A and at
+``u_egress.m_axis_tuser[1]`` in revision B (``make port-slack`` on run
+release-1.6's build). The port registers are placed at their pins.
 Revision B moves the egress registers under their new pins on the north
 edge, and the credit registers that ``m_axis_tready`` feeds stay where
 revision A put them. The distances and slacks of the release are in the
@@ -150,10 +157,10 @@ Clock latency
 -------------
 
 The timing models give the clock latency from each clock pin to the block's
-registers, so the chip top's tree can allow for it. They are written one
-corner a session from sign-off's extraction (``make views``) of the
-release 1.4 run's closure database (run release-1.4, at 9e1e84c), and are
-the same for both grades.
+registers, so the chip top's tree can allow for it. ``make views`` writes
+them one corner a session from sign-off's extraction of run release-1.6's
+closure database (at b44a019), in that run's build after its sign-off, and
+they are the same for both grades.
 Revision A:
 
 .. list-table::
@@ -164,45 +171,49 @@ Revision A:
      - ``clk_mw`` latency (ns)
      - clock-to-output at 20 fF (ns)
    * - slow, 1.08 V, 125 C
-     - 1.021 to 2.142
-     - 0.673 to 1.541
-     - 2.385 to 3.954 (``clk_core``), 1.861 to 2.644 (``clk_mw``)
+     - 1.124 to 2.435
+     - 0.589 to 1.448
+     - 2.762 to 3.982 (``clk_core``), 1.958 to 2.603 (``clk_mw``)
    * - typical, 1.20 V, 25 C
-     - 0.675 to 1.418
-     - 0.444 to 1.002
-     - 1.557 to 2.491, 1.205 to 1.666
+     - 0.771 to 1.618
+     - 0.380 to 0.926
+     - 1.797 to 2.560, 1.257 to 1.633
    * - fast, 1.32 V, -40 C
-     - 0.472 to 1.009
-     - 0.310 to 0.684
-     - 1.077 to 1.660, 0.827 to 1.099
+     - 0.562 to 1.140
+     - 0.261 to 0.626
+     - 1.245 to 1.755, 0.854 to 1.079
 
-Revision A1's views (``build/views/revA1``) give the same figures, since its
-clock tree and cells are revision A's. Release 1.2's views gave 1.080 to
-2.266 ns on ``clk_core`` and clock-to-output of 2.432 to 3.945 ns at the
-slow corner, release 1.1's 0.993 to 2.042 ns and 2.245 to 3.637 ns. At
-7.5 ns the slowest output leaves 3.954 ns after the clock edge at the pin,
-which the 3.3 to 5.4 ns budgets count from the mean register arrival.
+Revision A1's views (``build/views/revA1``) give the same clock-to-output
+and latencies within 0.001 ns of these, since its clock tree and cells are
+revision A's. Release 1.2's views gave 1.080 to 2.266 ns on ``clk_core``
+and clock-to-output of 2.432 to 3.945 ns at the slow corner, release 1.1's
+0.993 to 2.042 ns and 2.245 to 3.637 ns. At 7.5 ns the slowest output
+leaves 3.982 ns after the clock edge at the pin, which the 3.3 to 5.4 ns
+budgets count from the mean register arrival.
 
 Release 1.0's stock tree gave 1.358 to 2.350 ns on ``clk_core`` and 0.314 to
 1.365 ns on ``clk_mw`` at the slow corner, and clock-to-output up to
 3.888 ns.
 
-Revision B's views are written from the same run (release 1.4): the same
-latencies, with ``clk_core`` clock-to-output of 2.413 to 3.955 ns at the
-slow corner, 1.573 to 2.491 ns typical and 1.086 to 1.660 ns fast.
+Revision B's views are written from the same run (release-1.6), with
+latencies within 0.004 ns of revision A's and ``clk_core`` clock-to-output of
+2.762 to 4.014 ns at the slow corner, 1.797 to 2.583 ns typical and 1.245 to
+1.781 ns fast.
 
 Inside the block the SRAMs are clocked ahead of their registers. At the slow
 corner, with the flow's extraction (``make clock-report``), ``clk_core``
-reaches its 5,182 registers at 1.566 to 2.117 ns (mean 1.843, skew 0.551 ns)
-and its 18 SRAM clock pins 0.599 to 0.750 ns ahead of the register mean;
-``clk_mw`` reaches its 402 registers at 1.222 to 1.549 ns (mean 1.445, skew
-0.326 ns) and its 6 SRAM clock pins 0.608 to 0.698 ns ahead (run
-release-1.4, ``make project-checks``). Port registers sit within 0.246 ns
-of the mean arrival (sign-off's port skew, revision A). The clock-pin slew
-is 116.8 ps at most at the typical corner. The
+reaches its 5,199 registers at 1.642 to 2.370 ns (mean 1.928, skew 0.729 ns)
+and its 18 SRAM clock pins 0.555 to 0.743 ns ahead of the register mean;
+``clk_mw`` reaches its 402 registers at 1.223 to 1.464 ns (mean 1.372, skew
+0.241 ns) and its 6 SRAM clock pins 0.579 to 0.697 ns ahead (run
+release-1.6, ``make project-checks``). Port registers sit within 0.487 ns
+of the mean arrival (sign-off's port skew, revision A, run release-1.6).
+The clock-pin slew is 115.4 ps at most at the typical corner. The
 models hold ``scan_en`` and ``test_mode`` at 0, and shift-mode timing is in
 the shift SDC only. The fast models use the SRAMs' -55 C view, the only fast
 one the kit has. ``rst_core_n`` and ``rst_mw_n`` are asynchronous inputs.
+``rst_mw_n`` is taken at ``clk_mw`` edges, so ``clk_mw`` must run while it
+is low (*Interface of cliffrose-acm*, section *Reset behaviour*).
 ``clk_core`` and ``clk_mw`` are asynchronous to each other.
 
 Deskew
@@ -246,17 +257,16 @@ TopMetal2 grid at the crossings. The specification's static drop of 3% per
 rail is the block's own budget from those crossings, and the chip top adds its
 own share. Sign-off assumes a feed at every other strap of each net every
 151.2 um along it, which a TopMetal2 grid of about 150 um pitch gives, and
-measured on the sustained workload at the typical corner 0.222% (2.66 mV) of
-static drop with 38.82 mW in revision A at 120 MHz, 0.222% with 42.60 mW at
-133.3 MHz, 0.222% with 39.09 mW in revision B, 0.222% with 38.82 mW in
-revision A1 (run release-1.4), and 0.207% (2.48 mV) with 37.95 mW in the
-compact derivative at 120 MHz and 0.212% with 41.63 mW at 133.3 MHz (run
-release-1.5).
+measured on the sustained workload at the typical corner 0.174% (2.08 mV) of
+static drop with 38.92 mW in revision A at 120 MHz, 0.174% with 42.74 mW at
+133.3 MHz, 0.174% with 39.22 mW in revision B, 0.174% with 38.92 mW in
+revision A1, and 0.207% (2.49 mV) with 38.12 mW in the compact derivative
+at 120 MHz and 0.217% with 41.84 mW at 133.3 MHz (run release-1.6).
 
-The clock network takes 9.16 mW of revision A's 38.82 mW at 120 MHz, the
-registers 13.39 mW, the SRAMs 10.50 mW and the rest of the logic 5.77 mW
-(sign-off's power, run release-1.4); in the compact derivative 8.44, 13.35,
-10.50 and 5.66 mW (run release-1.5). Release 1.2 took 38.68 mW, release 1.1 38.05 mW and
+The clock network takes 9.22 mW of revision A's 38.92 mW at 120 MHz, the
+registers 13.42 mW, the SRAMs 10.50 mW and the rest of the logic 5.78 mW,
+and in the compact derivative 8.57, 13.46, 10.50 and 5.59 mW (sign-off's
+power, run release-1.6). Release 1.2 took 38.68 mW, release 1.1 38.05 mW and
 release 1.0 46.42 mW.
 
 Test
@@ -267,11 +277,12 @@ chain 7 on ``clk_mw``, between ``scan_in[n]`` and ``scan_out[n]``. ``scan_en``
 selects shift, and clock gates pass the clock while it is high. ``test_mode``
 makes every internal reset follow its pin. Shift runs at 25 MHz on both
 clocks. In functional operation ``scan_en`` and ``test_mode`` must be held low.
-Chains 0 and 3 hold 723 flops, chains 1, 2, 4, 5 and 6 724 and chain 7 356,
-5,422 in all (run closure-3, floorplan check). Revision B keeps every chain:
-each egress register stays between its scan neighbours, and every chain
-shifts in a simulation of its routed netlist (``make revb-checks``, run
-revb-keep). No chain ends on the first stage of a synchronizer.
+Chains 0 to 6 hold 737 flops each and chain 7 360, 5,519 in all (run
+release-1.6, floorplan check of ``make project-checks``). Revision B keeps
+every chain: each egress register stays between its scan neighbours, and
+every chain shifts in a simulation of its routed netlist (``make
+revb-checks``, run release-1.6). No chain ends on the first stage of a
+synchronizer.
 
 Status
 ------
@@ -279,7 +290,10 @@ Status
 The sign-off verdict of each revision, derivative and grade, with its
 setup, hold and other figures, is given in the README (*cliffrose-acm*, the
 sections *Targets and results*), and its section *Open items* lists what is
-not yet done.
+not yet done. Run release-1.6 is ``make signoff SIGNOFF_FLAGS=--record`` in
+a clean clone, a clean build of b44a019 (README), which gave SIGNOFF PASS
+for all eight configurations. The views, port slack and clock branches quoted here were
+made afterwards in its build.
 
 Revision B
 ----------
@@ -294,36 +308,42 @@ A's routed database. What changed:
   4.2 ns. Every other budget, clock and limit is revision A's.
 * The 68 egress registers and their port buffers moved under the new pins,
   each on its original clock leaf and between its original scan
-  neighbours. The antenna diode of ``m_axis_tready`` was taken off and the
-  new routes got their own. The cells added, resized and moved and the
+  neighbours. The one antenna diode on a moved net (on the data input of
+  ``u_egress.m_axis_tdata[1]``) was taken off, and the new routes got six
+  of their own (run release-1.6). The cells added, resized and moved and the
   slack are in the README (*cliffrose-acm*, section *Targets and results,
   revision B*).
 
 What did not change: the RTL (the layout is proved equivalent to revision
 A's synthesized netlist), the clock tree (no clock buffer or gate added,
 removed, resized or moved), the outline, the scan chains and the supply
-pins, and every path that the ECO did not change: its hold repair could
-reach only the changed nets, and every microwave port keeps revision A's
-slack (``make port-slack``).
+pins. The ECO's hold repair could reach only the changed nets, and every
+microwave port's slack stays within 0.014 ns of revision A's (``make
+port-slack`` on run release-1.6's build).
 
 Revision A1
 -----------
 
 Revision A1 is a change request made in metal alone on revision A's layout
-of release 1.3: every cell, its master and place, fill included, is
+of release 1.6: every cell, its master and place, fill included, is
 revision A's, and only Metal1 to Metal5 and their vias differ. A chip whose
-base layers were taped out with revision A can take revision A1 by new
-metal masks. At the ports it differs from revision A in two registers only
+base layers were taped out with release 1.6's revision A can take revision
+A1 by new metal masks. Release 1.6 laid revision A out again from the
+mended RTL, so base layers of earlier releases cannot take it. At the ports
+it differs from revision A in two registers only
 (*Interface of cliffrose-acm*, section *Revision A1*): ``ID`` reads
 0x41434D02, and ``STATUS[24]`` is the sticky ``fast_fade`` bit. Pins, pin
 order, clock tree, scan chains, budgets and constraints are revision A's,
 at both grades, and its hand-off views are built by ``make views`` into
 ``build/views/revA1``.
 
-The change used 16 of the base's 700 spare gates, in three of its 35 gate
-groups, and one of its 24 spare flip-flops. The rest stay free for later
-changes (*cliffrose-acm plan*, section *Spare cells
-and version cells*).
+The change used 33 of the base's 740 spare gates, in four of its 37 gate
+groups (g11, g17, g24 and g26), and one of its 24 spare flip-flops (run
+release-1.6, ``make a1``). The rest stay free for later changes
+(*cliffrose-acm plan*, section *Spare cells and version cells*). Every new
+path ends inside the block, at the ``fast_fade`` flip-flop or at bit 24 of
+the register read data, with at least 0.267 ns of setup slack at 7.5 ns
+(``make a1-paths``, run release-1.6).
 
 Compact derivative
 ------------------
@@ -345,9 +365,8 @@ timeouts as above, and ``make views`` builds its hand-off views into
 .. image:: layout_compact_6_final.png
    :alt: routed layout of the compact derivative
 
-Routed layout of the compact derivative (run work-band, whose closing DEF
-is run release-1.5's, drawn by ``make picture`` from the variant
-``compact_closure``): SRAM macros grey,
+Routed layout of the compact derivative (run release-1.6, drawn by ``make
+picture`` from the variant ``compact_closure``): SRAM macros grey,
 standard cells blue, wire density orange, spare gate groups red and spare
 flip-flops magenta, in the bands of revision A.
 
@@ -397,7 +416,7 @@ chip top must feed the block at least this densely for the figure to hold.
 
 Clock latency and clock-to-output from the derivative's timing models
 (``make views``, one corner a session, sign-off's extraction of run
-release-1.5's closing layout). Latency and clock-to-output do not depend on
+release-1.6's closing layout). Latency and clock-to-output do not depend on
 the clock's period, so the figures serve both grades:
 
 .. list-table::
@@ -408,27 +427,29 @@ the clock's period, so the figures serve both grades:
      - ``clk_mw`` latency (ns)
      - clock-to-output at 20 fF (ns)
    * - slow, 1.08 V, 125 C
-     - 0.948 to 1.871
-     - 0.838 to 1.709
-     - 2.125 to 3.138 (``clk_core``), 2.226 to 3.519 (``clk_mw``)
+     - 1.000 to 1.975
+     - 0.786 to 1.600
+     - 2.180 to 3.335 (``clk_core``), 2.231 to 3.473 (``clk_mw``)
    * - typical, 1.20 V, 25 C
-     - 0.620 to 1.192
-     - 0.556 to 1.090
-     - 1.344 to 1.975, 1.416 to 2.172
+     - 0.652 to 1.265
+     - 0.528 to 1.041
+     - 1.389 to 2.144, 1.430 to 2.156
    * - fast, 1.32 V, -40 C
-     - 0.429 to 0.804
-     - 0.390 to 0.736
-     - 0.898 to 1.347, 0.953 to 1.398
+     - 0.448 to 0.847
+     - 0.380 to 0.715
+     - 0.933 to 1.459, 0.965 to 1.396
 
 Inside the block, at the slow corner with the flow's extraction, ``clk_core``
-reaches its 5,182 registers at 1.412 to 1.863 ns (mean 1.681, skew
-0.451 ns) and its 18 SRAM clock pins 0.623 to 0.671 ns ahead of the register
-mean, and ``clk_mw`` reaches its 402 registers at 1.197 to 1.707 ns (mean
-1.535, skew 0.511 ns) and its 6 SRAM clock pins 0.560 to 0.631 ns ahead
-(``make compact-project-checks``, run release-1.5). Port registers stand
-within 138 um of their pins. The trees are built band by band between the
-macro rows, and the only tree nets that cross a row run up the streets at
-x = 1436 to 1450 um (``make compact-clock-branches``).
+reaches its 5,199 registers at 1.463 to 1.956 ns (mean 1.718, skew
+0.493 ns) and its 18 SRAM clock pins 0.525 to 0.659 ns ahead of the register
+mean, and ``clk_mw`` reaches its 402 registers at 1.368 to 1.609 ns (mean
+1.508, skew 0.241 ns) and its 6 SRAM clock pins 0.559 to 0.655 ns ahead
+(``make compact-project-checks``, run release-1.6). Port registers stand
+within 141 um of their pins. The trees are built band by band between the
+macro rows. ``clk_core``'s top net reaches the band roots up the streets at
+x = 1453 to 1460 um, and ``clk_mw``'s tree is one band, rooted in the
+microwave channel (``make compact-clock-branches`` on run release-1.6's
+build).
 
 Long-haul derivative
 --------------------
@@ -437,19 +458,98 @@ The long-haul derivative (level ``cliffrose_acm_deep``) is for a chip top
 that pairs the E-band link with a much longer microwave hop. Its deskew
 buffers and descriptor memories are twice as deep, and ``ID`` reads
 0x41434D81. Ports, registers, clocks, modes, port budgets and layers are
-revision A's at 120 MHz, and it has no 133.3 MHz grade, because its buffer
-reads take 7.41 to 7.55 ns at the slow corner. It is not signed off yet
-(see the README), so the figures below are from its working runs and its
-hand-off views have not been built.
+revision A's at 120 MHz. It has no 133.3 MHz grade, because its buffer
+SRAMs take 7.41 to 7.55 ns to read at the slow corner (*cliffrose-acm
+plan*, section *Long-haul derivative*). It has no revision B or A1. Its one
+layout is signed off at 120 MHz by ``signoff/cliffrose_acm_deep.toml`` (run
+release-1.6), and ``make views`` builds its hand-off views into
+``build/views/deep`` (``make views-deep``) with revision A's pin order file
+and the 120 MHz constraints only, so there is no
+``cliffrose_acm_func_133.sdc``.
 
 Its die keeps revision A's width and is taller: 2449.44 x 2284.80 um
-(5,596,481 um2), with the core of 2426.40 x 2256.66 um at (11.52, 11.34).
-Its pins sit on revision A's edges in revision A's order
-(``flow/cliffrose_acm.pins``), each interface on the stretch of its band in
-the taller die. The supply feed is judged as for revision A, on every other
-TopMetal1 strap every 151.2 um, 240 points a net
-(``signoff/cliffrose_acm_deep.sources.toml``, written by ``make
-deep-sources``).
+(5,596,481 um2, 39.9% above revision A), with the core of 2426.40 x
+2256.66 um at (11.52, 11.34). Its pins sit on revision A's edges in revision
+A's order (``flow/cliffrose_acm.pins``), each interface on the stretch of its
+band in the taller die, 5 um in from either end (run release-1.6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge, stretch (um along the edge)
+     - pitch (um)
+     - layers
+   * - E-band streams (110)
+     - west, 1731.24 to 1882.44, the mouth of the E-band channel
+     - 1.30
+     - Metal3, Metal5
+   * - E-band reports and commands (36)
+     - west, 933.66 to 1345.68, beside the spine
+     - 11.49
+     - Metal3, Metal5
+   * - ``m_axis_`` egress (69)
+     - east, 1345.68 to 2268.00
+     - 13.42
+     - Metal3, Metal5
+   * - test (18)
+     - east, 11.34 to 933.66
+     - 53.67
+     - Metal3, Metal5
+   * - configuration, ``clk_core``, ``rst_core_n`` (72)
+     - north, 2257.92 to 2347.92, the west half of the east column
+     - 1.13
+     - Metal2, Metal4
+   * - microwave streams, reports and commands, ``clk_mw``, ``rst_mw_n`` (138)
+     - south, 2257.92 to 2437.92, the east column
+     - 1.24
+     - Metal2, Metal4
+
+The supply feed is judged as for revision A, on every other TopMetal1 strap
+every 151.2 um, 240 points a net (``signoff/cliffrose_acm_deep.sources.toml``,
+written by ``make deep-sources``). On the sustained workload at the typical
+corner, sign-off measured 0.197% (2.37 mV) of static drop with 42.47 mW, of
+which the clock network takes 9.13 mW, the registers 13.74 mW, the SRAMs
+13.88 mW and the rest of the logic 5.73 mW (run release-1.6).
+
+The deskew buffers are eight 1024x32 SRAMs
+(``RM_IHPSG13_2P_1024x32_c2_bm_bist``) and the descriptor queues four
+512x32 (``RM_IHPSG13_2P_512x32_c2_bm_bist``), where revision A has eight
+512x32 and four 256x32. The timing models are written with these macros'
+Liberty, the fast corner again with their -55 C view. Clock latency and
+clock-to-output from the views (``make views``, one corner a session,
+sign-off's extraction of run release-1.6's closing layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core`` latency (ns)
+     - ``clk_mw`` latency (ns)
+     - clock-to-output at 20 fF (ns)
+   * - slow, 1.08 V, 125 C
+     - 1.108 to 2.188
+     - 0.754 to 1.584
+     - 2.400 to 4.141 (``clk_core``), 2.186 to 2.650 (``clk_mw``)
+   * - typical, 1.20 V, 25 C
+     - 0.735 to 1.426
+     - 0.493 to 1.027
+     - 1.561 to 2.654, 1.406 to 1.676
+   * - fast, 1.32 V, -40 C
+     - 0.519 to 0.987
+     - 0.346 to 0.708
+     - 1.071 to 1.804, 0.954 to 1.113
+
+Inside the block, at the slow corner with the flow's extraction, ``clk_core``
+reaches its 5,283 registers at 1.573 to 2.146 ns (mean 1.861, skew
+0.573 ns) and its 18 SRAM clock pins 0.569 to 0.705 ns ahead of the register
+mean, and ``clk_mw`` reaches its 416 registers at 1.403 to 1.597 ns (mean
+1.511, skew 0.194 ns) and its 6 SRAM clock pins 0.595 to 0.684 ns ahead
+(``make deep-project-checks``, run release-1.6). Port registers stand within
+151 um of their pins and 0.316 ns of the mean arrival (sign-off's port
+skew). The scan chains are longer than revision A's: chains 0 and 3 hold
+748 flops, chains 1, 2, 4, 5 and 6 749 and chain 7 370, 5,611 in all, and
+every chain shifts in a simulation of the routed netlist.
 
 A stream at full rate can run ahead of the slowest stream of its row by
 these times before its segments are dropped (*Interface of cliffrose-acm*,

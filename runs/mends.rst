@@ -682,3 +682,13 @@ ended with a full pin access pass, so ``runs/hashes-1.6.txt`` marks no file
 as varying. The closing databases of revision A and both derivatives, and
 revision B's, equal those of runs rc-6, compact-slew and revb-rc6 (78
 files).
+
+On the same build, ``signoff run --release`` (each with an ``--out`` of its
+own, three at a time) gave SIGNOFF PASS for all eight configurations
+(23:35 to 00:17 UTC), and ``make views`` built the views of revisions A, B
+and A1 and of both derivatives beside them, each passing check_views. The
+long-haul derivative's views were built for the first time, with its own
+SRAMs' Liberty in each corner's timing model. The layout pictures of
+revision A and both derivatives were drawn from the closing databases
+(``make picture``). CI (``.ci/run`` with an empty HOME) passed on e4d6ac5 in
+1452 s.

@@ -759,3 +759,13 @@ mm2 without fill. A dash means the stage was not reached.
      - 0
      - -
      - `mends <mends.rst>`_
+   * - release-1.6
+     - b44a019 (clone started at c1f4f43)
+     - make signoff --record from a clean checkout, 156 min, make exit status 0: all eight configurations SIGNOFF PASS (A, A1 and the compact derivative at both grades, B, the long-haul derivative); --release PASS for all eight; views of A, B, A1 and both derivatives pass check_views; flow and closing databases equal to runs rc-5, rc-6, revb-rc6 and compact-slew
+     - +0.779 (A, 8.333 ns), +0.137 (A, 7.5 ns), +0.504 (B), +0.779 and +0.137 (A1), +0.651 and +0.013 (compact), +0.106 (deep)
+     - 0
+     - +0.014 (A, A1), +0.013 (B), +0.052 (compact), +0.039 (deep)
+     - 0
+     - 0 (every deck)
+     - 0.68
+     - `mends <mends.rst>`_

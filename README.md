@@ -49,8 +49,10 @@ list, so the run is a clean build of b44a019.
 | compact derivative, 133.3 MHz | SIGNOFF PASS | +0.013 ns | +0.052 ns | 41.84 mW (9.43) | 0.217% |
 | long-haul derivative, 120 MHz | SIGNOFF PASS | +0.106 ns | +0.039 ns | 42.47 mW (9.13) | 0.197% |
 
-`signoff run --release` of each configuration and `make views` run on the
-same build (run release-1.6, below).
+On the same build, `signoff run --release` passed for each of the eight
+configurations, and `make views` built the hand-off views of revisions A, B
+and A1 and of both derivatives, each passing check_views. The long-haul
+derivative's views are new in this release.
 Every flow database of revision A and both derivatives, to GDS, equals the
 one that run rc-5 built from the same inputs (117 files), revision A's
 global-route database included, which varied between builds before its
@@ -287,9 +289,9 @@ deep-trial on the RTL before the mends, with revision A read on release
 
 ![routed layout of the long-haul derivative](doc/layout_deep_6_final.png)
 
-Closing layout of run deep-route-2, on the RTL before the mends
-(`make picture` of variant `deep_closure`): the same bands as revision A
-with 102-row macro rows, the N2 and S2 pockets beside the spine left empty.
+Closing layout of run release-1.6 (`make picture` of variant
+`deep_closure`): the same bands as revision A with 102-row macro rows, the
+N2 and S2 pockets beside the spine left empty.
 
 Its hand-off views are built by `make views-deep` (part of `make views`) into
 build/views/deep from the closing database. They use revision A's pin order
