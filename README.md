@@ -80,7 +80,7 @@ made again on the new base by the same scripts.
 | 1.3 | 4e7d576 | fc7b1f5 | spare cells and version pairs in the base, the 133.3 MHz grade closed, revision A1 in metal alone |
 | 1.4 | 8dca989 | 9e1e84c | compact derivative in a 3:2 die of 3,490,451 um2 (12.7% smaller), revision A1's change with every clock net's wires held |
 | 1.5 | 36f5405 | a14d798 | the compact derivative at 133.3 MHz too, its clock trees built by band between the macro rows |
-| 1.6 | this commit | b44a019 | five RTL mends and every level laid out again, revision A1's change in four spare groups, the long-haul derivative signed off with its views |
+| 1.6 | bc6a9d7 | b44a019 | five RTL mends and every level laid out again, revision A1's change in four spare groups, the long-haul derivative signed off with its views |
 
 Each release is rebuilt from its commit with `make signoff`.
 
