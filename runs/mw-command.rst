@@ -1,0 +1,60 @@
+mw-command: a switch's microwave command in a microwave reset
+=============================================================
+
+A switch could complete during a microwave reset before its microwave
+command had come out. The interface specification makes a switch complete
+only once the microwave side has driven its new command, and makes a switch
+in progress wait for the command sent again when the microwave side leaves
+reset.
+
+Cause and mend
+--------------
+
+In ``rtl/acm_mw_link.sv`` the command is driven and acknowledged from
+``running``, which the synchronized microwave reset clears at the edge at
+which it takes effect. ``mw_rst_n`` is already low in the cycle before that
+edge. A command that arrived in that cycle was acknowledged through the
+command handshake, which only the core reset clears, while ``mw_cmd_valid``
+took the clear instead of the drive. The mode controller then ended the
+switch, and the command came out only as the replay after the reset.
+
+``command_drive`` now also needs ``mw_rst_n`` (2c0b5fe). In that cycle the
+command is neither driven nor acknowledged and stays fresh, so the replay
+after the reset drives and acknowledges it, and ``STATUS.busy`` stays set
+until then. The other flops that the microwave reset does not clear and
+that sample logic of flops it does clear (the segment commit, the event
+counts and the report slot) already take words of the first two edges as
+the specification says, and were left as they were.
+
+Case
+----
+
+``resets_command_crossing``, part of the resets run, switches between rows 0
+and 1 (ROW_LINK 1 = 0x3CB9, eb0 and eb1, ``CONTROL.auto`` 0) with traffic
+on both E-band streams. In each of 16 steps ``rst_mw_n`` falls 0.5 ns plus
+half a ``clk_mw`` cycle per step after the first ``clk_mw`` edge that
+follows the SWITCH write, and stays low for 60 ``clk_mw`` cycles while
+STATUS is read. The case fails if busy reads 0 before ``mw_cmd_valid`` has
+strobed the new row's bandwidth, modulation and epoch. The bench's own
+model of the mode controller also fails ``wait_switch_done`` on any switch
+that ends before that strobe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - sign-off's bench (``--only lock,design,bench``)
+   * - 325c7d7 (release 1.6)
+     - 15 of 16; resets fails at steps 10 and 11: ``command crossing step
+       10: STATUS 00001381 in a microwave reset, switch done before
+       mw_cmd_valid strobed bw 1 mod 6 epoch 0``
+   * - 2c0b5fe
+     - 16 of 16, also at 7.5 ns, for the long-haul derivative and with
+       revision A1's patched bench
+
+The same two steps fail with seeds 1 to 4 and 6 to 9, because the phase of
+the two clocks at the SWITCH write comes out the same. The resets run
+simulates 331 us instead of 304 us. ``make mw-edges``, ``make
+mw-edges-case`` and ``make xstate`` pass on the mended RTL. The reference
+model needed no change, since it already expects the command again after a
+microwave reset. No level has been laid out on the mended RTL.
