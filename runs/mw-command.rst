@@ -2,7 +2,10 @@ mw-command: a switch's microwave command in a microwave reset
 =============================================================
 
 A switch could complete during a microwave reset before its microwave
-command had come out. The interface specification makes a switch complete
+command had come out. The mend and its case below were committed after
+release 1.6 (2c0b5fe) and taken out of main again (reverted in the commit
+that adds this note), because CI then failed. Main's RTL and bench are
+release 1.6's, and the defect stands. The interface specification makes a switch complete
 only once the microwave side has driven its new command, and makes a switch
 in progress wait for the command sent again when the microwave side leaves
 reset.
@@ -58,3 +61,28 @@ simulates 331 us instead of 304 us. ``make mw-edges``, ``make
 mw-edges-case`` and ``make xstate`` pass on the mended RTL. The reference
 model needed no change, since it already expects the command again after a
 microwave reset. No level has been laid out on the mended RTL.
+
+Why it is not in main
+---------------------
+
+CI on 3afdff8 (the mend, the case and the freeze moved to 2c0b5fe) failed
+in the compact derivative's floorplan check on its placement::
+
+    FAIL: tile 6,0 holds 150 logic cells and no spare gate group
+    Spare tiles: 48 tiles of 300 um, 36 with at least 150 logic cells
+    (legalized recount), 35 gate groups, nearest to the threshold tile 6,0
+    with 150
+
+The one gate of the mend moved the derivative's placement so that a tile
+that the spare step had counted below 150 logic cells after global
+placement holds exactly 150 in the check's recount after legalization. This
+is the weakness of the tile count that the README lists among its open
+items. The bench, ``make mw-edges``, ``make xstate``, the freeze
+equivalence and every other part of that CI run passed.
+
+Keeping the case without the mend was tried. It fails the resets run, so
+sign-off's coverage and mutant runs cannot run either, and ``make
+mw-edges``, which needs the resets run to pass, fails CI. The mend, the
+case and the specification's sentence therefore wait for the next layout,
+together with a spare step and a check that count tiles the same way. The
+commits 2c0b5fe, e7f05e8 and 3afdff8 hold them.
