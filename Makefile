@@ -232,7 +232,7 @@ mw-edges-case:
 		{ echo "mw-edges-case: the run failed without an edge-check error"; exit 1; }
 	@echo "mw-edges rejected the RTL of $(MW_EDGES_CASE_COMMIT)"
 
-# Revision A's RTL against the RTL of the freeze commit (325c7d7), formally
+# Revision A's RTL against the RTL of the freeze commit (2c0b5fe), formally
 .PHONY: freeze-equivalence freeze-equivalence-case
 freeze-equivalence:
 	scripts/freeze_equivalence.sh

@@ -623,7 +623,9 @@ be held low for at least three ``clk_mw`` cycles with ``clk_mw`` running.
 complete in the microwave buffers are forwarded, and the merger treats the
 microwave streams as empty. When the microwave side leaves reset it sends the
 command of the active row again on ``mw_cmd_``, so the radio gets the current
-settings, and a switch in progress waits for that command.
+settings, and a switch in progress waits for that command. A switch's
+command that has not been driven by the second edge after ``rst_mw_n``
+falls is driven only then.
 
 No port takes a transfer while the logic behind it is in reset. An E-band
 stream port takes its first word at the third rising edge of ``clk_core``

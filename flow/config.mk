@@ -100,6 +100,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ACM_FLOW)/place_syncs.tcl
 export POST_GLOBAL_PLACE_TCL = $(ACM_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(ACM_FLOW)/post_place.tcl
 
+# Legalization moves cells across tile edges, so a tile near 150 logic cells
+# can cross the threshold after the spare step has placed its groups (tile
+# 6,0 of the compact derivative read 150 in the floorplan check's recount
+# with one gate more in the RTL). The spare step stores the counts it placed
+# the groups by, and the floorplan check holds the groups to them.
+export ACM_SPARE_TILE_RECORD = 1
+
 # Timing repair
 # The margins are for what remains between the flow's estimates, with the
 # fitted parasitics, and sign-off's extraction of the routed layout.

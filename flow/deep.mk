@@ -37,12 +37,6 @@ export ACM_DIE_AREA_MAX = 5600000
 # from the channels, and are kept free of cells (flow/macros.tcl).
 export ACM_POCKET_BLOCKAGES = N2 S2
 
-# Placement
-# A 38 um tile at the east edge holds about 150 logic cells, and legalization
-# moves some of them out, so the spare step stores the tile counts its groups
-# were placed by, and the floorplan check holds the groups to them.
-export ACM_SPARE_TILE_RECORD = 1
-
 # Clock tree
 # Built band by band between the macro rows (flow/band_tree.tcl), as the
 # compact derivative's, since the taller rows lengthen every net that would

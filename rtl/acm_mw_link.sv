@@ -134,8 +134,11 @@ module acm_mw_link (
   );
 
   // Held command state, kept through a microwave reset
+  // mw_rst_n is already low in the cycle before the edge at which running
+  // clears, and mw_cmd_valid takes the clear at that edge, so a command may
+  // not be driven or acknowledged then. It stays fresh for the replay.
   assign command_new = command_fresh || command_arrived;
-  assign command_drive = running && (command_held_valid || command_arrived) && (command_new || !replayed);
+  assign command_drive = mw_rst_n && running && (command_held_valid || command_arrived) && (command_new || !replayed);
   assign command_ack = command_drive && command_new;
 
   always_ff @(posedge clk_mw or negedge mw_xrst_n) begin

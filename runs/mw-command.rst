@@ -3,9 +3,8 @@ mw-command: a switch's microwave command in a microwave reset
 
 A switch could complete during a microwave reset before its microwave
 command had come out. The mend and its case below were committed after
-release 1.6 (2c0b5fe) and taken out of main again (reverted in the commit
-that adds this note), because CI then failed. Main's RTL and bench are
-release 1.6's, and the defect stands. The interface specification makes a switch complete
+release 1.6 (2c0b5fe), taken out of main again when CI failed (769f541),
+and put back with every placement storing the spare step's tile counts. The interface specification makes a switch complete
 only once the microwave side has driven its new command, and makes a switch
 in progress wait for the command sent again when the microwave side leaves
 reset.
@@ -62,8 +61,8 @@ mw-edges-case`` and ``make xstate`` pass on the mended RTL. The reference
 model needed no change, since it already expects the command again after a
 microwave reset. No level has been laid out on the mended RTL.
 
-Why it is not in main
----------------------
+CI and the spare tile count
+---------------------------
 
 CI on 3afdff8 (the mend, the case and the freeze moved to 2c0b5fe) failed
 in the compact derivative's floorplan check on its placement::
@@ -82,7 +81,13 @@ equivalence and every other part of that CI run passed.
 
 Keeping the case without the mend was tried. It fails the resets run, so
 sign-off's coverage and mutant runs cannot run either, and ``make
-mw-edges``, which needs the resets run to pass, fails CI. The mend, the
-case and the specification's sentence therefore wait for the next layout,
-together with a spare step and a check that count tiles the same way. The
-commits 2c0b5fe, e7f05e8 and 3afdff8 hold them.
+mw-edges``, which needs the resets run to pass, fails CI. So the mend and
+the case were taken out together (769f541).
+
+The long-haul derivative already had the cure: its spare step stores the
+tile counts it placed the groups by (``ACM_SPARE_TILE_RECORD``), and the
+floorplan check holds the groups to those counts and prints any tile whose
+recount lies on the other side of the threshold. The setting now applies to
+every variant (``flow/config.mk``), and the mend and its case are back in
+main. The settings change means the next ``make signoff`` redoes every
+stage.

@@ -6,7 +6,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=${EQUIVALENCE_BUILD:-build/equivalence}
-freeze=325c7d7
+freeze=2c0b5fe
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 
 verdict() {

@@ -21,6 +21,18 @@ microwave channel. The port registers stand at their pins: the E-band ones
 on the west edge, the egress and configuration registers in the east
 column, the microwave ones in the south-east corner.
 
+**Main is between releases.** After release 1.6 the RTL carries one more
+mend: a switch's microwave command that reaches the microwave side in the
+cycle before a microwave reset takes effect was acknowledged without being
+driven, so the switch could complete while the radio had not been told of
+it. The command is now held for the replay after the reset, and the switch
+stays busy until it comes out (run record mw-command). Every placement now
+stores the spare step's tile counts for the floorplan check, as the
+long-haul derivative's did, because with the mend the compact derivative's
+placement put one tile at the threshold after legalization. Release 1.6's
+layouts are of the RTL before this mend, and the mended RTL has not been
+laid out or signed off yet.
+
 **Status of release 1.6.** Release 1.6 carries five mends of the RTL made
 after release 1.5: a switch completes `SWITCH_TIMEOUT` cycles after the
 first new-epoch release even when a stream of the new row stays idle, the
@@ -60,13 +72,15 @@ pin access pass. The closing databases of revision A, revision B and both
 derivatives equal those of runs rc-6, revb-rc6 and compact-slew. `runs/hashes-1.6.txt` lists every result file for `make hashes`
 to compare a later build with, and `signoff/pending` is empty.
 
-The RTL of revision A is frozen at commit 325c7d7, after the commits that mended the switch
-completion, the tracker's step decisions, the slope's first load and the
-microwave reset (run record mends); revision A1's RTL is that RTL with
-`eco/a1/rtl.patch`. The top takes the buffer pairs and descriptor entries
+The RTL of revision A is frozen at commit 2c0b5fe, after the commits that
+mended the switch completion, the tracker's step decisions, the slope's
+first load and the microwave reset (run record mends) and the microwave
+command in a microwave reset (run record mw-command). Release 1.6's
+layouts are of 325c7d7's RTL, the one before the last mend. Revision A1's
+RTL is revision A's with `eco/a1/rtl.patch`. The top takes the buffer pairs and descriptor entries
 as parameters, which the define `ACM_DEEP` sets for the long-haul
 derivative. Without the define, `make freeze-equivalence` proves the RTL
-equivalent to 325c7d7's. Every level is laid out again from its synthesis
+equivalent to 2c0b5fe's. Every level is laid out again from its synthesis
 by `make signoff`, and revision B's ECO and revision A1's metal change are
 made again on the new base by the same scripts.
 
@@ -438,15 +452,11 @@ and a record of each run that decided something.
 
 `signoff/pending` is empty. Weaknesses and what was not done:
 
-- A switch can complete during a microwave reset before its microwave
-  command has come out, when the command reaches the microwave side in the
-  cycle before the reset takes effect. Release 1.6 and main carry this
-  defect. Its mend (one gate in `rtl/acm_mw_link.sv`) and a bench case that
-  fails without it were made (2c0b5fe) and taken out again, because the
-  mended RTL moved the compact derivative's placement so that the floorplan
-  check failed at a spare tile boundary (run record mw-command). They wait
-  for the next layout.
-
+- The microwave command mend (2c0b5fe) has not been laid out or signed off.
+  Release 1.6 and its layouts keep the defect: a switch whose microwave
+  command reaches the microwave side in the cycle before a microwave reset
+  takes effect can complete before the command comes out (case
+  `resets_command_crossing` fails on that RTL at two of its 16 steps).
 - Revision A misses the clock aims on the mended RTL by more than release
   1.5 did. Its closing `clk_core` tree reads 1.928 ns mean insertion and
   0.729 ns skew (aims 1.6 and 0.30 ns; release 1.5 1.843 and 0.551), and its
@@ -505,12 +515,13 @@ and a record of each run that decided something.
   release-1.6's closing database), over the 0.13 ns that was the aim for
   tree nets above the leaves. In revision A one `clk_core` net reaches an
   SRAM buffer 500 um away with 0.163 ns (`make clock-branches`).
-- The floorplan check's spare tile count is a recount by cell name on the
-  checked database, so legalization and the tree step can move a few
-  counted cells across a tile border. The tile nearest 150 holds 147 cells
-  in revision A and 146 in the derivative (run release-1.6), so a later
-  layout with a tile within a few cells of 150 could fail the check
-  falsely.
+- The floorplan check holds the spare groups to the tile counts that the
+  spare step stored at global placement, and prints the tiles whose
+  recount after legalization lies on the other side of 150. Release 1.6's
+  layouts of revision A and the compact derivative were made before their
+  placements stored the counts, so their checks used the recount (the tile
+  nearest 150 held 147 cells in revision A and 146 in the compact
+  derivative).
 - The compact derivative's sign-off wire length (2.946 m) is 0.8% longer
   than revision A's (2.922 m, run release-1.6), against the plan's
   expectation of shorter wires. In release 1.5's build S2's eastern street
