@@ -89,5 +89,10 @@ tile counts it placed the groups by (``ACM_SPARE_TILE_RECORD``), and the
 floorplan check holds the groups to those counts and prints any tile whose
 recount lies on the other side of the threshold. The setting now applies to
 every variant (``flow/config.mk``), and the mend and its case are back in
-main. The settings change means the next ``make signoff`` redoes every
-stage.
+main. CI on 3799fe0 passed (1177 s), and its compact placement shows the
+case::
+
+    Spare tiles: tile 6,0 held 148 logic cells at the spare step and holds
+    150 after legalization
+
+The settings change means the next ``make signoff`` redoes every stage.

@@ -771,7 +771,7 @@ mm2 without fill. A dash means the stage was not reached.
      - `mends <mends.rst>`_
    * - mw-command
      - e11c06b's RTL (325c7d7's) and 2c0b5fe
-     - sign-off's bench with case resets_command_crossing: on release 1.6's RTL 15 of 16 runs (resets fails at steps 10 and 11, a switch done before mw_cmd_valid strobed); with the mend 16 of 16, also at 7.5 ns, for the long-haul derivative and revision A1; no layout; CI with the mend failed the compact derivative's floorplan check (tile 6,0 at 150 logic cells without a spare group), so the mend and case were reverted
+     - sign-off's bench with case resets_command_crossing: on release 1.6's RTL 15 of 16 runs (resets fails at steps 10 and 11, a switch done before mw_cmd_valid strobed); with the mend 16 of 16, also at 7.5 ns, for the long-haul derivative and revision A1; no layout; CI with the mend failed the compact derivative's floorplan check (tile 6,0 at 150 logic cells without a spare group); with the spare step's tile counts stored for every variant CI passed (3799fe0, tile 6,0 held 148 at the spare step)
      - -
      - -
      - -
