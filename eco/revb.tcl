@@ -613,6 +613,115 @@ detailed_route {*}$route_args
 dict for {name net} $clock_nets {
     $net setDoNotTouch 0
 }
+
+# Diodes on the gate pin's track
+# For a Metal2 violation repair_antennas stacks each diode above or below the
+# gate's cell, at its left edge. On a wide cell such as a scan flop that edge
+# shares no Metal2 track with the pin, so the router joins the diode through
+# Metal3 and it does nothing for the Metal2 ratio (net6310 in the build of
+# 376f7a3 kept 307.84 through five diodes). Each new diode is moved, where
+# sites are free within three rows, so that its access point lies on the gate
+# pin's access track.
+proc align_diodes {known} {
+    set block [ord::get_db_block]
+    set rows [dict create]
+    foreach row [$block getRows] {
+        dict lappend rows [lindex [$row getOrigin] 1] $row
+    }
+    set offset ""
+    set diodes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+            continue
+        }
+        if {![dict exists $known [$inst getName]]} {
+            lappend diodes $inst
+        } elseif {$offset eq "" && [$inst getOrient] in {R0 MX}} {
+            set access [[$inst findITerm A] getPrefAccessPoints]
+            if {[llength $access]} {
+                set offset [lindex [[lindex $access 0] getPoint] 0]
+            }
+        }
+    }
+    set moved 0
+    foreach diode $diodes {
+        set box [$diode getBBox]
+        set net [[$diode findITerm A] getNet]
+        if {$offset eq "" || $net eq "NULL"} {
+            continue
+        }
+
+        # Gate the diode was stacked on
+        set gate ""
+        foreach iterm [$net getITerms] {
+            set cell [[$iterm getInst] getBBox]
+            if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]
+                && [$cell xMin] == [$box xMin]
+                && ($gate eq "" || abs([$cell yMin] - [$box yMin]) < abs([[[$gate getInst] getBBox] yMin] - [$box yMin]))} {
+                set gate $iterm
+            }
+        }
+        if {$gate eq "" || ![llength [$gate getPrefAccessPoints]]} {
+            continue
+        }
+        set cell [[$gate getInst] getBBox]
+        set access [lindex [[lindex [$gate getPrefAccessPoints] 0] getPoint] 0]
+        if {[[$gate getInst] getOrient] in {MY R180}} {
+            set track [expr {[$cell xMax] - $access}]
+        } else {
+            set track [expr {[$cell xMin] + $access}]
+        }
+        set x [expr {$track - $offset}]
+        if {$x == [$box xMin]} {
+            continue
+        }
+
+        # Nearest free spot in the rows around the gate
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        set nearby {}
+        foreach inst [$block getInsts] {
+            set other [$inst getBBox]
+            if {$inst ne $diode && [$other xMax] > $x && [$other xMin] < $x + $width
+                && [$other yMax] > [$cell yMin] - 3 * $height && [$other yMin] < [$cell yMin] + 4 * $height} {
+                lappend nearby [list [$other yMin] [$other yMax]]
+            }
+        }
+        foreach step {-1 1 -2 2 -3 3} {
+            set y [expr {[$cell yMin] + $step * $height}]
+            set row ""
+            foreach candidate [expr {[dict exists $rows $y] ? [dict get $rows $y] : {}}] {
+                lassign [$candidate getOrigin] row_x
+                set site [[$candidate getSite] getWidth]
+                if {($x - $row_x) % $site == 0 && $x >= $row_x
+                    && $x + $width <= $row_x + [$candidate getSiteCount] * $site} {
+                    set row $candidate
+                }
+            }
+            if {$row eq ""} {
+                continue
+            }
+            set free 1
+            foreach span $nearby {
+                if {[lindex $span 1] > $y && [lindex $span 0] < $y + $height} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                set status [$diode getPlacementStatus]
+                $diode setPlacementStatus PLACED
+                $diode setOrient [$row getOrient]
+                $diode setLocation $x $y
+                $diode setPlacementStatus $status
+                incr moved
+                break
+            }
+        }
+    }
+    puts "Diodes: $moved of [llength $diodes] new ones put on their gate pin's track"
+}
+
 # Up to five rounds, the flow's own count after detailed routing
 # (MAX_REPAIR_ANTENNAS_ITER_DRT); with three, the run of db5c9df stopped with
 # one violation left (17, 2, 1 and 1 violations, the last on the egress clock
@@ -622,10 +731,13 @@ dict for {name net} $clock_nets {
 set antenna_rounds 5
 for {set round 1} {$round <= $antenna_rounds
     && [check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_$round.log]} {incr round} {
+    set known [dict create]
     foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
+        dict set known [$inst getName] 1
     }
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    align_diodes $known
     unlock
     global_connect
     detailed_route {*}$route_args
