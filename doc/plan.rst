@@ -1189,7 +1189,7 @@ Only the outline and the floorplan differ, and the variant sets them:
      - revision A's
      - the derivative's, in revision A's order
    * - placement density (``PLACE_DENSITY``)
-     - 0.50
+     - 0.60
      - 0.55
    * - clock tree script (``PRE_CTS_TCL``)
      - ``flow/clock_tree.tcl``

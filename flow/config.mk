@@ -90,10 +90,14 @@ export REMOVE_ABC_BUFFERS = 1
 
 # Placement
 # At 52% starting utilization the SRAMs take three quarters of the counted
-# area, and the cells fill only about a quarter of the rows left to them. A
-# target density of twice that keeps pin registers and SRAM capture registers
-# near their pins and leaves room for scan, the clock tree and repair.
-export PLACE_DENSITY = 0.50
+# area, and the cells fill only about a quarter of the rows left to them.
+# The target density is set well above that fill so that the registers behind
+# each clock gate stay close together. At 0.50 the mended RTL's placement
+# spread them until the tree needed 1909 buffers and 558 gate copies (1794
+# and 501 in release 1.6), and power rose to 39.675 mW against 39.4 (run
+# rc-8). At 0.60 the same netlist's tree took 1649 buffers and 452 copies,
+# with a 5.4% shorter global route and no overflow.
+export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ACM_FLOW)/place_syncs.tcl

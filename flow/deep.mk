@@ -37,6 +37,12 @@ export ACM_DIE_AREA_MAX = 5600000
 # from the channels, and are kept free of cells (flow/macros.tcl).
 export ACM_POCKET_BLOCKAGES = N2 S2
 
+# Placement
+# The derivative has no power goal, and its layout at revision A's former
+# density passed sign-off's timing on the mended RTL (run rc-8), so it keeps
+# that density.
+export PLACE_DENSITY = 0.50
+
 # Clock tree
 # Built band by band between the macro rows (flow/band_tree.tcl), as the
 # compact derivative's, since the taller rows lengthen every net that would

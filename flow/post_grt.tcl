@@ -6,15 +6,20 @@
 # chains are taken out and setup is repaired again without new buffering.
 if {$::env(ACM_GRT_REMOVE_CHAINS)} {
     source [file join [file dirname [info script]] rebuffer_chains.tcl]
-    global_route -start_incremental
     if {[remove_rebuffer_chains]} {
+        # The design is routed again in full, because the merged routes of a
+        # removed chain stay on the net that drove it (5882 um on a 50 um net
+        # after rc-8's chain of 41).
+        global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_chains.rpt \
+            {*}$::env(GLOBAL_ROUTE_ARGS)
+        global_route -start_incremental
         estimate_parasitics -global_routing
         repair_timing_helper -setup -sequence unbuffer,sizeup,swap,clone,split
         repair_timing_helper -hold
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
     }
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
 }
 
 # Fanout after the setup repair

@@ -30,6 +30,37 @@ proc remove_rebuffer_chains {} {
     if {[llength $chained_cells] != [llength $chained]} {
         utl::error FLW 970 "Only [llength $chained_cells] of [llength $chained] chained buffers found by name."
     }
-    remove_buffers {*}$chained_cells
+
+    # Removal in passes
+    # The global router merges the routes of a removed buffer's two nets, and
+    # it crashes when one incremental session removes a buffer and the buffer
+    # it drives (rc-8, a chain of 41). Each pass therefore takes only buffers
+    # with no neighbour in the same pass and closes its own session.
+    set remaining $chained
+    while {[llength $remaining] > 0} {
+        set taken {}
+        set held {}
+        foreach name $remaining {
+            set inst [$block findInst $name]
+            set free 1
+            foreach pin {A X} {
+                foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+                    if {[[$iterm getInst] getName] in $taken} {
+                        set free 0
+                    }
+                }
+            }
+            if {$free} {
+                lappend taken $name
+            } else {
+                lappend held $name
+            }
+        }
+        puts "Timing repair: removing [llength $taken] chained buffers, [llength $held] left"
+        global_route -start_incremental
+        remove_buffers {*}[get_cells $taken]
+        global_route -end_incremental
+        set remaining $held
+    }
     return [llength $chained]
 }
