@@ -96,3 +96,143 @@ case::
     150 after legalization
 
 The settings change means the next ``make signoff`` redoes every stage.
+
+First layout of the mended RTL (run rc-8)
+-----------------------------------------
+
+Run rc-8 was ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+376f7a3 (02:39 to about 05:50 UTC). The mend changed one gate, but flat
+synthesis mapped the whole netlist differently (27,811 cells against
+27,803, with about 170 fewer nor2_1 and 60 more nor3_2), so every layout
+came out new. Only the long-haul derivative was signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - what failed
+   * - revision A, 120 MHz
+     - SIGNOFF FAIL
+     - goals: power 39.675 mW (at most 39.4); setup +0.699 ns, hold +0.049 ns
+   * - revision A, 133.3 MHz
+     - SIGNOFF FAIL
+     - slack: -0.095 ns from ``u_egress.captured_stream[0]`` to
+       ``u_egress.m_axis_tdata[56]``, 2 endpoints
+   * - revision B
+     - SIGNOFF FAIL
+     - the ECO stopped (FLW-1109, one antenna violation after five rounds),
+       so no database was judged
+   * - revision A1, both grades
+     - SIGNOFF FAIL
+     - revision A's power (39.677 mW) and slack (-0.093 ns); the change
+       itself was made and passed its checks
+   * - compact derivative, both grades
+     - not judged
+     - the global route stage crashed (signal 11)
+   * - long-haul derivative
+     - SIGNOFF PASS
+     - setup +0.077 ns, hold +0.048 ns, 42.45 mW
+
+Power
+~~~~~
+
+The clock tree grew. The same 5,199 ``clk_core`` registers, 3,857 of them
+behind 119 gates, were placed further apart, so the tree built more leaves
+and gate copies over them (``eb1_head``'s capture gate went from 2 copies to
+8, ``mw1_head``'s ring entries gained 3 to 6 each)::
+
+    release-1.6  Clock tree: 1794 buffers (...), 501 clock gate copies, 18 SRAM buffers
+    rc-8         Clock tree: 1909 buffers (...), 558 clock gate copies, 18 SRAM buffers
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-1.6
+     - rc-8
+     - trial at density 0.60
+   * - detailed placement HPWL (um)
+     - 2,372,771
+     - 2,431,239
+     - 2,325,832
+   * - tree buffers and gate copies
+     - 1,794 and 501
+     - 1,909 and 558
+     - 1,649 and 452
+   * - global route wire (um)
+     - 3,670,617
+     - 3,815,395
+     - 3,607,977
+   * - routed wire (um)
+     - 2,922,153
+     - 3,061,105
+     - not routed
+   * - power, clock network (mW)
+     - 38.92, 9.22
+     - 39.675, 9.63
+     - not reached
+
+The placement's target density was 0.50, about twice the fill of the rows
+that the SRAMs leave. The global route used 18.7% of the resources and had
+no overflow, so there was room to pack the cells closer. The trial
+repeated rc-8's placement at 0.60 and was stopped in detailed routing to
+free the machine for the next full run. At 0.60 the global route used 17.5%,
+again with no overflow. Revision A now places at 0.60 (99e7339), and the
+compact derivative keeps its own 0.55. The long-haul derivative, which has
+no power goal and met timing at 0.50, keeps 0.50.
+
+Egress path at 7.5 ns
+~~~~~~~~~~~~~~~~~~~~~
+
+The worst path at 133.3 MHz runs from the egress stream select across the
+64 data bits to the egress column on long nets with small drivers: an inv_2
+on 336 fF (1.06 ns slew), a buf_1 on 161 fF and an a22oi_1 on 95 fF. The
+first closure round read +0.021 ns at the end, but after its routing the
+second round started from -0.198 ns. That round (one repair and a fresh
+read of the extraction) ended at -0.124 ns, and sign-off read -0.095 ns.
+A second repair in that round was tried on a copy of the build (``make
+eco-round ... ECO_ROUNDS=2`` with the round's ``repair_design`` left to the
+first repair, since the second one stops with RSZ-0074 as noted in the
+open items). It read -0.062 ns itself, but sign-off read -0.149 ns on the
+same path after routing, so it was not kept. The path depends on the
+placement, and it is judged again on the denser one.
+
+Revision B's antennas
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO moved ``u_egress.m_axis_tdata[41]`` north, and the scan hop from its
+Q to the SCD pin of ``u_egress.g_ring[0].entry[40]`` became one Metal2 run
+of about 345 um (ratio 307.84 against 200). For a Metal2 violation
+repair_antennas stacks the diode above or below the gate's cell at the
+cell's left edge, which on the scan flop shares no Metal2 track with SCD.
+The router then joined each diode through Metal3, where it does not count
+for the Metal2 ratio, so rounds 3 to 5 found the same 307.88 with one to
+five diodes on the net. Each new diode is now moved, where sites are free
+within three rows, so that its access point lies on the gate pin's track
+(4089d71). Tried on a copy of rc-8's revision A, the ECO ended after
+rounds of 8, 1 and 0 violations. Its later steps and sign-off were not run
+on that copy.
+
+Compact derivative's global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The step that takes rebuffer chains out after the global route's repair
+found one chain of 41 buf_1 (release 1.6 found 5), and one
+``remove_buffers`` call on all of them crashed the router::
+
+    Timing repair: 41 buffers in rebuffer chains
+    Signal 11 received
+     2# grt::GlobalRouter::removeNet(odb::dbNet*)
+     4# odb::dbNet::mergeNet(odb::dbNet*)
+     5# rsz::UnbufferMove::removeBuffer(sta::Instance*)
+
+The crash came from removing a buffer and the buffer it drives in one
+incremental session. Removed one at a time the chain did not crash, but the
+merged nets kept every old route (``_05936_`` went from 50 to 5,882 um, and
+worst slack fell to -1.84 ns). The buffers are now removed in passes of
+non-adjacent buffers, each in its own session, and the design is routed
+again in full after them (99e7339). On a copy of rc-8's tree database the
+stage took 6 passes (21, 10, 5, 3, 1 and 1 buffers), had no overflow, and
+ended at +0.010 ns with TNS 0. Nothing after the global route was run on
+that copy.

@@ -779,3 +779,53 @@ mm2 without fill. A dash means the stage was not reached.
      - -
      - -
      - `mw-command <mw-command.rst>`_
+   * - rc-8
+     - 376f7a3
+     - make signoff --record from a clean checkout, the first layout of the mended RTL: revision A SIGNOFF FAIL on power (39.675 mW, tree of 1909 buffers and 558 gate copies), 133.3 MHz grade and A1's 133.3 MHz grade FAIL on slack at the egress, revision B's ECO stopped on one antenna violation (FLW-1109), the compact derivative's global route crashed (signal 11), the long-haul derivative SIGNOFF PASS
+     - +0.699 (A, 8.333 ns), -0.095 (A, 7.5 ns), +0.077 (deep)
+     - -0.096 (A, 7.5 ns)
+     - +0.049 (A), +0.048 (deep)
+     - 0
+     - 0 (A, deep)
+     - 0.69
+     - `mw-command <mw-command.rst>`_
+   * - closure-two-repairs
+     - rc-8's first closure round, 376f7a3 with a second repair in the second round
+     - second closure round with two repairs: -0.062 in its own reading after the extraction, -0.149 in sign-off at 7.5 ns on the same egress path; not kept
+     - -0.149 (7.5 ns)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `mw-command <mw-command.rst>`_
+   * - density-0.60
+     - 376f7a3 with PLACE_DENSITY 0.60
+     - revision A's flow to the global route: HPWL 2,325,832 um, tree of 1649 buffers and 452 gate copies, global route 3,607,977 um at 17.5% use; stopped in detailed routing
+     - -0.278 (GRT estimate)
+     - -
+     - +0.050 (GRT estimate)
+     - 0
+     - -
+     - 0.68
+     - `mw-command <mw-command.rst>`_
+   * - revb-diodes
+     - rc-8's revision A, 376f7a3 with 4089d71's antenna rounds
+     - revision B's ECO to its fill: antenna rounds of 8, 1 and 0 violations, router 0 DRC; later steps and sign-off not run
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - -
+     - `mw-command <mw-command.rst>`_
+   * - compact-chains
+     - rc-8's compact tree database, 99e7339's chain removal
+     - compact derivative's global route: 41 chained buffers removed in 6 passes, full route again with no overflow, setup repair to +0.010 and TNS 0 (estimates); nothing after the global route
+     - +0.010 (GRT estimate)
+     - 0
+     - +0.052 (GRT estimate)
+     - 0
+     - -
+     - -
+     - `mw-command <mw-command.rst>`_

@@ -28,10 +28,20 @@ driven, so the switch could complete while the radio had not been told of
 it. The command is now held for the replay after the reset, and the switch
 stays busy until it comes out (run record mw-command). Every placement now
 stores the spare step's tile counts for the floorplan check, as the
-long-haul derivative's did, because with the mend the compact derivative's
-placement put one tile at the threshold after legalization. Release 1.6's
-layouts are of the RTL before this mend, and the mended RTL has not been
-laid out or signed off yet.
+long-haul derivative's did.
+
+The first layout of the mended RTL (run rc-8, `make signoff` on 376f7a3)
+signed off only the long-haul derivative. Revision A's power came to
+39.675 mW against 39.4, because the placement spread the gated registers
+and the clock tree grew to 1909 buffers and 558 gate copies. The 133.3 MHz
+grade missed by 0.095 ns on the egress, revision B's ECO stopped on one
+antenna violation, and the compact derivative's global route crashed. The
+flow has since changed in three places: revision A places at a target
+density of 0.60 instead of 0.50, revision B's antenna rounds put each diode
+on its gate pin's track, and rebuffer chains are removed in passes. Each
+was tried on a copy of rc-8's databases (run record mw-command), but no
+level has yet been signed off with them, and release 1.6 remains the
+signed-off release.
 
 **Status of release 1.6.** Release 1.6 carries five mends of the RTL made
 after release 1.5: a switch completes `SWITCH_TIMEOUT` cycles after the
@@ -452,11 +462,14 @@ and a record of each run that decided something.
 
 `signoff/pending` is empty. Weaknesses and what was not done:
 
-- The microwave command mend (2c0b5fe) has not been laid out or signed off.
-  Release 1.6 and its layouts keep the defect: a switch whose microwave
-  command reaches the microwave side in the cycle before a microwave reset
-  takes effect can complete before the command comes out (case
-  `resets_command_crossing` fails on that RTL at two of its 16 steps).
+- The microwave command mend (2c0b5fe) has not been signed off. Release
+  1.6 and its layouts keep the defect: a switch whose microwave command
+  reaches the microwave side in the cycle before a microwave reset takes
+  effect can complete before the command comes out (case
+  `resets_command_crossing` fails on that RTL at two of its 16 steps). Its
+  first layout (run rc-8) missed revision A's power goal and the 133.3 MHz
+  grade's setup, and revision A's power margin at density 0.50 proved
+  smaller than the change one gate of RTL makes to the placement.
 - Revision A misses the clock aims on the mended RTL by more than release
   1.5 did. Its closing `clk_core` tree reads 1.928 ns mean insertion and
   0.729 ns skew (aims 1.6 and 0.30 ns; release 1.5 1.843 and 0.551), and its
