@@ -101,7 +101,7 @@ First layout of the mended RTL (run rc-8)
 -----------------------------------------
 
 Run rc-8 was ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
-376f7a3 (02:39 to about 05:50 UTC). The mend changed one gate, but flat
+376f7a3 (02:39 to 05:46 UTC, make's exit status 1). The mend changed one gate, but flat
 synthesis mapped the whole netlist differently (27,811 cells against
 27,803, with about 170 fewer nor2_1 and 60 more nor3_2), so every layout
 came out new. Only the long-haul derivative was signed off.
@@ -236,3 +236,41 @@ again in full after them (99e7339). On a copy of rc-8's tree database the
 stage took 6 passes (21, 10, 5, 3, 1 and 1 buffers), had no overflow, and
 ended at +0.010 ns with TNS 0. Nothing after the global route was run on
 that copy.
+
+Run rc-9
+--------
+
+Run rc-9 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+99e7339, started at 05:37 UTC with the three changes above. Revision A's
+flow at density 0.60 built the tree of the trial (1649 buffers, 452 gate
+copies). Its closure rounds read -0.559 ns at 7.5 ns before the first
+round and +0.069 ns after the second (rc-8: -0.124 ns). The figures below
+are from sign-off's reports of revision A at both grades, read at 07:52
+UTC. At that time every check of both had passed except DRC, which was
+still running, and the goals check, which comes after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rc-8 (density 0.50)
+     - rc-9 (density 0.60)
+   * - power, sustained workload (mW)
+     - 39.675
+     - 38.328
+   * - tree buffers and clock gates (mW, from sign-off's instance table)
+     - 9.627
+     - 8.703
+   * - setup, functional mode, 8.333 ns (ns)
+     - +0.699
+     - +0.915
+   * - setup, functional mode, 7.5 ns (ns)
+     - -0.095
+     - +0.082
+   * - hold, functional mode (ns)
+     - +0.049
+     - +0.025
+
+Revision B, revision A1, both derivatives, ``make views`` and the release
+checks had not ended when this record was written, so no verdict of this
+run is recorded here.
