@@ -244,10 +244,12 @@ Run rc-9 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
 99e7339, started at 05:37 UTC with the three changes above. Revision A's
 flow at density 0.60 built the tree of the trial (1649 buffers, 452 gate
 copies). Its closure rounds read -0.559 ns at 7.5 ns before the first
-round and +0.069 ns after the second (rc-8: -0.124 ns). The figures below
-are from sign-off's reports of revision A at both grades, read at 07:52
-UTC. At that time every check of both had passed except DRC, which was
-still running, and the goals check, which comes after it.
+round and +0.069 ns after the second (rc-8: -0.124 ns). Sign-off of
+revision A gave SIGNOFF PASS at both grades (28 checks passed each, ended
+at 07:57 UTC)::
+
+    SIGNOFF PASS cliffrose_acm: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS cliffrose_acm_133: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -261,16 +263,22 @@ still running, and the goals check, which comes after it.
    * - tree buffers and clock gates (mW, from sign-off's instance table)
      - 9.627
      - 8.703
-   * - setup, functional mode, 8.333 ns (ns)
+   * - power at 7.5 ns (mW)
+     - 43.566
+     - 42.071
+   * - setup, 8.333 ns (ns)
      - +0.699
      - +0.915
-   * - setup, functional mode, 7.5 ns (ns)
+   * - setup, 7.5 ns (ns)
      - -0.095
      - +0.082
-   * - hold, functional mode (ns)
+   * - hold (ns)
      - +0.049
      - +0.025
+   * - routed wire (um)
+     - 3,061,105
+     - 2,866,100
 
 Revision B, revision A1, both derivatives, ``make views`` and the release
-checks had not ended when this record was written, so no verdict of this
-run is recorded here.
+checks had not ended when this record was written, so the run as a whole
+has no verdict here.

@@ -831,11 +831,11 @@ mm2 without fill. A dash means the stage was not reached.
      - `mw-command <mw-command.rst>`_
    * - rc-9
      - 99e7339
-     - make signoff --record from a clean checkout with density 0.60, revision B's diode placement and the chain removal in passes: revision A at both grades passed every check that had ended by 07:52 (all but DRC and goals), power 38.328 mW and a tree of 1649 buffers and 452 gate copies; revision B, A1 and both derivatives not ended when recorded
+     - make signoff --record from a clean checkout with density 0.60, revision B's diode placement and the chain removal in passes: revision A SIGNOFF PASS at both grades, power 38.328 mW and a tree of 1649 buffers and 452 gate copies; revision B, A1 and both derivatives not ended when recorded
      - +0.915 (A, 8.333 ns), +0.082 (A, 7.5 ns)
      - 0
-     - +0.025 (A, functional mode)
+     - +0.025 (A)
      - 0
-     - not ended
-     - -
+     - 0 (A)
+     - 0.68
      - `mw-command <mw-command.rst>`_

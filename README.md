@@ -40,12 +40,11 @@ flow has since changed in three places: revision A places at a target
 density of 0.60 instead of 0.50, revision B's antenna rounds put each diode
 on its gate pin's track, and rebuffer chains are removed in passes. Each
 was tried on a copy of rc-8's databases (run record mw-command). In run
-rc-9 on 99e7339, revision A at density 0.60 read 38.328 mW with a tree of
-1649 buffers and 452 gate copies, and +0.915 and +0.082 ns of setup at the
-two grades. Every check of both grades that had ended when it was recorded
-passed, but DRC and the goals check had not ended, and the other levels had
-not been judged. No level has been signed off on the mended RTL yet, and
-release 1.6 remains the signed-off release.
+rc-9 on 99e7339, revision A at density 0.60 gave SIGNOFF PASS at both
+grades: 38.328 mW with a tree of 1649 buffers and 452 gate copies, +0.915
+and +0.082 ns of setup and +0.025 ns of hold. Revisions B and A1 and both
+derivatives had not been judged when this was written, so the mend is not
+yet released, and release 1.6 remains the signed-off release.
 
 **Status of release 1.6.** Release 1.6 carries five mends of the RTL made
 after release 1.5: a switch completes `SWITCH_TIMEOUT` cycles after the
