@@ -751,6 +751,15 @@ if {![design_is_routed]} {
     utl::error FLW 1108 "The design has unrouted nets."
 }
 
+# Placement before the fill
+# align_diodes moves diodes in the database, outside the detailed placer, which
+# keeps its own grid from repair_antennas' legalization. In the layout of
+# 99e7339 (run rc-9) four diodes were moved, and the check after the fill
+# failed with five overlaps (DPL-0033). The same ECO on the same database with
+# this check before the fill, which builds its grid from the database, passed
+# both checks. It also judges the moved diodes before anything is added.
+check_placement -verbose
+
 # Fill
 # The flow's own fill, with openings in free tiles (flow/fill.tcl says why):
 # rows filled edge to edge kept the latch-up deck of sign-off's extra rules

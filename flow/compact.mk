@@ -44,6 +44,14 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 export ACM_GRT_REMOVE_CHAINS = 1
 
 # Placement
+# The read registers of the eight 512x32 buffer macros are held at their
+# macros' pins for global placement (flow/capture_registers.tcl). In the
+# layout of 99e7339 at 7.5 ns their read paths kept 0.46 to 0.59 ns, but for
+# one register that placement had put across its macro from the pin (-0.03 ns).
+# The descriptor macros' read paths kept 1.48 ns or more, and their registers
+# are placed as before.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ACM_FLOW)/capture_registers.tcl
+export ACM_CAPTURE_MACROS = u_*_buffer.u_*.u_macro
 # The cells fill about 27% of the rows left to them here, against 21% in
 # revision A, and the target density stays at twice the fill.
 export PLACE_DENSITY = 0.55
