@@ -1441,6 +1441,14 @@ SRAMs every 30 um). Sign-off's supply sources sit on the derivative's own
 TopMetal1 straps in revision A's pattern, every other strap of a net and
 every 151.2 um along it. The clock trees are built by the same script to the
 same aims, and the port registers are held at their pins as in revision A.
+The read registers of the eight 512x32 buffer macros are held at their
+macros' pins too, in the first row past the halo, for the flow's global
+placement (``flow/capture_registers.tcl``). Without that, global placement
+put one of them, ``u_mw0_buffer.read_data[42]``, across its macro from its
+pin, beside the registers that read it, and its wire ran round the macro
+through a street behind three buffers: -0.03 ns at 7.5 ns in the third
+closure round of the layout of 99e7339, where every other buffer macro's
+read path kept 0.46 ns or more and the descriptor macros' 1.48 ns or more.
 The spare step places gate groups by tile and the same 24 spare flip-flops.
 We expected about 30 groups on the smaller die of 8 by 6 tiles, but the
 denser spine and strips put 150 logic cells into more tiles, and the trial

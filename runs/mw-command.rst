@@ -279,6 +279,40 @@ at 07:57 UTC)::
      - 3,061,105
      - 2,866,100
 
-Revision B, revision A1, both derivatives, ``make views`` and the release
-checks had not ended when this record was written, so the run as a whole
-has no verdict here.
+The run was stopped with the session at about 08:00 UTC, before revision
+B's, revision A1's and the derivatives' sign-offs, so the run as a whole
+has no verdict. Its build was kept, and two of its stages were read after it:
+
+- **Revision B's ECO** stopped at 07:58 UTC. Its antenna rounds ended clean
+  (6 violations in the first, four of the six new diodes moved onto their
+  gate pins' tracks, none in the second), but the placement check after the
+  fill failed with five overlaps (``DPL-0033``). The same ECO, run again on
+  the same database with a placement check before the fill and a database
+  written at each step, passed both checks (``make revb-eco``, about 09:45
+  to 10:00 UTC). The moved diodes are placed in the database, outside the
+  detailed placer, whose own grid comes from ``repair_antennas``'
+  legalization; the check builds its grid from the database.
+  ``eco/revb.tcl`` now checks the placement before its fill (ffd4237).
+- **The compact derivative's third closure round** had not ended at the
+  stop and was run on its own from the second round's database (the
+  flow's ``eco-round`` with the later rounds' settings). Its closure
+  rounds read -0.456 ns at 7.5 ns before the first round, -0.356, -0.166
+  and -0.033 ns on sign-off's extraction after the first and second rounds
+  and in the third round's own reading. Sign-off's extraction of the third
+  round's database, read with OpenSTA at 7.5 ns with the project's
+  constraints, left one endpoint below zero::
+
+      u_mw0_buffer.read_data[42]$_DFF_P_/D   required 8.60  arrival 8.64  slack -0.03
+      u_mw0_buffer.read_data[43]$_DFF_P_/D   required 8.61  arrival 8.59  slack  0.02
+      u_merger.lower[13]$_DFF_P_/D           required 8.59  arrival 8.52  slack  0.07
+
+  The macro read ``B_DOUT[10]`` in 6.99 ns, with the macro's clock 0.42 ns
+  ahead of the register's. Global placement had put the register north
+  of its macro, beside the logic that reads it, while the macro's output
+  pins face south, so the wire ran through the street west of the macro
+  behind three buffers (0.43 ns). The register's own output paths had
+  3.7 ns to spare. Every other buffer macro's read kept 0.46 to 0.59 ns
+  and the descriptor macros' 1.48 ns or more. The compact derivative now
+  holds the read registers of its eight buffer macros at their pins for
+  global placement (``flow/capture_registers.tcl``, ffd4237), as the plan
+  has them. Revision A and the long-haul derivative place as before.

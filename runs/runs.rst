@@ -831,11 +831,31 @@ mm2 without fill. A dash means the stage was not reached.
      - `mw-command <mw-command.rst>`_
    * - rc-9
      - 99e7339
-     - make signoff --record from a clean checkout with density 0.60, revision B's diode placement and the chain removal in passes: revision A SIGNOFF PASS at both grades, power 38.328 mW and a tree of 1649 buffers and 452 gate copies; revision B, A1 and both derivatives not ended when recorded
+     - make signoff --record from a clean checkout with density 0.60, revision B's diode placement and the chain removal in passes: revision A SIGNOFF PASS at both grades, power 38.328 mW and a tree of 1649 buffers and 452 gate copies; revision B's ECO stopped on five overlaps after its fill (DPL-0033); revision A1 and both derivatives' sign-offs not run, the run stopped with the session
      - +0.915 (A, 8.333 ns), +0.082 (A, 7.5 ns)
      - 0
      - +0.025 (A)
      - 0
      - 0 (A)
      - 0.68
+     - `mw-command <mw-command.rst>`_
+   * - revb-check-first
+     - rc-9's revision A, 99e7339's ECO with a placement check before the fill
+     - revision B's ECO to its fill: antenna rounds of 6 and 0 violations, four diodes moved, placement checks before and after the fill pass; later steps and sign-off not run
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - -
+     - `mw-command <mw-command.rst>`_
+   * - compact-round-3
+     - rc-9's second compact closure round, 99e7339
+     - the compact derivative's third closure round on its own: -0.033 in its own reading, -0.03 on sign-off's extraction read with OpenSTA at 7.5 ns (`u_mw0_buffer.read_data[42]`, placed across its macro from the pin); sign-off not run
+     - -0.03 (7.5 ns)
+     - -
+     - +0.050 (round's reading)
+     - 0
+     - -
+     - -
      - `mw-command <mw-command.rst>`_
