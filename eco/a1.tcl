@@ -405,7 +405,36 @@ set ::found $found
 # Version byte
 # Each bit's net moves to the tie cell of the new value. The other cell's
 # output is left open, as the unloaded cell of each pair was.
+# The new cell's pin can lie under a held clock wire on Metal2, where the
+# router can reach it only through a short: in the layout of ffd4237 (run
+# release-1.7) bit 0's tielo lay under clock_clk_core_level3_1494_net, and the
+# held route ended with two shorts between that net and the bit's. Such a
+# bit takes, after the others, the nearest tie cell of its new value whose
+# output is open and whose pin is clear: a cell that another bit has just
+# left, or the open cell of another pair.
+proc move_bit {bit from to} {
+    set bit_net [$from getNet]
+    $from disconnect
+    if {[$to getNet] ne "NULL"} {
+        set open_net [$to getNet]
+        $to disconnect
+        if {![llength [$open_net getITerms]] && ![llength [$open_net getBTerms]]} {
+            odb::dbNet_destroy $open_net
+        }
+    }
+    $to connect $bit_net
+    touch $bit_net
+    # The released cell gets an open net of its own, named after it as the
+    # base's are. A cell left with no net at all is written to the netlist
+    # without pins, and sign-off then counts it as removed.
+    set open_name [regsub {u_(high|low)$} [[$from getInst] getName] {\1}]
+    $from connect [odb::dbNet_create [ord::get_db_block] $open_name]
+    [$from getNet] setSigType SIGNAL
+    puts "Version: bit $bit moved to [[$to getInst] getName]"
+}
+
 set version [expr {$::env(ACM_A1_VERSION)}]
+set blocked_bits {}
 for {set bit 0} {$bit < 8} {incr bit} {
     set high [$block findInst "u_cfg_regs.gen_version\\\[$bit\\\].u_bit.u_high"]
     set low [$block findInst "u_cfg_regs.gen_version\\\[$bit\\\].u_bit.u_low"]
@@ -432,24 +461,45 @@ for {set bit 0} {$bit < 8} {incr bit} {
         set from [$high findITerm L_HI]
         set to [$low findITerm L_LO]
     }
-    set bit_net [$from getNet]
-    $from disconnect
-    if {[$to getNet] ne "NULL"} {
-        set open_net [$to getNet]
-        $to disconnect
-        if {![llength [$open_net getITerms]] && ![llength [$open_net getBTerms]]} {
-            odb::dbNet_destroy $open_net
+    set held [held_pin [$to getInst]]
+    if {[llength $held]} {
+        puts "Version: bit $bit's [[$to getInst] getName] passed over: [join $held { under }]"
+        lappend blocked_bits [list $bit $from [[$to getInst] getMaster]]
+        continue
+    }
+    move_bit $bit $from $to
+}
+foreach entry $blocked_bits {
+    lassign $entry bit from master
+    lassign [[$from getInst] getLocation] x0 y0
+    set best ""
+    set distance Inf
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $master} {
+            continue
+        }
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            }
+        }
+        if {$output eq "" || ([$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1)
+            || [llength [held_pin $inst]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set d [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$d < $distance} {
+            set best $output
+            set distance $d
         }
     }
-    $to connect $bit_net
-    touch $bit_net
-    # The released cell gets an open net of its own, named after it as the
-    # base's are. A cell left with no net at all is written to the netlist
-    # without pins, and sign-off then counts it as removed.
-    set open_name [regsub {u_(high|low)$} [[$from getInst] getName] {\1}]
-    $from connect [odb::dbNet_create $block $open_name]
-    [$from getNet] setSigType SIGNAL
-    puts "Version: bit $bit moved to [[$to getInst] getName]"
+    if {$best eq ""} {
+        utl::error FLW 1225 "Version bit $bit has no open [$master getName] with a clear pin."
+    }
+    release [$best getInst]
+    move_bit $bit $from $best
 }
 
 # fast_fade register
