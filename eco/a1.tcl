@@ -27,8 +27,8 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # Read data slack of every free STATUS bit at 7.5 ns, on sign-off's
-# extraction of the start. The chosen bit takes two more gates on its read
-# data path.
+# extraction of the start. The chosen bit's read value takes the STATUS
+# term in its last gate (STATUS read, below).
 set read_data_pins [dict create]
 foreach cell [get_cells u_cfg_regs.reg_rdata*] {
     if {[regexp {reg_rdata\\?\[([0-9]+)\\?\]} [get_full_name $cell] -> bit]} {
@@ -666,19 +666,72 @@ set decode [term status_decode + $flop_x $flop_y]
 connect $term_gate A $state_net
 connect $term_gate B $decode
 set term_false [output $term_gate Y a1_status_fast_fade_n]
-set data_inverter [take inv_1 $data_x $data_y]
-connect $data_inverter A $data_old
-set data_false [output $data_inverter Y a1_read_value_n]
-# The OR is an o21ai_1 with both A inputs on the STATUS term, a nand2 in
-# function. The term's wire crosses from the tracker's region, and with
-# both A inputs on it its gate area is 0.558 um2 where a nand2_1 input has
-# 0.242; on a nand2_1 it ended at 200.86 against 200 on Metal4.
-set data_gate [take o21ai_1 $data_x $data_y]
-connect $data_gate B1 $data_false
-connect $data_gate A1 $term_false
-connect $data_gate A2 $term_false
-set data_new [output $data_gate Y a1_read_value]
-connect $data_flop D $data_new
+# The OR goes into the read value's last gate, a NAND: the input of it with
+# the most setup slack is ANDed with the STATUS term's complement by a
+# mux2_1, which passes that input while the term is false and its group's
+# tie-low while it is true, so the gate's output is forced high. The read
+# value's own worst path keeps its gates. On the layout of ffd4237 the
+# nearest free spares stand 210 um from that gate, and an inverter and an
+# o21ai_1 after it (0.51 ns with their wires) missed 7.5 ns by 0.122 ns,
+# one mux2_1 after it by 0.164 ns. The term's wire crosses from the
+# tracker's region and ends on the select pin, whose gate area (0.407 um2)
+# is above a nand2_1 input's (0.242), on which the term once ended at 200.86
+# against 200 on Metal4.
+set last [driver_of $data_old]
+if {$last eq "NULL" || ![regexp {^sg13g2_nand[234]_} [[$last getMaster] getName]]} {
+    utl::error FLW 1228 "The read value of bit $bit is not driven by a NAND gate."
+}
+set side ""
+set side_slack -Inf
+foreach iterm [$last getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    set pin [get_pins -of_objects [get_cells [$last getName]] -filter "name == [[$iterm getMTerm] getName]"]
+    set path [lindex [find_timing_paths -through $pin -path_delay max -corner slow] 0]
+    set slack [expr {$path eq "" ? 10.0 : [get_property $path slack]}]
+    puts [format "STATUS read: %s/%s keeps %.3f ns at 7.5 ns" [$last getName] [[$iterm getMTerm] getName] $slack]
+    if {$slack > $side_slack} {
+        set side $iterm
+        set side_slack $slack
+    }
+}
+# Of the free mux2_1 within a tenth more than the nearest one's distance from
+# the NAND, the one nearest the term's gate: spare_g18_mux2_1_1, nearest the
+# NAND (223 um), left the term 827 um of wire and Metal3 at 210.45 against
+# 200 on the select pin; spare_g24_mux2_1_0 is 230 um from the NAND and 653 um
+# from the term's gate.
+lassign [inst_center $last] last_x last_y
+lassign [inst_center $term_gate] term_x term_y
+set nearest Inf
+foreach inst [dict get $::free_spares sg13g2_mux2_1] {
+    lassign [inst_center $inst] x y
+    set nearest [expr {min($nearest, abs($x - $last_x) + abs($y - $last_y))}]
+}
+set pick ""
+set pick_distance Inf
+foreach inst [dict get $::free_spares sg13g2_mux2_1] {
+    lassign [inst_center $inst] x y
+    set to_term [expr {abs($x - $term_x) + abs($y - $term_y)}]
+    if {abs($x - $last_x) + abs($y - $last_y) <= 1.1 * $nearest && $to_term < $pick_distance} {
+        set pick $inst
+        set pick_distance $to_term
+    }
+}
+if {$pick eq ""} {
+    utl::error FLW 1202 "No free spare mux2_1 is left."
+}
+set data_gate [take mux2_1 {*}[inst_center $pick]]
+set data_low [$block findNet [regsub {_mux2_1_[0-9]+$} [$data_gate getName] {_lo_0}]]
+if {$data_low eq "NULL"} {
+    utl::error FLW 1226 "Spare [$data_gate getName] has no tie-low net in its group."
+}
+connect $data_gate A0 $data_low
+connect $data_gate A1 [$side getNet]
+connect $data_gate S $term_false
+set data_new [output $data_gate X a1_read_term]
+connect $last [[$side getMTerm] getName] $data_new
+puts "STATUS read: the term enters [$last getName]/[[$side getMTerm] getName] through [$data_gate getName]"
 
 # Nothing but wires
 foreach inst [$block getInsts] {
