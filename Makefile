@@ -245,10 +245,10 @@ freeze-equivalence-case:
 		{ cat build/equivalence-case.log; echo "freeze-equivalence-case: the proof failed without unproven cells"; exit 1; }
 	@echo "freeze-equivalence rejected the changed room check"
 
-# Result files of every level against release 1.6's (GDS and SPEF carry
+# Result files of every level against release 1.7's (GDS and SPEF carry
 # their writing time and are left out; make base-xor compares the GDS).
 # Netlists that carry source attributes are compared with those blanked.
-RELEASE_HASHES = runs/hashes-1.6.txt
+RELEASE_HASHES = runs/hashes-1.7.txt
 HASH_VARIANTS = base closure1 closure revb a1 a1_synth compact compact_closure1 compact_closure2 compact_closure \
 	deep deep_closure1 deep_closure2 deep_closure
 .PHONY: hashes hashes-write hashes-case base-xor base-xor-case

@@ -120,9 +120,9 @@ mean clock arrival at the block's port registers. Every output leaves from a
 flop through its port buffer. Every input but one goes through its port
 buffer straight to a flop; ``m_axis_tready`` also feeds the egress's ready
 logic (one AND-OR gate in the RTL, as synthesis maps it was not checked).
-Its worst path ends at ``u_egress.ring_count[2]`` in revision A and at
-``u_egress.m_axis_tuser[1]`` in revision B (``make port-slack`` on run
-release-1.6's build). The port registers are placed at their pins.
+Its worst path ends at ``u_egress.m_axis_tlast`` in revision A and at
+``u_egress.m_axis_tuser[0]`` in revision B (sign-off's timing at the slow
+corner, run release-1.7). The port registers are placed at their pins.
 Revision B moves the egress registers under their new pins on the north
 edge, and the credit registers that ``m_axis_tready`` feeds stay where
 revision A put them. The distances and slacks of the release are in the
@@ -158,8 +158,8 @@ Clock latency
 
 The timing models give the clock latency from each clock pin to the block's
 registers, so the chip top's tree can allow for it. ``make views`` writes
-them one corner a session from sign-off's extraction of run release-1.6's
-closure database (at b44a019), in that run's build after its sign-off, and
+them one corner a session from sign-off's extraction of run release-1.7's
+closure database (at ffd4237), in that run's build after its sign-off, and
 they are the same for both grades.
 Revision A:
 
@@ -171,44 +171,44 @@ Revision A:
      - ``clk_mw`` latency (ns)
      - clock-to-output at 20 fF (ns)
    * - slow, 1.08 V, 125 C
-     - 1.124 to 2.435
-     - 0.589 to 1.448
-     - 2.762 to 3.982 (``clk_core``), 1.958 to 2.603 (``clk_mw``)
+     - 1.044 to 2.176
+     - 0.582 to 1.513
+     - 2.406 to 3.379 (``clk_core``), 1.788 to 2.569 (``clk_mw``)
    * - typical, 1.20 V, 25 C
-     - 0.771 to 1.618
-     - 0.380 to 0.926
-     - 1.797 to 2.560, 1.257 to 1.633
+     - 0.690 to 1.451
+     - 0.377 to 0.964
+     - 1.571 to 2.163, 1.148 to 1.609
    * - fast, 1.32 V, -40 C
-     - 0.562 to 1.140
-     - 0.261 to 0.626
-     - 1.245 to 1.755, 0.854 to 1.079
+     - 0.486 to 1.030
+     - 0.261 to 0.648
+     - 1.084 to 1.475, 0.783 to 1.058
 
 Revision A1's views (``build/views/revA1``) give the same clock-to-output
 and latencies within 0.001 ns of these, since its clock tree and cells are
 revision A's. Release 1.2's views gave 1.080 to 2.266 ns on ``clk_core``
 and clock-to-output of 2.432 to 3.945 ns at the slow corner, release 1.1's
 0.993 to 2.042 ns and 2.245 to 3.637 ns. At 7.5 ns the slowest output
-leaves 3.982 ns after the clock edge at the pin, which the 3.3 to 5.4 ns
+leaves 3.379 ns after the clock edge at the pin, which the 3.3 to 5.4 ns
 budgets count from the mean register arrival.
 
 Release 1.0's stock tree gave 1.358 to 2.350 ns on ``clk_core`` and 0.314 to
 1.365 ns on ``clk_mw`` at the slow corner, and clock-to-output up to
 3.888 ns.
 
-Revision B's views are written from the same run (release-1.6), with
-latencies within 0.004 ns of revision A's and ``clk_core`` clock-to-output of
-2.762 to 4.014 ns at the slow corner, 1.797 to 2.583 ns typical and 1.245 to
-1.781 ns fast.
+Revision B's views are written from the same run (release-1.7), with
+latencies within 0.001 ns of revision A's and ``clk_core`` clock-to-output of
+2.428 to 3.491 ns at the slow corner, 1.584 to 2.200 ns typical and 1.084 to
+1.475 ns fast.
 
 Inside the block the SRAMs are clocked ahead of their registers. At the slow
 corner, with the flow's extraction (``make clock-report``), ``clk_core``
-reaches its 5,199 registers at 1.642 to 2.370 ns (mean 1.928, skew 0.729 ns)
-and its 18 SRAM clock pins 0.555 to 0.743 ns ahead of the register mean;
-``clk_mw`` reaches its 402 registers at 1.223 to 1.464 ns (mean 1.372, skew
-0.241 ns) and its 6 SRAM clock pins 0.579 to 0.697 ns ahead (run
-release-1.6, ``make project-checks``). Port registers sit within 0.487 ns
-of the mean arrival (sign-off's port skew, revision A, run release-1.6).
-The clock-pin slew is 115.4 ps at most at the typical corner. The
+reaches its 5,199 registers at 1.560 to 2.140 ns (mean 1.856, skew 0.580 ns)
+and its 18 SRAM clock pins 0.611 to 0.739 ns ahead of the register mean;
+``clk_mw`` reaches its 402 registers at 1.177 to 1.527 ns (mean 1.352, skew
+0.350 ns) and its 6 SRAM clock pins 0.590 to 0.685 ns ahead (run
+release-1.7, ``make project-checks``). Port registers sit within 0.212 ns
+of the mean arrival (sign-off's port skew, revision A, run release-1.7).
+The clock-pin slew is 120.4 ps at most at the typical corner. The
 models hold ``scan_en`` and ``test_mode`` at 0, and shift-mode timing is in
 the shift SDC only. The fast models use the SRAMs' -55 C view, the only fast
 one the kit has. ``rst_core_n`` and ``rst_mw_n`` are asynchronous inputs.
@@ -257,16 +257,16 @@ TopMetal2 grid at the crossings. The specification's static drop of 3% per
 rail is the block's own budget from those crossings, and the chip top adds its
 own share. Sign-off assumes a feed at every other strap of each net every
 151.2 um along it, which a TopMetal2 grid of about 150 um pitch gives, and
-measured on the sustained workload at the typical corner 0.174% (2.08 mV) of
-static drop with 38.92 mW in revision A at 120 MHz, 0.174% with 42.74 mW at
-133.3 MHz, 0.174% with 39.22 mW in revision B, 0.174% with 38.92 mW in
-revision A1, and 0.207% (2.49 mV) with 38.12 mW in the compact derivative
-at 120 MHz and 0.217% with 41.84 mW at 133.3 MHz (run release-1.6).
+measured on the sustained workload at the typical corner 0.241% (2.90 mV) of
+static drop with 38.33 mW in revision A at 120 MHz, 0.241% with 42.07 mW at
+133.3 MHz, 0.241% with 38.60 mW in revision B, 0.241% with 38.33 mW in
+revision A1, and 0.213% (2.56 mV) with 38.24 mW in the compact derivative
+at 120 MHz and 0.226% with 41.96 mW at 133.3 MHz (run release-1.7).
 
-The clock network takes 9.22 mW of revision A's 38.92 mW at 120 MHz, the
-registers 13.42 mW, the SRAMs 10.50 mW and the rest of the logic 5.78 mW,
-and in the compact derivative 8.57, 13.46, 10.50 and 5.59 mW (sign-off's
-power, run release-1.6). Release 1.2 took 38.68 mW, release 1.1 38.05 mW and
+The clock network takes 8.70 mW of revision A's 38.33 mW at 120 MHz, the
+registers 13.38 mW, the SRAMs 10.50 mW and the rest of the logic 5.75 mW,
+and in the compact derivative 8.51, 13.51, 10.49 and 5.72 mW (sign-off's
+power, run release-1.7). Release 1.2 took 38.68 mW, release 1.1 38.05 mW and
 release 1.0 46.42 mW.
 
 Test
@@ -278,10 +278,10 @@ selects shift, and clock gates pass the clock while it is high. ``test_mode``
 makes every internal reset follow its pin. Shift runs at 25 MHz on both
 clocks. In functional operation ``scan_en`` and ``test_mode`` must be held low.
 Chains 0 to 6 hold 737 flops each and chain 7 360, 5,519 in all (run
-release-1.6, floorplan check of ``make project-checks``). Revision B keeps
+release-1.7, floorplan check of ``make project-checks``). Revision B keeps
 every chain: each egress register stays between its scan neighbours, and
 every chain shifts in a simulation of its routed netlist (``make
-revb-checks``, run release-1.6). No chain ends on the first stage of a
+revb-checks``, run release-1.7). No chain ends on the first stage of a
 synchronizer.
 
 Status
@@ -290,10 +290,13 @@ Status
 The sign-off verdict of each revision, derivative and grade, with its
 setup, hold and other figures, is given in the README (*cliffrose-acm*, the
 sections *Targets and results*), and its section *Open items* lists what is
-not yet done. Run release-1.6 is ``make signoff SIGNOFF_FLAGS=--record`` in
-a clean clone, a clean build of b44a019 (README), which gave SIGNOFF PASS
-for all eight configurations. The views, port slack and clock branches quoted here were
-made afterwards in its build.
+not yet done. Run release-1.7 is ``make signoff SIGNOFF_FLAGS=--record`` on
+ffd4237 (README), in which seven of the eight configurations gave SIGNOFF
+PASS. Revision A1's change stopped in that run and was made again in the
+same build with the script of 0b4617c, and the commits after ffd4237 change
+only revision A1's script and documents. Both of revision A1's configurations then gave
+SIGNOFF PASS. The views and clock branches quoted here were made afterwards
+in its build.
 
 Revision B
 ----------
@@ -308,9 +311,9 @@ A's routed database. What changed:
   4.2 ns. Every other budget, clock and limit is revision A's.
 * The 68 egress registers and their port buffers moved under the new pins,
   each on its original clock leaf and between its original scan
-  neighbours. The one antenna diode on a moved net (on the data input of
-  ``u_egress.m_axis_tdata[1]``) was taken off, and the new routes got six
-  of their own (run release-1.6). The cells added, resized and moved and the
+  neighbours. No antenna diode stood on a moved net, and the new routes
+  got six of their own, four of them on their gate pin's track (run
+  release-1.7). The cells added, resized and moved and the
   slack are in the README (*cliffrose-acm*, section *Targets and results,
   revision B*).
 
@@ -325,11 +328,12 @@ Revision A1
 -----------
 
 Revision A1 is a change request made in metal alone on revision A's layout
-of release 1.6: every cell, its master and place, fill included, is
+of release 1.7: every cell, its master and place, fill included, is
 revision A's, and only Metal1 to Metal5 and their vias differ. A chip whose
-base layers were taped out with release 1.6's revision A can take revision
-A1 by new metal masks. Release 1.6 laid revision A out again from the
-mended RTL, so base layers of earlier releases cannot take it. At the ports
+base layers were taped out with release 1.7's revision A can take revision
+A1 by new metal masks. Release 1.7 laid revision A out again, from RTL with
+the microwave command mended in a microwave reset and at a target density
+of 0.60, so base layers of earlier releases cannot take it. At the ports
 it differs from revision A in two registers only
 (*Interface of cliffrose-acm*, section *Revision A1*): ``ID`` reads
 0x41434D02, and ``STATUS[24]`` is the sticky ``fast_fade`` bit. Pins, pin
@@ -337,13 +341,13 @@ order, clock tree, scan chains, budgets and constraints are revision A's,
 at both grades, and its hand-off views are built by ``make views`` into
 ``build/views/revA1``.
 
-The change used 33 of the base's 740 spare gates, in four of its 37 gate
-groups (g11, g17, g24 and g26), and one of its 24 spare flip-flops (run
-release-1.6, ``make a1``). The rest stay free for later changes
+The change used 13 of the base's 720 spare gates, in two of its 36 gate
+groups (g22 and g24), and one of its 24 spare flip-flops (run release-1.7,
+``make a1``). The rest stay free for later changes
 (*cliffrose-acm plan*, section *Spare cells and version cells*). Every new
 path ends inside the block, at the ``fast_fade`` flip-flop or at bit 24 of
-the register read data, with at least 0.267 ns of setup slack at 7.5 ns
-(``make a1-paths``, run release-1.6).
+the register read data, with at least 0.124 ns of setup slack at 7.5 ns
+(``make a1-paths``, run release-1.7).
 
 Compact derivative
 ------------------
@@ -365,7 +369,7 @@ timeouts as above, and ``make views`` builds its hand-off views into
 .. image:: layout_compact_6_final.png
    :alt: routed layout of the compact derivative
 
-Routed layout of the compact derivative (run release-1.6, drawn by ``make
+Routed layout of the compact derivative (run release-1.7, drawn by ``make
 picture`` from the variant ``compact_closure``): SRAM macros grey,
 standard cells blue, wire density orange, spare gate groups red and spare
 flip-flops magenta, in the bands of revision A.
@@ -416,7 +420,7 @@ chip top must feed the block at least this densely for the figure to hold.
 
 Clock latency and clock-to-output from the derivative's timing models
 (``make views``, one corner a session, sign-off's extraction of run
-release-1.6's closing layout). Latency and clock-to-output do not depend on
+release-1.7's closing layout). Latency and clock-to-output do not depend on
 the clock's period, so the figures serve both grades:
 
 .. list-table::
@@ -427,29 +431,28 @@ the clock's period, so the figures serve both grades:
      - ``clk_mw`` latency (ns)
      - clock-to-output at 20 fF (ns)
    * - slow, 1.08 V, 125 C
-     - 1.000 to 1.975
-     - 0.786 to 1.600
-     - 2.180 to 3.335 (``clk_core``), 2.231 to 3.473 (``clk_mw``)
+     - 1.030 to 2.030
+     - 0.813 to 1.591
+     - 2.133 to 3.468 (``clk_core``), 2.111 to 3.553 (``clk_mw``)
    * - typical, 1.20 V, 25 C
-     - 0.652 to 1.265
-     - 0.528 to 1.041
-     - 1.389 to 2.144, 1.430 to 2.156
+     - 0.693 to 1.313
+     - 0.545 to 1.029
+     - 1.368 to 2.184, 1.350 to 2.206
    * - fast, 1.32 V, -40 C
-     - 0.448 to 0.847
-     - 0.380 to 0.715
-     - 0.933 to 1.459, 0.965 to 1.396
+     - 0.485 to 0.889
+     - 0.392 to 0.703
+     - 0.927 to 1.456, 0.915 to 1.433
 
 Inside the block, at the slow corner with the flow's extraction, ``clk_core``
-reaches its 5,199 registers at 1.463 to 1.956 ns (mean 1.718, skew
-0.493 ns) and its 18 SRAM clock pins 0.525 to 0.659 ns ahead of the register
-mean, and ``clk_mw`` reaches its 402 registers at 1.368 to 1.609 ns (mean
-1.508, skew 0.241 ns) and its 6 SRAM clock pins 0.559 to 0.655 ns ahead
-(``make compact-project-checks``, run release-1.6). Port registers stand
-within 141 um of their pins. The trees are built band by band between the
-macro rows. ``clk_core``'s top net reaches the band roots up the streets at
-x = 1453 to 1460 um, and ``clk_mw``'s tree is one band, rooted in the
-microwave channel (``make compact-clock-branches`` on run release-1.6's
-build).
+reaches its 5,199 registers at 1.495 to 2.008 ns (mean 1.726, skew
+0.512 ns) and its 18 SRAM clock pins 0.562 to 0.641 ns ahead of the register
+mean, and ``clk_mw`` reaches its 402 registers at 1.338 to 1.603 ns (mean
+1.510, skew 0.265 ns) and its 6 SRAM clock pins 0.532 to 0.630 ns ahead
+(``make compact-project-checks``, run release-1.7). Port registers stand
+within 137 um of their pins. The trees are built band by band between the
+macro rows. ``clk_core``'s top net reaches the band roots at x = 1443 to
+1626 um, and ``clk_mw``'s tree is one band, rooted in the microwave channel
+(``make compact-clock-branches`` on run release-1.7's build).
 
 Long-haul derivative
 --------------------
@@ -462,7 +465,7 @@ revision A's at 120 MHz. It has no 133.3 MHz grade, because its buffer
 SRAMs take 7.41 to 7.55 ns to read at the slow corner (*cliffrose-acm
 plan*, section *Long-haul derivative*). It has no revision B or A1. Its one
 layout is signed off at 120 MHz by ``signoff/cliffrose_acm_deep.toml`` (run
-release-1.6), and ``make views`` builds its hand-off views into
+release-1.7), and ``make views`` builds its hand-off views into
 ``build/views/deep`` (``make views-deep``) with revision A's pin order file
 and the 120 MHz constraints only, so there is no
 ``cliffrose_acm_func_133.sdc``.
@@ -471,7 +474,7 @@ Its die keeps revision A's width and is taller: 2449.44 x 2284.80 um
 (5,596,481 um2, 39.9% above revision A), with the core of 2426.40 x
 2256.66 um at (11.52, 11.34). Its pins sit on revision A's edges in revision
 A's order (``flow/cliffrose_acm.pins``), each interface on the stretch of its
-band in the taller die, 5 um in from either end (run release-1.6):
+band in the taller die, 5 um in from either end (run release-1.7):
 
 .. list-table::
    :header-rows: 1
@@ -508,9 +511,9 @@ band in the taller die, 5 um in from either end (run release-1.6):
 The supply feed is judged as for revision A, on every other TopMetal1 strap
 every 151.2 um, 240 points a net (``signoff/cliffrose_acm_deep.sources.toml``,
 written by ``make deep-sources``). On the sustained workload at the typical
-corner, sign-off measured 0.197% (2.37 mV) of static drop with 42.47 mW, of
-which the clock network takes 9.13 mW, the registers 13.74 mW, the SRAMs
-13.88 mW and the rest of the logic 5.73 mW (run release-1.6).
+corner, sign-off measured 0.160% (1.92 mV) of static drop with 42.45 mW, of
+which the clock network takes 9.03 mW, the registers 13.73 mW, the SRAMs
+13.88 mW and the rest of the logic 5.81 mW (run release-1.7).
 
 The deskew buffers are eight 1024x32 SRAMs
 (``RM_IHPSG13_2P_1024x32_c2_bm_bist``) and the descriptor queues four
@@ -518,7 +521,7 @@ The deskew buffers are eight 1024x32 SRAMs
 512x32 and four 256x32. The timing models are written with these macros'
 Liberty, the fast corner again with their -55 C view. Clock latency and
 clock-to-output from the views (``make views``, one corner a session,
-sign-off's extraction of run release-1.6's closing layout):
+sign-off's extraction of run release-1.7's closing layout):
 
 .. list-table::
    :header-rows: 1
@@ -528,25 +531,25 @@ sign-off's extraction of run release-1.6's closing layout):
      - ``clk_mw`` latency (ns)
      - clock-to-output at 20 fF (ns)
    * - slow, 1.08 V, 125 C
-     - 1.108 to 2.188
-     - 0.754 to 1.584
-     - 2.400 to 4.141 (``clk_core``), 2.186 to 2.650 (``clk_mw``)
+     - 1.167 to 2.279
+     - 0.696 to 1.530
+     - 2.193 to 4.131 (``clk_core``), 2.066 to 2.479 (``clk_mw``)
    * - typical, 1.20 V, 25 C
-     - 0.735 to 1.426
-     - 0.493 to 1.027
-     - 1.561 to 2.654, 1.406 to 1.676
+     - 0.787 to 1.491
+     - 0.449 to 0.986
+     - 1.409 to 2.685, 1.327 to 1.563
    * - fast, 1.32 V, -40 C
-     - 0.519 to 0.987
-     - 0.346 to 0.708
-     - 1.071 to 1.804, 0.954 to 1.113
+     - 0.554 to 1.031
+     - 0.315 to 0.673
+     - 0.960 to 1.842, 0.901 to 1.039
 
 Inside the block, at the slow corner with the flow's extraction, ``clk_core``
-reaches its 5,283 registers at 1.573 to 2.146 ns (mean 1.861, skew
-0.573 ns) and its 18 SRAM clock pins 0.569 to 0.705 ns ahead of the register
-mean, and ``clk_mw`` reaches its 416 registers at 1.403 to 1.597 ns (mean
-1.511, skew 0.194 ns) and its 6 SRAM clock pins 0.595 to 0.684 ns ahead
-(``make deep-project-checks``, run release-1.6). Port registers stand within
-151 um of their pins and 0.316 ns of the mean arrival (sign-off's port
+reaches its 5,283 registers at 1.499 to 2.232 ns (mean 1.855, skew
+0.733 ns) and its 18 SRAM clock pins 0.559 to 0.635 ns ahead of the register
+mean, and ``clk_mw`` reaches its 416 registers at 1.294 to 1.545 ns (mean
+1.429, skew 0.251 ns) and its 6 SRAM clock pins 0.554 to 0.656 ns ahead
+(``make deep-project-checks``, run release-1.7). Port registers stand within
+149 um of their pins and 0.420 ns of the mean arrival (sign-off's port
 skew). The scan chains are longer than revision A's: chains 0 and 3 hold
 748 flops, chains 1, 2, 4, 5 and 6 749 and chain 7 370, 5,611 in all, and
 every chain shifts in a simulation of the routed netlist.

@@ -316,3 +316,136 @@ has no verdict. Its build was kept, and two of its stages were read after it:
   holds the read registers of its eight buffer macros at their pins for
   global placement (``flow/capture_registers.tcl``, ffd4237), as the plan
   has them. Revision A and the long-haul derivative place as before.
+
+Run release-1.7
+---------------
+
+Run release-1.7 is ``make signoff SIGNOFF_FLAGS=--record`` on ffd4237 in
+rc-9's clone and build, from 10:06 to 13:05 UTC. Revision A's and the
+long-haul derivative's flows to their routed databases were kept from rc-9,
+since their stage digests were unchanged. Every closure round, ECO, change
+and sign-off ran again, and the compact derivative's flow ran from
+synthesis because its settings file had changed.
+
+Revision A's closure rounds read as in rc-9 (+0.069 ns in the second
+round's own reading), and sign-off passed at both grades with rc-9's
+figures. Revision B's ECO moved four of its six new diodes onto their gate
+pins' tracks, both placement checks passed, and sign-off passed with
++0.551 ns and a disturbance of 0.366%.
+
+After placement the compact derivative's read registers stood 13.6 to
+21.4 um from their pins on average, by macro, and ``u_mw0_buffer.u_odd``'s
+32 within 14.2 um. The SRAM reads left the worst paths, and the egress
+select tree from ``u_egress.captured_stream[0]`` became the worst path at
+7.5 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - compact derivative at 7.5 ns, slow corner (ns)
+     - rc-9
+     - release-1.7
+   * - before the first closure round
+     - -0.456
+     - -0.704
+   * - sign-off's extraction after rounds 1 and 2
+     - -0.356, -0.166
+     - -0.150, -0.038
+   * - third round's own reading
+     - -0.033
+     - +0.059
+   * - sign-off at 133.3 MHz
+     - -0.03 (OpenSTA, not signed off)
+     - +0.016, SIGNOFF PASS
+
+Revision A1's change stopped with FLW-1224. Its held route ended with two
+Metal2 shorts between version bit 0's net and
+``clock_clk_core_level3_1494_net``, which covers the pin of the tielo that
+the bit moves to::
+
+    violation type: Short
+        srcs: net:clock_clk_core_level3_1494_net net:u_cfg_regs.gen_version\[0\].u_bit.value
+        bbox = (2211.2600, 993.1550) - (2211.4600, 993.4450) on Layer Metal2
+
+A bit whose new tie has its pin under a held wire now takes the nearest
+open tie of its value with a clear pin, here the tielo that bit 1 leaves
+(08ca8f4). With that, the change passed its checks, but its 133.3 MHz
+grade failed on the STATUS read at -0.122 ns. Bit 24's read value kept
+0.690 ns at 7.5 ns in the start, and the nearest free spares stand 210 um
+from its last gate (``_43171_``, a ``nand4_1``), so an inverter and an
+``o21ai_1`` after that gate cost 0.81 ns with their wires. Two more tries
+were made on the same start, each with the change, sign-off's extraction
+and ``make a1-paths``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - STATUS read
+     - new paths at 7.5 ns (ns)
+     - held route
+   * - inverter and ``o21ai_1`` after the NAND (08ca8f4)
+     - -0.122
+     - clean
+   * - one ``mux2_1`` after the NAND
+     - -0.164
+     - clean
+   * - ``mux2_1`` on the NAND's input C (1.325 ns), the spare nearest the NAND
+     - not routed
+     - Metal3 210.45 against 200 on the mux's select pin (term wire 827 um)
+   * - the same with the spare near the NAND that is nearest the term's gate (0b4617c)
+     - +0.124
+     - clean
+
+The change, ``make a1-checks``, both sign-offs, ``make a1-paths`` and
+``make hashes-write`` were then run again in the same build on 0b4617c.
+Both revision A1 sign-offs then passed::
+
+    SIGNOFF PASS cliffrose_acm_a1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    SIGNOFF PASS cliffrose_acm_a1_133: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup (ns)
+     - hold (ns)
+     - power (mW)
+   * - revision A, 120 and 133.3 MHz
+     - SIGNOFF PASS
+     - +0.915, +0.082
+     - +0.025
+     - 38.33, 42.07
+   * - revision B
+     - SIGNOFF PASS
+     - +0.551
+     - +0.050
+     - 38.60
+   * - revision A1, 120 and 133.3 MHz
+     - SIGNOFF PASS
+     - +0.915, +0.082
+     - +0.025
+     - 38.33, 42.07
+   * - compact derivative, 120 and 133.3 MHz
+     - SIGNOFF PASS
+     - +0.736, +0.016
+     - +0.023
+     - 38.24, 41.96
+   * - long-haul derivative
+     - SIGNOFF PASS
+     - +0.077
+     - +0.048
+     - 42.45
+
+``signoff run --release`` passed for revision A at both grades, revision
+B, both grades of the compact derivative and the long-haul derivative on
+the same build. Revision A1's two release checks first failed their record
+check, because runs/signoff.csv still held the figures of 08ca8f4's
+change (setup 0.711 ns recorded, 0.915 ns read). They were run again after
+revision A1's sign-offs had recorded the final change's figures. ``make
+views`` built every level's hand-off views, each passing check_views.
+
+Not done: the release run was not a clean clone, and its kept stages were
+not compared with a build from scratch, so no database of this release is
+known to equal another build's. make's exit status was 2, from the first
+revision A1 change.

@@ -859,3 +859,23 @@ mm2 without fill. A dash means the stage was not reached.
      - -
      - -
      - `mw-command <mw-command.rst>`_
+   * - release-1.7
+     - ffd4237 in rc-9's clone and build, revision A1 again on 0b4617c
+     - make signoff --record, 179 min, make exit status 2 (revision A1's first change, FLW-1224 on version bit 0): seven configurations SIGNOFF PASS; revision A1 at both grades SIGNOFF PASS after its change was made again on 0b4617c; --release PASS for all eight; views of A, B, A1 and both derivatives pass check_views
+     - +0.915 and +0.082 (A, A1), +0.551 (B), +0.736 and +0.016 (compact), +0.077 (deep)
+     - 0
+     - +0.025 (A, A1), +0.050 (B), +0.023 (compact), +0.048 (deep)
+     - 0
+     - 0 (every deck)
+     - 0.68
+     - `mw-command <mw-command.rst>`_
+   * - a1-status-read
+     - release-1.7's revision A, 08ca8f4 and two trial scripts
+     - revision A1's STATUS read at 7.5 ns: inverter and o21ai_1 after the NAND -0.122, one mux2_1 after it -0.164, mux2_1 on the NAND's input C from the nearest spare stopped on Metal3 210.45 against 200, from the spare nearest the term +0.124 (kept, 0b4617c)
+     - +0.124 (new paths, 7.5 ns)
+     - -
+     - +0.300 (new paths)
+     - -
+     - 0 (held route)
+     - -
+     - `mw-command <mw-command.rst>`_

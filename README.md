@@ -11,7 +11,7 @@ It is one flat block in IHP SG13G2 with twelve two-port SRAMs.
 
 ![routed layout](doc/layout_6_final.png)
 
-Routed layout of revision A of release 1.6 (run release-1.6), drawn by
+Routed layout of revision A of release 1.7 (run release-1.7), drawn by
 `scripts/layout_boxes.tcl` and `scripts/layout_picture.py` from the closure
 variant's final database): SRAM macros grey, standard cells blue, wire
 density orange, spare gate groups red and spare flip-flops magenta. Bands
@@ -21,75 +21,59 @@ microwave channel. The port registers stand at their pins: the E-band ones
 on the west edge, the egress and configuration registers in the east
 column, the microwave ones in the south-east corner.
 
-**Main is between releases.** After release 1.6 the RTL carries one more
-mend: a switch's microwave command that reaches the microwave side in the
-cycle before a microwave reset takes effect was acknowledged without being
-driven, so the switch could complete while the radio had not been told of
-it. The command is now held for the replay after the reset, and the switch
-stays busy until it comes out (run record mw-command). Every placement now
-stores the spare step's tile counts for the floorplan check, as the
-long-haul derivative's did.
+**Status of release 1.7.** Release 1.7 carries one more RTL mend than
+release 1.6. A switch's microwave command that reached the microwave side in
+the cycle before a microwave reset took effect was acknowledged without
+being driven, so the switch could complete while the radio had not been told
+of it. The command is now held for the replay after the reset, and the
+switch stays busy until it comes out (case `resets_command_crossing`, run
+record mw-command). Every level was laid out again. Revision A now places at
+a target density of 0.60, which keeps the gated registers together and its
+clock tree smaller (1649 buffers and 452 gate copies, against 1909 and 558
+at 0.50 on the same RTL). The compact derivative holds the read registers of
+its buffer macros at their macros' pins, revision B's ECO puts each new
+diode on its gate pin's track and checks its placement before the fill, and
+revision A1's change takes the STATUS term into the read value's last gate.
 
-The first layout of the mended RTL (run rc-8, `make signoff` on 376f7a3)
-signed off only the long-haul derivative. Revision A's power came to
-39.675 mW against 39.4, because the placement spread the gated registers
-and the clock tree grew to 1909 buffers and 558 gate copies. The 133.3 MHz
-grade missed by 0.095 ns on the egress, revision B's ECO stopped on one
-antenna violation, and the compact derivative's global route crashed. The
-flow has since changed in three places: revision A places at a target
-density of 0.60 instead of 0.50, revision B's antenna rounds put each diode
-on its gate pin's track, and rebuffer chains are removed in passes. Each
-was tried on a copy of rc-8's databases (run record mw-command). In run
-rc-9 on 99e7339, revision A at density 0.60 gave SIGNOFF PASS at both
-grades: 38.328 mW with a tree of 1649 buffers and 452 gate copies, +0.915
-and +0.082 ns of setup and +0.025 ns of hold. Revisions B and A1 and both
-derivatives had not been judged when this was written, so the mend is not
-yet released, and release 1.6 remains the signed-off release.
-
-**Status of release 1.6.** Release 1.6 carries five mends of the RTL made
-after release 1.5: a switch completes `SWITCH_TIMEOUT` cycles after the
-first new-epoch release even when a stream of the new row stays idle, the
-tracker decides a step only when the mode controller is idle and a report's
-updates are all in, the slope's first load follows the first change of `q`,
-and the microwave reset acts at `clk_mw` edges (run record mends). Every
-level was laid out again from synthesis, revision B's ECO and revision A1's
-metal change were made again on the new revision A, and the long-haul
-derivative is released for the first time. Its release run (run
-release-1.6: `make signoff SIGNOFF_FLAGS=--record` as one command in a
-clean clone, build/ linked to an empty folder, 156 minutes, make's exit
-status 0, 31.8 GB at most) gave SIGNOFF PASS for all eight configurations.
-The clone was started at c1f4f43 and brought to b44a019 before its first
-sign-off and before its revision A1 step. The commits between them change
-only revision A1's change scripts, the views, the documents and the pending
-list, so the run is a clean build of b44a019.
+Its release run (run release-1.7) was `make signoff SIGNOFF_FLAGS=--record`
+on ffd4237, from 10:06 to 13:05 UTC, in the clone and build of run rc-9.
+Stages whose inputs were unchanged in content were kept from rc-9, which
+were revision A's and the long-haul derivative's flows to their routed
+databases. Every closure round, ECO and change ran again, the compact
+derivative's flow ran from synthesis, and every configuration was signed off
+again. Seven configurations gave SIGNOFF PASS. Revision A1's change stopped
+(FLW-1224), because the tielo that version bit 0 moves to has its pin under
+a held clock wire. Its script was mended twice, for the version bit
+(08ca8f4) and for the STATUS read, which then missed 7.5 ns by 0.122 ns
+(0b4617c). The change, its two sign-offs, its new paths and the hash list
+were then made again in the same build on 0b4617c, and the commits between
+change only revision A1's script and documents. make's exit status was 2,
+from the first revision A1 change.
 
 | level | verdict | setup (slow corner) | hold | power (clock network) | static IR drop |
 |---|---|---|---|---|---|
-| revision A, 120 MHz | SIGNOFF PASS | +0.779 ns | +0.014 ns | 38.92 mW (9.22) | 0.174% |
-| revision A, 133.3 MHz | SIGNOFF PASS | +0.137 ns | +0.014 ns | 42.74 mW (10.15) | 0.174% |
-| revision B, 120 MHz | SIGNOFF PASS | +0.504 ns | +0.013 ns | 39.22 mW (9.33) | 0.174% |
-| revision A1, 120 MHz | SIGNOFF PASS | +0.779 ns | +0.014 ns | 38.92 mW (9.22) | 0.174% |
-| revision A1, 133.3 MHz | SIGNOFF PASS | +0.137 ns | +0.014 ns | 42.74 mW (10.15) | 0.174% |
-| compact derivative, 120 MHz | SIGNOFF PASS | +0.651 ns | +0.052 ns | 38.12 mW (8.57) | 0.207% |
-| compact derivative, 133.3 MHz | SIGNOFF PASS | +0.013 ns | +0.052 ns | 41.84 mW (9.43) | 0.217% |
-| long-haul derivative, 120 MHz | SIGNOFF PASS | +0.106 ns | +0.039 ns | 42.47 mW (9.13) | 0.197% |
+| revision A, 120 MHz | SIGNOFF PASS | +0.915 ns | +0.025 ns | 38.33 mW (8.70) | 0.241% |
+| revision A, 133.3 MHz | SIGNOFF PASS | +0.082 ns | +0.025 ns | 42.07 mW (9.57) | 0.241% |
+| revision B, 120 MHz | SIGNOFF PASS | +0.551 ns | +0.050 ns | 38.60 mW (8.79) | 0.241% |
+| revision A1, 120 MHz | SIGNOFF PASS | +0.915 ns | +0.025 ns | 38.33 mW (8.70) | 0.241% |
+| revision A1, 133.3 MHz | SIGNOFF PASS | +0.082 ns | +0.025 ns | 42.07 mW (9.57) | 0.241% |
+| compact derivative, 120 MHz | SIGNOFF PASS | +0.736 ns | +0.023 ns | 38.24 mW (8.51) | 0.213% |
+| compact derivative, 133.3 MHz | SIGNOFF PASS | +0.016 ns | +0.023 ns | 41.96 mW (9.36) | 0.226% |
+| long-haul derivative, 120 MHz | SIGNOFF PASS | +0.077 ns | +0.048 ns | 42.45 mW (9.03) | 0.160% |
 
 On the same build, `signoff run --release` passed for each of the eight
-configurations, and `make views` built the hand-off views of revisions A, B
-and A1 and of both derivatives, each passing check_views. The long-haul
-derivative's views are new in this release.
-Every flow database of revision A and both derivatives, to GDS, equals the
-one that run rc-5 built from the same inputs (117 files), revision A's
-global-route database included, which varied between builds before its
-pin access pass. The closing databases of revision A, revision B and both
-derivatives equal those of runs rc-6, revb-rc6 and compact-slew. `runs/hashes-1.6.txt` lists every result file for `make hashes`
+configurations (revision A1's two after its sign-offs had recorded the final
+change's figures), and `make views` built the hand-off views of revisions A,
+B and A1 and of both derivatives, each passing check_views.
+`runs/hashes-1.7.txt` lists every result file of the build for `make hashes`
 to compare a later build with, and `signoff/pending` is empty.
 
 The RTL of revision A is frozen at commit 2c0b5fe, after the commits that
 mended the switch completion, the tracker's step decisions, the slope's
 first load and the microwave reset (run record mends) and the microwave
-command in a microwave reset (run record mw-command). Release 1.6's
-layouts are of 325c7d7's RTL, the one before the last mend. Revision A1's
+command in a microwave reset (run record mw-command). Release 1.7's
+layouts are of this RTL, and release 1.6's of 325c7d7's, the one before
+the last mend. Revision A1's
 RTL is revision A's with `eco/a1/rtl.patch`. The top takes the buffer pairs and descriptor entries
 as parameters, which the define `ACM_DEEP` sets for the long-haul
 derivative. Without the define, `make freeze-equivalence` proves the RTL
@@ -108,86 +92,87 @@ made again on the new base by the same scripts.
 | 1.4 | 8dca989 | 9e1e84c | compact derivative in a 3:2 die of 3,490,451 um2 (12.7% smaller), revision A1's change with every clock net's wires held |
 | 1.5 | 36f5405 | a14d798 | the compact derivative at 133.3 MHz too, its clock trees built by band between the macro rows |
 | 1.6 | bc6a9d7 | b44a019 | five RTL mends and every level laid out again, revision A1's change in four spare groups, the long-haul derivative signed off with its views |
+| 1.7 | this commit | ffd4237, 0b4617c | the microwave command held through a microwave reset and every level laid out again, revision A at placement density 0.60, the compact derivative's read registers at their pins, revision A1's STATUS term inside the read value's last gate |
 
 Each release is rebuilt from its commit with `make signoff`.
 
 ## Targets and results, revision A at 120 MHz
 
-Figures from run release-1.6 (above), the first release run on the mended
-RTL. Release 1.5's figures, for the RTL before the mends (run release-1.4,
-whose databases release 1.5 rebuilt to the bit), are in brackets.
+Figures from run release-1.7 (above), the first release run on the RTL
+with the microwave command mend and placement density 0.60. Release 1.6's
+figures (run release-1.6, density 0.50) are in brackets.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| power, sustained workload, typical corner | at most 39.4 mW | 38.92 mW, of which the clock network 9.22 mW and the spare flip-flops' clock about 0.09 mW (38.82 and 9.16 mW) | release-1.6 |
-| setup, slow corner with OCV, both modes | WNS >= 0 | +0.779 ns, TNS 0 (+0.693 ns) | release-1.6 |
-| hold, every corner and mode | >= 0 | +0.014 ns (+0.052 ns) | release-1.6 |
-| slew, load and fanout | Liberty's and the SDC's limits, fanout 8 | no miss at any corner | release-1.6 |
-| clock-pin slew | <= 150 ps at the typical corner | 115.4 ps (116.8 ps) | release-1.6 |
-| port registers against the mean clock arrival | 2% of the period or 300 ps (500 with macros) | passes, 0.487 ns worst at `u_eb0_ingress.pin_seq[6]` (0.246 ns) | release-1.6 |
-| port registers at their pins | within 150 um | met: medians 47, 54, 27 and 80 um and farthest 98, 99, 150 and 143 um for E-band, microwave, egress and configuration. The farthest is `u_egress.credit_return` at `m_axis_tready`, 149.7 um from pin centre to register centre (release 1.5 missed by 3 um on one register) | release-1.6 |
-| DRC, LVS, antenna, routing | no item | pass, no DRC item in any deck | release-1.6 |
-| static IR drop | 3% per rail | 0.174%, 2.08 mV (0.222%) | release-1.6 |
-| final utilization | reported | 58.34% (52.41% at the start; 58.29% and 52.40%) | release-1.6 |
-| merger loop in one cycle | slack >= 0 | met, inside the setup figure above | release-1.6 |
+| power, sustained workload, typical corner | at most 39.4 mW | 38.33 mW, of which the clock network 8.70 mW and the spare flip-flops' clock about 0.09 mW (38.92 and 9.22 mW) | release-1.7 |
+| setup, slow corner with OCV, both modes | WNS >= 0 | +0.915 ns, TNS 0, from `u_eb1_ingress.pin_len[1]` to `u_eb1_buffer.u_even.u_macro/A_MEN` (+0.779 ns) | release-1.7 |
+| hold, every corner and mode | >= 0 | +0.025 ns (+0.014 ns) | release-1.7 |
+| slew, load and fanout | Liberty's and the SDC's limits, fanout 8 | no miss at any corner | release-1.7 |
+| clock-pin slew | <= 150 ps at the typical corner | 120.4 ps (115.4 ps) | release-1.7 |
+| port registers against the mean clock arrival | 2% of the period or 300 ps (500 with macros) | passes, 0.212 ns worst at `u_eb0_ingress.buffer_write_data[1]` (0.487 ns) | release-1.7 |
+| port registers at their pins | within 150 um | met: medians 47, 52, 27 and 81 um and farthest 98, 102, 137 and 146 um for E-band, microwave, egress and configuration. The farthest is `u_cfg_port.cfg_out_data[1]` at `cfg_out_ready`, 146 um from pin centre to register centre (release 1.6: 149.7 um) | release-1.7 |
+| DRC, LVS, antenna, routing | no item | pass, no DRC item in any deck | release-1.7 |
+| static IR drop | 3% per rail | 0.241%, 2.90 mV (0.174%) | release-1.7 |
+| final utilization | reported | 58.24% (52.45% at the start; 58.34% and 52.41%) | release-1.7 |
+| merger loop in one cycle | slack >= 0 | met, inside the setup figure above | release-1.7 |
 | sustained throughput at the capped load | >= 99.9% | 100% | bench `workload` |
 | E-band latency without contention | <= 8 cycles | 6 cycles | bench `latency` |
-| outline | 3:2, 3,995,000 to 4,000,000 um2 | 2449.44 x 1632.96 um (3,999,837 um2), unchanged | release-1.6 |
-| clock insertion and skew, slow corner (project clock report) | aims: `clk_core` 1.6 ns and 0.30 ns, `clk_mw` 1.0 ns and 0.25 ns | `clk_core` 1.928 ns mean, 0.729 ns skew; `clk_mw` 1.372 ns, 0.241 ns (1.843, 0.551; 1.445, 0.326). Both insertion aims and the `clk_core` skew aim missed, see open items | release-1.6 |
-| SRAM clock lead, slow corner | 0.6 to 0.7 ns | `clk_core` 0.555 to 0.743 ns, `clk_mw` 0.579 to 0.697 ns (0.599 to 0.750, 0.608 to 0.698). Window missed: the even microwave buffers' pins of both clocks lead by less than 0.6 ns, and the two E-band descriptor SRAMs by more than 0.7 ns | release-1.6 |
-| cells | about 31,000 (estimate) | 27,803 after synthesis at `HEAD_DEPTH` 12 (27,693); 41,282 placed with scan, tree, repair and 998 spares (41,039 and 946) | release-1.6 |
-| signal layers | Metal1 to Metal5 | Metal1 to Metal5, nothing on TopMetal2 | release-1.6 |
+| outline | 3:2, 3,995,000 to 4,000,000 um2 | 2449.44 x 1632.96 um (3,999,837 um2), unchanged | release-1.7 |
+| clock insertion and skew, slow corner (project clock report) | aims: `clk_core` 1.6 ns and 0.30 ns, `clk_mw` 1.0 ns and 0.25 ns | `clk_core` 1.856 ns mean, 0.580 ns skew; `clk_mw` 1.352 ns, 0.350 ns (1.928, 0.729; 1.372, 0.241). All four aims missed, see open items | release-1.7 |
+| SRAM clock lead, slow corner | 0.6 to 0.7 ns | `clk_core` 0.611 to 0.739 ns, `clk_mw` 0.590 to 0.685 ns (0.555 to 0.743, 0.579 to 0.697). Window missed at both clocks | release-1.7 |
+| cells | about 31,000 (estimate) | 27,811 after synthesis at `HEAD_DEPTH` 12 (27,803); 40,781 placed with scan, tree, repair and 972 spares (41,282 and 998) | release-1.7 |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing on TopMetal1 or TopMetal2 | release-1.7 |
 | coverage | 90% of lines and branches | 100% of lines, 99.2% of branches (99.5%) | sign-off `coverage` |
 | mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 by the released bench, 28 of 30 with the extra bench `acm_late_pop_tb` (mutant 32); 20 of 20. Mutants 15 (an SRAM write clock inverted) and 28 (bit 24 of a statistics counter) survive | sign-off `mutants` |
 
 ## Spare cells
 
-The base carries 37 gate groups, one in every 300 by 300 um tile with at
+The base carries 36 gate groups, one in every 300 by 300 um tile with at
 least 150 logic cells, each of four `nand2_1`, four `nor2_1`, four `inv_1`,
 two `mux2_1`, two `a21oi_1`, two `o21ai_1`, one `xor2_1` and one `buf_4`
 with two tiehi and four tielo of its own, and 24 spare flip-flops in pairs
 (two pairs in each of the configuration registers, tracker, mode controller,
-merger and egress, one in each microwave ingress). Together they are 998
-cells, 2.42% of the placed cells and 1.47% of their area (10,066 um2). The
-flip-flops' clock takes 0.094 mW at 120 MHz (`make spare-report`, run
-release-1.6). Release 1.5's base had 35 groups and 946 cells, two tiles
-fewer past the threshold. The plan's section on spare cells gives the rules,
+merger and egress, one in each microwave ingress). Together they are 972
+cells, 2.38% of the placed cells and 1.45% of their area (9,841 um2). The
+flip-flops' clock takes 0.093 mW at 120 MHz (`make spare-report`, run
+release-1.7). Release 1.6's base had 37 groups and 998 cells, one tile
+more past the threshold. The plan's section on spare cells gives the rules,
 and `make check-floorplan` holds every spare to them.
 
 ## Targets and results, revision A at 133.3 MHz
 
 The same closing database, signed off by `signoff/cliffrose_acm_133.toml`
 with `clk_core` at 7.5 ns in its design file and its functional mode.
-Figures from run release-1.6, with release 1.5's in brackets.
+Figures from run release-1.7, with release 1.6's in brackets.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup, slow corner with OCV, both modes | WNS >= 0 | +0.137 ns, TNS 0, from `u_egress.captured_stream[0]` to `m_axis_tdata[60]` (+0.016 ns) | release-1.6 |
-| hold, every corner and mode | >= 0 | +0.014 ns (+0.052 ns) | release-1.6 |
-| every other check (slew, clocks, ports, DRC, LVS, IR drop, bench, gate-level simulation) | as at 120 MHz | pass | release-1.6 |
-| power at 7.5 ns, sustained workload | reported, no goal | 42.74 mW (42.60 mW) | release-1.6 |
+| setup, slow corner with OCV, both modes | WNS >= 0 | +0.082 ns, TNS 0, from `u_eb1_ingress.pin_len[1]` to `u_eb1_buffer.u_even.u_macro/A_MEN` (+0.137 ns) | release-1.7 |
+| hold, every corner and mode | >= 0 | +0.025 ns (+0.014 ns) | release-1.7 |
+| every other check (slew, clocks, ports, DRC, LVS, IR drop, bench, gate-level simulation) | as at 120 MHz | pass | release-1.7 |
+| power at 7.5 ns, sustained workload | reported, no goal | 42.07 mW (42.74 mW) | release-1.7 |
 | sustained throughput, E-band latency | >= 99.9%, <= 8 cycles | 100%, 6 cycles (bench at 7.5 ns) | bench `workload`, `latency` |
-| microwave room paths (freed and pop counts into `A_MEN`), `clk_mw` | slack >= 0 | +0.280 ns at global routing, +0.838 ns on sign-off's extraction, the mw0 freed count both times (+0.176 and +0.693 ns, mw1 freed count) | release-1.6 |
+| microwave room paths (freed and pop counts into `A_MEN`), `clk_mw` | slack >= 0 | +0.480 ns at global routing, +0.962 ns on sign-off's extraction, the mw0 pop count both times (+0.280 and +0.838 ns, mw0 freed count) | release-1.7 |
 
 ## Targets and results, revision B
 
 Revision B is an ECO on revision A's closure database: the egress pins on
 the north edge, microwave budgets of 5.5 ns and egress budgets of 4.2 ns,
-the clock tree frozen, at 120 MHz. Figures from run release-1.6 (the ECO on
-that run's revision A), with release 1.5's in brackets. Its database equals
-that of run revb-rc6, which first made the ECO with the diodes taken off
-after the first global-route refresh (run record mends).
+the clock tree frozen, at 120 MHz. Figures from run release-1.7 (the ECO on
+that run's revision A), with release 1.6's in brackets. Its antenna rounds
+put each new diode on its gate pin's track, and its placement is checked
+before the fill (run record mw-command).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| power, sustained workload, typical corner | at most 39.4 mW | 39.22 mW, of which the clock network 9.33 mW (39.09 mW) | release-1.6 |
-| disturbance (added, resized and moved cells over the start's) | at most 4% | 0.506% (0.367%): 2 added, 2 resized and 206 moved of the start's 41,472 cells, none removed, by sign-off's count | release-1.6 |
-| frozen clock tree, logic, ports, outline, pins, pin order | unchanged except the egress pins | pass | release-1.6 |
-| moved egress registers on their clock leaves and scan positions | all | 68 of 68 (`make revb-checks`) | release-1.6 |
-| equivalence with the frozen RTL and its netlist | pass | pass (freeze 325c7d7) | release-1.6 |
-| setup, slow corner with OCV, both modes | WNS >= 0 | +0.504 ns, TNS 0 (+0.318 ns) | release-1.6 |
-| hold, every corner and mode | >= 0 | +0.013 ns (+0.052 ns) | release-1.6 |
-| DRC, LVS, antenna, routing, static IR drop | as revision A | pass; IR drop 0.174% (0.222%) | release-1.6 |
+| power, sustained workload, typical corner | at most 39.4 mW | 38.60 mW, of which the clock network 8.79 mW (39.22 mW) | release-1.7 |
+| disturbance (added, resized and moved cells over the start's) | at most 4% | 0.366% (0.506%): 3 added, 6 resized and 141 moved, none removed, 458 nets rerouted, by sign-off's count | release-1.7 |
+| frozen clock tree, logic, ports, outline, pins, pin order | unchanged except the egress pins | pass, no change in any | release-1.7 |
+| moved egress registers on their clock leaves and scan positions | all | 68 of 68 (`make revb-checks`) | release-1.7 |
+| equivalence with the frozen RTL and its netlist | pass | pass (freeze 2c0b5fe) | release-1.7 |
+| setup, slow corner with OCV, both modes | WNS >= 0 | +0.551 ns, TNS 0, from `m_axis_tready` to `u_egress.m_axis_tuser[0]` (+0.504 ns) | release-1.7 |
+| hold, every corner and mode | >= 0 | +0.050 ns (+0.013 ns) | release-1.7 |
+| DRC, LVS, antenna, routing, static IR drop | as revision A | pass; IR drop 0.241% (0.174%) | release-1.7 |
 | sustained throughput, E-band latency | >= 99.9%, <= 8 cycles | 100%, 6 cycles | bench |
 
 ## Targets and results, revision A1
@@ -197,9 +182,12 @@ closing database: `STATUS[24]` becomes the sticky `fast_fade` bit and `ID`
 reads 0x41434D02 (*Interface of cliffrose-acm*, section *Revision A1*). It
 is signed off at both grades by `signoff/cliffrose_acm_a1.toml` and
 `signoff/cliffrose_acm_a1_133.toml`, which include revision A's locked
-limits. Figures from run release-1.6, with release 1.5's in brackets. The
-change was redone for the mended RTL (run record mends, section *Revision
-A1's antennas*). The slope comparison is now a ripple chain of spare
+limits. Figures from run release-1.7, with release 1.6's in brackets. On
+this base the STATUS term enters the read value's last NAND through a spare
+`mux2_1` on that NAND's input with the most slack, since the nearest free
+spares stand 210 um from it, and version bit 0 takes the tielo that bit 1
+leaves, since its own tielo's pin lies under a held clock wire (run record
+mw-command, section *Run release-1.7*). The slope comparison is a ripple chain of spare
 `nand2_1`, `nor2_1`, `mux2_1` and `a21oi_1` gates, four bits to a spare
 group. The chain first tried on the mended RTL took the one `xor2_1` of each
 of eight groups, and its long nets between them broke the antenna rule. The
@@ -209,16 +197,16 @@ the first round, as in run a1-chain.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| base layers | every cell, master and place, fill included, unchanged | pass; sign-off's frozen figures 0 cells added, removed, resized or moved, 91 nets rerouted (48) | release-1.6 |
-| clock nets' wires | unchanged | 0 of 2418 clock nets moved (`make a1-clock-wires`; 0 of 2414) | release-1.6 |
-| layers above Metal5, pins, pin order, outline, clock tree | unchanged | pass | release-1.6 |
-| equivalence with the patched RTL's synthesis | pass | pass | release-1.6 |
-| setup, slow corner with OCV, both modes | WNS >= 0 | +0.779 ns at 120 MHz, +0.137 ns at 133.3 MHz, TNS 0. The new paths keep +0.267 ns or more at 7.5 ns, the worst into the `fast_fade` flip-flop (`make a1-paths`; +0.316 ns) | release-1.6 |
-| hold, every corner and mode | >= 0 | +0.014 ns (+0.052 ns) | release-1.6 |
-| power at 120 MHz, sustained workload | at most 39.4 mW | 38.92 mW, of which the clock network 9.22 mW; 42.74 mW at 133.3 MHz (38.82, 9.16 and 42.60 mW) | release-1.6 |
-| every other check of revision A (DRC, LVS, IR drop, slew, clocks, ports, bench and gate-level simulation of the patched bench) | as revision A | pass; IR drop 0.174% | release-1.6 |
+| base layers | every cell, master and place, fill included, unchanged | pass; sign-off's frozen figures 0 cells added, removed, resized or moved, 39 nets rerouted (91) | release-1.7 |
+| clock nets' wires | unchanged | 0 of 2224 clock nets moved (`make a1-clock-wires`; 0 of 2418) | release-1.7 |
+| layers above Metal5, pins, pin order, outline, clock tree | unchanged | pass | release-1.7 |
+| equivalence with the patched RTL's synthesis | pass | pass | release-1.7 |
+| setup, slow corner with OCV, both modes | WNS >= 0 | +0.915 ns at 120 MHz, +0.082 ns at 133.3 MHz, TNS 0. The new paths keep +0.124 ns or more at 7.5 ns, the worst from the STATUS term into `u_cfg_regs.reg_rdata[24]`, and +0.550 ns into the `fast_fade` flip-flop (`make a1-paths`; +0.267 ns and more in release 1.6) | release-1.7 |
+| hold, every corner and mode | >= 0 | +0.025 ns (+0.014 ns) | release-1.7 |
+| power at 120 MHz, sustained workload | at most 39.4 mW | 38.33 mW, of which the clock network 8.70 mW; 42.07 mW at 133.3 MHz (38.92, 9.22 and 42.74 mW) | release-1.7 |
+| every other check of revision A (DRC, LVS, IR drop, slew, clocks, ports, bench and gate-level simulation of the patched bench) | as revision A | pass; IR drop 0.241% | release-1.7 |
 | coverage and mutants of the patched RTL | as revision A | 100% of lines, 99.2% of branches; 27 of 30, 20 of 20 (the extra bench is revision A's only) | sign-off `coverage`, `mutants` |
-| spares used | reported | 33 spare gates in four groups (g11, g17, g24 and g26) and one spare flip-flop; the tie pairs of version bits 0 and 1 (16 gates in three groups) | release-1.6 |
+| spares used | reported | 13 spare gates in two groups (12 in g22, the `mux2_1` in g24) and one spare flip-flop; the version cells of pairs 0 and 1 (33 gates in four groups and one flip-flop) | release-1.7 |
 
 ## Targets and results, compact derivative
 
@@ -230,39 +218,39 @@ trees are built band by band between the macro rows (section *The
 derivative at 133.3 MHz*). One closing database is signed off at 120 MHz by
 `signoff/cliffrose_acm_compact.toml` and at 133.3 MHz by
 `signoff/cliffrose_acm_compact_133.toml`, which include their locked limits.
-Figures from run release-1.6, beside release 1.5's derivative (RTL before
-the mends, run release-1.5) and revision A of run release-1.6. The closure
-rounds now give the driver of a pin still over its slew limit the next drive
-strength, and the closing database equals that of run compact-slew, which
-first closed it that way on rc-6's base (run record mends). The tree branch
-figures come from `make compact-clock-branches` and `make clock-branches`,
-run on the release run's closing databases after it ended.
+Figures from run release-1.7, beside release 1.6's derivative (run
+release-1.6) and revision A of run release-1.7. The read registers of the
+eight buffer macros are now held at their macros' pins for global placement,
+and rebuffer chains are taken out in passes of buffers that are not
+neighbours (run record mw-command). The tree branch figures come from
+`make compact-clock-branches` and `make clock-branches`, run on the release
+run's closing databases after it ended.
 
 Its layout picture is in *Integration notes* (doc/layout_compact_6_final.png).
 
 | target | specification | compact derivative | release 1.5's derivative | revision A |
 |---|---|---|---|---|
 | outline | 3:2, at most 3,500,000 um2 (revision A: 3,995,000 to 4,000,000) | 2288.16 x 1525.44 um (3,490,451 um2), core 2265.12 x 1496.88 um | the same | 2449.44 x 1632.96 um (3,999,837 um2) |
-| power at 120 MHz, sustained workload, typical corner | at most 39.4 mW | 38.12 mW, of which the clock network 8.57 mW | 37.95 mW (8.44) | 38.92 mW (9.22) |
-| setup at 120 MHz, slow corner with OCV, both modes | WNS >= 0 | +0.651 ns, TNS 0 (the microwave room check) | +0.407 ns | +0.779 ns |
-| setup at 133.3 MHz | WNS >= 0 | +0.013 ns, TNS 0 (`u_mw0_buffer.u_odd.u_macro/B_DOUT[8]` to `u_mw0_buffer.read_data[40]`) | +0.093 ns | +0.137 ns |
-| hold, every corner and mode | >= 0 | +0.052 ns | +0.039 ns | +0.014 ns |
+| power at 120 MHz, sustained workload, typical corner | at most 39.4 mW | 38.24 mW, of which the clock network 8.51 mW | 38.12 mW (8.57) | 38.33 mW (8.70) |
+| setup at 120 MHz, slow corner with OCV, both modes | WNS >= 0 | +0.736 ns, TNS 0 (the microwave room check) | +0.651 ns | +0.915 ns |
+| setup at 133.3 MHz | WNS >= 0 | +0.016 ns, TNS 0 (`u_egress.captured_stream[0]` to `u_egress.m_axis_tdata[58]`) | +0.013 ns (an SRAM read, `u_mw0_buffer.u_odd.u_macro/B_DOUT[8]` to `u_mw0_buffer.read_data[40]`) | +0.082 ns |
+| hold, every corner and mode | >= 0 | +0.023 ns | +0.052 ns | +0.025 ns |
 | slew, load and fanout | Liberty's and the SDC's limits, fanout 8 | no miss at any corner | no miss | no miss |
-| clock-pin slew | <= 150 ps at the typical corner | 118.2 ps | 112.9 ps | 115.4 ps |
-| port registers against the mean clock arrival | 2% of the period or 300 ps (500 with macros) | passes, 0.254 ns worst | 0.233 ns | 0.487 ns |
-| port registers at their pins | within 150 um | farthest 96, 112, 141 and 123 um for E-band, microwave, egress and configuration | 117, 115, 138 and 121 um | 150 um (149.7 um), met |
+| clock-pin slew | <= 150 ps at the typical corner | 117.7 ps | 118.2 ps | 120.4 ps |
+| port registers against the mean clock arrival | 2% of the period or 300 ps (500 with macros) | passes, 0.291 ns worst | 0.254 ns | 0.212 ns |
+| port registers at their pins | within 150 um | farthest 121, 112, 137 and 121 um for E-band, microwave, egress and configuration | 96, 112, 141 and 123 um | 146 um, met |
 | DRC, LVS, antenna, routing | no item | pass, no DRC item in any deck | pass | pass |
-| static IR drop | 3% per rail | 0.207% (2.49 mV); 0.217% at 133.3 MHz with 41.84 mW | 0.207%; 0.212% with 41.63 mW | 0.174% |
-| starting and final utilization | reported | 60.25% and 66.94% | 60.24% and 66.88% | 52.41% and 58.34% |
-| clock insertion and skew, slow corner (project clock report) | aims as revision A: 1.6 and 0.30 ns, 1.0 and 0.25 ns | `clk_core` 1.718 ns mean, 0.493 ns skew; `clk_mw` 1.508 ns, 0.241 ns. Both insertion aims and the `clk_core` skew aim missed, see open items | 1.681, 0.451; 1.535, 0.511 | 1.928, 0.729; 1.372, 0.241 |
-| SRAM clock lead, slow corner | 0.6 to 0.7 ns | `clk_core` 0.525 to 0.659 ns, `clk_mw` 0.559 to 0.655 ns. Window missed: 5 of 18 `clk_core` pins and 3 of 6 `clk_mw` pins lead by less than 0.6 ns | 0.623 to 0.671, 0.560 to 0.631 | 0.555 to 0.743, 0.579 to 0.697, missed |
-| tree nets above the leaves, wire delay to a sink (clock branch report) | aim 0.13 ns | 0.137 ns at most (the `clk_mw` band root to two SRAM buffers), `clk_core` 0.085 ns. Aim missed by `clk_mw` | 0.134 ns | 0.163 ns at most (a `clk_core` level 5 net to two SRAM buffers), `clk_mw` 0.126 ns. Aim missed by `clk_core` |
-| microwave room paths (freed and pop counts into `A_MEN`), `clk_mw` | slack >= 0 | +0.651 ns on sign-off's extraction (mw1 pop count) | +0.462 ns (mw0 freed count) | +0.838 ns |
-| wire length | reported | 2.946 m | 2.972 m | 2.922 m |
-| cells | reported | 41,141 placed with scan, tree, repair and 998 spares (37 gate groups, 24 spare flip-flops) | 40,948, 1,024 spares | 41,467 placed, 998 spares |
-| bench, coverage, mutants | as revision A | the same bench and RTL at both grades: 100% and 6 cycles; 100% of lines, 99.2% of branches; 28 of 30 with the extra bench, 27 of 30 without | the same, 99.5% of branches | the same as the derivative |
+| static IR drop | 3% per rail | 0.213% (2.56 mV); 0.226% at 133.3 MHz with 41.96 mW | 0.207%; 0.217% with 41.84 mW | 0.241% |
+| starting and final utilization | reported | 60.29% and 67.03% | 60.25% and 66.94% | 52.45% and 58.24% |
+| clock insertion and skew, slow corner (project clock report) | aims as revision A: 1.6 and 0.30 ns, 1.0 and 0.25 ns | `clk_core` 1.726 ns mean, 0.512 ns skew; `clk_mw` 1.510 ns, 0.265 ns. All four aims missed, see open items | 1.718, 0.493; 1.508, 0.241 | 1.856, 0.580; 1.352, 0.350 |
+| SRAM clock lead, slow corner | 0.6 to 0.7 ns | `clk_core` 0.562 to 0.641 ns, `clk_mw` 0.532 to 0.630 ns. Window missed: 10 of 18 `clk_core` pins and 4 of 6 `clk_mw` pins lead by less than 0.6 ns | 0.525 to 0.659, 0.559 to 0.655 | 0.611 to 0.739, 0.590 to 0.685, missed |
+| tree nets above the leaves, wire delay to a sink (clock branch report) | aim 0.13 ns | 0.122 ns at most (the `clk_mw` band root to an SRAM buffer 935 um away), `clk_core` 0.092 ns. Aim met | 0.137 ns at most, `clk_core` 0.085 ns | 0.165 ns at most (a `clk_core` level 5 net to an SRAM buffer 496 um away), `clk_mw` 0.110 ns. Aim missed by `clk_core` |
+| microwave room paths (freed and pop counts into `A_MEN`), `clk_mw` | slack >= 0 | +0.736 ns on sign-off's extraction (mw1 pop count) | +0.651 ns (mw1 pop count) | +0.962 ns |
+| wire length | reported | 2.990 m | 2.946 m | 2.866 m |
+| cells | reported | 41,189 placed with scan, tree, repair and 998 spares (37 gate groups, 24 spare flip-flops) | 41,141, 998 spares | 40,961 placed, 972 spares |
+| bench, coverage, mutants | as revision A | the same bench and RTL at both grades: 100% and 6 cycles; 100% of lines, 99.2% of branches; 28 of 30 with the extra bench, 27 of 30 without | the same | the same as the derivative |
 
-The spare flip-flops' clock takes 0.091 mW (`make compact-project-checks`).
+The spare flip-flops' clock takes 0.093 mW (`make compact-project-checks`).
 Scan shift passes through every chain, and the four-state run of the
 derivative's routed netlist leaves no control output unknown.
 
@@ -283,10 +271,11 @@ in revision A's die width with taller macro rows, at 120 MHz only (*cliffrose-ac
 plan*, section *Long-haul derivative*). It is chosen by the define
 `ACM_DEEP` (`design_deep.json`), built as flow variant `deep` with
 `flow/deep.mk`, and signed off by `signoff/cliffrose_acm_deep.toml`. The
-closing figures are from run release-1.6, its sign-off `cliffrose_acm_deep`
+closing figures are from run release-1.7, its sign-off `cliffrose_acm_deep`
 and `make deep-project-checks` in its make log, and revision A's beside them
-from the same run. The derivative's tree-stage clock figures come from
-`make deep-clock-report` on that run's tree database, run after it ended.
+from the same run. The derivative keeps placement density 0.50. The derivative's tree-stage clock figures come from
+`make deep-clock-report` on that run's tree database (rc-9's, kept by the
+release run), run after it ended.
 The trial figures, and revision A's at the tree stage, are from run
 deep-trial on the RTL before the mends, with revision A read on release
 1.5's databases.
@@ -294,29 +283,29 @@ deep-trial on the RTL before the mends, with revision A read on release
 | target | specification | long-haul derivative | revision A |
 |---|---|---|---|
 | outline | at most 5,600,000 um2, width over height 1.066 to 1.078 | 2449.44 x 2284.80 um (5,596,481 um2, 1.0721), 597 rows | 2449.44 x 1632.96 um, 425 rows |
-| starting utilization | reported | 58.01% (62.22% at the close) | 52.41% |
+| starting utilization | reported | 58.03% | 52.45% |
 | deskew capacity (bench `deskew`) | at least 1024 pairs and 524 one-pair segments | 1024 and 524 | 512 and 268 |
 | sustained throughput, E-band latency | >= 99.9%, <= 8 cycles | 100%, 6 cycles | 100%, 6 cycles |
 | coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 100%, 99.2%; 29 of 30 (28 without the extra bench), 20 of 20 | 100%, 99.2%; 28 (27) of 30, 20 of 20 |
-| cells after synthesis | reported | 28,178 (476,203 um2) | 27,803 (469,901 um2) |
+| cells after synthesis | reported | 28,380 (480,228 um2) | 27,811 (471,722 um2) |
 | eight buffer reads at global routing after the tree | slack >= 0 | +0.409 to +0.712 ns (run deep-trial) | +1.02 to +1.55 ns (run deep-trial) |
 | setup at global routing after the tree, 8.333 ns | WNS >= 0 | +0.148 ns (run deep-trial) | +0.176 ns (run deep-trial) |
-| clock insertion and skew at the tree stage | aims 1.6 and 0.30 ns, 1.0 and 0.25 ns | `clk_core` 1.968, 0.463 ns; `clk_mw` 1.601, 0.228 ns. Both insertion aims and the `clk_core` skew aim missed | 1.886, 0.524; 1.502, 0.295 (run deep-trial) |
-| SRAM clock lead at the tree stage | 0.6 to 0.7 ns | 0.614 to 0.699 ns (`clk_core`), 0.652 to 0.700 ns (`clk_mw`) | 0.572 to 0.748, 0.678 to 0.729 (run deep-trial) |
-| setup, slow corner with OCV, both modes | WNS >= 0 | +0.106 ns, TNS 0 (`u_eb1_head.capture_valid` to `u_merger.lower[13]`) | +0.779 ns |
-| hold, every corner and mode | >= 0 | +0.039 ns | +0.014 ns |
-| power, sustained workload, typical corner | reported, no goal | 42.47 mW, of which the clock network 9.13 mW | 38.92 mW (9.22) |
-| static IR drop | 3% per rail | 0.197% (2.37 mV) | 0.174% |
-| clock insertion and skew, closing database (project clock report) | aims as revision A | `clk_core` 1.861, 0.573 ns; `clk_mw` 1.511, 0.194 ns. Both insertion aims and the `clk_core` skew aim missed | 1.928, 0.729; 1.372, 0.241 |
-| SRAM clock lead, closing database | 0.6 to 0.7 ns | 0.569 to 0.705 ns (`clk_core`), 0.595 to 0.684 ns (`clk_mw`). Window missed on 9 of 18 `clk_core` pins (the E-band buffers' eight below 0.6 ns, one microwave buffer pin above 0.7 ns) and 2 of 6 `clk_mw` pins | 0.555 to 0.743, 0.579 to 0.697, missed |
-| port registers at their pins | within 150 um | **missed on two registers**: farthest 102, 103, 151 and 150 um for E-band, microwave, egress and configuration (`u_egress.credit_return` at `m_axis_tready` 151.3 um, `u_cfg_port.cfg_out_data[0]` at `cfg_out_ready` 150.1 um) | 150 um (149.7 um), met |
-| wire length, cells | reported | 3.076 m, 691,132 um2 of cells | 2.922 m |
+| clock insertion and skew at the tree stage | aims 1.6 and 0.30 ns, 1.0 and 0.25 ns | `clk_core` 1.954, 0.527 ns; `clk_mw` 1.599, 0.222 ns. Both insertion aims and the `clk_core` skew aim missed | 1.886, 0.524; 1.502, 0.295 (run deep-trial) |
+| SRAM clock lead at the tree stage | 0.6 to 0.7 ns | 0.631 to 0.662 ns (`clk_core`), 0.650 to 0.698 ns (`clk_mw`) | 0.572 to 0.748, 0.678 to 0.729 (run deep-trial) |
+| setup, slow corner with OCV, both modes | WNS >= 0 | +0.077 ns, TNS 0 (`u_eb1_head.capture_valid` to `u_merger.lower[4]`) | +0.915 ns |
+| hold, every corner and mode | >= 0 | +0.048 ns | +0.025 ns |
+| power, sustained workload, typical corner | reported, no goal | 42.45 mW, of which the clock network 9.03 mW | 38.33 mW (8.70) |
+| static IR drop | 3% per rail | 0.160% (1.92 mV) | 0.241% |
+| clock insertion and skew, closing database (project clock report) | aims as revision A | `clk_core` 1.855, 0.733 ns; `clk_mw` 1.429, 0.251 ns. All four aims missed | 1.856, 0.580; 1.352, 0.350 |
+| SRAM clock lead, closing database | 0.6 to 0.7 ns | 0.559 to 0.635 ns (`clk_core`), 0.554 to 0.656 ns (`clk_mw`). Window missed on 8 of 18 `clk_core` pins (the E-band buffers' eight, below 0.6 ns) and 2 of 6 `clk_mw` pins (the even microwave buffers) | 0.611 to 0.739, 0.590 to 0.685, missed |
+| port registers at their pins | within 150 um | met: farthest 107, 105, 139 and 149 um for E-band, microwave, egress and configuration | 146 um, met |
+| wire length, cells | reported | 3.086 m, 692,878 um2 of cells | 2.866 m |
 | scan shift, four-state run of the routed netlist, floorplan check | pass | pass | pass (its four-state run is of the RTL) |
 | everything sign-off checks | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
 
 ![routed layout of the long-haul derivative](doc/layout_deep_6_final.png)
 
-Closing layout of run release-1.6 (`make picture` of variant
+Closing layout of run release-1.7 (`make picture` of variant
 `deep_closure`): the same bands as revision A with 102-row macro rows, the
 N2 and S2 pockets beside the spine left empty.
 
@@ -465,29 +454,31 @@ and a record of each run that decided something.
 
 `signoff/pending` is empty. Weaknesses and what was not done:
 
-- The microwave command mend (2c0b5fe) has not been signed off. Release
-  1.6 and its layouts keep the defect: a switch whose microwave command
-  reaches the microwave side in the cycle before a microwave reset takes
-  effect can complete before the command comes out (case
-  `resets_command_crossing` fails on that RTL at two of its 16 steps). Its
-  first layout (run rc-8) missed revision A's power goal and the 133.3 MHz
-  grade's setup, and revision A's power margin at density 0.50 proved
-  smaller than the change one gate of RTL makes to the placement.
-- Revision A misses the clock aims on the mended RTL by more than release
-  1.5 did. Its closing `clk_core` tree reads 1.928 ns mean insertion and
-  0.729 ns skew (aims 1.6 and 0.30 ns; release 1.5 1.843 and 0.551), and its
-  `clk_core` SRAM leads 0.555 to 0.743 ns against the 0.6 to 0.7 ns window
-  (`make project-checks`, run release-1.6). `clk_mw` reads 1.372 and
-  0.241 ns (aims 1.0 and 0.25 ns). Sign-off's clock checks pass at both
-  grades. A balancing step met neither aim after legalization and read
-  worse at global routing (runs/clock-balance.rst).
-- The compact derivative's 133.3 MHz grade passes with +0.013 ns, the
-  smallest margin of any configuration (run release-1.6).
-- Revision A1's change runs some found nets far to several new gates
-  (`_09709_` 1156 um, `_08279_` 1081 um), and it may add no antenna diode,
+- Revision A's power margin at density 0.50 proved smaller than the change
+  that one gate of RTL makes to the placement (39.675 mW against 39.4 in
+  run rc-8). At 0.60 it reads 38.33 mW, 1.07 mW under the goal.
+- Revision A misses every clock aim. Its closing `clk_core` tree reads
+  1.856 ns mean insertion and 0.580 ns skew (aims 1.6 and 0.30 ns), and
+  its `clk_core` SRAM leads 0.611 to 0.739 ns against the 0.6 to 0.7 ns
+  window (`make project-checks`, run release-1.7). `clk_mw` reads 1.352
+  and 0.350 ns (aims 1.0 and 0.25 ns; 0.241 ns of skew in release 1.6).
+  Sign-off's clock checks pass at both grades. A balancing step met
+  neither aim after legalization and read worse at global routing
+  (runs/clock-balance.rst).
+- The compact derivative's 133.3 MHz grade passes with +0.016 ns, the
+  smallest margin of any configuration (run release-1.7). Its three closure
+  rounds read -0.150, -0.038 and +0.016 ns on sign-off's extraction, where
+  their own readings had ended at +0.001, +0.019 and +0.059 ns.
+- Revision A1's change runs long new wires between spare groups (the
+  STATUS term 664 um from the tracker's region to the read mux, found nets
+  `_21384_` 309 um and `_19140_` 269 um), and it may add no antenna diode,
   so a later metal change on this base starts with little antenna margin
-  on those nets. The check after its held route (FLW-1216) stops the change
-  on any violation.
+  on those nets. The STATUS term ended at 210.45 against 200 on Metal3 on
+  the first spare tried (run release-1.7). The check after its held route
+  (FLW-1216) stops the change on any violation.
+- In revision A1, version bit 0 is driven by version pair 1's tielo, since
+  its own pair's tielo pin lies under a held clock wire on Metal2; pair 0's
+  cells are both left open.
 - The closure rounds after the first only resize and swap pins, on
   placement estimates, because a round on global-route estimates leaves the
   stored guides of the nets it resized as they were (EST-0026, RSZ-0074 in
@@ -514,48 +505,46 @@ and a record of each run that decided something.
   rip-up iterations at the microwave report and command pins (62 on rc-3's
   tree database), so the corner has little routing margin left.
 
-- The compact derivative misses the clock aims too, though less than
-  revision A: `clk_core` 1.718 ns mean insertion and 0.493 ns skew, `clk_mw`
-  1.508 ns and 0.241 ns (aim 1.0 ns and 0.25 ns), and its SRAM leads read
-  0.525 to 0.659 ns (`clk_core`) and 0.559 to 0.655 ns (`clk_mw`), below the
-  0.6 ns end of the window on some pins (`make compact-project-checks`, run
-  release-1.6). Twelve `clk_mw` registers, mw0's freed and pop count
+- The compact derivative misses every clock aim too: `clk_core` 1.726 ns
+  mean insertion and 0.512 ns skew, `clk_mw` 1.510 ns and 0.265 ns (aims
+  1.0 ns and 0.25 ns), and its SRAM leads read 0.562 to 0.641 ns
+  (`clk_core`) and 0.532 to 0.630 ns (`clk_mw`), below the 0.6 ns end of
+  the window on 10 of 18 and 4 of 6 pins (`make compact-project-checks`,
+  run release-1.7). Twelve `clk_mw` registers, mw0's freed and pop count
   synchronizers above mw0's descriptor SRAM, form a band of their own whose
   single-load stages arrive early. Stages that would bring them to the mean
   were left out, because they launch the microwave room check (run record
   compact-133). The tree step reads each lead against the registers that
   launch into that macro, on placement parasitics, and the routed layout
   reads them lower.
-- The derivative's `clk_mw` band root reaches an SRAM buffer 930 um away
-  with 0.137 ns of wire delay (`make compact-clock-branches` on run
-  release-1.6's closing database), over the 0.13 ns that was the aim for
-  tree nets above the leaves. In revision A one `clk_core` net reaches an
-  SRAM buffer 500 um away with 0.163 ns (`make clock-branches`).
+- In revision A one `clk_core` level 5 net reaches an SRAM buffer 496 um
+  away with 0.165 ns of wire delay (`make clock-branches` on run
+  release-1.7's closing database), over the 0.13 ns that is the aim for
+  tree nets above the leaves. The compact derivative's worst is 0.122 ns
+  (`make compact-clock-branches`).
 - The floorplan check holds the spare groups to the tile counts that the
   spare step stored at global placement, and prints the tiles whose
-  recount after legalization lies on the other side of 150. Release 1.6's
-  layouts of revision A and the compact derivative were made before their
-  placements stored the counts, so their checks used the recount (the tile
-  nearest 150 held 147 cells in revision A and 146 in the compact
-  derivative).
-- The compact derivative's sign-off wire length (2.946 m) is 0.8% longer
-  than revision A's (2.922 m, run release-1.6), against the plan's
-  expectation of shorter wires. In release 1.5's build S2's eastern street
+  recount after legalization lies on the other side of 150.
+- The compact derivative's sign-off wire length (2.990 m) is 4.3% longer
+  than revision A's (2.866 m at density 0.60, run release-1.7), against
+  the plan's expectation of shorter wires. In release 1.5's build S2's eastern street
   read 100% of its derated capacity at global routing (routed clean).
-- The compact variant carries three settings that revision A's released
-  flow does not use (rebuffer chains removed after global routing, fill
-  opened to row ends, register masters held in the closure rounds) and a
-  third closure round. They were not tried on revision A.
-- Revision A's 133.3 MHz grade closed with +0.137 ns of setup (+0.016 ns
-  in release 1.5), and the hold margin of revision A and its revisions is
-  +0.013 to +0.014 ns at the fast corner (run release-1.6), so little
-  margin is left.
+- The compact variant carries four settings that revision A's flow does
+  not use (the buffer macros' read registers held at their pins for global
+  placement, rebuffer chains removed after global routing, fill opened to
+  row ends, register masters held in the closure rounds) and a third
+  closure round. They were not tried on revision A.
+- Revision A's 133.3 MHz grade closed with +0.082 ns of setup (+0.137 ns
+  in release 1.6), and the hold margins are +0.023 to +0.050 ns at the
+  fast corner (run release-1.7), so little margin is left.
 - STATUS bit 24 was chosen for `fast_fade` from the read-data slack on the
   first routed spare base, where it led (1.250 ns against 1.248 ns for bit
-  17). On release 1.6's closing database bit 28 leads with 1.220 ns at
-  7.5 ns and bit 24 keeps 1.067 ns, more than its added gates take (its new
-  paths keep +0.696 ns, `make a1-paths`), so the bit was not moved (earlier
-  table in runs/spares-a1.rst).
+  17). On release 1.7's closing database bit 19 leads with 1.162 ns at
+  7.5 ns and bit 24 keeps 0.690 ns, and the nearest free spares stand
+  210 um from its last gate. The STATUS term therefore enters that gate on
+  its input with the most slack (1.325 ns), and the new paths keep
+  +0.124 ns at 7.5 ns (`make a1-paths`). The bit is fixed by the interface
+  specification, so it was not moved (earlier table in runs/spares-a1.rst).
 - The clock tree's sizing stop (FLW 984 when ten passes leave a buffer short)
   was not seen to fire on a broken input.
 - In revision B the egress registers move up to 650 um from their revision A
