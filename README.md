@@ -92,7 +92,7 @@ made again on the new base by the same scripts.
 | 1.4 | 8dca989 | 9e1e84c | compact derivative in a 3:2 die of 3,490,451 um2 (12.7% smaller), revision A1's change with every clock net's wires held |
 | 1.5 | 36f5405 | a14d798 | the compact derivative at 133.3 MHz too, its clock trees built by band between the macro rows |
 | 1.6 | bc6a9d7 | b44a019 | five RTL mends and every level laid out again, revision A1's change in four spare groups, the long-haul derivative signed off with its views |
-| 1.7 | this commit | ffd4237, 0b4617c | the microwave command held through a microwave reset and every level laid out again, revision A at placement density 0.60, the compact derivative's read registers at their pins, revision A1's STATUS term inside the read value's last gate |
+| 1.7 | e977a65 | ffd4237, 0b4617c | the microwave command held through a microwave reset and every level laid out again, revision A at placement density 0.60, the compact derivative's read registers at their pins, revision A1's STATUS term inside the read value's last gate |
 
 Each release is rebuilt from its commit with `make signoff`.
 
